@@ -1,0 +1,390 @@
+Ondes-RSD specification
+=======================
+
+Ondes-RSD is the read-path Reed-Solomon decoder of a 32-track tape drive. It
+takes one symbol stream from each track detector on the west edge, collects
+the symbols of each codeword in a buffer of 16 two-port SRAM banks, decodes
+every completed codeword for errors and erasures with one shared solver, and
+sends the 54 corrected data symbols out of the east edge as 64-bit words. It is
+one flat block in IHP SG13G2, timed at 133 MHz at the slow corner (1.08 V,
+125 C). Ports and registers are in the interface document. This document is
+the plan that the RTL, the reference model and the testbench follow.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period (func)
+     - period (shift)
+     - domain
+   * - core
+     - ``clk``
+     - 7.518 ns
+     - 20 ns
+     - everything but the AHB bridge
+   * - fabric
+     - ``hclk``
+     - 10 ns
+     - 20 ns
+     - AHB bridge, ``irq``
+
+The clocks are asynchronous. Mode ``func`` is normal operation with
+``scan_en`` and ``test_mode`` at 0. Mode ``shift`` is scan shift at 50 MHz with
+both at 1.
+
+Format
+------
+
+The field is GF(2^8) with p(x) = x^8 + x^4 + x^3 + x^2 + 1 and α = 0x02. The
+code is RS(64,54), shortened from RS(255,245), with generator roots α^1 to
+α^10, so it corrects ν errors and e erasures while 2ν + e ≤ 10. Codeword
+position p (0 to 63) holds the coefficient of x^(63-p). Positions 0 to 53 are
+data and 54 to 63 are parity, and the locator of position p is X = α^(63-p).
+
+Each track counts its symbols m from its last data-set start. Symbol m belongs
+to codeword n = m/2 of the data set and lands at position
+p = 2·((t + n) mod 32) + k, with k = m mod 2. Every codeword therefore takes
+two symbols from every track, and a lost track erases two positions, which
+move by two per codeword.
+
+Data sets and slots
+~~~~~~~~~~~~~~~~~~~
+
+Codeword n of data set d is kept in slot (B_d + n) mod 64, where B_d is the
+base of the data set. We keep every count modulo 256: a track's codeword
+pointer G = B_d + n is 8 bits, the slot is G mod 64 and the lap is bits 7..6
+of G.
+
+Data sets have a fixed length of ``DS_LEN`` codewords, so B_(d+1) = B_d +
+``DS_LEN``. A track that starts a data set while it holds a base takes its own
+base plus ``DS_LEN``. It never derives the base from its own symbol count. A
+track without a base (after a reset or an idle flush, see below) adopts the
+head base, which is the newest base that any track has taken. The first track
+to start after a reset or an idle flush has nothing to adopt, and takes the
+release pointer R as base.
+
+Take a data set of 1,000 codewords with B_d = 0, and track 5 leading by 20
+codewords. Track 5 stops at codeword 500, becomes absent, and comes back at
+its next data-set start while the other tracks are at codeword 980. Track 5
+still holds base 0, so it takes 1,000 and writes the right slots. The other
+tracks take 1,000 too when they reach their own start, so the recovered track
+costs nothing.
+
+Track states
+~~~~~~~~~~~~
+
+Every track is in one of three states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - meaning
+     - entered
+     - left
+   * - pending
+     - has not started the current stream, and slots wait for it
+     - reset, idle flush
+     - its data-set start (active), or a skew release (absent)
+   * - active
+     - delivers symbols that count
+     - data-set start
+     - a skew release that it has not delivered both symbols for (absent),
+       an idle flush (pending)
+   * - absent
+     - its positions are erasures in every slot handed to the solver
+     - a skew release, while pending or behind
+     - its next data-set start (active), an idle flush (pending)
+
+A masked track (``TRACK_MASK``) keeps its state, but is absent for every slot
+handed to the solver while the mask is set, and no slot waits for it.
+
+The pending state fixes a hazard of a plain "absent until started" rule. With
+that rule, if tracks 0 to 15 start together and tracks 16 to 31 start 20
+codewords later, codewords 0 to 19 would be released with 16 absent tracks
+(32 erasures) and decoded as uncorrectable. With the pending state they wait
+for the late tracks and all 20 decode.
+
+Codeword buffer
+---------------
+
+Each bank is an ``RM_IHPSG13_2P_256x16_c2_bm_bist`` behind the wrapper
+``rsd_bank``. Port A only writes and port B only reads. The BIST inputs are
+tied off, and ``A_DLY`` and ``B_DLY`` are tied to 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+   * - bank of position p in codeword n
+     - b = (p − 2n) mod 16, which equals (2t + k) mod 16
+   * - tracks of bank b
+     - t = (b div 2) + 8j for j = 0 to 3, with k = b mod 2
+   * - word address
+     - 4·slot + (p div 16)
+   * - word bits 7..0
+     - symbol
+   * - word bit 8
+     - erasure flag at arrival (dropout, quality below ``QUAL_THR``, or mask)
+   * - word bits 10..9
+     - quality
+   * - word bit 11
+     - dropout
+   * - word bit 12
+     - dead-track mask at arrival
+   * - word bits 14..13
+     - lap, bits 7..6 of the writing track's pointer G
+   * - word bit 15
+     - 0
+
+Track t always writes banks 2t mod 16 and 2t+1 mod 16, so each bank hears
+exactly four tracks whatever the skew. Port A of bank b serves its four tracks
+in a fixed rotation, track (b div 2) + 8j in the cycles where a free-running
+2-bit phase counter equals j. A symbol therefore waits at most 3 cycles in its
+track's one-entry hold register, and no request or grant crosses the die.
+
+A read of word 4·slot + i from all 16 banks returns positions 16i to 16i+15,
+where bank b holds position 16i + ((b + 2n) mod 16). A 16-lane rotate by 2n mod
+16 restores position order, for both read passes.
+
+A write is dropped and counted in ``DROP_COUNT`` when its slot has already
+been released (a late write), or when its pointer is 64 or more slots ahead of
+the oldest slot that the solver has not finished with (the reuse guard). The
+lap catches a symbol that is lost alone: a word whose lap does not match the
+slot's reads as an erasure.
+
+Release
+~~~~~~~
+
+The release pointer R names the oldest slot not yet handed to the solver.
+Slots are released strictly in order, one at a time, in three ways.
+
+* Complete. Slot R is complete when every unmasked track that is pending or
+  active has delivered both of its symbols for R (its pointer is past R), and
+  at least one unmasked active track is past R. The slot is released exactly
+  ``RELEASE_DELAY`` cycles after the edge that sampled its completing symbol,
+  which covers the worst write wait, so the latency does not depend on skew.
+* Skew rule. When the leading unmasked active track is ``SKEW_LIMIT``
+  codewords or more past R and R is not complete, R is released at once. Every
+  track that had not delivered both symbols for R, and every pending track,
+  becomes absent. ``SKEW_COUNT`` counts these releases.
+* Idle flush. When no unmasked active track has delivered a symbol for
+  ``IDLE_LIMIT`` × 16 cycles, every slot up to and including the newest slot
+  that holds any symbol is released in order, with the missing tracks absent.
+  After the last of them every track becomes pending without a base, the data
+  set count advances, and ``IDLE_COUNT`` counts the flush. This releases the
+  last codewords of a read when a track stops near the end and no later
+  symbol or data-set start would push them out.
+
+A released slot carries a 32-bit absent vector, taken when it is handed to
+pass 1: a track is absent for the slot if it is masked, absent, or (for a skew
+release or a flush) had not delivered both symbols. Pass 1 treats the two
+positions of an absent track, and any word whose lap does not match, as
+erasures with symbol value 0, and pass 2 applies the same zero-forcing, so what
+such a word holds never matters.
+
+Solver schedule
+---------------
+
+The solver takes a codeword every 12 cycles at ``CHIEN_W`` from 6 to 16 (13 at
+5, 16 at 4). A released slot is handed over when the solver is free and the
+cycle is even. Pass 1 reads the slot's four words on four even cycles and pass
+2 reads them again on four odd cycles, at a fixed offset after pass 1 that
+meets the Chien results. The two passes of neighbouring codewords therefore
+never meet on port B. A codeword that becomes ready on an odd cycle waits one
+cycle, and the output stage adds one cycle in the other case, so the latency
+stays fixed.
+
+The input delivers at most one codeword every 16 cycles, so a backlog drains
+by one codeword every 48 cycles (four decoded while three arrive). The largest
+backlog comes from a track that stalls: once the leading track is 48 codewords
+past the stalled slot, the skew rule releases it and makes the track absent,
+and the 47 slots behind it, which waited only for that track, complete at
+once. The backlog of 47 drains in 47 × 48 = 2,256 cycles (17 µs, the time of
+141 codewords at full rate), after which every codeword again leaves at the
+fixed latency. With ``SKEW_LIMIT`` at 56 the figure is 55 × 48 = 2,640 cycles.
+
+Decoding
+--------
+
+Pass 1 computes the syndromes S_j = r(α^j), j = 1 to 10, and a 3-bit class for
+each of the 64 positions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - position
+   * - 7
+     - absent or masked track at hand-over, lap mismatch, or mask bit at
+       arrival
+   * - 6
+     - dropout
+   * - 5
+     - quality 0, flagged
+   * - 4
+     - quality 1, flagged
+   * - 3
+     - quality 2, flagged
+   * - 0
+     - not flagged
+
+A position is flagged when its class is not 0. The three quality classes
+carry the detector's quality to the erasure locator, so that the final
+revision can keep the worst-quality tracks. With only one "low quality" class
+and ties by position, a codeword with four flagged tracks of quality 2 at low
+positions (correct symbols) and two of quality 0 at high positions (wrong
+symbols) would keep the eight quality-2 erasures and fail.
+
+Let e be the number of flagged positions. In the base revision, when e ≤ 10
+every flagged position is an erasure, and when e > 10 the codeword is
+uncorrectable. The erasure locator Γ(x) is the product of (1 + X x) over the
+erasures. One shared reformulated inversionless Berlekamp-Massey algorithm runs
+10 iterations on the syndromes and Γ and gives the errata locator Λ(x) and the
+high-order evaluator Ω^h(x). The Chien search evaluates Λ at X^-1 for every
+position in order, ``CHIEN_W`` positions a cycle, and one Forney unit per
+position gives the error value e = X^-10 · Ω^h(X^-1) / Λ'(X^-1). With Λ' taken
+as the odd-term sum, the factor is X^-11.
+
+The decoder is a bounded-distance decoder. A codeword is corrected when a
+codeword c exists such that 2ν + e ≤ 10, where ν counts the unflagged
+positions in which c differs from the received word. Such a c is unique,
+because the minimum distance is 11. Otherwise ``out_uncorr`` is set. The
+hardware sets ``out_uncorr`` when the number of roots found among positions 0
+to 63 differs from the degree of Λ, or when 2·(deg Λ − e) + e > 10. The second
+test matters. With 9 erasures and one error, the last iteration gives a Λ of
+degree 10 whose extra root lies at an effectively random locator, and in about
+55 of 255 cases it falls on an unerased position. The root count then matches
+and the codeword would be miscorrected.
+
+Pass 2 reads the received symbols again, applies the same zero-forcing, adds
+the error values, and packs positions 0 to 53 into seven words.
+
+Final revision
+--------------
+
+The final revision changes only ``rsd_eraloc``. When e > 10 it keeps as
+erasures the ``ERASE_LIMIT`` flagged positions of the highest class, ties by
+lower position, and sets ``out_ranked``. When e ≤ 10 it erases every flagged
+position, exactly as the base does, so the final revision never does worse than
+the base (five dead tracks flag 10 positions, and both revisions correct
+them). ``ERASE_LIMIT`` resets to 8 and may be set from 0 to 10.
+
+At ``ERASE_LIMIT`` 9 or 10 a ranked codeword has one or no check symbol left,
+so a wrong symbol among the flagged ones left unerased can pass uncorrected and
+unflagged. At 8 the two spare check symbols correct one such error.
+
+Latency
+-------
+
+The latency counts edges of ``clk`` from the edge that samples a codeword's
+completing symbol to the edge at which word 0 is at the output pins. It is the
+same for every codeword and at most 48.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - input flops, policy, hold register
+     - 1
+   * - 4-track write rotation (worst wait 3), write flops, SRAM write
+     - 5
+   * - release, parity wait
+     - 1
+   * - pass 1: read address, 4 reads on even cycles, capture at the bank,
+       transfer east, rotate and accumulate
+     - 11
+   * - syndromes and class vector final
+     - 1
+   * - erasure selection (ranking in the final revision)
+     - 2
+   * - erasure locator, two factors a cycle
+     - 5
+   * - Berlekamp-Massey load, 10 iterations, unload
+     - 12
+   * - Chien for positions 0 to 15 and the Forney pipeline
+     - 4
+   * - correction and output flops
+     - 2
+   * - total
+     - 44
+
+This is the planned count at ``CHIEN_W`` = 8. It leaves 4 spare cycles for
+register stages on the long spans, and any that are spent go into both
+revisions. The RTL's own count is given in the section Latency as built once
+the RTL is integrated.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` clocks everything but the AHB bridge. Clock gates are
+``sg13g2_slgcp_1`` behind the wrapper ``rsd_clock_gate``, with ``SCE`` on
+``scan_en``, on each track's hold register, each bank's flops and each solver
+stage.
+
+The register file and every counter live in the core domain. The bridge on
+``hclk`` passes each access through a toggle handshake, with address, write
+data and read data held while the toggle crosses, so an access takes about 6
+``hclk`` cycles with ``hreadyout`` low. ``irq`` is a level synchronized from
+the core's interrupt status.
+
+Either reset clears the handshake flops on both sides, each reset being
+synchronized into the other domain. Until both domains are out of reset and
+the toggles agree, the bridge answers every access with ERROR and the core
+executes nothing. Without the cross-resets, a core reset alone would leave the
+bridge's toggle at 1 and the core's at 0, and the core would replay the last
+access after its reset.
+
+Every crossing is a toggle with held data, a two-flop synchronizer behind the
+wrapper ``rsd_sync``, or a reset synchronizer. Each is bounded by a
+``set_max_delay`` of at most 7.5 ns with ``set_false_path -hold``.
+
+Full scan uses 8 chains, 0 to 6 on ``clk`` and 7 on ``hclk``, so no chain
+crosses clocks. Flops are swapped for scan flops after the floorplan and
+stitched by location after global placement. In ``test_mode`` the port resets
+bypass the synchronizers. The SRAMs are not scanned.
+
+Floorplan
+---------
+
+The block sits between the read-channel detectors (west) and the data-set
+buffer (east). All 32 tracks enter on the west edge and must reach banks
+spread over the die, and all 16 banks are read together into the syndrome
+array at the east side.
+
+::
+
+  north  scan, AHB bridge, registers, slot control | eraloc + reserve, BM, Chien
+        +-------+------------------+--+------------------+-----------+
+  west  | track | bank column A    |  | bank column B    | rotate,   | east
+  trk_* | lanes,| 4 facing pairs   |  | 4 facing pairs   | syndromes,| out_*
+        | bank  | channels in rows |  | same rows        | correction|
+        | write |                  |  |                  | output    |
+        +-------+------------------+--+------------------+-----------+
+
+Each column holds 8 banks in 4 facing pairs. The lower bank of a pair is
+mirrored (MX), so both pin edges face one 60 µm channel, which holds the two
+banks' write flops, read-address flops, capture flops and ties. The channels
+of both columns lie in the same rows, so write data for column B and read data
+from column A run straight east through them. Read data must reach a flop
+within 50 µm of the SRAM's ``B_DOUT`` pins, because the 5.3 ns access leaves
+about 1.1 to 1.4 ns of the 7.518 ns period after setup, uncertainty and
+derate.
+
+The first outline comes from about 31,000 cells at 23 µm² each after the tree
+and repair (713,000 µm²) and 920,330 µm² of banks. Utilization is the final
+standard-cell area over the core area less the bank footprints, so 44% gives a
+core near 2.55 mm², about 1,430 x 1,785 µm. The first synthesis replaces these
+figures, and the outline is fixed at RTL freeze.
+
+Review findings
+---------------
+
+The review table, with the test or run that covers each finding, is in the
+design review document.
