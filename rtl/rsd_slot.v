@@ -1,0 +1,470 @@
+// Slot control: releases codeword slots and schedules the two read passes.
+// It keeps a copy of every track's pointer, releases the oldest slot R when all tracks it
+// waits for are past it (or by the skew rule or an idle flush), and hands released slots to
+// the solver every HANDOVER_INTERVAL cycles at most. Pass 1 reads the four words of a slot
+// on even cycles, pass 2 reads them again on odd cycles at a fixed offset that meets the
+// solver's first error block; a history shift register of hand-overs times both.
+
+module rsd_slot #(
+  parameter CHIEN_W = 8
+) (
+  input  wire         clk,
+  input  wire         rst_n,
+
+  // Configuration
+  input  wire [5:0]   cfg_skew_limit,
+  input  wire [11:0]  cfg_ds_len,
+  input  wire [15:0]  cfg_idle_limit,
+  input  wire [31:0]  cfg_track_mask,
+
+  // Track pointers and events
+  input  wire [31:0]  trk_has_base,
+  input  wire [255:0] trk_ptr,
+  input  wire [31:0]  trk_half,
+  input  wire [31:0]  trk_accept,
+  input  wire [31:0]  trk_start,
+  input  wire [31:0]  trk_first_base,
+  input  wire [31:0]  trk_head_advance,
+  input  wire [31:0]  trk_head_gen,
+  input  wire [31:0]  trk_drop,
+  input  wire [15:0]  bank_drop,
+
+  // To the tracks and bank writes
+  output reg  [1:0]   bank_phase,
+  output reg  [7:0]   release_ptr,
+  output reg  [7:0]   head_base,
+  output reg          head_valid,
+  output reg          head_gen,
+  output reg          flush_tracks,
+  output reg  [7:0]   late_ptr,
+  output reg  [7:0]   finish_ptr,
+
+  // Bank reads
+  output reg          rd_en,
+  output reg  [7:0]   rd_addr,
+
+  // Read descriptor to the syndrome unit, three cycles after its read
+  output reg          desc_valid,
+  output reg          desc_pass2,
+  output reg          desc_first,
+  output reg          desc_last,
+  output reg  [2:0]   desc_rot,
+  output reg  [1:0]   desc_lap,
+  output reg  [7:0]   desc_absent,
+
+  // Row tag and output pad of the codeword in pass 2
+  output reg  [19:0]  cw_tag,
+  output reg          cw_pad,
+
+  // Status and events
+  output wire [31:0]  st_track_absent,
+  output wire [31:0]  st_track_pending,
+  output reg          ev_skew,
+  output reg          ev_idle,
+  output reg  [5:0]   ev_drop
+);
+
+`include "rsd_solver_timing.vh"
+
+  localparam integer HANDOVER_INTERVAL = (CHIEN_W >= 6) ? 12 : ((CHIEN_W == 5) ? 13 : 16);
+
+  // Pass 2 starts PASS2_OFFSET cycles after the hand-over. The offset is odd, so pass 2
+  // reads on the other parity from pass 1, and its data reaches rsd_out with error block
+  // 0 or one cycle before it (the pass-2 register holds it for two cycles).
+  localparam integer PASS2_OFFSET = SOLVE_LAT + 7 - (SOLVE_LAT % 2);
+  localparam integer HISTORY_LEN = PASS2_OFFSET + 9;
+
+  // A codeword keeps its entry from hand-over to its last pass-2 descriptor.
+  localparam integer ENTRIES = HISTORY_LEN / HANDOVER_INTERVAL + 1;
+  localparam [1:0] LAST_ENTRY = ENTRIES[1:0] - 2'd1;
+  localparam [3:0] HANDOVER_WAIT = HANDOVER_INTERVAL[3:0] - 4'd1;
+
+  // Bank phase, also the read parity
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_phase <= 2'd0;
+    end else begin
+      bank_phase <= bank_phase + 2'd1;
+    end
+  end
+
+  // Arrival pointers
+  reg  [31:0]  arrival_based;
+  reg  [255:0] arrival_ptr;
+  reg  [31:0]  arrival_half;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrival_based <= 32'd0;
+      arrival_ptr <= 256'd0;
+      arrival_half <= 32'd0;
+    end else begin
+      arrival_based <= trk_has_base;
+      arrival_ptr <= trk_ptr;
+      arrival_half <= trk_half;
+    end
+  end
+
+  // Track positions against the release pointer
+  reg  [31:0] absent;
+  reg  [31:0] past;
+  reg  [31:0] holds;
+  reg  [31:0] leading;
+  integer t;
+
+  always @(*) begin
+    for (t = 0; t < 32; t = t + 1) begin : distance_loop
+      reg [7:0] distance;
+      distance = arrival_ptr[8 * t +: 8] - release_ptr;
+      past[t] = arrival_based[t] & ~distance[7] & (distance != 8'd0);
+      holds[t] = arrival_based[t] & ~distance[7] & ((distance != 8'd0) | arrival_half[t]);
+      leading[t] = past[t] & ~absent[t] & ~cfg_track_mask[t] & (distance[6:0] >= {1'b0, cfg_skew_limit});
+    end
+  end
+
+  wire [31:0] waited = ~cfg_track_mask & ~absent;
+  wire [31:0] missing = ~past & ~cfg_track_mask;
+  wire        complete = ((past | ~waited) == 32'hffffffff) & ((past & waited) != 32'd0);
+  wire        skew_due = (leading != 32'd0);
+  wire        holds_any = (holds != 32'd0);
+
+  // Release
+  reg         flush_mode;
+  reg         release_go;
+  reg         release_skew;
+  reg         release_recent;
+  reg  [7:0]  handover_ptr;
+
+  wire        release_now = ~release_go & (complete | skew_due | (flush_mode & holds_any));
+  wire        queue_empty = (handover_ptr == release_ptr);
+  wire        flush_drained;
+  reg         flush_end;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_go <= 1'b0;
+      release_skew <= 1'b0;
+      flush_end <= 1'b0;
+      release_recent <= 1'b0;
+      release_ptr <= 8'd0;
+      late_ptr <= 8'd0;
+      ev_skew <= 1'b0;
+    end else begin
+      release_go <= release_now;
+      flush_end <= flush_drained;
+      release_skew <= ~complete & skew_due;
+      release_recent <= release_go;
+      if (release_go) begin
+        release_ptr <= release_ptr + 8'd1;
+      end
+      late_ptr <= release_ptr;
+      ev_skew <= release_go & release_skew;
+    end
+  end
+
+  // Absent tracks: every release marks the tracks that had not delivered the slot, at the
+  // edge that advances R, a data-set start clears its track, and the end of a flush clears
+  // all. A complete slot marks only tracks that are absent already.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      absent <= 32'd0;
+    end else if (flush_end) begin
+      absent <= 32'd0;
+    end else if (release_go) begin
+      absent <= (absent | missing) & ~trk_start;
+    end else begin
+      absent <= absent & ~trk_start;
+    end
+  end
+
+  assign st_track_absent = absent;
+  assign st_track_pending = ~arrival_based & ~absent;
+
+  // Head base. A track that starts the head's data set reports an advance together with the
+  // generation bit it saw. Reports of an older generation come from tracks that started a
+  // cycle or two after the one that moved the head, and are ignored, so the head moves once.
+  wire any_first_base = (trk_first_base != 32'd0);
+  wire any_head_advance = ((trk_head_advance & ~(trk_head_gen ^ {32{head_gen}})) != 32'd0);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      head_base <= 8'd0;
+      head_gen <= 1'b0;
+    end else if (flush_end) begin
+      head_valid <= 1'b0;
+    end else if (~head_valid) begin
+      if (any_first_base) begin
+        head_valid <= 1'b1;
+        head_base <= release_ptr;
+      end
+    end else if (any_head_advance) begin
+      head_base <= head_base + cfg_ds_len[7:0];
+      head_gen <= ~head_gen;
+    end
+  end
+
+  // Idle flush
+  reg  [3:0]  idle_cycles;
+  reg  [15:0] idle_units;
+
+  // The flush ends once no slot holds a symbol and every flushed slot is handed over.
+  assign flush_drained = flush_mode & ~flush_end & ~release_go & ~holds_any & queue_empty;
+
+  wire idle_running = head_valid & ~flush_mode & (cfg_idle_limit != 16'd0);
+  wire activity = ((trk_accept & waited) != 32'd0);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_cycles <= 4'd0;
+      idle_units <= 16'd0;
+      flush_mode <= 1'b0;
+      flush_tracks <= 1'b0;
+      ev_idle <= 1'b0;
+    end else begin
+      if (activity | ~idle_running) begin
+        idle_cycles <= 4'd0;
+        idle_units <= 16'd0;
+      end else begin
+        idle_cycles <= idle_cycles + 4'd1;
+        if (idle_cycles == 4'd15) begin
+          idle_units <= idle_units + 16'd1;
+        end
+      end
+      if (flush_end) begin
+        flush_mode <= 1'b0;
+      end else if (idle_running & (idle_units == cfg_idle_limit)) begin
+        flush_mode <= 1'b1;
+      end
+      flush_tracks <= flush_end;
+      ev_idle <= flush_end;
+    end
+  end
+
+  // Hand-over
+  reg  [3:0]  handover_wait;
+  reg  [11:0] handover_n;
+  reg         restart_pending;
+  reg  [HISTORY_LEN-1:0] history;
+
+  wire handover = ~queue_empty & (handover_wait == 4'd0) & bank_phase[0];
+  wire handover_done = history[0];
+
+  wire [11:0] handover_n_next = handover_n + 12'd1;
+  wire [31:0] handover_absent = absent | cfg_track_mask;
+  wire [63:0] absent_doubled = {handover_absent, handover_absent} << handover_n[4:0];
+  wire [31:0] handover_absent_pos = absent_doubled[63:32];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      handover_ptr <= 8'd0;
+      handover_wait <= 4'd0;
+      handover_n <= 12'd0;
+      restart_pending <= 1'b0;
+      history <= {HISTORY_LEN{1'b0}};
+    end else begin
+      history <= {history[HISTORY_LEN-2:0], handover};
+      if (handover) begin
+        handover_ptr <= handover_ptr + 8'd1;
+        handover_wait <= HANDOVER_WAIT;
+      end else if (handover_wait != 4'd0) begin
+        handover_wait <= handover_wait - 4'd1;
+      end
+      if (flush_end) begin
+        handover_n <= 12'd0;
+      end else if (handover_done) begin
+        handover_n <= (handover_n_next >= cfg_ds_len) ? 12'd0 : handover_n_next;
+      end
+      if (flush_end) begin
+        restart_pending <= 1'b1;
+      end else if (handover) begin
+        restart_pending <= 1'b0;
+      end
+    end
+  end
+
+  // Codewords between hand-over and the end of pass 2
+  reg  [33:0] entry [0:ENTRIES-1];
+  reg  [1:0]  entry_write;
+  reg  [1:0]  entry_read;
+  reg  [1:0]  pass1_entry;
+  reg  [7:0]  pass1_ptr;
+  reg  [2:0]  pass1_rot;
+
+  wire pass2_start = history[PASS2_OFFSET-1];
+  wire pass2_done = history[PASS2_OFFSET+8];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_write <= 2'd0;
+      entry_read <= 2'd0;
+      finish_ptr <= 8'd0;
+    end else begin
+      if (handover) begin
+        entry_write <= (entry_write == LAST_ENTRY) ? 2'd0 : entry_write + 2'd1;
+      end
+      if (pass2_done) begin
+        entry_read <= (entry_read == LAST_ENTRY) ? 2'd0 : entry_read + 2'd1;
+        finish_ptr <= finish_ptr + 8'd1;
+      end
+    end
+  end
+
+  integer e;
+
+  always @(posedge clk) begin
+    for (e = 0; e < ENTRIES; e = e + 1) begin
+      if (handover & (entry_write == e)) begin
+        entry[e] <= {restart_pending, release_recent, handover_absent_pos};
+      end
+    end
+    if (handover) begin
+      pass1_entry <= entry_write;
+      pass1_ptr <= handover_ptr;
+      pass1_rot <= handover_n[2:0];
+    end
+  end
+
+  reg  [33:0] pass1_entry_data;
+  reg  [33:0] pass2_entry;
+
+  always @(*) begin
+    pass1_entry_data = entry[0];
+    pass2_entry = entry[0];
+    for (e = 1; e < ENTRIES; e = e + 1) begin
+      if (pass1_entry == e) begin
+        pass1_entry_data = entry[e];
+      end
+      if (entry_read == e) begin
+        pass2_entry = entry[e];
+      end
+    end
+  end
+
+  // Row tag of the next codeword to enter pass 2, advanced from cw_tag in the cycle after.
+  // A restart (first codeword after an idle flush) closes a partial data set.
+  reg  [11:0] tag_n;
+  reg  [7:0]  tag_set;
+
+  wire        pass2_restart = pass2_entry[33];
+  wire [11:0] start_n = pass2_restart ? 12'd0 : tag_n;
+  wire [7:0]  start_set = tag_set + {7'd0, pass2_restart & (tag_n != 12'd0)};
+  wire        pass2_started = history[PASS2_OFFSET];
+  wire [11:0] cw_n_next = cw_tag[11:0] + 12'd1;
+  wire        set_ends = (cw_n_next >= cfg_ds_len);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_n <= 12'd0;
+      tag_set <= 8'd0;
+    end else if (pass2_started) begin
+      tag_n <= set_ends ? 12'd0 : cw_n_next;
+      tag_set <= cw_tag[19:12] + {7'd0, set_ends};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (pass2_start) begin
+      cw_tag <= {start_set, start_n};
+      cw_pad <= pass2_entry[32];
+    end
+  end
+
+  // Read issue: pass 1 at the hand-over and every second cycle after it, pass 2 likewise
+  // from PASS2_OFFSET on.
+  wire [3:0] pass1_read = {history[5], history[3], history[1], handover};
+  wire [3:0] pass2_read = {history[PASS2_OFFSET+5], history[PASS2_OFFSET+3], history[PASS2_OFFSET+1], pass2_start};
+  wire       read_now = (pass1_read != 4'd0) | (pass2_read != 4'd0);
+
+  reg  [1:0] read_word;
+  reg  [5:0] read_slot;
+
+  always @(*) begin
+    read_slot = pass1_ptr[5:0];
+    if (pass2_read != 4'd0) begin
+      read_slot = finish_ptr[5:0];
+    end
+    if (handover) begin
+      read_slot = handover_ptr[5:0];
+    end
+    read_word = {pass1_read[3] | pass1_read[2] | pass2_read[3] | pass2_read[2],
+                 pass1_read[3] | pass1_read[1] | pass2_read[3] | pass2_read[1]};
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_en <= 1'b0;
+    end else begin
+      rd_en <= read_now;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (read_now) begin
+      rd_addr <= {read_slot, read_word};
+    end
+  end
+
+  // Descriptors, timed to meet the read data at the syndrome unit
+  wire [3:0] pass1_desc = {history[8], history[6], history[4], history[2]};
+  wire [3:0] pass2_desc = {history[PASS2_OFFSET+8], history[PASS2_OFFSET+6], history[PASS2_OFFSET+4], history[PASS2_OFFSET+2]};
+  wire       desc_now = (pass1_desc != 4'd0) | (pass2_desc != 4'd0);
+  wire       desc_is_pass2 = (pass2_desc != 4'd0);
+  wire [3:0] desc_step = pass1_desc | pass2_desc;
+  wire [1:0] desc_word = {desc_step[3] | desc_step[2], desc_step[3] | desc_step[1]};
+  wire [31:0] desc_entry = desc_is_pass2 ? pass2_entry[31:0] : pass1_entry_data[31:0];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      desc_valid <= 1'b0;
+    end else begin
+      desc_valid <= desc_now;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (desc_now) begin
+      desc_pass2 <= desc_is_pass2;
+      desc_first <= desc_step[0];
+      desc_last <= desc_step[3];
+      desc_rot <= desc_is_pass2 ? cw_tag[2:0] : pass1_rot;
+      desc_lap <= desc_is_pass2 ? finish_ptr[7:6] : pass1_ptr[7:6];
+      desc_absent <= desc_entry[8 * desc_word +: 8];
+    end
+  end
+
+  // Dropped symbols, counted in two steps
+  reg  [4:0] drop_low;
+  reg  [4:0] drop_mid;
+  reg  [4:0] drop_high;
+
+  function [4:0] count16;
+    input [15:0] bits;
+    reg [2:0] quad0;
+    reg [2:0] quad1;
+    reg [2:0] quad2;
+    reg [2:0] quad3;
+    begin
+      quad0 = {2'd0, bits[0]} + {2'd0, bits[1]} + {2'd0, bits[2]} + {2'd0, bits[3]};
+      quad1 = {2'd0, bits[4]} + {2'd0, bits[5]} + {2'd0, bits[6]} + {2'd0, bits[7]};
+      quad2 = {2'd0, bits[8]} + {2'd0, bits[9]} + {2'd0, bits[10]} + {2'd0, bits[11]};
+      quad3 = {2'd0, bits[12]} + {2'd0, bits[13]} + {2'd0, bits[14]} + {2'd0, bits[15]};
+      count16 = ({2'd0, quad0} + {2'd0, quad1}) + ({2'd0, quad2} + {2'd0, quad3});
+    end
+  endfunction
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_low <= 5'd0;
+      drop_mid <= 5'd0;
+      drop_high <= 5'd0;
+      ev_drop <= 6'd0;
+    end else begin
+      drop_low <= count16(trk_drop[15:0]);
+      drop_mid <= count16(trk_drop[31:16]);
+      drop_high <= count16(bank_drop);
+      ev_drop <= {1'b0, drop_low} + {1'b0, drop_mid} + {1'b0, drop_high};
+    end
+  end
+
+endmodule

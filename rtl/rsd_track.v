@@ -1,0 +1,177 @@
+// Front end of one track: input flops, erasure policy, symbol pointer and hold register.
+// Every symbol after the track's data-set start gets a codeword pointer G (slot and lap) and
+// a position; the first symbol of a data set takes the track's own base plus DS_LEN, or the
+// head base, or the release pointer when no track holds a base yet. The symbol then waits in
+// a one-entry hold register until the bank rotation reaches this track.
+
+module rsd_track #(
+  parameter TRACK = 0
+) (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        scan_en,
+
+  // Track port
+  input  wire [7:0]  trk_sym,
+  input  wire        trk_valid,
+  input  wire        trk_dropout,
+  input  wire [1:0]  trk_qual,
+  input  wire        trk_dss,
+
+  // Configuration
+  input  wire [1:0]  cfg_qual_thr,
+  input  wire        cfg_mask,
+  input  wire [7:0]  cfg_ds_len,
+
+  // From slot control
+  input  wire [1:0]  bank_phase,
+  input  wire [7:0]  release_ptr,
+  input  wire [7:0]  head_base,
+  input  wire        head_valid,
+  input  wire        head_gen,
+  input  wire        flush,
+
+  // Pointer state, read by slot control
+  output reg         has_base,
+  output reg  [7:0]  ptr,
+  output reg         half,
+
+  // Events
+  output reg         ev_accept,
+  output reg         ev_start,
+  output reg         ev_first_base,
+  output reg         ev_head_advance,
+  output reg         ev_head_gen,
+  output reg         ev_erased,
+  output reg         ev_drop,
+
+  // Hold register, read by the bank rotation
+  output reg         hold_valid,
+  output reg         hold_half,
+  output reg  [7:0]  hold_addr,
+  output reg  [1:0]  hold_lap,
+  output reg  [12:0] hold_data
+);
+
+  localparam [1:0] TRACK_PHASE = TRACK[4:3];
+  localparam [4:0] TRACK_ROT = TRACK[4:0];
+
+  reg        in_valid;
+  reg [7:0]  in_sym;
+  reg        in_dropout;
+  reg [1:0]  in_qual;
+  reg        in_dss;
+
+  reg [7:0]  base;
+  reg [4:0]  rot;
+
+  wire       hold_clk;
+
+  // Input flops
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= trk_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    in_sym <= trk_sym;
+    in_dropout <= trk_dropout;
+    in_qual <= trk_qual;
+    in_dss <= trk_dss;
+  end
+
+  // Erasure policy
+  wire low_quality = in_qual < cfg_qual_thr;
+  wire flagged = in_dropout | low_quality | cfg_mask;
+
+  // Base for a data-set start
+  wire [7:0] own_next_base = base + cfg_ds_len;
+  wire [7:0] start_base = has_base ? own_next_base : (head_valid ? head_base : release_ptr);
+
+  wire start = in_valid & in_dss;
+  wire accept = start | (in_valid & has_base);
+
+  // Position of this symbol
+  wire [7:0] sym_ptr = start ? start_base : ptr;
+  wire       sym_half = start ? 1'b0 : half;
+  wire [4:0] sym_rot = start ? TRACK_ROT : rot;
+
+  // Hold register
+  wire hold_leaves = hold_valid & (bank_phase == TRACK_PHASE);
+  wire hold_free = ~hold_valid | hold_leaves;
+  wire hold_load = accept & hold_free;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+    end else if (hold_load) begin
+      hold_valid <= 1'b1;
+    end else if (hold_leaves) begin
+      hold_valid <= 1'b0;
+    end
+  end
+
+  rsd_clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(hold_load),
+    .scan_en(scan_en),
+    .gated_clk(hold_clk)
+  );
+
+  always @(posedge hold_clk) begin
+    hold_half <= sym_half;
+    hold_addr <= {sym_ptr[5:0], sym_rot[4:3]};
+    hold_lap <= sym_ptr[7:6];
+    hold_data <= {cfg_mask, in_dropout, in_qual, flagged, in_sym};
+  end
+
+  // Pointer state
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      has_base <= 1'b0;
+      ptr <= 8'd0;
+      half <= 1'b0;
+    end else if (flush) begin
+      has_base <= 1'b0;
+    end else if (accept) begin
+      has_base <= 1'b1;
+      ptr <= sym_ptr + {7'd0, sym_half};
+      half <= ~sym_half;
+    end
+  end
+
+  // Base and rotation are read only once the track has a base.
+  always @(posedge clk) begin
+    if (start & ~flush) begin
+      base <= start_base;
+    end
+    if (accept & ~flush) begin
+      rot <= sym_rot + {4'd0, sym_half};
+    end
+  end
+
+  // Events
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_accept <= 1'b0;
+      ev_start <= 1'b0;
+      ev_first_base <= 1'b0;
+      ev_head_advance <= 1'b0;
+      ev_head_gen <= 1'b0;
+      ev_erased <= 1'b0;
+      ev_drop <= 1'b0;
+    end else begin
+      ev_accept <= accept;
+      ev_start <= start;
+      ev_first_base <= start & ~has_base & ~head_valid;
+      ev_head_advance <= start & has_base & (base == head_base);
+      ev_head_gen <= head_gen;
+      ev_erased <= accept & flagged;
+      ev_drop <= accept & ~hold_free;
+    end
+  end
+
+endmodule
