@@ -1,0 +1,143 @@
+// Reformulated inversionless Berlekamp-Massey with erasures (RiBM)
+//
+// The 21-entry array holds x^-r (S(x) L(x) + x^20 L(x)) for the locator L of
+// iteration r, and a second array the same for the correction polynomial.
+// The first e iterations multiply both by an erasure factor (1 + X x) from
+// rsd_eraloc, which leaves them as RiBM would start on the Forney syndromes,
+// and the other iterations are plain RiBM steps with k starting at 0. After
+// 10 iterations Lambda sits in entries 10 to 20 and Omega^h in entries 0 to 9.
+
+module rsd_bm (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         scan_en,
+
+  input  wire         era_load,
+  input  wire [79:0]  era_synd,
+  input  wire         era_step,
+  input  wire [7:0]   era_locator,
+  input  wire [6:0]   era_nerase,
+  input  wire [3:0]   era_used,
+  input  wire         era_over,
+  input  wire         era_ranked,
+
+  output wire         bm_finish,
+  output wire [87:0]  bm_lambda,
+  output wire [79:0]  bm_omega,
+  output reg  [6:0]   bm_nerase,
+  output reg  [3:0]   bm_used,
+  output reg          bm_over,
+  output reg          bm_ranked
+);
+
+  localparam integer SIZE = 21;
+
+  // Iteration control
+  reg       iterating;
+  reg [3:0] iteration;
+
+  // The results are in the array from the cycle after the last iteration
+  assign bm_finish = iterating && iteration == 4'd9;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      iterating <= 1'b0;
+    else if (era_load)
+      iterating <= 1'b1;
+    else if (iteration == 4'd9)
+      iterating <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (era_load)
+      iteration <= 4'd0;
+    else if (iterating)
+      iteration <= iteration + 4'd1;
+  end
+
+  // Codeword status, carried to the Chien search
+  wire info_clk;
+
+  rsd_clock_gate u_info_gate (
+    .clk       (clk),
+    .enable    (era_load),
+    .scan_en   (scan_en),
+    .gated_clk (info_clk)
+  );
+
+  always @(posedge info_clk) begin
+    bm_nerase <= era_nerase;
+    bm_used <= era_used;
+    bm_over <= era_over;
+    bm_ranked <= era_ranked;
+  end
+
+  // Processing elements
+  reg  [8*SIZE-1:0] delta;
+  reg  [8*SIZE-1:0] theta;
+  reg  [7:0]        gamma;
+  reg  signed [4:0] bm_k;
+
+  wire [7:0]          discrepancy = delta[7:0];
+  wire [7:0]          multiplier = era_step ? era_locator : discrepancy;
+  wire [8*SIZE-1:0]   delta_above = {8'h00, delta[8*SIZE-1:8]};
+  wire [8*SIZE-1:0]   delta_next;
+  wire                swap = !era_step && discrepancy != 8'h00 && !bm_k[4];
+
+  genvar i;
+  generate
+    for (i = 0; i < SIZE; i = i + 1) begin : g_element
+      wire [7:0] scaled_above;
+      wire [7:0] scaled_theta;
+
+      rsd_gf_mul u_gamma_product (
+        .a       (gamma),
+        .b       (delta_above[8*i +: 8]),
+        .product (scaled_above)
+      );
+
+      rsd_gf_mul u_theta_product (
+        .a       (multiplier),
+        .b       (theta[8*i +: 8]),
+        .product (scaled_theta)
+      );
+
+      assign delta_next[8*i +: 8] = scaled_above ^ scaled_theta;
+    end
+  endgenerate
+
+  // Array load and update
+  wire array_clk;
+
+  rsd_clock_gate u_array_gate (
+    .clk       (clk),
+    .enable    (era_load | iterating),
+    .scan_en   (scan_en),
+    .gated_clk (array_clk)
+  );
+
+  always @(posedge array_clk) begin
+    if (era_load) begin
+      delta <= {8'h01, 80'd0, era_synd};
+      theta <= {8'h01, 80'd0, era_synd};
+      gamma <= 8'h01;
+      bm_k <= 5'sd0;
+    end else begin
+      delta <= delta_next;
+      if (era_step)
+        theta <= delta_next;
+      else if (swap)
+        theta <= delta_above;
+      if (swap) begin
+        gamma <= discrepancy;
+        bm_k <= -bm_k - 5'sd1;
+      end else if (!era_step) begin
+        bm_k <= bm_k + 5'sd1;
+      end
+    end
+  end
+
+  assign bm_omega = delta[79:0];
+  assign bm_lambda = delta[8*SIZE-1:80];
+
+endmodule

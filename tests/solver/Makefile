@@ -1,0 +1,51 @@
+# Solver unit test: rsd_eraloc, rsd_bm and rsd_chien against solver_model.py
+#
+#   make -C tests/solver            all widths
+#   make -C tests/solver WIDTHS=8   one width
+
+ROOT := $(abspath ../..)
+BUILD := $(ROOT)/build/solver
+WIDTHS ?= 4 5 6 8 12 16
+SEED ?= 1
+SCALE ?= 40
+PYTHON ?= python3
+VERILATOR ?= verilator
+
+RTL := $(addprefix $(ROOT)/rtl/,rsd_eraloc.v rsd_bm.v rsd_chien.v rsd_gf_mul.v rsd_gf_inv.v rsd_gf_scale.v)
+CLOCK_GATE := $(ROOT)/rtl/rsd_clock_gate.v $(CURDIR)/slgcp_stand_in.v
+CASES := $(BUILD)/cases_$(SEED).txt
+
+# Solver interval at each width
+interval = $(if $(filter 4,$(1)),16,$(if $(filter 5,$(1)),13,12))
+
+.PHONY: test gf FORCE
+
+test: gf $(addprefix width-,$(WIDTHS))
+
+$(CASES): make_cases.py solver_model.py
+	mkdir -p $(BUILD)
+	$(PYTHON) make_cases.py --seed $(SEED) --scale $(SCALE) --out $@
+
+$(BUILD)/w%/Vsolver_top: $(RTL) $(CLOCK_GATE) solver_top.v solver_harness.cpp
+	$(VERILATOR) --cc --exe --build -O2 -j 4 -Wno-fatal -Wno-lint -Wno-style \
+		--top-module solver_top -GCHIEN_W=$* -I$(ROOT)/rtl \
+		--Mdir $(BUILD)/w$* -o Vsolver_top \
+		$(RTL) $(CLOCK_GATE) solver_top.v solver_harness.cpp > $(BUILD)/w$*.build.log 2>&1 \
+		|| { tail -30 $(BUILD)/w$*.build.log; exit 1; }
+
+width-%: $(BUILD)/w%/Vsolver_top $(CASES) FORCE
+	@echo "CHIEN_W $*, codewords back to back"
+	$(BUILD)/w$*/Vsolver_top $(CASES) --interval $(call interval,$*) --seed $(SEED)
+	@echo "CHIEN_W $*, random gaps and a reset in mid-traffic"
+	$(BUILD)/w$*/Vsolver_top $(CASES) --interval $(call interval,$*) --jitter 5 --reset-at 1000 --seed $(SEED)
+
+# Exhaustive check of the multiplier and the inverse
+$(BUILD)/gf/Vgf_check: $(ROOT)/rtl/rsd_gf_mul.v $(ROOT)/rtl/rsd_gf_inv.v gf_check.v gf_check.cpp
+	$(VERILATOR) --cc --exe --build -O2 -Wno-fatal -Wno-lint -Wno-style --top-module gf_check \
+		--Mdir $(BUILD)/gf -o Vgf_check $^ > $(BUILD)/gf.build.log 2>&1 || { tail -30 $(BUILD)/gf.build.log; exit 1; }
+
+gf: $(BUILD)/gf/Vgf_check
+	$(BUILD)/gf/Vgf_check
+FORCE:
+
+.SECONDARY:
