@@ -243,13 +243,19 @@ symbols) would keep the eight quality-2 erasures and fail.
 
 Let e be the number of flagged positions. In the base revision, when e ≤ 10
 every flagged position is an erasure, and when e > 10 the codeword is
-uncorrectable. The erasure locator Γ(x) is the product of (1 + X x) over the
-erasures. One shared reformulated inversionless Berlekamp-Massey algorithm runs
-10 iterations on the syndromes and Γ and gives the errata locator Λ(x) and the
-high-order evaluator Ω^h(x). The Chien search evaluates Λ at X^-1 for every
-position in order, ``CHIEN_W`` positions a cycle, and one Forney unit per
-position gives the error value e = X^-10 · Ω^h(X^-1) / Λ'(X^-1). With Λ' taken
-as the odd-term sum, the factor is X^-11.
+uncorrectable. ``rsd_eraloc`` turns the class vector into a 64-bit erasure mask
+in its 2-cycle selection stage and hands the erasure locators to ``rsd_bm`` one
+a cycle. One shared inversionless Berlekamp-Massey unit then runs 10
+iterations. Its first e iterations multiply the locator by (1 + X x) for each
+erasure, which builds the erasure locator Γ(x) in place, and the remaining
+10 − e are ordinary reformulated (RiBM) steps on the syndromes. It gives the
+errata locator Λ(x) and the high-order evaluator Ω^h(x). We build Γ inside
+the BM unit rather than in a separate stage at two factors a cycle, because
+that saves the 5-cycle locator stage and about 40 GF multipliers. The Chien
+search evaluates Λ at X^-1 for every position in order, ``CHIEN_W`` positions
+a cycle, and one Forney unit per position gives the error value
+e = X^-10 · Ω^h(X^-1) / Λ'(X^-1). With Λ' taken as the odd-term sum, the
+factor is X^-11.
 
 The decoder is a bounded-distance decoder. A codeword is corrected when a
 codeword c exists such that 2ν + e ≤ 10, where ν counts the unflagged
@@ -283,42 +289,95 @@ Latency
 -------
 
 The latency counts edges of ``clk`` from the edge that samples a codeword's
-completing symbol to the edge at which word 0 is at the output pins. It is the
-same for every codeword and at most 48.
+completing symbol (E0) to the edge at which word 0 is at the output pins. It
+is the same for every codeword that completes while the solver is free, and at
+most 48.
+
+The plan counted 44 cycles at ``CHIEN_W`` = 8. The RTL takes 18 + SOLVE_LAT +
+2 cycles, where SOLVE_LAT is the solver's delay from the syndromes to its first
+block of error values. We build with ``CHIEN_W`` = 6 (section Size), which
+gives SOLVE_LAT = 20 and a latency of 40 cycles, 8 under the limit.
 
 .. list-table::
    :header-rows: 1
 
    * - stage
+     - edges
      - cycles
-   * - input flops, policy, hold register
+   * - input flops, policy, pointer update, hold register
+     - E0 to E1
      - 1
-   * - 4-track write rotation (worst wait 3), write flops, SRAM write
-     - 5
-   * - release, parity wait
-     - 1
-   * - pass 1: read address, 4 reads on even cycles, capture at the bank,
-       transfer east, rotate and accumulate
-     - 11
-   * - syndromes and class vector final
-     - 1
-   * - erasure selection (ranking in the final revision)
+   * - pointer copy in slot control, release decision, release
+       (``RELEASE_DELAY`` = 4, R advances at E4)
+     - E1 to E4
+     - 3
+   * - hand-over with the parity wait, read of word 0 issued
+     - E4 to E6
      - 2
-   * - erasure locator, two factors a cycle
-     - 5
-   * - Berlekamp-Massey load, 10 iterations, unload
-     - 12
-   * - Chien for positions 0 to 15 and the Forney pipeline
-     - 4
+   * - pass 1: read-address flop, SRAM reads at E8, E10, E12 and E14, capture
+       at the bank, transfer east, rotate and accumulate
+     - E6 to E17
+     - 11
+   * - syndromes and class vector final (``synd_valid`` at E18)
+     - E17 to E18
+     - 1
+   * - erasure selection
+     - E18 to E20
+     - 2
+   * - Berlekamp-Massey: load, erasure factors and RiBM steps, 10 iterations
+     - E20 to E31
+     - 11
+   * - Chien search (positions 0 to 15 in three steps of 6), the Forney
+       pipeline, and the wait for the last block's turn
+     - E31 to E38
+     - 7
    * - correction and output flops
+     - E38 to E40
      - 2
    * - total
-     - 44
+     -
+     - 40
 
-This is the planned count at ``CHIEN_W`` = 8. It leaves 4 spare cycles for
-register stages on the long spans, and any that are spent go into both
-revisions. The RTL's own count is given in the section Latency as built once
-the RTL is integrated.
+The write path runs alongside the release. The completing symbol waits at
+most 3 cycles for its bank, so its SRAM write lands at E6 at the latest,
+before the first read at E7 (padded codewords) or E8. The solver's stages add
+up to SOLVE_LAT, which the solver's timing header gives for each width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CHIEN_W``
+     - 4
+     - 5
+     - 6
+     - 8
+     - 12
+     - 16
+   * - SOLVE_LAT
+     - 25
+     - 22
+     - 20
+     - 17
+     - 17
+     - 16
+   * - latency
+     - 45
+     - 42
+     - 40
+     - 37
+     - 37
+     - 36
+   * - solver interval
+     - 16
+     - 13
+     - 12
+     - 12
+     - 12
+     - 12
+
+At ``CHIEN_W`` = 4 the interval equals the input's peak rate, so a backlog
+never drains, and at 5 it drains at one codeword every 208 cycles. Only widths
+from 6 up keep the recovery time of the section Solver schedule.
 
 Clocks, resets and test
 -----------------------

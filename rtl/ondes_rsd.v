@@ -1,7 +1,7 @@
 // Ondes-RSD, 32-track errors-and-erasures Reed-Solomon read-path decoder
 
 module ondes_rsd #(
-  parameter integer CHIEN_W = 8
+  parameter integer CHIEN_W = 6
 ) (
   // West: tracks
   input  wire [255:0] trk_sym,
