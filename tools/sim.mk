@@ -1,0 +1,73 @@
+# Simulator commands for the testbench (Verilator and Poppy), from the project root
+
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+PYTHON ?= python3
+THREADS ?= 4
+REVISION ?= base
+
+SIM_DIR := build/bench
+SRAM_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SRAM_MODELS := $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+	$(SRAM_MODEL_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+BENCH_FILES := tb/sg13g2_slgcp_1.v tb/ondes_rsd_tb.sv
+BENCH_TOP := ondes_rsd_tb
+CLK_PERIOD_NS := 7.518
+
+BENCH_RUNS := workload skew rate decode stall datasets registers reset_core reset_fabric ranking
+BENCH_CASES := tests/cases/decode.hex tests/cases/ranking.hex
+
+VERILATOR ?= verilator
+POPPY ?= poppy
+VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	--top-module $(BENCH_TOP) -Irtl +define+FUNCTIONAL \
+	--build-jobs $(THREADS) -Mdir $(SIM_DIR)/verilator
+BENCH_EXE := $(SIM_DIR)/verilator/V$(BENCH_TOP)
+
+.PHONY: bench bench-build bench-run bench-poppy bench-cases model-selftest
+
+model-selftest:
+	$(PYTHON) model/rsd_model.py --selftest
+
+bench-cases:
+	$(PYTHON) tests/cases/gen_cases.py
+
+$(BENCH_EXE): $(RTL_FILES) $(wildcard rtl/*.vh) $(BENCH_FILES) tools/sim.mk
+	mkdir -p $(SIM_DIR)
+	$(VERILATOR) $(VERILATOR_FLAGS) $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+		> $(SIM_DIR)/verilator.log 2>&1 || { tail -40 $(SIM_DIR)/verilator.log; exit 1; }
+
+bench-build: $(BENCH_EXE)
+
+# Each run's log ends in BENCH PASS or BENCH FAIL; the summary lists every run.
+bench: $(BENCH_EXE) $(BENCH_CASES)
+	@mkdir -p $(SIM_DIR)/logs
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+		start=$$(date +%s.%N); \
+		$(BENCH_EXE) +test=$$run +revision=$(REVISION) +period_ns=$(CLK_PERIOD_NS) \
+			> $(SIM_DIR)/logs/$$run.log 2>&1; \
+		end=$$(date +%s.%N); \
+		verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_DIR)/logs/$$run.log | tail -1); \
+		printf '%-14s %-12s %6.2f s\n' $$run "$$verdict" $$(echo "$$end - $$start" | bc); \
+		grep -h '^FIGURE' $(SIM_DIR)/logs/$$run.log | sed 's/^/    /'; \
+		test "$$verdict" = "BENCH PASS" || failed=1; \
+	done; \
+	exit $$failed
+
+bench-run: $(BENCH_EXE) $(BENCH_CASES)
+	$(BENCH_EXE) +test=$(RUN) +revision=$(REVISION) +period_ns=$(CLK_PERIOD_NS)
+
+bench-poppy: $(BENCH_CASES)
+	@mkdir -p $(SIM_DIR)/poppy
+	@printf '%s\n' +incdir+rtl +define+FUNCTIONAL $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+		> $(SIM_DIR)/poppy/files.f
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+		$(POPPY) sim -f $(SIM_DIR)/poppy/files.f --top $(BENCH_TOP) --seed 1 \
+			+test=$$run +revision=$(REVISION) +period_ns=$(CLK_PERIOD_NS) \
+			> $(SIM_DIR)/poppy/$$run.log 2>&1; \
+		verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_DIR)/poppy/$$run.log | tail -1); \
+		printf '%-14s %s\n' $$run "$$verdict"; \
+		test "$$verdict" = "BENCH PASS" || failed=1; \
+	done; \
+	exit $$failed
