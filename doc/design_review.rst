@@ -1,0 +1,193 @@
+Ondes-RSD design review
+=======================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who worked concrete cases through it. Each finding below was checked
+against the plan, which now carries the fix, and each names the test or run
+that covers it. No requirement was eased. A second set of cases, found later
+by reading the plan against the requirements, follows in its own table.
+
+Bench runs are named by their plusargs (for example ``test=workload``) and are
+described in the verification plan. Layout runs are recorded in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - One lap bit aliases every 128 codewords, so a stopped track returns
+       stale symbols without a flag on alternate laps. Three dead tracks then
+       make those codewords uncorrectable instead of 6 erasures each.
+     - Absent tracks (masked, released by the skew rule, pending after reset)
+       are erasures with value 0 in both passes. Late writes are dropped and
+       counted. A 2-bit lap catches a symbol lost alone.
+     - ``test=stall`` (track stopped for more than 128 codewords, then
+       masked); gate simulation from random start states
+   * - R2
+     - serious
+     - A solver interval of 16 cycles equals the peak input rate, so the 47
+       slots released after a stall never drain and every later codeword is
+       about 790 cycles late.
+     - Solver interval of 12 cycles, so a backlog drains at one codeword every
+       48 cycles. The specification gives the recovery time (2,256 cycles).
+     - ``test=stall`` measures the recovery
+   * - R3
+     - serious
+     - A reset of one domain alone breaks the toggle parity of the AHB
+       handshake, so the core replays the last access and the first access
+       after the reset ends gets OKAY with stale data.
+     - Each reset clears both sides' handshake flops through synchronized
+       cross-resets. The bridge answers ERROR until both domains are out of
+       reset and the toggles agree.
+     - ``test=reset_core`` and ``test=reset_fabric``, each with an access in
+       the first cycle after the reset ends
+   * - R4
+     - serious
+     - Final revision with the erasure limit at 10: 12 dropout flags, ranking
+       keeps 10 and leaves 2 wrong symbols, and the codeword is miscorrected
+       with ``out_uncorr`` at 0 because no check symbol is left.
+     - ``ERASE_LIMIT`` resets to 8 (range 0 to 10). The hazard at 9 and 10 is
+       stated in the specification.
+     - ``test=ranking`` with ``revision=final``
+   * - R5
+     - serious
+     - A bank map that ignores the codeword number sends all 32 tracks to one
+       bank under a linear skew of one codeword per track.
+     - Bank = (p − 2n) mod 16 = (2t + k) mod 16, so each bank serves four fixed
+       tracks in a 4-cycle rotation with a worst wait of 3 cycles for any skew.
+       A 16-lane rotate restores position order on the read side.
+     - ``test=skew`` (aligned, linear skew of both signs up to the limit,
+       random skew)
+   * - R6
+     - moderate
+     - An erasure list of the first 10 positions without their class stops
+       the final revision from keeping a masked track's symbols behind 10
+       low-quality flags, and would change ``rsd_syndrome``.
+     - ``rsd_syndrome`` hands a class for every position to ``rsd_eraloc``,
+       so the final revision changes ``rsd_eraloc`` alone.
+     - ``test=ranking`` with ``revision=final``; the final patch touches only
+       ``rsd_eraloc``
+   * - R7
+     - serious
+     - Pass 1 of one codeword and pass 2 of the previous one met on port B at
+       some track rates.
+     - Pass 1 reads on even cycles and pass 2 on odd cycles. A codeword ready
+       on an odd cycle waits one cycle, and the output pads the other case.
+     - ``test=rate`` (8, 12 and 16 cycles a symbol) with the latency
+       assertion
+   * - R8
+     - serious
+     - Releasing a slot after its last write landed made latency drift with
+       skew.
+     - Release at a fixed delay after the completing symbol is sampled.
+     - the latency assertion in every run
+   * - R9
+     - serious
+     - The error value e = Ω/Λ' is wrong for the high-order evaluator Ω^h.
+     - e = X^-10 · Ω^h(X^-1) / Λ'(X^-1), settled by the reference model.
+     - ``test=decode`` (errors and erasures at every position, and the
+       worked case); model self-test
+   * - R10
+     - moderate
+     - The latency table was short by one cycle in pass 1.
+     - Table recounted to 44 cycles at ``CHIEN_W`` = 8.
+     - ``FIGURE latency_cycles`` and the latency assertion
+   * - R11
+     - serious
+     - A full crossbar put 14,500 cells in the west strip (75% local density).
+     - The fixed map of R5 leaves 16 four-track rotations, and the strip
+       narrows to 220 µm.
+     - first placement run: west strip density and congestion
+   * - R12
+     - serious
+     - The final revision's extra logic had no room beside ``rsd_eraloc`` in
+       the east strip.
+     - ``rsd_eraloc`` and its reserve sit in the north band beside ``rsd_bm``.
+     - final-revision placement run: density around ``rsd_eraloc``
+   * - R13
+     - serious
+     - Ten roots in positions 0 to 9 need ten inverses in one block, which a
+       single pipelined inverse cannot give at a fixed latency.
+     - One Forney unit per Chien position.
+     - ``test=decode`` (10 erasures in positions 0 to 9); first synthesis
+       cell count of ``rsd_chien``
+   * - R14
+     - moderate
+     - A 32:1 arbiter with its grant crossing the die missed the period.
+     - The fixed rotation needs no request or grant across the die.
+     - placement run: timing of the track-to-bank write path
+   * - R15
+     - moderate
+     - Unit cell estimates were low.
+     - Estimates raised, and ``CHIEN_W`` set from the first synthesis.
+     - first synthesis run: cells per unit
+   * - R16
+     - minor
+     - The uncorrectable flag needs the root count up to position 63.
+     - Word 6 and the status leave after the Chien search passes position 63.
+     - ``test=decode`` and ``test=registers`` check the status on ``out_last``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - serious
+     - After reset, tracks 0 to 15 start 20 codewords before tracks 16 to 31.
+       With "absent until started" the first 20 codewords are released with
+       32 erasures each and are lost.
+     - Unmasked tracks that have not started are pending, and slots wait for
+       them. Only the skew rule or a mask makes them absent.
+     - ``test=datasets``
+   * - S2
+     - serious
+     - Final revision, five dead tracks: 10 flags, ranking keeps 8, and the
+       two stale positions count as errors, so the codeword fails where the
+       base corrects it.
+     - Ranking starts only above 10 flags. With 10 or fewer every flag is an
+       erasure.
+     - ``test=ranking`` and ``test=decode`` with ``revision=final``
+   * - S3
+     - serious
+     - A leading track that stopped and comes back at the next data set takes
+       its base from its own count or the highest count, and the data set's
+       first codewords land in the wrong slots.
+     - The next base is the track's own base plus ``DS_LEN``, never a count.
+     - ``test=datasets``
+   * - S4
+     - serious
+     - One "low quality" class with ties by position erases correct
+       quality-2 symbols ahead of wrong quality-0 symbols in the final
+       revision.
+     - A 3-bit class separates quality 0, 1 and 2 in the base already.
+     - ``test=ranking`` with ``revision=final``
+   * - S5
+     - serious
+     - A track that stops near the end of a read leaves the last codewords in
+       the buffer, because the skew rule never fires.
+     - Idle flush after ``IDLE_LIMIT`` × 16 cycles without a symbol.
+     - ``test=datasets``
+   * - S6
+     - serious
+     - Nine erasures and one error: the last iteration gives a degree-10 Λ
+       whose extra root falls on a valid position in about 22% of cases, and
+       the root count accepts a wrong codeword.
+     - Also uncorrectable when 2·(deg Λ − e) + e > 10.
+     - ``test=decode`` and ``test=ranking``; the solver's unit test
