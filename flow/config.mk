@@ -1,0 +1,69 @@
+# ORFS settings for ondes_rsd on IHP SG13G2
+# The root Makefile passes PROJECT_DIR, VARIANT and the netlist; stages pick these up.
+
+export DESIGN_NAME = ondes_rsd
+export DESIGN_NICKNAME = ondes_rsd
+export PLATFORM = ihp-sg13g2
+export NUM_CORES = 4
+
+export FLOW_DIR = $(PROJECT_DIR)/flow
+export VERILOG_FILES = $(SYNTH_NETLIST)
+export SDC_FILE = $(PROJECT_DIR)/constraints/ondes_rsd_func.sdc
+
+# The SDC again after the clock tree, and with the test controls left free in the flow
+export ONDES_SDC = $(SDC_FILE)
+export SCAN_MODE_FREE = 1
+
+# Libraries and the codeword buffer SRAM
+SRAM = RM_IHPSG13_2P_256x16_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Floorplan
+# Core 3,206 sites by 509 rows (1,538.88 x 1,924.02 um), 1.25 times as tall as wide.
+# Utilization is standard-cell area over the core less the 16 banks (920,330 um2), which
+# leaves 2,040,500 um2. Synthesis gives 708,900 um2 and the scan flops add 103,700, so
+# about 866,500 um2 are placed (42.5%), and the clock tree and hold repair take that to
+# about 899,000 (44.1%); see the runs place-base-03 and cts-base-01.
+export CORE_WIDTH = 1538.88
+export CORE_HEIGHT = 1924.02
+export CORE_X0 = 10.08
+export CORE_Y0 = 11.34
+export CORE_AREA = $(CORE_X0) $(CORE_Y0) $(shell echo "$(CORE_X0) + $(CORE_WIDTH)" | bc) $(shell echo "$(CORE_Y0) + $(CORE_HEIGHT)" | bc)
+export DIE_AREA = 0 0 $(shell echo "2 * $(CORE_X0) + $(CORE_WIDTH)" | bc) $(shell echo "2 * $(CORE_Y0) + $(CORE_HEIGHT)" | bc)
+export TARGET_UTILIZATION = 44
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 5 5
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Finishing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,111 @@
+# Codeword buffer placement: two columns of four facing bank pairs
+#
+# Bank b is written by tracks b/2 mod 8 + {0, 8, 16, 24}, so banks 2j and 2j+1 hear the
+# same four tracks and share one channel. Pair j goes to row j/2 counted from the north,
+# in column A for even j and B for odd j, because the middle of its four tracks moves south
+# by one track per j. All banks are read together, so the read side prefers no order.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+
+# Columns and rows, in um from the core origin
+set column_x {220.0 670.0}
+set channel 60.0
+set pair_gap 5.0
+set bank_master RM_IHPSG13_2P_256x16_c2_bm_bist
+
+proc snap {value grid} {
+  expr {round($value / $grid) * $grid}
+}
+
+# Banks by query, sorted by their index
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $bank_master} {
+    continue
+  }
+  if {![regexp {bank\D*(\d+)} [$inst getName] -> index]} {
+    error "bank index not found in [$inst getName]"
+  }
+  lappend banks [list $index $inst]
+}
+set banks [lsort -integer -index 0 $banks]
+if {[llength $banks] != 16} {
+  error "expected 16 banks of $bank_master, found [llength $banks]"
+}
+
+set bank_width [expr {[[[lindex $banks 0 1] getMaster] getWidth] / double($dbu)}]
+set bank_height [expr {[[[lindex $banks 0 1] getMaster] getHeight] / double($dbu)}]
+set pair_pitch [expr {2 * $bank_height + $channel + $pair_gap}]
+
+# Place and fix
+foreach entry $banks {
+  lassign $entry index inst
+  set pair [expr {$index / 2}]
+  set row_from_north [expr {$pair / 2}]
+  set level [expr {3 - $row_from_north}]
+  set x [expr {$core_x0 + [lindex $column_x [expr {$pair % 2}]]}]
+  set y [expr {$core_y0 + $level * $pair_pitch}]
+  if {$index % 2 == 0} {
+    # Lower bank mirrored so that its pins face up into the channel
+    set orient MX
+  } else {
+    set orient R0
+    set y [expr {$y + $bank_height + $channel}]
+  }
+  $inst setOrient $orient
+  $inst setLocation [expr {round([snap $x 0.005] * $dbu)}] [expr {round([snap $y 0.005] * $dbu)}]
+  # FIRM is written as FIXED in DEF
+  $inst setPlacementStatus FIRM
+  puts [format "bank %2d %-40s %-2s at %8.3f %8.3f" $index [$inst getName] $orient $x $y]
+}
+
+# Corner jogs: hard blockages in two steps beyond each bank corner, where wires turn around
+# the bank. First sizes, to be tuned on the router's congestion map.
+set jog_long 16.0
+set jog_short 8.0
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+
+proc blockage {block box core_box soft} {
+  lassign $box ax ay bx by
+  lassign $core_box cx0 cy0 cx1 cy1
+  set x0 [expr {max(min($ax, $bx), $cx0)}]
+  set x1 [expr {min(max($ax, $bx), $cx1)}]
+  set y0 [expr {max(min($ay, $by), $cy0)}]
+  set y1 [expr {min(max($ay, $by), $cy1)}]
+  if {$x1 <= $x0 || $y1 <= $y0} {
+    return
+  }
+  set created [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  if {$soft} {
+    $created setSoft
+  }
+}
+
+set long [expr {round($jog_long * $dbu)}]
+set short [expr {round($jog_short * $dbu)}]
+foreach entry $banks {
+  set box [[lindex $entry 1] getBBox]
+  foreach {x dx} [list [$box xMin] -1 [$box xMax] 1] {
+    foreach {y dy} [list [$box yMin] -1 [$box yMax] 1] {
+      blockage $block [list $x $y [expr {$x + $dx * $long}] [expr {$y + $dy * $short}]] $core_box 0
+      blockage $block [list $x $y [expr {$x + $dx * $short}] [expr {$y + $dy * $long}]] $core_box 0
+    }
+  }
+}
+
+# Channel mouths: soft blockages at both ends of every channel, so that the placer leaves
+# the entries to the wires while buffers may still go there
+set mouth [expr {round(20.0 * $dbu)}]
+foreach {lower upper} [lmap entry $banks {lindex $entry 1}] {
+  set low_box [$lower getBBox]
+  set high_box [$upper getBBox]
+  set y0 [$low_box yMax]
+  set y1 [$high_box yMin]
+  foreach x [list [$low_box xMin] [$low_box xMax]] {
+    blockage $block [list [expr {$x - $mouth}] $y0 [expr {$x + $mouth}] $y1] $core_box 1
+  }
+}
