@@ -139,6 +139,7 @@ module ondes_rsd #(
   // Slot control
   wire [1:0]   bank_phase;
   wire [7:0]   release_ptr;
+  wire [7:0]   handover_ptr;
   wire [7:0]   head_base;
   wire         head_valid;
   wire         head_gen;
@@ -160,6 +161,7 @@ module ondes_rsd #(
   wire [31:0]  trk_has_base;
   wire [255:0] trk_ptr;
   wire [31:0]  trk_half;
+  wire [31:0]  trk_base_ahead;
   wire [31:0]  trk_accept;
   wire [31:0]  trk_start;
   wire [31:0]  trk_first_base;
@@ -180,6 +182,7 @@ module ondes_rsd #(
     .trk_has_base(trk_has_base),
     .trk_ptr(trk_ptr),
     .trk_half(trk_half),
+    .trk_base_ahead(trk_base_ahead),
     .trk_accept(trk_accept),
     .trk_start(trk_start),
     .trk_first_base(trk_first_base),
@@ -189,6 +192,7 @@ module ondes_rsd #(
     .bank_drop(bank_drop),
     .bank_phase(bank_phase),
     .release_ptr(release_ptr),
+    .handover_ptr(handover_ptr),
     .head_base(head_base),
     .head_valid(head_valid),
     .head_gen(head_gen),
@@ -239,6 +243,7 @@ module ondes_rsd #(
         .cfg_ds_len(cfg_ds_len[7:0]),
         .bank_phase(bank_phase),
         .release_ptr(release_ptr),
+        .handover_ptr(handover_ptr),
         .head_base(head_base),
         .head_valid(head_valid),
         .head_gen(head_gen),
@@ -246,6 +251,7 @@ module ondes_rsd #(
         .has_base(trk_has_base[t]),
         .ptr(trk_ptr[8 * t +: 8]),
         .half(trk_half[t]),
+        .base_ahead(trk_base_ahead[t]),
         .ev_accept(trk_accept[t]),
         .ev_start(trk_start[t]),
         .ev_first_base(trk_first_base[t]),

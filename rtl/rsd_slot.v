@@ -21,6 +21,7 @@ module rsd_slot #(
   input  wire [31:0]  trk_has_base,
   input  wire [255:0] trk_ptr,
   input  wire [31:0]  trk_half,
+  input  wire [31:0]  trk_base_ahead,
   input  wire [31:0]  trk_accept,
   input  wire [31:0]  trk_start,
   input  wire [31:0]  trk_first_base,
@@ -32,6 +33,7 @@ module rsd_slot #(
   // To the tracks and bank writes
   output reg  [1:0]   bank_phase,
   output reg  [7:0]   release_ptr,
+  output reg  [7:0]   handover_ptr,
   output reg  [7:0]   head_base,
   output reg          head_valid,
   output reg          head_gen,
@@ -133,7 +135,6 @@ module rsd_slot #(
   reg         release_go;
   reg         release_skew;
   reg         release_recent;
-  reg  [7:0]  handover_ptr;
 
   wire        release_now = ~release_go & (complete | skew_due | (flush_mode & holds_any));
   wire        queue_empty = (handover_ptr == release_ptr);
@@ -179,6 +180,22 @@ module rsd_slot #(
 
   assign st_track_absent = absent;
   assign st_track_pending = ~arrival_based & ~absent;
+
+  // Returning tracks. A track that leaves the absent state at its data-set start jumps to
+  // its new base, so it is past slots it never wrote, and their old words may carry a
+  // matching lap. We keep it absent in the hand-over vector until the hand-over reaches
+  // its base. The set wins in the first cycle, while base_ahead still follows the old base.
+  reg  [31:0] returning;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      returning <= 32'd0;
+    end else if (flush_end) begin
+      returning <= 32'd0;
+    end else begin
+      returning <= (returning & trk_base_ahead) | (absent & trk_start);
+    end
+  end
 
   // Head base. A track that starts the head's data set reports an advance together with the
   // generation bit it saw. Reports of an older generation come from tracks that started a
@@ -251,7 +268,7 @@ module rsd_slot #(
   wire handover_done = history[0];
 
   wire [11:0] handover_n_next = handover_n + 12'd1;
-  wire [31:0] handover_absent = absent | cfg_track_mask;
+  wire [31:0] handover_absent = absent | returning | cfg_track_mask;
   wire [63:0] absent_doubled = {handover_absent, handover_absent} << handover_n[4:0];
   wire [31:0] handover_absent_pos = absent_doubled[63:32];
 

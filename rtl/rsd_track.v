@@ -26,6 +26,7 @@ module rsd_track #(
   // From slot control
   input  wire [1:0]  bank_phase,
   input  wire [7:0]  release_ptr,
+  input  wire [7:0]  handover_ptr,
   input  wire [7:0]  head_base,
   input  wire        head_valid,
   input  wire        head_gen,
@@ -35,6 +36,7 @@ module rsd_track #(
   output reg         has_base,
   output reg  [7:0]  ptr,
   output reg         half,
+  output reg         base_ahead,
 
   // Events
   output reg         ev_accept,
@@ -87,9 +89,11 @@ module rsd_track #(
   wire low_quality = in_qual < cfg_qual_thr;
   wire flagged = in_dropout | low_quality | cfg_mask;
 
-  // Base for a data-set start
+  // Base for a data-set start. A start in the cycle of the flush that drops the base
+  // counts as a start without a base, so it takes the release pointer after the flush.
+  wire       fresh = ~has_base | flush;
   wire [7:0] own_next_base = base + cfg_ds_len;
-  wire [7:0] start_base = has_base ? own_next_base : (head_valid ? head_base : release_ptr);
+  wire [7:0] start_base = fresh ? (head_valid ? head_base : release_ptr) : own_next_base;
 
   wire start = in_valid & in_dss;
   wire accept = start | (in_valid & has_base);
@@ -134,22 +138,33 @@ module rsd_track #(
       has_base <= 1'b0;
       ptr <= 8'd0;
       half <= 1'b0;
-    end else if (flush) begin
-      has_base <= 1'b0;
-    end else if (accept) begin
+    end else if (start | (accept & ~flush)) begin
       has_base <= 1'b1;
       ptr <= sym_ptr + {7'd0, sym_half};
       half <= ~sym_half;
+    end else if (flush) begin
+      has_base <= 1'b0;
     end
   end
 
   // Base and rotation are read only once the track has a base.
   always @(posedge clk) begin
-    if (start & ~flush) begin
+    if (start) begin
       base <= start_base;
     end
-    if (accept & ~flush) begin
+    if (accept) begin
       rot <= sym_rot + {4'd0, sym_half};
+    end
+  end
+
+  // Base still ahead of the slot being handed over
+  wire [7:0] handover_gap = handover_ptr - base;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base_ahead <= 1'b0;
+    end else begin
+      base_ahead <= has_base & handover_gap[7];
     end
   end
 
@@ -166,8 +181,8 @@ module rsd_track #(
     end else begin
       ev_accept <= accept;
       ev_start <= start;
-      ev_first_base <= start & ~has_base & ~head_valid;
-      ev_head_advance <= start & has_base & (base == head_base);
+      ev_first_base <= start & fresh & ~head_valid;
+      ev_head_advance <= start & ~fresh & (base == head_base);
       ev_head_gen <= head_gen;
       ev_erased <= accept & flagged;
       ev_drop <= accept & ~hold_free;

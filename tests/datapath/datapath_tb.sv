@@ -305,7 +305,7 @@ module datapath_tb;
     end else if (test_name == "mask") begin
       erasures_per_cw = 0;
       expected_nerase = 2;
-    end else if (test_name == "flush") begin
+    end else if (test_name == "flush" || test_name == "flush_edge") begin
       num_cw = 80;
     end else if (test_name == "clean") begin
       errors_per_cw = 0;
@@ -313,7 +313,7 @@ module datapath_tb;
     end
     prepare();
     for (int n = 0; n < num_cw; n++) expected_tag[n] = {8'(n / DS_LEN), 12'(n % DS_LEN)};
-    if (test_name == "flush") begin
+    if (test_name == "flush" || test_name == "flush_edge") begin
       for (int n = num_cw / 2; n < num_cw; n++) expected_tag[n] = {8'd1, 12'(n - num_cw / 2)};
     end
     repeat (5) @(posedge clk);
@@ -342,6 +342,19 @@ module datapath_tb;
             failures++;
           end
           for (int t = 0; t < 32; t++) start_cycle[t] = cycle + 10;
+          stream(num_cw / 2, num_cw - num_cw / 2);
+        end
+      join_none
+    end else if (test_name == "flush_edge") begin
+      ahb_write(12'h010, 32'd4);
+      fork
+        begin
+          stream(0, num_cw / 2);
+
+          // Tracks 0 to 15 start the next read in the cycle in which the flush drops the
+          // track bases, and tracks 16 to 31 follow 20 codewords later.
+          while (!dut.u_slot.flush_drained) @(negedge clk);
+          for (int t = 0; t < 32; t++) start_cycle[t] = (t < 16) ? cycle : cycle + 320;
           stream(num_cw / 2, num_cw - num_cw / 2);
         end
       join_none
