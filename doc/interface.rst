@@ -329,7 +329,9 @@ Register access timing
 
 A transfer (``hsel``, ``hready`` and ``htrans`` NONSEQ or SEQ) is taken in its
 address phase. Its data phase holds ``hreadyout`` low while the access crosses
-to the core and back, about 6 ``hclk`` cycles, and ends with ``hreadyout`` high
+to the core and back, 6 ``hclk`` cycles for a read and 7 for a write (whose
+data comes one cycle later), with up to one more for each crossing whose
+synchronizer resolves late. It ends with ``hreadyout`` high
 and ``hresp`` OKAY, with ``hrdata`` valid for a read. IDLE and BUSY transfers
 get a zero-wait OKAY. An ERROR response takes the usual two cycles:
 ``hreadyout`` low with ``hresp`` high, then both high. ``hrdata`` is 0 outside
@@ -367,9 +369,10 @@ clears that side's handshake flops.
        transfers get ERROR responses from the moment the bridge sees the core
        reset until the bridge is ready again.
    * - ``hresetn`` alone
-     - The bridge is reset, ``irq`` and every AHB output go to their idle
-       values (``hreadyout`` 1, ``hresp`` 0, ``hrdata`` 0), and decoding goes
-       on with the held configuration. An access that was in flight in the
+     - The bridge is reset and decoding goes on with the held configuration.
+       While the bridge is in reset, including the two ``hclk`` edges that its
+       synchronizer takes to release it, ``hreadyout`` is low, ``hresp`` is 0,
+       ``hrdata`` is 0 and ``irq`` is 0. An access that was in flight in the
        core completes there or is dropped, and is never replayed.
    * - both
      - both of the above
@@ -377,7 +380,16 @@ clears that side's handshake flops.
      - The bridge answers every transfer with ERROR until both domains are
        out of reset and the handshake toggles agree, which takes at most 8
        ``hclk`` cycles after the later reset ends. The first transfer after
-       that gets a normal response. An access in the first ``hclk`` cycle
-       after either reset ends therefore gets ERROR.
+       that gets a normal response. A transfer whose address phase is sampled
+       in the first ``hclk`` cycle after either reset ends therefore gets
+       ERROR. After ``hresetn`` it first waits with ``hreadyout`` low until
+       the bridge leaves its own reset.
+
+AHB-Lite asks a slave to hold ``HREADYOUT`` high in reset. We hold it low
+instead, because the bridge is still in reset for two ``hclk`` edges after
+``hresetn`` rises, and a high ``hreadyout`` there would complete a transfer
+with OKAY that the block never executed. The master is in reset too while
+``hresetn`` is low, so no transfer sees the low level but the first one after
+the release, which waits.
 
 ``test_mode`` high makes both port resets bypass their synchronizers, for scan.

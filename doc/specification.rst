@@ -72,7 +72,9 @@ codewords. Track 5 stops at codeword 500, becomes absent, and comes back at
 its next data-set start while the other tracks are at codeword 980. Track 5
 still holds base 0, so it takes 1,000 and writes the right slots. The other
 tracks take 1,000 too when they reach their own start, so the recovered track
-costs nothing.
+costs nothing beyond its own positions in codewords 500 to 999. A returning
+track stays absent for every slot below its new base, even after its start,
+because its pointer has jumped past slots that it never wrote.
 
 Track states
 ~~~~~~~~~~~~
