@@ -2,25 +2,29 @@
 """Writes the solver unit test's cases, each checked against an independent decoder.
 
 Every case holds the class vector, the syndromes and the expected status and
-error values from solver_model.solve. Before a case is written, the model's
-result must match pgz_decode, and a pattern within the decoding bound must come
-back exactly as it was injected.
+error values from solver_model.solve, and for the final revision the erase
+limit that it runs at. Before a case is written, the model's result must match
+pgz_decode on the erasures used, and a pattern within the decoding bound of
+those erasures must come back exactly as it was injected.
 """
 
 import argparse
 import random
 import sys
 
-from solver_model import PARITY, POSITIONS, pgz_decode, solve, syndromes
+from solver_model import PARITY, POSITIONS, pgz_decode, rank, solve, syndromes
 
 ERASURE_CLASSES = [3, 4, 5, 6, 7]
+LIMIT_RESET = 8
 
 
 class Cases:
-    def __init__(self, rnd):
+    def __init__(self, rnd, variant):
         self.rnd = rnd
+        self.variant = variant
         self.lines = []
         self.counts = {}
+        self.outcomes = {}
 
     def add(self, group, errors, erasures, erasure_values=None, extra_flags=()):
         """errors: positions with a nonzero error; erasures: flagged positions."""
@@ -36,21 +40,31 @@ class Cases:
         classes = [0] * POSITIONS
         for p in list(erasures) + list(extra_flags):
             classes[p] = rnd.choice(ERASURE_CLASSES)
+        return self.record(group, pattern, classes, LIMIT_RESET)
+
+    def record(self, group, pattern, classes, limit):
+        """pattern: {position: error value}; classes: the class of every position."""
         synd = syndromes(pattern)
-        result = solve(synd, classes)
+        result = solve(synd, classes, limit, self.variant)
 
         flagged = sorted(p for p in range(POSITIONS) if classes[p])
-        reference = pgz_decode(synd, flagged) if len(flagged) <= PARITY else None
+        if self.variant == "final":
+            used = result["erasures"]
+        else:
+            used = flagged if len(flagged) <= PARITY else None
+        reference = pgz_decode(synd, used) if used is not None else None
         found = None if result["uncorr"] else {p: v for p, v in enumerate(result["values"]) if v}
         if found != reference:
             sys.exit(f"model and PGZ differ in group {group}: {pattern} {flagged}")
-        if 2 * len(errors) + len(flagged) <= PARITY and found != pattern:
-            sys.exit(f"pattern within the bound not corrected in group {group}: {pattern}")
+        if used is not None:
+            unerased = [p for p in pattern if p not in used]
+            if 2 * len(unerased) + len(used) <= PARITY and found != pattern:
+                sys.exit(f"pattern within the bound not corrected in group {group}: {pattern}")
         if found is not None and result["ncorr"] != len(found):
             sys.exit(f"correction count wrong in group {group}")
 
         values = "".join(f"{v:02x}" for v in result["values"])
-        self.lines.append(" ".join([
+        fields = [
             group,
             "".join(str(c) for c in classes),
             "".join(f"{s:02x}" for s in synd),
@@ -59,13 +73,26 @@ class Cases:
             str(result["nerase"]),
             str(result["ranked"]),
             values,
-        ]))
+        ]
+        if self.variant == "final":
+            fields.append(str(limit))
+        self.lines.append(" ".join(fields))
         self.counts[group] = self.counts.get(group, 0) + 1
+
+        if result["uncorr"]:
+            outcome = "uncorrectable"
+        elif found == pattern:
+            outcome = "corrected"
+        else:
+            outcome = "miscorrected"
+        tally = self.outcomes.setdefault(group, {"corrected": 0, "uncorrectable": 0, "miscorrected": 0})
+        tally[outcome] += 1
+        result["outcome"] = outcome
         return result
 
 
-def build(rnd, scale):
-    cases = Cases(rnd)
+def build(rnd, scale, variant):
+    cases = Cases(rnd, variant)
     positions = list(range(POSITIONS))
 
     # Every (errors, erasures) pair within the bound
@@ -97,7 +124,7 @@ def build(rnd, scale):
         flagged = rnd.sample(positions, rnd.randint(PARITY + 1, POSITIONS))
         errors = rnd.sample([q for q in positions if q not in flagged], rnd.randint(0, min(3, POSITIONS - len(flagged))))
         result = cases.add("over", errors, flagged)
-        assert result["uncorr"] == 1
+        assert result["uncorr"] == 1 or cases.variant == "final"
 
     # Nine erasures and one error, which must not pass
     for _ in range(4 * scale):
@@ -120,22 +147,154 @@ def build(rnd, scale):
         cases.add("clean", [], [])
         cases.add("clean", [], rnd.sample(positions, rnd.randint(1, PARITY)), erasure_values=0)
 
+    if cases.variant == "final":
+        build_ranked(cases, rnd, scale)
+
     rnd.shuffle(cases.lines)
     return cases
+
+
+def random_value(rnd):
+    return rnd.randint(1, 255)
+
+
+def track_positions(tracks):
+    return [2 * t + k for t in tracks for k in (0, 1)]
+
+
+def expect(result, outcome, ranked, group):
+    if result["outcome"] != outcome or result["ranked"] != ranked:
+        sys.exit(f"group {group}: {result['outcome']} ranked {result['ranked']}, expected {outcome} ranked {ranked}")
+
+
+def build_ranked(cases, rnd, scale):
+    """Cases of the final revision's ranking, with the limit that each one runs at."""
+    positions = list(range(POSITIONS))
+
+    # 11 to 64 flags on correct symbols
+    for count in range(PARITY + 1, POSITIONS + 1):
+        for _ in range(max(1, scale // 4)):
+            classes = [0] * POSITIONS
+            for p in rnd.sample(positions, count):
+                classes[p] = rnd.choice(ERASURE_CLASSES)
+            result = cases.record("rank_clean", {}, classes, rnd.randint(0, PARITY))
+            expect(result, "corrected", 1, "rank_clean")
+
+    # Every limit, with wrong symbols on the kept erasures and errors up to the bound
+    for limit in range(PARITY + 1):
+        for _ in range(scale):
+            classes = [0] * POSITIONS
+            for p in rnd.sample(positions, rnd.randint(PARITY + 1, POSITIONS)):
+                classes[p] = rnd.choice(ERASURE_CLASSES)
+            _, kept, _ = rank(classes, limit)
+            pattern = {p: random_value(rnd) for p in kept if rnd.random() < 0.8}
+            others = [p for p in positions if p not in kept]
+            for p in rnd.sample(others, rnd.randint(0, (PARITY - limit) // 2)):
+                pattern[p] = random_value(rnd)
+            result = cases.record("limit_sweep", pattern, classes, limit)
+            expect(result, "corrected", 1, "limit_sweep")
+
+    # Ties: the cut-off class holds wrong symbols at its lowest positions only
+    for _ in range(2 * scale):
+        limit = rnd.randint(1, PARITY)
+        cut = rnd.choice(ERASURE_CLASSES)
+        higher = [c for c in ERASURE_CLASSES if c > cut]
+        lower = [c for c in ERASURE_CLASSES if c < cut]
+        above = rnd.randint(0, limit - 1) if higher else 0
+        below = rnd.randint(0, 12) if lower else 0
+        members = rnd.randint(max(limit - above + 1, PARITY + 1 - above - below), 24)
+        chosen = rnd.sample(positions, above + members + below)
+        classes = [0] * POSITIONS
+        for p in chosen[:above]:
+            classes[p] = rnd.choice(higher)
+        for p in chosen[above:above + members]:
+            classes[p] = cut
+        for p in chosen[above + members:]:
+            classes[p] = rnd.choice(lower)
+        tied = sorted(chosen[above:above + members])
+        pattern = {p: random_value(rnd) for p in tied[:limit - above]}
+        for p in chosen[:above]:
+            pattern[p] = random_value(rnd)
+        result = cases.record("ties", pattern, classes, limit)
+        expect(result, "corrected", 1, "ties")
+
+    # Six dropout tracks with two wrong symbols among their 12 positions, at
+    # limits 8 to 10. Only the outcome counts are kept here, because two wrong
+    # symbols left unerased are beyond the bound and can pass as a correction.
+    for limit in (8, 9, 10):
+        for _ in range(10 * scale):
+            flagged = track_positions(rnd.sample(range(32), 6))
+            classes = [0] * POSITIONS
+            for p in flagged:
+                classes[p] = 6
+            pattern = {p: random_value(rnd) for p in rnd.sample(flagged, 2)}
+            cases.record(f"dropout_12_limit_{limit}", pattern, classes, limit)
+
+    # Ten low-quality flags at 0 to 9 and a masked track at 50 and 51
+    for _ in range(scale):
+        for limit in range(PARITY + 1):
+            classes = [0] * POSITIONS
+            for p in range(10):
+                classes[p] = rnd.choice([3, 4, 5])
+            classes[50] = 7
+            classes[51] = 7
+            pattern = {50: random_value(rnd), 51: random_value(rnd)}
+            result = cases.record("masked_kept", pattern, classes, limit)
+            expect(result, "corrected", 1, "masked_kept")
+            if limit >= 2 and not {50, 51} <= set(result["erasures"]):
+                sys.exit("masked positions not kept")
+
+    # Four quality-2 tracks low with correct symbols, two quality-0 tracks high with wrong ones
+    for _ in range(scale):
+        low = track_positions(rnd.sample(range(16), 4))
+        high = track_positions(rnd.sample(range(16, 32), 2))
+        classes = [0] * POSITIONS
+        for p in low:
+            classes[p] = 3
+        for p in high:
+            classes[p] = 5
+        pattern = {p: random_value(rnd) for p in high}
+        result = cases.record("quality_order", pattern, classes, LIMIT_RESET)
+        expect(result, "corrected", 1, "quality_order")
+
+    # Five dead tracks flag exactly 10, which is not ranked at any limit
+    for _ in range(scale):
+        dead = track_positions(rnd.sample(range(32), 5))
+        classes = [0] * POSITIONS
+        for p in dead:
+            classes[p] = 7
+        pattern = {p: random_value(rnd) for p in dead if rnd.random() < 0.8}
+        result = cases.record("dead_5", pattern, classes, rnd.randint(0, PARITY))
+        expect(result, "corrected", 0, "dead_5")
+
+    # Anything: random flags, classes, symbols, errors and limit
+    for _ in range(4 * scale):
+        classes = [0] * POSITIONS
+        for p in rnd.sample(positions, rnd.randint(PARITY + 1, POSITIONS)):
+            classes[p] = rnd.choice(ERASURE_CLASSES)
+        pattern = {p: random_value(rnd) for p in positions if classes[p] and rnd.random() < 0.3}
+        for p in rnd.sample(positions, rnd.randint(0, 4)):
+            pattern[p] = random_value(rnd)
+        cases.record("rank_random", pattern, classes, rnd.randint(0, PARITY))
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--scale", type=int, default=40)
+    parser.add_argument("--variant", choices=["base", "final"], default="base")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    cases = build(random.Random(args.seed), args.scale)
+    cases = build(random.Random(args.seed), args.scale, args.variant)
     with open(args.out, "w") as out:
         out.write("\n".join(cases.lines) + "\n")
     summary = ", ".join(f"{group} {count}" for group, count in sorted(cases.counts.items()))
     print(f"{len(cases.lines)} cases ({summary})")
+    if args.variant == "final":
+        print("outcomes by group (corrected, uncorrectable, miscorrected):")
+        for group, tally in sorted(cases.outcomes.items()):
+            print(f"  {group:20s} {tally['corrected']:5d} {tally['uncorrectable']:5d} {tally['miscorrected']:5d}")
 
 
 if __name__ == "__main__":

@@ -24,6 +24,7 @@ struct Case {
   int nerase;
   int ranked;
   uint8_t values[64];
+  int limit;
 };
 
 struct Tally {
@@ -45,6 +46,7 @@ static std::vector<Case> read_cases(const char* path) {
     std::string classes, synd, values;
     Case c;
     fields >> c.group >> classes >> synd >> c.uncorr >> c.ncorr >> c.nerase >> c.ranked >> values;
+    if (!(fields >> c.limit)) c.limit = 8;
     if (classes.size() != 64 || synd.size() != 20 || values.size() != 128) {
       fprintf(stderr, "bad case line: %s\n", line.c_str());
       exit(2);
@@ -95,6 +97,7 @@ int main(int argc, char** argv) {
   context->commandArgs(argc, argv);
   auto top = std::make_unique<Vsolver_top>(context.get());
   std::mt19937 rnd(seed);
+  std::mt19937 limit_noise(seed + 1);
 
   auto tick = [&]() {
     top->clk = 0;
@@ -197,8 +200,9 @@ int main(int argc, char** argv) {
       continue;
     }
 
-    // Inputs of this cycle; the buses carry noise when synd_valid is low
+    // Inputs of this cycle; the buses and the erase limit carry noise when synd_valid is low
     bool issue = issued < cases.size() && cycle == next_issue;
+    int limit = limit_noise() % 11;
     uint32_t synd_words[3] = {rnd(), rnd(), rnd()};
     uint32_t class_words[6] = {rnd(), rnd(), rnd(), rnd(), rnd(), rnd()};
     if (issue) {
@@ -206,6 +210,7 @@ int main(int argc, char** argv) {
       for (int j = 0; j < 10; j++) set_bits(synd_words, 8 * j, 8, c.synd[j]);
       synd_words[2] &= 0xFFFF;
       for (int p = 0; p < 64; p++) set_bits(class_words, 3 * p, 3, c.classes[p]);
+      limit = c.limit;
       for (int b = 0; b < 4; b++) block_due[cycle + solve_lat + 2 * b] = {(int)issued, b};
       stat_due[cycle + stat_lat] = (int)issued;
       tally[c.group].cases++;
@@ -213,6 +218,7 @@ int main(int argc, char** argv) {
       next_issue = cycle + interval + (jitter ? (int)(rnd() % (jitter + 1)) : 0);
     }
     top->synd_valid = issue;
+    top->erase_limit = limit;
     for (int i = 0; i < 3; i++) top->synd[i] = synd_words[i];
     for (int i = 0; i < 6; i++) top->cls[i] = class_words[i];
     tick();
@@ -226,7 +232,7 @@ int main(int argc, char** argv) {
   int total = 0;
   int failed = 0;
   for (auto& entry : tally) {
-    printf("  %-11s %5d cases, %d failed\n", entry.first.c_str(), entry.second.cases, entry.second.failed);
+    printf("  %-20s %5d cases, %d failed\n", entry.first.c_str(), entry.second.cases, entry.second.failed);
     total += entry.second.cases;
     failed += entry.second.failed;
   }

@@ -58,9 +58,28 @@ def select(classes):
     return flagged, flagged[:PARITY], over
 
 
-def solve(synd, classes):
+def rank(classes, limit):
+    """Final erasure selection: beyond 10 flags, the limit's worth of the highest classes.
+
+    Ties go to the lower position. The erasures come back in position order, and
+    the RTL, which feeds them class by class, builds the same locator product.
+    Classes 1 and 2 never occur.
+    """
+    flagged = [p for p in range(POSITIONS) if classes[p] != 0]
+    if len(flagged) <= PARITY:
+        return flagged, flagged, False
+    order = sorted(flagged, key=lambda p: (-classes[p], p))
+    return flagged, sorted(order[:limit]), True
+
+
+def solve(synd, classes, limit=8, variant="base"):
     """The RTL's algorithm, step for step. Returns the error values and the status."""
-    flagged, erasures, over = select(classes)
+    if variant == "final":
+        flagged, erasures, ranked = rank(classes, limit)
+        over = False
+    else:
+        flagged, erasures, over = select(classes)
+        ranked = False
 
     # RiBM with the erasure steps first
     delta = list(synd) + [0] * (ARRAY - PARITY - 1) + [1]
@@ -111,14 +130,15 @@ def solve(synd, classes):
             values[p] = mul(num, inv(odd))
             if num != 0:
                 nonzero += 1
-    used = len(flagged) % 16
+    used = len(erasures) if variant == "final" else len(flagged) % 16
     uncorr = over or roots != degree or 2 * degree - used > PARITY
     return {
         "values": values,
         "uncorr": int(uncorr),
         "ncorr": 0 if uncorr else nonzero,
         "nerase": len(flagged),
-        "ranked": 0,
+        "ranked": int(ranked),
+        "erasures": erasures,
         "lambda": lam,
         "omega": omega,
     }
