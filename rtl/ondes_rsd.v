@@ -87,7 +87,7 @@ module ondes_rsd #(
     .hclk(hclk),
     .hresetn(hresetn),
     .clk(clk),
-    .rst_core_n(core_rst_n),
+    .rst_n(rst_n),
     .test_mode(test_mode),
     .hsel(hsel),
     .haddr(haddr),

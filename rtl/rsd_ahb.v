@@ -2,13 +2,13 @@
 // A transfer taken in its address phase is held (address, write flag, write data) while a
 // request toggle crosses into clk, where it becomes one reg_req pulse. The read data is held
 // in clk while an acknowledge toggle crosses back, and the data phase then ends with OKAY.
-// Each reset is also synchronized into the other domain and clears that side's handshake,
-// and the bridge answers ERROR until the core side reports ready, so no access is run twice.
+// Either reset clears the handshake on both sides, and the bridge answers ERROR until the
+// core side reports ready, so no access is run twice or completes without being run.
 module rsd_ahb (
   input  wire        hclk,
   input  wire        hresetn,
   input  wire        clk,
-  input  wire        rst_core_n,
+  input  wire        rst_n,
   input  wire        test_mode,
 
   input  wire        hsel,
@@ -33,8 +33,8 @@ module rsd_ahb (
 
   // Reset synchronizers
   wire bus_rst_n;
-  wire bus_core_rst_n;
-  wire core_bus_rst_n;
+  wire bus_link_rst_n;
+  wire core_link_rst_n;
 
   rsd_reset_sync u_bus_reset (
     .clk       (hclk),
@@ -43,23 +43,23 @@ module rsd_ahb (
     .rst_out_n (bus_rst_n)
   );
 
-  rsd_reset_sync u_core_reset_in_bus (
+  // The two resets are joined ahead of the synchronizers rather than after them, so that
+  // every handshake flop sees one reset net whose release is timed to its own clock.
+  wire link_rst_in_n = hresetn & rst_n;
+
+  rsd_reset_sync u_bus_link_reset (
     .clk       (hclk),
-    .rst_in_n  (rst_core_n),
+    .rst_in_n  (link_rst_in_n),
     .test_mode (test_mode),
-    .rst_out_n (bus_core_rst_n)
+    .rst_out_n (bus_link_rst_n)
   );
 
-  rsd_reset_sync u_bus_reset_in_core (
+  rsd_reset_sync u_core_link_reset (
     .clk       (clk),
-    .rst_in_n  (hresetn),
+    .rst_in_n  (link_rst_in_n),
     .test_mode (test_mode),
-    .rst_out_n (core_bus_rst_n)
+    .rst_out_n (core_link_rst_n)
   );
-
-  // Either reset clears the handshake on both sides
-  wire bus_link_rst_n = bus_rst_n & bus_core_rst_n;
-  wire core_link_rst_n = rst_core_n & core_bus_rst_n;
 
   // Handshake flops and held data
   reg        req_toggle;
@@ -73,8 +73,10 @@ module rsd_ahb (
   wire       link_up;
 
   // Fabric side
-  reg write_pending;
-  reg waiting;
+  reg       write_pending;
+  reg       waiting;
+  reg       bridge_running;
+  reg [1:0] reset_takes;
 
   rsd_sync u_ack_sync (
     .clk   (hclk),
@@ -100,26 +102,40 @@ module rsd_ahb (
   );
 
   wire toggles_agree = ack_sync == req_toggle;
-  wire take = hsel & hready & htrans[1] & hreadyout;
+  wire take = hsel & hready & htrans[1];
   wire refuse = (hsize != 3'd2) | ~link_up | ~toggles_agree;
   wire accept = take & ~refuse;
   wire first_error_cycle = ~hreadyout & hresp;
 
-  // Response
+  // Transfers sampled at the two edges that release the bridge's reset. The master may
+  // already run there, so we keep them in flops that no reset clears, and answer them with
+  // ERROR at the first edge after the release. Both flops are loaded at every edge, so they
+  // hold known values from the second edge of hclk on.
+  always @(posedge hclk) begin
+    reset_takes <= {reset_takes[0], take};
+  end
+
+  wire early_transfer = ~bridge_running & |reset_takes;
+
+  // Response, with hreadyout low for as long as the bridge is held in reset
   always @(posedge hclk or negedge bus_rst_n) begin
     if (!bus_rst_n) begin
-      hreadyout <= 1'b1;
+      hreadyout <= 1'b0;
       hresp <= 1'b0;
       hrdata <= 32'd0;
       write_pending <= 1'b0;
       waiting <= 1'b0;
+      bridge_running <= 1'b0;
     end else begin
+      bridge_running <= 1'b1;
       hrdata <= 32'd0;
       if (take) begin
         hreadyout <= 1'b0;
         hresp <= refuse;
         write_pending <= accept & hwrite;
         waiting <= accept & ~hwrite;
+      end else if (early_transfer) begin
+        hresp <= 1'b1;
       end else if (first_error_cycle) begin
         hreadyout <= 1'b1;
       end else if (write_pending | waiting) begin
@@ -138,6 +154,7 @@ module rsd_ahb (
           end
         end
       end else begin
+        hreadyout <= 1'b1;
         hresp <= 1'b0;
       end
     end

@@ -1,7 +1,7 @@
 # Unit test of the register bridge and register file, built with Verilator
 
 ROOT := $(abspath ../..)
-BUILD := $(ROOT)/build/host
+BUILD ?= $(ROOT)/build/host
 RTL := $(addprefix $(ROOT)/rtl/,rsd_sync.v rsd_reset_sync.v rsd_ahb.v rsd_regs.v)
 THREADS ?= 4
 
@@ -37,4 +37,4 @@ sim: $(BUILD)/Vhost_tb
 
 # Broken copies of the RTL, each of which the bench must fail
 bad: $(BUILD)/Vhost_tb
-	python3 bad_inputs.py
+	python3 bad_inputs.py --build $(BUILD)/bad

@@ -1,21 +1,37 @@
 #!/usr/bin/env python3
 """Runs the unit bench on broken copies of the RTL; every copy must fail."""
 
+import argparse
 import pathlib
 import shutil
 import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
-BUILD = ROOT / "build" / "host" / "bad"
 SOURCES = ["rsd_sync.v", "rsd_reset_sync.v", "rsd_ahb.v", "rsd_regs.v"]
 
-# (name, file, text, replacement)
+# (name, file, text, replacement); a list of such pairs breaks several places at once
 BREAKS = [
     ("no core reset in the bridge", "rsd_ahb.v",
-     "wire bus_link_rst_n = bus_rst_n & bus_core_rst_n;", "wire bus_link_rst_n = bus_rst_n;"),
+     "    .rst_in_n  (link_rst_in_n),\n    .test_mode (test_mode),\n    .rst_out_n (bus_link_rst_n)",
+     "    .rst_in_n  (hresetn),\n    .test_mode (test_mode),\n    .rst_out_n (bus_link_rst_n)"),
     ("no fabric reset in the core", "rsd_ahb.v",
-     "wire core_link_rst_n = rst_core_n & core_bus_rst_n;", "wire core_link_rst_n = rst_core_n;"),
+     "    .rst_in_n  (link_rst_in_n),\n    .test_mode (test_mode),\n    .rst_out_n (core_link_rst_n)",
+     "    .rst_in_n  (rst_core_n),\n    .test_mode (test_mode),\n    .rst_out_n (core_link_rst_n)"),
+    ("bridge reset as before: ready in reset, tail ignored", "rsd_ahb.v",
+     [("      hreadyout <= 1'b0;\n      hresp <= 1'b0;\n      hrdata <= 32'd0;",
+       "      hreadyout <= 1'b1;\n      hresp <= 1'b0;\n      hrdata <= 32'd0;"),
+      ("wire early_transfer = ~bridge_running & |reset_takes;", "wire early_transfer = 1'b0;"),
+      ("wire take = hsel & hready & htrans[1];", "wire take = hsel & hready & htrans[1] & hreadyout;")]),
+    ("hreadyout high in the bridge reset", "rsd_ahb.v",
+     "      hreadyout <= 1'b0;\n      hresp <= 1'b0;\n      hrdata <= 32'd0;",
+     "      hreadyout <= 1'b1;\n      hresp <= 1'b0;\n      hrdata <= 32'd0;"),
+    ("transfer in the reset tail not answered", "rsd_ahb.v",
+     "wire early_transfer = ~bridge_running & |reset_takes;", "wire early_transfer = 1'b0;"),
+    ("first release edge forgotten", "rsd_ahb.v",
+     "reset_takes <= {reset_takes[0], take};", "reset_takes <= {1'b0, take};"),
+    ("take waits for the own hreadyout", "rsd_ahb.v",
+     "wire take = hsel & hready & htrans[1];", "wire take = hsel & hready & htrans[1] & hreadyout;"),
     ("no ERROR before the link is up", "rsd_ahb.v",
      "| ~link_up | ~toggles_agree;", "| ~toggles_agree;"),
     ("hsize not checked", "rsd_ahb.v",
@@ -48,16 +64,18 @@ BREAKS = [
 ]
 
 
-def run(name, file_name, text, replacement, index):
-    work = BUILD / f"{index:02d}"
+def run(build, file_name, text, replacement, index):
+    work = build / f"{index:02d}"
     shutil.rmtree(work, ignore_errors=True)
     (work / "rtl").mkdir(parents=True)
+    changes = text if isinstance(text, list) else [(text, replacement)]
     for source in SOURCES:
         content = (ROOT / "rtl" / source).read_text()
         if source == file_name:
-            if text not in content:
-                return f"text not found in {file_name}"
-            content = content.replace(text, replacement, 1)
+            for old, new in changes:
+                if old not in content:
+                    return f"text not found in {file_name}"
+                content = content.replace(old, new, 1)
         (work / "rtl" / source).write_text(content)
     build = subprocess.run(
         ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
@@ -79,10 +97,15 @@ def run(name, file_name, text, replacement, index):
 
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", type=pathlib.Path, default=ROOT / "build" / "host" / "bad")
+    args = parser.parse_args()
     missed = 0
-    for index, (name, file_name, text, replacement) in enumerate(BREAKS):
-        verdict = run(name, file_name, text, replacement, index)
-        print(f"{name:45s} {verdict}")
+    for index, entry in enumerate(BREAKS):
+        name, file_name, text = entry[:3]
+        replacement = entry[3] if len(entry) > 3 else None
+        verdict = run(args.build, file_name, text, replacement, index)
+        print(f"{name:52s} {verdict}")
         if not verdict.startswith("caught"):
             missed += 1
     print(f"{len(BREAKS) - missed} of {len(BREAKS)} broken copies caught")

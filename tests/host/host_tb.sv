@@ -49,6 +49,17 @@ module host_tb;
   wire         hresp;
   wire         irq;
 
+  // Interconnect with one other slave, which is always ready. The bridge's hreadyout only
+  // reaches hready while the bridge owns the data phase.
+  logic bridge_phase = 1'b0;
+  wire  hready = bridge_phase ? hreadyout : 1'b1;
+  wire  bus_resp = bridge_phase ? hresp : 1'b0;
+
+  always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) bridge_phase <= 1'b0;
+    else if (hready) bridge_phase <= hsel;
+  end
+
   // Register interface
   wire        reg_req;
   wire        reg_write;
@@ -81,7 +92,7 @@ module host_tb;
     .hclk       (hclk),
     .hresetn    (hresetn),
     .clk        (clk),
-    .rst_core_n (rst_core_n),
+    .rst_n      (rst_n),
     .test_mode  (test_mode),
     .hsel       (hsel),
     .haddr      (haddr),
@@ -89,7 +100,7 @@ module host_tb;
     .hwrite     (hwrite),
     .hsize      (hsize),
     .hwdata     (hwdata),
-    .hready     (hreadyout),
+    .hready     (hready),
     .hreadyout  (hreadyout),
     .hrdata     (hrdata),
     .hresp      (hresp),
@@ -368,11 +379,33 @@ module host_tb;
     end
   end
 
+  // From hresetn until the first hclk edge after its synchronizer releases the bridge (the
+  // third after hresetn rises), every bridge output is held idle with hreadyout low.
+  int release_edges = 0;
+  int reset_cycles_checked = 0;
+
+  always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) release_edges <= 0;
+    else if (release_edges < 1000) release_edges <= release_edges + 1;
+  end
+
+  always @(negedge hclk or negedge hresetn) begin
+    #0.001;
+    if (!test_mode && (!hresetn || release_edges < 3)) begin
+      reset_cycles_checked++;
+      check(hreadyout === 1'b0 && hresp === 1'b0 && hrdata === 32'd0 && irq === 1'b0,
+            $sformatf("bridge outputs in its reset: hreadyout %b hresp %b hrdata %h irq %b", hreadyout, hresp,
+                      hrdata, irq));
+    end
+    if (hresetn && release_edges >= 3) begin
+      check(!$isunknown({hreadyout, hresp, hrdata, irq}), "bridge output unknown after its reset");
+    end
+  end
+
   // Bus master
   localparam int EXPECT_OKAY = 0;
   localparam int EXPECT_ERROR = 1;
   localparam int EXPECT_ANY = 2;
-  localparam int EXPECT_IGNORED = 3;
 
   typedef struct {
     logic [1:0]  trans;
@@ -440,10 +473,7 @@ module host_tb;
     item.done = 1'b1;
     item.error = error;
     item.rdata = data;
-    if (item.expect_resp == EXPECT_IGNORED) begin
-      check(!error && data == 32'd0 && item.waits == 0 && executed.size() == 0,
-            "transfer in the fabric reset tail not ignored");
-    end else if (item.trans[1] && !error) begin
+    if (item.trans[1] && !error) begin
       okay_count++;
       check(executed.size() == 1, $sformatf("OKAY %s of %h with %0d core accesses",
             item.write ? "write" : "read", item.addr, executed.size()));
@@ -502,8 +532,8 @@ module host_tb;
         drive_address(transfers.size());
         return;
       end
-      ready = hreadyout;
-      error = hresp;
+      ready = hready;
+      error = bus_resp;
       data = hrdata;
       if (data_index >= 0 && !ready) transfers[data_index].waits++;
       if (!(ready && !error && data_index >= 0 && transfers[data_index].trans[1] && !transfers[data_index].write)) begin
@@ -566,12 +596,14 @@ module host_tb;
     end while (!(u_ahb.bus_rst_n && u_ahb.link_up && u_ahb.toggles_agree) && edges < 100);
   endtask
 
-  // The promise holds at the real clocks; slower core clocks in stress runs take longer.
+  // The promise holds at the real clocks. With a 20 ns core clock the five core cycles of the
+  // two reset synchronizers and core_ready take longer.
   function automatic int ready_limit();
-    return clk_period < 8.0 ? 8 : 12;
+    return clk_period < 8.0 ? 8 : 14;
   endfunction
 
   int ready_core_max = 0;
+  int reset_tail_errors = 0;
   int ready_bus_max = 0;
   int ready_both_max = 0;
 
@@ -625,6 +657,8 @@ module host_tb;
     $display("write waits (hreadyout low cycles):");
     for (int k = 0; k < 32; k++) if (wait_histogram_write[k] != 0) $display("  %0d: %0d", k, wait_histogram_write[k]);
     $display("ready edges, worst: core reset %0d, fabric reset %0d, both %0d", ready_core_max, ready_bus_max, ready_both_max);
+    $display("transfers sampled in the fabric reset tail and answered with ERROR: %0d", reset_tail_errors);
+    $display("bridge reset cycles checked idle: %0d", reset_cycles_checked);
     $display("irq latency, worst: %0.3f ns", irq_latency_max);
     $display("saturations: %0d %0d %0d %0d %0d %0d %0d %0d, track %0d", saturated[0], saturated[1], saturated[2],
              saturated[3], saturated[4], saturated[5], saturated[6], saturated[7], saturated[8]);
@@ -871,6 +905,7 @@ module host_tb;
   task automatic test_bus_reset(input int round);
     int edges;
     int first;
+    int start_edge;
     int accesses_before;
     logic [31:0] mask;
     mask = $urandom;
@@ -894,7 +929,7 @@ module host_tb;
         #(1.37 + $urandom % 80);
         hresetn = 1'b0;
         #0.001;
-        check(hreadyout == 1'b1 && hresp == 1'b0 && hrdata == 32'd0 && irq == 1'b0,
+        check(hreadyout == 1'b0 && hresp == 1'b0 && hrdata == 32'd0 && irq == 1'b0,
               "bridge outputs not idle in the fabric reset");
       end
     join
@@ -913,21 +948,31 @@ module host_tb;
     end
     event_percent = 0;
 
-    // Release just after an edge. The transfers sampled at the next two edges meet the bridge
-    // still in its own reset, and the third gets ERROR.
+    // Release just after an edge, with a write sampled at edge 1, 2, 3 or 4 after the release.
+    // At edges 1 and 2 the bridge is still in its own reset, so the write waits and then gets
+    // ERROR, and at 3 and 4 the link is still down. The read behind it may run.
     @(posedge hclk);
     #1;
-    first = transfers.size();
-    add(1'b0, 12'h004, 32'd0, EXPECT_IGNORED);
-    add(1'b1, 12'h004, 32'd0, EXPECT_IGNORED);
-    add(1'b0, 12'h004, 32'd0, EXPECT_ERROR);
     hresetn = 1'b1;
+    start_edge = round % 4 + 1;
     fork
-      run_transfers(first);
       measure_ready(edges);
+      begin
+        repeat (start_edge - 1) @(posedge hclk);
+        #1;
+        first = transfers.size();
+        add(1'b1, 12'h004, 32'd0, EXPECT_ERROR);
+        add(1'b0, 12'h004, 32'd0, EXPECT_ANY);
+        run_transfers(first);
+      end
     join
-    check(core_accesses == accesses_before, "core access in the reset tail");
-    check(transfers[first + 2].done, "transfers after the fabric reset");
+    check(core_accesses - accesses_before == (transfers[first + 1].error ? 0 : 1), "core access in the reset tail");
+    check(transfers[first].done && transfers[first].error, "write in the reset tail not answered with ERROR");
+    check(transfers[first].waits == (start_edge <= 2 ? 4 - start_edge : 1),
+          $sformatf("write sampled at edge %0d after the fabric reset waited %0d cycles", start_edge,
+                    transfers[first].waits));
+    reset_tail_errors++;
+    check(transfers[first + 1].done, "transfers after the fabric reset");
     if (edges > ready_bus_max) ready_bus_max = edges;
     check(edges <= ready_limit(), $sformatf("ready %0d hclk edges after the fabric reset", edges));
 
@@ -987,16 +1032,16 @@ module host_tb;
     #1;
     hresetn = 1'b0;
     #0.1;
-    check(!u_ahb.bus_rst_n && !u_ahb.core_bus_rst_n, "fabric reset not at once in test mode");
+    check(!u_ahb.bus_rst_n && !u_ahb.bus_link_rst_n && !u_ahb.core_link_rst_n, "fabric reset not at once in test mode");
     hresetn = 1'b1;
     #0.1;
-    check(u_ahb.bus_rst_n && u_ahb.core_bus_rst_n, "fabric reset release not at once in test mode");
+    check(u_ahb.bus_rst_n && u_ahb.bus_link_rst_n && u_ahb.core_link_rst_n, "fabric reset release not at once in test mode");
     rst_n = 1'b0;
     #0.1;
-    check(!rst_core_n && !u_ahb.bus_core_rst_n, "core reset not at once in test mode");
+    check(!rst_core_n && !u_ahb.bus_link_rst_n && !u_ahb.core_link_rst_n, "core reset not at once in test mode");
     rst_n = 1'b1;
     #0.1;
-    check(rst_core_n && u_ahb.bus_core_rst_n, "core reset release not at once in test mode");
+    check(rst_core_n && u_ahb.bus_link_rst_n && u_ahb.core_link_rst_n, "core reset release not at once in test mode");
     measure_ready(edges);
     read_reg(12'h000, value);
     check(value == 32'h52534431, "ID in test mode");
