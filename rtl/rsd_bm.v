@@ -6,6 +6,8 @@
 // rsd_eraloc, which leaves them as RiBM would start on the Forney syndromes,
 // and the other iterations are plain RiBM steps with k starting at 0. After
 // 10 iterations Lambda sits in entries 10 to 20 and Omega^h in entries 0 to 9.
+// From the cycle after bm_finish, bm_over also flags a Lambda whose degree
+// differs from the register length.
 
 module rsd_bm (
   input  wire         clk,
@@ -26,7 +28,7 @@ module rsd_bm (
   output wire [79:0]  bm_omega,
   output reg  [6:0]   bm_nerase,
   output reg  [3:0]   bm_used,
-  output reg          bm_over,
+  output wire         bm_over,
   output reg          bm_ranked
 );
 
@@ -65,10 +67,12 @@ module rsd_bm (
     .gated_clk (info_clk)
   );
 
+  reg over_held;
+
   always @(posedge info_clk) begin
     bm_nerase <= era_nerase;
     bm_used <= era_used;
-    bm_over <= era_over;
+    over_held <= era_over;
     bm_ranked <= era_ranked;
   end
 
@@ -139,5 +143,26 @@ module rsd_bm (
 
   assign bm_omega = delta[79:0];
   assign bm_lambda = delta[8*SIZE-1:80];
+
+  // Length check
+  reg [3:0] lambda_degree;
+
+  always @* begin : find_degree
+    integer power;
+    lambda_degree = 4'd0;
+    for (power = 1; power <= 10; power = power + 1)
+      if (|bm_lambda[8*power +: 8])
+        lambda_degree = power[3:0];
+  end
+
+  // After e erasure steps and 10 - e RiBM steps the register length is
+  // (10 + e - k) / 2. A pattern beyond the bound can cancel the top
+  // coefficients of Lambda, whose roots then still match its lower degree
+  // (8 erasures and 2 errors can end with Lambda = Gamma), so we flag the
+  // codeword here.
+  wire [6:0] length_twice = 7'd10 + {3'd0, bm_used} - {{2{bm_k[4]}}, bm_k};
+  wire       length_fail = {2'b00, lambda_degree, 1'b0} != length_twice;
+
+  assign bm_over = over_held | length_fail;
 
 endmodule

@@ -17,6 +17,36 @@ from solver_model import PARITY, POSITIONS, pgz_decode, rank, solve, syndromes
 ERASURE_CLASSES = [3, 4, 5, 6, 7]
 LIMIT_RESET = 8
 
+# Codewords beyond the bound whose Lambda ends below the register length, with
+# as many roots as its degree: class vector, error value of every position and
+# erase limit. The base revision takes them with the unkept flags cleared.
+DEGREE_GAP = [
+    ("0000000000600000600050000000000000000000050000000606000500700000",
+     "c100a90000cc000000000d00000081007e000000eb0000000000000000000000000000000089000000de000000007d5b006f001a000000ec0000ef0000000000", 8),
+    ("0000300000400000000400003006000000000004000000400000000000000007",
+     "fc000000e00000000000e90000000000000000f9000000d2b30000000000000000000000000000a30000000000000000f400d400000000000000000000000047", 8),
+    ("0500060000043000050044600000000000000000000003003460700500006000",
+     "002b0000009700000000004b9f000000009200009e266600000000000000000000000000000000000000000000980000008d0000120000000000000025000000", 8),
+    ("0000500070007637050406060030077050074000300506373060700000370000",
+     "0000000000000000000000000082000000001300000000c400000000000000000000000000000000b400000000d400270000000000000000000000af00000000", 8),
+    ("0050063006554005060405030300630006000704005034007000000670030000",
+     "000046000000c1000025fe2dc60000000031001177780000008200003400000000cd0000004b004000000000212600002d0000c7000000b90700004300000000", 8),
+    ("6667565645650367774475677555735433750755573667555534677535540046",
+     "fd0a07838a0200894c4500000019008045b0e8f50500f0670060005a598727007081f10623afe035003a3ce90064003c47e697c5fd9e000024c6907200924074", 8),
+    ("7633454747353736744466663745753667366533435567377374436376435636",
+     "b98b9917950526400099ce92d300cb9e3ee5261c00009a04f4da94bfad3500f400ae0605fc0068590000a900cf0063fc96b8bd87545de9000086b56229009e28", 8),
+    ("0054057400533346305340406037604603046047303055055507504700000603",
+     "00005b00009936a766001e991d846e00e400e100dc0000008600007c0000a0000033000038008ef6b600990000610041b75c003cdb0bf23c00000000004800f3", 8),
+    ("6600000000660000000000006600000000000000660000000000006600000066",
+     "000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000ab500000000000000000", 8),
+    ("0000006600000000000066006600006600660000000066000000000000000000",
+     "000000000000000000000000000000000000000000000000000000000000000000000c000000000000000000c800000000000000000000000000000000000000", 8),
+    ("0404704004060600750033055400706406004006476704063300000004603000",
+     "00000000a800f2000000000000d80000eb000000b30000420000000000008200000000000000000000000000002c00008f000000000000000000000000000000", 6),
+    ("3700040000004060065000000550000000000000000003400030000740000003",
+     "0000000000000000000000000000000000ce0000000000000000fa00000000000000000000000000000000000047440000000000000000000000000000000000", 6),
+]
+
 
 class Cases:
     def __init__(self, rnd, variant):
@@ -150,8 +180,52 @@ def build(rnd, scale, variant):
     if cases.variant == "final":
         build_ranked(cases, rnd, scale)
 
+    # Last, so that the groups above draw the same cases as before it came in
+    build_degree_gap(cases, rnd, scale)
+
     rnd.shuffle(cases.lines)
     return cases
+
+
+def build_degree_gap(cases, rnd, scale):
+    """Beyond the bound with Lambda short of the register length, which only the length check catches."""
+    for class_text, error_text, limit in DEGREE_GAP:
+        classes = [int(c) for c in class_text]
+        pattern = {p: int(error_text[2 * p:2 * p + 2], 16) for p in range(POSITIONS)}
+        pattern = {p: v for p, v in pattern.items() if v}
+        _, kept, _ = rank(classes, limit)
+        reduced = [classes[p] if p in kept else 0 for p in range(POSITIONS)]
+        variants = [(reduced, LIMIT_RESET)]
+        if cases.variant == "final" and reduced != classes:
+            variants.append((classes, limit))
+        for vector, run_limit in variants:
+            result = cases.record("degree_gap", pattern, vector, run_limit)
+            expect_gap(result)
+
+    # New ones each seed, from the mixes where they are most common (about 1 draw in 200)
+    mixes = [(8, 2), (8, 3)]
+    found = 0
+    while found < max(4, scale // 8):
+        erasures, errors = rnd.choice(mixes)
+        chosen = rnd.sample(range(POSITIONS), erasures + errors)
+        pattern = {p: random_value(rnd) for p in chosen}
+        classes = [0] * POSITIONS
+        for p in chosen[errors:]:
+            classes[p] = rnd.choice(ERASURE_CLASSES)
+        result = solve(syndromes(pattern), classes, LIMIT_RESET, cases.variant)
+        if result["length_fail"] and passes_without_length_check(result):
+            result = cases.record("degree_gap", pattern, classes, LIMIT_RESET)
+            expect_gap(result)
+            found += 1
+
+
+def passes_without_length_check(result):
+    return result["roots"] == result["degree"] and 2 * result["degree"] - len(result["erasures"]) <= PARITY
+
+
+def expect_gap(result):
+    if not (result["uncorr"] and result["length_fail"] and passes_without_length_check(result)):
+        sys.exit("group degree_gap: a case does not depend on the length check")
 
 
 def random_value(rnd):

@@ -130,8 +130,11 @@ def solve(synd, classes, limit=8, variant="base"):
             values[p] = mul(num, inv(odd))
             if num != 0:
                 nonzero += 1
+    # The erasures plus the RiBM steps give the register length (PARITY + used - k) / 2,
+    # and a locator of any other degree is a Berlekamp-Massey failure.
     used = len(erasures) if variant == "final" else len(flagged) % 16
-    uncorr = over or roots != degree or 2 * degree - used > PARITY
+    length_fail = 2 * degree + k != PARITY + used
+    uncorr = over or length_fail or roots != degree or 2 * degree - used > PARITY
     return {
         "values": values,
         "uncorr": int(uncorr),
@@ -139,6 +142,9 @@ def solve(synd, classes, limit=8, variant="base"):
         "nerase": len(flagged),
         "ranked": int(ranked),
         "erasures": erasures,
+        "degree": degree,
+        "roots": roots,
+        "length_fail": length_fail,
         "lambda": lam,
         "omega": omega,
     }
