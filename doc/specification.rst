@@ -264,8 +264,12 @@ codeword c exists such that 2ν + e ≤ 10, where ν counts the unflagged
 positions in which c differs from the received word. Such a c is unique,
 because the minimum distance is 11. Otherwise ``out_uncorr`` is set. The
 hardware sets ``out_uncorr`` when the number of roots found among positions 0
-to 63 differs from the degree of Λ, or when 2·(deg Λ − e) + e > 10. The second
-test matters. With 9 erasures and one error, the last iteration gives a Λ of
+to 63 differs from the degree of Λ, when the degree of Λ differs from the
+Berlekamp-Massey register length L (in this RiBM, when 2·deg Λ + k ≠ 10 + e,
+with k the final step counter), or when 2·(deg Λ − e) + e > 10. The length
+test catches locators whose top coefficients cancel beyond the bound, for
+example 8 erasures and 2 errors where Λ ends equal to Γ with its 8 roots. The
+last test matters too. With 9 erasures and one error, the last iteration gives a Λ of
 degree 10 whose extra root lies at an effectively random locator, and in about
 55 of 255 cases it falls on an unerased position. The root count then matches
 and the codeword would be miscorrected.
