@@ -289,7 +289,36 @@ them). ``ERASE_LIMIT`` resets to 8 and may be set from 0 to 10.
 
 At ``ERASE_LIMIT`` 9 or 10 a ranked codeword has one or no check symbol left,
 so a wrong symbol among the flagged ones left unerased can pass uncorrected and
-unflagged. At 8 the two spare check symbols correct one such error.
+unflagged. At 8 the two spare check symbols correct one such error, but two
+wrong symbols left unerased put the codeword beyond the bound (2·2 + 8 = 12),
+and it is then sometimes decoded to another codeword that does lie within the
+bound. No decoder can tell that case apart. The solver's unit test measured it
+on codewords with 12 dropout flags of which two are wrong symbols:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ERASE_LIMIT``
+     - corrected
+     - uncorrectable
+     - wrong and unflagged
+     - codewords
+   * - 8
+     - 90.6%
+     - 7.3%
+     - 2.1%
+     - 20,000
+   * - 9
+     - 55.8%
+     - 44.1%
+     - 0.1%
+     - 1,000
+   * - 10
+     - 69.0%
+     - 0%
+     - 31.0%
+     - 1,000
+
 
 Latency
 -------
