@@ -57,7 +57,10 @@ First review
        with ``out_uncorr`` at 0 because no check symbol is left.
      - ``ERASE_LIMIT`` resets to 8 (range 0 to 10). The hazard at 9 and 10 is
        stated in the specification.
-     - ``test=ranking`` with ``revision=final``
+     - ``test=ranking`` with ``revision=final``; the solver unit test
+       measures the rest (specification, section Final revision): at limit 8,
+       2.1% of codewords with two wrong symbols left unerased decode to
+       another codeword within the bound, which no test can flag
    * - R5
      - serious
      - A bank map that ignores the codeword number sends all 32 tracks to one
@@ -191,3 +194,58 @@ Second review
        the root count accepts a wrong codeword.
      - Also uncorrectable when 2·(deg Λ − e) + e > 10.
      - ``test=decode`` and ``test=ranking``; the solver's unit test
+
+Found during design
+-------------------
+
+These faults were found while the RTL was written and tested, by the unit
+tests, by the testbench or by reasoning about the rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - D1
+     - serious
+     - Beyond the bound, the top coefficients of Λ can cancel. With 8
+       erasures and 2 errors Λ ends equal to Γ, its 8 roots match its degree,
+       and a wrong result was reported corrected (0.4% of such codewords).
+     - Also uncorrectable when deg Λ differs from the BM register length.
+     - solver unit test, group ``degree_gap``
+   * - D2
+     - serious
+     - A track that returns from absent at its next data-set start jumps its
+       pointer past slots it never wrote, and counted as present for them.
+     - It stays absent for every slot below its new base.
+     - ``test=datasets``; datapath smoke test
+   * - D3
+     - moderate
+     - A data-set start in the cycle in which the idle flush drops the track
+       bases was lost.
+     - The start wins and takes the release pointer left by the flush.
+     - datapath smoke test ``flush_edge``
+   * - D4
+     - moderate
+     - After ``hresetn`` the bridge stayed in its own synchronized reset for
+       two edges with ``hreadyout`` high, so a transfer there completed as an
+       OKAY that never ran.
+     - ``hreadyout`` low through the bridge's reset window, then ERROR.
+     - ``test=reset_fabric``; host unit test
+   * - D5
+     - minor, open
+     - A track that starts during the drain of an idle flush, before its last
+       slot, takes the old head base and loses it at the end of the flush.
+     - none yet; the window is up to 12 cycles for each flushed slot
+     - not covered
+   * - D6
+     - minor, open
+     - A data-set start in the same cycle as a skew or flush release clears
+       the absent bit that the release was about to set for that slot, so only
+       the lap check guards the track's old word in it.
+     - none yet
+     - not covered
