@@ -33,10 +33,13 @@ not model cycle timing beyond the order of events.
   at every changed position by both the X^-10 form and the X^-11 odd-sum form;
 * 300 codewords beyond capacity against the exhaustive search where it is
   small, and 100 codewords with 9 erasures and one error, none corrected;
-* the ranking examples of the specification, and seven front-end scenarios
+* the ranking examples of the specification, and eight front-end scenarios
   (aligned, late half, late half beyond the skew limit, a stalled track, the
-  same track masked later, a returning leading track, and a stop that the
-  idle flush releases).
+  same track masked later, a returning leading track, the start of the
+  ``datasets`` run at IDLE_LIMIT 4 and 8, and a stop that the idle flush
+  releases). At IDLE_LIMIT 4 that start is flushed, with codewords 0 to 9
+  released and 31 tracks absent (absent vector ``ffffffdf``), and at 8 every
+  codeword of it decodes.
 
 The worked case of the review builds a random codeword, adds the four values
 below and flags positions 16 and 17. The model prints this table, and the
@@ -110,9 +113,17 @@ Output monitor
   Every word is checked for data, tag, ``out_first`` on word 0,
   ``out_last`` on word 6, zero status on words 0 to 5, zero bytes 6 and 7 of
   word 6, and order (the next codeword must be the oldest one still
-  expected, so a lost or repeated codeword fails). Every ``out_*`` port must
-  be 0 while ``out_valid`` is low. Data of an uncorrectable codeword is not
-  checked.
+  expected, so a lost or repeated codeword fails). Expected codewords are
+  kept in release order, which is codeword order within a stream and not
+  the order in which they are first driven, because a leading track can
+  start the next data set before the others finish the current one. Every
+  ``out_*`` port must be 0 while ``out_valid`` is low, and none may be
+  unknown once the reset has acted, which only the four-state simulator can
+  see. Data of an uncorrectable codeword is not checked. For a codeword
+  that a burst has hit (run ``registers``) the data must be exact, but
+  ``out_nerase`` and ``out_ncorr`` may each exceed the prediction by up to
+  two for every track that burst in it, since we cannot tell which symbols
+  were dropped.
 
 Latency monitor
   The latency of a codeword is the number of ``clk`` edges from the edge that
@@ -128,10 +139,29 @@ Latency monitor
 AHB master
   One process drives the bus and the runs post requests to it. It checks the
   two-cycle ERROR response, zero-wait OKAY for IDLE and BUSY, ``hreadyout``
-  high and ``hresp`` low between transfers, ``hrdata`` zero outside a read's
-  last data cycle, and ``irq`` low during the fabric reset. A request can
-  release a reset at the ``hclk`` edge that starts its address phase, which
-  is how the first-cycle accesses after a reset are made.
+  high and ``hresp`` low between transfers, and ``hrdata`` zero outside a
+  read's last data cycle. A request can release a reset at the ``hclk`` edge
+  that starts its address phase, which is how the first-cycle accesses after
+  a reset are made.
+
+  The bench models two buses. Alone on the bus, ``hready`` is the bridge's
+  own ``hreadyout``. On a shared bus, ``hready`` comes from the slave that
+  owns the data phase and is high when no slave does, as after a reset. The
+  ``reset_fabric`` run uses the shared bus for the fabric reset alone and
+  the single-slave bus for both resets together.
+
+  The bridge counts as in reset while ``hresetn`` is low and for the first
+  two ``hclk`` edges after it rises. In that window ``hreadyout``, ``hresp``,
+  ``hrdata`` and ``irq`` must all be 0, and ``hreadyout`` must be high again
+  by the fourth edge. A transfer posted in the first cycle after the release
+  is taken at once on the shared bus and must then wait in its data phase.
+  Alone on the bus its address phase is held while ``hready`` is low, which
+  only this window may cause, and the bridge may then take it and answer in
+  the data phase, or answer ERROR while the address is still held, in which
+  case the master cancels to IDLE in the first ERROR cycle as AHB-Lite
+  allows. Either way the transfer must get exactly one response, and it must
+  be ERROR. A transfer that is in its data phase when ``hresetn`` falls is
+  abandoned, because the master is reset with the bridge.
 
 Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog of
 1 ms of simulated time. The counters read back at the end of a run must match
@@ -180,12 +210,19 @@ Runs
        cycles.
      - R1, R2
    * - ``datasets``
-     - DS_LEN 100, IDLE_LIMIT 4. Track 5 starts first, tracks 0 to 15 16
+     - DS_LEN 100, IDLE_LIMIT 8. Track 5 starts first, tracks 0 to 15 16
        codewords later and tracks 16 to 31 another 20 codewords later. Track 5
        stops at codeword 10, is made absent by the skew rule and returns at
-       its next data-set start (codeword 100), with no codeword lost. Track 3
-       stops 4 codewords before the end, and the idle flush releases the last
-       4 with it absent. A new read then starts with the next data-set number.
+       its next data-set start (codeword 100), with no codeword lost. It stays
+       absent for codewords 85 to 99 of data set 0, which are released after
+       its return, because its pointer has jumped past them. Track 3 stops 4
+       codewords before the end, and the idle flush releases the last 4 with
+       it absent. A new read then starts with the next data-set number.
+
+       Track 5 is the only active track for about 104 cycles between its
+       last symbol and the start of tracks 0 to 15. IDLE_LIMIT must therefore
+       be at least 7 (112 cycles), or the flush rightly releases codewords 0
+       to 9 with 31 tracks absent and the run no longer tests the start.
      - cases 1, 3, 5
    * - ``registers``
      - Reset value, field width, clamps and read-only behaviour of every
@@ -194,9 +231,19 @@ Runs
        cycles a symbol: saturation of a 32-bit and a 16-bit counter, an
        uncorrectable codeword with ``irq``, W1C (writing 0 leaves the bit),
        a count loaded while counting, a stalled track that later sends six
-       late symbols (``DROP_COUNT`` 6, ``SKEW_COUNT`` 1), a mask written in the
-       middle of codeword 130, ``QUAL_THR`` raised between the two symbols of
-       codeword 140, and an idle flush. Every ``TRK_ERASED`` is checked.
+       late symbols (``SKEW_COUNT`` 1), a burst from every other track (four
+       symbols on consecutive cycles, four tracks in each pair of codewords
+       from 104 to 119), a mask written in the middle of codeword 130,
+       ``QUAL_THR`` raised between the two symbols of codeword 140, and an
+       idle flush. Every ``TRK_ERASED`` is checked.
+
+       A burst loses 2 or 3 symbols depending on the phase of the bank
+       rotation, and every track of a rotation group (t div 8) loses the same
+       number, because the bursts start on edges that are multiples of 4.
+       With track 7 missing from group 0 the 31 bursts lose
+       7·f0 + 8·(f1 + f2 + f3) symbols, so ``DROP_COUNT`` minus the 6 late
+       symbols fixes f0 by its value mod 8, and a single track that fails to
+       count its drops shows.
      - R16
    * - ``reset_core``
      - ``rst_n`` alone in mid-traffic, after a write, so the handshake toggles
@@ -207,9 +254,16 @@ Runs
      - R3
    * - ``reset_fabric``
      - ``hresetn`` alone during the data phase of a write, with decoding going
-       on: AHB outputs and ``irq`` idle in reset, ERROR in the first ``hclk``
-       cycle after it, the write completed or dropped but never replayed,
-       the configuration held, no codeword lost. Then both resets together.
+       on: ``hreadyout`` low and the other AHB outputs and ``irq`` at 0 in
+       reset. A write posted in the first ``hclk`` cycle after it waits, gets
+       ERROR and changes nothing. The next write follows at once and must
+       either get ERROR and change nothing or get OKAY and take effect. The
+       interrupted write is completed or dropped but never replayed, the
+       configuration is held and no codeword is lost. Then both resets
+       together, with a read in the first cycle after them, and a fabric
+       reset in ``test_mode``, which bypasses the synchronizer, so
+       ``hreadyout`` must be high two ``hclk`` edges after ``hresetn``
+       rises.
      - R3
    * - ``ranking``
      - The generator's ``ranking.hex`` in three sections: QUAL_THR 3 with
@@ -322,8 +376,8 @@ allows it.
 Running
 -------
 
-The simulator commands are in ``tools/sim.mk``, which the project Makefile
-includes.
+The simulator commands are in ``tools/sim.mk`` and run from the project
+root.
 
 .. list-table::
    :header-rows: 1
@@ -340,49 +394,137 @@ includes.
      - one run
    * - ``make -f tools/sim.mk bench-poppy``
      - every run in the four-state simulator
-   * - ``REVISION=final``
-     - any of the above for the final revision
+   * - ``make -f tools/sim.mk bench-final``
+     - applies the final revision's patch to a copy of ``rtl/`` in
+       ``build/final/rtl`` and runs every run with ``+revision=final``
+   * - ``REVISION=final RTL_DIR=DIR``
+     - any of the above for the final revision, on the RTL in ``DIR``
+   * - ``SIM_DIR=DIR``
+     - puts the build and the logs in ``DIR`` (default ``build/bench``)
 
-All ten runs take about 14 seconds together in Verilator on the base RTL at
-``CHIEN_W`` = 8.
+The final revision's run list is the base list with ``+revision=final``
+added to every entry. All ten runs take about 12 seconds together in
+Verilator.
 
 Results
 -------
 
-On the base RTL the workload gives ``FIGURE cycles_per_codeword`` 16.00 and
-``FIGURE latency_cycles`` 40, the same for every codeword checked, and the
-stall run recovers in 2,275 cycles. Eight of the ten runs pass in both
-simulators. Two fail and stay in the set until the RTL is fixed:
+All ten runs pass in both simulators on the base RTL, and on the final RTL
+(``eco/apply_final.sh``) with ``+revision=final``. On the final RTL the
+``ranking`` run sees 12 ranked and 2 uncorrectable codewords, ``decode``
+4 ranked and 10 uncorrectable, and ``registers`` 1 ranked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - figure
+     - base
+     - final
+   * - ``FIGURE cycles_per_codeword`` (workload)
+     - 16.00
+     - 16.00
+   * - ``FIGURE latency_cycles``, the same for every codeword checked
+     - 40
+     - 40
+   * - ``FIGURE recovery_cycles`` (stall, against 2,256)
+     - 2,275
+     - 2,275
+   * - ``DROP_COUNT`` at the end of ``registers`` (6 late, 70 in bursts)
+     - 76
+     - 76
+   * - first transfer after ``hresetn`` on the shared bus: cycles with
+       ``hreadyout`` low in its data phase, ERROR included
+     - 3
+     - 3
+   * - first transfer after both resets, alone on the bus: cycles before it
+       is taken, then the two-cycle ERROR
+     - 3
+     - 3
+
+With all ten runs the base RTL reaches 99.6% of its lines (896 of 900) and
+99.7% of its branches (386 of 387). The mutant draw of the sign-off command
+is caught 27 times in 30 over all modules and 18 times in 20 in control
+logic. The survivors and the uncovered branch are listed under Not covered.
+
+The final expectations fail on the base RTL as they should: ``ranking``,
+``decode`` and ``registers`` with ``+revision=final`` report codewords with
+more than 10 flags as uncorrectable and unranked.
+
+Two runs failed earlier and were fixed as follows.
 
 .. list-table::
    :header-rows: 1
    :widths: 15 85
 
    * - run
-     - first wrong output
+     - failure and fix
    * - ``datasets``
-     - codeword 0 leaves with 62 flagged positions and ``out_uncorr`` 1 just
-       after tracks 0 to 15 deliver it, while tracks 16 to 31 are still
-       pending. It must wait for them and decode clean.
+     - Codewords 0 to 9 left with 62 flagged positions. The bench had set
+       IDLE_LIMIT 4, and the idle flush rightly fired while track 5 was the
+       only active track. The run now uses IDLE_LIMIT 8, and the bench keeps
+       its expected codewords in release order.
    * - ``reset_fabric``
-     - an access in the first ``hclk`` cycle after ``hresetn`` rises gets a
-       zero-wait OKAY instead of ERROR (also after both resets together).
-
-The final revision's runs wait for its RTL.
+     - A transfer in the first ``hclk`` cycle after ``hresetn`` rose got a
+       zero-wait OKAY that the block never executed. The interface now holds
+       ``hreadyout`` low in the bridge's reset, and the run fails on the old
+       behaviour (hreadyout high in reset, OKAY where ERROR is required).
 
 Not covered
 -----------
 
-* A symbol dropped for breaking the track spacing. Whether it is dropped
-  depends on the phase of the bank rotation, which is not visible at the
-  ports, so the lap check on a symbol lost alone is not exercised.
+One branch of the bridge is never reached. As far as its condition shows,
+it is the arm taken when a transfer accepted while the bridge was in reset
+finds the handshake already up once the bridge leaves reset. Either reset clears the handshake on both
+sides, so after any reset that a port can cause the handshake is still down
+at that time, and the transfer gets ERROR through the other arm.
+
+Five drawn mutants survive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - why no run catches it
+   * - ``rsd_syndrome``: bit 0 of a low-quality position's class stuck at 0
+     - The base revision uses a class only to tell whether a position is
+       flagged, and the mutant never turns a flagged position into class 0.
+       Only ranking reads the class value. With the same change made by
+       hand in a copy of the final RTL, the ``ranking`` run with
+       ``+revision=final`` fails with 66 errors.
+   * - ``rsd_slot``: ``~absent[t]`` inverted in the leading-track logic
+     - We found no case in the specification that tells the two apart. A
+       returning track that leads the release pointer by ``SKEW_LIMIT`` does
+       fire the skew rule in both the model and the RTL (a trial of
+       ``datasets`` with ``SKEW_LIMIT`` 30), but the bench cannot plan the
+       absences that follow, so no run has it.
+   * - ``rsd_reset_sync``: the first stage of the bus reset synchronizer
+       never reset
+     - The bridge then leaves reset one ``hclk`` edge earlier. The interface
+       fixes the two edges in which ``hreadyout`` must be low and bounds
+       the ready time, and both the RTL and the mutant meet both.
+   * - ``rsd_slot``: hand-over forced in the write of the release queue
+     - Most likely the queue entry at the write pointer is then rewritten
+       in every cycle, but only becomes valid at a hand-over, so no output
+       changes.
+   * - ``rsd_slot``: read enable without reset
+     - Most likely it can only keep a read going for one cycle after a core
+       reset in the middle of a read, and nothing after the reset uses that
+       data.
+
+Other gaps:
+
 * A mask cleared in the middle of a codeword, whose zero-forcing the
   specification leaves open, and ``ERASE_LIMIT`` 0 and 9.
 * ``CHIEN_W`` other than the RTL's default, because the bench may not
   override parameters.
-* Power-up contents of the banks. The bench sees zeroed memories, and gate
-  simulation's random starts cover the rest.
+* Power-up contents of the banks. Verilator sees zeroed memories and the
+  four-state simulator unknown ones, so the bench never lets a dropped
+  symbol leave a word that was not written in the run. Gate simulation's
+  random starts cover the rest.
 * The exact cycle in which a counter write meets an event. The bench only
   bounds the loaded value by the outputs seen around the access.
-* Scan shift and ``test_mode``, which have their own simulation.
+* Scan shift, and ``test_mode`` beyond the fabric reset bypass. They have
+  their own simulation.
 * Data set numbers past 255 and pointer wrap beyond two laps in one run.

@@ -819,6 +819,25 @@ def selftest_front_end(rng):
     check(all(r["absent"] == 0 for r in front.released[60:]), "returning track is back")
     check(all(r["uncorr"] == 0 for r in front.released), "returning track: decoding")
 
+    # three-group start with the leading track stopping early: it is alone for about
+    # 104 cycles, which an IDLE_LIMIT of 4 (64 cycles) takes for the end of the read
+    starts = [[(v, 0, 3) for v in random_codeword(rng)] for _ in range(60)]
+    offsets = {t: (0 if t == 5 else 16 * 16 if t < 16 else 36 * 16) for t in range(TRACKS)}
+    events = [ev for ev in stream_events(starts, offsets=offsets) if not (ev[1] == 5 and ev[0] >= 10 + 2 * 10 * 8)]
+    registers = Registers()
+    registers.idle_limit = 4
+    front = run(events, registers)
+    check(front.idle_count == 1, "short idle limit: %d flushes" % front.idle_count)
+    check([r["reason"] for r in front.released[:10]] == ["flush"] * 10, "short idle limit flushes the start")
+    check(front.released[0]["absent"] == 0xFFFFFFDF, "short idle limit: absent %08x" % front.released[0]["absent"])
+    registers = Registers()
+    registers.idle_limit = 8
+    front = run(events, registers)
+    check(front.idle_count == 0 and front.skew_count == 1, "three-group start: flush or skew count")
+    check(all(r["absent"] == 0 and r["nerase"] == 0 for r in front.released[:10]), "three-group start waits")
+    check(front.released[10]["reason"] == "skew" and front.released[10]["absent"] == 1 << 5, "leading track stops")
+    check(all(r["uncorr"] == 0 for r in front.released), "three-group start decodes")
+
     # idle flush releases the last codewords when a track stops near the end of a read
     registers = Registers()
     registers.idle_limit = 4

@@ -74,8 +74,19 @@ module ondes_rsd_tb;
   logic [7:0] scan_in = '0;
   wire [7:0] scan_out;
 
-  // One slave on the bus, so the slave's own ready is the bus ready
-  assign hready = hreadyout;
+  // Bus ready. Alone on the bus the slave's own ready is the bus ready. On a shared
+  // bus the ready comes from the slave that owns the data phase, and with none (after
+  // a reset, or after a transfer to another slave) it is high.
+  bit bus_shared = 1'b0;
+  bit data_phase_ours = 1'b0;
+
+  always @(posedge hclk or negedge hresetn)
+    if (!hresetn)
+      data_phase_ours <= 1'b0;
+    else if (hready)
+      data_phase_ours <= hsel;
+
+  assign hready = (bus_shared && !data_phase_ours) ? 1'b1 : hreadyout;
 
   ondes_rsd dut (
     .trk_sym(trk_sym), .trk_valid(trk_valid), .trk_dropout(trk_dropout),
@@ -126,10 +137,11 @@ module ondes_rsd_tb;
 
   // Failure reporting
   int errors = 0;
+  int error_lines = 12;
 
   function automatic void fail(string message);
     errors++;
-    if (errors <= 12)
+    if (errors <= error_lines)
       $display("ERROR t=%0t cycle=%0d: %s", $time, cycle, message);
   endfunction
 
@@ -337,8 +349,14 @@ module ondes_rsd_tb;
       arrival_flag[g][q] = 1'b0;
       taken[q] = absent_plan(track_at(q, n), g);
     end
-    if (stream_expect)
-      expected_queue.push_back(g);
+    // Slots are released in codeword order, which need not be the order in which
+    // codewords are first driven: a leading track can start the next data set early.
+    if (stream_expect) begin
+      int at = expected_queue.size();
+      while (at > 0 && expected_queue[at - 1] > g)
+        at--;
+      expected_queue.insert(at, g);
+    end
 
     if (vector_mode) begin
       int at = vec_base + 256 * (g - stream_g0);
@@ -388,9 +406,18 @@ module ondes_rsd_tb;
   int quality_change_g = -1;
   int clean_from_g = NEVER;
 
+  // A burst sends four symbols of a track on consecutive cycles from an edge that is
+  // a multiple of 4, which breaks the track spacing. How many are dropped depends on
+  // the phase of the bank rotation, which every track of a group t div 8 shares.
+  // Which ones are dropped is not known, so burst codewords are clean and only their
+  // decoding is exact.
+  localparam int BURST_LENGTH = 4;
+  int burst_first [TRACKS];
+  int loose_extra [MAXG];
+
   function automatic void special_codeword(int g);
     int n = codeword_of(g);
-    if (g >= clean_from_g) begin
+    if (g >= clean_from_g || loose_extra[g] > 0) begin
       for (int q = 0; q < position_count; q++) begin
         rx_mem[g][q] = cw_mem[g][q];
         ctl_mem[g][q] = 3'b110;
@@ -419,6 +446,7 @@ module ondes_rsd_tb;
   bit exp_uncorr;
   bit exp_ranked;
   bit exp_check_data;
+  bit exp_loose;
 
   function automatic void expect_codeword(int g);
     int n = codeword_of(g);
@@ -430,6 +458,7 @@ module ondes_rsd_tb;
     int kept = 0;
     bit keep [N];
 
+    exp_loose = loose_extra[g] > 0;
     if (from_vector[g]) begin
       int at = vector_at[g] + (final_rev ? 186 : 128);
       for (int i = 0; i < data_count; i++)
@@ -515,6 +544,11 @@ module ondes_rsd_tb;
       return;
     end
     next_edge[t] = start_edge[t][r] + m * period[t][r];
+    if (burst_first[t] >= 0 && r == 0 && m >= burst_first[t] && m < burst_first[t] + BURST_LENGTH) begin
+      int burst_edge = start_edge[t][r] + burst_first[t] * period[t][r];
+      burst_edge += (4 - burst_edge % 4) % 4;
+      next_edge[t] = burst_edge + (m - burst_first[t]);
+    end
   endfunction
 
   function automatic bit all_done();
@@ -691,6 +725,9 @@ module ondes_rsd_tb;
     if (!rst_n) begin
       monitor_reset();
     end
+    if (checks_on && $isunknown({out_valid, out_first, out_last, out_data, out_tag, out_ncorr,
+                                 out_nerase, out_uncorr, out_ranked}))
+      fail("unknown value on the output port");
     if (!checks_on) begin
     end else if (!out_valid) begin
       if (out_first || out_last || out_data != 0 || out_tag != 0 || out_ncorr != 0 ||
@@ -786,7 +823,13 @@ module ondes_rsd_tb;
     if (word_index == 6) begin
       if (out_data[63:48] != 0)
         fail("word 6 bytes 6 and 7 not zero");
-      if (out_nerase != exp_nerase || out_uncorr != exp_uncorr || out_ranked != exp_ranked ||
+      if (exp_loose) begin
+        // each dropped symbol reads as an erasure or an error
+        if (out_nerase < exp_nerase || out_nerase > exp_nerase + loose_extra[g] ||
+            out_ncorr > exp_ncorr + loose_extra[g] || out_uncorr != exp_uncorr || out_ranked != exp_ranked)
+          fail($sformatf("status of data set %0d n %0d after a burst: ncorr %0d nerase %0d uncorr %0d ranked %0d",
+                         tag_set, codeword_of(g), out_ncorr, out_nerase, out_uncorr, out_ranked));
+      end else if (out_nerase != exp_nerase || out_uncorr != exp_uncorr || out_ranked != exp_ranked ||
           (out_ncorr != exp_ncorr))
         fail($sformatf("status of data set %0d n %0d: ncorr %0d nerase %0d uncorr %0d ranked %0d, expected %0d %0d %0d %0d",
                        tag_set, codeword_of(g), out_ncorr, out_nerase, out_uncorr, out_ranked,
@@ -827,6 +870,29 @@ module ondes_rsd_tb;
   bit rsp_error;
   int ahb_waits;
   bit saw_error_first;
+  bit rsp_aborted;
+  bit early_error;
+  int address_waits;
+
+  // Rising hclk edges since hresetn last rose. The bridge is in reset while hresetn
+  // is low and for the first two edges after it rises, and its ready flop may need
+  // two more edges before it shows high.
+  int fabric_edges = 1000;
+
+  always @(posedge hclk or negedge hresetn)
+    if (!hresetn)
+      fabric_edges <= 0;
+    else if (fabric_edges < 1000)
+      fabric_edges <= fabric_edges + 1;
+
+  // In test_mode the reset bypasses the synchronizer, so only the ready flop remains.
+  function automatic bit bridge_in_reset();
+    return !hresetn || (fabric_edges < 2 && !test_mode);
+  endfunction
+
+  function automatic bit bridge_settling();
+    return bridge_in_reset() || fabric_edges < (test_mode ? 2 : 4);
+  endfunction
 
   initial begin : ahb_master
     forever begin
@@ -837,14 +903,36 @@ module ondes_rsd_tb;
           rst_n = 1'b1;
         if (req_release[1])
           hresetn = 1'b1;
-        if (hreadyout !== 1'b1)
-          fail("hreadyout low before an address phase");
         hsel = 1'b1;
         haddr = req_address;
         htrans = req_htrans;
         hwrite = req_write;
         hsize = req_size;
-        @(negedge hclk);
+
+        // The address phase is held until hready is high. Only the bridge's own
+        // reset may stretch it, which is how the first transfer after hresetn waits.
+        // A bridge that took the transfer in that window may answer ERROR while
+        // hready is still low, and the master then cancels to IDLE as AHB allows.
+        address_waits = 0;
+        early_error = 1'b0;
+        while (hready !== 1'b1) begin
+          if (hresp === 1'b1 && address_waits > 0 && !bridge_in_reset()) begin
+            early_error = 1'b1;
+            break;
+          end
+          if (!bridge_settling())
+            fail($sformatf("hready low before the address phase at %03h", req_address));
+          if (hresp !== 1'b0 || hrdata !== 32'h0)
+            fail($sformatf("hresp or hrdata active before the address phase at %03h was taken", req_address));
+          address_waits++;
+          if (address_waits > 8) begin
+            fail($sformatf("address phase at %03h never taken", req_address));
+            break;
+          end
+          @(negedge hclk);
+        end
+        if (!early_error)
+          @(negedge hclk);
         hsel = 1'b0;
         htrans = 2'b00;
         haddr = rnd() & 12'hFFF;
@@ -852,14 +940,27 @@ module ondes_rsd_tb;
         hwdata = req_write ? req_data : rnd();
         rsp_data = '0;
         rsp_error = 1'b0;
+        rsp_aborted = 1'b0;
         ahb_waits = 0;
-        saw_error_first = 1'b0;
-        if (req_htrans[1] == 1'b0) begin
+        saw_error_first = early_error;
+        if (early_error) begin
+          @(negedge hclk);
+          if (hreadyout !== 1'b1 || hresp !== 1'b1)
+            fail($sformatf("ERROR response at %03h without its second cycle", req_address));
+          if (hrdata != 0)
+            fail($sformatf("hrdata %08h with an ERROR response", hrdata));
+          rsp_error = 1'b1;
+        end else if (req_htrans[1] == 1'b0) begin
           if (hreadyout !== 1'b1 || hresp !== 1'b0)
             fail($sformatf("htrans %0d did not get a zero-wait OKAY", req_htrans));
         end else begin
           forever begin
-            if (hreadyout === 1'b1) begin
+            // the master is reset with the bridge, so the transfer is abandoned
+            if (!hresetn) begin
+              rsp_aborted = 1'b1;
+              break;
+            end
+            if (hready === 1'b1) begin
               rsp_data = hrdata;
               rsp_error = hresp;
               if (hresp && !saw_error_first)
@@ -938,10 +1039,13 @@ module ondes_rsd_tb;
       fail($sformatf("%s (%03h) reads %08h, expected %08h", name, address, rsp_data, value));
   endtask
 
-  task automatic expect_error(bit write, logic [11:0] address, logic [2:0] size, string what, int release_resets = 0);
-    ahb_post(write, address, 32'h0000_0002, size, 2'b10, release_resets);
+  task automatic expect_error(bit write, logic [11:0] address, logic [2:0] size, string what,
+                              int release_resets = 0, logic [31:0] data = 32'h0000_0002);
+    ahb_post(write, address, data, size, 2'b10, release_resets);
     ahb_wait();
-    if (!rsp_error)
+    if (rsp_aborted)
+      fail($sformatf("%s: cut off by a reset", what));
+    else if (!rsp_error)
       fail($sformatf("%s: OKAY where ERROR is required", what));
     if (rsp_data != 0)
       fail($sformatf("%s: hrdata %08h with ERROR", what, rsp_data));
@@ -952,16 +1056,21 @@ module ondes_rsd_tb;
     ahb_wait();
   endtask
 
-  // Bus outputs between transfers
+  // Bus outputs in the fabric reset and between transfers
   always @(negedge hclk) begin
-    if (checks_on && !ahb_busy) begin
-      if (hreadyout !== 1'b1 || hresp !== 1'b0)
+    if (checks_on && bridge_in_reset()) begin
+      if (hreadyout !== 1'b0)
+        fail("hreadyout not low while the bridge is in reset");
+      if (hresp !== 1'b0 || hrdata !== 32'h0)
+        fail("hresp or hrdata not zero while the bridge is in reset");
+      if (irq !== 1'b0)
+        fail("irq high while the bridge is in reset");
+    end else if (checks_on && !ahb_busy) begin
+      if ((hreadyout !== 1'b1 && !bridge_settling()) || hresp !== 1'b0)
         fail("hreadyout or hresp not idle between transfers");
       if (hrdata !== 32'h0)
         fail("hrdata not zero between transfers");
     end
-    if (checks_on && !hresetn && irq !== 1'b0)
-      fail("irq high during the fabric reset");
   end
 
   // Resets
@@ -1169,8 +1278,10 @@ module ondes_rsd_tb;
   endtask
 
   task automatic run_datasets();
+    // Track 5 is alone for about 104 cycles before tracks 0 to 15 start, so the
+    // flush time must exceed that (8 x 16 cycles) or the flush ends the read early.
     reg_write(A_DS_LEN, 100);
-    reg_write(A_IDLE_LIMIT, 4);
+    reg_write(A_IDLE_LIMIT, 8);
     error_budget = 10;
     clean_percent = 40;
     for (int t = 0; t < track_count; t++)
@@ -1217,6 +1328,8 @@ module ondes_rsd_tb;
     int read_start;
     int read_end;
     int count_base;
+    int burst_drops;
+    int group0_drops;
 
     // reset values
     steps.delete();
@@ -1278,8 +1391,10 @@ module ondes_rsd_tb;
     step_read(A_TRACK_PENDING, 32'hFFFF_FFFF);
     step_write(12'h030, 32'hFFFF_FFFF);
     step_read(12'h030, 0);
-    step_write(A_SKEW_COUNT, 32'h8765_4321);
-    step_read(A_SKEW_COUNT, 32'h8765_4321);
+    for (int a = 12'h040; a <= 12'h05C; a += 4)
+      step_write(a[11:0], 32'h8765_4301 + (a << 12));
+    for (int a = 12'h040; a <= 12'h05C; a += 4)
+      step_read(a[11:0], 32'h8765_4301 + (a << 12));
     step_write(A_TRK_ERASED + 4 * 31, 32'h0001_2345);
     step_read(A_TRK_ERASED + 4 * 31, 32'h0000_2345);
     step_read(A_ID + 12'h002, 32'h5253_4431);
@@ -1304,7 +1419,8 @@ module ondes_rsd_tb;
     step_write(A_ERASE_LIMIT, 8);
     step_write(A_TRACK_MASK, 0);
     step_write(A_IRQ_ENABLE, 0);
-    step_write(A_SKEW_COUNT, 0);
+    for (int a = 12'h040; a <= 12'h05C; a += 4)
+      step_write(a[11:0], 0);
     step_write(A_TRK_ERASED + 4 * 31, 0);
     step_write(A_CW_COUNT, 32'hFFFF_FFFD);
     step_write(A_ERASE_COUNT, 32'hFFFF_FFF8);
@@ -1316,8 +1432,9 @@ module ondes_rsd_tb;
     reg_write(A_IRQ_ENABLE, 32'h0000_001F);
 
     // traffic at 16 cycles a symbol: an uncorrectable codeword at 20, track 7 stalls
-    // at 40 and sends three late codewords at 100, track 12 is masked in codeword 130
-    // and QUAL_THR raised within codeword 140, both after the backlog has drained
+    // at 40 and sends three late codewords at 100, the other tracks burst between 104
+    // and 119, track 12 is masked in codeword 130 and QUAL_THR raised within codeword
+    // 140, both after the backlog has drained
     error_budget = 10;
     clean_percent = 30;
     special_uncorr_g = 20;
@@ -1325,6 +1442,17 @@ module ondes_rsd_tb;
     quality_change_g = 140;
     stream_begin(0, 146);
     plan_aligned(cycle + 20, 16, 0);
+    // Every track but the stalled one bursts, four to a pair of codewords from 104
+    // on. These slots are in their second lap, so a dropped symbol leaves a word of
+    // the first lap behind and reads as an erasure, not as power-up contents.
+    for (int t = 0; t < track_count; t++) begin
+      int pair = ((t < 7) ? t : t - 1) / 4;
+      burst_first[t] = (t == 7) ? -1 : 2 * (104 + 2 * pair);
+      if (t != 7) begin
+        loose_extra[104 + 2 * pair] += 2;
+        loose_extra[105 + 2 * pair] += 2;
+      end
+    end
     silent_from[7] = 40;
     silent_to[7] = 100;
     end_g[7] = 103;
@@ -1391,7 +1519,16 @@ module ondes_rsd_tb;
     stream_wait(12000);
     drain(6000);
     wait_clk(4 * 16 + 40);
-    reg_expect(A_DROP_COUNT, 6, "DROP_COUNT");
+    // Six late symbols of track 7, and 2 or 3 of every burst, the same number for
+    // every track of a rotation group (t div 8). Group 0 lacks track 7, so the burst
+    // total is 7 f0 + 8 (f1 + f2 + f3), and its value mod 8 gives f0.
+    reg_read(A_DROP_COUNT, data);
+    burst_drops = int'(data) - 6;
+    group0_drops = (8 - burst_drops % 8) % 8;
+    $display("DROP_COUNT %0d, %0d from bursts", data, burst_drops);
+    if ((group0_drops != 2 && group0_drops != 3) || (burst_drops - 7 * group0_drops) / 8 < 6 ||
+        (burst_drops - 7 * group0_drops) / 8 > 9)
+      fail($sformatf("DROP_COUNT %0d: not 6 late symbols and 2 or 3 for every burst, equal within a group", data));
     reg_expect(A_IDLE_COUNT, 1, "IDLE_COUNT");
     reg_expect(A_IRQ_STATUS, 32'h0000_000E, "IRQ_STATUS drop, skew, idle");
     reg_expect(A_TRACK_ABSENT, 0, "TRACK_ABSENT after the flush");
@@ -1469,6 +1606,7 @@ module ondes_rsd_tb;
 
   task automatic run_reset_fabric();
     logic [31:0] data;
+    bit refused;
     reg_write(A_QUAL_THR, 2);
     reg_write(A_IRQ_ENABLE, 32'h1);
     error_budget = 10;
@@ -1482,7 +1620,10 @@ module ondes_rsd_tb;
     if (!final_rev && irq !== 1'b1)
       fail("irq low after an uncorrectable codeword");
 
-    // fabric reset alone, during the data phase of a write
+    // Fabric reset alone, during the data phase of a write. The bus is shared here, so
+    // its ready is high when the bridge leaves reset, and the first transfer is taken
+    // at once while the bridge is still in reset.
+    bus_shared = 1'b1;
     ahb_post(1'b1, A_SKEW_LIMIT, 20, 3'd2);
     wait_hclk(4);
     #1;
@@ -1490,16 +1631,31 @@ module ondes_rsd_tb;
       fail("bench: the write finished before the fabric reset");
     hresetn = 1'b0;
     ahb_wait();
+    if (!rsp_aborted)
+      fail("bench: the write was not cut off by the fabric reset");
     wait_hclk(2);
     #2;
-    if (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'h0 || irq !== 1'b0)
-      fail("AHB outputs or irq not idle in the fabric reset");
+    if (hreadyout !== 1'b0 || hresp !== 1'b0 || hrdata !== 32'h0 || irq !== 1'b0)
+      fail("AHB outputs or irq not held in the fabric reset");
     wait_hclk(20);
-    expect_error(1'b0, A_ID, 3'd2, "access in the first hclk cycle after the fabric reset", 2);
+
+    // a write in the first cycle: it waits for the bridge, gets ERROR and has no effect
+    expect_error(1'b1, A_SKEW_LIMIT, 3'd2, "write in the first hclk cycle after the fabric reset", 2, 25);
+    $display("first transfer after the fabric reset: taken after %0d cycles, %s after %0d more",
+             address_waits, rsp_error ? "ERROR" : "OKAY", ahb_waits);
+    if (ahb_waits == 0)
+      fail("first transfer after the fabric reset was answered without waiting");
+
+    // the next write follows at once: ERROR leaves the value, OKAY must have written it
+    ahb_post(1'b1, A_SKEW_LIMIT, 26, 3'd2);
+    ahb_wait();
+    refused = rsp_error;
     wait_hclk(10);
     reg_read(A_SKEW_LIMIT, data);
-    if (data != 48 && data != 20)
-      fail($sformatf("SKEW_LIMIT %0d after an interrupted write", data));
+    if (!refused && data != 26)
+      fail($sformatf("SKEW_LIMIT %0d after a write of 26 that got OKAY", data));
+    if (refused && data != 48 && data != 20)
+      fail($sformatf("SKEW_LIMIT %0d after an interrupted write and two refused ones", data));
     reg_write(A_SKEW_LIMIT, 30);
     wait_hclk(50);
     reg_expect(A_SKEW_LIMIT, 30, "SKEW_LIMIT (no replay after the fabric reset)");
@@ -1507,7 +1663,8 @@ module ondes_rsd_tb;
     if (!final_rev && irq !== 1'b1)
       fail("irq not restored after the fabric reset");
 
-    // both resets together
+    // both resets together, with the bridge alone on the bus
+    bus_shared = 1'b0;
     stream_wait(6000);
     drain(3000);
     check_totals(0, 0, -1);
@@ -1517,8 +1674,30 @@ module ondes_rsd_tb;
     hresetn = 1'b0;
     wait_hclk(4);
     expect_error(1'b0, A_ID, 3'd2, "access in the first hclk cycle after both resets", 3);
+    $display("first transfer after both resets: taken after %0d cycles, %s", address_waits,
+             early_error ? "ERROR while its address was held" :
+             $sformatf("%s after %0d more", rsp_error ? "ERROR" : "OKAY", ahb_waits));
+    if (address_waits == 0)
+      fail("first transfer after both resets was taken without waiting");
     wait_hclk(10);
     reg_expect(A_QUAL_THR, 1, "QUAL_THR after both resets");
+
+    // test_mode: the fabric reset releases without its synchronizer delay
+    @(negedge hclk);
+    test_mode = 1'b1;
+    wait_hclk(2);
+    #1;
+    hresetn = 1'b0;
+    wait_hclk(4);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    repeat (2) @(negedge hclk);
+    if (hreadyout !== 1'b1)
+      fail("hreadyout low two hclk edges after hresetn rose in test_mode");
+    wait_hclk(4);
+    test_mode = 1'b0;
+    wait_hclk(10);
+    reg_expect(A_ID, 32'h5253_4431, "ID after the fabric reset in test_mode");
   endtask
 
   // Vector runs: sections of codewords written by the case generator
@@ -1572,6 +1751,7 @@ module ondes_rsd_tb;
       revision = "base";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    void'($value$plusargs("error_lines=%d", error_lines));
     final_rev = (revision == "final");
     rng_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + test_name.len() * 32'h0001_0003 + 1);
     void'(rnd());
@@ -1581,11 +1761,13 @@ module ondes_rsd_tb;
     for (int g = 0; g < MAXG; g++) begin
       generated[g] = 1'b0;
       from_vector[g] = 1'b0;
+      loose_extra[g] = 0;
       last_edge[g] = 0;
       delivered[g] = 0;
     end
     for (int t = 0; t < track_count; t++) begin
       erased_count[t] = 0;
+      burst_first[t] = -1;
       track_done[t] = 1'b1;
       next_j[t] = 0;
       next_edge[t] = 0;
@@ -1615,7 +1797,8 @@ module ondes_rsd_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
-    $display("%0d codewords out, %0d with the latency checked", out_codewords, latency_checked);
+    $display("%0d codewords out, %0d uncorrectable, %0d ranked, %0d with the latency checked",
+             out_codewords, sum_uncorr, sum_ranked, latency_checked);
     if (latency_checked == 0 && test_name != "registers")
       fail("no codeword had its latency checked");
     finish_run();
