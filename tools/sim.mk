@@ -1,11 +1,12 @@
 # Simulator commands for the testbench (Verilator and Poppy), from the project root
 
-RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+RTL_DIR ?= rtl
+RTL_FILES ?= $(sort $(wildcard $(RTL_DIR)/*.v))
 PYTHON ?= python3
 THREADS ?= 4
 REVISION ?= base
 
-SIM_DIR := build/bench
+SIM_DIR ?= build/bench
 SRAM_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SRAM_MODELS := $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
 	$(SRAM_MODEL_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
@@ -19,11 +20,11 @@ BENCH_CASES := tests/cases/decode.hex tests/cases/ranking.hex
 VERILATOR ?= verilator
 POPPY ?= poppy
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-	--top-module $(BENCH_TOP) -Irtl +define+FUNCTIONAL \
+	--top-module $(BENCH_TOP) -I$(RTL_DIR) +define+FUNCTIONAL \
 	--build-jobs $(THREADS) -Mdir $(SIM_DIR)/verilator
 BENCH_EXE := $(SIM_DIR)/verilator/V$(BENCH_TOP)
 
-.PHONY: bench bench-build bench-run bench-poppy bench-cases model-selftest
+.PHONY: bench bench-build bench-run bench-poppy bench-cases model-selftest bench-final
 
 model-selftest:
 	$(PYTHON) model/rsd_model.py --selftest
@@ -31,7 +32,7 @@ model-selftest:
 bench-cases:
 	$(PYTHON) tests/cases/gen_cases.py
 
-$(BENCH_EXE): $(RTL_FILES) $(wildcard rtl/*.vh) $(BENCH_FILES) tools/sim.mk
+$(BENCH_EXE): $(RTL_FILES) $(wildcard $(RTL_DIR)/*.vh) $(BENCH_FILES) tools/sim.mk
 	mkdir -p $(SIM_DIR)
 	$(VERILATOR) $(VERILATOR_FLAGS) $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
 		> $(SIM_DIR)/verilator.log 2>&1 || { tail -40 $(SIM_DIR)/verilator.log; exit 1; }
@@ -59,7 +60,7 @@ bench-run: $(BENCH_EXE) $(BENCH_CASES)
 
 bench-poppy: $(BENCH_CASES)
 	@mkdir -p $(SIM_DIR)/poppy
-	@printf '%s\n' +incdir+rtl +define+FUNCTIONAL $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+	@printf '%s\n' +incdir+$(RTL_DIR) +define+FUNCTIONAL $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
 		> $(SIM_DIR)/poppy/files.f
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
@@ -71,3 +72,12 @@ bench-poppy: $(BENCH_CASES)
 		test "$$verdict" = "BENCH PASS" || failed=1; \
 	done; \
 	exit $$failed
+
+# Final revision: the ECO patch applied to a copy of rtl/, then the final run list
+FINAL_RTL_DIR ?= build/final/rtl
+FINAL_RUNS ?= $(BENCH_RUNS)
+
+bench-final:
+	eco/apply_final.sh $(FINAL_RTL_DIR)
+	$(MAKE) -f tools/sim.mk bench REVISION=final RTL_DIR=$(FINAL_RTL_DIR) \
+		SIM_DIR=$(SIM_DIR)-final BENCH_RUNS="$(FINAL_RUNS)"
