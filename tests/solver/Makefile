@@ -22,7 +22,7 @@ VARIANT := base
 endif
 
 RTL := $(addprefix $(RTL_DIR)/,rsd_eraloc.v rsd_bm.v rsd_chien.v rsd_gf_mul.v rsd_gf_inv.v rsd_gf_scale.v)
-CLOCK_GATE := $(RTL_DIR)/rsd_clock_gate.v $(CURDIR)/slgcp_stand_in.v
+CLOCK_GATE := $(RTL_DIR)/rsd_clock_gate.v $(CURDIR)/../../tb/sg13g2_slgcp_1.v
 
 # Every file of the copy comes with its rsd_eraloc.v, and changes with rtl/
 RTL_DEPS := $(RTL_DIR)/rsd_eraloc.v $(wildcard $(ROOT)/rtl/*.v $(ROOT)/rtl/*.vh)
@@ -43,7 +43,7 @@ $(CASES): make_cases.py solver_model.py
 $(ROOT)/build/final/rtl/rsd_eraloc.v: $(ROOT)/eco/final_rsd_eraloc.patch $(ROOT)/eco/apply_final.sh $(wildcard $(ROOT)/rtl/*.v $(ROOT)/rtl/*.vh)
 	$(ROOT)/eco/apply_final.sh $(ROOT)/build/final/rtl
 
-$(BUILD)/w%/Vsolver_top: $(RTL_DEPS) solver_top.v solver_harness.cpp slgcp_stand_in.v
+$(BUILD)/w%/Vsolver_top: $(RTL_DEPS) solver_top.v solver_harness.cpp ../../tb/sg13g2_slgcp_1.v
 	mkdir -p $(BUILD)
 	$(VERILATOR) --cc --exe --build -O2 -j 4 -Wno-fatal -Wno-lint -Wno-style \
 		--top-module solver_top -GCHIEN_W=$* -I$(RTL_DIR) \
