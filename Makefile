@@ -9,7 +9,7 @@
 
 DESIGN := ondes_rsd
 VARIANT ?= base
-THREADS ?= 4
+THREADS ?= 8
 PYTHON ?= python3
 
 RTL_DIR ?= rtl
@@ -101,7 +101,7 @@ $(PLACE_STAMP): | $(FLOORPLAN_STAMP)
 place-report: $(PLACE_STAMP)
 	$(call layout_report,$(RESULTS)/3_place.odb,$(REPORTS)/place_timing)
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF_FILE) SC_LEF=$(STDCELL_LEF) SRAM_LEF=$(SRAM_LEF) \
-		DEF=$(RESULTS)/3_place.def IMAGE=$(REPORTS)/place.png HEATMAP=$(REPORTS)/place_density.png \
+		DEF=$(RESULTS)/3_place.def IMAGE=$(REPORTS)/place.png IMAGE_WIDTH=1000 HEATMAP=$(REPORTS)/place_density.png \
 		openroad -no_splash -gui flow/image.tcl > $(REPORTS)/image.log 2>&1
 
 # ----------------------------------------------------------------------------
@@ -131,14 +131,27 @@ equiv: $(PLACE_STAMP)
 	$(call equivalence_run,$(RESULTS)/3_place.odb,$(BUILD)/flow/equivalence/$(VARIANT))
 
 # ----------------------------------------------------------------------------
-# Later stages, as ORFS runs them
+# Clock tree, global route, detailed route and the final database
+# Each stage saves its database and a DEF of it; the global route is judged before the
+# detailed route starts (make grt, then make route).
 
-CTS_STAMP := $(STAMPS)/cts-$(call content_hash,$(PLACE_HASH),flow/cts_post.tcl)
-ROUTE_STAMP := $(STAMPS)/route-$(call content_hash,$(CTS_STAMP),)
-GDS_STAMP := $(STAMPS)/gds-$(call content_hash,$(ROUTE_STAMP),)
+CTS_HASH := $(call content_hash,$(PLACE_HASH),flow/cts_post.tcl)
+CTS_STAMP := $(STAMPS)/cts-$(CTS_HASH)
+GRT_HASH := $(call content_hash,$(CTS_HASH),flow/grt_post.tcl)
+GRT_STAMP := $(STAMPS)/grt-$(GRT_HASH)
+ROUTE_HASH := $(call content_hash,$(GRT_HASH),)
+ROUTE_STAMP := $(STAMPS)/route-$(ROUTE_HASH)
+ECO_HASH := $(call content_hash,$(ROUTE_HASH),flow/eco.tcl)
+ECO_STAMP := $(STAMPS)/eco-$(ECO_HASH)
+GDS_HASH := $(call content_hash,$(ECO_HASH),)
+GDS_STAMP := $(STAMPS)/gds-$(GDS_HASH)
+
+.PHONY: grt eco layout-report layout-picture congestion-picture
 
 cts: $(CTS_STAMP)
+grt: $(GRT_STAMP)
 route: $(ROUTE_STAMP)
+eco: $(ECO_STAMP)
 gds: $(GDS_STAMP)
 
 $(CTS_STAMP): | $(PLACE_STAMP)
@@ -147,19 +160,118 @@ $(CTS_STAMP): | $(PLACE_STAMP)
 	$(call layout_def,$(RESULTS)/4_cts.odb,$(RESULTS)/4_cts.def)
 	touch $@
 
-$(ROUTE_STAMP): | $(CTS_STAMP)
-	rm -f $(STAMPS)/route-*
-	$(ORFS) do-route
-	$(call layout_def,$(RESULTS)/5_route.odb,$(RESULTS)/5_route.def)
+$(GRT_STAMP): | $(CTS_STAMP)
+	rm -f $(STAMPS)/grt-*
+	$(ORFS) do-5_1_grt
+	$(call layout_def,$(RESULTS)/5_1_grt.odb,$(RESULTS)/5_1_grt.def)
 	touch $@
 
-$(GDS_STAMP): | $(ROUTE_STAMP)
+$(ROUTE_STAMP): | $(GRT_STAMP)
+	rm -f $(STAMPS)/route-*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# The last setup and hold misses are repaired on the routed database, as a stage of its own.
+# Fill cells and the hold margin are the flow settings'.
+FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)
+ECO_HOLD_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk)
+
+$(ECO_STAMP): | $(ROUTE_STAMP)
+	rm -f $(STAMPS)/eco-*
+	$(call layout_eco,$(RESULTS),$(REPORTS)/5_4_eco.log)
+	touch $@
+
+# The final database, its DEF and netlist, and the GDS merged with the SRAM's own
+$(GDS_STAMP): | $(ECO_STAMP)
 	rm -f $(STAMPS)/gds-*
 	$(ORFS) do-finish
+	$(ORFS) do-gds
 	touch $@
+
+# Timing and pictures of a later stage, for the run records: STAGE=4_cts, 5_1_grt or 6_final.
+# The congestion map comes with the global route.
+STAGE ?= 6_final
+IMAGE_ENV = QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF_FILE) SC_LEF=$(STDCELL_LEF) SRAM_LEF=$(SRAM_LEF)
+CONGESTION_ENV = CONGESTION=$(REPORTS)/5_1_grt_congestion.png FASTROUTE_TCL=flow/fastroute.tcl \
+	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
+
+layout-report:
+	$(call layout_report,$(RESULTS)/$(STAGE).odb,$(REPORTS)/$(STAGE)_timing,$(STAGE))
+	$(IMAGE_ENV) DEF=$(RESULTS)/$(STAGE).def IMAGE=$(REPORTS)/$(STAGE).png IMAGE_WIDTH=1000 ROUTED=1 \
+		$(if $(filter 5_1_grt,$(STAGE)),$(CONGESTION_ENV)) \
+		openroad -no_splash -gui flow/image.tcl > $(REPORTS)/$(STAGE)_image.log 2>&1
+
+# The routed layout for the README, and a congestion map for a run record (RUN=name), both
+# cut to a small palette so that they stay under 300 kB
+layout-picture: $(GDS_STAMP)
+	$(IMAGE_ENV) DEF=$(RESULTS)/6_final.def IMAGE=$(REPORTS)/layout.png IMAGE_WIDTH=640 ROUTED=1 \
+		openroad -no_splash -gui flow/image.tcl > $(REPORTS)/layout_picture.log 2>&1
+	convert $(REPORTS)/layout.png -strip -colors 64 doc/layout.png
+
+congestion-picture:
+	test -n "$(RUN)"
+	$(IMAGE_ENV) DEF=$(RESULTS)/5_1_grt.def IMAGE=$(REPORTS)/5_1_grt.png IMAGE_WIDTH=600 $(CONGESTION_ENV) \
+		openroad -no_splash -gui flow/image.tcl > $(REPORTS)/congestion_picture.log 2>&1
+	convert $(REPORTS)/5_1_grt_congestion.png -resize 600x -strip -colors 64 runs/$(RUN)-congestion.png
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# make signoff builds every stage that is missing or out of date, runs the whole sign-off
+# and then the project's own checks. These are make targets listed in OWN_CHECKS, which
+# scripts/checks.mk extends, so that a new check joins without a change here.
+
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_JOBS ?= 8
+OWN_CHECKS := check-floorplan checks
+include tools/checks.mk
+
+.PHONY: signoff signoff-quick own-checks early ci-flow
+
+signoff: $(GDS_STAMP)
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full; \
+		status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
+# Slack and electrical limits alone, between layouts
+signoff-quick: $(GDS_STAMP)
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(SIGNOFF_JOBS) --only slack,electrical --out $(BUILD)/signoff/quick
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	test -z "$$failed" || { echo "own checks failed:$$failed"; exit 1; }
+
+# Constraints and taps of the placed design, before any routing
+early: $(PLACE_STAMP)
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(SIGNOFF_JOBS) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
+
+# The flow's part of CI: placement and its checks, the placed netlist against the RTL, the
+# early sign-off run, and the floorplan check with its failing case
+ci-flow:
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan-test
 
 # ----------------------------------------------------------------------------
 # Cleaning
 
 clean-flow:
 	rm -rf $(BUILD)/flow/results $(BUILD)/flow/logs $(BUILD)/flow/reports $(BUILD)/flow/objects $(STAMPS) $(SYNTH_DIR)
+
+# ----------------------------------------------------------------------------
+# Testbench and CI
+# The testbench and model targets live in tools/sim.mk (make bench, bench-final,
+# model-selftest). CI runs signoff's lock, design, bench and mutant checks, then the
+# flow's part; coverage joins once the RTL is frozen.
+
+include tools/sim.mk
+
+.PHONY: ci ci-signoff
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
+
+ci: ci-signoff ci-flow

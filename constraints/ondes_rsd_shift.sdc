@@ -15,6 +15,9 @@ set_clock_uncertainty -hold 0.05 [get_clocks hclk]
 set_case_analysis 1 [get_ports scan_en]
 # Test mode sends the port resets around their synchronizers, straight to the flops.
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds both port resets released while it shifts. In test mode each reset
+# reaches flops of both clocks, and its port delay on one clock cannot meet the other.
+set_case_analysis 1 [get_ports {rst_n hresetn}]
 
 source [file join [file dirname [info script]] ondes_rsd_common.sdc]
 

@@ -463,7 +463,7 @@ array at the east side.
         +-------+------------------+--+------------------+-----------+
 
 Each column holds 8 banks in 4 facing pairs. The lower bank of a pair is
-mirrored (MX), so both pin edges face one 60 µm channel, which holds the two
+mirrored (MX), so both pin edges face one 60.9 µm channel, which holds the two
 banks' write flops, read-address flops, capture flops and ties. The channels
 of both columns lie in the same rows, so write data for column B and read data
 from column A run straight east through them. Read data must reach a flop
@@ -471,11 +471,101 @@ within 50 µm of the SRAM's ``B_DOUT`` pins, because the 5.3 ns access leaves
 about 1.1 to 1.4 ns of the 7.518 ns period after setup, uncertainty and
 derate.
 
+Column A starts 263.6 µm from the west core edge and column B 30 µm east of
+column A, which leaves 405 µm for the east strip. The 30 µm gap between the
+columns has no rows and carries only wires north and south. The west strip
+width and the empty gap come from the channel calculation on the first global
+route, recorded in run grt-base-01. Channels of 60.9 µm and backs 5.9 µm apart
+put the top edge of both columns, and the odd 3.6 µm the west edge of column A,
+just past a line of the global router's 7.2 µm grid, so that no grid cell beside the top bank's
+north-west corner is cut by the bank (runs grt-base-05 and grt-base-08).
+
 The first outline comes from about 31,000 cells at 23 µm² each after the tree
 and repair (713,000 µm²) and 920,330 µm² of banks. Utilization is the final
 standard-cell area over the core area less the bank footprints, so 44% gives a
 core near 2.55 mm², about 1,430 x 1,785 µm. The first synthesis replaces these
 figures, and the outline is fixed at RTL freeze.
+
+Power grid
+----------
+
+The block's supply pins are its TopMetal1 straps. TopMetal2 is left to the
+chip grid, which lands on those straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - width
+     - pitch
+     - connects to
+   * - Metal1
+     - rails along the rows
+     - 0.44 µm
+     - 3.78 µm (7.56 µm a net)
+     - TopMetal1, stacked, 2 cuts a level
+   * - Metal5 over a bank
+     - horizontal pairs
+     - 2 µm
+     - 27 µm
+     - the bank's Metal4 pins, TopMetal1
+   * - Metal5 over logic
+     - horizontal, over the bank middles
+     - 1 µm
+     - 166.32 µm, nets 18.9 µm apart
+     - TopMetal1
+   * - TopMetal1
+     - vertical pairs, block pins
+     - 4 µm
+     - 88.3 µm, nets 8 µm apart
+     -
+
+Metal5 runs parallel to the rails, so over the logic it only ties the
+TopMetal1 straps together. Each stripe is centred between two rails, clear of
+their via stacks. Each rail is fed by a via stack at every TopMetal1 strap of
+its net, and the first and last pairs lie within 15 µm of the core edges, so
+that no rail runs on far past its last strap. The bank grids keep a halo of
+1 µm at the banks' pin and back edges, less than the 3 µm by which the rows
+are cut back, so the rails of the rows next to a bank keep their stacks.
+
+The grid is sized on a first estimate of 333 mW at the typical corner
+(1.2 V), from the placed design with the clock tree, 10% input activity and
+propagated switching. That is 278 mA, of which 11 mW are the 16 banks. The
+estimate is high, and the workload's figure from sign-off replaces it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - standard-cell current per µm² of cells
+     - 322 mW / 1.2 V / 900,000 µm² = 0.30 µA
+   * - at 65% local density, per µm² of core
+     - 0.19 µA
+   * - current per µm of a rail (7.56 µm of rows)
+     - 1.47 µA
+   * - rail resistance (0.135 Ω/sq, 0.44 µm)
+     - 0.31 Ω/µm
+   * - rail drop between straps 88.3 µm apart, j·r·L²/8
+     - 0.44 mV (0.04%)
+   * - rail end 23 µm past its last strap, j·r·L²/2
+     - 0.12 mV
+   * - current through one via stack, j·L
+     - 0.13 mA (0.07 mA a cut, limit 0.4)
+   * - via stack, 4 levels of 2 cuts at 20 Ω and TopVia1
+     - 42 Ω, 5.5 mV (0.46%)
+   * - strap fed only at its two ends, worst case (1,924 µm, 0.021 Ω/sq, 4 µm, 8.3 µA/µm)
+     - 20.2 mV (1.7%)
+
+Fed over its TopMetal1 pins, as sign-off feeds it, the worst drop is the rail
+and the via stack, about 0.5% of each rail. Even a strap fed only at its ends
+stays at 2.2%, under the 3% limit, with 2 mA/µm in it against a limit of
+15 mA/µm.
+
+The testbench's workload draws 66.0 mW at the typical corner, a fifth of the
+estimate, and sign-off measures a worst static drop of 0.18% on VDD and 0.24%
+on VSS (run signoff-base-02).
 
 Review findings
 ---------------

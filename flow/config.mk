@@ -4,7 +4,7 @@
 export DESIGN_NAME = ondes_rsd
 export DESIGN_NICKNAME = ondes_rsd
 export PLATFORM = ihp-sg13g2
-export NUM_CORES = 4
+export NUM_CORES = 8
 
 export FLOW_DIR = $(PROJECT_DIR)/flow
 export VERILOG_FILES = $(SYNTH_NETLIST)
@@ -31,7 +31,8 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # Utilization is standard-cell area over the core less the 16 banks (920,330 um2), which
 # leaves 2,040,500 um2. Synthesis gives 708,900 um2 and the scan flops add 103,700, so
 # about 866,500 um2 are placed (42.5%), and the clock tree and hold repair take that to
-# about 899,000 (44.1%); see the runs place-base-03 and cts-base-01.
+# about 899,000 (44.1%); see the runs place-base-03 and cts-base-01. After routing and the
+# timing ECO they come to 936,900 um2 (45.9%, run signoff-base-02).
 export CORE_WIDTH = 1538.88
 export CORE_HEIGHT = 1924.02
 export CORE_X0 = 10.08
@@ -56,6 +57,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # Clock tree
+# Leaves drive at most 8 sinks, the fanout limit of the library. The root gets no
+# CTS_BUF_DISTANCE: at 200 um the tree grew from 1,352 to 2,172 buffers and 0.4 ns of
+# latency, because the tree builder already buffers long clock wires (run cts-base-02).
 export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
@@ -64,6 +68,7 @@ export HOLD_SLACK_MARGIN = 0.1
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 
 # Finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,4 +1,7 @@
-# Layout picture from a DEF, for the run records
+# Layout pictures from a DEF, for the run records
+# IMAGE shows the cells, or every routed layer with ROUTED=1. HEATMAP adds the placement
+# density, and CONGESTION the global router's congestion, routed again here on the same
+# layers and capacities, since this session cannot read the flow's database.
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 read_lef $::env(SRAM_LEF)
@@ -7,16 +10,32 @@ read_def $::env(DEF)
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+set routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED)}]
 
-gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Layers/*" visible $routed
 gui::set_display_controls "Layers/Metal1" visible true
+gui::set_display_controls "Layers/TopMetal2" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/Blockages" visible true
-save_image -area $area -width 1000 $::env(IMAGE)
+gui::set_display_controls "Nets/Power" visible $routed
+gui::set_display_controls "Nets/Ground" visible $routed
+save_image -area $area -width $::env(IMAGE_WIDTH) $::env(IMAGE)
+
 if {[info exists ::env(HEATMAP)]} {
   gui::set_heatmap Placement ShowLegend 1
   gui::set_display_controls "Heat Maps/Placement Density" visible true
   save_image -area $area -width 1000 $::env(HEATMAP)
   gui::set_display_controls "Heat Maps/Placement Density" visible false
+}
+
+if {[info exists ::env(CONGESTION)]} {
+  source $::env(FASTROUTE_TCL)
+  global_route
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+  gui::set_heatmap Routing ShowLegend 1
+  gui::set_heatmap Routing rebuild
+  save_image -area $area -width 800 $::env(CONGESTION)
 }
 exit

@@ -12,9 +12,19 @@ set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 
 # Columns and rows, in um from the core origin
-set column_x {220.0 670.0}
-set channel 60.0
-set pair_gap 5.0
+# The west strip is about 260 um wide. At 220 um the global route of the first clock tree
+# run came 56 tracks short on the vertical layers beside the top bank, where the 32 lanes
+# meet the slot control, out of about 540 (grt-base-01). The 30 um gap between the columns
+# carries about 60 wires north and south. Column A starts 0.1 um east of a line of the
+# global router's 7.2 um grid, so that no grid cell beside its north-west corner is cut
+# by the bank (grt-base-08).
+set column_x {263.62 713.62}
+# Channels of 60.9 um and backs 5.9 um apart put the top edge of the column 0.4 um above
+# a line of the global router's 7.2 um grid. With 60 and 5 um it lay 1.5 um into a grid
+# row, which then lost its horizontal tracks beside the top bank's corner (run
+# grt-base-05).
+set channel 60.9
+set pair_gap 5.9
 set bank_master RM_IHPSG13_2P_256x16_c2_bm_bist
 
 proc snap {value grid} {
@@ -64,9 +74,10 @@ foreach entry $banks {
 }
 
 # Corner jogs: hard blockages in two steps beyond each bank corner, where wires turn around
-# the bank. First sizes, to be tuned on the router's congestion map.
-set jog_long 16.0
-set jog_short 8.0
+# the bank. At 16 by 8 um the global route still overflowed beside the north-west corner
+# of the top bank (run grt-base-02).
+set jog_long 24.0
+set jog_short 12.0
 set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 
 proc blockage {block box core_box soft} {

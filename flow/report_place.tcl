@@ -1,4 +1,6 @@
-# Timing of a placed database at both corners, with 5% derates and the uncertainties of the SDC
+# Timing of a database at both corners, with 5% derates and the uncertainties of the SDC
+# STAGE names the database: 3_place on ideal clocks, later ones on the built tree.
+set stage $::env(STAGE)
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
   read_liberty -corner slow $lib
@@ -7,7 +9,7 @@ foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 read_db $::env(ODB)
-if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
+if {$stage ne "3_place"} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(SDC)
@@ -15,7 +17,16 @@ if {[info exists ::clock_tree_built]} {
   set_propagated_clock [all_clocks]
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+switch $stage {
+  3_place - 4_cts {estimate_parasitics -placement}
+  5_1_grt {estimate_parasitics -global_routing}
+  default {
+    # Extracted parasitics reach the timer only through a SPEF file.
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $::env(REPORT_DIR)/parasitics.spef
+    read_spef $::env(REPORT_DIR)/parasitics.spef
+  }
+}
 
 report_checks -path_delay max -group_count 20 -corner slow -format full -digits 3 > $::env(REPORT_DIR)/setup_paths.txt
 report_checks -path_delay min -group_count 20 -corner fast -format full -digits 3 > $::env(REPORT_DIR)/hold_paths.txt

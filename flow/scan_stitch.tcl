@@ -205,6 +205,22 @@ proc remove_unloaded {net} {
   }
 }
 
+# Port buffer: a buffer placed at a scan port, between the port's net and the chain.
+# The flow buffers the ports before this stitch, so the scan ports would otherwise meet a
+# flop directly.
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+proc port_buffer {block master bterm name from to} {
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $from
+  [$buffer findITerm X] connect $to
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # Stitch
 set chain_index 0
 foreach chain $chains {
@@ -213,11 +229,13 @@ foreach chain $chains {
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
     error "scan ports of chain $chain_index not found"
   }
-  set net [$scan_in getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in\[$chain_index\]"]
-    $scan_in connect $net
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$chain_index\]"]
+    $scan_in connect $port_net
   }
+  set net [odb::dbNet_create $block "scan_in_buffered_$chain_index"]
+  port_buffer $block $port_buffer $scan_in "scan_in_buffer_$chain_index" $port_net $net
   foreach inst $chain {
     [$inst findITerm SCD] connect $net
     set net [q_net $block $inst]
@@ -227,7 +245,12 @@ foreach chain $chains {
   set old [$scan_out getNet]
   $scan_out disconnect
   remove_unloaded $old
-  $scan_out connect $net
+  set out_net [odb::dbNet_create $block "scan_out_buffered_$chain_index"]
+  $scan_out connect $out_net
+  port_buffer $block $port_buffer $scan_out "scan_out_buffer_$chain_index" $net $out_net
   puts "scan chain $chain_index: [llength $chain] flops"
   incr chain_index
 }
+
+# Supplies of the port buffers
+global_connect

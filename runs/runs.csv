@@ -5,3 +5,16 @@ place-base-03,2026-12-20,none,place,0.916,0.000,-0.462,0.0998,,866528,42.5,core 
 cts-base-01,2026-12-20,none,cts,0.952,0.000,0.098,,,899182,44.1,tree and hold repair on place-base-03; parasitics estimated from placement
 place-base-04,2026-12-20,none,place,0.954,0.000,-0.458,0.0996,,877954,43.0,later copy of rtl/ (42660 cells and 7326 flops); same flow as place-base-03
 r01-synth,2026-12-20,01c238f,synth,-1.118,-104.307,,,,707000,,first synthesis; CHIEN_W 6; slack by ideal wires before repair; see r01_first_synthesis.rst
+cts-base-02,2026-12-20,none,cts,0.240,0.000,0.100,,,910565,44.6,plain tree with clusters of 8 kept; skew bound and root buffer distance tried and rejected; flow view of the SDC; see cts-base-02.rst
+grt-base-01,2026-12-20,none,grt,0.785,0.000,-0.000,946,,918487,45.0,first global route; overflow in the column gap and the top of the west strip; see grt-base-01.rst
+grt-base-02,2026-12-20,none,grt,0.172,0.000,,2688,,911239,44.7,west strip 260 um and no rows in the column gap; Metal2 reserve of 0.65 overflows; flow view; see grt-base-02.rst
+grt-base-03,2026-12-20,none,grt,0.500,0.000,,8,,920561,45.1,corner jogs 24 x 12 um and Metal2 at 0.5; flow view; see grt-base-03.rst
+grt-base-04,2026-12-20,none,grt,0.490,0.000,,3,,916363,44.9,Metal2 at 0.45; three gcell edges one track over; flow view; see grt-base-04.rst
+grt-base-05,2026-12-20,none,grt,0.746,0.000,,1,,914305,44.8,Metal2 at 0.4 and Metal4 at 0.05; one Metal3 edge over at the top bank corner; flow view; see grt-base-05.rst
+grt-base-06,2026-12-20,none,grt,0.249,0.000,,1,,914155,44.8,channels of 61.5 um; first route clean; one edge over after the incremental reroute of the repairs; flow view; see grt-base-06.rst
+grt-base-07,2026-12-20,none,grt,0.249,0.000,,1,,914155,44.8,full global route after the repairs; one Metal3 edge over in the east strip; flow view; see grt-base-07.rst
+grt-base-08,2026-12-20,none,grt,0.285,0.000,,1,,915677,44.9,Metal3 at 0.45; one Metal4 edge over in the grid cell cut by the top bank's corner; flow view; see grt-base-08.rst
+grt-base-09,2026-12-20,none,grt,0.139,0.000,,1,,916414,44.9,columns 3.6 um east; one Metal3 edge one track over; detailed routing started from here; flow view; see grt-base-09.rst
+route-base-01,2026-12-20,none,route,,,,1,104,916414,44.9,first detailed route in 10 s; 104 Metal5 spacing markers between the Metal5 stripes over logic and the TopMetal1 via stacks; see route-base-01.rst
+route-base-02,2026-12-20,none,route,0.710,0.000,0.100,2,0,913117,44.7,Metal5 stripes centred between rails; clean route; ECO mended 89 hold misses; drop analysis 16.7% at rail ends past the last strap and at rails in the bank halo; flow view extracted; see route-base-02.rst
+signoff-base-01,2026-12-20,2a6bad4,signoff,0.420,0.000,0.078,2,4,915447,44.9,first whole sign-off; capacitance and scan port buffers; shift-mode reset recovery; NW.b1 at four channel rows; DRC stopped before its end; see signoff-base-01.rst
