@@ -61,10 +61,20 @@ endef
 # layout_report: timing of a database at both corners, in the sign-off view of the SDC
 define layout_report
 	mkdir -p $(2)
-	ODB=$(1) SDC=$(abspath $(FUNC_SDC)) REPORT_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
+	ODB=$(1) SDC=$(abspath $(FUNC_SDC)) REPORT_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) STAGE=$(or $(3),3_place) \
 		SLOW_LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)" FAST_LIBS="$(STDCELL_FAST_LIB) $(SRAM_FAST_LIB)" \
 		$(LAYOUT_RUN) flow/report_place.tcl > $(2)/report.log 2>&1 || { tail -20 $(2)/report.log; exit 1; }
 	cat $(2)/summary.txt
+endef
+
+# layout_eco: timing repair on the routed database with flow/eco.tcl, from the router's
+# database with fill (5_3_fillcell.odb) to the one that the final stage reads (5_route.odb)
+define layout_eco
+	RESULTS_DIR=$(1) REPORTS_DIR=$(dir $(2)) PLATFORM_DIR=$(PLATFORM_DIR) ONDES_SDC=$(abspath $(FUNC_SDC)) SCAN_MODE_FREE=1 \
+		SLOW_LIB_FILES="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)" FAST_LIB_FILES="$(STDCELL_FAST_LIB) $(SRAM_FAST_LIB)" \
+		DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" FILL_CELLS="$(FILL_CELLS)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		$(LAYOUT_RUN) flow/eco.tcl > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+	grep -E "worst slack|RSZ-|eco:" $(2) | tail -12
 endef
 
 # ----------------------------------------------------------------------------
