@@ -256,6 +256,29 @@ ci-flow:
 	$(MAKE) --no-print-directory check-floorplan-test
 
 # ----------------------------------------------------------------------------
+# Hand-off views: GDS, abstract, netlist, and parasitics and a timing model of each corner,
+# with the constraints and the pin order. Each corner is written in a session of its own,
+# because a timing model written with several corners loaded takes the slow delays.
+
+HANDOFF := $(BUILD)/handoff/$(VARIANT)
+RCX_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+
+.PHONY: handoff
+
+handoff: $(GDS_STAMP)
+	mkdir -p $(HANDOFF)
+	ODB=$(RESULTS)/6_final.odb OUT=$(abspath $(HANDOFF)) CORNER=slow SDC=$(abspath $(FUNC_SDC)) \
+		LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)" RCX_RULES=$(RCX_RULES) \
+		$(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF)/slow.log 2>&1 || { tail -20 $(HANDOFF)/slow.log; exit 1; }
+	ODB=$(RESULTS)/6_final.odb OUT=$(abspath $(HANDOFF)) CORNER=fast SDC=$(abspath $(FUNC_SDC)) \
+		LIBS="$(STDCELL_FAST_LIB) $(SRAM_FAST_LIB)" RCX_RULES=$(RCX_RULES) \
+		$(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF)/fast.log 2>&1 || { tail -20 $(HANDOFF)/fast.log; exit 1; }
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/ondes_rsd.gds
+	cp $(SDC_FILES) $(HANDOFF)/
+	cp $(RESULTS)/pin_order.txt $(HANDOFF)/pin_order.txt
+	ls -l $(HANDOFF)
+
+# ----------------------------------------------------------------------------
 # Cleaning
 
 clean-flow:

@@ -25,9 +25,10 @@ Views
      - ``ondes_rsd_slow.lib``, ``ondes_rsd_fast.lib`` (each written in a
        session with that corner alone)
    * - netlist
-     - ``ondes_rsd.v`` (with scan, clock tree and fill-free)
+     - ``ondes_rsd.v`` (with scan and clock tree, without fill)
    * - parasitics
-     - ``ondes_rsd_slow.spef``, ``ondes_rsd_fast.spef``
+     - ``ondes_rsd.spef`` (the platform's extraction rules, shared by both
+       timing views)
    * - constraints
      - ``ondes_rsd_func.sdc``, ``ondes_rsd_shift.sdc`` and the shared
        ``ondes_rsd_common.sdc``
