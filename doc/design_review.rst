@@ -109,30 +109,38 @@ First review
      - A full crossbar put 14,500 cells in the west strip (75% local density).
      - The fixed map of R5 leaves 16 four-track rotations, and the strip
        narrows to 220 µm.
-     - first placement run: west strip density and congestion
+     - placement and global route runs: the first global route
+       (grt-base-01) ran 56 tracks short across the top of the 220 µm west
+       strip, so the strip became 260 µm (grt-base-02); density there stays
+       under 60% (place-base-04)
    * - R12
      - serious
      - The final revision's extra logic had no room beside ``rsd_eraloc`` in
        the east strip.
      - ``rsd_eraloc`` and its reserve sit in the north band beside ``rsd_bm``.
-     - final-revision placement run: density around ``rsd_eraloc``
+     - final-revision placement run: a first placement of the final RTL on
+       the floorplan of place-base-04 met +0.903 ns with no solid region in
+       the north band; the run on the frozen outline is still open
    * - R13
      - serious
      - Ten roots in positions 0 to 9 need ten inverses in one block, which a
        single pipelined inverse cannot give at a fixed latency.
      - One Forney unit per Chien position.
      - ``test=decode`` (10 erasures in positions 0 to 9); first synthesis
-       cell count of ``rsd_chien``
+       cell count of ``rsd_chien`` (7,367 at ``CHIEN_W`` = 6, run R01)
    * - R14
      - moderate
      - A 32:1 arbiter with its grant crossing the die missed the period.
      - The fixed rotation needs no request or grant across the die.
-     - placement run: timing of the track-to-bank write path
+     - signoff-base-02: the worst track-to-bank write path (hold register of
+       track 5 into bank 11's rotation) has +1.95 ns at the slow corner with
+       extracted parasitics
    * - R15
      - moderate
      - Unit cell estimates were low.
      - Estimates raised, and ``CHIEN_W`` set from the first synthesis.
-     - first synthesis run: cells per unit
+     - R01 (first synthesis): cells per unit, 42,875 in total at
+       ``CHIEN_W`` = 6
    * - R16
      - minor
      - The uncorrectable flag needs the root count up to position 63.
