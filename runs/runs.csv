@@ -18,3 +18,5 @@ grt-base-09,2026-12-20,none,grt,0.139,0.000,,1,,916414,44.9,columns 3.6 um east;
 route-base-01,2026-12-20,none,route,,,,1,104,916414,44.9,first detailed route in 10 s; 104 Metal5 spacing markers between the Metal5 stripes over logic and the TopMetal1 via stacks; see route-base-01.rst
 route-base-02,2026-12-20,none,route,0.710,0.000,0.100,2,0,913117,44.7,Metal5 stripes centred between rails; clean route; ECO mended 89 hold misses; drop analysis 16.7% at rail ends past the last strap and at rails in the bank halo; flow view extracted; see route-base-02.rst
 signoff-base-01,2026-12-20,2a6bad4,signoff,0.420,0.000,0.078,2,4,915447,44.9,first whole sign-off; capacitance and scan port buffers; shift-mode reset recovery; NW.b1 at four channel rows; DRC stopped before its end; see signoff-base-01.rst
+signoff-base-02,2026-12-20,797fb76,signoff,0.453,0.000,0.114,1,0,936911,45.9,second whole sign-off; all checks pass but crossings (a shift-mode entry that matched nothing) and record (no runs/signoff.csv); DRC and LVS clean; see signoff-base-02.rst
+signoff-base-03,2026-12-20,797fb76,signoff,0.453,0.000,0.114,1,,936913,45.9,same layout; 15 checks with recorded figures run with --record after the crossing entry was removed; all pass; see signoff-base-02.rst

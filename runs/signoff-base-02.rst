@@ -47,6 +47,33 @@ The crossing entry for the shift mode named the two port resets, which now
 cross nothing there because the shift SDC holds them at 1. The entry was
 removed, and the reset entry keeps ``modes = ["func"]``.
 
-All other checks that had finished passed: lock, design, size, placement,
-structure, grid, antenna, bench, equiv, macros, parasitics, gatesim, corners,
-coverage, power, constrained, exceptions, sdc, rtl and mutants.
+All other checks passed: lock, design, size, placement, structure, grid,
+antenna, bench, equiv, macros, parasitics, gatesim, corners, coverage, power,
+constrained, exceptions, sdc, rtl, mutants, lvs and drc (the kit's deck with
+its extra rules, 2,350 s, no marker; the four NW.b1 markers of signoff-base-01
+are gone). The record check could not run, because runs/signoff.csv did not
+exist yet:
+
+.. code-block:: text
+
+   ERROR record       0 of 1 items passed, 0 s
+     error run: runs/signoff.csv has no row for ondes_rsd-base: run once with
+           --record, and commit it
+   SIGNOFF FAIL ondes_rsd-base (not signed off): 28 passed; failed: crossings,
+   record; not applicable: frozen, rebuilt, levels, faults
+
+On the same layout, with the crossing entry removed, a run of the checks that
+give the recorded figures (``--only bench,size,structure,crossings,slack,
+exceptions,constrained,sdc,clocks,electrical,placement,routing,power,ir,goals,
+record --record --out build/signoff/record``) passed all 15 and wrote the 17
+figures to runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  crossings    7 of 7 items passed, 50 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PARTIAL ondes_rsd-base (not signed off): 15 passed
+
+Not done: a whole run on this configuration after the two changes, which would
+be the first that can end in SIGNOFF PASS. The global route keeps one gcell edge
+one track over, which no sign-off check judges.
