@@ -480,11 +480,36 @@ put the top edge of both columns, and the odd 3.6 µm the west edge of column A,
 just past a line of the global router's 7.2 µm grid, so that no grid cell beside the top bank's
 north-west corner is cut by the bank (runs grt-base-05 and grt-base-08).
 
-The first outline comes from about 31,000 cells at 23 µm² each after the tree
+The first outline came from about 31,000 cells at 23 µm² each after the tree
 and repair (713,000 µm²) and 920,330 µm² of banks. Utilization is the final
-standard-cell area over the core area less the bank footprints, so 44% gives a
-core near 2.55 mm², about 1,430 x 1,785 µm. The first synthesis replaces these
-figures, and the outline is fixed at RTL freeze.
+standard-cell area over the core area less the bank footprints, so 44% gave a
+core near 2.55 mm², about 1,430 x 1,785 µm.
+
+The outline is now fixed from the routed base revision. Its final
+standard-cell area, no fill or decap, is 936,911 µm² (run signoff-base-02),
+so 44% asks for 936,911 / 0.44 + 920,330 = 3,049,700 µm² of core. At 1.25
+times as tall as wide that is 1,562 x 1,952 µm, which we round to whole
+sites and rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - core
+     - 1,561.92 x 1,954.26 µm (3,254 sites by 517 rows), 3,052,398 µm²
+   * - core less the 16 banks
+     - 2,132,068 µm²
+   * - die
+     - 1,582.08 x 1,976.94 µm, 3,127,677 µm² (core inset 10.08 µm east and
+       west, 11.34 µm north and south)
+   * - aspect
+     - 1.251
+   * - utilization at 936,911 µm²
+     - 43.9%
+
+Both revisions use this outline and its pin positions. The final revision adds
+about 1,000 logic cells in ``rsd_eraloc``, so it lands near 45%.
 
 Power grid
 ----------

@@ -27,14 +27,12 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Floorplan
-# Core 3,206 sites by 509 rows (1,538.88 x 1,924.02 um), 1.25 times as tall as wide.
-# Utilization is standard-cell area over the core less the 16 banks (920,330 um2), which
-# leaves 2,040,500 um2. Synthesis gives 708,900 um2 and the scan flops add 103,700, so
-# about 866,500 um2 are placed (42.5%), and the clock tree and hold repair take that to
-# about 899,000 (44.1%); see the runs place-base-03 and cts-base-01. After routing and the
-# timing ECO they come to 936,900 um2 (45.9%, run signoff-base-02).
-export CORE_WIDTH = 1538.88
-export CORE_HEIGHT = 1924.02
+# Core 3,254 sites by 517 rows (1,561.92 x 1,954.26 um), 1.25 times as tall as wide, fixed
+# from the routed base revision: its final standard-cell area of 936,911 um2 (run
+# signoff-base-02) is 44% of the core less the 16 banks (920,330 um2). The specification,
+# section Floorplan, derives it.
+export CORE_WIDTH = 1561.92
+export CORE_HEIGHT = 1954.26
 export CORE_X0 = 10.08
 export CORE_Y0 = 11.34
 export CORE_AREA = $(CORE_X0) $(CORE_Y0) $(shell echo "$(CORE_X0) + $(CORE_WIDTH)" | bc) $(shell echo "$(CORE_Y0) + $(CORE_HEIGHT)" | bc)
