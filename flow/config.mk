@@ -38,6 +38,9 @@ export CORE_Y0 = 11.34
 export CORE_AREA = $(CORE_X0) $(CORE_Y0) $(shell echo "$(CORE_X0) + $(CORE_WIDTH)" | bc) $(shell echo "$(CORE_Y0) + $(CORE_HEIGHT)" | bc)
 export DIE_AREA = 0 0 $(shell echo "2 * $(CORE_X0) + $(CORE_WIDTH)" | bc) $(shell echo "2 * $(CORE_Y0) + $(CORE_HEIGHT)" | bc)
 export TARGET_UTILIZATION = 44
+# The clock tree, hold repair and the ECO add about 6% of cell area after placement
+# (878,400 um2 placed, 929,300 um2 final in this outline), so placement shows about 41.5%.
+export PLACE_UTILIZATION = 41.5
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl

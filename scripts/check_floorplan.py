@@ -204,6 +204,8 @@ class Checker:
     # Utilization: standard-cell area over the core less the banks
     def check_utilization(self):
         target = float(self.settings.get("TARGET_UTILIZATION", "44"))
+        if self.settings.get("STAGE") == "place" and "PLACE_UTILIZATION" in self.settings:
+            target = float(self.settings["PLACE_UTILIZATION"])
         x0, y0, x1, y1 = self.core_box()
         core_area = self.um(x1 - x0) * self.um(y1 - y0)
         bank_area = 0.0
@@ -219,10 +221,10 @@ class Checker:
             elif not re.match(r"sg13g2_(fill|decap)", component["master"]):
                 cell_area += width * height
         utilization = 100.0 * cell_area / (core_area - bank_area)
-        self.note("utilization %.1f%% (placed standard cells %.0f um2, core %.0f um2, banks %.0f um2), target %.0f%% +/- 2"
+        self.note("utilization %.1f%% (placed standard cells %.0f um2, core %.0f um2, banks %.0f um2), target %.1f%% +/- 2"
                   % (utilization, cell_area, core_area, bank_area, target))
         if abs(utilization - target) > 2.0:
-            self.fail("utilization", "%.1f%% is outside %.0f%% +/- 2" % (utilization, target))
+            self.fail("utilization", "%.1f%% is outside %.1f%% +/- 2" % (utilization, target))
 
     # Banks: 16, in facing pairs with the lower bank mirrored, halos and blockages in place
     def check_banks(self):
@@ -514,6 +516,7 @@ def main():
 
     settings = read_settings(args.config)
     settings["CORE_AREA_RESOLVED"] = resolve_core(settings)
+    settings["STAGE"] = args.stage
     sync_paths = []
     if args.sync_list:
         with open(args.sync_list) as handle:
