@@ -60,6 +60,10 @@ against the base layout for it. Pins are on Metal2 to Metal5.
        ``hclk``, ``hresetn``
      - as in ``pin_order.txt``
 
+The committed ``doc/pin_order.txt`` is the pin order of the fixed outline, with
+the layer and centre of every pin. ``make handoff`` writes the same file from
+the database it builds.
+
 Power
 -----
 
