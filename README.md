@@ -61,6 +61,10 @@ Open:
   checks against the base layout are not done.
 - Two corner cases of the slot rules are known and not fixed (design review
   D5 and D6). `signoff/pending` lists them.
+- The last global route before detailed routing ends with two gcell edges
+  one track over their adjusted capacity (both with free tracks). Detailed
+  routing leaves no marker, but the flow's rule of no overflow before detailed
+  routing is not met.
 - At `ERASE_LIMIT` 8, 2.1% of ranked codewords with two wrong symbols left
   unerased decode to another codeword within the bound, which no decoder can
   flag (specification, section Final revision).
