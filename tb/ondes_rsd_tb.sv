@@ -616,7 +616,7 @@ module ondes_rsd_tb;
     end
   end
 
-  // Stream set-up helpers
+  // Stream set-up tasks
   task automatic stream_begin(int data_set, int codewords);
     stream_g0 = data_set * ds_len;
     stream_gend = stream_g0 + codewords;
