@@ -79,8 +79,8 @@ It runs signoff's lock, design, bench, mutant and coverage checks, the flow
 through global placement with its checks (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies), the
 equivalence of the placed netlist against the RTL, signoff's early run on the
-placed design, and the floorplan check with its failing case. It takes about
-ten minutes on 15 cores.
+placed design, and the floorplan check with its failing case. From a fresh
+clone it took 7 minutes 11 seconds on this machine's 15 cores.
 
 Other targets: `make signoff` rebuilds the base revision to GDS and runs the
 whole sign-off and the project's own checks (`VARIANT=final` selects the final
