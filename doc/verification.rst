@@ -377,7 +377,8 @@ Running
 -------
 
 The simulator commands are in ``tools/sim.mk`` and run from the project
-root.
+root. The project Makefile includes it, so ``make bench`` and the other
+targets below also work without ``-f tools/sim.mk``.
 
 .. list-table::
    :header-rows: 1
