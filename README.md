@@ -56,9 +56,10 @@ reason from a report, a review finding or a failing test, given in its commit.
 
 Open:
 
-- The final revision has only been placed in the frozen outline
-  (place-final-01). Its clock tree, routing and sign-off with the frozen
-  checks against the base layout are not done.
+- The final revision is routed in the fixed outline (route-final-01: setup
+  +0.196 ns, hold +0.116 ns, utilization 44.7%, no router marker, with the
+  placement, slack, electrical, clock and routing checks passing). Its whole
+  sign-off, with a [frozen] table against the base layout, is not done.
 - Two corner cases of the slot rules are known and not fixed (design review
   D5 and D6). `signoff/pending` lists them.
 - The last global route before detailed routing ends with two gcell edges
