@@ -93,3 +93,16 @@ max = 16.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 48.0
+
+# Outline fixed at RTL freeze: die 1,582.08 x 1,976.94 um, which gives the base
+# revision 44% utilization. Both revisions share it.
+[[goal]]
+figure = "die_area_um2"
+max = 3127700.0
+
+# A rectangle about 1.25 times as tall as wide.
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.2
+max = 1.3
