@@ -52,7 +52,9 @@
     "files": [
       "tb/ondes_rsd_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases/decode.hex",
       "tests/cases/ranking.hex"

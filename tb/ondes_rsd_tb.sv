@@ -1742,6 +1742,10 @@ module ondes_rsd_tb;
     check_totals(0, 0, -1);
   endtask
 
+  // Runs of slot corner cases, and of cases found by fault insertion
+  `include "slot_runs.svh"
+  `include "corner_runs.svh"
+
   // Main sequence
 
   initial begin
@@ -1794,7 +1798,15 @@ module ondes_rsd_tb;
       "reset_fabric": run_reset_fabric();
       "decode": run_vectors("tests/cases/decode.hex");
       "ranking": run_vectors("tests/cases/ranking.hex");
-      default: fail($sformatf("unknown test %s", test_name));
+      default: begin
+        bit found;
+        found = 1'b0;
+        run_slot_case(test_name, found);
+        if (!found)
+          run_corner_case(test_name, found);
+        if (!found)
+          fail($sformatf("unknown test %s", test_name));
+      end
     endcase
 
     $display("%0d codewords out, %0d uncorrectable, %0d ranked, %0d with the latency checked",
