@@ -11,6 +11,7 @@ SRAM_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SRAM_MODELS := $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
 	$(SRAM_MODEL_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 BENCH_FILES := tb/sg13g2_slgcp_1.v tb/ondes_rsd_tb.sv
+BENCH_INCLUDES := $(wildcard tb/*.svh)
 BENCH_TOP := ondes_rsd_tb
 CLK_PERIOD_NS := 7.518
 
@@ -20,7 +21,7 @@ BENCH_CASES := tests/cases/decode.hex tests/cases/ranking.hex
 VERILATOR ?= verilator
 POPPY ?= poppy
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-	--top-module $(BENCH_TOP) -I$(RTL_DIR) +define+FUNCTIONAL \
+	--top-module $(BENCH_TOP) -I$(RTL_DIR) -Itb +define+FUNCTIONAL \
 	--build-jobs $(THREADS) -Mdir $(SIM_DIR)/verilator
 BENCH_EXE := $(SIM_DIR)/verilator/V$(BENCH_TOP)
 
@@ -32,7 +33,7 @@ model-selftest:
 bench-cases:
 	$(PYTHON) tests/cases/gen_cases.py
 
-$(BENCH_EXE): $(RTL_FILES) $(wildcard $(RTL_DIR)/*.vh) $(BENCH_FILES) tools/sim.mk
+$(BENCH_EXE): $(RTL_FILES) $(wildcard $(RTL_DIR)/*.vh) $(BENCH_FILES) $(BENCH_INCLUDES) tools/sim.mk
 	mkdir -p $(SIM_DIR)
 	$(VERILATOR) $(VERILATOR_FLAGS) $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
 		> $(SIM_DIR)/verilator.log 2>&1 || { tail -40 $(SIM_DIR)/verilator.log; exit 1; }
@@ -60,7 +61,7 @@ bench-run: $(BENCH_EXE) $(BENCH_CASES)
 
 bench-poppy: $(BENCH_CASES)
 	@mkdir -p $(SIM_DIR)/poppy
-	@printf '%s\n' +incdir+$(RTL_DIR) +define+FUNCTIONAL $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+	@printf '%s\n' +incdir+$(RTL_DIR) +incdir+tb +define+FUNCTIONAL $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
 		> $(SIM_DIR)/poppy/files.f
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
