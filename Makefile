@@ -216,24 +216,50 @@ congestion-picture:
 
 # ----------------------------------------------------------------------------
 # Sign-off
-# make signoff builds every stage that is missing or out of date, runs the whole sign-off
-# and then the project's own checks. These are make targets listed in OWN_CHECKS, which
-# scripts/checks.mk extends, so that a new check joins without a change here.
+# make signoff builds both revisions from their sources to GDS, the base first because the
+# final revision's frozen start is the base layout, and runs each revision's whole sign-off
+# and the project's own checks. It runs both revisions whatever the first gives, and fails
+# if any of them fails. OWN_CHECKS are make targets, extended by tools/checks.mk.
 
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG_base := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG_final := signoff/$(DESIGN)_final.toml
+SIGNOFF_CONFIG = $(SIGNOFF_CONFIG_$(VARIANT))
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?= --release
+SIGNOFF_OUT = $(BUILD)/signoff/$(VARIANT)
+FINAL_RTL_DIR := $(BUILD)/final/rtl
 OWN_CHECKS := check-floorplan checks
 include tools/checks.mk
 
-.PHONY: signoff signoff-quick own-checks early ci-flow
+.PHONY: signoff signoff-revision signoff-quick own-checks early ci-flow final-rtl
 
-signoff: $(GDS_STAMP)
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full; \
-		status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+final-rtl:
+	eco/apply_final.sh $(FINAL_RTL_DIR)
+
+signoff:
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory signoff-revision VARIANT=base || status=1; \
+	$(MAKE) --no-print-directory final-rtl || status=1; \
+	$(MAKE) --no-print-directory signoff-revision VARIANT=final RTL_DIR=$(FINAL_RTL_DIR) || status=1; \
+	for variant in base final; do \
+		printf '%-6s %s\n' $$variant "$$(tail -1 $(BUILD)/signoff/$$variant/verdict.txt 2>/dev/null || echo 'no verdict')"; \
+	done; \
+	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes, $$(test $$status -eq 0 && echo PASS || echo FAIL)"; \
+	exit $$status
+
+# One revision: layout to GDS, the sign-off command, then the own checks and the targets
+signoff-revision: $(GDS_STAMP)
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) \
+		> $(SIGNOFF_OUT).log 2>&1; status=$$?; tail -3 $(SIGNOFF_OUT).log; \
+	tail -1 $(SIGNOFF_OUT).log > $(SIGNOFF_OUT)/verdict.txt; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory targets SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json || status=1; \
+	exit $$status
 
 # Slack and electrical limits alone, between layouts
 signoff-quick: $(GDS_STAMP)
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(SIGNOFF_JOBS) --only slack,electrical --out $(BUILD)/signoff/quick
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only slack,electrical --out $(BUILD)/signoff/quick-$(VARIANT)
 
 own-checks:
 	@failed=""; \
@@ -244,7 +270,7 @@ own-checks:
 
 # Constraints and taps of the placed design, before any routing
 early: $(PLACE_STAMP)
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(SIGNOFF_JOBS) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
 
 # The flow's part of CI: placement and its checks, the placed netlist against the RTL, the
 # early sign-off run, and the floorplan check with its failing case
@@ -295,6 +321,6 @@ include tools/sim.mk
 .PHONY: ci ci-signoff
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG_base) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 
 ci: ci-signoff ci-flow

@@ -49,6 +49,8 @@ def main():
     parser.add_argument("--core", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"))
     parser.add_argument("--target", type=float, default=44.0)
     parser.add_argument("--tolerance", type=float, default=2.0)
+    parser.add_argument("--ceiling", action="store_true",
+                        help="pass at any utilization up to the target plus the tolerance")
     parser.add_argument("--banks", type=int, default=16, help="block macros expected in the core")
     parser.add_argument("--report")
     args = parser.parse_args()
@@ -95,6 +97,8 @@ def main():
     free_area = core_area - bank_area
     utilization = 100.0 * cell_area / free_area if free_area > 0 else float("nan")
     low, high = args.target - args.tolerance, args.target + args.tolerance
+    if args.ceiling:
+        low = 0.0
     if not low <= utilization <= high:
         problems.append(f"utilization {utilization:.2f}% is outside {low:g} to {high:g}%")
 
@@ -103,7 +107,8 @@ def main():
         f"banks         {banks}, {bank_area:,.0f} um2",
         f"free area     {free_area:,.0f} um2",
         f"cells         {cells}, {cell_area:,.0f} um2 ({left_out} fill, decap and tap cells left out)",
-        f"utilization   {utilization:.2f}% (target {args.target:g} +/- {args.tolerance:g})",
+        f"utilization   {utilization:.2f}% (target {args.target:g}"
+        + (f", at most {high:g})" if args.ceiling else f" +/- {args.tolerance:g})"),
     ]
     lines += [f"FAIL: {problem}" for problem in problems]
     lines.append(f"FIGURE utilization_pct {utilization:.2f}")

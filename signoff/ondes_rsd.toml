@@ -1,80 +1,8 @@
-# Sign-off configuration of Ondes-RSD, both revisions (-D variant=final)
-include = "signoff/ondes_rsd.limits.toml"
-name = "ondes_rsd-$variant"
-design = "designs/ondes_rsd_$variant.json"
+# Sign-off configuration of Ondes-RSD, base revision
+include = ["signoff/ondes_rsd.limits.toml", "signoff/ondes_rsd_common.toml"]
+name = "ondes_rsd-base"
+design = "designs/ondes_rsd_base.json"
 patience = 2
 
 [vars]
 variant = "base"
-
-# The synthesized netlist, and the routed DEF and GDS of the final stage
-[files]
-synth = "build/synth/$variant/ondes_rsd.v"
-def = "build/flow/results/ihp-sg13g2/ondes_rsd/$variant/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/ondes_rsd/$variant/6_final.gds"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/ondes_rsd_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ondes_rsd_shift.sdc"]
-
-# Scan flops are swapped in after the floorplan and stitched after global placement, so
-# the synthesized netlist has neither, and the RTL ties the scan outputs low.
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "full scan is inserted in the layout flow, after the floorplan"
-
-# The bridge takes word accesses only, so the byte address is not read, and it treats
-# sequential and nonsequential transfers alike.
-[[allow]]
-what = "unread_input"
-names = ["haddr[0]", "haddr[1]", "htrans[0]"]
-reason = "word accesses only; SEQ and NONSEQ are handled alike"
-
-# Crossings, as the specification's section Clocks, resets and test lists them
-
-# Fabric to core: the request toggle through a two-flop synchronizer, and the address,
-# write flag and write data that the bridge holds while the toggle crosses
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb.req_toggle"]
-reason = "request toggle of the AHB handshake"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb.held_write", "u_ahb.held_addr", "u_ahb.held_wdata"]
-reason = "held by the bridge until the request toggle has crossed; taken on the synchronized toggle's edge"
-
-# Core to fabric: the acknowledge toggle, the core-ready level and the interrupt level
-# through two-flop synchronizers, and the read data held in the core until the
-# acknowledge has crossed
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb.ack_toggle", "u_ahb.core_ready", "u_regs.irq_core"]
-reason = "acknowledge toggle, core-ready level and interrupt level"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb.rdata_hold"]
-reason = "held in the core until the acknowledge toggle has crossed; read when the synchronized toggles agree"
-
-# Resets: the port resets enter their synchronizers in functional mode, each on its own
-# and both joined for the handshake flops of either side. In shift mode, where test mode
-# bypasses the synchronizers, the SDC holds both resets released, so nothing crosses there.
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "hresetn"]
-modes = ["func"]
-reason = "asserted asynchronously, released through a two-flop reset synchronizer in each domain"
-
-# Activity for power and drop: the testbench's sustained workload
-[power]
-workload = "test=workload"
