@@ -18,11 +18,13 @@ CHECK_DB ?= $(call latest,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)
 CHECK_CLOCK_DB ?= $(call latest,4_cts.odb 5_route.odb 6_final.odb)
 CHECK_DEF ?= $(call latest,3_place.def 4_cts.def 5_route.def 6_final.def)
 
+.PHONY: check-ranking check-ranking-test
 .PHONY: checks checks-test check-scan check-scan-test check-fourstate check-fourstate-test \
 	check-utilization check-utilization-test check-clocks check-clocks-test targets targets-test
 
-checks: check-scan check-fourstate check-utilization check-clocks
-checks-test: check-scan-test check-fourstate-test check-utilization-test check-clocks-test targets-test
+checks: check-scan check-fourstate check-utilization check-clocks $(if $(filter final,$(VARIANT)),check-ranking)
+checks-test: check-scan-test check-fourstate-test check-utilization-test check-clocks-test targets-test \
+	check-ranking-test
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain of the netlist written from the database
@@ -89,11 +91,17 @@ check-fourstate-test:
 UTILIZATION_DIR := $(CHECKS)/utilization
 UTILIZATION_LEFS = $(TECH_LEF_FILE) $(STDCELL_LEF) $(SRAM_LEF)
 
+# The base revision is held to 44%, and the final revision, with the ranking logic, must fit
+# the same outline at the hand-off sheet's expected 48% or less.
+UTILIZATION_TARGET_base := --target 44
+UTILIZATION_TARGET_final := --target 48 --ceiling
+
 check-utilization:
 	@test -n "$(CHECK_DEF)" || { echo "check-utilization: no DEF in $(RESULTS)"; exit 1; }
 	mkdir -p $(UTILIZATION_DIR)
 	echo "$(notdir $(CHECK_DEF)) of $(VARIANT)" > $(UTILIZATION_DIR)/source.txt
-	$(PYTHON) scripts/utilization.py --def $(CHECK_DEF) --lef $(UTILIZATION_LEFS) --report $(UTILIZATION_DIR)/report.txt
+	$(PYTHON) scripts/utilization.py --def $(CHECK_DEF) --lef $(UTILIZATION_LEFS) $(UTILIZATION_TARGET_$(VARIANT)) \
+		--report $(UTILIZATION_DIR)/report.txt
 
 check-utilization-test:
 	mkdir -p $(UTILIZATION_DIR)/cases
@@ -101,7 +109,28 @@ check-utilization-test:
 	$(PYTHON) scripts/utilization.py --def $(UTILIZATION_DIR)/cases/good.def --lef $(UTILIZATION_LEFS)
 	! $(PYTHON) scripts/utilization.py --def $(UTILIZATION_DIR)/cases/cells_removed.def --lef $(UTILIZATION_LEFS)
 	! $(PYTHON) scripts/utilization.py --def $(UTILIZATION_DIR)/cases/larger_core.def --lef $(UTILIZATION_LEFS)
-	@echo "check-utilization-test: both bad layouts fail"
+	! $(PYTHON) scripts/utilization.py --def $(UTILIZATION_DIR)/cases/good.def --lef $(UTILIZATION_LEFS) --target 10 --ceiling
+	@echo "check-utilization-test: both bad layouts, and the good one under a low ceiling, fail"
+
+# ----------------------------------------------------------------------------
+# Logic that the ranking adds to the final revision, against the planned 8%
+
+RANKING_DIR := build/scripts/ranking
+RANKING_TABLES = --base build/synth/base/units/cells_by_unit.txt --final build/synth/final/units/cells_by_unit.txt
+
+check-ranking:
+	mkdir -p $(RANKING_DIR)
+	$(PYTHON) scripts/ranking_share.py $(RANKING_TABLES) --report $(RANKING_DIR)/report.txt
+
+# A final table whose ranking unit is four times its size must fail.
+check-ranking-test:
+	mkdir -p $(RANKING_DIR)
+	awk '$$1 == "rsd_eraloc" { $$3 = 4 * $$3; extra = $$3 * 3 / 4 } $$1 == "total" { $$2 += extra } { print }' \
+		build/synth/final/units/cells_by_unit.txt > $(RANKING_DIR)/inflated.txt
+	! $(PYTHON) scripts/ranking_share.py --base build/synth/base/units/cells_by_unit.txt \
+		--final $(RANKING_DIR)/inflated.txt > $(RANKING_DIR)/inflated.log
+	grep "above the planned 8%" $(RANKING_DIR)/inflated.log
+	@echo "check-ranking-test: the inflated ranking fails"
 
 # ----------------------------------------------------------------------------
 # Clock arrival at registers, banks and port registers, at both corners
