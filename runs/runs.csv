@@ -19,7 +19,7 @@ route-base-01,2026-12-20,none,route,,,,1,104,916414,44.9,first detailed route in
 route-base-02,2026-12-20,none,route,0.710,0.000,0.100,2,0,913117,44.7,Metal5 stripes centred between rails; clean route; ECO mended 89 hold misses; drop analysis 16.7% at rail ends past the last strap and at rails in the bank halo; flow view extracted; see route-base-02.rst
 signoff-base-01,2026-12-20,2a6bad4,signoff,0.420,0.000,0.078,2,4,915447,44.9,first whole sign-off; capacitance and scan port buffers; shift-mode reset recovery; NW.b1 at four channel rows; DRC stopped before its end; see signoff-base-01.rst
 signoff-base-02,2026-12-20,797fb76,signoff,0.453,0.000,0.114,1,0,936911,45.9,second whole sign-off; all checks pass but crossings (a shift-mode entry that matched nothing) and record (no runs/signoff.csv); DRC and LVS clean; see signoff-base-02.rst
-signoff-base-03,2026-12-20,797fb76,signoff,0.453,0.000,0.114,1,,936913,45.9,same layout; 15 checks with recorded figures run with --record after the crossing entry was removed; all pass; see signoff-base-02.rst
+record-base-01,2026-12-20,797fb76,signoff,0.453,0.000,0.114,1,,936913,45.9,same layout; 15 checks with recorded figures run with --record after the crossing entry was removed; all pass; see signoff-base-02.rst
 signoff-base-03,2026-12-20,e07b9a3,signoff,0.463,0.000,0.114,2,0,929343,43.6,fixed outline 1561.92 x 1954.26 um; SIGNOFF PASS; see signoff-base-03.rst
 place-final-01,2026-12-20,e07b9a3,place,0.966,0.000,-0.456,,,894690,42.0,final revision placed in the fixed outline; see place-final-01.rst
 route-final-01,2026-12-20,e07b9a3,route,0.196,0.000,0.116,1,0,953547,44.7,final revision routed in the fixed outline; partial sign-off (slack electrical routing placement clocks) passes; see route-final-01.rst
