@@ -139,7 +139,7 @@ CLOCK_DIR := $(CHECKS)/clock
 CLOCK_SPEF ?= $(wildcard $(RESULTS)/6_final.spef)
 
 clock_report = ODB=$(1) CORNER=$(2) LIBS="$(3)" SDC=$(abspath $(FUNC_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) \
-	REPORT=$(4) $(if $(CLOCK_SPEF),$(if $(findstring 6_final,$(1)),SPEF=$(CLOCK_SPEF))) $(5) \
+	REPORT=$(4) $(if $(CLOCK_SPEF),$(if $(findstring 6_final,$(CHECK_CLOCK_DB)),SPEF=$(CLOCK_SPEF))) $(5) \
 	$(CHECK_LAYOUT_RUN) scripts/clock_report.tcl > $(4:.txt=.log) 2>&1
 
 check-clocks:
