@@ -6,3 +6,7 @@ patience = 2
 
 [vars]
 variant = "base"
+
+# Activity for power and drop: the testbench's sustained workload
+[power]
+workload = "test=workload"

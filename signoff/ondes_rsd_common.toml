@@ -68,7 +68,3 @@ scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
 reason = "asserted asynchronously, released through a two-flop reset synchronizer in each domain"
-
-# Activity for power and drop: the testbench's sustained workload
-[power]
-workload = "test=workload"

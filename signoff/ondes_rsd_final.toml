@@ -12,3 +12,7 @@ variant = "final"
 start = "build/flow/results/ihp-sg13g2/ondes_rsd/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the final revision keeps the base revision's die, core, ports and pin placement"
+
+# Activity for power and drop: the testbench's sustained workload
+[power]
+workload = "test=workload,revision=final"
