@@ -23,3 +23,5 @@ record-base-01,2026-12-20,797fb76,signoff,0.453,0.000,0.114,1,,936913,45.9,same 
 signoff-base-03,2026-12-20,e07b9a3,signoff,0.463,0.000,0.114,2,0,929343,43.6,fixed outline 1561.92 x 1954.26 um; SIGNOFF PASS; see signoff-base-03.rst
 place-final-01,2026-12-20,e07b9a3,place,0.966,0.000,-0.456,,,894690,42.0,final revision placed in the fixed outline; see place-final-01.rst
 route-final-01,2026-12-20,e07b9a3,route,0.196,0.000,0.116,1,0,953547,44.7,final revision routed in the fixed outline; partial sign-off (slack electrical routing placement clocks) passes; see route-final-01.rst
+grt-base-10,2026-12-20,none,grt,-0.160,-0.700,,1,,914476,42.9,rows cut under the TopMetal1 pair above the top bank corner; corner band clear; one vertical edge left in the west strip; flow-view setup miss on the test_mode reset path; not kept; see grt-base-10.rst
+grt-final-01,2026-12-20,none,grt,0.480,0.000,,12,,938152,44.0,final revision with the grt-base-10 notch; corner band clear; 12 vertical edges one track over across the west strip at y 1116 to 1145 um; not kept; see grt-base-10.rst
