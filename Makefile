@@ -282,27 +282,131 @@ ci-flow:
 	$(MAKE) --no-print-directory check-floorplan-test
 
 # ----------------------------------------------------------------------------
-# Hand-off views: GDS, abstract, netlist, and parasitics and a timing model of each corner,
-# with the constraints and the pin order. Each corner is written in a session of its own,
-# because a timing model written with several corners loaded takes the slow delays.
+# Hand-off views: GDS, abstract, netlist, pin order, and for each corner the parasitics, a
+# timing model and the constraints of both modes. make handoff writes the revision that
+# VARIANT names from its routed database, handoff-all both revisions. Each corner is written
+# in a session of its own, because a timing model written with several corners loaded takes
+# the slow delays.
 
-HANDOFF := $(BUILD)/handoff/$(VARIANT)
+HANDOFF_ROOT ?= $(BUILD)/handoff
+HANDOFF = $(HANDOFF_ROOT)/$(VARIANT)
+HANDOFF_VARIANTS := base final
+HANDOFF_LEFS := $(TECH_LEF_FILE) $(STDCELL_LEF) $(SRAM_LEF)
+HANDOFF_LIBS_slow := $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)
+HANDOFF_LIBS_fast := $(STDCELL_FAST_LIB) $(SRAM_FAST_LIB)
 RCX_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/$(DESIGN)/$(VARIANT)
 
-.PHONY: handoff
+# The extraction rules are nominal. Sign-off scales capacitance by the spread of the kit's
+# other rule sets, up at the slow corner and down at the fast one, and so do the views.
+HANDOFF_CAP_SCALES := slow 1.12 fast 0.88
 
-handoff: $(GDS_STAMP)
-	mkdir -p $(HANDOFF)
-	ODB=$(RESULTS)/6_final.odb OUT=$(abspath $(HANDOFF)) CORNER=slow SDC=$(abspath $(FUNC_SDC)) \
-		LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)" RCX_RULES=$(RCX_RULES) \
-		$(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF)/slow.log 2>&1 || { tail -20 $(HANDOFF)/slow.log; exit 1; }
-	ODB=$(RESULTS)/6_final.odb OUT=$(abspath $(HANDOFF)) CORNER=fast SDC=$(abspath $(FUNC_SDC)) \
-		LIBS="$(STDCELL_FAST_LIB) $(SRAM_FAST_LIB)" RCX_RULES=$(RCX_RULES) \
-		$(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF)/fast.log 2>&1 || { tail -20 $(HANDOFF)/fast.log; exit 1; }
+# Ports through which the project's SDC and the delivered one must give the same slack
+HANDOFF_PORTS := trk_sym[0] trk_valid[31] out_data[0] out_uncorr haddr[2] hwdata[31] hrdata[0] \
+	hreadyout irq hresetn scan_in[0] scan_in[7] scan_out[3] scan_out[7]
+
+# The parasitics and the delivered SDC are made in OpenROAD from the DEF, as sign-off makes
+# them, so that the views carry sign-off's parasitics and port budgets. The check times the
+# views in OpenROAD too.
+TIMER_RUN = openroad -no_init -no_splash -threads $(THREADS) -exit
+
+define handoff_sdc
+	MODE=$(1) CORNER=$(2) SDC=constraints/$(DESIGN)_$(1).sdc DATABASE=$(RESULTS)/6_final.odb \
+		DEF=$(RESULTS)/6_final.def LEFS="$(HANDOFF_LEFS)" LIBS="$(HANDOFF_LIBS_$(2))" \
+		SPEF=$(HANDOFF)/ondes_rsd_$(2).spef OUT=$(HANDOFF)/ondes_rsd_$(1)_$(2).sdc \
+		PORTS='$(HANDOFF_PORTS)' PORT_SLACK=$(HANDOFF)/logs/ports_$(1)_$(2).txt \
+		$(TIMER_RUN) flow/handoff_sdc.tcl > $(HANDOFF)/logs/sdc_$(1)_$(2).log 2>&1 \
+		|| { tail -20 $(HANDOFF)/logs/sdc_$(1)_$(2).log; exit 1; }
+endef
+
+define handoff_model
+	ODB=$(RESULTS)/6_final.odb CORNER=$(1) LIBS="$(HANDOFF_LIBS_$(1))" SPEF=$(HANDOFF)/ondes_rsd_$(1).spef \
+		SDC=$(HANDOFF)/ondes_rsd_func_$(1).sdc OUT=$(HANDOFF)/ondes_rsd_$(1).lib \
+		$(LAYOUT_RUN) flow/handoff_model.tcl > $(HANDOFF)/logs/model_$(1).log 2>&1 \
+		|| { tail -20 $(HANDOFF)/logs/model_$(1).log; exit 1; }
+endef
+
+.PHONY: handoff handoff-all handoff-check handoff-check-test
+
+handoff: $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(RESULTS)/pin_order.txt
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs
+	ODB=$(RESULTS)/6_final.odb OUT=$(HANDOFF) FILL_CELLS="$(FILL_CELLS)" \
+		$(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF)/logs/abstract.log 2>&1 || { tail -20 $(HANDOFF)/logs/abstract.log; exit 1; }
+	DEF=$(RESULTS)/6_final.def LEFS="$(HANDOFF_LEFS)" RCX_RULES=$(RCX_RULES) CAP_SCALES="$(HANDOFF_CAP_SCALES)" OUT=$(HANDOFF) \
+		$(TIMER_RUN) flow/handoff_spef.tcl > $(HANDOFF)/logs/parasitics.log 2>&1 || { tail -20 $(HANDOFF)/logs/parasitics.log; exit 1; }
+	$(call handoff_sdc,func,slow)
+	$(call handoff_sdc,func,fast)
+	$(call handoff_sdc,shift,slow)
+	$(call handoff_sdc,shift,fast)
+	$(call handoff_model,slow)
+	$(call handoff_model,fast)
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/ondes_rsd.gds
-	cp $(SDC_FILES) $(HANDOFF)/
 	cp $(RESULTS)/pin_order.txt $(HANDOFF)/pin_order.txt
+	printf 'def %s %s\nflow_report %s\n' $$(sha256sum $(RESULTS)/6_final.def) $(FLOW_LOGS)/6_report.json \
+		> $(HANDOFF)/logs/source.txt
 	ls -l $(HANDOFF)
+
+handoff-all:
+	for variant in $(HANDOFF_VARIANTS); do \
+		$(MAKE) --no-print-directory handoff VARIANT=$$variant || exit 1; \
+	done
+
+# Each revision's views in a fresh timing session, for both modes at both corners, against
+# the port slack of the project's SDC and against sign-off, then the pins of both revisions.
+# The sign-off figures are taken from the report of a run on the same DEF, else the flow's.
+HANDOFF_CHECK = $(HANDOFF_ROOT)/check
+HANDOFF_SIGNOFF_REPORTS ?= $(wildcard $(BUILD)/signoff/*/report.json)
+
+handoff-check:
+	rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
+	status=0; \
+	for variant in $(HANDOFF_VARIANTS); do \
+		for corner in slow fast; do \
+			libs="$(HANDOFF_LIBS_slow)"; test $$corner = fast && libs="$(HANDOFF_LIBS_fast)"; \
+			for mode in func shift; do \
+				VIEWS=$(HANDOFF_ROOT)/$$variant MODE=$$mode CORNER=$$corner LEFS="$(HANDOFF_LEFS)" LIBS="$$libs" \
+					PORTS='$(HANDOFF_PORTS)' OUT=$(HANDOFF_CHECK)/$${variant}_$${mode}_$$corner.txt \
+					$(TIMER_RUN) flow/handoff_check.tcl > $(HANDOFF_CHECK)/$${variant}_$${mode}_$$corner.log 2>&1 \
+					|| { grep FAIL $(HANDOFF_CHECK)/$${variant}_$${mode}_$$corner.log; status=1; }; \
+			done; \
+		done; \
+	done; \
+	$(PYTHON) scripts/handoff_report.py --views $(HANDOFF_ROOT) --check $(HANDOFF_CHECK) --variants $(HANDOFF_VARIANTS) \
+		--signoff $(HANDOFF_SIGNOFF_REPORTS) --report $(HANDOFF_ROOT)/check.txt || status=1; \
+	$(PYTHON) scripts/compare_pins.py $(addprefix $(HANDOFF_ROOT)/,$(HANDOFF_VARIANTS)) \
+		--report $(HANDOFF_ROOT)/pins.txt || status=1; \
+	exit $$status
+
+# Two altered copies of the final revision's views must fail: one with a pin moved by a track
+# in the abstract and two pins swapped in the pin order, which fails the pin comparison, and
+# one whose functional SDC at the slow corner has the track input budget 0.1 ns later, which
+# fails the port comparison with the project's SDC.
+ALTERED_PINS = $(HANDOFF_CHECK)/altered_pins
+ALTERED_VIEWS = $(HANDOFF_CHECK)/altered_views
+
+handoff-check-test:
+	@test -f $(HANDOFF_ROOT)/final/ondes_rsd.lef || { echo "handoff-check-test: run make handoff-all first"; exit 1; }
+	rm -rf $(ALTERED_PINS) && mkdir -p $(ALTERED_PINS)
+	sed 's/ out_data\[0\] / swapped /; s/ out_data\[1\] / out_data[0] /; s/ swapped / out_data[1] /' \
+		$(HANDOFF_ROOT)/final/pin_order.txt > $(ALTERED_PINS)/pin_order.txt
+	awk '/^  PIN trk_sym\[0\]$$/ { pin = 1 } pin && $$1 == "RECT" { $$3 += 0.42; $$5 += 0.42; $$0 = "        " $$0 } \
+		/^  END trk_sym\[0\]$$/ { pin = 0 } { print }' $(HANDOFF_ROOT)/final/ondes_rsd.lef > $(ALTERED_PINS)/ondes_rsd.lef
+	! $(PYTHON) scripts/compare_pins.py $(HANDOFF_ROOT)/base $(ALTERED_PINS) --report $(ALTERED_PINS)/pins.txt
+	grep "pin order line .*out_data\[1\]" $(ALTERED_PINS)/pins.txt
+	grep "trk_sym\[0\] differs in shapes" $(ALTERED_PINS)/pins.txt
+	rm -rf $(ALTERED_VIEWS) && mkdir -p $(ALTERED_VIEWS)/final/logs $(ALTERED_VIEWS)/check
+	ln -s $(abspath $(HANDOFF_ROOT)/final)/ondes_rsd* $(ALTERED_VIEWS)/final/
+	cp $(HANDOFF_ROOT)/final/logs/source.txt $(HANDOFF_ROOT)/final/logs/ports_func_slow.txt $(ALTERED_VIEWS)/final/logs/
+	rm $(ALTERED_VIEWS)/final/ondes_rsd_func_slow.sdc
+	awk '/^set_input_delay -clock clk -max .*trk_/ { $$5 += 0.1 } { print }' \
+		$(HANDOFF_ROOT)/final/ondes_rsd_func_slow.sdc > $(ALTERED_VIEWS)/final/ondes_rsd_func_slow.sdc
+	VIEWS=$(ALTERED_VIEWS)/final MODE=func CORNER=slow LEFS="$(HANDOFF_LEFS)" LIBS="$(HANDOFF_LIBS_slow)" \
+		PORTS='$(HANDOFF_PORTS)' OUT=$(ALTERED_VIEWS)/check/final_func_slow.txt \
+		$(TIMER_RUN) flow/handoff_check.tcl > $(ALTERED_VIEWS)/check/final_func_slow.log 2>&1
+	! $(PYTHON) scripts/handoff_report.py --views $(ALTERED_VIEWS) --check $(ALTERED_VIEWS)/check --variants final \
+		--modes func --corners slow --signoff $(HANDOFF_SIGNOFF_REPORTS) --report $(ALTERED_VIEWS)/check.txt > /dev/null
+	grep "FAIL: final_func_slow: trk_sym\[0\] max" $(ALTERED_VIEWS)/check.txt
+	@echo "handoff-check-test: the altered pins and the altered SDC fail"
 
 # ----------------------------------------------------------------------------
 # Cleaning

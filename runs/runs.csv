@@ -25,3 +25,4 @@ place-final-01,2026-12-20,e07b9a3,place,0.966,0.000,-0.456,,,894690,42.0,final r
 route-final-01,2026-12-20,e07b9a3,route,0.196,0.000,0.116,1,0,953547,44.7,final revision routed in the fixed outline; partial sign-off (slack electrical routing placement clocks) passes; see route-final-01.rst
 grt-base-10,2026-12-20,none,grt,-0.160,-0.700,,1,,914476,42.9,rows cut under the TopMetal1 pair above the top bank corner; corner band clear; one vertical edge left in the west strip; flow-view setup miss on the test_mode reset path; not kept; see grt-base-10.rst
 grt-final-01,2026-12-20,none,grt,0.480,0.000,,12,,938152,44.0,final revision with the grt-base-10 notch; corner band clear; 12 vertical edges one track over across the west strip at y 1116 to 1145 um; not kept; see grt-base-10.rst
+handoff-01,2026-12-20,none,handoff,0.196,0.000,0.114,,,,,views of base and final from the routed databases; the views alone give sign-off slack to 0.1 ps in both modes at both corners (setup 0.196 final func slow; hold 0.114 base fast); 224 port slacks equal under the delivered SDC; pins identical; see handoff-01.rst
