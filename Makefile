@@ -218,8 +218,9 @@ congestion-picture:
 # Sign-off
 # make signoff builds both revisions from their sources to GDS, the base first because the
 # final revision's frozen start is the base layout, and runs each revision's whole sign-off
-# and the project's own checks. It runs both revisions whatever the first gives, and fails
-# if any of them fails. OWN_CHECKS are make targets, extended by tools/checks.mk.
+# and the project's own checks, then writes and checks the hand-off views of both. It runs
+# both revisions whatever the first gives, and fails if any of them fails. OWN_CHECKS are
+# make targets, extended by tools/checks.mk.
 
 SIGNOFF_CONFIG_base := signoff/$(DESIGN).toml
 SIGNOFF_CONFIG_final := signoff/$(DESIGN)_final.toml
@@ -241,6 +242,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-revision VARIANT=base || status=1; \
 	$(MAKE) --no-print-directory final-rtl || status=1; \
 	$(MAKE) --no-print-directory signoff-revision VARIANT=final RTL_DIR=$(FINAL_RTL_DIR) || status=1; \
+	{ $(MAKE) --no-print-directory handoff-all && $(MAKE) --no-print-directory handoff-check; } || status=1; \
 	for variant in base final; do \
 		printf '%-6s %s\n' $$variant "$$(tail -1 $(BUILD)/signoff/$$variant/verdict.txt 2>/dev/null || echo 'no verdict')"; \
 	done; \
