@@ -368,7 +368,10 @@ def track_positions(track, n):
 # state, base and pointer, the 64 slots with their words and laps, and the
 # release pointer R, and releases slots by completion, the skew rule and the
 # idle flush.  Release timing is only as exact as the order of events; the
-# fixed delay after the completing symbol is left out.
+# fixed delay after the completing symbol is left out.  A release judges the
+# tracks as they stood before any data-set start of the same cycle.  The idle
+# flush takes effect at once, so a start that the hardware sees while a flush
+# drains comes after the flush here as well.
 
 PENDING, ACTIVE, ABSENT = "pending", "active", "absent"
 
@@ -391,6 +394,7 @@ class Track:
         self.m = 0
         self.pointer = None
         self.last_cycle = None
+        self.returning = False
 
 
 class Slot:
@@ -398,7 +402,6 @@ class Slot:
         self.words = {}
         self.delivered = [0] * TRACKS
         self.tag = None
-        self.filled = False
 
 
 class FrontEnd:
@@ -420,6 +423,8 @@ class FrontEnd:
         self.skew_count = 0
         self.idle_count = 0
         self.erased = [0] * TRACKS
+        self.cycle = None
+        self.before_start = {}
 
     def masked(self, track):
         return (self.registers.track_mask >> track) & 1
@@ -433,10 +438,22 @@ class FrontEnd:
         difference = (pointer - reference) % 256
         return difference - 256 if difference >= 128 else difference
 
+    def view(self, track):
+        """State and pointer of a track as a release sees them, before a start of this cycle."""
+        if track in self.before_start:
+            return self.before_start[track]
+        state = self.tracks[track]
+        return state.state, state.pointer
+
     def symbol(self, cycle, track, value, dropout, quality, dss):
+        if cycle != self.cycle:
+            self.cycle = cycle
+            self.before_start = {}
         self.advance_time(cycle)
         state = self.tracks[track]
         if dss:
+            self.before_start[track] = (state.state, state.pointer)
+            state.returning = state.state == ABSENT
             if state.base is not None:
                 state.base = (state.base + self.registers.ds_len) % 256
                 state.data_set = (state.data_set + 1) % 256
@@ -474,23 +491,22 @@ class FrontEnd:
                                 "dropout": bool(dropout), "mask": self.masked(track),
                                 "lap": (pointer >> 6) & 3}
         slot.delivered[track] += 1
-        slot.filled = True
         if slot.tag is None:
             slot.tag = (state.data_set, n)
         self.settle(cycle)
 
     def past(self, track, pointer):
-        state = self.tracks[track]
-        if state.pointer is None or state.state == PENDING:
+        state, track_pointer = self.view(track)
+        if track_pointer is None or state == PENDING:
             return False
-        return self.ahead(state.pointer, pointer) > 0
+        return self.ahead(track_pointer, pointer) > 0
 
     def complete(self, pointer):
         any_active = False
         for t in range(TRACKS):
             if self.masked(t):
                 continue
-            state = self.tracks[t].state
+            state = self.view(t)[0]
             if state in (PENDING, ACTIVE) and not self.past(t, pointer):
                 return False
             if state == ACTIVE and self.past(t, pointer):
@@ -500,9 +516,10 @@ class FrontEnd:
     def leading(self):
         best = None
         for t in range(TRACKS):
-            if self.masked(t) or self.tracks[t].state != ACTIVE or self.tracks[t].pointer is None:
+            state, pointer = self.view(t)
+            if self.masked(t) or state != ACTIVE or pointer is None:
                 continue
-            distance = self.ahead(self.tracks[t].pointer, self.release)
+            distance = self.ahead(pointer, self.release)
             best = distance if best is None else max(best, distance)
         return best
 
@@ -515,8 +532,12 @@ class FrontEnd:
             if lead is not None and lead >= self.registers.skew_limit:
                 self.skew_count += 1
                 for t in range(TRACKS):
-                    if not self.past(t, self.release) and self.tracks[t].state in (PENDING, ACTIVE):
-                        self.tracks[t].state = ABSENT
+                    if not self.past(t, self.release) and self.view(t)[0] in (PENDING, ACTIVE):
+                        # a track that starts in this cycle returns instead
+                        if t in self.before_start:
+                            self.tracks[t].returning = True
+                        else:
+                            self.tracks[t].state = ABSENT
                 self.hand_over(cycle, "skew")
                 continue
             return
@@ -529,10 +550,14 @@ class FrontEnd:
             self.flush(self.last_symbol_cycle + limit)
 
     def flush(self, cycle):
+        # End point: the newest slot written by an unmasked active track
         newest = None
-        for pointer, slot in self.slots.items():
-            if slot.filled and self.ahead(pointer, self.release) >= 0:
-                distance = self.ahead(pointer, self.release)
+        for t, state in enumerate(self.tracks):
+            if state.state != ACTIVE or self.masked(t) or state.pointer is None:
+                continue
+            written = (state.pointer - 1 + state.m % 2) % 256
+            distance = self.ahead(written, self.release)
+            if distance >= 0:
                 newest = distance if newest is None else max(newest, distance)
         if newest is not None:
             for _ in range(newest + 1):
@@ -541,10 +566,12 @@ class FrontEnd:
             state.state = PENDING
             state.base = None
             state.pointer = None
+            state.returning = False
         if self.head_data_set is not None:
             self.data_set_count = (self.head_data_set + 1) % 256
-        self.head_base = None
-        self.head_data_set = None
+        # every start from now on adopts the slot after the flush's last slot
+        self.head_base = self.release
+        self.head_data_set = self.data_set_count
         self.idle_count += 1
         self.last_symbol_cycle = None
 
@@ -554,7 +581,11 @@ class FrontEnd:
         absent = 0
         for t in range(TRACKS):
             missing = slot.delivered[t] < 2
-            if self.masked(t) or self.tracks[t].state == ABSENT or (reason != "complete" and missing):
+            track = self.tracks[t]
+            below_base = (t not in self.before_start and track.returning and track.base is not None
+                          and self.ahead(track.base, pointer) > 0)
+            if (self.masked(t) or self.view(t)[0] == ABSENT or (reason != "complete" and missing)
+                    or below_base):
                 absent |= 1 << t
         n = slot.tag[1] if slot.tag else None
         received = [0] * N
@@ -847,6 +878,54 @@ def selftest_front_end(rng):
     check(front.released[28]["absent"] == 1 << 3 and front.released[29]["absent"] == 1 << 3, "flush absent")
     check(front.idle_count == 1 and front.data_set_count == 1, "flush counts")
     check(all(t.state == PENDING for t in front.tracks), "flush leaves every track pending")
+
+    # a start right after the flush (the hardware is still draining it) takes the slot after
+    # the flush's last slot and the next data set number, and the later tracks adopt it
+    registers = Registers()
+    registers.idle_limit = 1
+    registers.ds_len = 8
+    first_read = [[(v, 0, 3) for v in random_codeword(rng)] for _ in range(6)]
+    second_read = [[(v, 0, 3) for v in random_codeword(rng)] for _ in range(6)]
+    last = 10 + 11 * 8
+    events = [ev for ev in stream_events(first_read) if not (ev[1] == 6 and ev[0] > 10 + 6 * 8)]
+    offsets = {t: last + 60 - 10 for t in range(TRACKS)}
+    offsets[6] = last + 20 - 10
+    events += stream_events(second_read, offsets=offsets)
+    front = run(events, registers)
+    check(front.idle_count == 1 and len(front.released) == 12, "start after a flush: %d released" % len(front.released))
+    check([r["reason"] for r in front.released[3:6]] == ["flush"] * 3, "start after a flush: flushed slots")
+    check(all(r["absent"] == 1 << 6 for r in front.released[3:6]), "start after a flush: stopped track absent")
+    check([r["tag"] for r in front.released[6:]] == [(1, n) for n in range(6)], "start after a flush: tags")
+    check(all(r["absent"] == 0 and r["uncorr"] == 0 for r in front.released[6:]), "start after a flush: decoding")
+    check(front.tracks[6].base == 6 and all(t.base == 6 for t in front.tracks), "start after a flush: bases")
+
+    # a skew release and a data-set start in one cycle: the release comes first, so the track
+    # is absent in the released slot and returns with the start. Track 0 sends only the first
+    # symbol of codeword 7, the others reach SKEW_LIMIT past it at cycle 242.
+    registers = Registers()
+    registers.skew_limit = 8
+    registers.ds_len = 8
+    registers.idle_limit = 0
+    sets = [[[(v, 0, 3) for v in random_codeword(rng)] for _ in range(8)] for _ in range(2)]
+    others = []
+    for d in range(2):
+        others += [ev for ev in stream_events(sets[d], start=10 + d * 128) if ev[1] != 0]
+    stopped = [ev for ev in stream_events(sets[0], tracks=[0]) if ev[0] <= 10 + 14 * 8]
+    outcomes = {}
+    for restart in (241, 242, 243):
+        front = FrontEnd(registers)
+        events = sorted(others + stopped + stream_events(sets[1], tracks=[0], period=4, start=restart))
+        for event in events:
+            if event[0] > 270:
+                break
+            front.symbol(*event)
+        slot_7 = [r for r in front.released if r["tag"] == (0, 7)][0]
+        slot_8 = [r for r in front.released if r["tag"] == (1, 0)][0]
+        outcomes[restart] = (slot_7["reason"], slot_7["absent"] & 1, slot_8["absent"], front.tracks[0].state)
+    check(outcomes[241] == ("complete", 0, 0, ACTIVE), "start before the skew release: %s" % (outcomes[241],))
+    check(outcomes[242] == ("skew", 1, 0, ACTIVE), "start in the skew release cycle: %s" % (outcomes[242],))
+    # one cycle later the track is absent while the slots that only waited for it complete
+    check(outcomes[243] == ("skew", 1, 1, ACTIVE), "start after the skew release: %s" % (outcomes[243],))
 
 
 def main():

@@ -1,9 +1,10 @@
 // Slot control: releases codeword slots and schedules the two read passes.
 // It keeps a copy of every track's pointer, releases the oldest slot R when all tracks it
-// waits for are past it (or by the skew rule or an idle flush), and hands released slots to
-// the solver every HANDOVER_INTERVAL cycles at most. Pass 1 reads the four words of a slot
-// on even cycles, pass 2 reads them again on odd cycles at a fixed offset that meets the
-// solver's first error block; a history shift register of hand-overs times both.
+// waits for are past it (or by the skew rule, or by an idle flush up to an end point fixed
+// when the flush begins), and hands released slots to the solver every HANDOVER_INTERVAL
+// cycles at most. Pass 1 reads the four words of a slot on even cycles, pass 2 reads them
+// again on odd cycles at a fixed offset that meets the solver's first error block; a history
+// shift register of hand-overs times both.
 
 module rsd_slot #(
   parameter CHIEN_W = 8
@@ -90,7 +91,14 @@ module rsd_slot #(
     end
   end
 
-  // Arrival pointers
+  // Idle flush state
+  reg          flush_mode;
+  reg          flush_end;
+  reg  [7:0]   flush_stop;
+
+  // Arrival pointers. They stand still from the cycle in which the tracks hear of a flush
+  // until it ends, so every flushed slot is judged by the track state before the flush, and
+  // tracks that start after it stay out.
   reg  [31:0]  arrival_based;
   reg  [255:0] arrival_ptr;
   reg  [31:0]  arrival_half;
@@ -100,7 +108,7 @@ module rsd_slot #(
       arrival_based <= 32'd0;
       arrival_ptr <= 256'd0;
       arrival_half <= 32'd0;
-    end else begin
+    end else if (~(flush_mode | flush_tracks) | flush_end) begin
       arrival_based <= trk_has_base;
       arrival_ptr <= trk_ptr;
       arrival_half <= trk_half;
@@ -112,15 +120,21 @@ module rsd_slot #(
   reg  [31:0] past;
   reg  [31:0] holds;
   reg  [31:0] leading;
+  reg  [31:0] search_cand;
+  reg  [2:0]  search_bit;
+  reg  [31:0] search_hit;
   integer t;
 
   always @(*) begin
     for (t = 0; t < 32; t = t + 1) begin : distance_loop
       reg [7:0] distance;
+      reg [7:0] key;
       distance = arrival_ptr[8 * t +: 8] - release_ptr;
+      key = {distance[6:0], arrival_half[t]};
       past[t] = arrival_based[t] & ~distance[7] & (distance != 8'd0);
       holds[t] = arrival_based[t] & ~distance[7] & ((distance != 8'd0) | arrival_half[t]);
       leading[t] = past[t] & ~absent[t] & ~cfg_track_mask[t] & (distance[6:0] >= {1'b0, cfg_skew_limit});
+      search_hit[t] = search_cand[t] & key[search_bit];
     end
   end
 
@@ -128,18 +142,19 @@ module rsd_slot #(
   wire [31:0] missing = ~past & ~cfg_track_mask;
   wire        complete = ((past | ~waited) == 32'hffffffff) & ((past & waited) != 32'd0);
   wire        skew_due = (leading != 32'd0);
-  wire        holds_any = (holds != 32'd0);
 
-  // Release
-  reg         flush_mode;
+  // Release. A flush releases up to its end point and nothing else, and no slot is released
+  // while a returning track is held absent for slots that wait for hand-over.
   reg         release_go;
   reg         release_skew;
   reg         release_recent;
+  reg  [31:0] held;
 
-  wire        release_now = ~release_go & (complete | skew_due | (flush_mode & holds_any));
+  wire        hold_block = (held != 32'd0);
+  wire        flush_more = (release_ptr != flush_stop);
+  wire        release_now = ~release_go & ~hold_block & (flush_mode ? flush_more : (complete | skew_due));
   wire        queue_empty = (handover_ptr == release_ptr);
   wire        flush_drained;
-  reg         flush_end;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -153,7 +168,7 @@ module rsd_slot #(
     end else begin
       release_go <= release_now;
       flush_end <= flush_drained;
-      release_skew <= ~complete & skew_due;
+      release_skew <= ~flush_mode & ~complete & skew_due;
       release_recent <= release_go;
       if (release_go) begin
         release_ptr <= release_ptr + 8'd1;
@@ -165,16 +180,37 @@ module rsd_slot #(
 
   // Absent tracks: every release marks the tracks that had not delivered the slot, at the
   // edge that advances R, a data-set start clears its track, and the end of a flush clears
-  // all. A complete slot marks only tracks that are absent already.
+  // all. A complete slot marks only tracks that are absent already. Starts while a flush
+  // drains come after the flush and leave the states alone.
+  //
+  // A release is decided a cycle before R advances, from the arrival copies, which do not yet
+  // show a start seen in that cycle or the next. We keep the decision's missing tracks and
+  // the starts of its cycle, so that both kinds of start come after the release: the track
+  // is marked for the slot and returns, instead of being present in a slot it never wrote.
+  reg  [31:0] decision_missing;
+  reg  [31:0] decision_start;
+
+  wire [31:0] live_start = trk_start & {32{~flush_mode}};
+  wire [31:0] release_missing = decision_missing & {32{release_go}};
+  wire [31:0] return_start = ((absent | release_missing) & live_start) | (release_missing & decision_start);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decision_missing <= 32'd0;
+      decision_start <= 32'd0;
+    end else begin
+      decision_missing <= missing;
+      decision_start <= live_start;
+    end
+  end
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       absent <= 32'd0;
     end else if (flush_end) begin
       absent <= 32'd0;
-    end else if (release_go) begin
-      absent <= (absent | missing) & ~trk_start;
     end else begin
-      absent <= absent & ~trk_start;
+      absent <= (absent | (release_missing & ~decision_start)) & ~live_start;
     end
   end
 
@@ -193,29 +229,47 @@ module rsd_slot #(
     end else if (flush_end) begin
       returning <= 32'd0;
     end else begin
-      returning <= (returning & trk_base_ahead) | (absent & trk_start);
+      returning <= (returning & trk_base_ahead) | return_start;
+    end
+  end
+
+  // A returning track whose new base is behind R has not written the slots released before
+  // its start either. It is held absent until the hand-over has caught up with R, and R
+  // waits meanwhile, so every slot handed over under the hold was released before the start.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= 32'd0;
+    end else if (flush_end) begin
+      held <= 32'd0;
+    end else begin
+      held <= (held | (returning & ~absent & ~cfg_track_mask & ~holds)) & {32{~queue_empty}};
     end
   end
 
   // Head base. A track that starts the head's data set reports an advance together with the
   // generation bit it saw. Reports of an older generation come from tracks that started a
   // cycle or two after the one that moved the head, and are ignored, so the head moves once.
+  // A flush sets the head to the slot after its last slot, for every start that follows it.
+  // An advance reported while the tracks hear of the flush comes from a start before it.
   wire any_first_base = (trk_first_base != 32'd0);
   wire any_head_advance = ((trk_head_advance & ~(trk_head_gen ^ {32{head_gen}})) != 32'd0);
+  wire flush_start;
+  wire [7:0] flush_stop_next;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       head_base <= 8'd0;
       head_gen <= 1'b0;
-    end else if (flush_end) begin
-      head_valid <= 1'b0;
+    end else if (flush_start) begin
+      head_valid <= 1'b1;
+      head_base <= flush_stop_next;
     end else if (~head_valid) begin
       if (any_first_base) begin
         head_valid <= 1'b1;
         head_base <= release_ptr;
       end
-    end else if (any_head_advance) begin
+    end else if (any_head_advance & ~flush_tracks) begin
       head_base <= head_base + cfg_ds_len[7:0];
       head_gen <= ~head_gen;
     end
@@ -224,36 +278,85 @@ module rsd_slot #(
   // Idle flush
   reg  [3:0]  idle_cycles;
   reg  [15:0] idle_units;
+  reg  [7:0]  search_key;
+  reg         search_done;
+  reg         search_changed;
 
-  // The flush ends once no slot holds a symbol and every flushed slot is handed over.
-  assign flush_drained = flush_mode & ~flush_end & ~release_go & ~holds_any & queue_empty;
+  // The flush ends once R has reached the end point and every flushed slot is handed over.
+  assign flush_drained = flush_mode & ~flush_end & ~release_go & ~flush_more & queue_empty;
 
-  wire idle_running = head_valid & ~flush_mode & (cfg_idle_limit != 16'd0);
+  wire idle_running = (arrival_based != 32'd0) & ~flush_mode & ~flush_tracks & (cfg_idle_limit != 16'd0);
   wire activity = ((trk_accept & waited) != 32'd0);
+  wire idle_expired = (idle_units == cfg_idle_limit);
+
+  // End point of the flush: the slot after the newest one that an unmasked track, not absent,
+  // has written. While no such track delivers, their pointers stand still, so we find the
+  // largest key {distance, half} one bit a cycle, the most significant first. A change of R,
+  // of a track state or of a pointer starts the search again, in its cycle and the next one,
+  // because the arrival copies follow a cycle late.
+  wire search_change = activity | release_go | (trk_start != 32'd0);
+  wire search_restart = ~idle_running | search_change | search_changed;
+  wire search_found = (search_hit != 32'd0);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      idle_cycles <= 4'd0;
+      search_changed <= 1'b0;
+      search_cand <= 32'd0;
+      search_bit <= 3'd7;
+      search_key <= 8'd0;
+      search_done <= 1'b0;
+    end else begin
+      search_changed <= search_change;
+      if (search_restart) begin
+        search_cand <= holds & waited;
+        search_bit <= 3'd7;
+        search_key <= 8'd0;
+        search_done <= 1'b0;
+      end else if (~search_done) begin
+        if (search_found) begin
+          search_cand <= search_hit;
+        end
+        search_key[search_bit] <= search_found;
+        search_bit <= search_bit - 3'd1;
+        search_done <= (search_bit == 3'd0);
+      end
+    end
+  end
+
+  assign flush_start = idle_running & idle_expired & search_done & ~search_restart;
+  assign flush_stop_next = release_ptr + {1'b0, search_key[7:1]} + {7'd0, search_key[0]};
+
+  // The tracks hear of the flush one cycle before it drains: they drop their bases, and a
+  // start from then on takes the head base, the end point. A start that slot control sees
+  // while the flush drains was therefore taken after it. The idle count starts at 1, so the
+  // drain still begins IDLE_LIMIT x 16 + 3 edges after the last symbol was sampled.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_cycles <= 4'd1;
       idle_units <= 16'd0;
       flush_mode <= 1'b0;
+      flush_stop <= 8'd0;
       flush_tracks <= 1'b0;
       ev_idle <= 1'b0;
     end else begin
       if (activity | ~idle_running) begin
-        idle_cycles <= 4'd0;
+        idle_cycles <= 4'd1;
         idle_units <= 16'd0;
       end else begin
         idle_cycles <= idle_cycles + 4'd1;
-        if (idle_cycles == 4'd15) begin
+        if ((idle_cycles == 4'd15) & ~idle_expired) begin
           idle_units <= idle_units + 16'd1;
         end
       end
       if (flush_end) begin
         flush_mode <= 1'b0;
-      end else if (idle_running & (idle_units == cfg_idle_limit)) begin
+      end else if (flush_tracks) begin
         flush_mode <= 1'b1;
       end
-      flush_tracks <= flush_end;
+      if (flush_start) begin
+        flush_stop <= flush_stop_next;
+      end
+      flush_tracks <= flush_start;
       ev_idle <= flush_end;
     end
   end
@@ -268,7 +371,7 @@ module rsd_slot #(
   wire handover_done = history[0];
 
   wire [11:0] handover_n_next = handover_n + 12'd1;
-  wire [31:0] handover_absent = absent | returning | cfg_track_mask;
+  wire [31:0] handover_absent = absent | returning | held | cfg_track_mask;
   wire [63:0] absent_doubled = {handover_absent, handover_absent} << handover_n[4:0];
   wire [31:0] handover_absent_pos = absent_doubled[63:32];
 

@@ -90,7 +90,7 @@ module rsd_track #(
   wire flagged = in_dropout | low_quality | cfg_mask;
 
   // Base for a data-set start. A start in the cycle of the flush that drops the base
-  // counts as a start without a base, so it takes the release pointer after the flush.
+  // counts as a start without a base, so it takes the head base, the flush's end point.
   wire       fresh = ~has_base | flush;
   wire [7:0] own_next_base = base + cfg_ds_len;
   wire [7:0] start_base = fresh ? (head_valid ? head_base : release_ptr) : own_next_base;
@@ -147,13 +147,20 @@ module rsd_track #(
     end
   end
 
-  // Base and rotation are read only once the track has a base.
+  // Rotation is read only once the track has a base.
   always @(posedge clk) begin
-    if (start) begin
-      base <= start_base;
-    end
     if (accept) begin
       rot <= sym_rot + {4'd0, sym_half};
+    end
+  end
+
+  // The base is kept when an idle flush drops has_base, because the slots that the flush
+  // releases are handed over afterwards and base_ahead must still describe them.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base <= 8'd0;
+    end else if (start) begin
+      base <= start_base;
     end
   end
 
@@ -164,7 +171,7 @@ module rsd_track #(
     if (!rst_n) begin
       base_ahead <= 1'b0;
     end else begin
-      base_ahead <= has_base & handover_gap[7];
+      base_ahead <= handover_gap[7];
     end
   end
 
