@@ -245,15 +245,23 @@ tests, by the testbench or by reasoning about the rules.
      - ``hreadyout`` low through the bridge's reset window, then ERROR.
      - ``test=reset_fabric``; host unit test
    * - D5
-     - minor, open
+     - serious
      - A track that starts during the drain of an idle flush, before its last
-       slot, takes the old head base and loses it at the end of the flush.
-     - none yet; the window is up to 12 cycles for each flushed slot
-     - not covered
+       slot, takes the old head base and loses it at the end of the flush, so
+       its whole next data set is erased. The window is up to 12 cycles for
+       each flushed slot.
+     - The flush fixes its end point as it begins and acts on the tracks at
+       once: they drop their bases and the head base becomes the slot after
+       the end point. A start while it drains takes that slot, stays active,
+       and the later tracks adopt it (specification, section Release).
+     - ``test=slots``
    * - D6
-     - minor, open
+     - moderate
      - A data-set start in the same cycle as a skew or flush release clears
        the absent bit that the release was about to set for that slot, so only
        the lap check guards the track's old word in it.
-     - none yet
-     - not covered
+     - The release is decided from the track states and pointers before the
+       start, so the track is absent in the slot and returns with the start. A
+       returning track also stays absent for slots released before its start,
+       and R waits while such slots at or above its new base are still queued.
+     - ``test=slots``

@@ -331,7 +331,8 @@ A transfer (``hsel``, ``hready`` and ``htrans`` NONSEQ or SEQ) is taken in its
 address phase. Its data phase holds ``hreadyout`` low while the access crosses
 to the core and back, 6 ``hclk`` cycles for a read and 7 for a write (whose
 data comes one cycle later), with up to one more for each crossing whose
-synchronizer resolves late. It ends with ``hreadyout`` high
+synchronizer resolves late, as counted from the RTL (the testbench does not
+measure them). It ends with ``hreadyout`` high
 and ``hresp`` OKAY, with ``hrdata`` valid for a read. IDLE and BUSY transfers
 get a zero-wait OKAY. An ERROR response takes the usual two cycles:
 ``hreadyout`` low with ``hresp`` high, then both high. ``hrdata`` is 0 outside
@@ -345,9 +346,37 @@ to the solver, so a mask written in mid-codeword turns the whole codeword's
 positions of that track into erasures whenever the write lands before the
 hand-over. A ``QUAL_THR`` write in mid-codeword applies symbol by symbol.
 
+Clearing a track's ``TRACK_MASK`` bit follows the same two rules. Each symbol
+keeps the mask value that it saw at arrival: a symbol that arrived while the
+bit was set is an erasure of class 7 in its codeword, counted in
+``out_nerase`` and ``TRK_ERASED[t]``, and its received value is kept rather
+than forced to 0, so ``out_ncorr`` counts its position only when the correction
+changes that value. A symbol that arrives after the clear counts like any
+other and is flagged only by its dropout or quality. A codeword handed over
+before the clear has both positions of the track absent (value 0, erasures).
+A codeword handed over after it takes each of the two positions by its own
+arrival, unless the track is absent for another reason. When the bit is
+cleared between the two symbols of a codeword, the first symbol is therefore
+an erasure with its value kept and the second counts, provided the codeword's
+slot is still open at the clear. The track counts in full from the first
+codeword whose two symbols both arrive after the clear.
+
+While the bit is set, no slot waits for the track and no release makes it
+absent, but its state and pointer go on. From the clear on, every slot not yet
+released waits for the track again if it is pending or active, so a slot
+that holds its first symbol of a codeword waits for the second. A track that
+the release pointer passed while it was masked (specification, section
+Release) is behind it after the clear, and the skew rule makes it absent unless
+it catches up. A slot that was released while the bit was set
+but is handed over after the clear does not show the track as absent. A symbol
+of the track that arrives for such a slot is a late write and is dropped, and
+the position reads the buffer word, which is a word of an earlier lap and reads
+as an erasure, unless it was last written a multiple of 256 codewords earlier
+and so has the same lap.
+
 ``irq`` is the OR of the enabled ``IRQ_STATUS`` bits, passed through a
 two-flop synchronizer into ``hclk``, so it follows the status within 3 ``hclk``
-cycles.
+cycles (counted from the RTL).
 
 Resets
 ------

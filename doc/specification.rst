@@ -64,8 +64,11 @@ Data sets have a fixed length of ``DS_LEN`` codewords, so B_(d+1) = B_d +
 base plus ``DS_LEN``. It never derives the base from its own symbol count. A
 track without a base (after a reset or an idle flush, see below) adopts the
 head base, which is the newest base that any track has taken. The first track
-to start after a reset or an idle flush has nothing to adopt, and takes the
-release pointer R as base.
+to start after a reset has nothing to adopt, and takes the release pointer R
+as base. An idle flush sets the head base to the slot after the last slot it
+releases (R itself if it releases none) and advances the data set count, so
+every track that starts after the flush begins the next data set in that
+slot.
 
 Take a data set of 1,000 codewords with B_d = 0, and track 5 leading by 20
 codewords. Track 5 stops at codeword 500, becomes absent, and comes back at
@@ -74,7 +77,11 @@ still holds base 0, so it takes 1,000 and writes the right slots. The other
 tracks take 1,000 too when they reach their own start, so the recovered track
 costs nothing beyond its own positions in codewords 500 to 999. A returning
 track stays absent for every slot below its new base, even after its start,
-because its pointer has jumped past slots that it never wrote.
+because its pointer has jumped past slots that it never wrote. For the same
+reason it stays absent for every slot that was released before its start and
+is handed over after it. When the new base lies below R, such slots can lie
+at or above the base, and R then waits until they have been handed over
+(section Release).
 
 Track states
 ~~~~~~~~~~~~
@@ -176,26 +183,68 @@ Slots are released strictly in order, one at a time, in three ways.
   track that had not delivered both symbols for R, and every pending track,
   becomes absent. ``SKEW_COUNT`` counts these releases.
 * Idle flush. When no unmasked active track has delivered a symbol for
-  ``IDLE_LIMIT`` × 16 cycles, every slot up to and including the newest slot
-  that holds any symbol is released in order, with the missing tracks absent.
-  After the last of them every track becomes pending without a base, the data
-  set count advances, and ``IDLE_COUNT`` counts the flush. This releases the
-  last codewords of a read when a track stops near the end and no later
-  symbol or data-set start would push them out.
+  ``IDLE_LIMIT`` × 16 cycles, a flush begins. Its end point is fixed as it
+  begins: the newest slot that an unmasked track which is not absent has
+  written. Every slot from R up to and including the end point is released in
+  order, with the missing tracks absent, and no slot beyond it. Slots past the
+  end point hold symbols of absent or masked tracks at most, which would decode
+  as nothing but erasures. The flush acts on the tracks as it begins: every
+  track becomes pending without a base, the data set count advances, and the
+  head base becomes the slot after the end point. The flush ends once its last
+  slot has been handed over, and ``IDLE_COUNT`` counts it. This releases the
+  last codewords of a read when a track stops near the end and no later symbol
+  or data-set start would push them out.
+
+A data-set start while a flush drains is a start after the flush. The track
+takes the slot after the end point as its base, so its writes go to slots past
+the flushed ones, it stays active when the flush ends, and the tracks that
+start later adopt the same base. Other symbols are ignored from the beginning
+of the flush until the track's next data-set start. The flushed slots are
+judged by the track states and pointers from before the flush, and
+``TRACK_PENDING`` and ``TRACK_ABSENT`` keep showing those until the flush ends.
+
+As an example, take ``IDLE_LIMIT`` at 1 and a read whose last symbol from an
+unmasked active track is sampled at edge A. The tracks learn of the flush at
+edge A + 18 (A + ``IDLE_LIMIT`` × 16 + 2 in general), and slot control drains
+it from A + 19. A data-set start sampled at A + 18 or later is a start after
+the flush. A start sampled at A + 16 or earlier reaches slot control before the
+flush begins and, on a track that is unmasked and not absent, restarts the idle
+time. A symbol sampled at A + 17 comes before the flush but too late to
+postpone it, so the flush ignores it, and a track that starts there is
+pending after the flush.
+A release or a data-set start in the last 10 cycles before the idle time runs
+out delays the flush by up to 10 cycles, while its end point is found.
+
+A skew or flush release is decided from the track states and pointers before
+any data-set start in the same cycle. Slot control decides a release one cycle
+before R advances, from its own copy of the track pointers, which follows the
+tracks by a cycle, so a start comes after the release when the copy did not
+show it yet at the decision. For example, a start sampled on the edge after the
+symbol that brought the leading track ``SKEW_LIMIT`` codewords past R comes
+after the skew release of R, and every start while a flush drains comes after
+each of its releases. A track whose start comes after a skew release is absent
+in the released slot if it had not delivered both symbols for it, and it
+returns with the start (section Data sets and slots).
+
+No slot is released while a returning track whose new base lies below R is
+held absent for slots that were released before its start and still wait for
+hand-over. R moves again once those slots have been handed over, one every
+solver interval (section Solver schedule).
 
 A released slot carries a 32-bit absent vector, taken when it is handed to
-pass 1: a track is absent for the slot if it is masked, absent, or (for a skew
-release or a flush) had not delivered both symbols. Pass 1 treats the two
-positions of an absent track, and any word whose lap does not match, as
-erasures with symbol value 0, and pass 2 applies the same zero-forcing, so what
-such a word holds never matters.
+pass 1: a track is absent for the slot if it is masked, absent, a returning
+track for which the slot lies below its new base or was released before its
+start, or (for a skew release or a flush) had not delivered both symbols. Pass
+1 treats the two positions of an absent track, and any word whose lap does not
+match, as erasures with symbol value 0, and pass 2 applies the same
+zero-forcing, so what such a word holds never matters.
 
 Solver schedule
 ---------------
 
 The solver takes a codeword every 12 cycles at ``CHIEN_W`` from 6 to 16 (13 at
-5, 16 at 4). A released slot is handed over when the solver is free and the
-cycle is even. Pass 1 reads the slot's four words on four even cycles and pass
+5, 16 at 4), as counted from the RTL. A released slot is handed over when the
+solver is free and the cycle is even. Pass 1 reads the slot's four words on four even cycles and pass
 2 reads them again on four odd cycles, at a fixed offset after pass 1 that
 meets the Chien results. The two passes of neighbouring codewords therefore
 never meet on port B. A codeword that becomes ready on an odd cycle waits one
@@ -210,6 +259,9 @@ and the 47 slots behind it, which waited only for that track, complete at
 once. The backlog of 47 drains in 47 × 48 = 2,256 cycles (17 µs, the time of
 141 codewords at full rate), after which every codeword again leaves at the
 fixed latency. With ``SKEW_LIMIT`` at 56 the figure is 55 × 48 = 2,640 cycles.
+Both figures are counted from this schedule. The testbench's run stall
+measures 2,275 cycles from the skew release to the first codeword back at the
+fixed latency (recorded by sign-off run signoff-base-03).
 
 Decoding
 --------
@@ -253,7 +305,8 @@ erasure, which builds the erasure locator Γ(x) in place, and the remaining
 10 − e are ordinary reformulated (RiBM) steps on the syndromes. It gives the
 errata locator Λ(x) and the high-order evaluator Ω^h(x). We build Γ inside
 the BM unit rather than in a separate stage at two factors a cycle, because
-that saves the 5-cycle locator stage and about 40 GF multipliers. The Chien
+that saves the 5-cycle locator stage and about 40 GF multipliers (both counted
+from the plan's separate stage, which was never synthesized). The Chien
 search evaluates Λ at X^-1 for every position in order, ``CHIEN_W`` positions
 a cycle, and one Forney unit per position gives the error value
 e = X^-10 · Ω^h(X^-1) / Λ'(X^-1). With Λ' taken as the odd-term sum, the
@@ -271,8 +324,9 @@ test catches locators whose top coefficients cancel beyond the bound, for
 example 8 erasures and 2 errors where Λ ends equal to Γ with its 8 roots. The
 last test matters too. With 9 erasures and one error, the last iteration gives a Λ of
 degree 10 whose extra root lies at an effectively random locator, and in about
-55 of 255 cases it falls on an unerased position. The root count then matches
-and the codeword would be miscorrected.
+55 of 255 cases it falls on an unerased position (55 unerased positions among
+the 255 nonzero locators, counted rather than measured). The root count then
+matches and the codeword would be miscorrected.
 
 Pass 2 reads the received symbols again, applies the same zero-forcing, adds
 the error values, and packs positions 0 to 53 into seven words.
@@ -293,7 +347,10 @@ unflagged. At 8 the two spare check symbols correct one such error, but two
 wrong symbols left unerased put the codeword beyond the bound (2·2 + 8 = 12),
 and it is then sometimes decoded to another codeword that does lie within the
 bound. No decoder can tell that case apart. The solver's unit test measured it
-on codewords with 12 dropout flags of which two are wrong symbols:
+on the final revision, on codewords with 12 dropout flags of which two are
+wrong symbols (its case groups ``dropout_12_limit_8`` to
+``dropout_12_limit_10``, 20,000 codewords each, whose outcomes the test's case
+generator tallies with ``make_cases.py --seed 1 --scale 2000 --variant final``):
 
 .. list-table::
    :header-rows: 1
@@ -302,22 +359,18 @@ on codewords with 12 dropout flags of which two are wrong symbols:
      - corrected
      - uncorrectable
      - wrong and unflagged
-     - codewords
    * - 8
-     - 90.6%
-     - 7.3%
-     - 2.1%
-     - 20,000
+     - 91.3%
+     - 7.0%
+     - 1.8%
    * - 9
-     - 55.8%
-     - 44.1%
-     - 0.1%
-     - 1,000
+     - 54.8%
+     - 45.2%
+     - 0.02%
    * - 10
-     - 69.0%
+     - 67.9%
      - 0%
-     - 31.0%
-     - 1,000
+     - 32.1%
 
 
 Latency
@@ -331,7 +384,10 @@ most 48.
 The plan counted 44 cycles at ``CHIEN_W`` = 8. The RTL takes 18 + SOLVE_LAT +
 2 cycles, where SOLVE_LAT is the solver's delay from the syndromes to its first
 block of error values. We build with ``CHIEN_W`` = 6 (section Size), which
-gives SOLVE_LAT = 20 and a latency of 40 cycles, 8 under the limit.
+gives SOLVE_LAT = 20 and a latency of 40 cycles, 8 under the limit. The
+stages below are counted from the RTL. The testbench measures 40 cycles on
+every codeword whose latency it checks, in every run (run workload, recorded by
+sign-off run signoff-base-03).
 
 .. list-table::
    :header-rows: 1
@@ -376,7 +432,9 @@ gives SOLVE_LAT = 20 and a latency of 40 cycles, 8 under the limit.
 The write path runs alongside the release. The completing symbol waits at
 most 3 cycles for its bank, so its SRAM write lands at E6 at the latest,
 before the first read at E7 (padded codewords) or E8. The solver's stages add
-up to SOLVE_LAT, which the solver's timing header gives for each width.
+up to SOLVE_LAT, which the solver's timing header gives for each width. The
+table below is counted from that header. Only ``CHIEN_W`` = 6 is built and
+measured by the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -411,7 +469,8 @@ up to SOLVE_LAT, which the solver's timing header gives for each width.
      - 12
 
 At ``CHIEN_W`` = 4 the interval equals the input's peak rate, so a backlog
-never drains, and at 5 it drains at one codeword every 208 cycles. Only widths
+never drains, and at 5 (13 cycles a codeword) it drains by three codewords
+every 208 cycles. Only widths
 from 6 up keep the recovery time of the section Solver schedule.
 
 Clocks, resets and test
@@ -425,8 +484,8 @@ stage.
 The register file and every counter live in the core domain. The bridge on
 ``hclk`` passes each access through a toggle handshake, with address, write
 data and read data held while the toggle crosses, so an access takes about 6
-``hclk`` cycles with ``hreadyout`` low. ``irq`` is a level synchronized from
-the core's interrupt status.
+``hclk`` cycles with ``hreadyout`` low (counted from the RTL). ``irq`` is a
+level synchronized from the core's interrupt status.
 
 Either reset clears the handshake flops on both sides, each reset being
 synchronized into the other domain. Until both domains are out of reset and
@@ -467,23 +526,26 @@ mirrored (MX), so both pin edges face one 60.9 µm channel, which holds the two
 banks' write flops, read-address flops, capture flops and ties. The channels
 of both columns lie in the same rows, so write data for column B and read data
 from column A run straight east through them. Read data must reach a flop
-within 50 µm of the SRAM's ``B_DOUT`` pins, because the 5.3 ns access leaves
-about 1.1 to 1.4 ns of the 7.518 ns period after setup, uncertainty and
-derate.
+within 50 µm of the SRAM's ``B_DOUT`` pins, because the 5.3 ns access (the
+bank's slow-corner Liberty) leaves about 1.1 to 1.4 ns of the 7.518 ns period
+after setup, uncertainty and derate.
 
 Column A starts 263.6 µm from the west core edge and column B 30 µm east of
-column A, which leaves 405 µm for the east strip. The 30 µm gap between the
+column A, which leaves about 428 µm for the east strip. The 30 µm gap between the
 columns has no rows and carries only wires north and south. The west strip
 width and the empty gap come from the channel calculation on the first global
 route, recorded in run grt-base-01. Channels of 60.9 µm and backs 5.9 µm apart
 put the top edge of both columns, and the odd 3.6 µm the west edge of column A,
 just past a line of the global router's 7.2 µm grid, so that no grid cell beside the top bank's
-north-west corner is cut by the bank (runs grt-base-05 and grt-base-08).
+north-west corner is cut by the bank (found in runs grt-base-05 and
+grt-base-08, with the column shift first routed in grt-base-09 and the
+channels of 60.9 µm in signoff-base-02).
 
-The first outline came from about 31,000 cells at 23 µm² each after the tree
-and repair (713,000 µm²) and 920,330 µm² of banks. Utilization is the final
-standard-cell area over the core area less the bank footprints, so 44% gave a
-core near 2.55 mm², about 1,430 x 1,785 µm.
+The first outline came from the plan's estimate of about 31,000 cells at
+23 µm² each after the tree and repair (713,000 µm²) and 920,330 µm² of banks
+(16 footprints of 419.95 x 136.97 µm from the bank's LEF). Utilization is the
+final standard-cell area over the core area less the bank footprints, so 44%
+gave a core near 2.55 mm², about 1,430 x 1,785 µm.
 
 The outline is now fixed from the routed base revision. Its final
 standard-cell area, no fill or decap, is 936,911 µm² (run signoff-base-02),
@@ -506,16 +568,19 @@ sites and rows.
    * - aspect
      - 1.251
    * - utilization at 936,911 µm²
-     - 43.9%
+     - 43.9% (43.6% measured at 929,343 µm² in run signoff-base-03)
 
 Both revisions use this outline and its pin positions. The final revision adds
-about 1,000 logic cells in ``rsd_eraloc``, so it lands near 45%.
+about 1,000 logic cells in ``rsd_eraloc``, so it lands near 45%. Routed, it
+has 24,204 µm² more cell area than the base and 44.7% utilization (run
+route-final-01 against run signoff-base-03).
 
 Power grid
 ----------
 
 The block's supply pins are its TopMetal1 straps. TopMetal2 is left to the
-chip grid, which lands on those straps.
+chip grid, which lands on those straps. The widths and pitches below are those
+that the flow's grid script sets.
 
 .. list-table::
    :header-rows: 1
@@ -549,15 +614,17 @@ chip grid, which lands on those straps.
 Metal5 runs parallel to the rails, so over the logic it only ties the
 TopMetal1 straps together. Each stripe is centred between two rails, clear of
 their via stacks. Each rail is fed by a via stack at every TopMetal1 strap of
-its net, and the first and last pairs lie within 15 µm of the core edges, so
-that no rail runs on far past its last strap. The bank grids keep a halo of
+its net. The first pair lies within 15 µm of the west core edge and the last
+ends 36 µm from the east edge, so no rail runs more than 46 µm past its last
+strap. The bank grids keep a halo of
 1 µm at the banks' pin and back edges, less than the 3 µm by which the rows
 are cut back, so the rails of the rows next to a bank keep their stacks.
 
 The grid is sized on a first estimate of 333 mW at the typical corner
 (1.2 V), from the placed design with the clock tree, 10% input activity and
-propagated switching. That is 278 mA, of which 11 mW are the 16 banks. The
-estimate is high, and the workload's figure from sign-off replaces it.
+propagated switching. That is 278 mA, of which 11 mW are the 16 banks. No run
+record holds this estimate. It is high, and the workload's figure from
+sign-off replaces it. The table derives the drops from it.
 
 .. list-table::
    :header-rows: 1
@@ -574,14 +641,14 @@ estimate is high, and the workload's figure from sign-off replaces it.
      - 0.31 Ω/µm
    * - rail drop between straps 88.3 µm apart, j·r·L²/8
      - 0.44 mV (0.04%)
-   * - rail end 23 µm past its last strap, j·r·L²/2
-     - 0.12 mV
+   * - rail end 46 µm past its last strap, j·r·L²/2
+     - 0.48 mV
    * - current through one via stack, j·L
      - 0.13 mA (0.07 mA a cut, limit 0.4)
    * - via stack, 4 levels of 2 cuts at 20 Ω and TopVia1
      - 42 Ω, 5.5 mV (0.46%)
-   * - strap fed only at its two ends, worst case (1,924 µm, 0.021 Ω/sq, 4 µm, 8.3 µA/µm)
-     - 20.2 mV (1.7%)
+   * - strap fed only at its two ends, worst case (1,955 µm, 0.021 Ω/sq, 4 µm, 8.3 µA/µm)
+     - 20.8 mV (1.7%)
 
 Fed over its TopMetal1 pins, as sign-off feeds it, the worst drop is the rail
 and the via stack, about 0.5% of each rail. Even a strap fed only at its ends

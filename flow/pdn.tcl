@@ -15,9 +15,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set rail_width 0.44
 set top_width 4.0
 set top_spacing 4.0
-# The pairs repeat every 88.3 um from 15 um, so that the last one ends 13 um from the east
-# core edge. At 90 um from 19 um the rails ran 72 um past the last strap there, and the
-# drop analysis put 0.2 V on their ends (run route-base-02).
+# The pairs repeat every 88.3 um from 15 um, so that the last one ends 36 um from the east
+# core edge of the fixed outline. At 90 um from 19 um the rails ran 72 um past the last
+# strap there, and the drop analysis put 0.2 V on their ends (run route-base-02).
 set top_pitch 88.3
 set top_offset 15.0
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
