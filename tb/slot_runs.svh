@@ -373,6 +373,190 @@
     check_totals(3, 0, -1);
   endtask
 
+  // Case 4, review D7: a slot released while a track was masked and handed over after the
+  // clear. Track Y stops before codeword 7 of a stream at 48 cycles a symbol, so slots from
+  // 7 on wait for it. Track X runs 8 cycles behind the others and sends a wrong, unflagged
+  // first symbol of codeword 15. One write then masks X and Y, which releases slots 7 to 14
+  // at once, and slot 15 when the others complete it. The second symbol of X for slot 15
+  // comes after that release and is dropped, which DROP_COUNT shows before the mask of X is
+  // cleared. Slot 15 waits behind the eight others, so it is handed over after the clear,
+  // which its output edge shows. X must be absent in slots 7 to 15: 10 erasures in slot 15,
+  // corrected. Read as present, its first word is an error of this lap and its second an
+  // erasure, which is beyond the code.
+  task automatic slot_masked_release();
+    int track = 21;
+    int stalled = 9;
+    int set = 40;
+    int stall_g = set * SLOT_SET + 7;
+    int slot_g = set * SLOT_SET + 15;
+    int symbol_gap = 48;
+    int lag = 8;
+    int first;
+    int reference;
+    int mask_end;
+    int clear_start;
+    int clear_end;
+    int out_at = -1;
+    int handover_from;
+
+    reg_write(A_DS_LEN, SLOT_SET);
+    reg_write(A_IDLE_LIMIT, 0);
+    error_budget = 10;
+    clean_percent = 30;
+    stream_begin(set, 2 * SLOT_SET + 3);
+    first = cycle + 20;
+    for (int t = 0; t < track_count; t++)
+      for (int r = 0; r < 3; r++) begin
+        start_edge[t][r] = first + r * 2 * SLOT_SET * symbol_gap + ((t == track) ? lag : 0);
+        period[t][r] = symbol_gap;
+      end
+
+    // Y stays masked to the end. Slot 7 leaves at the mask write rather than at its last
+    // symbol, so like a skew release it is kept out of the latency check.
+    silent_from[stalled] = stall_g;
+    absent_from[stalled] = stall_g;
+    absent_kind[stalled] = KIND_SKEW;
+    absent_from[track] = stall_g;
+    absent_to[track] = slot_g + 1;
+    absent_kind[track] = KIND_MASK;
+    generate_codeword(slot_g);
+    slot_craft_half(slot_g, track, 6);
+    stream_go();
+
+    // mask X and Y between the two symbols of X in codeword 15
+    reference = first + 15 * 2 * symbol_gap;
+    wait_track(track, 2 * 15 + 1);
+    reg_write(A_TRACK_MASK, (32'h1 << track) | (32'h1 << stalled));
+    mask_end = cycle;
+    if (mask_end + 2 > reference + symbol_gap + lag)
+      fail("bench: the mask write did not end before the second symbol of X in codeword 15");
+
+    // clear X after its second symbol of codeword 15, before its first of codeword 16
+    slot_wait_until(reference + symbol_gap + lag + 1);
+    clear_start = cycle;
+    reg_write(A_TRACK_MASK, 32'h1 << stalled);
+    clear_end = cycle;
+    if (clear_end + 2 > reference + 2 * symbol_gap + lag)
+      fail("bench: the clear did not end before the first symbol of X in codeword 16");
+    reg_expect(A_DROP_COUNT, 1, "DROP_COUNT at the clear (slot 15 released before the second symbol of X)");
+    stream_wait(6000);
+    drain(3000);
+
+    // word 0 leaves at most latency - RELEASE_DELAY (4) cycles after the hand-over
+    foreach (first_g[i])
+      if (first_g[i] == slot_g)
+        out_at = first_edges[i];
+    handover_from = out_at - (latency_ref - 4);
+    $display("data set 1 n 7: released before cycle %0d, mask cleared from cycle %0d to %0d, handed over at cycle %0d or later",
+             reference + symbol_gap + lag, clear_start, clear_end, handover_from);
+    if (out_at < 0 || handover_from <= clear_end)
+      fail("bench: data set 1 n 7 was not handed over after the clear");
+    reg_expect(A_TRACK_MASK, 32'h1 << stalled, "TRACK_MASK");
+    reg_expect(A_TRACK_ABSENT, 32'h0, "TRACK_ABSENT with Y masked");
+    check_erased_counts(-1);
+    check_totals(1, 0, 0);
+  endtask
+
+  // Case 5: a pending track that starts 1 to 6 edges after the skew release of its own first
+  // slot. The others send codewords 0 to 11 of a data set of 16 at 16 cycles a symbol, and at
+  // SKEW_LIMIT 8 their symbol at edge E releases slot 0 without track Z, which makes it absent.
+  // The slots behind it then complete and leave one by one. Z starts at E + offset at 4 cycles
+  // a symbol and adopts base 0, below R. It must stay absent in every slot released before its
+  // start, even those still queued for hand-over, and be present from codeword 8 on. Its late
+  // symbols for those slots are dropped, so DROP_COUNT shows which they were.
+  //
+  // A first stream leaves words of Z in slots 1 to 7 that carry the lap of every stream after
+  // a reset, so a slot that showed Z as present would read one as a valid symbol. Z sends value
+  // 0 with a dropout in its codewords 0 to 7, which decodes the same whether it is absent or
+  // present, so only a stale word can change them. The sweep runs from the latest start down,
+  // so the slots released before each start still hold the words of the first stream.
+  task automatic slot_return_hold();
+    int track = 19;
+    int covered = 8;
+    int offset [6] = '{6, 5, 4, 3, 2, 1};
+    int first_set = 48;
+    int queued_starts = 0;
+    logic [31:0] drops;
+
+    reg_write(A_DS_LEN, 16);
+    error_budget = 0;
+    stream_begin(first_set, covered);
+    plan_aligned(cycle + 20, 8, 0);
+    stream_go();
+    stream_wait(2000);
+    drain(2000);
+
+    for (int i = 0; i < 6; i++) begin
+      int set = first_set + 1 + i;
+      int g0 = set * 16;
+      int first;
+      int reference;
+      int released;
+      int out_at = -1;
+      int handover_from;
+
+      slot_core_reset(set);
+      reg_write(A_DS_LEN, 16);
+      reg_write(A_SKEW_LIMIT, 8);
+      reg_write(A_IDLE_LIMIT, 0);
+      error_budget = 10;
+      clean_percent = 30;
+      stream_begin(set, 12);
+      first = cycle + 20;
+      reference = first + 15 * 16;
+      for (int t = 0; t < track_count; t++) begin
+        start_edge[t][0] = first;
+        period[t][0] = 16;
+      end
+      start_edge[track][0] = reference + offset[i];
+      period[track][0] = 4;
+      absent_from[track] = g0;
+      absent_to[track] = g0 + covered;
+      absent_kind[track] = KIND_SKEW;
+      for (int g = g0; g < g0 + covered; g++) begin
+        int n = codeword_of(g);
+        generate_codeword(g);
+        for (int k = 0; k < 2; k++) begin
+          rx_mem[g][2 * ((track + n) % TRACKS) + k] = 8'h00;
+          ctl_mem[g][2 * ((track + n) % TRACKS) + k] = {2'(rnd_range(0, 3)), 1'b1};
+        end
+      end
+      stream_go();
+      stream_wait(3000);
+      drain(3000);
+
+      // Slot 0 is released before every start of the sweep, but whether its own symbols of
+      // Z are late depends on the write path, so they add 0 to 2 drops. A slot after it that
+      // waited for Z never drops its symbols, so three or more drops prove that slots 1 to
+      // (drops - 1) / 2 were released before the start.
+      reg_read(A_DROP_COUNT, drops);
+      released = (int'(drops) - 1) / 2;
+      if (int'(drops) > 2 * covered)
+        fail($sformatf("DROP_COUNT %0d with track %0d starting at E+%0d: late symbols beyond codeword %0d",
+                       drops, track, offset[i], covered - 1));
+      if (released >= 1) begin
+        foreach (first_g[j])
+          if (first_g[j] == g0 + released)
+            out_at = first_edges[j];
+        handover_from = out_at - (latency_ref - 4);
+        $display("track %0d starts at E+%0d: DROP_COUNT %0d, slots 0 to %0d released before the start, slot %0d handed over at E+%0d or later",
+                 track, offset[i], drops, released, released, handover_from - reference);
+        if (out_at >= 0 && handover_from > reference + offset[i])
+          queued_starts++;
+      end else begin
+        $display("track %0d starts at E+%0d: DROP_COUNT %0d, slot 0 released before the start", track, offset[i], drops);
+      end
+      reg_expect(A_TRACK_ABSENT, 32'h0, "TRACK_ABSENT after the return");
+      reg_expect(A_TRACK_PENDING, 32'h0, "TRACK_PENDING after the return");
+      reg_expect(A_TRK_ERASED + 4 * track, erased_count[track], $sformatf("TRK_ERASED[%0d]", track));
+      check_totals(-1, 1, 0);
+    end
+
+    // Some start must find slots released before it still queued.
+    if (queued_starts == 0)
+      fail("start sweep never found a slot released before the start still waiting for hand-over");
+  endtask
+
   task automatic run_slots();
     slot_case_begin("1, start during an idle flush (D5, D6 flush)");
     slot_flush_starts();
@@ -387,6 +571,16 @@
     slot_case_begin("3, mask cleared in the middle of a codeword");
     slot_mask_clear();
     slot_case_end("3");
+
+    slot_core_reset(40);
+    slot_case_begin("4, slot released while masked, handed over after the clear (D7)");
+    slot_masked_release();
+    slot_case_end("4");
+
+    slot_core_reset(48);
+    slot_case_begin("5, returning track held absent for queued slots");
+    slot_return_hold();
+    slot_case_end("5");
   endtask
 
   // Data-set numbers past 255 and the slot pointer through four laps: DS_LEN 1, so
