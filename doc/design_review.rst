@@ -265,3 +265,25 @@ tests, by the testbench or by reasoning about the rules.
        returning track also stays absent for slots released before its start,
        and R waits while such slots at or above its new base are still queued.
      - ``test=slots``
+   * - D7
+     - serious
+     - A dead track is masked, and the mask is cleared while slots released
+       under it wait for hand-over, for example in the backlog after a skew
+       release. The hand-over took the mask as it stood then, so those slots
+       showed the track present. Only the lap check guarded its old words, and
+       one with a matching lap was read as a valid symbol without a flag,
+       which can give a miscorrection.
+     - A track whose mask bit falls while released slots wait for hand-over
+       is held absent until the hand-over has caught up with R, and R waits
+       meanwhile, as for a returning track (specification, section Release).
+     - ``test=slots``, case 4
+   * - D8
+     - minor, open
+     - A data-set start sampled one edge before the tracks hear of an idle
+       flush (edge A + 17 at ``IDLE_LIMIT`` 1, in the example of the
+       specification, section Release) is ended by the flush. The track stays
+       pending for that whole data set, so its two positions are erased in
+       every codeword of it. The codewords stay correctable and nothing is
+       passed without a flag.
+     - none
+     - ``test=slots``, case 1 (the start at A + 17)

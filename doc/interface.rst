@@ -352,10 +352,10 @@ bit was set is an erasure of class 7 in its codeword, counted in
 ``out_nerase`` and ``TRK_ERASED[t]``, and its received value is kept rather
 than forced to 0, so ``out_ncorr`` counts its position only when the correction
 changes that value. A symbol that arrives after the clear counts like any
-other and is flagged only by its dropout or quality. A codeword handed over
-before the clear has both positions of the track absent (value 0, erasures).
-A codeword handed over after it takes each of the two positions by its own
-arrival, unless the track is absent for another reason. When the bit is
+other and is flagged only by its dropout or quality. A codeword released or
+handed over before the clear has both positions of the track absent (value 0,
+erasures). A codeword released after it takes each of the two positions by its
+own arrival, unless the track is absent for another reason. When the bit is
 cleared between the two symbols of a codeword, the first symbol is therefore
 an erasure with its value kept and the second counts, provided the codeword's
 slot is still open at the clear. The track counts in full from the first
@@ -367,12 +367,12 @@ released waits for the track again if it is pending or active, so a slot
 that holds its first symbol of a codeword waits for the second. A track that
 the release pointer passed while it was masked (specification, section
 Release) is behind it after the clear, and the skew rule makes it absent unless
-it catches up. A slot that was released while the bit was set
-but is handed over after the clear does not show the track as absent. A symbol
-of the track that arrives for such a slot is a late write and is dropped, and
-the position reads the buffer word, which is a word of an earlier lap and reads
-as an erasure, unless it was last written a multiple of 256 codewords earlier
-and so has the same lap.
+it catches up. A slot that was released while the bit was set shows the
+track as absent even when it is handed over after the clear, and a symbol of
+the track that arrives for it is a late write and is dropped. When such slots
+still wait for hand-over at the clear, no further slot is released until they
+have been handed over, one every 12 cycles. A slot released during the access
+may count as released before or after the clear.
 
 ``irq`` is the OR of the enabled ``IRQ_STATUS`` bits, passed through a
 two-flop synchronizer into ``hclk``, so it follows the status within 3 ``hclk``

@@ -109,8 +109,9 @@ Every track is in one of three states.
      - a skew release, while pending or behind
      - its next data-set start (active), an idle flush (pending)
 
-A masked track (``TRACK_MASK``) keeps its state, but is absent for every slot
-handed to the solver while the mask is set, and no slot waits for it.
+A masked track (``TRACK_MASK``) keeps its state, and no slot waits for it or
+makes it absent. It is absent for every slot released or handed to the solver
+while the mask is set (section Release).
 
 The pending state fixes a hazard of a plain "absent until started" rule. With
 that rule, if tracks 0 to 15 start together and tracks 16 to 31 start 20
@@ -226,18 +227,26 @@ each of its releases. A track whose start comes after a skew release is absent
 in the released slot if it had not delivered both symbols for it, and it
 returns with the start (section Data sets and slots).
 
-No slot is released while a returning track whose new base lies below R is
-held absent for slots that were released before its start and still wait for
-hand-over. R moves again once those slots have been handed over, one every
-solver interval (section Solver schedule).
+Slot control holds a track absent for the released slots that still wait for
+hand-over in two cases: a returning track whose new base lies below R, for the
+slots released before its start, and a track whose ``TRACK_MASK`` bit is
+cleared, for the slots released while the bit was set. No slot is released
+while a track is held. R moves again once the held slots have been handed
+over, one every solver interval (section Solver schedule). The second case is
+needed because no release marks a masked track absent. A dead track that was
+masked would otherwise be present in those slots after the clear, and its old
+word in a slot would read as a valid symbol without a flag whenever its lap
+matched. A track is therefore absent in every slot released while its mask bit
+was set, however late the slot is handed over.
 
 A released slot carries a 32-bit absent vector, taken when it is handed to
-pass 1: a track is absent for the slot if it is masked, absent, a returning
-track for which the slot lies below its new base or was released before its
-start, or (for a skew release or a flush) had not delivered both symbols. Pass
-1 treats the two positions of an absent track, and any word whose lap does not
-match, as erasures with symbol value 0, and pass 2 applies the same
-zero-forcing, so what such a word holds never matters.
+pass 1: a track is absent for the slot if its mask bit was set at any time
+from the slot's release to its hand-over, if it is absent, if it is a
+returning track for which the slot lies below its new base or was released
+before its start, or (for a skew release or a flush) if it had not delivered
+both symbols. Pass 1 treats the two positions of an absent track, and any word
+whose lap does not match, as erasures with symbol value 0, and pass 2 applies
+the same zero-forcing, so what such a word holds never matters.
 
 Solver schedule
 ---------------
@@ -275,7 +284,7 @@ each of the 64 positions:
    * - class
      - position
    * - 7
-     - absent or masked track at hand-over, lap mismatch, or mask bit at
+     - track absent in the slot's absent vector, lap mismatch, or mask bit at
        arrival
    * - 6
      - dropout

@@ -371,9 +371,13 @@ def track_positions(track, n):
 # fixed delay after the completing symbol is left out.  A release judges the
 # tracks as they stood before any data-set start of the same cycle.  The idle
 # flush takes effect at once, so a start that the hardware sees while a flush
-# drains comes after the flush here as well.
+# drains comes after the flush here as well.  Released slots wait in a queue
+# and are handed over one every HANDOVER_INTERVAL cycles, because a TRACK_MASK
+# write can fall between the release and the hand-over.  The wait of R while a
+# track is held absent is left out.
 
 PENDING, ACTIVE, ABSENT = "pending", "active", "absent"
+HANDOVER_INTERVAL = 12
 
 
 class Registers:
@@ -419,6 +423,8 @@ class FrontEnd:
         self.data_set_count = 0
         self.last_symbol_cycle = None
         self.released = []
+        self.queue = []
+        self.next_handover = None
         self.drop_count = 0
         self.skew_count = 0
         self.idle_count = 0
@@ -445,11 +451,20 @@ class FrontEnd:
         state = self.tracks[track]
         return state.state, state.pointer
 
+    def set_mask(self, cycle, mask):
+        """TRACK_MASK write that takes effect at the given cycle."""
+        self.advance_time(cycle)
+        self.hand_over_due(cycle - 1)
+        self.registers.track_mask = mask
+        for entry in self.queue:
+            entry["mask"] |= mask
+
     def symbol(self, cycle, track, value, dropout, quality, dss):
         if cycle != self.cycle:
             self.cycle = cycle
             self.before_start = {}
         self.advance_time(cycle)
+        self.hand_over_due(cycle)
         state = self.tracks[track]
         if dss:
             self.before_start[track] = (state.state, state.pointer)
@@ -526,19 +541,21 @@ class FrontEnd:
     def settle(self, cycle):
         while True:
             if self.complete(self.release):
-                self.hand_over(cycle, "complete")
+                self.release_slot(cycle, "complete")
                 continue
             lead = self.leading()
             if lead is not None and lead >= self.registers.skew_limit:
                 self.skew_count += 1
                 for t in range(TRACKS):
+                    if self.masked(t):
+                        continue
                     if not self.past(t, self.release) and self.view(t)[0] in (PENDING, ACTIVE):
                         # a track that starts in this cycle returns instead
                         if t in self.before_start:
                             self.tracks[t].returning = True
                         else:
                             self.tracks[t].state = ABSENT
-                self.hand_over(cycle, "skew")
+                self.release_slot(cycle, "skew")
                 continue
             return
 
@@ -561,7 +578,7 @@ class FrontEnd:
                 newest = distance if newest is None else max(newest, distance)
         if newest is not None:
             for _ in range(newest + 1):
-                self.hand_over(cycle, "flush")
+                self.release_slot(cycle, "flush")
         for state in self.tracks:
             state.state = PENDING
             state.base = None
@@ -575,7 +592,7 @@ class FrontEnd:
         self.idle_count += 1
         self.last_symbol_cycle = None
 
-    def hand_over(self, cycle, reason):
+    def release_slot(self, cycle, reason):
         pointer = self.release
         slot = self.slots.pop(pointer, Slot())
         absent = 0
@@ -584,10 +601,30 @@ class FrontEnd:
             track = self.tracks[t]
             below_base = (t not in self.before_start and track.returning and track.base is not None
                           and self.ahead(track.base, pointer) > 0)
-            if (self.masked(t) or self.view(t)[0] == ABSENT or (reason != "complete" and missing)
+            if (self.view(t)[0] == ABSENT or (reason != "complete" and missing and not self.masked(t))
                     or below_base):
                 absent |= 1 << t
-        n = slot.tag[1] if slot.tag else None
+        due = cycle if self.next_handover is None else max(cycle, self.next_handover)
+        self.next_handover = due + HANDOVER_INTERVAL
+        self.queue.append({"pointer": pointer, "slot": slot, "absent": absent, "reason": reason,
+                           "cycle": due, "mask": self.registers.track_mask})
+        self.release = (self.release + 1) % 256
+
+    def hand_over_due(self, cycle):
+        while self.queue and self.queue[0]["cycle"] <= cycle:
+            self.decode_entry(self.queue.pop(0))
+
+    def finish(self):
+        """Hands over every queued slot."""
+        while self.queue:
+            self.decode_entry(self.queue.pop(0))
+
+    def decode_entry(self, entry):
+        # A track is absent wherever its mask was set at any time from the release on,
+        # also when the bit was cleared before the hand-over.
+        pointer = entry["pointer"]
+        slot = entry["slot"]
+        absent = entry["absent"] | entry["mask"] | self.registers.track_mask
         received = [0] * N
         classes = [0] * N
         lap = (pointer >> 6) & 3
@@ -604,12 +641,11 @@ class FrontEnd:
         result = decode_codeword(received, classes, self.revision, self.registers.erase_limit)
         result["tag"] = slot.tag
         result["absent"] = absent
-        result["reason"] = reason
-        result["cycle"] = cycle
+        result["reason"] = entry["reason"]
+        result["cycle"] = entry["cycle"]
         result["received"] = received
         result["classes"] = classes
         self.released.append(result)
-        self.release = (self.release + 1) % 256
 
     @staticmethod
     def track_of(position, slot):
@@ -788,6 +824,7 @@ def selftest_front_end(rng):
             front.symbol(*event)
         if end is not None:
             front.advance_time(end)
+        front.finish()
         return front
 
     codewords = [[(v, 0, 3) for v in random_codeword(rng)] for _ in range(30)]
@@ -828,6 +865,7 @@ def selftest_front_end(rng):
         if event[0] >= 10 + 2 * 175 * 8:
             registers.track_mask = 1 << 9
         front.symbol(*event)
+    front.finish()
     check(all(r["nerase"] == 2 and r["uncorr"] == 0 for r in front.released[40:]), "masked after stall")
 
     # a returning leading track takes its own base plus DS_LEN
@@ -919,6 +957,7 @@ def selftest_front_end(rng):
             if event[0] > 270:
                 break
             front.symbol(*event)
+        front.finish()
         slot_7 = [r for r in front.released if r["tag"] == (0, 7)][0]
         slot_8 = [r for r in front.released if r["tag"] == (1, 0)][0]
         outcomes[restart] = (slot_7["reason"], slot_7["absent"] & 1, slot_8["absent"], front.tracks[0].state)
@@ -926,6 +965,32 @@ def selftest_front_end(rng):
     check(outcomes[242] == ("skew", 1, 0, ACTIVE), "start in the skew release cycle: %s" % (outcomes[242],))
     # one cycle later the track is absent while the slots that only waited for it complete
     check(outcomes[243] == ("skew", 1, 1, ACTIVE), "start after the skew release: %s" % (outcomes[243],))
+
+    # mask cleared while slots released under it wait for hand-over. Track 9 stops after
+    # codeword 2 and is masked, track 4 stops after codeword 10. The skew release of slot 10
+    # at cycle 290 lets slots 11 to 17 complete at once, and the mask is cleared two cycles
+    # later, while seven of them are still queued. Track 9 stays absent in all of them.
+    registers = Registers()
+    registers.skew_limit = 8
+    registers.idle_limit = 0
+    codewords = [[(v, 0, 3) for v in random_codeword(rng)] for _ in range(40)]
+    events = [ev for ev in stream_events(codewords)
+              if not (ev[1] == 9 and ev[0] >= 10 + 6 * 8) and not (ev[1] == 4 and ev[0] >= 10 + 20 * 8)]
+    changes = [(60, 1 << 9), (292, 0)]
+    front = FrontEnd(registers)
+    for event in events:
+        while changes and changes[0][0] <= event[0]:
+            front.set_mask(*changes.pop(0))
+        front.symbol(*event)
+    front.finish()
+    backlog = [r for r in front.released if r["tag"] in [(0, n) for n in range(10, 18)]]
+    check(len(backlog) == 8 and backlog[0]["reason"] == "skew" and backlog[0]["cycle"] == 290,
+          "mask cleared in a backlog: release of slot 10")
+    check(sum(r["cycle"] > 292 for r in backlog) == 7, "mask cleared in a backlog: queued slots")
+    check(all(r["absent"] == (1 << 4) | (1 << 9) and r["nerase"] == 4 and r["uncorr"] == 0 for r in backlog),
+          "mask cleared in a backlog: absent %s" % ["%08x" % r["absent"] for r in backlog])
+    later = [r for r in front.released if r["tag"] == (0, 18)][0]
+    check(later["reason"] == "skew" and later["absent"] == (1 << 4) | (1 << 9), "mask cleared: track 9 behind R")
 
 
 def main():

@@ -233,16 +233,34 @@ module rsd_slot #(
     end
   end
 
+  // Mask as the hand-over sees it, a cycle late, so that it still covers the cycle in which
+  // a bit falls. Releases while a bit is set leave the track unmarked.
+  reg  [31:0] mask_seen;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mask_seen <= 32'd0;
+    end else begin
+      mask_seen <= cfg_track_mask;
+    end
+  end
+
   // A returning track whose new base is behind R has not written the slots released before
   // its start either. It is held absent until the hand-over has caught up with R, and R
   // waits meanwhile, so every slot handed over under the hold was released before the start.
+  // A track whose mask falls is held the same way for the slots released while it was set,
+  // including one that is still on its way into the queue.
+  wire [31:0] mask_cleared = mask_seen & ~cfg_track_mask;
+  wire        queue_filling = ~queue_empty | release_go;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held <= 32'd0;
     end else if (flush_end) begin
       held <= 32'd0;
     end else begin
-      held <= (held | (returning & ~absent & ~cfg_track_mask & ~holds)) & {32{~queue_empty}};
+      held <= ((held | (returning & ~absent & ~cfg_track_mask & ~holds)) & {32{~queue_empty}})
+            | (mask_cleared & {32{queue_filling}});
     end
   end
 
@@ -371,7 +389,7 @@ module rsd_slot #(
   wire handover_done = history[0];
 
   wire [11:0] handover_n_next = handover_n + 12'd1;
-  wire [31:0] handover_absent = absent | returning | held | cfg_track_mask;
+  wire [31:0] handover_absent = absent | returning | held | mask_seen;
   wire [63:0] absent_doubled = {handover_absent, handover_absent} << handover_n[4:0];
   wire [31:0] handover_absent_pos = absent_doubled[63:32];
 
