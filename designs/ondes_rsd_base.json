@@ -70,7 +70,9 @@
       "+test=registers",
       "+test=reset_core",
       "+test=reset_fabric",
-      "+test=ranking"
+      "+test=ranking",
+      "+test=slots",
+      "+test=corners"
     ]
   },
   "spec": "doc/specification.rst",

@@ -70,7 +70,9 @@
       "+test=registers +revision=final",
       "+test=reset_core +revision=final",
       "+test=reset_fabric +revision=final",
-      "+test=ranking +revision=final"
+      "+test=ranking +revision=final",
+      "+test=slots +revision=final",
+      "+test=corners +revision=final"
     ]
   },
   "spec": "doc/specification.rst",
