@@ -119,6 +119,7 @@ module rsd_slot #(
   reg  [31:0] absent;
   reg  [31:0] past;
   reg  [31:0] holds;
+  reg  [31:0] behind;
   reg  [31:0] leading;
   reg  [31:0] search_cand;
   reg  [2:0]  search_bit;
@@ -133,6 +134,7 @@ module rsd_slot #(
       key = {distance[6:0], arrival_half[t]};
       past[t] = arrival_based[t] & ~distance[7] & (distance != 8'd0);
       holds[t] = arrival_based[t] & ~distance[7] & ((distance != 8'd0) | arrival_half[t]);
+      behind[t] = arrival_based[t] & distance[7];
       leading[t] = past[t] & ~absent[t] & ~cfg_track_mask[t] & (distance[6:0] >= {1'b0, cfg_skew_limit});
       search_hit[t] = search_cand[t] & key[search_bit];
     end
@@ -246,7 +248,8 @@ module rsd_slot #(
   end
 
   // A returning track whose new base is behind R has not written the slots released before
-  // its start either. It is held absent until the hand-over has caught up with R, and R
+  // its start either. Its pointer is then behind R; one that stands at R has written every
+  // slot below it since its start, so it is not held. It is held absent until the hand-over has caught up with R, and R
   // waits meanwhile, so every slot handed over under the hold was released before the start.
   // A track whose mask falls is held the same way for the slots released while it was set,
   // including one that is still on its way into the queue.
@@ -259,7 +262,7 @@ module rsd_slot #(
     end else if (flush_end) begin
       held <= 32'd0;
     end else begin
-      held <= ((held | (returning & ~absent & ~cfg_track_mask & ~holds)) & {32{~queue_empty}})
+      held <= ((held | (returning & ~absent & ~cfg_track_mask & behind)) & {32{~queue_empty}})
             | (mask_cleared & {32{queue_filling}});
     end
   end
