@@ -15,7 +15,7 @@ BENCH_INCLUDES := $(wildcard tb/*.svh)
 BENCH_TOP := ondes_rsd_tb
 CLK_PERIOD_NS := 7.518
 
-BENCH_RUNS := workload skew rate decode stall datasets registers reset_core reset_fabric ranking
+BENCH_RUNS := workload skew rate decode stall datasets registers reset_core reset_fabric ranking slots corners
 BENCH_CASES := tests/cases/decode.hex tests/cases/ranking.hex
 
 VERILATOR ?= verilator
@@ -82,3 +82,12 @@ bench-final:
 	eco/apply_final.sh $(FINAL_RTL_DIR)
 	$(MAKE) -f tools/sim.mk bench REVISION=final RTL_DIR=$(FINAL_RTL_DIR) \
 		SIM_DIR=$(SIM_DIR)-final BENCH_RUNS="$(FINAL_RUNS)"
+
+# Runs too long for the sign-off list: data-set numbers past 255 and four laps of the slots
+LONG_RUNS := laps
+
+.PHONY: bench-long
+bench-long:
+	$(MAKE) -f tools/sim.mk bench BENCH_RUNS="$(LONG_RUNS)" SIM_DIR=$(SIM_DIR)
+
+include tools/mutants.mk
