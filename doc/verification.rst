@@ -24,7 +24,7 @@ slots by completion, by the skew rule and by the idle flush, and gives each
 released codeword its tag, absent vector, classes and decoded outcome. It does
 not model cycle timing beyond the order of events.
 
-``python3 model/rsd_model.py --selftest`` runs in about 5 seconds and checks:
+``python3 model/rsd_model.py --selftest`` runs in about 6 seconds and checks:
 
 * the field tables and the generator roots α^1 to α^10;
 * the encoder against a plain long division, and zero syndromes, on 200 words;
@@ -33,13 +33,15 @@ not model cycle timing beyond the order of events.
   at every changed position by both the X^-10 form and the X^-11 odd-sum form;
 * 300 codewords beyond capacity against the exhaustive search where it is
   small, and 100 codewords with 9 erasures and one error, none corrected;
-* the ranking examples of the specification, and eight front-end scenarios
+* the ranking examples of the specification, and eleven front-end scenarios
   (aligned, late half, late half beyond the skew limit, a stalled track, the
   same track masked later, a returning leading track, the start of the
-  ``datasets`` run at IDLE_LIMIT 4 and 8, and a stop that the idle flush
-  releases). At IDLE_LIMIT 4 that start is flushed, with codewords 0 to 9
-  released and 31 tracks absent (absent vector ``ffffffdf``), and at 8 every
-  codeword of it decodes.
+  ``datasets`` run at IDLE_LIMIT 4 and 8, a stop that the idle flush
+  releases, a start while the flush drains, a start one cycle before, in and
+  after a skew release, and a mask cleared while released slots wait for
+  hand-over). At IDLE_LIMIT 4 the ``datasets`` start is flushed, with
+  codewords 0 to 9 released and 31 tracks absent (absent vector
+  ``ffffffdf``), and at 8 every codeword of it decodes.
 
 The worked case of the review builds a random codeword, adds the four values
 below and flags positions 16 and 17. The model prints this table, and the
@@ -274,6 +276,95 @@ Runs
        ERASE_LIMIT 10. In the base revision every codeword with more than 10
        flags must be uncorrectable with ``out_ranked`` 0.
      - R4, R6, cases 2, 4, 6
+   * - ``slots``
+     - DS_LEN 8 and five cases, with a core reset before each.
+
+       Case 1 has nine reads of six codewords at IDLE_LIMIT 1. In each read
+       one track sends a wrong first symbol of codeword 3 and stops, so the
+       idle flush releases codewords 3 to 5 with it absent (codeword 3 also
+       has 8 dropouts and decodes with 10 erasures). The track starts the next
+       read 18, 19, 20, 21, 22, 29 or 39 edges after the last symbol, while
+       the flush drains. The others start at 59 edges and adopt its base, and
+       that read must decode with no erasure of its own. A start at 17 edges
+       is lost with the base (D8), so the last read goes out with the track
+       absent.
+
+       In case 2 (``SKEW_LIMIT`` 8) a track sends a wrong first symbol of
+       codeword 7 and starts its next data set at one of 14 consecutive
+       edges, from 4 before to 9 after the edge at which the leading tracks
+       reach 8 past that slot. Released by the skew rule it must be absent
+       (10 erasures, corrected), and released by completion present (9 flags,
+       uncorrectable). Both kinds must occur, so one start falls in the
+       release cycle.
+
+       In case 3 ``TRACK_MASK`` is cleared between the two symbols of
+       codeword 3, with the track 8 cycles behind. Codewords 0 to 2 go out
+       with it absent and its three late symbols dropped, and codeword 3 keeps
+       the first, masked symbol as an erasure with its value.
+     - D5, D6, D7, D8
+   * - ``corners``
+     - DS_LEN 36, IDLE_LIMIT 0, four parts.
+
+       Two data sets at ``QUAL_THR`` 3, with ``ERASE_LIMIT`` 0 and then 9,
+       cycle through five flag patterns. At 0 the final revision keeps no
+       erasure, so 11 to 24 flags come with at most five wrong symbols and
+       decode on errors alone. At 9 the wrong symbols lie among the kept
+       positions: the nine lowest of 11 dropouts, classes 6, 5 and 4 ahead of
+       class 3, and a wrong quality-0 symbol at position 16k + 6 (k = 1 to
+       3) kept ahead of three quality-1 flags at lower positions. In both
+       data sets a codeword with exactly 10 wrong flagged symbols must have
+       all 10 erased, whatever the limit. In the base revision every word
+       with more than 10 flags is uncorrectable.
+
+       Then ``SKEW_LIMIT`` 12 at 16 cycles a symbol. Track 17 runs 9
+       codewords ahead of the others, stops at codeword 2 and is made absent.
+       Track 4 stalls at codeword 24. Track 17 comes back at its next
+       data-set start, exactly 12 codewords past the stalled slot, while the
+       others are still 9 codewords short of it, so its lead alone must
+       release slot 24 at once. Word 0 of codeword 24 must follow track 17's
+       first symbol within the fixed latency plus 16 cycles (it takes 40).
+       ``SKEW_COUNT`` must end at 2 and ``TRACK_ABSENT`` show track 4 only.
+
+       Then a core reset, DS_LEN 12 and ``SKEW_LIMIT`` 8. Track 9 misses the
+       first data set, so slot 0 waits for it until the skew rule makes it
+       absent. It starts at the second data set 6 cycles after the others,
+       once they have moved the head base to 12, and must adopt that base.
+       R is at 12 when it starts, so it is present from codeword 12 on, and
+       at the end ``SKEW_COUNT`` is 1 and ``TRACK_ABSENT`` 0.
+
+       Last, a fabric reset alone with ``irq`` high. The bridge is in reset
+       for the two ``hclk`` edges after ``hresetn`` rises, so ``hreadyout``,
+       ``hresp``, ``hrdata`` and ``irq`` must still be 0 after the second
+       edge, and ``hreadyout`` must be high after the fourth. The
+       configuration and ``irq`` must then be as before the reset.
+     - ``ERASE_LIMIT`` 0 and 9, survivors 3 (final revision), 5 and 16 of
+       the mutant draw, and 1 of the draw after the slot fixes
+
+In ``slots`` case 4 (D7) track 9 stops at codeword 7, so the slots behind it
+wait. Track 21 runs 8 cycles behind the others at 48 cycles a symbol and
+writes a wrong, unflagged symbol into codeword 15 in the current lap. One
+write then masks both tracks. Slots 7 to 14 are released at once, and slot 15
+when the other tracks complete it, so track 21's second symbol for it arrives
+late and is dropped, which ``DROP_COUNT`` shows before the mask is cleared.
+Slot 15 waits behind eight codewords, and its word 0 shows that it was handed
+over after the clear. Track 21 must be absent in slots 7 to 15, so slot 15
+decodes with 10 erasures.
+
+In case 5 a pending track starts 1 to 6 edges after the skew release of its
+own first slot, at ``SKEW_LIMIT`` 8 and DS_LEN 16, so its base lies below R.
+The bench finds from ``DROP_COUNT`` which slots were released before the
+start, and at least one of them must still wait for hand-over when the track
+starts. A first stream has left the track's words of the same lap in those
+slots. The track must be absent in all of them and present from codeword 8
+on. Both cases also check ``TRK_ERASED``, ``TRACK_ABSENT`` and the counter
+totals.
+
+The run ``laps`` is not in the sign-off list, which holds at most twelve runs
+that take under 40 seconds together. It sets DS_LEN 1 and sends 264
+codewords, each its own data set, with the tracks out of line by up to 40
+cycles, so the data-set numbers pass 255 and the pointer goes through four
+laps. ``make bench-long`` runs it. It fails on a copy of the RTL with a 7-bit
+data-set tag.
 
 Review findings
 ---------------
@@ -328,6 +419,23 @@ Review findings
    * - R11, R12, R14, R15
      -
      - placement, timing and cell counts, outside the testbench
+   * - D5
+     - ``slots``, case 1
+     - a start while the idle flush drains keeps its base, and the next data
+       set decodes without erasures for that track
+   * - D6
+     - ``slots``, cases 1 and 2
+     - a start swept over consecutive edges around a skew release and a
+       flush release: the track is absent in the released slot, which holds
+       a word of the same lap
+   * - D7
+     - ``slots``, case 4
+     - a mask cleared while slots released under it wait for hand-over: the
+       track is absent in them
+   * - D8
+     - ``slots``, case 1 (the start at 17 edges)
+     - open by design: the flush ends the start, and the track is erased for
+       that data set
 
 The second review added six cases.
 
@@ -390,30 +498,44 @@ targets below also work without ``-f tools/sim.mk``.
    * - ``make -f tools/sim.mk bench-cases``
      - writes the vectors again
    * - ``make -f tools/sim.mk bench``
-     - builds the bench in Verilator (about a minute) and runs every run
+     - builds the bench in Verilator and runs the twelve runs of the
+       sign-off list
    * - ``make -f tools/sim.mk bench-run RUN=stall``
      - one run
-   * - ``make -f tools/sim.mk bench-poppy``
-     - every run in the four-state simulator
    * - ``make -f tools/sim.mk bench-final``
      - applies the final revision's patch to a copy of ``rtl/`` in
-       ``build/final/rtl`` and runs every run with ``+revision=final``
+       ``build/final/rtl`` and runs the twelve runs with ``+revision=final``
+   * - ``make -f tools/sim.mk bench-long``
+     - the runs outside the sign-off list (``laps``)
    * - ``REVISION=final RTL_DIR=DIR``
      - any of the above for the final revision, on the RTL in ``DIR``
    * - ``SIM_DIR=DIR``
      - puts the build and the logs in ``DIR`` (default ``build/bench``)
+   * - ``make -f tools/sim.mk mutants-caught``
+     - the runs that catch surviving mutants, on the RTL and on each mutant
+   * - ``make -f tools/sim.mk mutants-proved``
+     - the proofs of the mutants that change no output
+
+The four-state simulator runs the same list through a target of its own in
+``tools/sim.mk``, which ``tools/README.rst`` names.
 
 The final revision's run list is the base list with ``+revision=final``
-added to every entry. All ten runs take about 12 seconds together in
-Verilator.
+added to every entry. With ``THREADS=4`` the Verilator build takes about
+110 seconds, and the twelve runs then take about 17 seconds together on the
+base RTL and 14 seconds on the final RTL. ``slots`` is the longest at about
+3 seconds, and ``laps`` takes under 2 seconds.
 
 Results
 -------
 
-All ten runs pass in both simulators on the base RTL, and on the final RTL
-(``eco/apply_final.sh``) with ``+revision=final``. On the final RTL the
-``ranking`` run sees 12 ranked and 2 uncorrectable codewords, ``decode``
-4 ranked and 10 uncorrectable, and ``registers`` 1 ranked.
+The twelve runs of the sign-off list pass in Verilator on the base RTL of
+commit b66731e, and on the final RTL (``eco/apply_final.sh``) with
+``+revision=final``. ``laps`` passes on the base RTL. The four-state
+simulator was not run on this commit. On the final RTL the ``ranking`` run
+sees 12 ranked and 2 uncorrectable codewords, ``decode`` 4 ranked and 10
+uncorrectable, and ``registers`` 1 ranked. In ``corners`` word 0 of the
+stalled codeword leaves 40 cycles after the returning track's first symbol in
+both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -442,17 +564,59 @@ All ten runs pass in both simulators on the base RTL, and on the final RTL
        is taken, then the two-cycle ERROR
      - 3
      - 3
+   * - ``corners``: word 0 of the stalled codeword after the returning
+       track's first symbol, in cycles
+     - 40
+     - 40
 
-With all ten runs the base RTL reaches 99.6% of its lines (896 of 900) and
-99.7% of its branches (386 of 387). The mutant draw of the sign-off command
-is caught 27 times in 30 over all modules and 18 times in 20 in control
-logic. The survivors and the uncovered branch are listed under Not covered.
+The coverage run on commit b66731e, with the twelve runs, reaches 99.6% of
+the base RTL's lines (945 of 949) and 99.8% of its branches (403 of 404). The
+four lines and the branch are the arm of the bridge under Not covered. The
+sign-off's mutant draw was not run on this commit. Its survivors from earlier
+draws are under Surviving mutants.
 
 The final expectations fail on the base RTL as they should: ``ranking``,
-``decode`` and ``registers`` with ``+revision=final`` report codewords with
-more than 10 flags as uncorrectable and unranked.
+``decode``, ``registers`` and ``corners`` with ``+revision=final`` report
+codewords with more than 10 flags as uncorrectable and unranked (in
+``corners`` first "status of data set 0 n 0: ncorr 0 nerase 11 uncorr 1
+ranked 0, expected 0 11 0 1").
 
-Two runs failed earlier and were fixed as follows.
+On the frozen RTL (commit 2a215f8), before the slot fixes, ``slots`` fails
+in four of its five cases, and ``laps`` passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``slots`` case
+     - frozen RTL (2a215f8)
+     - commit b66731e
+   * - 1, start during an idle flush (D5)
+     - 459 errors
+     - 0
+   * - 2, start around a skew release (D6)
+     - 16 errors
+     - 0
+   * - 3, mask cleared mid-codeword
+     - 0
+     - 0
+   * - 4, mask cleared while released slots wait (D7)
+     - 10 errors
+     - 0
+   * - 5, returning track held for queued slots
+     - 40 errors
+     - 0
+
+The start at 18 edges already fails there: "status of data set 0 n 3: ncorr
+0 nerase 8 uncorr 1 ranked 0, expected 10 10 0 0", so the track's old word
+is read in the flushed codeword. Case 3 fails on copies with the masked value
+forced to 0, with a masked track holding slots, or with the mask dropped from
+the arrival flag. Case 4 failed on the RTL before the D7 fix with wrong,
+unflagged data ("data set 1 n 7 word 0: ebfe9a2c23c8d36e, expected
+eb8d9a2c23c8d36e"), and case 5 fails with 17 errors when the hold of a
+returning track is removed.
+
+Three runs failed earlier and were fixed as follows.
 
 .. list-table::
    :header-rows: 1
@@ -470,56 +634,136 @@ Two runs failed earlier and were fixed as follows.
        zero-wait OKAY that the block never executed. The interface now holds
        ``hreadyout`` low in the bridge's reset, and the run fails on the old
        behaviour (hreadyout high in reset, OKAY where ERROR is required).
+   * - ``corners``
+     - On commit 04c5434 the third part failed in both revisions. Track 9
+       was absent in the first codeword of data set 1 ("status of data set 1
+       n 0: ncorr 7 nerase 10 uncorr 0 ranked 0, expected 5 8 0 0"). It
+       started at base 12 while R was 12, and the skew release of slot 0 had
+       left slots 7 to 12 waiting for hand-over. When R moved on to 13 before
+       track 9 had sent a symbol for slot 13, slot control held the track
+       absent and handed slot 12 over with it. The hold of a returning track
+       also caught a track whose base equalled R, but the specification holds
+       it only for the slots released before its start (section Release).
+       Commit de3a954 holds a returning track only while its pointer is
+       behind R, and the run passes since.
+
+Surviving mutants
+-----------------
+
+Five mutants of the sign-off's draw on the base RTL (signoff-base-03) survived
+the first ten runs. Each is now answered either by a run that fails on it or
+by a proof that it changes no output. The draw on the RTL with the slot fixes,
+with ``corners`` in the list, left mutants 3 (numbered 4 there), 92 and 108,
+which the sign-off's own proof does not decide, and one new survivor (1) in
+the head base logic. ``tests/mutants/make_copy.sh`` makes each mutant by hand
+in a copy of the RTL under ``build/mutants_tb/``, and two targets check them:
+
+* ``make -f tools/sim.mk mutants-caught`` builds the bench on the RTL and on
+  each caught mutant, and needs BENCH PASS on the RTL and BENCH FAIL on the
+  mutant.
+* ``make -f tools/sim.mk mutants-proved`` runs the three proofs in
+  SymbiYosys. Each proof must also fail on a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 22 40
+
+   * - mutant
+     - change
+     - answered by
+     - on the mutant
+   * - 1 (later draw)
+     - ``rsd_slot``: bit 6 of ``head_base + cfg_ds_len[7:0]`` inverted
+     - ``corners``, third part
+     - 254 errors, from data set 0 n 8 on every codeword released with 64
+       erasures. The RTL passes the part since commit de3a954, and the
+       mutant still fails it there with 254 errors, so it is caught.
+   * - 3
+     - ``rsd_syndrome``, lane 6 (positions 16k + 6): bit 0 of a low-quality
+       class stuck at 0, so class 5 reads 4 and class 3 reads 2
+     - base: proof ``class_path.sby``; final: ``corners`` with
+       ``+revision=final``
+     - base: proved equal in about 4 minutes. Final: 53 errors, first the
+       data of data set 0 n 17 (10 wrong flagged symbols at ``ERASE_LIMIT``
+       0), then every codeword of the lane-6 pattern, for example "status
+       of data set 1 n 4: ncorr 0 nerase 12 uncorr 1 ranked 1, expected 4
+       12 0 1". The ``ranking`` run passes on this mutant.
+   * - 5
+     - ``rsd_slot``: ``~absent[17]`` inverted in the leading-track logic
+     - ``corners``
+     - "stalled slot not released at once by the returning track's lead":
+       word 0 of codeword 24 comes 297 cycles after track 17's start
+       instead of 40
+   * - 16
+     - ``rsd_reset_sync``: ``u_ahb.u_bus_reset.stage1`` never reset
+     - ``corners``
+     - "bridge left reset at hclk edge 2 after hresetn rose: hreadyout 1"
+   * - 92
+     - ``rsd_slot``: hand-over stuck at 1 in the write of release queue
+       entry 0
+     - proof ``slot_property.sby`` with ``slot_entry_reads.vh``
+     - proved in 46 s
+   * - 108
+     - ``rsd_slot``: ``rd_en`` never reset
+     - proof ``slot_property.sby`` with ``slot_read_reset.vh``
+     - proved in about a second
+
+Mutant 3 in the base revision is proved with a miter: ``rsd_syndrome`` and
+``rsd_eraloc`` of the RTL against the same pair with the mutated
+``rsd_syndrome``, from a start of zeros, with ``scan_en`` at 0 and every other
+input free. Every output of both units must be equal in every step, and as a
+helper the mutant's class of each lane-6 position must be the RTL's with bit 0
+kept only in class 7. The base revision reads a class only as flagged or not,
+and the mutant never clears a flag. In the final revision ranking reads the
+value. The ``ranking`` run passes on the mutant, because in none of its
+vectors does a lane-6 class change the outcome, so ``corners`` has such a
+codeword: a wrong quality-0 symbol at position 22, 38 or 54 that must be kept
+ahead of three quality-1 flags at lower positions. Tied with them in the
+mutant, it is left unerased, and the codeword becomes uncorrectable.
+
+Mutant 92 rewrites entry 0 of the release queue in every cycle in which it is
+the write entry, and the RTL only at the hand-over into it, with the same
+value. The two designs therefore differ in entry 0 alone, from a write of the
+mutant without a hand-over until the next hand-over into entry 0. The proof
+adds a property to a copy of the RTL's ``rsd_slot``: it tracks that window and
+shows that no descriptor and no pass-2 start selects entry 0 inside it. No
+other register then ever loads a value that differs, so no output differs.
+
+Mutant 108 keeps the read enable through the assertion of a core reset, until
+the first ``clk`` edge in reset, because the reset clears every source of
+``read_now``. At that edge each bank's clock gate may open once, and its read
+address and capture flops load while the SRAM is idle (``B_MEN`` follows
+``rd_en_q``, which the reset clears). The address flops load again at the
+edge that raises ``rd_en_q``, before any access. The capture flops are read
+only by the syndrome unit's transfer register, with a descriptor, and the
+property proves that after a core reset no descriptor comes before an edge
+with ``rd_en`` high. At that edge both designs load the capture flops from the
+same SRAM output, so the mutant changes no output.
+
+Both slot proofs leave ``queue_empty`` free, since the hand-over spacing alone
+bounds the reads, which only widens what is proved. The bad inputs are a
+release queue with one entry fewer (mutant 92's property fails) and a pass-1
+descriptor issued with its read (mutant 108's fails), and for the miter a
+mutant that clears bit 2 of the lane-6 class instead.
+
+The equivalence checker was tried first on mutants 3 and 92 and gave no answer
+within its budget (``tools/README.rst``).
 
 Not covered
 -----------
 
-One branch of the bridge is never reached. As far as its condition shows,
-it is the arm taken when a transfer accepted while the bridge was in reset
-finds the handshake already up once the bridge leaves reset. Either reset clears the handshake on both
-sides, so after any reset that a port can cause the handshake is still down
-at that time, and the transfer gets ERROR through the other arm.
-
-Five drawn mutants survive.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - mutant
-     - why no run catches it
-   * - ``rsd_syndrome``: bit 0 of a low-quality position's class stuck at 0
-     - The base revision uses a class only to tell whether a position is
-       flagged, and the mutant never turns a flagged position into class 0.
-       Only ranking reads the class value. With the same change made by
-       hand in a copy of the final RTL, the ``ranking`` run with
-       ``+revision=final`` fails with 66 errors.
-   * - ``rsd_slot``: ``~absent[t]`` inverted in the leading-track logic
-     - We found no case in the specification that tells the two apart. A
-       returning track that leads the release pointer by ``SKEW_LIMIT`` does
-       fire the skew rule in both the model and the RTL (a trial of
-       ``datasets`` with ``SKEW_LIMIT`` 30), but the bench cannot plan the
-       absences that follow, so no run has it.
-   * - ``rsd_reset_sync``: the first stage of the bus reset synchronizer
-       never reset
-     - The bridge then leaves reset one ``hclk`` edge earlier. The interface
-       fixes the two edges in which ``hreadyout`` must be low and bounds
-       the ready time, and both the RTL and the mutant meet both.
-   * - ``rsd_slot``: hand-over forced in the write of the release queue
-     - Most likely the queue entry at the write pointer is then rewritten
-       in every cycle, but only becomes valid at a hand-over, so no output
-       changes.
-   * - ``rsd_slot``: read enable without reset
-     - Most likely it can only keep a read going for one cycle after a core
-       reset in the middle of a read, and nothing after the reset uses that
-       data.
+One branch of the bridge, with its four lines, is never reached. As far as
+its condition shows, it is the arm taken when a transfer accepted while the
+bridge was in reset finds the handshake already up once the bridge leaves
+reset. Either reset clears the handshake on both sides, so after any reset
+that a port can cause the handshake is still down at that time, and the
+transfer gets ERROR through the other arm.
 
 Other gaps:
 
-* A mask cleared in the middle of a codeword, whose zero-forcing the
-  specification leaves open, and ``ERASE_LIMIT`` 0 and 9.
 * ``CHIEN_W`` other than the RTL's default, because the bench may not
-  override parameters.
+  override parameters. The proofs of mutants 92 and 108 are made at 6 as
+  well.
 * Power-up contents of the banks. Verilator sees zeroed memories and the
   four-state simulator unknown ones, so the bench never lets a dropped
   symbol leave a word that was not written in the run. Gate simulation's
@@ -528,4 +772,16 @@ Other gaps:
   bounds the loaded value by the outputs seen around the access.
 * Scan shift, and ``test_mode`` beyond the fabric reset bypass. They have
   their own simulation.
-* Data set numbers past 255 and pointer wrap beyond two laps in one run.
+* Data-set numbers past 255 and pointer wrap beyond two laps in one run are
+  covered only by ``laps``, which is outside the sign-off list.
+* Capture with ``test_mode`` at 1 is timed in neither sign-off mode, because
+  ``func`` holds ``test_mode`` at 0 and ``shift`` holds ``scan_en`` and both
+  port resets at 1. The capture paths through the reset bypass of the
+  synchronizers are therefore untimed.
+
+One weakness is known and left open. A data-set start sampled one edge
+before the tracks hear of an idle flush is ended by the flush (design review
+D8). The track stays pending for that whole data set, so its two positions
+are erased in every codeword of it. The codewords stay correctable and
+nothing passes without a flag, which ``slots`` case 1 checks with its start
+at 17 edges.
