@@ -26,3 +26,5 @@ route-final-01,2026-12-20,e07b9a3,route,0.196,0.000,0.116,1,0,953547,44.7,final 
 grt-base-10,2026-12-20,none,grt,-0.160,-0.700,,1,,914476,42.9,rows cut under the TopMetal1 pair above the top bank corner; corner band clear; one vertical edge left in the west strip; flow-view setup miss on the test_mode reset path; not kept; see grt-base-10.rst
 grt-final-01,2026-12-20,none,grt,0.480,0.000,,12,,938152,44.0,final revision with the grt-base-10 notch; corner band clear; 12 vertical edges one track over across the west strip at y 1116 to 1145 um; not kept; see grt-base-10.rst
 handoff-01,2026-12-20,none,handoff,0.196,0.000,0.114,,,,,views of base and final from the routed databases; the views alone give sign-off slack to 0.1 ps in both modes at both corners (setup 0.196 final func slow; hold 0.114 base fast); 224 port slacks equal under the delivered SDC; pins identical; see handoff-01.rst
+record-base-02,2026-12-21,43a7c00,signoff,0.392,0.000,0.101,4,0,953144,44.7,base revision on the RTL with the slot fixes (D5 to D7); 15 checks that give the recorded figures pass; run with --record; flow view 4 gcell edges one track over at the end of global route
+record-final-01,2026-12-21,43a7c00,signoff,0.336,0.000,0.119,1,0,978305,45.9,final revision on the same RTL in the base outline; 16 checks incl. frozen (ports pins pin order outline) pass; run with --record; 1 gcell edge one track over at the end of global route
