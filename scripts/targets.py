@@ -68,13 +68,22 @@ def fourstate_row(folder):
     return f"{count} unknown or non-zero outputs, {words.group(1)} words", "met" if passed else "missed"
 
 
-def utilization_row(folder, target, tolerance):
+def utilization_row(folder, target, tolerance, ceiling):
     text = own_file(folder, "report.txt")
     match = re.search(r"^FIGURE utilization_pct ([\d.]+)", text, re.M)
     if not match:
         raise Missing("utilization report has no figure")
     value = float(match.group(1))
-    return f"{value:.2f}%", "met" if abs(value - target) <= tolerance else "missed"
+    met = value <= target + tolerance if ceiling else abs(value - target) <= tolerance
+    return f"{value:.2f}%", "met" if met else "missed"
+
+
+def ranking_row(folder):
+    text = own_file(folder, "report.txt")
+    match = re.search(r"^FIGURE ranking_share_pct ([\d.]+)", text, re.M)
+    if not match:
+        raise Missing("ranking report has no figure")
+    return f"{float(match.group(1)):.2f}%", "met" if "ranking share: PASS" in text else "missed"
 
 
 def clock_rows(folder):
@@ -96,6 +105,9 @@ def main():
     parser.add_argument("--checks", required=True, help="folder of the project's own check results")
     parser.add_argument("--utilization-target", type=float, default=44.0)
     parser.add_argument("--utilization-tolerance", type=float, default=2.0)
+    parser.add_argument("--utilization-ceiling", action="store_true",
+                        help="utilization is met at any value up to the target plus the tolerance")
+    parser.add_argument("--ranking", help="folder of the ranking share report, for the final revision")
     args = parser.parse_args()
 
     report = json.load(open(args.report)) if os.path.exists(args.report) else None
@@ -121,8 +133,11 @@ def main():
         ("Sustained rate", "<= 16 cycles a codeword", lambda: signoff_at_most("bench_cycles_per_codeword", 16.0), run),
         ("Latency", "<= 48 cycles", lambda: signoff_at_most("bench_latency_cycles", 48.0), run),
         ("Logic cells", "about 31,000, at most 62,000", lambda: signoff_at_most("logic_cells", 62000.0), run),
-        ("Utilization", f"{args.utilization_target:g} +/- {args.utilization_tolerance:g}%",
-         lambda: utilization_row(os.path.join(checks, "utilization"), args.utilization_target, args.utilization_tolerance),
+        ("Utilization",
+         f"at most {args.utilization_target + args.utilization_tolerance:g}% (about {args.utilization_target:g}%)"
+         if args.utilization_ceiling else f"{args.utilization_target:g} +/- {args.utilization_tolerance:g}%",
+         lambda: utilization_row(os.path.join(checks, "utilization"), args.utilization_target,
+                                 args.utilization_tolerance, args.utilization_ceiling),
          source_of(os.path.join(checks, "utilization"))),
         ("Static IR drop", "<= 3% a rail", lambda: signoff_at_most("ir_drop_pct", 3.0), run),
         ("Port register skew", "<= 0.5 ns from the mean", lambda: signoff_at_most("port_skew_ns", 0.5), run),
@@ -134,6 +149,9 @@ def main():
         ("Four-state after reset", "no unknown control output", lambda: fourstate_row(os.path.join(checks, "fourstate")),
          source_of(os.path.join(checks, "fourstate"))),
     ]
+    if args.ranking:
+        rows.append(("Ranking logic", "about 8% of the base logic, at most 8%", lambda: ranking_row(args.ranking),
+                     source_of(args.ranking)))
 
     # A missing figure is printed as missing and fails the run, so a partial run never reads as met.
     table = []
