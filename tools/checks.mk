@@ -164,8 +164,10 @@ check-clocks-test:
 
 SIGNOFF_REPORT ?= build/signoff/$(DESIGN)-$(VARIANT)/report.json
 
+TARGETS_ARGS_final := --utilization-target 48 --utilization-ceiling --ranking $(RANKING_DIR)
+
 targets:
-	$(PYTHON) scripts/targets.py --report $(SIGNOFF_REPORT) --checks $(CHECKS)
+	$(PYTHON) scripts/targets.py --report $(SIGNOFF_REPORT) --checks $(CHECKS) $(TARGETS_ARGS_$(VARIANT))
 
 # A report without the sign-off figures must fail.
 targets-test:
