@@ -270,7 +270,7 @@ once. The backlog of 47 drains in 47 × 48 = 2,256 cycles (17 µs, the time of
 fixed latency. With ``SKEW_LIMIT`` at 56 the figure is 55 × 48 = 2,640 cycles.
 Both figures are counted from this schedule. The testbench's run stall
 measures 2,275 cycles from the skew release to the first codeword back at the
-fixed latency (recorded by sign-off run signoff-base-03).
+fixed latency (recorded by sign-off runs signoff-base-04 and signoff-final-01).
 
 Decoding
 --------
@@ -392,11 +392,12 @@ most 48.
 
 The plan counted 44 cycles at ``CHIEN_W`` = 8. The RTL takes 18 + SOLVE_LAT +
 2 cycles, where SOLVE_LAT is the solver's delay from the syndromes to its first
-block of error values. We build with ``CHIEN_W`` = 6 (section Size), which
-gives SOLVE_LAT = 20 and a latency of 40 cycles, 8 under the limit. The
-stages below are counted from the RTL. The testbench measures 40 cycles on
-every codeword whose latency it checks, in every run (run workload, recorded by
-sign-off run signoff-base-03).
+block of error values. We build with ``CHIEN_W`` = 6, the smallest width
+that keeps the 12-cycle interval (section Solver schedule), which gives
+SOLVE_LAT = 20 and a latency of 40 cycles, 8 under the limit. The stages
+below are counted from the RTL. The testbench measures 40 cycles on every
+codeword whose latency it checks, in every run (run workload, recorded by
+sign-off runs signoff-base-04 and signoff-final-01).
 
 .. list-table::
    :header-rows: 1
@@ -577,12 +578,13 @@ sites and rows.
    * - aspect
      - 1.251
    * - utilization at 936,911 µm²
-     - 43.9% (43.6% measured at 929,343 µm² in run signoff-base-03)
+     - 43.9% (44.7% measured at 953,144 µm² in run signoff-base-04)
 
 Both revisions use this outline and its pin positions. The final revision adds
-about 1,000 logic cells in ``rsd_eraloc``, so it lands near 45%. Routed, it
-has 24,204 µm² more cell area than the base and 44.7% utilization (run
-route-final-01 against run signoff-base-03).
+883 cells in ``rsd_eraloc`` (1,199 to 2,082, counted by the ranking check
+in the command of run signoff-final-01), so it lands near 45%. Routed, it
+has 25,161 µm² more cell area than the base (978,305 µm²) and 45.9%
+utilization (run signoff-final-01 against run signoff-base-04).
 
 Power grid
 ----------
@@ -664,9 +666,10 @@ and the via stack, about 0.5% of each rail. Even a strap fed only at its ends
 stays at 2.2%, under the 3% limit, with 2 mA/µm in it against a limit of
 15 mA/µm.
 
-The testbench's workload draws 66.0 mW at the typical corner, a fifth of the
-estimate, and sign-off measures a worst static drop of 0.18% on VDD and 0.24%
-on VSS (run signoff-base-02).
+The testbench's workload draws 67.96 mW at the typical corner, a fifth of the
+estimate, and sign-off measures a worst static drop of 0.22% on VDD and 0.23%
+on VSS (run signoff-base-04). The final revision draws 67.90 mW, with 0.17% on
+VDD and 0.18% on VSS (run signoff-final-01).
 
 Review findings
 ---------------

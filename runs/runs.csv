@@ -28,3 +28,6 @@ grt-final-01,2026-12-20,none,grt,0.480,0.000,,12,,938152,44.0,final revision wit
 handoff-01,2026-12-20,none,handoff,0.196,0.000,0.114,,,,,views of base and final from the routed databases; the views alone give sign-off slack to 0.1 ps in both modes at both corners (setup 0.196 final func slow; hold 0.114 base fast); 224 port slacks equal under the delivered SDC; pins identical; see handoff-01.rst
 record-base-02,2026-12-21,43a7c00,signoff,0.392,0.000,0.101,4,0,953144,44.7,base revision on the RTL with the slot fixes (D5 to D7); 15 checks that give the recorded figures pass; run with --record; flow view 4 gcell edges one track over at the end of global route
 record-final-01,2026-12-21,43a7c00,signoff,0.336,0.000,0.119,1,0,978305,45.9,final revision on the same RTL in the base outline; 16 checks incl. frozen (ports pins pin order outline) pass; run with --record; 1 gcell edge one track over at the end of global route
+signoff-base-04,2026-12-21,50c1c56,signoff,0.392,0.000,0.101,4,0,953144,44.7,base revision re-closed on the RTL with the slot fixes; make signoff from a clean checkout; SIGNOFF PASS at the release bars (30 checks) and own checks pass; see signoff-base-04.rst
+signoff-final-01,2026-12-21,50c1c56,signoff,0.336,0.000,0.119,1,0,978305,45.9,final revision in the base outline from the same make signoff; SIGNOFF PASS at the release bars (31 checks incl. frozen ports pins pin order outline) and own checks pass; see signoff-final-01.rst
+handoff-02,2026-12-21,50c1c56,handoff,0.336,0.000,0.101,,,,,views of both signed-off layouts from the same make signoff; fresh sessions equal sign-off in both modes at both corners; 224 port slacks equal under the delivered SDC; pins identical; see handoff-02.rst
