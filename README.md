@@ -61,21 +61,23 @@ Closed:
   routed layout: ports, pin shapes, pin order and outline are unchanged.
 - The hand-off views of both revisions (`make handoff-all`) read alone in a
   fresh timing session give the sign-off slack, and both revisions' pins are
-  identical (`make handoff-check`, run handoff-01 and the make signoff run).
+  identical (`make handoff-check`, run handoff-02).
 - Design-review findings D5 to D7 in the slot rules are fixed, each with the
   directed test that failed before the fix (run `slots` of the testbench).
 
 Open, none of them a sign-off item:
 
 - The last global route before detailed routing ends with a few gcell edges
-  one track over their adjusted capacity, all with free tracks beside them:
-  4 edges in the base revision and 1 in the final. They lie
-  where the lane wiring turns east above the bank columns, beside TopMetal1
-  strap pairs whose rail stacks take 4 to 5 of the 23 tracks of a grid cell,
-  and in the west strip, whose width against the 32 lanes the frozen outline
-  fixes. Cutting the rows under the worst pair (run grt-base-10) moved the
-  overflow without removing it and was not kept. Detailed routing of both
-  revisions leaves no marker.
+  one track over their adjusted capacity, with free tracks beside them: 4 in
+  the base revision and 1 in the final (runs signoff-base-04 and
+  signoff-final-01). In the base revision they lie in the east strip beside
+  the TopMetal1 strap pair at x 1,350 µm, and at the corner above the top bank
+  of column A. The strap pairs' rail stacks take 4 to 5 of the 23 tracks of a
+  grid cell, and the final revision's edge lies in the west strip, whose width
+  against the 32 lanes the frozen outline fixes. Cutting the rows under one
+  pair (run grt-base-10) moved the overflow without removing it and was not
+  kept. Detailed routing of both revisions leaves no marker, and the routing
+  check passes.
 - Design review D8: a data-set start sampled exactly one edge before the
   tracks hear of an idle flush is ended by the flush, and that track is
   erased for the whole data set (correctable, never silent).
