@@ -71,4 +71,13 @@ grt-base-10.
 
 Not run in this command: the kit's extra DRC rules (see the release note
 above). They were run as ``signoff run signoff/ondes_rsd.toml --only drc`` on
-the same layout in the working build: EXTRA_DRC_BASE.
+the same layout in the working build (same DEF, sha256 ``8a2f6741``), and
+passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2445 s
+           note: black boxes, not checked inside: RM_IHPSG13_2P_256x16_c2_bm_bist (the kit's)
+           note: density was not checked
+
+Density is left out by the sign-off's deck in both kinds of run.

@@ -96,7 +96,9 @@ It runs signoff's lock, design, bench, mutant and coverage checks, the flow
 through global placement with its checks (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies), the
 equivalence of the placed netlist against the RTL, signoff's early run on the
-placed design, and the floorplan check with its failing case.
+placed design, and the floorplan check with its failing case. From a fresh
+clone of commit 9965c42 it passed in 8 minutes 35 seconds on this machine's
+15 cores.
 
 `make signoff` rebuilds the base revision to GDS and signs it off, then
 applies the final patch (`eco/`) to a copy of the RTL, rebuilds the final
