@@ -62,6 +62,9 @@ Closed:
 - The hand-off views of both revisions (`make handoff-all`) read alone in a
   fresh timing session give the sign-off slack, and both revisions' pins are
   identical (`make handoff-check`, run handoff-02).
+- The kit's extra DRC rules, which a release of this size leaves out, pass
+  on both layouts, run on their own (recorded in runs signoff-base-04 and
+  signoff-final-01).
 - Design-review findings D5 to D7 in the slot rules are fixed, each with the
   directed test that failed before the fix (run `slots` of the testbench).
 
