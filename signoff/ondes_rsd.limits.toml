@@ -31,16 +31,16 @@ modes = ["func"]
 period_ns = 10.0
 uncertainty_ns = [0.05, 0.3]
 
-# Clocks, scan shift at 50 MHz
+# Clocks, scan shift and scan capture at 50 MHz
 [[timing.clock]]
 name = ["clk"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 20.0
 uncertainty_ns = [0.05, 0.23]
 
 [[timing.clock]]
 name = ["hclk"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 20.0
 uncertainty_ns = [0.05, 0.3]
 
@@ -70,17 +70,17 @@ modes = ["func"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
-# Every port in scan shift.
+# Every port in scan shift and scan capture.
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
-# Drivers and loads at every port, in both modes.
+# Drivers and loads at every port, in every mode.
 [[timing.port]]
 name = ["*"]
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 
