@@ -208,13 +208,33 @@ As an example, take ``IDLE_LIMIT`` at 1 and a read whose last symbol from an
 unmasked active track is sampled at edge A. The tracks learn of the flush at
 edge A + 18 (A + ``IDLE_LIMIT`` × 16 + 2 in general), and slot control drains
 it from A + 19. A data-set start sampled at A + 18 or later is a start after
-the flush. A start sampled at A + 16 or earlier reaches slot control before the
-flush begins and, on a track that is unmasked and not absent, restarts the idle
-time. A symbol sampled at A + 17 comes before the flush but too late to
-postpone it, so the flush ignores it, and a track that starts there is
-pending after the flush.
+the flush. A start sampled at A + 17 or earlier comes before the flush. One
+sampled at A + 16 or earlier reaches slot control's copy of the track states
+before the flush begins and, on a track that is unmasked and not absent,
+restarts the idle time. One sampled at A + 17 is taken by the track in the
+cycle in which slot control would begin the flush, and slot control sees it
+there, as the track takes it: that cycle does not begin the flush, and the
+start then restarts the idle time as an earlier one does. Every data-set
+start therefore comes either before the flush or after it, and a flush never
+ends one. A symbol other than a start sampled at A + 17 comes before the flush
+but too late to postpone it, so the flush ignores it.
 A release or a data-set start in the last 10 cycles before the idle time runs
 out delays the flush by up to 10 cycles, while its end point is found.
+
+A track that starts before the flush while slots that it has not written are
+still open jumps past them, as at any data-set start: they complete with the
+track present, and its words in them are judged by their lap alone (section
+Data sets and slots). In the example, a track that stopped after the first
+symbol of codeword 3 and starts again at A + 17 is present in codewords 3 to
+5, where a flush would have made it absent.
+
+The rule for A + 17 holds from release 1.1 in the final revision. The base
+revision, and the final revision of release 1.0, begin the flush in the cycle
+in which the track takes such a start. The track hears of the flush on the
+next edge and drops the base that the start has just set, so it stays
+pending for the whole data set, and its two positions are erased in every
+codeword of it (design review D8). Those codewords stay correctable, and
+nothing is passed without a flag.
 
 A skew or flush release is decided from the track states and pointers before
 any data-set start in the same cycle. Slot control decides a release one cycle
