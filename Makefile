@@ -107,10 +107,21 @@ place-report: $(PLACE_STAMP)
 # ----------------------------------------------------------------------------
 # Checks on the placed design
 
+# The functional ECO variant has no placement stage of its own. Its routed layout is checked
+# for pins, scan and layers; the banks' halos are placement objects, and sign-off's frozen
+# check holds every bank and cell of the start in place.
+ifeq ($(VARIANT),final_eco)
+FLOORPLAN_CHECK_DEF = $(RESULTS)/6_final.def
+FLOORPLAN_CHECK_STAGE := final --only pins,scan,layers
+check-floorplan: $(RESULTS)/6_final.def
+else
+FLOORPLAN_CHECK_DEF = $(RESULTS)/3_place.def
+FLOORPLAN_CHECK_STAGE := place
 check-floorplan: $(PLACE_STAMP)
-	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config flow/config.mk \
+endif
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_CHECK_DEF) --config flow/config.mk \
 		--lef $(STDCELL_LEF) $(SRAM_LEF) --sync-list $(SYNTH_DIR)/units/synchronizers.txt \
-		--stage place --report $(REPORTS)/check_floorplan.txt
+		--stage $(FLOORPLAN_CHECK_STAGE) --report $(REPORTS)/check_floorplan.txt
 
 # The check on two small layouts: the good one must pass and the bad one must fail on each
 # of its three faults.
@@ -141,7 +152,10 @@ GRT_HASH := $(call content_hash,$(CTS_HASH),flow/grt_post.tcl)
 GRT_STAMP := $(STAMPS)/grt-$(GRT_HASH)
 ROUTE_HASH := $(call content_hash,$(GRT_HASH),)
 ROUTE_STAMP := $(STAMPS)/route-$(ROUTE_HASH)
-ECO_HASH := $(call content_hash,$(ROUTE_HASH),flow/eco.tcl)
+ECO_BEFORE_HASH := $(ROUTE_HASH)
+ECO_BEFORE_STAMP = $(ROUTE_STAMP)
+include flow/functional_eco.mk
+ECO_HASH := $(call content_hash,$(ECO_BEFORE_HASH),flow/eco.tcl)
 ECO_STAMP := $(STAMPS)/eco-$(ECO_HASH)
 GDS_HASH := $(call content_hash,$(ECO_HASH),)
 GDS_STAMP := $(STAMPS)/gds-$(GDS_HASH)
@@ -176,7 +190,7 @@ $(ROUTE_STAMP): | $(GRT_STAMP)
 FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)
 ECO_HOLD_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk)
 
-$(ECO_STAMP): | $(ROUTE_STAMP)
+$(ECO_STAMP): | $(ECO_BEFORE_STAMP)
 	rm -f $(STAMPS)/eco-*
 	$(call layout_eco,$(RESULTS),$(REPORTS)/5_4_eco.log)
 	touch $@
@@ -216,34 +230,42 @@ congestion-picture:
 
 # ----------------------------------------------------------------------------
 # Sign-off
-# make signoff builds both revisions from their sources to GDS, the base first because the
-# final revision's frozen start is the base layout, and runs each revision's whole sign-off
-# and the project's own checks, then writes and checks the hand-off views of both. It runs
-# both revisions whatever the first gives, and fails if any of them fails. OWN_CHECKS are
-# make targets, extended by tools/checks.mk.
+# make signoff builds the three layouts in order: the base and the final revision of release
+# 1.0 from their sources to GDS (the final revision's frozen start is the base layout), then
+# the final revision of release 1.1 by the functional ECO on the final layout. It runs each
+# one's whole sign-off and the project's own checks, then writes and checks the hand-off
+# views of all three. It goes on whatever one of them gives, and fails if any of them fails.
+# OWN_CHECKS are make targets, extended by tools/checks.mk.
 
 SIGNOFF_CONFIG_base := signoff/$(DESIGN).toml
 SIGNOFF_CONFIG_final := signoff/$(DESIGN)_final.toml
+SIGNOFF_CONFIG_final_eco := signoff/$(DESIGN)_final_eco.toml
 SIGNOFF_CONFIG = $(SIGNOFF_CONFIG_$(VARIANT))
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_OUT = $(BUILD)/signoff/$(VARIANT)
 FINAL_RTL_DIR := $(BUILD)/final/rtl
+FINAL_ECO_RTL_DIR := $(BUILD)/final_eco/rtl
 OWN_CHECKS := check-floorplan checks
 include tools/checks.mk
 
-.PHONY: signoff signoff-revision signoff-quick own-checks early ci-flow final-rtl
+.PHONY: signoff signoff-revision signoff-quick own-checks early ci-flow final-rtl final-eco-rtl
 
 final-rtl:
 	eco/apply_final.sh $(FINAL_RTL_DIR)
+
+final-eco-rtl:
+	eco/apply_final_eco.sh $(FINAL_ECO_RTL_DIR)
 
 signoff:
 	@start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory signoff-revision VARIANT=base || status=1; \
 	$(MAKE) --no-print-directory final-rtl || status=1; \
 	$(MAKE) --no-print-directory signoff-revision VARIANT=final RTL_DIR=$(FINAL_RTL_DIR) || status=1; \
+	$(MAKE) --no-print-directory final-eco-rtl || status=1; \
+	$(MAKE) --no-print-directory signoff-revision VARIANT=final_eco RTL_DIR=$(FINAL_ECO_RTL_DIR) || status=1; \
 	{ $(MAKE) --no-print-directory handoff-all && $(MAKE) --no-print-directory handoff-check; } || status=1; \
-	for variant in base final; do \
+	for variant in base final final_eco; do \
 		printf '%-6s %s\n' $$variant "$$(tail -1 $(BUILD)/signoff/$$variant/verdict.txt 2>/dev/null || echo 'no verdict')"; \
 	done; \
 	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes, $$(test $$status -eq 0 && echo PASS || echo FAIL)"; \
@@ -285,14 +307,15 @@ ci-flow:
 
 # ----------------------------------------------------------------------------
 # Hand-off views: GDS, abstract, netlist, pin order, and for each corner the parasitics, a
-# timing model and the constraints of both modes. make handoff writes the revision that
+# timing model and the constraints of each mode. make handoff writes the revision that
 # VARIANT names from its routed database, handoff-all both revisions. Each corner is written
 # in a session of its own, because a timing model written with several corners loaded takes
 # the slow delays.
 
 HANDOFF_ROOT ?= $(BUILD)/handoff
 HANDOFF = $(HANDOFF_ROOT)/$(VARIANT)
-HANDOFF_VARIANTS := base final
+HANDOFF_VARIANTS := base final final_eco
+HANDOFF_MODES := func shift capture
 HANDOFF_LEFS := $(TECH_LEF_FILE) $(STDCELL_LEF) $(SRAM_LEF)
 HANDOFF_LIBS_slow := $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)
 HANDOFF_LIBS_fast := $(STDCELL_FAST_LIB) $(SRAM_FAST_LIB)
@@ -309,11 +332,13 @@ HANDOFF_PORTS := trk_sym[0] trk_valid[31] out_data[0] out_uncorr haddr[2] hwdata
 
 # The parasitics and the delivered SDC are made in OpenROAD from the DEF, as sign-off makes
 # them, so that the views carry sign-off's parasitics and port budgets. The check times the
-# views in OpenROAD too.
+# views in OpenROAD too. The delivered SDC is the timer's own write_sdc, because it gave the
+# project's slack through every sample port in all three modes, where a rewrite of the
+# project's commands missed the capture mode's unset_path_exceptions.
 TIMER_RUN = openroad -no_init -no_splash -threads $(THREADS) -exit
 
 define handoff_sdc
-	MODE=$(1) CORNER=$(2) SDC=constraints/$(DESIGN)_$(1).sdc DATABASE=$(RESULTS)/6_final.odb \
+	MODE=$(1) CORNER=$(2) SDC=constraints/$(DESIGN)_$(1).sdc \
 		DEF=$(RESULTS)/6_final.def LEFS="$(HANDOFF_LEFS)" LIBS="$(HANDOFF_LIBS_$(2))" \
 		SPEF=$(HANDOFF)/ondes_rsd_$(2).spef OUT=$(HANDOFF)/ondes_rsd_$(1)_$(2).sdc \
 		PORTS='$(HANDOFF_PORTS)' PORT_SLACK=$(HANDOFF)/logs/ports_$(1)_$(2).txt \

@@ -10,7 +10,12 @@ foreach lib $::env(SLOW_LIB_FILES) {
 foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
 }
-read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+# The functional ECO of the final revision brings its own patched database
+if {[info exists ::env(ECO_INPUT)]} {
+  read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
+} else {
+  read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+}
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
@@ -30,6 +35,34 @@ extract_for_timing 5_4_eco_before
 report_worst_slack -max
 report_worst_slack -min
 
+# A functional ECO repairs its own cells and nets only. Every other cell and net stays as it
+# was signed off, so that the patch does not pad or resize logic that it did not change.
+set untouchable {}
+if {[info exists ::env(ECO_SCOPE)]} {
+  set scope [dict create]
+  set file [open $::env(RESULTS_DIR)/$::env(ECO_SCOPE)]
+  foreach line [split [read $file] "\n"] {
+    if {[llength $line] == 2} {
+      dict set scope [lindex $line 0],[lindex $line 1] 1
+    }
+  }
+  close $file
+  foreach inst [$block getInsts] {
+    if {![dict exists $scope inst,[$inst getName]]} {
+      lappend untouchable $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $scope net,[$net getName]]} {
+      lappend untouchable $net
+    }
+  }
+  foreach object $untouchable {
+    $object setDoNotTouch 1
+  }
+  puts "eco: repair confined to [dict size $scope] cells and nets"
+}
+
 # Cells and places before the repair
 remove_fillers
 set before [dict create]
@@ -41,7 +74,24 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Where the placement is frozen, cells that kept their master and place are locked, so that
+# only new and resized cells move.
+set locked {}
+if {[info exists ::env(ECO_KEEP_PLACEMENT)] && $::env(ECO_KEEP_PLACEMENT)} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # Nets of new, resized or moved cells lose their wires
 set touched 0
@@ -66,6 +116,10 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
+
+foreach object $untouchable {
+  $object setDoNotTouch 0
+}
 
 extract_for_timing 5_4_eco_after
 report_worst_slack -max

@@ -19,6 +19,15 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Nets/Power" visible $routed
 gui::set_display_controls "Nets/Ground" visible $routed
+
+# Cells named in MARK, one a line, are highlighted, for the picture of a patch
+if {[info exists ::env(MARK)]} {
+  set file [open $::env(MARK)]
+  foreach name [split [string trim [read $file]] "\n"] {
+    select -type Inst -name $name -highlight 0
+  }
+  close $file
+}
 save_image -area $area -width $::env(IMAGE_WIDTH) $::env(IMAGE)
 
 if {[info exists ::env(HEATMAP)]} {
