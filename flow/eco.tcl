@@ -70,22 +70,29 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Where the placement is frozen, every placed cell is locked through the repair, which
+# legalizes around the cells that it sizes, and only resized and new cells move after it.
+set locked {}
+set keep_placement [expr {[info exists ::env(ECO_KEEP_PLACEMENT)] && $::env(ECO_KEEP_PLACEMENT)}]
+if {$keep_placement} {
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked [$inst getName]
+    }
+  }
+}
+
 # Slew and capacitance first, since routed wires came out longer than their estimates
 global_route -start_incremental
 repair_design
 repair_timing -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN)
 
-# Where the placement is frozen, cells that kept their master and place are locked, so that
-# only new and resized cells move.
-set locked {}
-if {[info exists ::env(ECO_KEEP_PLACEMENT)] && $::env(ECO_KEEP_PLACEMENT)} {
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+set locked [lmap name $locked {$block findInst $name}]
+set locked [lsearch -all -inline -not -exact $locked NULL]
+foreach inst $locked {
+  if {[[$inst getMaster] getName] ne [lindex [dict get $before [$inst getName]] 0]} {
+    $inst setPlacementStatus PLACED
   }
 }
 detailed_placement

@@ -4,10 +4,28 @@
 # whose pins changed lose their wires and are routed again. Fill and timing repair follow in
 # the ECO stage (flow/eco.tcl).
 
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
 read_db $::env(START_DB)
 set block [ord::get_db_block]
 set db [ord::get_db]
 source $::env(PATCH_DATA)
+
+set ::clock_tree_built 1
+read_sdc $::env(ONDES_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+set start_names [dict create]
+foreach inst [$block getInsts] {
+  dict set start_names [$inst getName] 1
+}
 
 source $::env(PROJECT_DIR)/flow/fastroute.tcl
 remove_fillers
@@ -15,6 +33,7 @@ global_route -start_incremental
 
 set report [open $::env(REPORTS_DIR)/eco_patch.txt w]
 set touched [dict create]
+set boundary [dict create]
 
 # Nets of the cone's inputs in the database: a register pin, or the net after a port's buffer
 proc register_net {block name pin} {
@@ -87,9 +106,11 @@ foreach cell $eco_cells {
     set net [resolve $block $reference]
     [$inst findITerm $pin] connect $net
     dict set touched [$net getName] 1
+    if {[lindex $reference 0] ne "new"} {
+      dict set boundary [$net getName] 1
+    }
   }
 }
-puts $report "cells added: [llength $added]"
 
 # Changed registers take their data from the new cones
 set old_nets {}
@@ -156,6 +177,43 @@ foreach name [lsort $removed] {
   puts $report "  removed $name"
 }
 
+# Once the old logic is gone, a register output that drives more than the Liberty fanout
+# limit of 8 feeds its new readers through a buffer of their own, because the repair may
+# not rewire the old readers.
+set splits 0
+foreach name [dict keys $boundary] {
+  set net [$block findNet $name]
+  set readers {}
+  set new_readers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [string match "sg13g2_antenna*" [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend readers $iterm
+    if {[string match "eco_d8_*" [$inst getName]]} {
+      lappend new_readers $iterm
+    }
+  }
+  if {[llength $readers] <= 8} {
+    continue
+  }
+  incr splits
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "eco_d8_split_$splits"]
+  set output [odb::dbNet_create $block "eco_d8_net_split_$splits"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  foreach iterm $new_readers {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  lappend added $buffer
+  dict set touched [$output getName] 1
+  set left [expr {[llength $readers] - [llength $new_readers] + 1}]
+  puts $report "split $name: [llength $new_readers] new readers behind eco_d8_split_$splits, $left left on the net"
+}
+puts $report "cells added: [llength $added]"
+
 # Each new cell starts at the mean of the cells that it connects to, counted a few times over
 # so that cells inside the cone settle between their neighbours
 set added_names [dict create]
@@ -208,19 +266,16 @@ foreach inst $added {
   $inst setPlacementStatus PLACED
 }
 
-# Legalize the new cells alone
+# Cells of the start stay locked while the new ones are legalized and repaired, since the
+# repair legalizes around the cells that it sizes too
 set locked {}
 foreach inst [$block getInsts] {
-  if {![dict exists $added_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $start_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
 set distance 0
 foreach inst $added {
@@ -229,6 +284,52 @@ foreach inst $added {
   set distance [expr {max($distance, abs($px - $x) + abs($py - $y))}]
 }
 puts $report "largest legalization move: [expr {$distance / 1000.0}] um"
+
+# The synthesized gates were sized without wires, and the cone spans the west strip and the
+# slot control: repair it on placement estimates before routing, with every cell and net
+# outside the patch left as it is.
+set untouchable {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_names [$inst getName]]} {
+    lappend untouchable $inst
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+    lappend untouchable $net
+  }
+}
+foreach object $untouchable {
+  $object setDoNotTouch 1
+}
+estimate_parasitics -placement
+report_worst_slack -max
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+report_worst_slack -max
+foreach object $untouchable {
+  $object setDoNotTouch 0
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Every cell that is not in the start is the patch's, repair buffers too
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_names [$inst getName]]} {
+    lappend added $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+}
+puts $report "cells added after repair: [llength $added]"
 
 # Only the nets whose pins changed are routed again
 set rerouted 0

@@ -14,7 +14,10 @@ ECO_START_DEF := $(ECO_START_DIR)/6_final.def
 ECO_START_NETLIST := $(BUILD)/synth/final/$(DESIGN).v
 ECO_REGISTERS := eco/final_eco_registers.txt
 
-PATCH_HASH := $(call content_hash,$(SYNTH_HASH),flow/eco_patch.tcl flow/fastroute.tcl scripts/eco_cones.py \
+# Setup margin of the patch's repair on placement estimates, for the wires still to come
+ECO_SETUP_MARGIN := 0.3
+
+PATCH_HASH := $(call content_hash,$(SYNTH_HASH) $(ECO_SETUP_MARGIN),flow/eco_patch.tcl flow/fastroute.tcl scripts/eco_cones.py \
 	$(ECO_REGISTERS) $(ECO_START_DB) $(ECO_START_DEF) $(ECO_START_NETLIST))
 PATCH_STAMP := $(STAMPS)/patch-$(PATCH_HASH)
 ECO_BEFORE_HASH := $(PATCH_HASH)
@@ -37,7 +40,9 @@ $(PATCH_STAMP): | $(SYNTH_STAMP)
 		--liberty $(STDCELL_SLOW_LIB) --registers $(ECO_REGISTERS) --start-def $(ECO_START_DEF) \
 		--out $(REPORTS)/eco_patch_data.tcl --report $(REPORTS)/eco_cones.txt
 	START_DB=$(ECO_START_DB) PATCH_DATA=$(REPORTS)/eco_patch_data.tcl RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) \
-		PROJECT_DIR=$(CURDIR) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+		PROJECT_DIR=$(CURDIR) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 PLATFORM_DIR=$(PLATFORM_DIR) \
+		ONDES_SDC=$(abspath $(FUNC_SDC)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" \
+		SLOW_LIB_FILES="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)" FAST_LIB_FILES="$(STDCELL_FAST_LIB) $(SRAM_FAST_LIB)" \
 		$(LAYOUT_RUN) flow/eco_patch.tcl > $(REPORTS)/eco_patch.log 2>&1 || { tail -20 $(REPORTS)/eco_patch.log; exit 1; }
 	grep -v "^  removed" $(REPORTS)/eco_patch.txt
 	touch $@
