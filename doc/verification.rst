@@ -33,15 +33,27 @@ not model cycle timing beyond the order of events.
   at every changed position by both the X^-10 form and the X^-11 odd-sum form;
 * 300 codewords beyond capacity against the exhaustive search where it is
   small, and 100 codewords with 9 erasures and one error, none corrected;
-* the ranking examples of the specification, and eleven front-end scenarios
+* the ranking examples of the specification, and thirteen front-end scenarios
   (aligned, late half, late half beyond the skew limit, a stalled track, the
   same track masked later, a returning leading track, the start of the
   ``datasets`` run at IDLE_LIMIT 4 and 8, a stop that the idle flush
-  releases, a start while the flush drains, a start one cycle before, in and
-  after a skew release, and a mask cleared while released slots wait for
-  hand-over). At IDLE_LIMIT 4 the ``datasets`` start is flushed, with
-  codewords 0 to 9 released and 31 tracks absent (absent vector
-  ``ffffffdf``), and at 8 every codeword of it decodes.
+  releases, a start while the flush drains, a symbol other than a start in
+  the last cycle before the flush, a start in that cycle in each revision, a
+  start one cycle before, in and after a skew release, and a mask cleared
+  while released slots wait for hand-over). At IDLE_LIMIT 4 the ``datasets``
+  start is flushed, with codewords 0 to 9 released and 31 tracks absent
+  (absent vector ``ffffffdf``), and at 8 every codeword of it decodes.
+
+The model's revision is ``base``, ``final`` or ``final_eco``. The last is the
+final revision of release 1.1, in which a data-set start in the last cycle
+before an idle flush postpones the flush (design review D8). In the other two
+the flush ends that start, and the track stays pending. In the self-test the
+stopped track of the ``slots`` case 1 pattern starts one cycle before the
+flush. With the old rule both reads are flushed and the second goes out with
+the track absent. With the new one no flush comes between the reads, slots 3
+to 7 of the first complete with the track present (1, 2, 2, 64 and 64
+erasures, the last two ranked to the zero word), and the second read decodes
+without erasures.
 
 The worked case of the review builds a random codeword, adds the four values
 below and flags positions 16 and 17. The model prints this table, and the
@@ -88,8 +100,11 @@ Testbench
 at ``+period_ns`` (7.518 ns) and ``hclk`` at 10 ns, from unrelated phases. It
 uses no DPI, writes no file and does not look inside the design. A run is
 chosen with ``+test=NAME``, and ``+revision=final`` switches the expected
-outcome to the final revision. The stimulus comes from a xorshift generator
-seeded from the run's name, so every simulator sees the same run.
+outcome to the final revision. ``+revision=final_eco`` is the final revision
+of release 1.1, which adds the rule of design review D8 (specification,
+section Release), and any other value fails the run. The stimulus comes from
+a xorshift generator seeded from the run's name, so every simulator sees the
+same run.
 
 Track drivers
   Each track walks its codewords data set by data set, with its own start
@@ -279,15 +294,35 @@ Runs
    * - ``slots``
      - DS_LEN 8 and five cases, with a core reset before each.
 
-       Case 1 has nine reads of six codewords at IDLE_LIMIT 1. In each read
-       one track sends a wrong first symbol of codeword 3 and stops, so the
-       idle flush releases codewords 3 to 5 with it absent (codeword 3 also
-       has 8 dropouts and decodes with 10 erasures). The track starts the next
-       read 18, 19, 20, 21, 22, 29 or 39 edges after the last symbol, while
-       the flush drains. The others start at 59 edges and adopt its base, and
-       that read must decode with no erasure of its own. A start at 17 edges
-       is lost with the base (D8), so the last read goes out with the track
-       absent.
+       Case 1 has nine reads of six codewords at IDLE_LIMIT 1. In each of
+       the first eight one track sends a wrong first symbol of codeword 3 and
+       stops, so the idle flush releases codewords 3 to 5 with it absent
+       (codeword 3 also has 8 dropouts and decodes with 10 erasures). The
+       track starts the next read 18, 19, 20, 21, 22, 29 or 39 edges after
+       the last symbol, while the flush drains. The others start at 59 edges
+       and adopt its base, and that read must decode with no erasure of its
+       own.
+
+       The eighth track starts the last read at 17 edges (D8), and here the
+       revisions differ. In the base revision and the final revision of
+       release 1.0 the start is lost with the base, so the last read goes out
+       with the track absent. With ``+revision=final_eco`` the start
+       postpones the flush and the track takes its base plus DS_LEN. Slots 3
+       to 7 of the eighth read then complete with the track present, and the
+       last read must decode with no erasure of its own. Codeword 3 holds the
+       wrong symbol and an unwritten word, which is an erasure by its lap, so
+       it is uncorrectable with 9 flags. Codewords 4 and 5 have the track's
+       positions erased. Codewords 6 and 7, which no track sent, read 64
+       erasures, and the ranking keeps 8 of them and returns the zero word
+       with ``out_ranked`` set. In the last read ``TRACK_PENDING`` must read
+       0 and ``IDLE_COUNT`` must not have counted a flush since the start.
+
+       The four-state simulator starts the banks unknown, so those unwritten
+       words must come from the run. For ``final_eco`` the case therefore
+       begins with 64 codewords that write every slot, and the reads run in
+       the second lap (data sets 8 to 16). ``IDLE_COUNT`` ends at 9 in every
+       revision, because with ``final_eco`` the first stream adds a flush and
+       the start at 17 edges removes one.
 
        In case 2 (``SKEW_LIMIT`` 8) a track sends a wrong first symbol of
        codeword 7 and starts its next data set at one of 14 consecutive
@@ -434,8 +469,10 @@ Review findings
        track is absent in them
    * - D8
      - ``slots``, case 1 (the start at 17 edges)
-     - open by design: the flush ends the start, and the track is erased for
-       that data set
+     - base and release 1.0 final, open: the flush ends the start, and the
+       track is erased for that data set. Release 1.1 final
+       (``+revision=final_eco``): the start postpones the flush, and the
+       track is present in the slots it jumps past and in its own data set
 
 The second review added six cases.
 
@@ -509,6 +546,9 @@ targets below also work without ``-f tools/sim.mk``.
      - the runs outside the sign-off list (``laps``)
    * - ``REVISION=final RTL_DIR=DIR``
      - any of the above for the final revision, on the RTL in ``DIR``
+   * - ``REVISION=final_eco RTL_DIR=build/final_eco/rtl``
+     - any of the above for the final revision of release 1.1, on the RTL
+       that ``eco/apply_final_eco.sh`` writes there
    * - ``SIM_DIR=DIR``
      - puts the build and the logs in ``DIR`` (default ``build/bench``)
    * - ``make -f tools/sim.mk mutants-caught``
@@ -522,7 +562,9 @@ The four-state simulator runs the same list through a target of its own in
 The final revision's run list is the base list with ``+revision=final``
 added to every entry. With ``THREADS=4`` the Verilator build takes about
 110 seconds, and the twelve runs then take about 17 seconds together on the
-base RTL and 14 seconds on the final RTL. ``slots`` is the longest at about
+base RTL and 14 seconds on the final RTL. On the release 1.1 RTL with
+``+revision=final_eco`` they took 13.3 seconds, and up to 22 seconds while
+the machine was busy with other jobs. ``slots`` is the longest at about
 3 seconds, and ``laps`` takes under 2 seconds.
 
 Results
@@ -579,6 +621,42 @@ control logic on the base revision, and 30 of 30 and 18 of 20 on the final.
 Its survivors (the class bit of ``rsd_syndrome`` in the base, and the forced
 hand-over write and unreset read enable of ``rsd_slot``) are answered under
 Surviving mutants.
+
+With the ``final_eco`` expectation added, the testbench prints the same log
+as before in every run for base and final, wall-clock times aside. The twelve
+runs pass on the base RTL,
+on the release 1.0 final RTL with ``+revision=final``, and on the release 1.1
+final RTL (``eco/apply_final_eco.sh``) with ``+revision=final_eco``, each
+built with ``THREADS=4``. On the release 1.1 RTL every run but ``slots``
+prints the same log as the final revision of release 1.0, and the figures in
+the table above are the same. The twelve runs with ``+revision=final_eco``
+also pass in the four-state simulator on the release 1.1 RTL
+(``make -f tools/sim.mk bench-poppy REVISION=final_eco
+RTL_DIR=build/final_eco/rtl``).
+
+The release 1.1 expectation fails on the release 1.0 final RTL as it
+should. ``make -f tools/sim.mk bench-run RUN=slots REVISION=final_eco
+RTL_DIR=build/final/rtl`` ends in BENCH FAIL with 24 errors, all in case 1.
+Its first lines are::
+
+  ERROR t=17637000 cycle=2346: status of data set 15 n 3: ncorr 10 nerase 10 uncorr 0 ranked 0, expected 0 9 1 0
+  ERROR t=17998000 cycle=2394: TRACK_PENDING in the last read (020) reads 01000000, expected 00000000
+  ERROR t=18088000 cycle=2406: IDLE_COUNT in the last read (05c) reads 00000009, expected 00000008
+  ERROR t=18697000 cycle=2487: codeword out of order: tag data set 16 n 0, expected data set 15 n 6
+  ERROR t=18697000 cycle=2487: latency 137, expected 40 (data set 16 n 0)
+  ERROR t=18742000 cycle=2493: status of data set 16 n 0: ncorr 2 nerase 2 uncorr 0 ranked 0, expected 0 0 0 0
+
+The flush there releases codeword 3 with the track absent (10 erasures),
+never releases codewords 6 and 7, and leaves the track pending, so every
+codeword of the last read has two more erasures than the bench planned for.
+Two of them then carry 12 flags. The ranking leaves one uncorrectable and
+decodes the other (n 4) to wrong data with ``out_ranked`` set, and
+``IDLE_COUNT`` ends at 10.
+
+A copy of the bench without the first stream fails ``slots`` in the
+four-state simulator on the release 1.1 RTL. Codewords 6 and 7 of the
+eighth read then hold words that no run wrote, and the monitor reports
+"unknown value on the output port" on codeword 6.
 
 The final expectations fail on the base RTL as they should: ``ranking``,
 ``decode``, ``registers`` and ``corners`` with ``+revision=final`` report
@@ -784,9 +862,11 @@ Other gaps:
   port resets at 1. The capture paths through the reset bypass of the
   synchronizers are therefore untimed.
 
-One weakness is known and left open. A data-set start sampled one edge
-before the tracks hear of an idle flush is ended by the flush (design review
-D8). The track stays pending for that whole data set, so its two positions
-are erased in every codeword of it. The codewords stay correctable and
-nothing passes without a flag, which ``slots`` case 1 checks with its start
-at 17 edges.
+One weakness is known and left open in the base revision and in the final
+revision of release 1.0. A data-set start sampled one edge before the tracks
+hear of an idle flush is ended by the flush (design review D8). The track
+stays pending for that whole data set, so its two positions are erased in
+every codeword of it. The codewords stay correctable and nothing passes
+without a flag, which ``slots`` case 1 checks with its start at 17 edges.
+The final revision of release 1.1 keeps such a start, and the same case
+checks that with ``+revision=final_eco``.

@@ -371,7 +371,12 @@ def track_positions(track, n):
 # fixed delay after the completing symbol is left out.  A release judges the
 # tracks as they stood before any data-set start of the same cycle.  The idle
 # flush takes effect at once, so a start that the hardware sees while a flush
-# drains comes after the flush here as well.  Released slots wait in a queue
+# drains comes after the flush here as well.  A start in the last cycle before
+# the flush postpones it in revision final_eco (release 1.1).  In base and
+# final the flush ends that start, so the track stays pending (review D8).
+# Other symbols in that cycle never postpone the flush, but the model still
+# counts them in its releases and end point, which the hardware's flush does
+# not.  Released slots wait in a queue
 # and are handed over one every HANDOVER_INTERVAL cycles, because a TRACK_MASK
 # write can fall between the release and the hand-over.  The wait of R while a
 # track is held absent is left out.
@@ -412,6 +417,7 @@ class FrontEnd:
     def __init__(self, registers=None, revision="base"):
         self.registers = registers or Registers()
         self.revision = revision
+        self.start_postpones_flush = revision == "final_eco"
         self.reset()
 
     def reset(self):
@@ -422,6 +428,7 @@ class FrontEnd:
         self.head_data_set = None
         self.data_set_count = 0
         self.last_symbol_cycle = None
+        self.last_tag = None
         self.released = []
         self.queue = []
         self.next_handover = None
@@ -466,6 +473,12 @@ class FrontEnd:
         self.advance_time(cycle)
         self.hand_over_due(cycle)
         state = self.tracks[track]
+        last_cycle = self.flush_follows(cycle)
+        flagged = bool(dropout or quality < self.registers.qual_thr or self.masked(track))
+        if dss and last_cycle and not self.start_postpones_flush:
+            if flagged:
+                self.erased[track] = min(self.erased[track] + 1, 0xFFFF)
+            return
         if dss:
             self.before_start[track] = (state.state, state.pointer)
             state.returning = state.state == ABSENT
@@ -491,9 +504,8 @@ class FrontEnd:
         state.m += 1
         state.pointer = pointer if k == 0 else (pointer + 1) % 256
         state.last_cycle = cycle
-        if state.state == ACTIVE and not self.masked(track):
+        if state.state == ACTIVE and not self.masked(track) and (dss or not last_cycle):
             self.last_symbol_cycle = cycle
-        flagged = bool(dropout or quality < self.registers.qual_thr or self.masked(track))
         if flagged:
             self.erased[track] = min(self.erased[track] + 1, 0xFFFF)
         distance = self.ahead(pointer, self.release)
@@ -559,6 +571,11 @@ class FrontEnd:
                 continue
             return
 
+    def flush_follows(self, cycle):
+        """True in the last cycle before the idle time runs out."""
+        limit = self.registers.idle_limit * 16
+        return limit > 0 and self.last_symbol_cycle is not None and cycle == self.last_symbol_cycle + limit - 1
+
     def advance_time(self, cycle):
         limit = self.registers.idle_limit * 16
         if limit == 0 or self.last_symbol_cycle is None:
@@ -595,6 +612,11 @@ class FrontEnd:
     def release_slot(self, cycle, reason):
         pointer = self.release
         slot = self.slots.pop(pointer, Slot())
+        # a slot that no track wrote, which a start has jumped past, follows the previous one
+        if slot.tag is None and self.last_tag is not None:
+            data_set, n = self.last_tag
+            slot.tag = (data_set, n + 1) if n + 1 < self.registers.ds_len else ((data_set + 1) % 256, 0)
+        self.last_tag = slot.tag
         absent = 0
         for t in range(TRACKS):
             missing = slot.delivered[t] < 2
@@ -818,8 +840,8 @@ def selftest_ranking(rng):
 
 
 def selftest_front_end(rng):
-    def run(events, registers=None, end=None):
-        front = FrontEnd(registers)
+    def run(events, registers=None, end=None, revision="base"):
+        front = FrontEnd(registers, revision)
         for event in sorted(events):
             front.symbol(*event)
         if end is not None:
@@ -936,6 +958,36 @@ def selftest_front_end(rng):
     check([r["tag"] for r in front.released[6:]] == [(1, n) for n in range(6)], "start after a flush: tags")
     check(all(r["absent"] == 0 and r["uncorr"] == 0 for r in front.released[6:]), "start after a flush: decoding")
     check(front.tracks[6].base == 6 and all(t.base == 6 for t in front.tracks), "start after a flush: bases")
+
+    # a symbol other than a start in the last cycle before the flush does not postpone it
+    late = [ev for ev in stream_events(first_read) if ev[1] == 6 and ev[0] == 10 + 7 * 8]
+    late = [(last + 15,) + late[0][1:]]
+    front = run(events + late, registers)
+    check(front.idle_count == 1 and len(front.released) == 12 and front.tracks[6].base == 6,
+          "symbol in the last cycle: %d flushes, %d released" % (front.idle_count, len(front.released)))
+
+    # the same track starts in the last cycle before the flush (review D8)
+    events = [ev for ev in stream_events(first_read) if not (ev[1] == 6 and ev[0] > 10 + 6 * 8)]
+    offsets[6] = last + 15 - 10
+    events += stream_events(second_read, offsets=offsets)
+    end = last + 60 + 12 * 8 + 100
+    front = run(events, registers, end)
+    check(front.idle_count == 2 and len(front.released) == 12, "start ended by the flush: %d released" % len(front.released))
+    check([r["reason"] for r in front.released[3:6]] == ["flush"] * 3, "start ended by the flush: flushed slots")
+    check([r["tag"] for r in front.released[6:]] == [(1, n) for n in range(6)], "start ended by the flush: tags")
+    check(all(r["absent"] == 1 << 6 and r["nerase"] == 2 and r["uncorr"] == 0 for r in front.released[3:]),
+          "start ended by the flush: track 6 absent")
+    # Release 1.1: no flush between the reads. Track 6 takes base 8, so slots 3 to 7 complete with
+    # it present, its unwritten words are erasures, and slots 6 and 7 hold no word at all.
+    front = run(events, registers, end, "final_eco")
+    check(front.idle_count == 1 and len(front.released) == 14, "start in the last cycle: %d released" % len(front.released))
+    check([r["tag"] for r in front.released] == [(0, n) for n in range(8)] + [(1, n) for n in range(6)],
+          "start in the last cycle: tags")
+    check([r["reason"] for r in front.released[3:8]] == ["complete"] * 5, "start in the last cycle: completed slots")
+    check(all(r["absent"] == 0 and r["uncorr"] == 0 for r in front.released), "start in the last cycle: track 6 present")
+    check([r["nerase"] for r in front.released[3:8]] == [1, 2, 2, 64, 64], "start in the last cycle: erasures")
+    check(all(r["ranked"] == 1 and r["data"] == [0] * K for r in front.released[6:8]), "start in the last cycle: empty slots")
+    check(all(r["nerase"] == 0 for r in front.released[8:]), "start in the last cycle: the next read")
 
     # a skew release and a data-set start in one cycle: the release comes first, so the track
     # is absent in the released slot and returns with the start. Track 0 sends only the first

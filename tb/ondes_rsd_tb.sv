@@ -108,6 +108,7 @@ module ondes_rsd_tb;
   real clk_period;
   int seed;
   bit final_rev;
+  bit start_postpones_flush;
 
   // Clocks
   initial begin
@@ -271,6 +272,8 @@ module ondes_rsd_tb;
   localparam int KIND_SKEW = 0;
   localparam int KIND_FLUSH = 1;
   localparam int KIND_MASK = 2;
+  // Words of an earlier lap in slots that a start released, read as erasures
+  localparam int KIND_STALE = 3;
 
   // Error mix for generated codewords
   int clean_percent = 30;
@@ -303,7 +306,7 @@ module ondes_rsd_tb;
 
   function automatic bit normal_release(int g);
     for (int t = 0; t < track_count; t++) begin
-      if (absent_plan(t, g) && absent_kind[t] == KIND_FLUSH)
+      if (absent_plan(t, g) && (absent_kind[t] == KIND_FLUSH || absent_kind[t] == KIND_STALE))
         return 1'b0;
       if (absent_from[t] == g && absent_kind[t] == KIND_SKEW)
         return 1'b0;
@@ -1756,7 +1759,8 @@ module ondes_rsd_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($value$plusargs("error_lines=%d", error_lines));
-    final_rev = (revision == "final");
+    final_rev = (revision == "final" || revision == "final_eco");
+    start_postpones_flush = (revision == "final_eco");
     rng_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + test_name.len() * 32'h0001_0003 + 1);
     void'(rnd());
 
@@ -1785,6 +1789,8 @@ module ondes_rsd_tb;
       fail("bench encoder gives nonzero syndromes");
 
     $display("run %s, revision %s, clk %0.3f ns", test_name, revision, clk_period);
+    if (revision != "base" && !final_rev)
+      fail($sformatf("unknown revision %s", revision));
     power_on();
 
     case (test_name)

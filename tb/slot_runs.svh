@@ -81,7 +81,7 @@
 
   // Outcome of codeword g given directly, for both revisions, through the vector path
   // of the monitor (the expected data is the sent data)
-  function automatic void slot_expect_outcome(int g, int ncorr, int nerase, bit uncorr);
+  function automatic void slot_expect_outcome(int g, int ncorr, int nerase, bit uncorr, bit ranked = 1'b0);
     int at = slot_scratch_at;
     slot_scratch_at += 256;
     from_vector[g] = 1'b1;
@@ -92,7 +92,7 @@
       vec[at + offset + 54] = 8'(ncorr);
       vec[at + offset + 55] = 8'(nerase);
       vec[at + offset + 56] = {7'd0, uncorr};
-      vec[at + offset + 57] = 8'd0;
+      vec[at + offset + 57] = {7'd0, ranked};
     end
   endfunction
 
@@ -130,13 +130,20 @@
   // the half-delivered slot, falls within the sweep, so the sweep covers review D6 for
   // a flush release too. From 18 edges on a start comes after the flush: the track
   // takes the slot after the flushed ones, stays active, and the later tracks adopt
-  // that base. At 17 edges the start comes too late to postpone the flush and is lost
-  // with the base, so in the last read that track stays pending and the final flush
-  // releases every codeword with it absent.
+  // that base.
+  //
+  // The start at 17 edges, into the last read, is review D8. The base revision and the
+  // release 1.0 final lose it with the base, so the track stays pending and the final
+  // flush releases every codeword of the last read with it absent. In release 1.1 the
+  // start postpones the flush and the track jumps to its base plus DS_LEN. Slots 3 to 7
+  // of the read before then complete with it present, and the last read decodes
+  // without erasures of its own.
   task automatic slot_flush_starts();
     int starter [8] = '{6, 17, 28, 11, 22, 1, 31, 24};
     int offset [8] = '{18, 19, 20, 21, 22, 29, 39, 17};
     int reads = 9;
+    int fill_sets = 0;
+    int flushes = reads;
     int read_start;
     int last_symbol;
     int early = -1;
@@ -148,10 +155,25 @@
     reg_write(A_IDLE_LIMIT, 1);
     error_budget = 10;
     clean_percent = 30;
+
+    // With the start kept, the reads leave words unwritten in slots that are read. A
+    // first stream therefore writes all 64 slots, so the reads run in the second lap
+    // and such a word is an erasure by its lap, not power-up contents.
+    if (start_postpones_flush) begin
+      fill_sets = 64 / SLOT_SET;
+      stream_begin(0, 64);
+      plan_aligned(cycle + 20, 8, 0);
+      stream_go();
+      stream_wait(2000);
+      drain(3000);
+      flushes++;
+    end
+
     read_start = cycle + 20;
     for (int j = 0; j < reads; j++) begin
+      int set = fill_sets + j;
       slot_release_tracks();
-      stream_begin(j, 6);
+      stream_begin(set, 6);
       for (int t = 0; t < track_count; t++) begin
         start_edge[t][0] = read_start;
         period[t][0] = 8;
@@ -159,17 +181,33 @@
       if (early >= 0)
         start_edge[early][0] = early_edge;
       if (j < reads - 1) begin
-        g = j * SLOT_SET + 3;
+        g = set * SLOT_SET + 3;
         absent_from[starter[j]] = g;
-        absent_to[starter[j]] = j * SLOT_SET + 6;
+        absent_to[starter[j]] = g + 3;
         absent_kind[starter[j]] = KIND_FLUSH;
         generate_codeword(g);
         slot_craft_half(g, starter[j], 8);
-      end else begin
+        if (start_postpones_flush && offset[j] == 17) begin
+          // Codeword 3 reads the wrong first symbol and an erasure, so it is
+          // uncorrectable with 9 flags. Codewords 6 and 7 hold only first-lap words, and
+          // the ranking keeps 8 of their 64 erasures, which leaves the zero word.
+          slot_expect_outcome(g, 0, 9, 1'b1);
+          absent_from[starter[j]] = g + 1;
+          absent_to[starter[j]] = g + 5;
+          absent_kind[starter[j]] = KIND_STALE;
+          for (int n = 6; n < SLOT_SET; n++) begin
+            generate_codeword(set * SLOT_SET + n);
+            for (int q = 0; q < position_count; q++)
+              cw_mem[set * SLOT_SET + n][q] = 8'h00;
+            slot_expect_outcome(set * SLOT_SET + n, 0, N, 1'b0, 1'b1);
+          end
+          flushes--;
+        end
+      end else if (!start_postpones_flush) begin
         // The track that lost its start is absent from its half-delivered codeword of
         // the previous read to the end of this one. Its first symbol here is not
         // flagged, and the others are ignored.
-        g = j * SLOT_SET;
+        g = set * SLOT_SET;
         absent_to[early] = g + 6;
         generate_codeword(g);
         ctl_mem[g][2 * (early % TRACKS)] = 3'b110;
@@ -178,6 +216,12 @@
       stream_go();
       if (j < reads - 1)
         slot_skip_second(starter[j], g, 6);
+      if (j == reads - 1 && start_postpones_flush) begin
+        // during the last read: no flush since the start at 17 edges, and every track active
+        slot_wait_until(read_start + 40);
+        reg_expect(A_TRACK_PENDING, 32'h0, "TRACK_PENDING in the last read");
+        reg_expect(A_IDLE_COUNT, flushes - 1, "IDLE_COUNT in the last read");
+      end
       stream_wait(2000);
 
       // the next read: the stopped track starts during the flush, the others after it
@@ -187,20 +231,21 @@
         early_edge = last_symbol + offset[j];
         read_start = last_symbol + 59;
         $display("data set %0d: track %0d stops in n 3 and starts the next read %0d edges after the last symbol",
-                 j, early, offset[j]);
+                 set, early, offset[j]);
       end
     end
-    erased_count[early] = lost_erased;
+    if (!start_postpones_flush)
+      erased_count[early] = lost_erased;
     wait_clk(60);
     drain(3000);
 
-    reg_expect(A_IDLE_COUNT, reads, "IDLE_COUNT after the reads");
+    reg_expect(A_IDLE_COUNT, flushes, "IDLE_COUNT after the reads");
     reg_expect(A_TRACK_PENDING, 32'hFFFF_FFFF, "TRACK_PENDING after the last flush");
     reg_expect(A_TRACK_ABSENT, 32'h0, "TRACK_ABSENT after the last flush");
     for (int i = 0; i < reads - 1; i++)
       reg_expect(A_TRK_ERASED + 4 * starter[i], erased_count[starter[i]],
                  $sformatf("TRK_ERASED[%0d]", starter[i]));
-    check_totals(0, 0, reads);
+    check_totals(0, 0, flushes);
   endtask
 
   // Case 2, review D6: a data-set start around a skew release. In data set i of a
