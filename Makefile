@@ -332,9 +332,8 @@ HANDOFF_PORTS := trk_sym[0] trk_valid[31] out_data[0] out_uncorr haddr[2] hwdata
 
 # The parasitics and the delivered SDC are made in OpenROAD from the DEF, as sign-off makes
 # them, so that the views carry sign-off's parasitics and port budgets. The check times the
-# views in OpenROAD too. The delivered SDC is the timer's own write_sdc, because it gave the
-# project's slack through every sample port in all three modes, where a rewrite of the
-# project's commands missed the capture mode's unset_path_exceptions.
+# views in OpenROAD too. The delivered SDC is the timer's write_sdc after the project's SDC,
+# so its port budgets keep their reference registers (-reference_pin).
 TIMER_RUN = openroad -no_init -no_splash -threads $(THREADS) -exit
 
 define handoff_sdc
@@ -365,6 +364,8 @@ handoff: $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(
 	$(call handoff_sdc,func,fast)
 	$(call handoff_sdc,shift,slow)
 	$(call handoff_sdc,shift,fast)
+	$(call handoff_sdc,capture,slow)
+	$(call handoff_sdc,capture,fast)
 	$(call handoff_model,slow)
 	$(call handoff_model,fast)
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/ondes_rsd.gds
@@ -378,9 +379,10 @@ handoff-all:
 		$(MAKE) --no-print-directory handoff VARIANT=$$variant || exit 1; \
 	done
 
-# Each revision's views in a fresh timing session, for both modes at both corners, against
-# the port slack of the project's SDC and against sign-off, then the pins of both revisions.
-# The sign-off figures are taken from the report of a run on the same DEF, else the flow's.
+# Each revision's views in a fresh timing session, in every mode at both corners, against
+# the port slack of the project's SDC and against sign-off, then the pins of each revision
+# against the base revision's views in the same root. The sign-off figures are taken from the
+# report of a run on the same DEF, else the flow's. A mode without figures there fails.
 HANDOFF_CHECK = $(HANDOFF_ROOT)/check
 HANDOFF_SIGNOFF_REPORTS ?= $(wildcard $(BUILD)/signoff/*/report.json)
 
@@ -390,7 +392,7 @@ handoff-check:
 	for variant in $(HANDOFF_VARIANTS); do \
 		for corner in slow fast; do \
 			libs="$(HANDOFF_LIBS_slow)"; test $$corner = fast && libs="$(HANDOFF_LIBS_fast)"; \
-			for mode in func shift; do \
+			for mode in $(HANDOFF_MODES); do \
 				VIEWS=$(HANDOFF_ROOT)/$$variant MODE=$$mode CORNER=$$corner LEFS="$(HANDOFF_LEFS)" LIBS="$$libs" \
 					PORTS='$(HANDOFF_PORTS)' OUT=$(HANDOFF_CHECK)/$${variant}_$${mode}_$$corner.txt \
 					$(TIMER_RUN) flow/handoff_check.tcl > $(HANDOFF_CHECK)/$${variant}_$${mode}_$$corner.log 2>&1 \
@@ -399,9 +401,15 @@ handoff-check:
 		done; \
 	done; \
 	$(PYTHON) scripts/handoff_report.py --views $(HANDOFF_ROOT) --check $(HANDOFF_CHECK) --variants $(HANDOFF_VARIANTS) \
-		--signoff $(HANDOFF_SIGNOFF_REPORTS) --report $(HANDOFF_ROOT)/check.txt || status=1; \
-	$(PYTHON) scripts/compare_pins.py $(addprefix $(HANDOFF_ROOT)/,$(HANDOFF_VARIANTS)) \
-		--report $(HANDOFF_ROOT)/pins.txt || status=1; \
+		--modes $(HANDOFF_MODES) --signoff $(HANDOFF_SIGNOFF_REPORTS) --report $(HANDOFF_ROOT)/check.txt || status=1; \
+	for variant in $(filter-out base,$(HANDOFF_VARIANTS)); do \
+		if test -f $(HANDOFF_ROOT)/base/ondes_rsd.lef; then \
+			$(PYTHON) scripts/compare_pins.py $(HANDOFF_ROOT)/base $(HANDOFF_ROOT)/$$variant \
+				--report $(HANDOFF_ROOT)/pins_$$variant.txt || status=1; \
+		else \
+			echo "FAIL: no base views in $(HANDOFF_ROOT) to compare the $$variant pins with"; status=1; \
+		fi; \
+	done; \
 	exit $$status
 
 # Two altered copies of the final revision's views must fail: one with a pin moved by a track
@@ -425,7 +433,7 @@ handoff-check-test:
 	ln -s $(abspath $(HANDOFF_ROOT)/final)/ondes_rsd* $(ALTERED_VIEWS)/final/
 	cp $(HANDOFF_ROOT)/final/logs/source.txt $(HANDOFF_ROOT)/final/logs/ports_func_slow.txt $(ALTERED_VIEWS)/final/logs/
 	rm $(ALTERED_VIEWS)/final/ondes_rsd_func_slow.sdc
-	awk '/^set_input_delay -clock clk -max .*trk_/ { $$5 += 0.1 } { print }' \
+	awk '/^set_input_delay [0-9.]+ -clock .* -max .*get_ports .trk_/ { $$2 += 0.1 } { print }' \
 		$(HANDOFF_ROOT)/final/ondes_rsd_func_slow.sdc > $(ALTERED_VIEWS)/final/ondes_rsd_func_slow.sdc
 	VIEWS=$(ALTERED_VIEWS)/final MODE=func CORNER=slow LEFS="$(HANDOFF_LEFS)" LIBS="$(HANDOFF_LIBS_slow)" \
 		PORTS='$(HANDOFF_PORTS)' OUT=$(ALTERED_VIEWS)/check/final_func_slow.txt \

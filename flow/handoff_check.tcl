@@ -10,12 +10,12 @@ proc fail {text} {
   puts "FAIL: $text"
 }
 
-# The delivered SDC must stand alone
+# The delivered SDC must stand alone. Its -reference_pin options are plain SDC and stay.
 set channel [open $sdc]
 set text [read $channel]
 close $channel
 regsub -all -line {^\s*#.*$} $text {} text
-if {[regexp {/opt/signoff|at_mean_arrival|-reference_pin|(^|\n)\s*source\M} $text]} {
+if {[regexp {/opt/signoff|at_mean_arrival|mean_clock_arrival|(^|\n)\s*source\M} $text]} {
   fail "$sdc calls the sign-off command's procedures or sources another file"
 }
 

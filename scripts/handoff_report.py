@@ -7,7 +7,7 @@ import json
 import sys
 from pathlib import Path
 
-MODES = ("func", "shift")
+MODES = ("func", "shift", "capture")
 CORNERS = ("slow", "fast")
 # Slack is written with four decimals, so two readings of one value differ by rounding alone.
 PORT_TOLERANCE_NS = 0.00015
@@ -24,7 +24,7 @@ def read_pairs(path):
     return values
 
 
-def signoff_figures(reports, variant, def_hash):
+def signoff_figures(reports, variant, def_hash, modes, corners):
     """Slack figures of the newest sign-off report of this revision that timed its DEF. The final
     revision's report also names the base layout, as its frozen start."""
     found = []
@@ -38,8 +38,8 @@ def signoff_figures(reports, variant, def_hash):
                 name.endswith(f"/{variant}/6_final.def") and value == def_hash for name, value in inputs.items()):
             continue
         figures = {}
-        for mode in MODES:
-            for corner in CORNERS:
+        for mode in modes:
+            for corner in corners:
                 for side in ("setup", "hold"):
                     for name, figure in report.get("figures", {}).items():
                         if name.startswith(f"{side}_slack_{mode}_{corner}_") and name.endswith("_ns"):
@@ -105,7 +105,7 @@ def main():
         if def_now != def_hash:
             fail(f"{variant}: {def_path} changed since the views were written")
 
-        report_path, reference = signoff_figures(args.signoff, variant, def_hash)
+        report_path, reference = signoff_figures(args.signoff, variant, def_hash, args.modes, args.corners)
         if report_path:
             sources.append(f"{variant}: sign-off report {report_path} (same DEF, sha256 {def_hash[:16]})")
             kind = "sign-off"
@@ -117,7 +117,11 @@ def main():
             if not reference:
                 fail(f"{variant}: neither a sign-off report nor the flow's final report")
 
+        reference_name = report_path or source["flow_report"]
         for mode in args.modes:
+            if reference and not any(key[0] == mode for key in reference):
+                fail(f"{variant}: the {mode} {kind} figures are missing from {reference_name}, "
+                     f"so the {mode} slack of the views is not compared")
             for corner in args.corners:
                 session = f"{variant}_{mode}_{corner}"
                 result_file = args.check / f"{session}.txt"
@@ -140,7 +144,7 @@ def main():
                     if views is not None and other is not None:
                         difference = f"{round((views - other) * 1000, 1) + 0.0:+.1f}"
                     row += [f"{views:+.4f}" if views is not None else "-",
-                            f"{other:+.4f} ({kind})" if other is not None else "-", difference]
+                            f"{other:+.4f} ({kind})" if other is not None else "missing", difference]
                 rows.append(row)
 
                 project = read_pairs(project_file) if project_file.exists() else {}
