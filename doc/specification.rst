@@ -533,6 +533,16 @@ crosses clocks. Flops are swapped for scan flops after the floorplan and
 stitched by location after global placement. In ``test_mode`` the port resets
 bypass the synchronizers. The SRAMs are not scanned.
 
+Capture (mode ``capture``) runs with ``scan_en`` at 0 and ``test_mode`` at 1.
+The tester drives ``clk`` and ``hclk`` at 50 MHz from one timing, with their
+rising edges at the same point of its 20 ns cycle, and pulses only one of them
+in each capture cycle. No path between the two clocks is captured, so the
+crossings keep their 7.5 ns bound. The tester also pulses ``rst_n`` and
+``hresetn``, as in a reset test, rather than holding them released. Through the
+bypass each of them reaches flops of both clocks, so its release is timed at
+every flop against that flop's clock, as recovery and removal, with the port
+budget of the mode on both clocks.
+
 Floorplan
 ---------
 

@@ -18,6 +18,10 @@ sdc = ["constraints/ondes_rsd_func.sdc"]
 name = "shift"
 sdc = ["constraints/ondes_rsd_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/ondes_rsd_capture.sdc"]
+
 # Scan flops are swapped in after the floorplan and stitched after global placement, so
 # the synthesized netlist has neither, and the RTL ties the scan outputs low.
 [[inserted]]
@@ -68,3 +72,11 @@ scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
 reason = "asserted asynchronously, released through a two-flop reset synchronizer in each domain"
+
+# In capture mode the tester pulses both resets, and test mode takes them past the
+# synchronizers to the flops of both clocks, where the SDC times recovery and removal.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["capture"]
+reason = "test mode bypasses the reset synchronizers; the tester drives the resets on the capture timing of both clocks"
