@@ -16,6 +16,7 @@ RTL_DIR ?= rtl
 RTL_FILES ?= $(sort $(wildcard $(RTL_DIR)/*.v))
 FUNC_SDC := constraints/ondes_rsd_func.sdc
 SHIFT_SDC := constraints/ondes_rsd_shift.sdc
+CAPTURE_SDC := constraints/ondes_rsd_capture.sdc
 SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/ondes_rsd_common.sdc
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -152,10 +153,15 @@ GRT_HASH := $(call content_hash,$(CTS_HASH),flow/grt_post.tcl)
 GRT_STAMP := $(STAMPS)/grt-$(GRT_HASH)
 ROUTE_HASH := $(call content_hash,$(GRT_HASH),)
 ROUTE_STAMP := $(STAMPS)/route-$(ROUTE_HASH)
+# Scan capture after the timing ECO: removal and hold margin at the fast corner, and the cell
+# that adds delay where it is short
+CAPTURE_HOLD_MARGIN := 0.05
+CAPTURE_DELAY_CELL := sg13g2_dlygate4sd1_1
 ECO_BEFORE_HASH := $(ROUTE_HASH)
 ECO_BEFORE_STAMP = $(ROUTE_STAMP)
 include flow/functional_eco.mk
-ECO_HASH := $(call content_hash,$(ECO_BEFORE_HASH),flow/eco.tcl)
+ECO_HASH := $(call content_hash,$(ECO_BEFORE_HASH) $(CAPTURE_HOLD_MARGIN) $(CAPTURE_DELAY_CELL),flow/eco.tcl \
+	flow/eco_capture.tcl $(CAPTURE_SDC) constraints/ondes_rsd_common.sdc)
 ECO_STAMP := $(STAMPS)/eco-$(ECO_HASH)
 GDS_HASH := $(call content_hash,$(ECO_HASH),)
 GDS_STAMP := $(STAMPS)/gds-$(GDS_HASH)
@@ -186,13 +192,20 @@ $(ROUTE_STAMP): | $(GRT_STAMP)
 	touch $@
 
 # The last setup and hold misses are repaired on the routed database, as a stage of its own.
-# Fill cells and the hold margin are the flow settings'.
+# Fill cells and the hold margin are the flow settings'. The repair is functional-mode; scan
+# capture is checked after it, and a removal or hold path short of its margin there gets a
+# delay cell (flow/eco_capture.tcl).
 FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)
 ECO_HOLD_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk)
 
 $(ECO_STAMP): | $(ECO_BEFORE_STAMP)
 	rm -f $(STAMPS)/eco-*
 	$(call layout_eco,$(RESULTS),$(REPORTS)/5_4_eco.log)
+	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) CAPTURE_SDC=$(abspath $(CAPTURE_SDC)) \
+		CAPTURE_HOLD_MARGIN=$(CAPTURE_HOLD_MARGIN) CAPTURE_DELAY_CELL=$(CAPTURE_DELAY_CELL) FILL_CELLS="$(FILL_CELLS)" \
+		FAST_LIB_FILES="$(STDCELL_FAST_LIB) $(SRAM_FAST_LIB)" \
+		$(LAYOUT_RUN) flow/eco_capture.tcl > $(REPORTS)/5_5_capture.log 2>&1 || { tail -20 $(REPORTS)/5_5_capture.log; exit 1; }
+	grep "eco capture" $(REPORTS)/5_5_capture.log
 	touch $@
 
 # The final database, its DEF and netlist, and the GDS merged with the SRAM's own
