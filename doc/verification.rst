@@ -857,10 +857,11 @@ Other gaps:
   their own simulation.
 * Data-set numbers past 255 and pointer wrap beyond two laps in one run are
   covered only by ``laps``, which is outside the sign-off list.
-* Capture with ``test_mode`` at 1 is timed in neither sign-off mode, because
-  ``func`` holds ``test_mode`` at 0 and ``shift`` holds ``scan_en`` and both
-  port resets at 1. The capture paths through the reset bypass of the
-  synchronizers are therefore untimed.
+* Capture with ``test_mode`` at 1 is timed, not simulated. Sign-off mode
+  ``capture`` times every capture path of both clocks and the recovery and
+  removal of ``rst_n`` and ``hresetn`` through the reset bypass, at the flops
+  of both clocks. On the release 1.0 base layout the removal at the core
+  reset synchronizer misses by up to 0.056 ns (fast corner).
 
 One weakness is known and left open in the base revision and in the final
 revision of release 1.0. A data-set start sampled one edge before the tracks
