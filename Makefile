@@ -465,14 +465,18 @@ clean-flow:
 # ----------------------------------------------------------------------------
 # Testbench and CI
 # The testbench and model targets live in tools/sim.mk (make bench, bench-final,
-# model-selftest). CI runs signoff's lock, design, bench and mutant checks, then the
-# flow's part; coverage joins once the RTL is frozen.
+# model-selftest). CI runs signoff's lock, design, bench, mutant and coverage checks on the
+# base revision, the design and bench checks on the final revision of release 1.1, whose
+# slots case 1 expects the D8 fix, then the flow's part.
 
 include tools/sim.mk
 
-.PHONY: ci ci-signoff
+.PHONY: ci ci-signoff ci-signoff-eco
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG_base) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 
-ci: ci-signoff ci-flow
+ci-signoff-eco: final-eco-rtl
+	signoff run $(SIGNOFF_CONFIG_final_eco) -j $(SIGNOFF_JOBS) --only design,bench --out $(BUILD)/signoff/ci-eco
+
+ci: ci-signoff ci-signoff-eco ci-flow

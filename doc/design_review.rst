@@ -278,12 +278,22 @@ tests, by the testbench or by reasoning about the rules.
        meanwhile, as for a returning track (specification, section Release).
      - ``test=slots``, case 4
    * - D8
-     - minor, open
+     - minor, fixed in the final revision of release 1.1, open in the base
+       revision
      - A data-set start sampled one edge before the tracks hear of an idle
        flush (edge A + 17 at ``IDLE_LIMIT`` 1, in the example of the
        specification, section Release) is ended by the flush. The track stays
        pending for that whole data set, so its two positions are erased in
        every codeword of it. The codewords stay correctable and nothing is
        passed without a flag.
-     - none
-     - ``test=slots``, case 1 (the start at A + 17)
+     - Slot control sees a start in the cycle in which the track takes it,
+       and such a start postpones the flush, so every start comes either
+       before the flush or after it (specification, section Release). The
+       final revision of release 1.1 carries the fix, brought into its
+       signed-off layout by a functional ECO. The base revision and the final
+       revision of release 1.0 keep the old behaviour.
+     - ``test=slots``, case 1 (the start at A + 17): with
+       ``revision=final_eco`` the start takes effect and the last read
+       decodes with no erasure of its own; the same run fails on the release
+       1.0 final RTL with 24 errors. Base and final keep the expectation that
+       the track is erased for the data set.

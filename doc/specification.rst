@@ -19,7 +19,7 @@ Clocks and modes
    * - clock
      - port
      - period (func)
-     - period (shift)
+     - period (shift, capture)
      - domain
    * - core
      - ``clk``
@@ -34,7 +34,8 @@ Clocks and modes
 
 The clocks are asynchronous. Mode ``func`` is normal operation with
 ``scan_en`` and ``test_mode`` at 0. Mode ``shift`` is scan shift at 50 MHz with
-both at 1.
+both at 1. Mode ``capture`` is the scan capture pulse at 50 MHz with
+``scan_en`` at 0 and ``test_mode`` at 1 (section Clocks, resets and test).
 
 Format
 ------
@@ -363,7 +364,9 @@ the error values, and packs positions 0 to 53 into seven words.
 Final revision
 --------------
 
-The final revision changes only ``rsd_eraloc``. When e > 10 it keeps as
+The final revision of release 1.0 changes only ``rsd_eraloc``. Release 1.1
+adds the start rule of design review D8 in slot control and the track front end
+(section Release). When e > 10 it keeps as
 erasures the ``ERASE_LIMIT`` flagged positions of the highest class, ties by
 lower position, and sets ``out_ranked``. When e ≤ 10 it erases every flagged
 position, exactly as the base does, so the final revision never does worse than
