@@ -1,4 +1,4 @@
-# Ondes-RSD constraints shared by both modes
+# Ondes-RSD constraints shared by every mode
 
 # Derates
 set_timing_derate -early -cell_delay 0.95
