@@ -67,7 +67,10 @@ mutants-caught: mutant-copies $(BENCH_CASES)
 # the proof file adds to a copy of it; mutant 3 through a miter of the class path. Each
 # proof must also fail on its bad input.
 PROOF_DIR := $(MUTANT_DIR)/proofs
-SLOT_PROOF_FILES := $(MUTANT_RTL)/rsd_slot.v $(MUTANT_RTL)/rsd_solver_timing.vh
+# SLOT_RTL_DIR=build/final_eco/rtl proves the slot properties on the release 1.1 final revision,
+# whose draw has the same two survivors in slot control (its mutants 92 and 110)
+SLOT_RTL_DIR ?= $(MUTANT_RTL)
+SLOT_PROOF_FILES := $(SLOT_RTL_DIR)/rsd_slot.v $(SLOT_RTL_DIR)/rsd_solver_timing.vh
 
 proof_run = (cd $(1) && timeout $(PROOF_TIMEOUT) $(SBY) -f $(2) > $(basename $(2)).log 2>&1); \
 	status=$$?; grep -E 'summary: .*(returned|failed assertion)|DONE' $(1)/$(basename $(2)).log | sed 's/^/    /'
@@ -93,15 +96,15 @@ mutants-proved: mutant-copies
 		cp $(SLOT_PROOF_FILES) tests/mutants/slot_entry_reads.vh tests/mutants/slot_read_reset.vh \
 			tests/mutants/slot_property.sby $(PROOF_DIR)/$$proof/; \
 	done; \
-	$(call slot_with,slot_entry_reads.vh,$(MUTANT_RTL)/rsd_slot.v,$(PROOF_DIR)/92); \
-	sed 's/HISTORY_LEN \/ HANDOVER_INTERVAL + 1;/HISTORY_LEN \/ HANDOVER_INTERVAL;/' $(MUTANT_RTL)/rsd_slot.v > $(PROOF_DIR)/92bad/short.v; \
+	$(call slot_with,slot_entry_reads.vh,$(SLOT_RTL_DIR)/rsd_slot.v,$(PROOF_DIR)/92); \
+	sed 's/HISTORY_LEN \/ HANDOVER_INTERVAL + 1;/HISTORY_LEN \/ HANDOVER_INTERVAL;/' $(SLOT_RTL_DIR)/rsd_slot.v > $(PROOF_DIR)/92bad/short.v; \
 	$(call slot_with,slot_entry_reads.vh,$(PROOF_DIR)/92bad/short.v,$(PROOF_DIR)/92bad); \
 	echo "mutant 92: entry 0 of the release queue is never read while the mutant has rewritten it"; \
 	$(call proof_run,$(PROOF_DIR)/92,slot_property.sby); test $$status -eq 0 || failed=1; \
 	echo "mutant 92, bad input: a release queue of one entry fewer"; \
 	$(call proof_run,$(PROOF_DIR)/92bad,slot_property.sby); test $$status -ne 0 || failed=1; \
-	$(call slot_with,slot_read_reset.vh,$(MUTANT_RTL)/rsd_slot.v,$(PROOF_DIR)/108); \
-	sed 's/history\[4\], history\[2\]};/history[4], history[2] | handover};/' $(MUTANT_RTL)/rsd_slot.v > $(PROOF_DIR)/108bad/early.v; \
+	$(call slot_with,slot_read_reset.vh,$(SLOT_RTL_DIR)/rsd_slot.v,$(PROOF_DIR)/108); \
+	sed 's/history\[4\], history\[2\]};/history[4], history[2] | handover};/' $(SLOT_RTL_DIR)/rsd_slot.v > $(PROOF_DIR)/108bad/early.v; \
 	$(call slot_with,slot_read_reset.vh,$(PROOF_DIR)/108bad/early.v,$(PROOF_DIR)/108bad); \
 	echo "mutant 108: no read data is taken after a core reset before a read has been issued"; \
 	$(call proof_run,$(PROOF_DIR)/108,slot_property.sby); test $$status -eq 0 || failed=1; \
