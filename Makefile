@@ -321,7 +321,7 @@ ci-flow:
 # ----------------------------------------------------------------------------
 # Hand-off views: GDS, abstract, netlist, pin order, and for each corner the parasitics, a
 # timing model and the constraints of each mode. make handoff writes the revision that
-# VARIANT names from its routed database, handoff-all both revisions. Each corner is written
+# VARIANT names from its routed database, handoff-all all three layouts. Each corner is written
 # in a session of its own, because a timing model written with several corners loaded takes
 # the slow delays.
 
