@@ -832,6 +832,16 @@ mutant that clears bit 2 of the lane-6 class instead.
 The equivalence checker was tried first on mutants 3 and 92 and gave no answer
 within its budget (``tools/README.rst``).
 
+The draw on the release 1.1 final RTL (``signoff run
+signoff/ondes_rsd_final_eco.toml --only design,bench,coverage,mutants,gatesim``,
+in the working build before run signoff-final_eco-01) caught 30 of 30 and 18
+of 20 in control logic, and reached 99.6% of lines (978 of 982) and 99.8% of
+branches (415 of 416). Its two survivors are the same statements of
+``rsd_slot`` as mutants 92 and 108, numbered 92 and 110 there, since the D8
+patch moves the lines. ``make mutants-proved SLOT_RTL_DIR=build/final_eco/rtl``
+proves both properties on that slot control, and both still fail on their bad
+inputs.
+
 Not covered
 -----------
 

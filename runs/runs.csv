@@ -31,3 +31,12 @@ record-final-01,2026-12-21,43a7c00,signoff,0.336,0.000,0.119,1,0,978305,45.9,fin
 signoff-base-04,2026-12-21,50c1c56,signoff,0.392,0.000,0.101,4,0,953144,44.7,base revision re-closed on the RTL with the slot fixes; make signoff from a clean checkout; SIGNOFF PASS at the release bars (30 checks) and own checks pass; see signoff-base-04.rst
 signoff-final-01,2026-12-21,50c1c56,signoff,0.336,0.000,0.119,1,0,978305,45.9,final revision in the base outline from the same make signoff; SIGNOFF PASS at the release bars (31 checks incl. frozen ports pins pin order outline) and own checks pass; see signoff-final-01.rst
 handoff-02,2026-12-21,50c1c56,handoff,0.336,0.000,0.101,,,,,views of both signed-off layouts from the same make signoff; fresh sessions equal sign-off in both modes at both corners; 224 port slacks equal under the delivered SDC; pins identical; see handoff-02.rst
+cap-base-01,2026-12-21,d623b48,signoff,0.392,0.000,-0.056,,,953144,44.7,capture mode first timed on the release 1.0 base layout (slack constrained exceptions sdc clocks electrical crossings); removal at the core reset synchronizer misses by 0.056 ns (fast) and 0.030 ns (typical); func and shift as at 1.0; see signoff-base-05.rst
+cap-final-01,2026-12-21,d623b48,signoff,0.336,0.000,0.062,,,978305,45.9,capture mode on the release 1.0 final layout; every capture check passes at every corner (removal +0.062 ns at the fast corner); func and shift as at 1.0
+eco-final_eco-01,2026-12-21,a1cf0e9,signoff,0.336,0.000,0.119,,0,,,first functional ECO build with the repair left to the existing ECO stage unconfined; equiv and slack pass; frozen placement fails on 13 moved cells (485 resized); see signoff-final_eco-01.rst
+eco-final_eco-02,2026-12-21,a1cf0e9,signoff,0.336,0.000,0.062,,0,,,repair confined to the patch; frozen placement passes but for the removed gates; electrical fails on four register outputs with nine readers
+eco-final_eco-03,2026-12-21,d4c7fa4,signoff,,,,,0,,,patch repaired on placement estimates before routing (-4.19 to +0.64 ns) with overloaded outputs buffered; frozen placement fails on one tie cell moved 0.96 um by the repair's legalization; run stopped
+eco-final_eco-04,2026-12-21,d4c7fa4,signoff,0.336,0.000,0.062,,0,980741,46.0,start cells locked through both repairs; frozen (7 items) equiv slack electrical routing antenna placement clocks pass
+record-base-03,2026-12-21,eb6b262,signoff,0.392,0.000,0.027,,,953173,44.7,base revision with the two capture delay cells of the ECO stage; 15 checks that give the recorded figures pass in all three modes; run with --record
+record-final-02,2026-12-21,eb6b262,signoff,0.336,0.000,0.062,,,978305,45.9,final revision layout as at release 1.0 (DEF 0a6ea659) in all three modes; 16 checks incl. frozen pass; run with --record
+record-final_eco-01,2026-12-21,eb6b262,signoff,0.336,0.000,0.062,,,980741,46.0,final revision of release 1.1 (functional ECO); 17 checks incl. frozen (ports pins pin order outline placement clock tree) pass; run with --record
