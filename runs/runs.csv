@@ -40,3 +40,7 @@ eco-final_eco-04,2026-12-21,d4c7fa4,signoff,0.336,0.000,0.062,,0,980741,46.0,sta
 record-base-03,2026-12-21,eb6b262,signoff,0.392,0.000,0.027,,,953173,44.7,base revision with the two capture delay cells of the ECO stage; 15 checks that give the recorded figures pass in all three modes; run with --record
 record-final-02,2026-12-21,eb6b262,signoff,0.336,0.000,0.062,,,978305,45.9,final revision layout as at release 1.0 (DEF 0a6ea659) in all three modes; 16 checks incl. frozen pass; run with --record
 record-final_eco-01,2026-12-21,eb6b262,signoff,0.336,0.000,0.062,,,980741,46.0,final revision of release 1.1 (functional ECO); 17 checks incl. frozen (ports pins pin order outline placement clock tree) pass; run with --record
+signoff-base-05,2026-12-21,a440772,signoff,0.392,0.000,0.027,4,0,953173,44.7,base revision with the capture mode and the two capture delay cells of the ECO stage; make signoff from a clean checkout (82 minutes for all three layouts and the views); SIGNOFF PASS at the release bars (30 checks) and own checks pass; see signoff-base-05.rst
+signoff-final-02,2026-12-21,a440772,signoff,0.336,0.000,0.062,1,0,978305,45.9,final revision rebuilt as at release 1.0 (DEF 0a6ea659) from the same make signoff; SIGNOFF PASS at the release bars in three modes (31 checks incl. frozen) and own checks pass; see signoff-final-02.rst
+signoff-final_eco-01,2026-12-21,a440772,signoff,0.336,0.000,0.062,,0,980741,46.0,final revision of release 1.1: the D8 fix as a functional ECO on the 1.0 final layout from the same make signoff; SIGNOFF PASS at the release bars (31 checks incl. frozen ports pins pin order outline placement clock tree) and own checks pass; 488 cells added 186 removed 0 resized 0 moved; see signoff-final_eco-01.rst
+handoff-03,2026-12-21,a440772,handoff,0.336,0.000,0.027,,,,,views of the three signed-off layouts in three modes from the same make signoff; fresh sessions equal sign-off to 0.0 ps; 504 port slacks equal under the delivered SDC; pins identical to base; see handoff-03.rst
