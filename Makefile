@@ -479,4 +479,6 @@ ci-signoff:
 ci-signoff-eco: final-eco-rtl
 	signoff run $(SIGNOFF_CONFIG_final_eco) -j $(SIGNOFF_JOBS) --only design,bench --out $(BUILD)/signoff/ci-eco
 
-ci: ci-signoff ci-signoff-eco ci-flow
+# The release 1.1 bench runs beside the flow's part, which leaves most cores free
+ci: ci-signoff
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-signoff-eco ci-flow

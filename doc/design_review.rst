@@ -297,3 +297,30 @@ tests, by the testbench or by reasoning about the rules.
        decodes with no erasure of its own; the same run fails on the release
        1.0 final RTL with 24 errors. Base and final keep the expectation that
        the track is erased for the data set.
+
+Review of release 1.0
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - T1
+     - serious
+     - Scan capture with ``test_mode`` at 1 was timed in neither mode:
+       ``func`` holds ``test_mode`` at 0 and ``shift`` holds ``scan_en`` and
+       both port resets at 1, so every capture path and the paths through
+       the reset bypass of the synchronizers were untimed. Timed, the base
+       revision's layout missed removal at the core reset synchronizer by
+       0.056 ns at the fast corner.
+     - Mode ``capture`` with the tester's conditions (specification, section
+       Clocks, resets and test). The ECO stage checks capture after its timing
+       repair and adds a delay cell where removal or hold is short, two in
+       the base revision.
+     - sign-off mode ``capture`` in every configuration; runs cap-base-01,
+       signoff-base-05
