@@ -227,7 +227,11 @@ still open jumps past them, as at any data-set start: they complete with the
 track present, and its words in them are judged by their lap alone (section
 Data sets and slots). In the example, a track that stopped after the first
 symbol of codeword 3 and starts again at A + 17 is present in codewords 3 to
-5, where a flush would have made it absent.
+5, where a flush would have made it absent. With ``DS_LEN`` at 8 and reads of
+6 codewords, codewords 6 and 7, which no track sent, are released as well once
+every track is past them, with every position erased: the base revision marks
+them uncorrectable, and the final revision's ranking gives the zero word with
+``out_ranked`` set.
 
 The rule for A + 17 holds from release 1.1 in the final revision. The base
 revision, and the final revision of release 1.0, begin the flush in the cycle
