@@ -479,6 +479,12 @@ ci-signoff:
 ci-signoff-eco: final-eco-rtl
 	signoff run $(SIGNOFF_CONFIG_final_eco) -j $(SIGNOFF_JOBS) --only design,bench --out $(BUILD)/signoff/ci-eco
 
-# The release 1.1 bench runs beside the flow's part, which leaves most cores free
+# The release 1.1 bench runs beside the flow's part, which leaves most cores free. Each runs
+# in a make of its own, since the flow's stages must not run in parallel.
 ci: ci-signoff
-	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-signoff-eco ci-flow
+	@mkdir -p $(BUILD)
+	$(MAKE) --no-print-directory ci-signoff-eco > $(BUILD)/ci-signoff-eco.log 2>&1 & bench=$$!; \
+	$(MAKE) --no-print-directory ci-flow; flow=$$?; \
+	wait $$bench; bench_status=$$?; \
+	cat $(BUILD)/ci-signoff-eco.log; \
+	test $$flow -eq 0 && test $$bench_status -eq 0
