@@ -30,8 +30,10 @@ layout, ran the whole sign-off of all three layouts at the release bars
 project's own checks on each, and wrote and checked the hand-off views of
 all three, in 82 minutes. Each gave SIGNOFF PASS (runs
 signoff-base-05, signoff-final-02, signoff-final_eco-01 and handoff-03). The
-figures below come from those runs. Release 1.0 is commit `50c1c56`; its
-layouts are those that this command rebuilds before the changes below.
+figures below come from those runs. Later commits change documents, run
+records, the tools' notes and the CI target only. Release 1.0 is commit
+`50c1c56`; its layouts are those that this command rebuilds before the
+changes below.
 
 What changed from 1.0, and why:
 
