@@ -71,6 +71,7 @@ layout of release 1.0, and final 1.1 the same layout with the ECO.
 
 | target | limit | base | final 1.0 | final 1.1 | source |
 |---|---|---|---|---|---|
+| run, from commit `a440772` | | signoff-base-05 | signoff-final-02 | signoff-final_eco-01 | `make signoff` |
 | sustained rate | 16 cycles a codeword at most | 16.00 | 16.00 | 16.00 | bench `test=workload` |
 | latency, last symbol to word 0 | 48 cycles at most, fixed | 40 on every codeword | 40 | 40 | bench, every run |
 | setup slack, every mode and corner | 0 ns or more | +0.392 ns (func, slow) | +0.336 ns (func, slow) | +0.336 ns (func, slow) | sign-off slack |
