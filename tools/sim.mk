@@ -13,7 +13,7 @@ SRAM_MODELS := $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
 BENCH_FILES := tb/sg13g2_slgcp_1.v tb/ondes_rsd_tb.sv
 BENCH_INCLUDES := $(wildcard tb/*.svh)
 BENCH_TOP := ondes_rsd_tb
-CLK_PERIOD_NS := 7.518
+CLK_PERIOD_NS ?= 7.518
 
 BENCH_RUNS := workload skew rate decode stall datasets registers reset_core reset_fabric ranking slots corners
 BENCH_CASES := tests/cases/decode.hex tests/cases/ranking.hex
@@ -25,7 +25,7 @@ VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESC
 	--build-jobs $(THREADS) -Mdir $(SIM_DIR)/verilator
 BENCH_EXE := $(SIM_DIR)/verilator/V$(BENCH_TOP)
 
-.PHONY: bench bench-build bench-run bench-poppy bench-cases model-selftest bench-final
+.PHONY: bench bench-build bench-run bench-fourstate bench-cases model-selftest bench-final
 
 model-selftest:
 	$(PYTHON) model/rsd_model.py --selftest
@@ -59,7 +59,7 @@ bench: $(BENCH_EXE) $(BENCH_CASES)
 bench-run: $(BENCH_EXE) $(BENCH_CASES)
 	$(BENCH_EXE) +test=$(RUN) +revision=$(REVISION) +period_ns=$(CLK_PERIOD_NS)
 
-bench-poppy: $(BENCH_CASES)
+bench-fourstate: $(BENCH_CASES)
 	@mkdir -p $(SIM_DIR)/poppy
 	@printf '%s\n' +incdir+$(RTL_DIR) +incdir+tb +define+FUNCTIONAL $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
 		> $(SIM_DIR)/poppy/files.f
