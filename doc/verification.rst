@@ -631,7 +631,7 @@ built with ``THREADS=4``. On the release 1.1 RTL every run but ``slots``
 prints the same log as the final revision of release 1.0, and the figures in
 the table above are the same. The twelve runs with ``+revision=final_eco``
 also pass in the four-state simulator on the release 1.1 RTL
-(``make -f tools/sim.mk bench-poppy REVISION=final_eco
+(``make -f tools/sim.mk bench-fourstate REVISION=final_eco
 RTL_DIR=build/final_eco/rtl``).
 
 The release 1.1 expectation fails on the release 1.0 final RTL as it
