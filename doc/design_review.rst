@@ -324,3 +324,100 @@ Review of release 1.0
        the base revision.
      - sign-off mode ``capture`` in every configuration; runs cap-base-01,
        signoff-base-05
+
+Review of release 1.1
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - U1
+     - minor
+     - The kit's extra DRC rules, which a release run of over 10,000 cells
+       leaves out, were not run on the final revision's 1.1 layout, which has
+       488 cells and 1,374 nets new since 1.0.
+     - A sign-off run of the drc check alone, outside the release bars, on
+       that layout and on the fast layout.
+     - runs signoff-final_eco-01 (drc with the extra rules, 862 rules, no
+       marker) and signoff-fast-01
+   * - U2
+     - minor
+     - The verification plan named the simulator through the make target of
+       the four-state runs.
+     - The target is named for its function (``bench-fourstate``).
+     - verification plan, section Release 1.1 testbench
+   * - U3
+     - minor
+     - The read data of a bank must reach a flop within 50 µm of its
+       ``B_DOUT`` pins (specification, section Floorplan), but nothing placed
+       the capture flops there or checked it. In the released layouts the
+       placer pulled them toward the syndrome unit, up to 984 µm from their
+       pins in column A. At 7.518 ns the reads still meet setup (0.15 ns at
+       the worst in the 1.1 layout at 6.667 ns, run grade-final_eco-01).
+     - The released layouts stay as signed off. The fast revision places the
+       capture flops at their pins before global placement
+       (``flow/capture_flops.tcl``).
+     - runs grade-final_eco-01 and signoff-fast-01 (speed report, bank
+       table)
+
+Speed grade
+-----------
+
+The plan of the specification's section Speed grade was worked through
+before the RTL changed: the hand-over and both read passes with the new
+stage, a bank conflict, resets in mid-traffic, and the bank read and write
+paths at 6.667 ns from runs grade-final_eco-01 and probe-fast-01. A trial
+patch of the plan passed the twelve testbench runs at a fixed latency of 41,
+and traced copies checked that every error block meets its own pass-2 data,
+at most one cycle old, and that the class vector has shifted exactly four
+times whenever ``synd_valid`` is set. No finding was serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - minor
+     - The plan registered the whole 16-lane sum of each syndrome. Each
+       syndrome bit is an XOR of up to 71 ``pass1_sym`` bits and 7 carried
+       bits, so that cut leaves 9 of the cone's 10 levels in front of the new
+       register, and gains one level.
+     - The two 8-lane halves are registered (160 flops), which cuts the tree
+       near its middle.
+     - ``eco/fast_pipeline.patch``; run signoff-fast-01 (syndrome paths)
+   * - S2
+     - minor
+     - The plan said that the recovery times hold as they are. At 6.667 ns
+       the run stall measures 2,259 cycles, for the 1.1 RTL as for the fast
+       RTL, against 2,275 at 7.518 ns.
+     - The specification gives 2,259 as the fast revision's figure.
+     - bench run stall at 6.667 ns
+   * - S3
+     - minor
+     - The read-address flops share the capture flops' gated clock. Their
+       hold at ``B_ADDR`` was +0.122 ns at the fast corner in the 1.1 layout,
+       helped by ``B_CLK`` arriving 0.18 ns early. The plan said that
+       ``B_CLK`` arrives no later than the capture flops, but the layout's
+       clock check allows 0.1 ns later, which would leave about -0.16 ns
+       before repair.
+     - The plan states the 0.1 ns allowance and the hold of ``B_ADDR``,
+       ``B_MEN`` and ``B_REN``, which the repair meets against 5 ns of setup
+       slack.
+     - sign-off hold at the fast corner, ``make check-clocks``
+   * - S4
+     - none
+     - Wording: the class vector is taken 4 cycles before the next
+       codeword's first pass-1 read shifts it, not 12.
+     - Wording corrected.
+     - specification, section Speed grade

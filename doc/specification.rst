@@ -708,6 +708,165 @@ estimate, and sign-off measures a worst static drop of 0.22% on VDD and 0.23%
 on VSS (run signoff-base-04). The final revision draws 67.90 mW, with 0.17% on
 VDD and 0.18% on VSS (run signoff-final-01).
 
+Speed grade
+-----------
+
+Revision ``fast`` is the final revision of release 1.1 (ranking and the D8
+fix) closed with ``clk`` at 6.667 ns (150 MHz) at the slow corner, in the
+final revision's outline, ports, pin positions and pin order, so that the
+chip can take either one in the same place. Everything else stays as in the
+other revisions: 0.23 ns setup and 0.05 ns hold uncertainty on ``clk``,
+``hclk`` at 10 ns with 0.3 ns, shift and capture at 20 ns, the port budgets
+in nanoseconds (``trk_*`` 2.7, ``out_*`` 3.0, AHB-Lite 5.0), 3% static drop
+per rail and the layers. The crossings' bound comes down to one core period:
+every SDC reads the core period from ``CLK_PERIOD_NS`` (default 7.518 ns) and
+bounds the crossings by 7.5 ns or one core period, whichever is less
+(``constraints/ondes_rsd_period.sdc``), so the fast revision's bound is
+6.667 ns. The sustained rate stays one codeword per 16 cycles, about
+506 MB/s of user data (54 bytes every 16 cycles of 6.667 ns).
+
+The 1.1 layout at 6.667 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final revision's routed 1.1 layout, unchanged, timed by sign-off with
+``clk`` at 6.667 ns (run grade-final_eco-01), misses setup at the slow corner
+on 89 endpoints, by 0.515 ns at worst; hold, the other modes and the
+crossings at 6.667 ns pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - start unit to end unit
+     - endpoints under 0.3 ns
+     - worst slack (ns)
+   * - syndromes to syndromes (``pass1_sym`` to ``synd``)
+     - 65
+     - -0.515
+   * - track front end to slot control (``ev_accept`` to ``head_base``,
+       ``search_cand``, ``flush_stop``)
+     - 28
+     - -0.429
+   * - registers to track front end (``cfg_ds_len`` to ``ptr``)
+     - 16
+     - -0.273
+   * - slot control to bank write (``bank_phase`` to ``wr_en``)
+     - 14
+     - -0.187
+   * - within the track front end (``in_valid`` to the hold gate)
+     - 18
+     - -0.167
+   * - slot control to track front end
+     - 10
+     - -0.121
+   * - bank reads (``B_DOUT`` to ``rd_word``)
+     - 13
+     - -0.031
+   * - within slot control
+     - 17
+     - -0.006
+   * - Chien and Forney
+     - 4
+     - +0.092
+
+Every failing path but the syndromes' is a long wire behind a weak driver,
+sized for 7.518 ns: on the worst slot path the D8 patch's ``a22oi_1`` drives
+88 fF in 1.28 ns, on the track path an ``o21ai_1`` drives 88 fF in 1.18 ns,
+and the bank read of bank 1 passes a ``buf_1`` on 194 fF. The bank read paths
+show a second cause: the capture flops are not at the read pins, as section
+Floorplan asks. The placer pulled them toward the syndrome unit, up to
+984 µm from their ``B_DOUT`` pins in column A, where the reads had 0.15 to
+0.67 ns left against 0.93 to 1.28 ns in column B, whose flops lie within
+350 µm. The banks' clock arrives before their capture flops' by 0.59 to
+0.72 ns at the slow corner, which the read path uses.
+
+The same RTL synthesized and laid out with the clock at 6.667 ns (run
+probe-fast-01, the flow as for the final revision) passes every slack item
+of sign-off: the repair sizes those drivers. Its worst setup slack is
++0.043 ns, and all 52 endpoints under 0.6 ns are the syndrome update
+(``pass1_sym`` to ``synd``); the next unit comes at +0.42 ns (slot control
+to the tracks), the bank reads at +0.46 ns. Its global route ends with 5
+gcell edges one track over: four beside the north-west corner of the top bank
+of column A, where slot control's copies of the 32 track pointers turn east,
+and one in the syndrome unit.
+
+Plan
+~~~~
+
+The syndrome update is the only cone whose logic, not its wiring, binds at
+6.667 ns: each syndrome bit is the sum of 16 lanes' constant products and the
+carried syndrome's, about ten XOR levels with a fan-out of 80 from each
+``pass1_sym`` bit. It takes a register stage. Everything else the layout
+answers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - answer
+     - cycles
+   * - syndrome update, ``pass1_sym`` to ``synd``
+     - RTL: for each syndrome the constant products of lanes 0 to 7 and of
+       lanes 8 to 15 are summed and registered (``half_low`` and
+       ``half_high``, 160 flops, on the pass-1 valid), and the Horner step
+       adds the two halves to the carried syndrome a cycle later. This cuts
+       the XOR tree of up to 71 ``pass1_sym`` bits near its middle (a cut
+       after the whole 16-lane sum would leave 9 of its 10 levels in front of
+       the register). ``synd_valid`` and the hand-over of ``synd`` and the
+       class vector to ``rsd_eraloc`` come one cycle later. The class vector
+       still shifts on the pass-1 reads, so it is final a cycle before it is
+       taken, and the next codeword's first pass-1 read shifts it 4 cycles
+       after that at the 12-cycle interval.
+     - +1
+   * - pass 2 against the error values
+     - RTL: slot control counts the stage in the pass-2 offset, which it
+       computes from the solver's latency plus one. The offset rounds to an
+       odd count, and stays 27 cycles, so pass 2 reads as before; its data
+       reaches ``rsd_out`` one cycle earlier against error block 0 than at
+       release 1.1, within the two cycles that the pass-2 register holds it.
+     - 0
+   * - track to slot control, registers to tracks, slot control to the bank
+       writes, inside the track front end
+     - layout: synthesis and every repair at 6.667 ns, which sizes the
+       drivers and buffers the long wires
+     - 0
+   * - bank reads, ``B_DOUT`` to ``rd_word``
+     - layout: each bank's capture flops placed in its channel under their
+       ``B_DOUT`` pins, within 50 µm as section Floorplan asks, and fixed
+       before global placement; the transfer east then runs from flop to
+       flop with the whole cycle
+     - 0
+   * - bank clock against its capture flops, and the read address
+     - layout: the tree as now. The read path uses the capture flops' later
+       clock (0.56 to 0.72 ns at the slow corner). The layout's clock check
+       allows ``B_CLK`` at most 0.1 ns after the earliest capture flop. The
+       read-address flops share the capture flops' gated clock, so the hold of
+       ``B_ADDR``, ``B_MEN`` and ``B_REN`` at the fast corner (+0.122 ns in
+       the 1.1 layout, helped by ``B_CLK`` 0.18 ns early) is repaired with the
+       rest, against 5 ns of setup slack
+     - 0
+   * - bank writes, ``wr_*`` to ``A_*``
+     - layout: unchanged; the write flops sit in the channel, and the write
+       has the whole cycle less the macro's setup
+     - 0
+   * - global route overflow
+     - layout: a global route with no overflow before detailed routing. The
+       fast revision's probes show its cause: the share of tracks that the
+       router keeps for timing-critical nets, above the north-west corner of
+       the top bank of column A where the track pointers turn east (run
+       grt-fast-01); the last route keeps none
+     - 0
+
+The latency becomes 18 + 1 + SOLVE_LAT + 2 = 41 cycles at ``CHIEN_W`` = 6,
+fixed, 7 under the limit. The rate, the solver's 12-cycle interval, the
+hand-over rule, the write rotation, the release and the skew rule are
+unchanged, so the recovery times of section Solver schedule hold as they
+are. The testbench's run stall measures 2,259 cycles at 6.667 ns for both the
+1.1 RTL and the fast RTL (2,275 at 7.518 ns), since the bench's own timing
+of the stall follows the clock period.
+The fast revision's RTL is the final revision's of release 1.1 with the
+patch ``eco/fast_pipeline.patch`` (``eco/apply_fast.sh``), and the released
+revisions keep theirs.
+
 Review findings
 ---------------
 
