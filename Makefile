@@ -17,7 +17,14 @@ RTL_FILES ?= $(sort $(wildcard $(RTL_DIR)/*.v))
 FUNC_SDC := constraints/ondes_rsd_func.sdc
 SHIFT_SDC := constraints/ondes_rsd_shift.sdc
 CAPTURE_SDC := constraints/ondes_rsd_capture.sdc
-SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/ondes_rsd_common.sdc
+PERIOD_SDC := constraints/ondes_rsd_period.sdc
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/ondes_rsd_common.sdc $(PERIOD_SDC)
+
+# Core clock period of the speed grade, read by every SDC: the fast revision closes at
+# 6.667 ns (150 MHz), the others at the SDC's 7.518 ns (133 MHz)
+ifeq ($(VARIANT),fast)
+export CLK_PERIOD_NS := 6.667
+endif
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -53,7 +60,7 @@ content_hash = $(firstword $(shell { echo '$(1)'; cat /dev/null $(2) 2>/dev/null
 # ----------------------------------------------------------------------------
 # Synthesis
 
-SYNTH_HASH := $(call content_hash,$(VARIANT) $(RTL_FILES) $(SYNTH_LIBS) $(SYNTH_DONT_USE_CELLS),$(RTL_FILES) $(wildcard $(RTL_DIR)/*.vh) $(SDC_FILES) tools/synth.tcl tools/synth_units.tcl)
+SYNTH_HASH := $(call content_hash,$(VARIANT) $(CLK_PERIOD_NS) $(RTL_FILES) $(SYNTH_LIBS) $(SYNTH_DONT_USE_CELLS),$(RTL_FILES) $(wildcard $(RTL_DIR)/*.vh) $(SDC_FILES) tools/synth.tcl tools/synth_units.tcl)
 SYNTH_STAMP := $(STAMPS)/synth-$(SYNTH_HASH)
 
 synth: $(SYNTH_STAMP)
@@ -78,7 +85,7 @@ $(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
 	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
-	cp constraints/ondes_rsd_common.sdc $(RESULTS)/
+	cp constraints/ondes_rsd_common.sdc $(PERIOD_SDC) $(RESULTS)/
 	$(ORFS) do-1_synth do-floorplan
 	$(call layout_def,$(RESULTS)/2_floorplan.odb,$(RESULTS)/2_floorplan.def)
 	touch $@
@@ -86,7 +93,7 @@ $(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
 # ----------------------------------------------------------------------------
 # Placement through global placement, scan stitch, then the placement checks
 
-PLACE_HASH := $(call content_hash,$(FLOORPLAN_HASH),flow/scan_stitch.tcl flow/place_repair.tcl flow/check_placed.tcl)
+PLACE_HASH := $(call content_hash,$(FLOORPLAN_HASH),flow/scan_stitch.tcl flow/capture_flops.tcl flow/place_repair.tcl flow/check_placed.tcl)
 PLACE_STAMP := $(STAMPS)/place-$(PLACE_HASH)
 
 place: $(PLACE_STAMP)
@@ -161,7 +168,7 @@ ECO_BEFORE_HASH := $(ROUTE_HASH)
 ECO_BEFORE_STAMP = $(ROUTE_STAMP)
 include flow/functional_eco.mk
 ECO_HASH := $(call content_hash,$(ECO_BEFORE_HASH) $(CAPTURE_HOLD_MARGIN) $(CAPTURE_DELAY_CELL),flow/eco.tcl \
-	flow/eco_capture.tcl $(CAPTURE_SDC) constraints/ondes_rsd_common.sdc)
+	flow/eco_capture.tcl $(CAPTURE_SDC) constraints/ondes_rsd_common.sdc $(PERIOD_SDC))
 ECO_STAMP := $(STAMPS)/eco-$(ECO_HASH)
 GDS_HASH := $(call content_hash,$(ECO_HASH),)
 GDS_STAMP := $(STAMPS)/gds-$(GDS_HASH)
@@ -241,6 +248,26 @@ congestion-picture:
 		openroad -no_splash -gui flow/image.tcl > $(REPORTS)/congestion_picture.log 2>&1
 	convert $(REPORTS)/5_1_grt_congestion.png -resize 600x -strip -colors 64 runs/$(RUN)-congestion.png
 
+# Timing of a sign-off run's layout at this variant's core clock period, for the speed
+# grade's records: endpoints by unit, the worst path of each unit pair and the bank read
+# paths, at the slow corner (setup) and the fast corner (hold), each in a session of its own.
+# SPEED_RUN is the run's folder (--out of signoff run); the report goes to SPEED_OUT.
+SPEED_RUN ?= $(BUILD)/signoff/$(VARIANT)
+SPEED_OUT ?= $(SPEED_RUN)-speed
+SPEED_MARGIN ?= 0.3
+
+.PHONY: speed-report
+speed-report:
+	@test -f $(SPEED_RUN)/layout/final.odb || { echo "speed-report: no sign-off layout in $(SPEED_RUN)"; exit 1; }
+	rm -rf $(SPEED_OUT) && mkdir -p $(SPEED_OUT)
+	for corner in slow fast; do \
+		libs="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)"; test $$corner = fast && libs="$(STDCELL_FAST_LIB) $(SRAM_FAST_LIB)"; \
+		RUN_DIR=$(SPEED_RUN) CORNER=$$corner LIBS="$$libs" SDC=$(abspath $(FUNC_SDC)) MARGIN=$(SPEED_MARGIN) \
+			OUT=$(SPEED_OUT)/$$corner $(TIMER_RUN) flow/speed_report.tcl > $(SPEED_OUT)/$$corner.log 2>&1 \
+			|| { tail -20 $(SPEED_OUT)/$$corner.log; exit 1; }; \
+		cat $(SPEED_OUT)/$$corner/units.txt $(SPEED_OUT)/$$corner/banks.txt; \
+	done
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # make signoff builds the three layouts in order: the base and the final revision of release
@@ -253,22 +280,27 @@ congestion-picture:
 SIGNOFF_CONFIG_base := signoff/$(DESIGN).toml
 SIGNOFF_CONFIG_final := signoff/$(DESIGN)_final.toml
 SIGNOFF_CONFIG_final_eco := signoff/$(DESIGN)_final_eco.toml
+SIGNOFF_CONFIG_fast := signoff/$(DESIGN)_fast.toml
 SIGNOFF_CONFIG = $(SIGNOFF_CONFIG_$(VARIANT))
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_OUT = $(BUILD)/signoff/$(VARIANT)
 FINAL_RTL_DIR := $(BUILD)/final/rtl
 FINAL_ECO_RTL_DIR := $(BUILD)/final_eco/rtl
+FAST_RTL_DIR := $(BUILD)/fast/rtl
 OWN_CHECKS := check-floorplan checks
 include tools/checks.mk
 
-.PHONY: signoff signoff-revision signoff-quick own-checks early ci-flow final-rtl final-eco-rtl
+.PHONY: signoff signoff-revision signoff-quick own-checks early ci-flow final-rtl final-eco-rtl fast-rtl
 
 final-rtl:
 	eco/apply_final.sh $(FINAL_RTL_DIR)
 
 final-eco-rtl:
 	eco/apply_final_eco.sh $(FINAL_ECO_RTL_DIR)
+
+fast-rtl:
+	eco/apply_fast.sh $(FAST_RTL_DIR)
 
 signoff:
 	@start=$$(date +%s); status=0; \
@@ -277,9 +309,11 @@ signoff:
 	$(MAKE) --no-print-directory signoff-revision VARIANT=final RTL_DIR=$(FINAL_RTL_DIR) || status=1; \
 	$(MAKE) --no-print-directory final-eco-rtl || status=1; \
 	$(MAKE) --no-print-directory signoff-revision VARIANT=final_eco RTL_DIR=$(FINAL_ECO_RTL_DIR) || status=1; \
+	$(MAKE) --no-print-directory fast-rtl || status=1; \
+	$(MAKE) --no-print-directory signoff-revision VARIANT=fast RTL_DIR=$(FAST_RTL_DIR) || status=1; \
 	{ $(MAKE) --no-print-directory handoff-all && $(MAKE) --no-print-directory handoff-check; } || status=1; \
-	for variant in base final final_eco; do \
-		printf '%-6s %s\n' $$variant "$$(tail -1 $(BUILD)/signoff/$$variant/verdict.txt 2>/dev/null || echo 'no verdict')"; \
+	for variant in base final final_eco fast; do \
+		printf '%-9s %s\n' $$variant "$$(tail -1 $(BUILD)/signoff/$$variant/verdict.txt 2>/dev/null || echo 'no verdict')"; \
 	done; \
 	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes, $$(test $$status -eq 0 && echo PASS || echo FAIL)"; \
 	exit $$status
@@ -327,7 +361,7 @@ ci-flow:
 
 HANDOFF_ROOT ?= $(BUILD)/handoff
 HANDOFF = $(HANDOFF_ROOT)/$(VARIANT)
-HANDOFF_VARIANTS := base final final_eco
+HANDOFF_VARIANTS := base final final_eco fast
 HANDOFF_MODES := func shift capture
 HANDOFF_LEFS := $(TECH_LEF_FILE) $(STDCELL_LEF) $(SRAM_LEF)
 HANDOFF_LIBS_slow := $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)

@@ -57,13 +57,13 @@ set_input_delay {*}$core_edge -min 0.0 -add_delay [get_ports hresetn]
 # The tester drives both clocks with their edges at one point of its cycle, so a reset
 # that is timed against one clock meets the other at a known phase too. We lift the common
 # bounds between the clocks and put them back on the registers below, so that these port
-# paths, whose 8 ns budget cannot meet a 7.5 ns bound, are timed as recovery against the
+# paths, whose 8 ns budget cannot meet the crossing bound, are timed as recovery against the
 # other clock. The common hold false paths stay, and each flop's own clock times removal.
 unset_path_exceptions -setup -from [get_clocks clk] -to [get_clocks hclk]
 # Same for the resets' fabric-clock budgets at core flops.
 unset_path_exceptions -setup -from [get_clocks hclk] -to [get_clocks clk]
 # Only one clock is pulsed in a capture cycle, so no register path between the clocks is
 # captured. The register crossings keep the bound that they have in every mode.
-set_max_delay 7.5 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks hclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks hclk]
 # Same bound in the fabric-to-core direction.
-set_max_delay 7.5 -ignore_clock_latency -from [all_registers -clock hclk] -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [all_registers -clock hclk] -to [get_clocks clk]

@@ -1,5 +1,7 @@
 # Ondes-RSD constraints shared by every mode
 
+source [file join [file dirname [info script]] ondes_rsd_period.sdc]
+
 # Derates
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95
@@ -13,10 +15,10 @@ set_load 0.010 [concat [all_inputs] [all_outputs]]
 # Clock domain crossings
 # clk and hclk are asynchronous. Every crossing is a toggle handshake with held data or a
 # synchronizer, so we bound the wire and logic delay instead of timing it against a phase.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # Hold between unrelated clocks has no meaning; the bound above stays.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # Same bound in the fabric-to-core direction.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # Hold between unrelated clocks has no meaning; the bound above stays.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

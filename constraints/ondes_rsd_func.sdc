@@ -1,7 +1,9 @@
 # Ondes-RSD constraints, functional mode
 
+source [file join [file dirname [info script]] ondes_rsd_period.sdc]
+
 # Core clock
-create_clock -name clk -period 7.518 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.23 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -46,13 +48,13 @@ set_output_delay {*}$fabric_edge -min 0.0 $ahb_outputs
 # Scan ports, 40% of their own clock
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_edge -max [expr {0.4 * 7.518}] [concat $core_scan_in [get_ports {scan_en test_mode}]]
+set_input_delay {*}$core_edge -max [expr {0.4 * $core_period}] [concat $core_scan_in [get_ports {scan_en test_mode}]]
 set_input_delay {*}$core_edge -min 0.0 [concat $core_scan_in [get_ports {scan_en test_mode}]]
 set_input_delay {*}$fabric_edge -max 4.0 -add_delay [get_ports {scan_en test_mode}]
 set_input_delay {*}$fabric_edge -min 0.0 -add_delay [get_ports {scan_en test_mode}]
 set_input_delay {*}$fabric_edge -max 4.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$fabric_edge -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$core_edge -max [expr {0.4 * 7.518}] $core_scan_out
+set_output_delay {*}$core_edge -max [expr {0.4 * $core_period}] $core_scan_out
 set_output_delay {*}$core_edge -min 0.0 $core_scan_out
 set_output_delay {*}$fabric_edge -max 4.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric_edge -min 0.0 [get_ports {scan_out[7]}]
@@ -60,11 +62,11 @@ set_output_delay {*}$fabric_edge -min 0.0 [get_ports {scan_out[7]}]
 # Asynchronous resets
 # rst_n is asserted at any time and released into its synchronizer, so only its delay to
 # the synchronizer is bounded.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer owns the release, so the port has no hold requirement.
 set_false_path -hold -from [get_ports rst_n]
 # hresetn keeps its AHB input delay, and the rest of the crossing bound covers its path to
 # the fabric synchronizer and to the copy that the core synchronizes.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports hresetn]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports hresetn]
 # The synchronizers own the release, so the port has no hold requirement.
 set_false_path -hold -from [get_ports hresetn]

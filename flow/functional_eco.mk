@@ -35,7 +35,8 @@ $(PATCH_STAMP): | $(SYNTH_STAMP)
 	@test -f $(ECO_START_DB) || { echo "patch: no start database $(ECO_START_DB); build the final revision first"; exit 1; }
 	rm -f $(STAMPS)/patch-*
 	mkdir -p $(RESULTS) $(REPORTS)
-	cp $(ECO_START_DIR)/5_route.sdc $(ECO_START_DIR)/ondes_rsd_common.sdc $(ECO_START_DIR)/pin_order.txt $(RESULTS)/
+	cp $(ECO_START_DIR)/5_route.sdc $(ECO_START_DIR)/ondes_rsd_common.sdc $(ECO_START_DIR)/ondes_rsd_period.sdc \
+		$(ECO_START_DIR)/pin_order.txt $(RESULTS)/
 	$(PYTHON) scripts/eco_cones.py --netlist $(SYNTH_NETLIST) --start-netlist $(ECO_START_NETLIST) \
 		--liberty $(STDCELL_SLOW_LIB) --registers $(ECO_REGISTERS) --start-def $(ECO_START_DEF) \
 		--out $(REPORTS)/eco_patch_data.tcl --report $(REPORTS)/eco_cones.txt

@@ -1,5 +1,5 @@
 # Sign-off configuration of Ondes-RSD, base revision
-include = ["signoff/ondes_rsd.limits.toml", "signoff/ondes_rsd_common.toml"]
+include = ["signoff/ondes_rsd.limits.toml", "signoff/ondes_rsd_common.toml", "signoff/ondes_rsd_modes.toml"]
 name = "ondes_rsd-base"
 design = "designs/ondes_rsd_base.json"
 patience = 2

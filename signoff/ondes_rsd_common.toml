@@ -1,5 +1,6 @@
-# Sign-off settings that both revisions share: files by variant, the bank macro, modes,
-# inserted scan, allowances, crossings and the power workload
+# Sign-off settings that every revision shares: files by variant, the bank macro, inserted
+# scan, allowances and crossings. The modes are the speed grade's (signoff/ondes_rsd_modes.toml
+# at 133 MHz; the fast revision's configuration names its own).
 
 # The synthesized netlist, and the routed DEF and GDS of the final stage
 [files]
@@ -9,18 +10,6 @@ gds = "build/flow/results/ihp-sg13g2/ondes_rsd/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/ondes_rsd_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ondes_rsd_shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/ondes_rsd_capture.sdc"]
 
 # Scan flops are swapped in after the floorplan and stitched after global placement, so
 # the synthesized netlist has neither, and the RTL ties the scan outputs low.

@@ -1,5 +1,5 @@
 # Sign-off configuration of Ondes-RSD, final revision
-include = ["signoff/ondes_rsd.limits.toml", "signoff/ondes_rsd_common.toml"]
+include = ["signoff/ondes_rsd.limits.toml", "signoff/ondes_rsd_common.toml", "signoff/ondes_rsd_modes.toml"]
 name = "ondes_rsd-final"
 design = "designs/ondes_rsd_final.json"
 patience = 2

@@ -1,6 +1,6 @@
 # Sign-off configuration of Ondes-RSD, final revision of release 1.1: the D8 fix brought into
 # the final revision's routed layout of release 1.0 by a functional ECO
-include = ["signoff/ondes_rsd.limits.toml", "signoff/ondes_rsd_common.toml"]
+include = ["signoff/ondes_rsd.limits.toml", "signoff/ondes_rsd_common.toml", "signoff/ondes_rsd_modes.toml"]
 name = "ondes_rsd-final_eco"
 design = "designs/ondes_rsd_final_eco.json"
 patience = 2
