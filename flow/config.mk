@@ -55,6 +55,10 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# The fast revision fixes the bank capture flops at their read pins for global placement
+ifeq ($(FLOW_VARIANT),fast)
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/capture_flops.tcl
+endif
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # Clock tree
@@ -70,6 +74,10 @@ export HOLD_SLACK_MARGIN = 0.1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
+# The fast revision's last global route reserves nothing for timing-critical nets (flow/grt_post.tcl)
+ifeq ($(FLOW_VARIANT),fast)
+export GRT_CRITICAL_NETS_PERCENTAGE = 0
+endif
 
 # Finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

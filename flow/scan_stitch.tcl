@@ -7,6 +7,15 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Cells fixed for global placement alone (the fast revision's capture flops) are set free
+# for legalization
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 set band_height 40.0
 set core_chains 7
 
