@@ -428,7 +428,8 @@ handoff-all:
 
 # Each revision's views in a fresh timing session, in every mode at both corners, against
 # the port slack of the project's SDC and against sign-off, then the pins of each revision
-# against the base revision's views in the same root. The sign-off figures are taken from the
+# against the base revision's views in the same root (the fast revision's against the final
+# revision's of release 1.1). The sign-off figures are taken from the
 # report of a run on the same DEF, else the flow's. A mode without figures there fails.
 HANDOFF_CHECK = $(HANDOFF_ROOT)/check
 HANDOFF_SIGNOFF_REPORTS ?= $(wildcard $(BUILD)/signoff/*/report.json)
@@ -450,11 +451,12 @@ handoff-check:
 	$(PYTHON) scripts/handoff_report.py --views $(HANDOFF_ROOT) --check $(HANDOFF_CHECK) --variants $(HANDOFF_VARIANTS) \
 		--modes $(HANDOFF_MODES) --signoff $(HANDOFF_SIGNOFF_REPORTS) --report $(HANDOFF_ROOT)/check.txt || status=1; \
 	for variant in $(filter-out base,$(HANDOFF_VARIANTS)); do \
-		if test -f $(HANDOFF_ROOT)/base/ondes_rsd.lef; then \
-			$(PYTHON) scripts/compare_pins.py $(HANDOFF_ROOT)/base $(HANDOFF_ROOT)/$$variant \
+		reference=base; test $$variant = fast && reference=final_eco; \
+		if test -f $(HANDOFF_ROOT)/$$reference/ondes_rsd.lef; then \
+			$(PYTHON) scripts/compare_pins.py $(HANDOFF_ROOT)/$$reference $(HANDOFF_ROOT)/$$variant \
 				--report $(HANDOFF_ROOT)/pins_$$variant.txt || status=1; \
 		else \
-			echo "FAIL: no base views in $(HANDOFF_ROOT) to compare the $$variant pins with"; status=1; \
+			echo "FAIL: no $$reference views in $(HANDOFF_ROOT) to compare the $$variant pins with"; status=1; \
 		fi; \
 	done; \
 	exit $$status
@@ -501,11 +503,11 @@ clean-flow:
 # The testbench and model targets live in tools/sim.mk (make bench, bench-final,
 # model-selftest). CI runs signoff's lock, design, bench, mutant and coverage checks on the
 # base revision, the design and bench checks on the final revision of release 1.1, whose
-# slots case 1 expects the D8 fix, then the flow's part.
+# slots case 1 expects the D8 fix, and on the fast revision, then the flow's part.
 
 include tools/sim.mk
 
-.PHONY: ci ci-signoff ci-signoff-eco
+.PHONY: ci ci-signoff ci-signoff-eco ci-signoff-fast
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG_base) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
@@ -513,12 +515,18 @@ ci-signoff:
 ci-signoff-eco: final-eco-rtl
 	signoff run $(SIGNOFF_CONFIG_final_eco) -j $(SIGNOFF_JOBS) --only design,bench --out $(BUILD)/signoff/ci-eco
 
-# The release 1.1 bench runs beside the flow's part, which leaves most cores free. Each runs
-# in a make of its own, since the flow's stages must not run in parallel.
+ci-signoff-fast: fast-rtl
+	signoff run $(SIGNOFF_CONFIG_fast) -j $(SIGNOFF_JOBS) --only design,bench --out $(BUILD)/signoff/ci-fast
+
+# The benches of final 1.1 and of the fast revision run beside the flow's part, which leaves
+# most cores free. Each runs in a make of its own, since the flow's stages must not run in
+# parallel.
 ci: ci-signoff
 	@mkdir -p $(BUILD)
-	$(MAKE) --no-print-directory ci-signoff-eco > $(BUILD)/ci-signoff-eco.log 2>&1 & bench=$$!; \
+	$(MAKE) --no-print-directory ci-signoff-eco > $(BUILD)/ci-signoff-eco.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory ci-signoff-fast SIGNOFF_JOBS=4 > $(BUILD)/ci-signoff-fast.log 2>&1 & fast=$$!; \
 	$(MAKE) --no-print-directory ci-flow; flow=$$?; \
-	wait $$bench; bench_status=$$?; \
-	cat $(BUILD)/ci-signoff-eco.log; \
-	test $$flow -eq 0 && test $$bench_status -eq 0
+	wait $$eco; eco_status=$$?; \
+	wait $$fast; fast_status=$$?; \
+	cat $(BUILD)/ci-signoff-eco.log $(BUILD)/ci-signoff-fast.log; \
+	test $$flow -eq 0 && test $$eco_status -eq 0 && test $$fast_status -eq 0
