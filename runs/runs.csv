@@ -44,3 +44,6 @@ signoff-base-05,2026-12-21,a440772,signoff,0.392,0.000,0.027,4,0,953173,44.7,bas
 signoff-final-02,2026-12-21,a440772,signoff,0.336,0.000,0.062,1,0,978305,45.9,final revision rebuilt as at release 1.0 (DEF 0a6ea659) from the same make signoff; SIGNOFF PASS at the release bars in three modes (31 checks incl. frozen) and own checks pass; see signoff-final-02.rst
 signoff-final_eco-01,2026-12-21,a440772,signoff,0.336,0.000,0.062,,0,980741,46.0,final revision of release 1.1: the D8 fix as a functional ECO on the 1.0 final layout from the same make signoff; SIGNOFF PASS at the release bars (31 checks incl. frozen ports pins pin order outline placement clock tree) and own checks pass; 488 cells added 186 removed 0 resized 0 moved; see signoff-final_eco-01.rst
 handoff-03,2026-12-21,a440772,handoff,0.336,0.000,0.027,,,,,views of the three signed-off layouts in three modes from the same make signoff; fresh sessions equal sign-off to 0.0 ps; 504 port slacks equal under the delivered SDC; pins identical to base; see handoff-03.rst
+grade-final_eco-01,2026-12-21,3b26606,signoff,-0.515,,0.062,,,980741,46.0,final revision's 1.1 layout unchanged timed by sign-off with clk at 6.667 ns; 89 setup endpoints miss (syndrome update and weak drivers on long wires); capture flops up to 984 um from their read pins; see grade-final_eco-01.rst
+probe-fast-01,2026-12-21,3b26606,signoff,0.043,0.000,0.053,5,,,,1.1 RTL laid out with clk at 6.667 ns by the final revision's flow; slack electrical clocks frozen pass; syndrome update the only cone under 0.42 ns; see probe-fast-01.rst
+grt-fast-01,2026-12-21,none,grt,0.260,0.000,0.072,1,,,,working builds a1 to a4 of the fast layout with the 1.1 RTL: capture flops at the read pins; overflow from the router's reserve for critical nets; a4 routes globally with no overflow; see grt-fast-01.rst
