@@ -152,5 +152,14 @@ one tie cell of the 1.0 layout by 0.96 µm, because the repair legalizes
 around the gates that it sizes; the start cells now stay locked through both
 repairs.
 
-Not checked here: the kit's extra DRC rules, which a release of this size
-leaves out, were not run on this layout.
+The kit's extra DRC rules, which a release of this size leaves out, were run
+afterwards on the same GDS, in the clean checkout of commit a440772, by the
+drc check alone outside the release bars (``signoff run
+signoff/ondes_rsd_final_eco.toml --only drc -j 4``): 862 KLayout rules, main
+and extra, in 2,195 s, no marker.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2195 s
+           note: black boxes, not checked inside: RM_IHPSG13_2P_256x16_c2_bm_bist (the kit's)
+           note: density was not checked
