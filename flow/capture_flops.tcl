@@ -1,25 +1,34 @@
 # Bank capture flops at the read pins, before global placement
 #
 # Each bank's read-data capture flop goes into the channel row next to the bank's pin edge,
-# under its B_DOUT pin, and is fixed so that global placement keeps it there. The timing-
-# driven placer otherwise pulls the flops toward the syndrome unit, up to a millimetre from
-# the pins, and the SRAM's access then shares the cycle with that wire. The flops are set
-# free again after global placement (flow/scan_stitch.tcl), so that legalization may shift
-# them by a site or two.
+# under its B_DOUT pin, and stays fixed. The timing-driven placer otherwise pulls the flops
+# toward the syndrome unit, up to a millimetre from the pins, and the SRAM's access then
+# shares the cycle with that wire. Set free after global placement, the legalizations of
+# the later stages moved one of them 54 um from its pin (run grt-fast-02), so they stay
+# fixed, and once the scan chains are stitched they keep their size too
+# (flow/scan_stitch.tcl); the repair buffers their outputs instead.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set bank_master RM_IHPSG13_2P_256x16_c2_bm_bist
 
-# Occupied spans of a row: fixed cells already in it
+# Occupied spans of a row: fixed cells already in it, and hard placement blockages (the
+# corner jogs)
 proc row_spans {block row} {
   set row_box [$row getBBox]
-  set spans {}
+  set boxes {}
   foreach inst [$block getInsts] {
-    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} {
-      continue
+    if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+      lappend boxes [$inst getBBox]
     }
-    set box [$inst getBBox]
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      lappend boxes [$blockage getBBox]
+    }
+  }
+  set spans {}
+  foreach box $boxes {
     if {[$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
       lappend spans [list [$box xMin] [$box xMax]]
     }
@@ -37,11 +46,11 @@ proc span_free {spans x0 x1} {
   return 1
 }
 
-# The row that touches a bank's pin edge: above a mirrored bank, below an unmirrored one
-proc pin_row {block bank} {
+# The rows in front of a bank's pin edge, nearest first: above a mirrored bank, below an
+# unmirrored one
+proc pin_rows {block bank} {
   set box [$bank getBBox]
-  set best ""
-  set best_gap ""
+  set found {}
   foreach row [$block getRows] {
     set row_box [$row getBBox]
     if {[$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} {
@@ -52,12 +61,11 @@ proc pin_row {block bank} {
     } else {
       set gap [expr {[$box yMin] - [$row_box yMax]}]
     }
-    if {$gap >= 0 && ($best_gap eq "" || $gap < $best_gap)} {
-      set best $row
-      set best_gap $gap
+    if {$gap >= 0} {
+      lappend found [list $gap $row]
     }
   }
-  return $best
+  return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
 }
 
 set placed 0
@@ -67,13 +75,14 @@ foreach bank [$block getInsts] {
     continue
   }
   regsub {\.u_ram$} [$bank getName] {} prefix
-  set row [pin_row $block $bank]
-  if {$row eq ""} {
+  set rows [lrange [pin_rows $block $bank] 0 1]
+  if {[llength $rows] == 0} {
     error "no row at the pin edge of [$bank getName]"
   }
-  set site_width [[$row getSite] getWidth]
-  set row_box [$row getBBox]
-  set spans [row_spans $block $row]
+  set spans [dict create]
+  foreach row $rows {
+    dict set spans $row [row_spans $block $row]
+  }
 
   foreach iterm [$bank getITerms] {
     if {![regexp {^B_DOUT\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} {
@@ -94,18 +103,28 @@ foreach bank [$block getInsts] {
       continue
     }
 
-    # Nearest free sites to the pin's centre, alternating east and west
+    # Nearest free sites to the pin's centre, alternating east and west, in the row at the
+    # pin edge and else in the next one. Flops are almost as wide as the pin pitch, so the
+    # flop of a pin beside a corner jog goes to the second row.
     set width [[$flop getMaster] getWidth]
     set pin_box [$iterm getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set origin [$row_box xMin]
-    set start [expr {$origin + round(double($pin_x - $width / 2 - $origin) / $site_width) * $site_width}]
     set x ""
-    for {set step 0} {$step < 200} {incr step} {
-      foreach candidate [list [expr {$start + $step * $site_width}] [expr {$start - $step * $site_width}]] {
-        if {$candidate >= [$row_box xMin] && $candidate + $width <= [$row_box xMax]
-            && [span_free $spans $candidate [expr {$candidate + $width}]]} {
-          set x $candidate
+    foreach row $rows {
+      set site_width [[$row getSite] getWidth]
+      set row_box [$row getBBox]
+      set row_spans [dict get $spans $row]
+      set origin [$row_box xMin]
+      set start [expr {$origin + round(double($pin_x - $width / 2 - $origin) / $site_width) * $site_width}]
+      for {set step 0} {$step < 40} {incr step} {
+        foreach candidate [list [expr {$start + $step * $site_width}] [expr {$start - $step * $site_width}]] {
+          if {$candidate >= [$row_box xMin] && $candidate + $width <= [$row_box xMax]
+              && [span_free $row_spans $candidate [expr {$candidate + $width}]]} {
+            set x $candidate
+            break
+          }
+        }
+        if {$x ne ""} {
           break
         }
       }
@@ -114,12 +133,12 @@ foreach bank [$block getInsts] {
       }
     }
     if {$x eq ""} {
-      error "no free site for [$flop getName] in its channel row"
+      error "no free site for [$flop getName] in the two rows at its pin"
     }
     $flop setOrient [$row getOrient]
     $flop setLocation $x [$row_box yMin]
     $flop setPlacementStatus FIRM
-    lappend spans [list $x [expr {$x + $width}]]
+    dict lappend spans $row [list $x [expr {$x + $width}]]
     set distance [expr {(abs($x + $width / 2 - $pin_x) + abs(([$row_box yMin] + [$row_box yMax]) / 2 - ([$pin_box yMin] + [$pin_box yMax]) / 2)) / double($dbu)}]
     set farthest [expr {max($farthest, $distance)}]
     incr placed

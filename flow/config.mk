@@ -47,6 +47,11 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 5 5
+# The fast revision keeps cells off the area above the north-west corner of column A
+# (flow/macros.tcl)
+ifeq ($(FLOW_VARIANT),fast)
+export TOP_CORNER_BLOCKAGE = 100.8 72
+endif
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 

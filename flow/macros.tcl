@@ -108,6 +108,20 @@ foreach entry $banks {
   }
 }
 
+# Fast revision: the track pointers that slot control copies leave the west strip above the
+# north-west corner of the top bank of column A. With cells placed right above that corner
+# the wires turned east hugging the bank's top edge, and the fast revision's global route
+# stayed a track over on up to nine gcell edges there (runs grt-fast-01 and grt-fast-02).
+# A hard blockage above the corner (TOP_CORNER_BLOCKAGE, width and height in um) keeps their
+# ends further north, so that they cross into the north band over a taller span.
+if {[info exists ::env(TOP_CORNER_BLOCKAGE)]} {
+  lassign $::env(TOP_CORNER_BLOCKAGE) corner_width corner_height
+  set top_y [tcl::mathfunc::max {*}[lmap entry $banks {[[lindex $entry 1] getBBox] yMax}]]
+  set west_x [tcl::mathfunc::min {*}[lmap entry $banks {[[lindex $entry 1] getBBox] xMin}]]
+  blockage $block [list $west_x $top_y [expr {$west_x + round($corner_width * $dbu)}] \
+    [expr {$top_y + round($corner_height * $dbu)}]] $core_box 0
+}
+
 # Channel mouths: soft blockages at both ends of every channel, so that the placer leaves
 # the entries to the wires while buffers may still go there
 set mouth [expr {round(20.0 * $dbu)}]

@@ -8,14 +8,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Cells fixed for global placement alone (the fast revision's capture flops) are set free
-# for legalization
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
 set band_height 40.0
 set core_chains 7
 
@@ -263,3 +255,11 @@ foreach chain $chains {
 
 # Supplies of the port buffers
 global_connect
+
+# Standard cells fixed before global placement (the fast revision's capture flops) keep
+# their size from here on, since no legalization can move them around a larger cell
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setDoNotTouch 1
+  }
+}
