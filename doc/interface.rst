@@ -24,7 +24,7 @@ Ports
    * - ``clk``
      - in
      -
-     - core clock, 133 MHz
+     - core clock, 133 MHz (fast revision 150 MHz)
    * - ``rst_n``
      - in
      -
@@ -189,7 +189,8 @@ When ``out_valid`` is low every ``out_*`` port is 0. There is no back-pressure.
 Latency is fixed. Word 0 is at the output pins a fixed number of cycles after
 the edge that samples the codeword's completing symbol (the last symbol due
 from a track that is not absent), and the same for every codeword. The value
-and its derivation are in the specification, section Latency. The fixed
+and its derivation are in the specification, section Latency: 40 cycles, and
+41 in the fast revision. The fixed
 latency holds whenever the solver is free when the codeword completes, which
 is always true at the full input rate with no backlog. A codeword released by
 the skew rule or by an idle flush, or one that waits behind a backlog, leaves

@@ -7,7 +7,7 @@ the symbols of each codeword in a buffer of 16 two-port SRAM banks, decodes
 every completed codeword for errors and erasures with one shared solver, and
 sends the 54 corrected data symbols out of the east edge as 64-bit words. It is
 one flat block in IHP SG13G2, timed at 133 MHz at the slow corner (1.08 V,
-125 C). Ports and registers are in the interface document. This document is
+125 C), with a 150 MHz speed grade (section Speed grade). Ports and registers are in the interface document. This document is
 the plan that the RTL, the reference model and the testbench follow.
 
 Clocks and modes
@@ -23,7 +23,7 @@ Clocks and modes
      - domain
    * - core
      - ``clk``
-     - 7.518 ns
+     - 7.518 ns (fast revision 6.667 ns)
      - 20 ns
      - everything but the AHB bridge
    * - fabric
@@ -466,6 +466,11 @@ sign-off runs signoff-base-04 and signoff-final-01).
      -
      - 40
 
+The fast revision (section Speed grade) registers the syndrome unit's lane
+sums before the Horner step, so ``synd_valid`` comes at E19 and every later
+stage one edge later. Its latency is 41 cycles, fixed, and the testbench
+measures 41 on every codeword whose latency it checks.
+
 The write path runs alongside the release. The completing symbol waits at
 most 3 cycles for its bank, so its SRAM write lands at E6 at the latest,
 before the first read at E7 (padded codewords) or E8. The solver's stages add
@@ -866,6 +871,28 @@ of the stall follows the clock period.
 The fast revision's RTL is the final revision's of release 1.1 with the
 patch ``eco/fast_pipeline.patch`` (``eco/apply_fast.sh``), and the released
 revisions keep theirs.
+
+Layout of the fast revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fast revision is laid out by the same flow as the final revision, from
+its own synthesis with the clock at 6.667 ns, in the same outline, pins and
+bank positions. Three steps are its own (``flow/config.mk`` sets them for
+the variant ``fast``):
+
+- Before global placement each bank's 15 capture flops go into the channel
+  row next to the bank's pin edge, each under its ``B_DOUT`` pin, and stay
+  fixed and unsized through every later stage (``flow/capture_flops.tcl``).
+  The read then has the whole cycle less the access, and the transfer east
+  starts at the flop.
+- A hard placement blockage of 100.8 x 72 µm lies above the north-west
+  corner of the top bank of column A. The outputs of slot control's copies of
+  the track pointers leave the west strip there, and with slot control's
+  cells right above the corner they turned east hugging the bank's edge and
+  overflowed the global route (runs grt-fast-01 and grt-fast-02).
+- The last full global route before detailed routing keeps no share of the
+  tracks for timing-critical nets, whose reserve overflowed the same corner
+  (run grt-fast-01).
 
 Review findings
 ---------------

@@ -730,6 +730,44 @@ Three runs failed earlier and were fixed as follows.
        Commit de3a954 holds a returning track only while its pointer is
        behind R, and the run passes since.
 
+Fast revision
+~~~~~~~~~~~~~
+
+The fast revision (specification, section Speed grade) has the function of
+the final revision of release 1.1, so the testbench runs it with
+``+revision=final_eco``, at its clock of 6.667 ns (``+period_ns``). The bench
+and the case data are locked and unchanged. Only the latency differs, and the
+bench measures it rather than expecting a number: 41 cycles on every
+codeword whose latency it checks, in every run, against 40 for the other
+revisions. The twelve runs pass on the fast RTL (``eco/apply_fast.sh``) in
+the simulator and in the four-state simulator (``make -f tools/sim.mk bench``
+and ``bench-fourstate`` with ``REVISION=final_eco CLK_PERIOD_NS=6.667``), with
+the figures below. The sign-off's bench check runs them from
+``designs/ondes_rsd_fast.json``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - final 1.1 at 7.518 ns
+     - fast at 6.667 ns
+   * - ``FIGURE cycles_per_codeword``
+     - 16.00
+     - 16.00
+   * - ``FIGURE latency_cycles``, ``skew_latency_cycles``
+     - 40
+     - 41
+   * - ``FIGURE recovery_cycles`` (run ``stall``)
+     - 2,275
+     - 2,259
+
+The stall figure follows the clock period, not the RTL: the final RTL of
+release 1.1 also gives 2,259 at 6.667 ns. The new stage's flags have an
+asynchronous reset and its data flops none, as in the rest of the syndrome
+unit. In run ``reset_core`` the core reset falls while the stage holds a
+codeword (seen in a traced build of the bench), and the run passes at 41
+cycles after it.
+
 Surviving mutants
 -----------------
 
