@@ -118,6 +118,11 @@ place-report: $(PLACE_STAMP)
 # The functional ECO variant has no placement stage of its own. Its routed layout is checked
 # for pins, scan and layers; the banks' halos are placement objects, and sign-off's frozen
 # check holds every bank and cell of the start in place.
+# The fast revision's repair at 6.667 ns sizes cells during placement already, so its
+# placement shows 44.5% and the later stages add 4.7% of cell area (948,766 um2 placed,
+# 993,450 um2 final, run record-fast-01), against 41.5% and 6% for the other revisions.
+PLACE_TARGET_fast := --place-target 44.5
+
 ifeq ($(VARIANT),final_eco)
 FLOORPLAN_CHECK_DEF = $(RESULTS)/6_final.def
 FLOORPLAN_CHECK_STAGE := final --only pins,scan,layers
@@ -129,7 +134,7 @@ check-floorplan: $(PLACE_STAMP)
 endif
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_CHECK_DEF) --config flow/config.mk \
 		--lef $(STDCELL_LEF) $(SRAM_LEF) --sync-list $(SYNTH_DIR)/units/synchronizers.txt \
-		--stage $(FLOORPLAN_CHECK_STAGE) --report $(REPORTS)/check_floorplan.txt
+		--stage $(FLOORPLAN_CHECK_STAGE) $(PLACE_TARGET_$(VARIANT)) --report $(REPORTS)/check_floorplan.txt
 
 # The check on two small layouts: the good one must pass and the bad one must fail on each
 # of its three faults.

@@ -511,10 +511,13 @@ def main():
     parser.add_argument("--sync-list", help="synchronizer instances from synthesis")
     parser.add_argument("--only", default=",".join(CHECKS), help="checks to run: " + ",".join(CHECKS))
     parser.add_argument("--stage", default="place")
+    parser.add_argument("--place-target", help="placed utilization in percent, in place of PLACE_UTILIZATION")
     parser.add_argument("--report")
     args = parser.parse_args()
 
     settings = read_settings(args.config)
+    if args.place_target:
+        settings["PLACE_UTILIZATION"] = args.place_target
     settings["CORE_AREA_RESOLVED"] = resolve_core(settings)
     settings["STAGE"] = args.stage
     sync_paths = []
