@@ -27,9 +27,10 @@ Views
 -----
 
 ``make handoff`` writes the hand-off views of a layout (``VARIANT=base``,
-``final`` for the final revision of release 1.0, or ``final_eco`` for that of
-release 1.1, which goes to the chip) from its routed database into
-``build/handoff/VARIANT/``, and ``make handoff-all`` writes all three. The
+``final`` for the final revision of release 1.0, ``final_eco`` for that of
+release 1.1, which goes to the chip, or ``fast`` for its 150 MHz speed grade)
+from its routed database into ``build/handoff/VARIANT/``, and
+``make handoff-all`` writes all four. The
 views of one layout can be used
 without the rest of the project, with the PDK's technology, cell and SRAM
 views beside them.
@@ -74,7 +75,8 @@ database it was written from. ``make handoff-check`` loads each revision's
 views into a fresh timing session and compares the result with sign-off and
 with the project's SDC through 14 sample ports, in every mode at both
 corners, and compares each revision's pin order and abstract pins with the
-base revision's.
+base revision's, and the fast revision's with the final revision's of
+release 1.1.
 
 Outline
 -------
@@ -477,3 +479,25 @@ outline. The figures in the table come from runs signoff-base-04 and
 signoff-final-01, both from one ``make signoff`` on a clean checkout. The
 ranking grows ``rsd_eraloc`` from 1,199 to 2,082 cells, 1.95% of the base
 revision's logic as ``make check-ranking`` counts it in the same command.
+
+Speed grade
+-----------
+
+The fast revision is the final revision of release 1.1 closed with ``clk`` at
+6.667 ns (150 MHz). It has the same outline, pins, pin positions, pin order
+and supply straps, so the chip can take either layout in the same place, and
+its sign-off checks that against the final revision's 1.1 layout. Its views
+come from ``make handoff VARIANT=fast``. For the chip, three things differ:
+
+- The core clock runs at up to 150 MHz, with the same uncertainties. The
+  delivered SDC of the fast views sets that period, the port budgets in
+  nanoseconds are those of the other revisions, and the scan ports in
+  functional mode get 40% of 6.667 ns. The crossings between ``clk`` and
+  ``hclk`` are bounded by 6.667 ns. The project's SDC files take the period
+  from ``CLK_PERIOD_NS``, which the Makefile sets for this revision alone.
+- The latency is 41 cycles, one more than the other revisions, and fixed in
+  the same way. The rate stays one codeword every 16 cycles, about 506 MB/s of
+  user data at 150 MHz.
+- The clock tree, the placement and with them the clock arrival at the port
+  registers are the fast revision's own (run signoff-fast-01).
+

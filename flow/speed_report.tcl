@@ -112,7 +112,7 @@ for {set bank 0} {$bank < 16} {incr bank} {
     set box [$iterm getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-    set flop [get_cells -quiet "gen_bank\[$bank\].u_bank.rd_word\[$bit\]*"]
+    set flop [get_cells -quiet "gen_bank\[$bank\].u_bank.rd_word\[$bit\]\$_DFF_P_"]
     if {[llength $flop] == 1} {
       set db_flop [sta::sta_to_db_inst $flop]
       set flop_box [$db_flop getBBox]
