@@ -38,6 +38,13 @@ build a4 of run grt-fast-01. Each was judged at the global route
      - the checks that give the recorded figures (run record-fast-01): all
        15 pass, setup +0.309 ns, hold +0.048 ns, 76.08 mW; one capture flop
        of bank 4 had moved 54 µm from its pin in the later legalizations
+   * - b5
+     - b4 with the capture flops fixed and unsized to the end, placed around
+       the corner jogs in the first two channel rows
+     - 4 edges, one track each, vertical in the west strip at 1,137 to
+       1,181 µm: two beside TopMetal1 strap pairs, two at the west core edge
+     - run signoff-fast-01: SIGNOFF PASS, setup +0.091 ns, hold +0.074 ns;
+       every capture flop within 19 µm of its pin
 
 In b3, 26 of the nets through the edges over were the outputs of slot
 control's copies of the track pointers (``arrival_ptr``), whose flops the

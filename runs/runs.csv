@@ -47,3 +47,6 @@ handoff-03,2026-12-21,a440772,handoff,0.336,0.000,0.027,,,,,views of the three s
 grade-final_eco-01,2026-12-21,3b26606,signoff,-0.515,,0.062,,,980741,46.0,final revision's 1.1 layout unchanged timed by sign-off with clk at 6.667 ns; 89 setup endpoints miss (syndrome update and weak drivers on long wires); capture flops up to 984 um from their read pins; see grade-final_eco-01.rst
 probe-fast-01,2026-12-21,3b26606,signoff,0.043,0.000,0.053,5,,,,1.1 RTL laid out with clk at 6.667 ns by the final revision's flow; slack electrical clocks frozen pass; syndrome update the only cone under 0.42 ns; see probe-fast-01.rst
 grt-fast-01,2026-12-21,none,grt,0.260,0.000,0.072,1,,,,working builds a1 to a4 of the fast layout with the 1.1 RTL: capture flops at the read pins; overflow from the router's reserve for critical nets; a4 routes globally with no overflow; see grt-fast-01.rst
+grt-fast-02,2026-12-21,none,grt,0.091,0.000,0.074,4,,993453,46.6,working builds b2 to b5 of the fast RTL: b3 wider west strip moved the overflow; b4 blockage above the corner cleared it there; b5 capture flops fixed to the end within 19 um; 4 vertical edges left in the west strip; see grt-fast-02.rst
+record-fast-01,2026-12-21,d933109,signoff,0.091,0.000,0.074,4,,993453,46.6,checks that give the recorded figures on build b5 of the fast revision with --record; all 15 pass; runs/signoff.csv rows for ondes_rsd-fast
+signoff-fast-01,2026-12-21,d933109,signoff,0.091,0.000,0.074,4,0,993453,46.6,fast revision at 6.667 ns (150 MHz) build b5; SIGNOFF PASS at the release bars in three modes (31 checks incl. frozen ports pins pin order outline against final 1.1); latency 41; see signoff-fast-01.rst
