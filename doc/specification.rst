@@ -580,7 +580,10 @@ of both columns lie in the same rows, so write data for column B and read data
 from column A run straight east through them. Read data must reach a flop
 within 50 µm of the SRAM's ``B_DOUT`` pins, because the 5.3 ns access (the
 bank's slow-corner Liberty) leaves about 1.1 to 1.4 ns of the 7.518 ns period
-after setup, uncertainty and derate.
+after setup, uncertainty and derate. The fast revision's flow places the
+capture flops there (section Speed grade); the base and final layouts were
+closed without that step, and their column A flops lie up to 984 µm from
+the pins (design review U3).
 
 Column A starts 263.6 µm from the west core edge and column B 30 µm east of
 column A, which leaves about 428 µm for the east strip. The 30 µm gap between the
