@@ -880,6 +880,14 @@ patch moves the lines. ``make mutants-proved SLOT_RTL_DIR=build/final_eco/rtl``
 proves both properties on that slot control, and both still fail on their bad
 inputs.
 
+The fast revision's draw (run signoff-fast-01) also caught 30 of 30 and 18
+of 20, with 99.6% of lines and 99.8% of branches. Its survivors are the same
+two statements of ``rsd_slot``, numbered 92 and 110 again, since the fast
+patch changes only the pass-2 offset's formula there, not its value.
+``make -f tools/sim.mk mutants-proved SLOT_RTL_DIR=build/fast/rtl`` proves
+both properties on the fast revision's slot control, and both fail on their
+bad inputs. The class-path miter of mutant 3 passes there too.
+
 Not covered
 -----------
 
