@@ -886,7 +886,8 @@ two statements of ``rsd_slot``, numbered 92 and 110 again, since the fast
 patch changes only the pass-2 offset's formula there, not its value.
 ``make -f tools/sim.mk mutants-proved SLOT_RTL_DIR=build/fast/rtl`` proves
 both properties on the fast revision's slot control, and both fail on their
-bad inputs. The class-path miter of mutant 3 passes there too.
+bad inputs. That command also runs the class-path miter of mutant 3, which
+concerns the base revision's draw and still reads the base syndrome unit.
 
 Not covered
 -----------
