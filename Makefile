@@ -93,7 +93,14 @@ $(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
 # ----------------------------------------------------------------------------
 # Placement through global placement, scan stitch, then the placement checks
 
-PLACE_HASH := $(call content_hash,$(FLOORPLAN_HASH),flow/scan_stitch.tcl flow/capture_flops.tcl flow/place_repair.tcl flow/check_placed.tcl)
+# PORT_BUFFERS_AT_PINS=1 (off by default) takes the track ports' input buffers back to their
+# pins after global placement, ahead of the scan stitch (flow/port_buffers.tcl). It was tried
+# on the fast revision against the west strip's overflow and left out (run grt-fast-03).
+ifneq ($(PORT_BUFFERS_AT_PINS),)
+ORFS += POST_GLOBAL_PLACE_TCL=$(abspath flow/port_buffers.tcl)
+PLACE_EXTRA := flow/port_buffers.tcl
+endif
+PLACE_HASH := $(call content_hash,$(FLOORPLAN_HASH)$(if $(PLACE_EXTRA), port-buffers),flow/scan_stitch.tcl flow/capture_flops.tcl flow/place_repair.tcl flow/check_placed.tcl $(PLACE_EXTRA))
 PLACE_STAMP := $(STAMPS)/place-$(PLACE_HASH)
 
 place: $(PLACE_STAMP)

@@ -54,3 +54,4 @@ signoff-base-06,2026-12-21,ee6a9a4,signoff,0.392,0.000,0.027,3,0,953173,44.7,rel
 signoff-final-03,2026-12-21,ee6a9a4,signoff,0.336,0.000,0.062,0,0,978305,45.9,final revision rebuilt as at release 1.0 (DEF 0a6ea659) in the same make signoff; SIGNOFF PASS (31 checks incl. frozen) and own checks pass; last global route without overflow; see signoff-final-03.rst
 signoff-final_eco-02,2026-12-21,ee6a9a4,signoff,0.336,0.000,0.062,,0,980741,46.0,final revision of release 1.1 by the functional ECO (DEF 8858ffcf) in the same make signoff; SIGNOFF PASS (31 checks incl. frozen) and own checks pass; see signoff-final_eco-02.rst
 signoff-fast-02,2026-12-21,ee6a9a4,signoff,0.091,0.000,0.074,4,0,993453,46.6,fast revision at 6.667 ns rebuilt in the same make signoff to DEF 97055190 as in signoff-fast-01; SIGNOFF PASS at the release bars (31 checks incl. frozen against final 1.1) and own checks pass; see signoff-fast-02.rst
+grt-fast-03,2026-12-21,a6f26d9,grt,0.140,0.000,,5,,,,working builds of the fast revision: b5 again (4 edges over; their nets are track input ports running north-south from pins to lanes placed by the write map); c1 track port buffers at their pins (PORT_BUFFERS_AT_PINS=1): 5 edges at the same place on the buffers own nets; left out; see grt-fast-03.rst
