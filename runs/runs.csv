@@ -50,8 +50,9 @@ grt-fast-01,2026-12-21,none,grt,0.260,0.000,0.072,1,,,,working builds a1 to a4 o
 grt-fast-02,2026-12-21,none,grt,0.091,0.000,0.074,4,,993453,46.6,working builds b2 to b5 of the fast RTL: b3 wider west strip moved the overflow; b4 blockage above the corner cleared it there; b5 capture flops fixed to the end within 19 um; 4 vertical edges left in the west strip; see grt-fast-02.rst
 record-fast-01,2026-12-21,d933109,signoff,0.091,0.000,0.074,4,,993453,46.6,checks that give the recorded figures on build b5 of the fast revision with --record; all 15 pass; runs/signoff.csv rows for ondes_rsd-fast
 signoff-fast-01,2026-12-21,d933109,signoff,0.091,0.000,0.074,4,0,993453,46.6,fast revision at 6.667 ns (150 MHz) build b5; SIGNOFF PASS at the release bars in three modes (31 checks incl. frozen ports pins pin order outline against final 1.1); latency 41; see signoff-fast-01.rst
-signoff-base-06,2026-12-21,ee6a9a4,signoff,0.392,0.000,0.027,3,0,953173,44.7,release 1.2 make signoff from a clean checkout: base rebuilt to DEF 5f575e06 as at 1.1; SIGNOFF PASS at the release bars (30 checks) and own checks pass; last global route 3 edges over; see signoff-base-06.rst
-signoff-final-03,2026-12-21,ee6a9a4,signoff,0.336,0.000,0.062,0,0,978305,45.9,final revision rebuilt as at release 1.0 (DEF 0a6ea659) in the same make signoff; SIGNOFF PASS (31 checks incl. frozen) and own checks pass; last global route without overflow; see signoff-final-03.rst
-signoff-final_eco-02,2026-12-21,ee6a9a4,signoff,0.336,0.000,0.062,,0,980741,46.0,final revision of release 1.1 by the functional ECO (DEF 8858ffcf) in the same make signoff; SIGNOFF PASS (31 checks incl. frozen) and own checks pass; see signoff-final_eco-02.rst
-signoff-fast-02,2026-12-21,ee6a9a4,signoff,0.091,0.000,0.074,4,0,993453,46.6,fast revision at 6.667 ns rebuilt in the same make signoff to DEF 97055190 as in signoff-fast-01; SIGNOFF PASS at the release bars (31 checks incl. frozen against final 1.1) and own checks pass; see signoff-fast-02.rst
+signoff-base-06,2026-12-21,a6f26d9,signoff,0.392,0.000,0.027,3,0,953173,44.7,release 1.2 make signoff from a clean checkout: base rebuilt to DEF 5f575e06 as at 1.1; SIGNOFF PASS at the release bars (29 checks; lock not applicable in that checkout) and own checks pass; last global route 3 edges over; see signoff-base-06.rst
+signoff-final-03,2026-12-21,a6f26d9,signoff,0.336,0.000,0.062,0,0,978305,45.9,final revision rebuilt as at release 1.0 (DEF 0a6ea659) in the same make signoff; SIGNOFF PASS (31 checks incl. frozen) and own checks pass; last global route without overflow; see signoff-final-03.rst
+signoff-final_eco-02,2026-12-21,a6f26d9,signoff,0.336,0.000,0.062,,0,980741,46.0,final revision of release 1.1 by the functional ECO (DEF 8858ffcf) in the same make signoff; SIGNOFF PASS (31 checks incl. frozen) and own checks pass; see signoff-final_eco-02.rst
+signoff-fast-02,2026-12-21,a6f26d9,signoff,0.091,0.000,0.074,4,0,993453,46.6,fast revision at 6.667 ns rebuilt in the same make signoff to DEF 97055190 as in signoff-fast-01; SIGNOFF PASS at the release bars (31 checks incl. frozen against final 1.1) and own checks pass; see signoff-fast-02.rst
 grt-fast-03,2026-12-21,a6f26d9,grt,0.140,0.000,,5,,,,working builds of the fast revision: b5 again (4 edges over; their nets are track input ports running north-south from pins to lanes placed by the write map); c1 track port buffers at their pins (PORT_BUFFERS_AT_PINS=1): 5 edges at the same place on the buffers own nets; left out; see grt-fast-03.rst
+handoff-04,2026-12-21,a6f26d9,handoff,0.091,0.000,0.027,,,,,release 1.2 make signoff from a clean checkout: 174 minutes exit 0 all four SIGNOFF PASS; views of the four layouts in three modes equal sign-off to 0.0 ps in fresh sessions; 672 port slacks equal under the delivered SDC; pins of fast identical to final 1.1; see handoff-04.rst

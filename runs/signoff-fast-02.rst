@@ -2,7 +2,7 @@ signoff-fast-02: the fast revision in the release 1.2 make signoff
 ==================================================================
 
 The fourth layout of the ``make signoff`` of run signoff-base-06 (commit
-ee6a9a4). The fast revision was built from its sources with ``clk`` at
+a6f26d9). The fast revision was built from its sources with ``clk`` at
 6.667 ns and came out as in run signoff-fast-01, to DEF sha256 97055190, so
 the figures, paths, bank reads and the layout picture of that record hold
 for this layout as well.

@@ -2,7 +2,7 @@ signoff-final-03: the final revision of release 1.0, in the release 1.2 make sig
 =====================================================================================
 
 The second layout of the ``make signoff`` of run signoff-base-06 (commit
-ee6a9a4). The final revision was rebuilt as at release 1.0, to DEF sha256
+a6f26d9). The final revision was rebuilt as at release 1.0, to DEF sha256
 0a6ea659, as in run handoff-03, and checked by its frozen table against the
 base layout.
 

@@ -2,7 +2,7 @@ signoff-final_eco-02: the final revision of release 1.1, in the release 1.2 make
 =========================================================================================
 
 The third layout of the ``make signoff`` of run signoff-base-06 (commit
-ee6a9a4). The functional ECO of release 1.1 on the final revision's layout gave
+a6f26d9). The functional ECO of release 1.1 on the final revision's layout gave
 DEF sha256 8858ffcf, as in run handoff-03, and the frozen table found the
 placement, clock tree, pins and outline of the 1.0 layout kept.
 
