@@ -897,6 +897,20 @@ the variant ``fast``):
   tracks for timing-critical nets, whose reserve overflowed the same corner
   (run grt-fast-01).
 
+The global route still ends with 4 gcell edges one track over, vertical, in
+the west strip at the height of the top bank of column A (run
+signoff-fast-01). Their nets are mostly the track inputs themselves. Track t
+writes banks 2t mod 16 and 2t+1 mod 16, so the placer pulls the lanes of
+tracks t, t+8, t+16 and t+24 toward the same banks, while the west edge gives
+track t the t-th pin slot from the north. Every track input therefore runs
+north or south through the strip from its pin to its lane, 347 µm on average
+and up to 1,424 µm, and all of them cross that height. With each track port's
+input buffer moved to its pin after global placement (``make
+PORT_BUFFERS_AT_PINS=1``), the run moved to the buffers' nets and 5 edges
+stayed over at the same place (run grt-fast-03), so the flow leaves that step
+out. A pin order that groups the tracks by their banks would shorten the
+runs, but the fast revision keeps the released pins.
+
 Review findings
 ---------------
 
