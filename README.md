@@ -9,7 +9,9 @@ at 133 MHz, with an AHB-Lite register port on a 100 MHz fabric clock. Two
 revisions share one outline and pin placement: `base`, for early builds, and
 `final`, which adds erasure ranking as a patch to one module. The final
 revision goes to the chip. In release 1.1 it carries a late fix of slot
-control, brought into its signed-off layout by a functional ECO.
+control, brought into its signed-off layout by a functional ECO. Release 1.2
+adds `fast`, the final revision closed at 150 MHz in the same outline and
+pins.
 
 <img src="doc/layout.png" width="320" alt="routed final revision, release 1.1">
 
@@ -18,77 +20,84 @@ signoff-final_eco-01): two bank columns of four facing pairs, the track lanes
 in the west strip, the solver, bridge and registers in the north band, and the
 syndromes and output in the east strip. TopMetal1 straps, the block's supply
 pins, run north and south. The cells of the ECO are marked in
-`runs/signoff-final_eco-01.png`.
+`runs/signoff-final_eco-01.png`, and the fast revision's layout is in
+`runs/signoff-fast-01.png`.
 
-## Release 1.1
+## Release 1.2
 
-This is release 1.1. One `make signoff` from a clean checkout of commit
-`a440772` rebuilt the base and final revisions from their sources as at
-release 1.0, applied the functional ECO to the final revision's routed
-layout, ran the whole sign-off of all three layouts at the release bars
+This is release 1.2. It adds the fast revision, a 150 MHz speed grade of the
+final revision of release 1.1, in the same outline, pins and pin order, so
+that the chip can take either one in the same place. The figures below come
+from one `make signoff` from a clean checkout of commit `a6f26d9`, which
+rebuilt the base and final revisions from their sources, applied the
+functional ECO of release 1.1 to the final revision's layout, built the fast
+revision, ran the whole sign-off of all four layouts at the release bars
 (`signoff run --release`) in the modes `func`, `shift` and `capture`, the
 project's own checks on each, and wrote and checked the hand-off views of
-all three, in 82 minutes. Each gave SIGNOFF PASS (runs
-signoff-base-05, signoff-final-02, signoff-final_eco-01 and handoff-03). The
-figures below come from those runs. Later commits change documents, run
-records, the tools' notes and the CI target only. Release 1.0 is commit
-`50c1c56`; its layouts are those that this command rebuilds before the
-changes below.
+all four, in 174 minutes with its 8 threads held to 9 of the machine's 15
+cores. All four gave SIGNOFF PASS, and their own
+checks and the check of the views passed (runs signoff-base-06,
+signoff-final-03, signoff-final_eco-02, signoff-fast-02 and handoff-04). In
+that checkout the base revision's lock check had no locked copy beside it
+and was not applicable; the other three compared the lock and passed.
+Later commits change documents and run records, and add a layout
+experiment's switch that is off by default and changes no stage of these
+layouts (run grt-fast-03). Release 1.1 is commit
+`3b26606`; the base, final and final 1.1 layouts of this release are its
+layouts, rebuilt to the same DEFs.
 
-What changed from 1.0, and why:
+What changed from 1.1, and why:
 
-- The final revision that goes to the chip carries the fix of design review
-  D8 (a data-set start one edge before the tracks hear of an idle flush was
-  ended by it, and the track was erased for its data set). The fix is a
-  patch of slot control and the track front end on top of the ranking patch
-  (specification, section Release). It entered the final revision's routed
-  1.0 layout as a functional ECO (`make patch VARIANT=final_eco`, then the
-  ECO stage, both within `make signoff`): 509 gates of the 19 changed registers' cones from the
-  resynthesized netlist, placed with every other cell locked, 186 gates of
-  the old cones removed, only the nets whose pins changed routed again, then
-  the existing ECO stage confined to the patch. The sign-off proves the
-  patched layout equal to the resynthesized netlist and to the RTL, and its
-  frozen check finds the placement, clock tree, pins and outline of the 1.0
-  layout unchanged.
-- Scan capture is timed: the locked limits gained the mode `capture`, and
-  `constraints/ondes_rsd_capture.sdc` follows the tester's conditions
-  (specification, section Clocks, resets and test). In the base revision the
-  removal of the port reset at the core reset synchronizer missed in capture
-  by 0.056 ns at the fast corner. The ECO stage now checks capture after its
-  timing repair and put one delay cell in front of each of the two flops, so
-  the base layout differs from 1.0 by those two cells. The final revision's
-  1.0 layout met capture as it was and is unchanged (DEF sha256 0a6ea659).
-- The base revision keeps the D8 behaviour, since it does not go to the chip
-  and its testbench expectation stays its own.
-- The delivered SDC of the hand-off views is written by the timer itself,
-  which gives the project SDC's slack exactly where the earlier writer was
-  1.45 ns off in capture.
+- The fast revision (specification, section Speed grade) closes `clk` at
+  6.667 ns at the slow corner. Timed at that clock, the 1.1 layout missed
+  setup on 89 endpoints by up to 0.515 ns (run grade-final_eco-01), mostly
+  weak drivers on long wires sized for 7.518 ns, and the syndrome update,
+  the one cone whose logic binds. The fast revision's RTL registers that
+  cone's two 8-lane half sums (a patch in `eco/`, 163 flops), which takes
+  the latency from 40 to 41 cycles, fixed, with the rate unchanged at one
+  codeword per 16 cycles (about 506 MB/s of user data). The plan was worked
+  through before the RTL changed (design review, section Speed grade).
+- Its layout fixes each bank's capture flops under their read pins, within
+  19 µm, as the specification's floorplan asks; in the released layouts the
+  placer had pulled them up to 984 µm away. The bank reads now keep 1.28 to
+  1.48 ns at 6.667 ns. A blockage above the north-west corner of the top
+  bank of column A and a last global route without the critical nets'
+  reserve cleared the overflow of the fast revision's first builds there.
+- Every SDC takes the core period from `CLK_PERIOD_NS` and bounds the
+  crossings by 7.5 ns or one core period, whichever is less, so the fast
+  revision's crossings are bounded by 6.667 ns. The released revisions' SDC
+  read as before.
+- The kit's extra DRC rules were run on the final revision's 1.1 layout and
+  on the fast layout (no marker on either). The four-state bench target is
+  named for its function (`bench-fourstate`).
 
 ## Targets and results
 
-Base is the base revision of release 1.1, final 1.0 the final revision's
-layout of release 1.0, and final 1.1 the same layout with the ECO.
+Base is the base revision and final 1.1 the final revision of release 1.1,
+which goes to the chip. Fast is its 150 MHz speed grade. The final revision
+of release 1.0 is rebuilt and signed off as well (run signoff-final-03).
 
-| target | limit | base | final 1.0 | final 1.1 | source |
+| target | limit | base | final 1.1 | fast | source |
 |---|---|---|---|---|---|
-| run, from commit `a440772` | | signoff-base-05 | signoff-final-02 | signoff-final_eco-01 | `make signoff` |
+| run, from commit `a6f26d9` | | signoff-base-06 | signoff-final_eco-02 | signoff-fast-02 | `make signoff` |
+| core clock | 133 MHz; fast 150 MHz | 7.518 ns | 7.518 ns | 6.667 ns | SDC, sign-off |
 | sustained rate | 16 cycles a codeword at most | 16.00 | 16.00 | 16.00 | bench `test=workload` |
-| latency, last symbol to word 0 | 48 cycles at most, fixed | 40 on every codeword | 40 | 40 | bench, every run |
-| setup slack, every mode and corner | 0 ns or more | +0.392 ns (func, slow) | +0.336 ns (func, slow) | +0.336 ns (func, slow) | sign-off slack |
-| hold and removal slack, every mode and corner | 0 ns or more | +0.027 ns (capture removal, fast) | +0.062 ns (capture removal, fast) | +0.062 ns (capture removal, fast) | sign-off slack |
-| hold slack in func | 0 ns or more | +0.101 ns (fast) | +0.119 ns (fast) | +0.119 ns (fast) | sign-off slack |
-| port registers against the mean clock arrival | 0.5 ns | 0.114 ns | 0.114 ns | 0.127 ns | sign-off clocks |
-| static IR drop | 3% per rail | 0.23% at 67.96 mW | 0.18% at 67.90 mW | 0.18% at 68.01 mW | sign-off ir, power |
-| utilization (cells over core less banks) | 44% base, about 48% final | 44.7% | 45.9% | 46.0% | `make check-utilization` |
-| ranking logic | about 8% of the base logic | none | 1.95% | 1.98% | `make check-ranking` |
+| latency, last symbol to word 0 | 48 cycles at most, fixed | 40 on every codeword | 40 | 41 | bench, every run |
+| setup slack, every mode and corner | 0 ns or more | +0.392 ns (func, slow) | +0.336 ns (func, slow) | +0.091 ns (func, slow) | sign-off slack |
+| hold and removal slack, every mode and corner | 0 ns or more | +0.027 ns (capture, fast) | +0.062 ns (capture, fast) | +0.074 ns (capture, fast) | sign-off slack |
+| crossing bound | one core period at most (7.5 ns limit) | 7.5 ns | 7.5 ns | 6.667 ns | sign-off sdc |
+| `clk` latency and skew, slow corner | | 2.166 ns, 0.242 ns | 2.185 ns, 0.250 ns | 2.036 ns, 0.268 ns | sign-off clocks |
+| port registers against the mean clock arrival | 0.5 ns | 0.114 ns | 0.127 ns | 0.114 ns | sign-off clocks |
+| static IR drop | 3% per rail | 0.23% at 67.96 mW | 0.18% at 68.01 mW | 0.20% at 75.70 mW | sign-off ir, power |
+| utilization (cells over core less banks) | 44% base, 48% at most otherwise | 44.7% | 46.0% | 46.6% | `make check-utilization` |
+| ranking logic | about 8% of the base logic | none | 1.98% | 1.98% | `make check-ranking` |
 | outline, every layout | die at most 3,127,700 µm², 1.2 to 1.3 tall | 1,582.08 x 1,976.94 µm (1.250) | same, frozen | same, frozen | sign-off goals, frozen |
-| logic cells | about 31,000 planned, 62,000 ceiling | 42,185 | 43,110 | 43,339 | sign-off size |
-| ECO against final 1.0 | placement and clock tree kept | | | 488 cells added, 186 removed, 0 resized, 0 moved, 1,374 nets rerouted | sign-off frozen |
+| logic cells | about 31,000 planned, 62,000 ceiling | 42,185 | 43,339 | 43,533 | sign-off size |
+| wire length | | 3.81 m | 3.95 m | 3.89 m | sign-off routing |
+| global route overflow before detailed routing | none | 3 edges one track over | none (the final revision's route of 1.0) | 4 edges one track over | flow's global route |
 | coverage, lines and branches | 90% | 99.6% and 99.8% | 99.6% and 99.8% | 99.6% and 99.8% | sign-off coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | sign-off mutants |
-| scan shift, 8 chains | every bit through | 7 x 1,059 to 1,060 and 93 flops, 0 wrong | 7 x 1,080 to 1,081 and 93 flops, 0 wrong | same as final 1.0 | `make check-scan` |
-| control outputs known after reset | no X | none | none | none | `make check-fourstate` |
-| DRC and LVS | clean | clean | clean | clean | sign-off drc, lvs |
+| DRC and LVS | clean | clean | clean, and the kit's extra rules | clean, and the kit's extra rules | sign-off drc, lvs |
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
@@ -96,25 +105,48 @@ The block is flat, so flat timing across a hierarchy does not apply.
 
 Closed:
 
-- All three layouts pass the whole sign-off at the release bars in all three
-  modes and the project's own checks (scan shift, four-state, utilization,
-  clock report, and the ranking share for the final revision) from one
-  `make signoff`. `signoff/pending` is empty.
+- All four layouts pass the whole sign-off at the release bars in all three
+  modes and the project's own checks (floorplan, scan shift, four-state,
+  utilization, clock report, and the ranking share for the final
+  revisions) from one `make signoff`. `signoff/pending` is empty.
+- The fast revision closes at 6.667 ns (150 MHz), with ports, pins, pin order
+  and outline unchanged from the final revision of release 1.1, checked by its
+  frozen table. Its testbench is the locked one, unchanged, with
+  `+revision=final_eco`.
 - The final revision of release 1.1 passes the frozen check against the
   final revision's 1.0 layout (ports, pins, pin order, outline, placement and
-  clock tree, with the 186 removed gates listed). The final revision of 1.0
-  passes its frozen check against the base layout.
-- The hand-off views of all three layouts (`make handoff-all`) read alone in
+  clock tree, with the 186 removed gates listed), and the final revision of
+  1.0 against the base layout.
+- The hand-off views of all four layouts (`make handoff-all`) read alone in
   a fresh timing session give the sign-off slack in all three modes at both
   corners, the delivered SDC gives the project SDC's slack at 14 sample
-  ports, and the pins of all three are identical (`make handoff-check`, run
-  handoff-03).
+  ports, and the pins of all four are identical (`make handoff-check`, run
+  handoff-04).
 - Design-review findings D5 to D7 are fixed in every revision, D8 in the
-  final revision of release 1.1, each with the directed test that failed
-  before the fix (run `slots` of the testbench).
+  final revision of release 1.1 and the fast revision, each with the
+  directed test that failed before the fix (run `slots` of the testbench).
 
 Open, none of them a sign-off item:
 
+- The last global route before detailed routing still ends with a few
+  gcell edges one track over their adjusted capacity, with free tracks beside
+  them: 3 edges in the base revision and 4 in the fast revision (runs
+  signoff-base-06 and signoff-fast-02). The final revision's route has none,
+  and the final revision of release 1.1 keeps that route (run
+  signoff-final-03). Earlier records gave 4 and 1 for the 1.0 layouts, which
+  were the router's routes before its last one. In the fast revision the
+  edges are vertical, in the west strip at the height of the top channel of
+  column A, beside the TopMetal1 strap pairs' via stacks and at the west
+  core edge (run signoff-fast-01). Detailed routing leaves no marker, and the
+  routing check passes. The target of no overflow is missed. Run grt-fast-03
+  traces the cause: the west edge gives track t the t-th pin slot from the
+  north, while the write map pulls the lanes of tracks t, t+8, t+16 and t+24
+  toward the same banks, so the track inputs run north and south through the
+  strip (347 µm on average in the fast revision) and all cross the height of
+  the top bank. With the port buffers moved to their pins, the run moved to
+  the buffers' nets and 5 edges stayed over. A pin order that groups the
+  tracks by their banks would shorten those runs; it was not tried, since
+  the pins are frozen with the released outline.
 - Design review D8 stays in the base revision and in the final revision of
   release 1.0: a data-set start sampled exactly one edge before the tracks
   hear of an idle flush is ended by the flush, and that track is erased for
@@ -124,13 +156,12 @@ Open, none of them a sign-off item:
   judged by their lap alone (specification, section Release). Bank words
   never written since power-up can carry a matching lap. The testbench
   writes every slot once before it checks this; gate simulation from random
-  states does not cover it.
-- The last global route before detailed routing of the 1.0 layouts ends with
-  a few gcell edges one track over their adjusted capacity, with free tracks
-  beside them: 4 in the base revision and 1 in the final (runs
-  signoff-base-04 and signoff-final-01), beside the TopMetal1 strap pairs'
-  rail stacks and in the west strip. Detailed routing leaves no marker, and
-  the routing check passes.
+  states does not cover it. The fast revision keeps this.
+- The capture flops of the base and final layouts lie up to 984 µm from their
+  read pins, against the specification's 50 µm (design review U3). They meet
+  timing at 7.518 ns and stay as signed off.
+- CI takes 13 minutes 21 seconds from a fresh clone on this machine (see
+  below), above the 10 minutes or so that it aims at.
 - At `ERASE_LIMIT` 8, 1.8% of ranked codewords with two wrong symbols left
   unerased decode to another codeword within the bound, which no decoder can
   flag (specification, section Final revision).
@@ -143,25 +174,34 @@ The test command is
 
 It runs signoff's lock, design, bench, mutant and coverage checks on the base
 revision, then its design and bench checks on the final revision of release
-1.1 beside the flow through global placement with its checks (unconstrained
-endpoints, constraints that match nothing, illegal macros, unconnected
-supplies), the equivalence of the placed netlist against the RTL, signoff's
-early run on the placed design, and the floorplan check with its failing
-case. From a fresh clone of commit 3e29765, with an empty home folder, it
-passed in 9 minutes 25 seconds on this machine's 15 cores.
+1.1 and on the fast revision beside the flow through global placement with
+its checks (unconstrained endpoints, constraints that match nothing, illegal
+macros, unconnected supplies), the equivalence of the placed netlist against
+the RTL, signoff's early run on the placed design, and the floorplan check
+with its failing case. From a fresh clone of commit `1c9c0c1`, with an
+empty home folder and nothing else running, `.ci/run` passed in 13 minutes
+21 seconds on this machine's 15 cores.
 
 `make signoff` rebuilds the base revision to GDS and signs it off, applies
 the ranking patch (`eco/`) to a copy of the RTL, rebuilds the final revision
 in the same outline and signs it off against the base layout, applies the D8
 patch on top and carries it into the final layout by the functional ECO
-(`VARIANT=final_eco`), signs that off against the final layout, runs the own
-checks on each, writes and checks the hand-off views of all three, and fails
-if anything fails. Other targets: `make handoff VARIANT=base|final|final_eco`
+(`VARIANT=final_eco`), signs that off against the final layout, applies the
+pipeline patch on top of that and builds the fast revision at 6.667 ns
+(`VARIANT=fast`), signs it off against the final layout of release 1.1, runs
+the own checks on each, writes and checks the hand-off views of all four,
+and fails if anything fails. Other targets: `make handoff
+VARIANT=base|final|final_eco|fast`
 writes one layout's views (GDS, LEF, Liberty and SPEF for the slow and fast
 corners, netlist, SDC of each mode, pin order), `make eco-picture
 VARIANT=final_eco RUN=name` draws the ECO's cells, `make bench` and
 `make bench-final` run the testbench, `make bench-long` the run that is too
-long for the sign-off list, `make checks` the own checks, `make checks-test`
+long for the sign-off list, `make speed-report SPEED_RUN=folder` the timing
+of a sign-off run's layout by unit with the bank read paths, `make fast-rtl`
+then `make grt VARIANT=fast RTL_DIR=build/fast/rtl PORT_BUFFERS_AT_PINS=1`
+the port-buffer experiment of run grt-fast-03 (off in every released
+layout), `make checks`
+the own checks, `make checks-test`
 shows each own check failing on its bad input, and `make mutants-tb` the
 runs and proofs for the mutants that the sign-off's draw leaves.
 
@@ -177,11 +217,11 @@ Python 3, and the synthesis, layout, simulation and equivalence tools that
 |---|---|
 | `rtl/` | the RTL, one module per file |
 | `tb/`, `model/`, `tests/` | testbench, reference model, unit tests, proofs and test inputs |
-| `constraints/` | SDC for modes `func`, `shift` and `capture` |
+| `constraints/` | SDC for modes `func`, `shift` and `capture`, and the core period of the speed grade |
 | `flow/` | floorplan, pins, banks, grid, scan, clock tree, routing, ECO and hand-off scripts |
 | `tools/` | everything that names a tool |
 | `scripts/` | the project's own checks |
-| `eco/` | the final revision's patches (ranking, and the D8 fix of release 1.1) and the ECO's register list |
+| `eco/` | the final revision's patches (ranking, and the D8 fix of release 1.1), the fast revision's pipeline patch, and the ECO's register list |
 | `signoff/` | sign-off configuration of each revision, locked limits and open items |
 | `doc/` | specification, interface, integration notes, verification plan, design review |
 | `runs/` | table of runs, a record of each run that decided something, sign-off figures |
