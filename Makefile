@@ -514,8 +514,8 @@ clean-flow:
 # Testbench and CI
 # The testbench and model targets live in tools/sim.mk (make bench, bench-final,
 # model-selftest). CI runs signoff's lock, design, bench, mutant and coverage checks on the
-# base revision, the design and bench checks on the final revision of release 1.1, whose
-# slots case 1 expects the D8 fix, and on the fast revision, then the flow's part.
+# base revision beside the flow's part, then the design and bench checks on the final
+# revision of release 1.1, whose slots case 1 expects the D8 fix, and on the fast revision.
 
 include tools/sim.mk
 
@@ -530,15 +530,18 @@ ci-signoff-eco: final-eco-rtl
 ci-signoff-fast: fast-rtl
 	signoff run $(SIGNOFF_CONFIG_fast) -j $(SIGNOFF_JOBS) --only design,bench --out $(BUILD)/signoff/ci-fast
 
-# The benches of final 1.1 and of the fast revision run beside the flow's part, which leaves
-# most cores free. Each runs in a make of its own, since the flow's stages must not run in
-# parallel.
-ci: ci-signoff
+# The base revision's checks run beside the flow's part, which keeps only three to four cores
+# busy; the benches of final 1.1 and of the fast revision follow the flow's part, beside the
+# end of the base revision's mutants. Each runs in a make of its own, since the flow's stages
+# must not run in parallel. The logs follow in that order once all have ended.
+ci:
 	@mkdir -p $(BUILD)
-	$(MAKE) --no-print-directory ci-signoff-eco > $(BUILD)/ci-signoff-eco.log 2>&1 & eco=$$!; \
-	$(MAKE) --no-print-directory ci-signoff-fast SIGNOFF_JOBS=4 > $(BUILD)/ci-signoff-fast.log 2>&1 & fast=$$!; \
+	$(MAKE) --no-print-directory ci-signoff > $(BUILD)/ci-signoff.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory ci-flow; flow=$$?; \
+	$(MAKE) --no-print-directory ci-signoff-eco SIGNOFF_JOBS=4 > $(BUILD)/ci-signoff-eco.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory ci-signoff-fast SIGNOFF_JOBS=4 > $(BUILD)/ci-signoff-fast.log 2>&1 & fast=$$!; \
+	wait $$base; base_status=$$?; \
 	wait $$eco; eco_status=$$?; \
 	wait $$fast; fast_status=$$?; \
-	cat $(BUILD)/ci-signoff-eco.log $(BUILD)/ci-signoff-fast.log; \
-	test $$flow -eq 0 && test $$eco_status -eq 0 && test $$fast_status -eq 0
+	cat $(BUILD)/ci-signoff.log $(BUILD)/ci-signoff-eco.log $(BUILD)/ci-signoff-fast.log; \
+	test $$base_status -eq 0 && test $$flow -eq 0 && test $$eco_status -eq 0 && test $$fast_status -eq 0
