@@ -160,8 +160,6 @@ Open, none of them a sign-off item:
 - The capture flops of the base and final layouts lie up to 984 µm from their
   read pins, against the specification's 50 µm (design review U3). They meet
   timing at 7.518 ns and stay as signed off.
-- CI takes 13 minutes 21 seconds from a fresh clone on this machine (see
-  below), above the 10 minutes or so that it aims at.
 - At `ERASE_LIMIT` 8, 1.8% of ranked codewords with two wrong symbols left
   unerased decode to another codeword within the bound, which no decoder can
   flag (specification, section Final revision).
@@ -173,14 +171,16 @@ The test command is
     make ci
 
 It runs signoff's lock, design, bench, mutant and coverage checks on the base
-revision, then its design and bench checks on the final revision of release
-1.1 and on the fast revision beside the flow through global placement with
-its checks (unconstrained endpoints, constraints that match nothing, illegal
-macros, unconnected supplies), the equivalence of the placed netlist against
-the RTL, signoff's early run on the placed design, and the floorplan check
-with its failing case. From a fresh clone of commit `1c9c0c1`, with an
-empty home folder and nothing else running, `.ci/run` passed in 13 minutes
-21 seconds on this machine's 15 cores.
+revision beside the flow through global placement with its checks
+(unconstrained endpoints, constraints that match nothing, illegal macros,
+unconnected supplies), the equivalence of the placed netlist against the
+RTL, signoff's early run on the placed design, and the floorplan check with
+its failing case, then signoff's design and bench checks on the final
+revision of release 1.1 and on the fast revision. From a fresh clone of
+commit `090ad42`, with an empty home folder and nothing else running,
+`.ci/run` passed in 8 minutes 49 seconds on this machine's 15 cores (13
+minutes 21 seconds at commit `1c9c0c1`, with the base revision's checks
+ahead of the flow).
 
 `make signoff` rebuilds the base revision to GDS and signs it off, applies
 the ranking patch (`eco/`) to a copy of the RTL, rebuilds the final revision
