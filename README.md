@@ -40,9 +40,9 @@ checks and the check of the views passed (runs signoff-base-06,
 signoff-final-03, signoff-final_eco-02, signoff-fast-02 and handoff-04). In
 that checkout the base revision's lock check had no locked copy beside it
 and was not applicable; the other three compared the lock and passed.
-Later commits change documents and run records, and add a layout
-experiment's switch that is off by default and changes no stage of these
-layouts (run grt-fast-03). Release 1.1 is commit
+Later commits change documents and run records, reorder the CI target,
+and add a layout experiment's switch that is off by default and changes no
+stage of these layouts (run grt-fast-03). Release 1.1 is commit
 `3b26606`; the base, final and final 1.1 layouts of this release are its
 layouts, rebuilt to the same DEFs.
 
