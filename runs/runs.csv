@@ -56,3 +56,4 @@ signoff-final_eco-02,2026-12-21,a6f26d9,signoff,0.336,0.000,0.062,,0,980741,46.0
 signoff-fast-02,2026-12-21,a6f26d9,signoff,0.091,0.000,0.074,4,0,993453,46.6,fast revision at 6.667 ns rebuilt in the same make signoff to DEF 97055190 as in signoff-fast-01; SIGNOFF PASS at the release bars (31 checks incl. frozen against final 1.1) and own checks pass; see signoff-fast-02.rst
 grt-fast-03,2026-12-21,a6f26d9,grt,0.140,0.000,,5,,,,working builds of the fast revision: b5 again (4 edges over; their nets are track input ports running north-south from pins to lanes placed by the write map); c1 track port buffers at their pins (PORT_BUFFERS_AT_PINS=1): 5 edges at the same place on the buffers own nets; left out; see grt-fast-03.rst
 handoff-04,2026-12-21,a6f26d9,handoff,0.091,0.000,0.027,,,,,release 1.2 make signoff from a clean checkout: 174 minutes exit 0 all four SIGNOFF PASS; views of the four layouts in three modes equal sign-off to 0.0 ps in fresh sessions; 672 port slacks equal under the delivered SDC; pins of fast identical to final 1.1; see handoff-04.rst
+grt-fast-04,2026-12-21,996c607,grt,0.031,0.000,,0,,,,working builds d1 to d11 of the fast revision: bank columns 14.4 to 86.4 um east widen the west strip (die fuller than routing can fill 1.7% to 0.2 to 0.4%) with 0 to 3 edges over; d9 (86.4 um and a blockage beside the top bank corner) ends with no overflow; routed it met setup by 0.00003 ns at sign-off; d11 adds a setup repair after the ECO in the sign-off functional mode: +0.263 ns; see grt-fast-04.rst
