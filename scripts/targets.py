@@ -125,9 +125,13 @@ def main():
         status = check_status(report, name)
         return status, "met" if status in ("pass", "n/a") else "missed"
 
+    # The period is the run's own: 7.518 ns for the released revisions, 6.667 ns for the fast one
+    period = report.get("figures", {}).get("period_ns") if report else None
+    period_limit = f"slack >= 0 ns at {float(period):g} ns" if period is not None else "slack >= 0 ns at the run's period"
+
     checks = args.checks
     rows = [
-        ("Core clock, setup at the slow corner", "slack >= 0 ns at 7.518 ns", lambda: signoff_at_least("setup_slack_ns", 0.0), run),
+        ("Core clock, setup at the slow corner", period_limit, lambda: signoff_at_least("setup_slack_ns", 0.0), run),
         ("Hold at the fast corner", "slack >= 0 ns", lambda: signoff_at_least("hold_slack_ns", 0.0), run),
         ("Port budgets and uncertainty", "as the specification", lambda: signoff_check("sdc"), run),
         ("Sustained rate", "<= 16 cycles a codeword", lambda: signoff_at_most("bench_cycles_per_codeword", 16.0), run),
