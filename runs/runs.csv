@@ -57,3 +57,4 @@ signoff-fast-02,2026-12-21,a6f26d9,signoff,0.091,0.000,0.074,4,0,993453,46.6,fas
 grt-fast-03,2026-12-21,a6f26d9,grt,0.140,0.000,,5,,,,working builds of the fast revision: b5 again (4 edges over; their nets are track input ports running north-south from pins to lanes placed by the write map); c1 track port buffers at their pins (PORT_BUFFERS_AT_PINS=1): 5 edges at the same place on the buffers own nets; left out; see grt-fast-03.rst
 handoff-04,2026-12-21,a6f26d9,handoff,0.091,0.000,0.027,,,,,release 1.2 make signoff from a clean checkout: 174 minutes exit 0 all four SIGNOFF PASS; views of the four layouts in three modes equal sign-off to 0.0 ps in fresh sessions; 672 port slacks equal under the delivered SDC; pins of fast identical to final 1.1; see handoff-04.rst
 grt-fast-04,2026-12-21,996c607,grt,0.031,0.000,,0,,,,working builds d1 to d11 of the fast revision: bank columns 14.4 to 86.4 um east widen the west strip (die fuller than routing can fill 1.7% to 0.2 to 0.4%) with 0 to 3 edges over; d9 (86.4 um and a blockage beside the top bank corner) ends with no overflow; routed it met setup by 0.00003 ns at sign-off; d11 adds a setup repair after the ECO in the sign-off functional mode: +0.263 ns; see grt-fast-04.rst
+signoff-fast-03,2026-12-21,bb04a42,signoff,0.263,0.000,0.089,0,0,1011566,47.5,fast revision build d11 (bank columns 86.4 um east; blockage beside the top bank corner; setup repair after the ECO): whole sign-off with --record and the kit's extra DRC rules: SIGNOFF PASS 30 checks; last global route with no overflow; own checks pass but the ranking share (no base synthesis in the working folder); see signoff-fast-03.rst
