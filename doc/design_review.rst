@@ -345,8 +345,7 @@ Review of release 1.1
      - A sign-off run of the drc check alone, outside the release bars, on
        that layout and on the fast layout.
      - runs signoff-final_eco-01 (drc with the extra rules, 862 rules, no
-       marker) and signoff-fast-01; the fast revision's layout with the bank
-       columns moved east in run signoff-fast-03 (extra rules, no marker)
+       marker) and signoff-fast-01
    * - U2
      - minor
      - The verification plan named the simulator through the make target of
@@ -364,8 +363,8 @@ Review of release 1.1
      - The released layouts stay as signed off. The fast revision places the
        capture flops at their pins before global placement
        (``flow/capture_flops.tcl``).
-     - runs grade-final_eco-01, signoff-fast-01 and signoff-fast-03 (speed
-       report, bank table)
+     - runs grade-final_eco-01 and signoff-fast-01 (speed report, bank
+       table)
 
 Speed grade
 -----------
