@@ -141,10 +141,17 @@ cells resized, 18 pin swaps, 88 hold buffers), the flow's view went from
    PASS  slack        57 of 57 items passed, 250 s
    figures: period_ns=6.667 setup_slack_ns=0.26256 hold_slack_ns=0.08888
 
-The global route is d9's, since the step comes after routing. The flow takes
-d11: the columns 86.4 µm east, both corner blockages, and the setup step for
-the fast revision alone (``flow/config.mk``, ``Makefile``). Its whole
-sign-off is run signoff-fast-03.
+The global route is d9's, since the step comes after routing. The flow took
+d11 in commit bb04a42: the columns 86.4 µm east, both corner blockages, and
+the setup step, for the fast revision alone (``flow/config.mk``,
+``Makefile``). Its whole sign-off is run signoff-fast-03. The ``make
+signoff`` of that flow (run handoff-05) then failed the hand-off's pin check:
+with the columns moved, two VSS TopMetal1 straps end 0.41 µm lower or higher
+than in final 1.1, so the supply pins differ. Commit 45231c9 took the fast
+revision back to build b5, and the settings of d11 are in commit bb04a42
+for a later layout whose strap ends the flow sets.
 
 Not checked here: builds d1 to d10 were judged at the global route only; d9
 and d11 alone were routed. d2's change to the grid was not timed for drop.
+The supply pins of the builds were not compared with final 1.1's until run
+handoff-05.

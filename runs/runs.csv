@@ -57,4 +57,9 @@ signoff-fast-02,2026-12-21,a6f26d9,signoff,0.091,0.000,0.074,4,0,993453,46.6,fas
 grt-fast-03,2026-12-21,a6f26d9,grt,0.140,0.000,,5,,,,working builds of the fast revision: b5 again (4 edges over; their nets are track input ports running north-south from pins to lanes placed by the write map); c1 track port buffers at their pins (PORT_BUFFERS_AT_PINS=1): 5 edges at the same place on the buffers own nets; left out; see grt-fast-03.rst
 handoff-04,2026-12-21,a6f26d9,handoff,0.091,0.000,0.027,,,,,release 1.2 make signoff from a clean checkout: 174 minutes exit 0 all four SIGNOFF PASS; views of the four layouts in three modes equal sign-off to 0.0 ps in fresh sessions; 672 port slacks equal under the delivered SDC; pins of fast identical to final 1.1; see handoff-04.rst
 grt-fast-04,2026-12-21,996c607,grt,0.031,0.000,,0,,,,working builds d1 to d11 of the fast revision: bank columns 14.4 to 86.4 um east widen the west strip (die fuller than routing can fill 1.7% to 0.2 to 0.4%) with 0 to 3 edges over; d9 (86.4 um and a blockage beside the top bank corner) ends with no overflow; routed it met setup by 0.00003 ns at sign-off; d11 adds a setup repair after the ECO in the sign-off functional mode: +0.263 ns; see grt-fast-04.rst
-signoff-fast-03,2026-12-21,bb04a42,signoff,0.263,0.000,0.089,0,0,1011566,47.5,fast revision build d11 (bank columns 86.4 um east; blockage beside the top bank corner; setup repair after the ECO): whole sign-off with --record and the kit's extra DRC rules: SIGNOFF PASS 30 checks; last global route with no overflow; own checks pass but the ranking share (no base synthesis in the working folder); see signoff-fast-03.rst
+signoff-fast-03,2026-12-21,bb04a42,signoff,0.263,0.000,0.089,0,0,1011566,47.5,fast revision build d11 (bank columns 86.4 um east; blockage beside the top bank corner; setup repair after the ECO): whole sign-off with --record and the kit's extra DRC rules: SIGNOFF PASS 30 checks; last global route with no overflow; own checks pass but the ranking share (no base synthesis in the working folder); supply pins later failed against final 1.1 (handoff-05), so not released; see signoff-fast-03.rst
+signoff-base-07,2026-12-21,c7f102b,signoff,0.392,0.000,0.027,3,0,953173,44.7,make signoff of the wide-strip fast flow from a clean checkout: base rebuilt to DEF 5f575e06; SIGNOFF PASS at the release bars (30 checks; lock compared) and own checks pass; see signoff-base-07.rst
+signoff-final-04,2026-12-21,c7f102b,signoff,0.336,0.000,0.062,0,0,978305,45.9,final revision rebuilt as at release 1.0 (DEF 0a6ea659) in the same make signoff; SIGNOFF PASS (31 checks incl. frozen) and own checks pass; see signoff-final-04.rst
+signoff-final_eco-03,2026-12-21,c7f102b,signoff,0.336,0.000,0.062,,0,980741,46.0,final revision of release 1.1 by the functional ECO (DEF 8858ffcf) in the same make signoff; SIGNOFF PASS (31 checks incl. frozen) and own checks pass; see signoff-final_eco-03.rst
+signoff-fast-04,2026-12-21,c7f102b,signoff,0.263,0.000,0.089,0,0,1011566,47.5,wide-strip fast revision (DEF c68e6032) in the same make signoff: SIGNOFF PASS at the release bars (31 checks incl. frozen and record) and own checks pass; last global route without overflow; its supply pins then failed against final 1.1 (handoff-05): not released; see signoff-fast-04.rst
+handoff-05,2026-12-21,c7f102b,handoff,0.263,0.000,0.027,,,,,make signoff of the wide-strip fast flow: 156 minutes FAIL; all four SIGNOFF PASS and views equal sign-off to 0.0 ps with 672 port slacks equal; the fast abstract's VSS straps differ from final 1.1 (two TopMetal1 straps end 0.41 um apart) so the pin check failed; fast flow taken back to signoff-fast-02 in 45231c9; see handoff-05.rst

@@ -8,7 +8,9 @@ repair after the ECO (``flow/eco_setup.tcl``), the flow of commit bb04a42
 (specification, section Speed grade). A release run cannot write the record,
 so this run is the whole sign-off without the release bars and with
 ``--record``, which wrote the fast revision's rows of ``runs/signoff.csv``
-(commit c7f102b). Without the release bars the drc check runs the kit's
+(commit c7f102b). The layout's supply pins later failed the hand-off's pin
+check against final 1.1 (run handoff-05), and commit 45231c9 took the fast
+revision and its recorded rows back to the layout of run signoff-fast-02. Without the release bars the drc check runs the kit's
 extra rules too. The release run of the same flow is in the ``make signoff``
 of run handoff-05.
 
@@ -198,7 +200,8 @@ Not checked here
 ----------------
 
 The release bars are not applied in this run; they are in the ``make
-signoff`` of run handoff-05, which also rebuilds this layout from a clean
-checkout and writes and checks its hand-off views. The ranking share is not
+signoff`` of run handoff-05, which also rebuilt this layout from a clean
+checkout and wrote and checked its hand-off views, where its supply pins
+failed the comparison with final 1.1. The ranking share is not
 checked here (above). The proofs of the two mutant survivors were not run
 again on this layout, since they concern the RTL, which is unchanged.

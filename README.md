@@ -41,8 +41,12 @@ signoff-final-03, signoff-final_eco-02, signoff-fast-02 and handoff-04). In
 that checkout the base revision's lock check had no locked copy beside it
 and was not applicable; the other three compared the lock and passed.
 Later commits change documents and run records, reorder the CI target,
-and add a layout experiment's switch that is off by default and changes no
-stage of these layouts (run grt-fast-03). Release 1.1 is commit
+add a layout experiment's switch that is off by default and changes no
+stage of these layouts (run grt-fast-03), and have the targets table name
+each run's own period. A wider floorplan of the fast revision was built,
+signed off and taken back, because its supply pins differed from final
+1.1's (runs grt-fast-04, signoff-fast-03 and handoff-05); the build inputs
+at the head are those of commit `996c607` again. Release 1.1 is commit
 `3b26606`; the base, final and final 1.1 layouts of this release are its
 layouts, rebuilt to the same DEFs.
 
@@ -146,7 +150,16 @@ Open, none of them a sign-off item:
   the top bank. With the port buffers moved to their pins, the run moved to
   the buffers' nets and 5 edges stayed over. A pin order that groups the
   tracks by their banks would shorten those runs; it was not tried, since
-  the pins are frozen with the released outline.
+  the pins are frozen with the released outline. A wider strip cures it:
+  with both bank columns 86.4 µm further east and a blockage beside the top
+  bank's corner the last global route had no overflow, and with a setup
+  repair after the ECO that layout passed the whole sign-off at the release
+  bars with +0.263 ns of setup (runs grt-fast-04, signoff-fast-03 and
+  signoff-fast-04). But two of its VSS TopMetal1 straps then end 0.41 µm
+  lower or higher than in final 1.1, since a strap's end follows whether a
+  bank or the bottom rail lies under it, and the hand-off's pin check against
+  final 1.1 failed (run handoff-05). The fast revision keeps its released
+  layout; a wider strip needs strap ends that the flow sets.
 - Design review D8 stays in the base revision and in the final revision of
   release 1.0: a data-set start sampled exactly one edge before the tracks
   hear of an idle flush is ended by the flush, and that track is erased for
