@@ -75,7 +75,7 @@ $(SYNTH_STAMP):
 # ----------------------------------------------------------------------------
 # Floorplan: netlist into the database, outline, pins, banks, scan flops, grid
 
-FLOORPLAN_HASH := $(call content_hash,$(SYNTH_HASH),flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/write_def.tcl)
+FLOORPLAN_HASH := $(call content_hash,$(SYNTH_HASH),flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/supply_pins.tcl flow/supply_pins_final_eco.txt flow/write_def.tcl)
 FLOORPLAN_STAMP := $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
 
 floorplan: $(FLOORPLAN_STAMP)
@@ -89,6 +89,14 @@ $(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
 	$(ORFS) do-1_synth do-floorplan
 	$(call layout_def,$(RESULTS)/2_floorplan.odb,$(RESULTS)/2_floorplan.def)
 	touch $@
+
+# The supply pins that the fast revision takes from final 1.1 (flow/supply_pins.tcl), written
+# from final 1.1's routed layout: make supply-pins VARIANT=final_eco
+.PHONY: supply-pins
+supply-pins: $(RESULTS)/6_final.odb
+	@test "$(VARIANT)" = final_eco || { echo "supply-pins: VARIANT=final_eco only"; exit 1; }
+	ODB=$(RESULTS)/6_final.odb OUT=flow/supply_pins_final_eco.txt VARIANT=$(VARIANT) \
+		$(LAYOUT_RUN) scripts/supply_pins.tcl
 
 # ----------------------------------------------------------------------------
 # Placement through global placement, scan stitch, then the placement checks

@@ -54,6 +54,13 @@ export TOP_CORNER_BLOCKAGE = 100.8 72
 endif
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+# The fast revision's supply pins are final 1.1's: after the grid, each TopMetal1 strap takes
+# the ends of final 1.1's strap at the same x, since the grid ends a strap by what lies under
+# it and the fast revision's banks may stand elsewhere (flow/supply_pins.tcl)
+ifeq ($(FLOW_VARIANT),fast)
+export POST_PDN_TCL = $(FLOW_DIR)/supply_pins.tcl
+export SUPPLY_PIN_REFERENCE = $(FLOW_DIR)/supply_pins_final_eco.txt
+endif
 
 # Placement
 export PLACE_DENSITY = 0.55
