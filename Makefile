@@ -187,8 +187,17 @@ CAPTURE_DELAY_CELL := sg13g2_dlygate4sd1_1
 ECO_BEFORE_HASH := $(ROUTE_HASH)
 ECO_BEFORE_STAMP = $(ROUTE_STAMP)
 include flow/functional_eco.mk
-ECO_HASH := $(call content_hash,$(ECO_BEFORE_HASH) $(CAPTURE_HOLD_MARGIN) $(CAPTURE_DELAY_CELL),flow/eco.tcl \
-	flow/eco_capture.tcl $(CAPTURE_SDC) constraints/ondes_rsd_common.sdc $(PERIOD_SDC))
+# The fast revision repairs setup once more after the ECO, timed as sign-off times the
+# functional mode, until each end keeps ECO_SETUP_MARGIN in hand on the flow's extraction:
+# the larger of the gaps seen between that extraction and sign-off's slow corner on the
+# worst end, 0.32 ns, and 2% of the period beside it (flow/eco_setup.tcl, run grt-fast-04).
+# At 0.3 ns it found nothing to repair, since its worst end read 0.320 ns.
+ifeq ($(VARIANT),fast)
+ECO_SETUP_MARGIN := 0.45
+ECO_SETUP_FILES := flow/eco_setup.tcl $(FUNC_SDC)
+endif
+ECO_HASH := $(call content_hash,$(ECO_BEFORE_HASH) $(CAPTURE_HOLD_MARGIN) $(CAPTURE_DELAY_CELL)$(if $(ECO_SETUP_MARGIN), setup $(ECO_SETUP_MARGIN)),flow/eco.tcl \
+	flow/eco_capture.tcl $(CAPTURE_SDC) constraints/ondes_rsd_common.sdc $(PERIOD_SDC) $(ECO_SETUP_FILES))
 ECO_STAMP := $(STAMPS)/eco-$(ECO_HASH)
 GDS_HASH := $(call content_hash,$(ECO_HASH),)
 GDS_STAMP := $(STAMPS)/gds-$(GDS_HASH)
@@ -228,6 +237,7 @@ ECO_HOLD_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/confi
 $(ECO_STAMP): | $(ECO_BEFORE_STAMP)
 	rm -f $(STAMPS)/eco-*
 	$(call layout_eco,$(RESULTS),$(REPORTS)/5_4_eco.log)
+	$(if $(ECO_SETUP_MARGIN),$(call layout_eco_setup,$(RESULTS),$(REPORTS)/5_4_setup.log))
 	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) CAPTURE_SDC=$(abspath $(CAPTURE_SDC)) \
 		CAPTURE_HOLD_MARGIN=$(CAPTURE_HOLD_MARGIN) CAPTURE_DELAY_CELL=$(CAPTURE_DELAY_CELL) FILL_CELLS="$(FILL_CELLS)" \
 		FAST_LIB_FILES="$(STDCELL_FAST_LIB) $(SRAM_FAST_LIB)" \

@@ -47,10 +47,12 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 5 5
-# The fast revision keeps cells off the area above the north-west corner of column A
-# (flow/macros.tcl)
+# The fast revision moves the bank columns 86.4 um east, and keeps cells off the area above
+# the north-west corner of column A and off the strip beside it (flow/macros.tcl)
 ifeq ($(FLOW_VARIANT),fast)
+export BANK_COLUMN_SHIFT = 86.4
 export TOP_CORNER_BLOCKAGE = 100.8 72
+export TOP_CORNER_WEST_BLOCKAGE = 28.8 43.2
 endif
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl

@@ -19,6 +19,15 @@ set core_y0 [expr {[$core yMin] / double($dbu)}]
 # global router's 7.2 um grid, so that no grid cell beside its north-west corner is cut
 # by the bank (grt-base-08).
 set column_x {263.62 713.62}
+# The fast revision moves both columns east by BANK_COLUMN_SHIFT um (flow/config.mk), a
+# whole number of gcells, to widen the west strip: its track inputs, slot control's pointer
+# copies and the top banks' words filled the strip's north-south tracks at the height of the
+# top channel of column A. At 86.4 um, the whole gcells nearest the 88.3 um pitch of the
+# TopMetal1 straps, each bank keeps its place against the straps within 1.9 um (run
+# grt-fast-04).
+if {[info exists ::env(BANK_COLUMN_SHIFT)]} {
+  set column_x [lmap x $column_x {expr {$x + $::env(BANK_COLUMN_SHIFT)}}]
+}
 # Channels of 60.9 um and backs 5.9 um apart put the top edge of the column 0.4 um above
 # a line of the global router's 7.2 um grid. With 60 and 5 um it lay 1.5 um into a grid
 # row, which then lost its horizontal tracks beside the top bank's corner (run
@@ -120,6 +129,15 @@ if {[info exists ::env(TOP_CORNER_BLOCKAGE)]} {
   set west_x [tcl::mathfunc::min {*}[lmap entry $banks {[[lindex $entry 1] getBBox] xMin}]]
   blockage $block [list $west_x $top_y [expr {$west_x + round($corner_width * $dbu)}] \
     [expr {$top_y + round($corner_height * $dbu)}]] $core_box 0
+  # TOP_CORNER_WEST_BLOCKAGE (width and height in um) keeps cells off the strip beside the
+  # corner, below the top edge, where those wires run north along the bank before they turn.
+  # With the wider strip slot control's cells filled that place, and the last gcell edge one
+  # track over stood there (run grt-fast-04).
+  if {[info exists ::env(TOP_CORNER_WEST_BLOCKAGE)]} {
+    lassign $::env(TOP_CORNER_WEST_BLOCKAGE) west_width west_height
+    blockage $block [list [expr {$west_x - round($west_width * $dbu)}] \
+      [expr {$top_y - round($west_height * $dbu)}] $west_x $top_y] $core_box 0
+  }
 }
 
 # Channel mouths: soft blockages at both ends of every channel, so that the placer leaves
