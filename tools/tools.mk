@@ -77,6 +77,16 @@ define layout_eco
 	grep -E "worst slack|RSZ-|eco:" $(2) | tail -12
 endef
 
+# layout_eco_setup: the fast revision's setup repair on the routed database after the ECO,
+# with flow/eco_setup.tcl, in place on 5_route.odb
+define layout_eco_setup
+	RESULTS_DIR=$(1) REPORTS_DIR=$(dir $(2)) PLATFORM_DIR=$(PLATFORM_DIR) ONDES_SDC=$(abspath $(FUNC_SDC)) \
+		SLOW_LIB_FILES="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)" FAST_LIB_FILES="$(STDCELL_FAST_LIB) $(SRAM_FAST_LIB)" \
+		DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" FILL_CELLS="$(FILL_CELLS)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(LAYOUT_RUN) flow/eco_setup.tcl > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+	grep -E "worst slack|RSZ-|LPN-" $(2) | tail -12
+endef
+
 # ----------------------------------------------------------------------------
 # Equivalence
 
