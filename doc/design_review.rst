@@ -345,7 +345,9 @@ Review of release 1.1
      - A sign-off run of the drc check alone, outside the release bars, on
        that layout and on the fast layout.
      - runs signoff-final_eco-01 (drc with the extra rules, 862 rules, no
-       marker) and signoff-fast-01
+       marker) and signoff-fast-01; the fast revision's layout with the bank
+       columns moved east and final 1.1's supply pins in run signoff-fast-05
+       (extra rules, no marker)
    * - U2
      - minor
      - The verification plan named the simulator through the make target of
@@ -363,8 +365,8 @@ Review of release 1.1
      - The released layouts stay as signed off. The fast revision places the
        capture flops at their pins before global placement
        (``flow/capture_flops.tcl``).
-     - runs grade-final_eco-01 and signoff-fast-01 (speed report, bank
-       table)
+     - runs grade-final_eco-01, signoff-fast-01 and signoff-fast-05 (speed
+       report, bank table)
 
 Speed grade
 -----------

@@ -498,6 +498,8 @@ come from ``make handoff VARIANT=fast``. For the chip, three things differ:
 - The latency is 41 cycles, one more than the other revisions, and fixed in
   the same way. The rate stays one codeword every 16 cycles, about 506 MB/s of
   user data at 150 MHz.
-- The clock tree, the placement and with them the clock arrival at the port
-  registers are the fast revision's own (run signoff-fast-01).
+- The clock tree, the placement, with the bank columns 86.4 µm further east,
+  and with them the clock arrival at the port registers are the fast
+  revision's own (run signoff-fast-05). Its supply pins are final 1.1's,
+  strap for strap and end for end (run handoff-06).
 

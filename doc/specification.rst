@@ -586,7 +586,8 @@ closed without that step, and their column A flops lie up to 984 µm from
 the pins (design review U3).
 
 Column A starts 263.6 µm from the west core edge and column B 30 µm east of
-column A, which leaves about 428 µm for the east strip. The 30 µm gap between the
+column A, which leaves about 428 µm for the east strip (the fast revision
+moves both columns 86.4 µm east, section Speed grade). The 30 µm gap between the
 columns has no rows and carries only wires north and south. The west strip
 width and the empty gap come from the channel calculation on the first global
 route, recorded in run grt-base-01. Channels of 60.9 µm and backs 5.9 µm apart
@@ -858,10 +859,12 @@ answers.
      - 0
    * - global route overflow
      - layout: a global route with no overflow before detailed routing. The
-       fast revision's probes show its cause: the share of tracks that the
+       fast revision's probes show its causes: the share of tracks that the
        router keeps for timing-critical nets, above the north-west corner of
        the top bank of column A where the track pointers turn east (run
-       grt-fast-01); the last route keeps none
+       grt-fast-01), for which the last route keeps none; and the west
+       strip's north-south demand at the top channel (run grt-fast-03), for
+       which the bank columns move 86.4 µm east (run grt-fast-04)
      - 0
 
 The latency becomes 18 + 1 + SOLVE_LAT + 2 = 41 cycles at ``CHIEN_W`` = 6,
@@ -880,8 +883,28 @@ Layout of the fast revision
 
 The fast revision is laid out by the same flow as the final revision, from
 its own synthesis with the clock at 6.667 ns, in the same outline, pins and
-bank positions. Three steps are its own (``flow/config.mk`` sets them for
-the variant ``fast``):
+supply pins. Seven steps are its own (``flow/config.mk`` and the Makefile set
+them for the variant ``fast``):
+
+- Both bank columns stand 86.4 µm further east than in the other revisions
+  (``BANK_COLUMN_SHIFT``), which widens the west strip from 263.6 to 350.0
+  µm and narrows the east strip to about 342 µm. 86.4 µm is a whole number of
+  the global router's 7.2 µm gcells, so the columns keep their alignment to
+  its grid, and the one nearest the 88.3 µm pitch of the TopMetal1 straps, so
+  each bank keeps its place against the straps within 1.9 µm.
+- After the power grid, each TopMetal1 strap of VDD and VSS takes the ends
+  of final 1.1's strap at the same x, and the supply pins are written from
+  final 1.1's list (``flow/supply_pins.tcl``, with
+  ``flow/supply_pins_final_eco.txt``, which ``make supply-pins
+  VARIANT=final_eco`` writes from final 1.1's routed layout). The grid ends a
+  strap where its last via stack ends: over the bottom VSS rail the stack's
+  TopMetal1 reaches 0.41 µm further south than the core edge where a strap
+  ends over a bank. With the columns moved east, the straps at x 287.98 and
+  1,170.98 µm had swapped what lies under them, so their ends, and with them
+  the supply pins, differed from final 1.1's by 0.41 µm (run handoff-05). The
+  step takes the first back to the core edge, with the one stack that reached
+  past it (the rail keeps its stacks on the three straps further west), and
+  extends the second to 10.71 µm, below the bank.
 
 - Before global placement each bank's 15 capture flops go into the channel
   row next to the bank's pin edge, each under its ``B_DOUT`` pin, and stay
@@ -893,39 +916,41 @@ the variant ``fast``):
   the track pointers leave the west strip there, and with slot control's
   cells right above the corner they turned east hugging the bank's edge and
   overflowed the global route (runs grt-fast-01 and grt-fast-02).
+- A second hard blockage, 28.8 x 43.2 µm, lies beside that corner, west of
+  the bank and below its top edge (``TOP_CORNER_WEST_BLOCKAGE``), where the
+  same wires run north along the bank before they turn; with the wider strip
+  slot control's cells had filled it (run grt-fast-04).
 - The last full global route before detailed routing keeps no share of the
   tracks for timing-critical nets, whose reserve overflowed the same corner
   (run grt-fast-01).
+- After the timing ECO, a last setup repair on the routed design
+  (``flow/eco_setup.tcl``) times the functional mode as sign-off does, with
+  the test controls at their functional values, and repairs until each end
+  keeps 0.45 ns in hand on the flow's extraction. The ECO itself times with
+  the test controls free, where a path from ``test_mode`` through the reset
+  multiplexers, which no sign-off mode has, was its worst end and stopped its
+  repair; and the flow's extraction read the worst end up to 0.32 ns better
+  than sign-off's slow corner (run grt-fast-04).
 
-The global route still ends with 4 gcell edges one track over, vertical, in
-the west strip at the height of the top bank of column A (run
-signoff-fast-01). Their nets are mostly the track inputs themselves. Track t
-writes banks 2t mod 16 and 2t+1 mod 16, so the placer pulls the lanes of
-tracks t, t+8, t+16 and t+24 toward the same banks, while the west edge gives
-track t the t-th pin slot from the north. Every track input therefore runs
-north or south through the strip from its pin to its lane, 347 µm on average
-and up to 1,424 µm, and all of them cross that height. With each track port's
-input buffer moved to its pin after global placement (``make
-PORT_BUFFERS_AT_PINS=1``), the run moved to the buffers' nets and 5 edges
-stayed over at the same place (run grt-fast-03), so the flow leaves that step
-out. A pin order that groups the tracks by their banks would shorten the
-runs, but the fast revision keeps the released pins.
-
-A wider strip does end the global route with no overflow (run grt-fast-04):
-with both bank columns 86.4 µm further east and a second blockage beside the
-corner, west of the bank and below its top edge, the last route had no edge
-over, and with a setup repair after the ECO, timed in the functional mode as
-sign-off times it, the layout passed the whole sign-off with +0.263 ns of
-setup (run signoff-fast-03). But the supply pins then differ from the final
-revision's: a TopMetal1 strap ends 0.41 µm lower where the bottom VSS rail
-meets it and 0.41 µm higher where a bank lies under it, and with the columns
-moved, two VSS straps changed sides. The hand-off's pin check against the
-final revision of release 1.1 failed on them (run handoff-05), since the
-chip is to take either layout in the same place. A shift keeps the pins
-only if every strap stays over the same banks or rows as before, which the
-shifts that cleared the strip do not. The fast revision therefore keeps the
-floorplan of run signoff-fast-02; a wider strip needs strap ends that the
-flow sets, not ones that follow what lies under them.
+With these steps the last global route ends with no overflow (run
+grt-fast-05, build d12, and before the supply-pin step run grt-fast-04,
+build d9). Before them it ended with 4 gcell edges one track
+over, vertical, in the west strip at the height of the top channel of column
+A (runs signoff-fast-01 and signoff-fast-02). Their nets were mostly the track
+inputs themselves. Track t writes banks 2t mod 16 and 2t+1 mod 16, so the
+placer pulls the lanes of tracks t, t+8, t+16 and t+24 toward the same banks,
+while the west edge gives track t the t-th pin slot from the north. Every
+track input therefore runs north or south through the strip from its pin to
+its lane, 347 µm on average and up to 1,424 µm, and all of them cross that
+height. With each track port's input buffer moved to its pin after global
+placement (``make PORT_BUFFERS_AT_PINS=1``), the run moved to the buffers'
+nets and 5 edges stayed over at the same place (run grt-fast-03), so the flow
+leaves that step out. A pin order that groups the tracks by their banks would
+shorten the runs, but the fast revision keeps the released pins; the wider
+strip gives the runs room instead. The share of the die that the global
+router finds fuller than detailed routing can fill fell from 1.7% to 0.4%.
+The zero has no edge to spare: with the strip 14.4 µm narrower and the same
+blockage, one edge stayed over (run grt-fast-04, build d10).
 
 Review findings
 ---------------

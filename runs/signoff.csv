@@ -21,20 +21,20 @@ ondes_rsd-fast,bench_cycles_per_codeword,16
 ondes_rsd-fast,bench_latency_cycles,41
 ondes_rsd-fast,bench_recovery_cycles,2259
 ondes_rsd-fast,bench_skew_latency_cycles,41
-ondes_rsd-fast,cell_area_um2,993453
+ondes_rsd-fast,cell_area_um2,1.00254e+06
 ondes_rsd-fast,core_area_um2,3.0524e+06
 ondes_rsd-fast,die_area_um2,3.12768e+06
 ondes_rsd-fast,die_aspect,1.24958
 ondes_rsd-fast,excepted_endpoints,6155
 ondes_rsd-fast,exceptions,17
-ondes_rsd-fast,hold_slack_ns,0.073932
+ondes_rsd-fast,hold_slack_ns,0.060538
 ondes_rsd-fast,max_delays_ns,6.667
 ondes_rsd-fast,period_ns,6.667
-ondes_rsd-fast,power_mw,75.6964
-ondes_rsd-fast,setup_slack_ns,0.090983
+ondes_rsd-fast,power_mw,76.6625
+ondes_rsd-fast,setup_slack_ns,0.415458
 ondes_rsd-fast,synth_cells,45194
 ondes_rsd-fast,timed_endpoints,54817
-ondes_rsd-fast,wire_length_um,3.89085e+06
+ondes_rsd-fast,wire_length_um,3.84487e+06
 ondes_rsd-final,bench_cycles_per_codeword,16
 ondes_rsd-final,bench_latency_cycles,40
 ondes_rsd-final,bench_recovery_cycles,2275
