@@ -21,32 +21,28 @@ in the west strip, the solver, bridge and registers in the north band, and the
 syndromes and output in the east strip. TopMetal1 straps, the block's supply
 pins, run north and south. The cells of the ECO are marked in
 `runs/signoff-final_eco-01.png`, and the fast revision's layout is in
-`runs/signoff-fast-01.png`.
+`runs/signoff-fast-05.png`.
 
 ## Release 1.2
 
 This is release 1.2. It adds the fast revision, a 150 MHz speed grade of the
 final revision of release 1.1, in the same outline, pins and pin order, so
 that the chip can take either one in the same place. The figures below come
-from one `make signoff` from a clean checkout of commit `a6f26d9`, which
-rebuilt the base and final revisions from their sources, applied the
-functional ECO of release 1.1 to the final revision's layout, built the fast
-revision, ran the whole sign-off of all four layouts at the release bars
-(`signoff run --release`) in the modes `func`, `shift` and `capture`, the
-project's own checks on each, and wrote and checked the hand-off views of
-all four, in 174 minutes with its 8 threads held to 9 of the machine's 15
-cores. All four gave SIGNOFF PASS, and their own
-checks and the check of the views passed (runs signoff-base-06,
-signoff-final-03, signoff-final_eco-02, signoff-fast-02 and handoff-04). In
-that checkout the base revision's lock check had no locked copy beside it
-and was not applicable; the other three compared the lock and passed.
-Later commits change documents and run records, reorder the CI target,
-add a layout experiment's switch that is off by default and changes no
-stage of these layouts (run grt-fast-03), and have the targets table name
-each run's own period. A wider floorplan of the fast revision was built,
-signed off and taken back, because its supply pins differed from final
-1.1's (runs grt-fast-04, signoff-fast-03 and handoff-05); the build inputs
-at the head are those of commit `996c607` again. Release 1.1 is commit
+from one `make signoff` from a clean checkout of commit `8527437` (run
+handoff-06), which rebuilt the base and final revisions from their sources,
+applied the functional ECO of release 1.1 to the final revision's layout,
+built the fast revision, ran the whole sign-off of all four layouts at the
+release bars (`signoff run --release`) in the modes `func`, `shift` and
+`capture`, the project's own checks on each, and wrote and checked the
+hand-off views of all four, in 137 minutes with its 8 threads held to 9 of
+the machine's 15 cores. Base, final 1.0 and final 1.1 gave SIGNOFF PASS at
+their released DEFs. The fast revision passed every check but one: the
+record check, since `runs/signoff.csv` still held the figures of its layout
+before. Its whole sign-off with `--record` then passed and wrote the new
+rows (run signoff-fast-05), and commit `9ea4c7c` carries them. One `make
+signoff` of that commit, which builds what `8527437` built, is the release
+run; until its record lands here, the fast revision's SIGNOFF PASS at the
+release bars from that one command is open. Release 1.1 is commit
 `3b26606`; the base, final and final 1.1 layouts of this release are its
 layouts, rebuilt to the same DEFs.
 
@@ -63,10 +59,23 @@ What changed from 1.1, and why:
   through before the RTL changed (design review, section Speed grade).
 - Its layout fixes each bank's capture flops under their read pins, within
   19 µm, as the specification's floorplan asks; in the released layouts the
-  placer had pulled them up to 984 µm away. The bank reads now keep 1.28 to
-  1.48 ns at 6.667 ns. A blockage above the north-west corner of the top
-  bank of column A and a last global route without the critical nets'
-  reserve cleared the overflow of the fast revision's first builds there.
+  placer had pulled them up to 984 µm away. The bank reads now keep 1.13 to
+  1.41 ns at 6.667 ns.
+- Its two bank columns stand 86.4 µm further east than in the other
+  revisions, which widens the west strip, where every track input runs north
+  or south from its pin to its lane, from 263.6 to 350 µm. With two
+  blockages at the north-west corner of the top bank of column A and a last
+  global route without the critical nets' reserve, its last global route
+  ends with no overflow (4 edges one track over in the first release 1.2
+  builds; runs grt-fast-03 to grt-fast-05).
+- After the grid, its TopMetal1 straps, the supply pins, take the ends of
+  final 1.1's straps (`flow/supply_pins.tcl`). The grid ends a strap by what
+  lies under it, and with the banks moved two VSS straps ended 0.41 µm off
+  final 1.1's, which the hand-off's pin check caught (run handoff-05).
+- After the timing ECO, a setup repair timed in the functional mode as
+  sign-off times it repairs any end with less than 0.45 ns on the flow's
+  extraction (none in this layout; the ECO itself times with the test
+  controls free). Sign-off reads +0.415 ns of setup at the slow corner.
 - Every SDC takes the core period from `CLK_PERIOD_NS` and bounds the
   crossings by 7.5 ns or one core period, whichever is less, so the fast
   revision's crossings are bounded by 6.667 ns. The released revisions' SDC
@@ -83,22 +92,22 @@ of release 1.0 is rebuilt and signed off as well (run signoff-final-03).
 
 | target | limit | base | final 1.1 | fast | source |
 |---|---|---|---|---|---|
-| run, from commit `a6f26d9` | | signoff-base-06 | signoff-final_eco-02 | signoff-fast-02 | `make signoff` |
+| run, from commit `8527437` | | handoff-06 | handoff-06 | handoff-06, signoff-fast-05 | `make signoff` |
 | core clock | 133 MHz; fast 150 MHz | 7.518 ns | 7.518 ns | 6.667 ns | SDC, sign-off |
 | sustained rate | 16 cycles a codeword at most | 16.00 | 16.00 | 16.00 | bench `test=workload` |
 | latency, last symbol to word 0 | 48 cycles at most, fixed | 40 on every codeword | 40 | 41 | bench, every run |
-| setup slack, every mode and corner | 0 ns or more | +0.392 ns (func, slow) | +0.336 ns (func, slow) | +0.091 ns (func, slow) | sign-off slack |
-| hold and removal slack, every mode and corner | 0 ns or more | +0.027 ns (capture, fast) | +0.062 ns (capture, fast) | +0.074 ns (capture, fast) | sign-off slack |
+| setup slack, every mode and corner | 0 ns or more | +0.392 ns (func, slow) | +0.336 ns (func, slow) | +0.415 ns (func, slow) | sign-off slack |
+| hold and removal slack, every mode and corner | 0 ns or more | +0.027 ns (capture, fast) | +0.062 ns (capture, fast) | +0.061 ns (capture, fast) | sign-off slack |
 | crossing bound | one core period at most (7.5 ns limit) | 7.5 ns | 7.5 ns | 6.667 ns | sign-off sdc |
-| `clk` latency and skew, slow corner | | 2.166 ns, 0.242 ns | 2.185 ns, 0.250 ns | 2.036 ns, 0.268 ns | sign-off clocks |
-| port registers against the mean clock arrival | 0.5 ns | 0.114 ns | 0.127 ns | 0.114 ns | sign-off clocks |
-| static IR drop | 3% per rail | 0.23% at 67.96 mW | 0.18% at 68.01 mW | 0.20% at 75.70 mW | sign-off ir, power |
-| utilization (cells over core less banks) | 44% base, 48% at most otherwise | 44.7% | 46.0% | 46.6% | `make check-utilization` |
+| `clk` latency and skew, slow corner | | 2.166 ns, 0.242 ns | 2.185 ns, 0.250 ns | 1.906 ns, 0.241 ns | sign-off clocks |
+| port registers against the mean clock arrival | 0.5 ns | 0.114 ns | 0.127 ns | 0.150 ns | sign-off clocks |
+| static IR drop | 3% per rail | 0.23% at 67.96 mW | 0.18% at 68.01 mW | 0.19% at 76.66 mW | sign-off ir, power |
+| utilization (cells over core less banks) | 44% base, 48% at most otherwise | 44.7% | 46.0% | 47.0% | `make check-utilization` |
 | ranking logic | about 8% of the base logic | none | 1.98% | 1.98% | `make check-ranking` |
 | outline, every layout | die at most 3,127,700 µm², 1.2 to 1.3 tall | 1,582.08 x 1,976.94 µm (1.250) | same, frozen | same, frozen | sign-off goals, frozen |
 | logic cells | about 31,000 planned, 62,000 ceiling | 42,185 | 43,339 | 43,533 | sign-off size |
-| wire length | | 3.81 m | 3.95 m | 3.89 m | sign-off routing |
-| global route overflow before detailed routing | none | 3 edges one track over | none (the final revision's route of 1.0) | 4 edges one track over | flow's global route |
+| wire length | | 3.81 m | 3.95 m | 3.84 m | sign-off routing |
+| global route overflow before detailed routing | none | 3 edges one track over | none (the final revision's route of 1.0) | none | flow's global route |
 | coverage, lines and branches | 90% | 99.6% and 99.8% | 99.6% and 99.8% | 99.6% and 99.8% | sign-off coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | sign-off mutants |
 | DRC and LVS | clean | clean | clean, and the kit's extra rules | clean, and the kit's extra rules | sign-off drc, lvs |
@@ -109,14 +118,19 @@ The block is flat, so flat timing across a hierarchy does not apply.
 
 Closed:
 
-- All four layouts pass the whole sign-off at the release bars in all three
-  modes and the project's own checks (floorplan, scan shift, four-state,
-  utilization, clock report, and the ranking share for the final
-  revisions) from one `make signoff`. `signoff/pending` is empty.
+- Base, final 1.0 and final 1.1 pass the whole sign-off at the release bars
+  in all three modes and the project's own checks (floorplan, scan shift,
+  four-state, utilization, clock report, and the ranking share for the final
+  revisions) from one `make signoff` (run handoff-06). The fast revision
+  passes the whole sign-off with its record (run signoff-fast-05) and all
+  of the release run's checks but the record (run handoff-06).
+  `signoff/pending` is empty.
 - The fast revision closes at 6.667 ns (150 MHz), with ports, pins, pin order
   and outline unchanged from the final revision of release 1.1, checked by its
-  frozen table. Its testbench is the locked one, unchanged, with
-  `+revision=final_eco`.
+  frozen table, and supply pins identical to final 1.1's, checked by the
+  hand-off's pin check. Its last global route before detailed routing ends
+  with no overflow (run grt-fast-05). Its testbench is the locked one,
+  unchanged, with `+revision=final_eco`.
 - The final revision of release 1.1 passes the frozen check against the
   final revision's 1.0 layout (ports, pins, pin order, outline, placement and
   clock tree, with the 186 removed gates listed), and the final revision of
@@ -125,41 +139,26 @@ Closed:
   a fresh timing session give the sign-off slack in all three modes at both
   corners, the delivered SDC gives the project SDC's slack at 14 sample
   ports, and the pins of all four are identical (`make handoff-check`, run
-  handoff-04).
+  handoff-06). Each corner's timing model is written in a session that loads
+  that corner's libraries alone.
 - Design-review findings D5 to D7 are fixed in every revision, D8 in the
   final revision of release 1.1 and the fast revision, each with the
   directed test that failed before the fix (run `slots` of the testbench).
 
-Open, none of them a sign-off item:
+Open:
 
-- The last global route before detailed routing still ends with a few
-  gcell edges one track over their adjusted capacity, with free tracks beside
-  them: 3 edges in the base revision and 4 in the fast revision (runs
-  signoff-base-06 and signoff-fast-02). The final revision's route has none,
-  and the final revision of release 1.1 keeps that route (run
-  signoff-final-03). Earlier records gave 4 and 1 for the 1.0 layouts, which
-  were the router's routes before its last one. In the fast revision the
-  edges are vertical, in the west strip at the height of the top channel of
-  column A, beside the TopMetal1 strap pairs' via stacks and at the west
-  core edge (run signoff-fast-01). Detailed routing leaves no marker, and the
-  routing check passes. The target of no overflow is missed. Run grt-fast-03
-  traces the cause: the west edge gives track t the t-th pin slot from the
-  north, while the write map pulls the lanes of tracks t, t+8, t+16 and t+24
-  toward the same banks, so the track inputs run north and south through the
-  strip (347 µm on average in the fast revision) and all cross the height of
-  the top bank. With the port buffers moved to their pins, the run moved to
-  the buffers' nets and 5 edges stayed over. A pin order that groups the
-  tracks by their banks would shorten those runs; it was not tried, since
-  the pins are frozen with the released outline. A wider strip cures it:
-  with both bank columns 86.4 µm further east and a blockage beside the top
-  bank's corner the last global route had no overflow, and with a setup
-  repair after the ECO that layout passed the whole sign-off at the release
-  bars with +0.263 ns of setup (runs grt-fast-04, signoff-fast-03 and
-  signoff-fast-04). But two of its VSS TopMetal1 straps then end 0.41 µm
-  lower or higher than in final 1.1, since a strap's end follows whether a
-  bank or the bottom rail lies under it, and the hand-off's pin check against
-  final 1.1 failed (run handoff-05). The fast revision keeps its released
-  layout; a wider strip needs strap ends that the flow sets.
+- The fast revision's release run from one `make signoff` with the new
+  recorded rows (commit `9ea4c7c`).
+
+- The base revision's last global route before detailed routing still ends
+  with 3 gcell edges one track over their adjusted capacity, with free
+  tracks beside them (run handoff-06); detailed routing leaves no
+  marker, and the routing check passes. The base layout stays as released.
+  The final revision's route has none, and the final revision of release 1.1
+  keeps that route (run handoff-06). Earlier records gave 4 and 1 for
+  the 1.0 layouts, which were the router's routes before its last one. The
+  fast revision's zero has no edge to spare: with its west strip 14.4 µm
+  narrower one edge stayed over (run grt-fast-04).
 - Design review D8 stays in the base revision and in the final revision of
   release 1.0: a data-set start sampled exactly one edge before the tracks
   hear of an idle flush is ended by the flush, and that track is erased for
@@ -213,7 +212,9 @@ long for the sign-off list, `make speed-report SPEED_RUN=folder` the timing
 of a sign-off run's layout by unit with the bank read paths, `make fast-rtl`
 then `make grt VARIANT=fast RTL_DIR=build/fast/rtl PORT_BUFFERS_AT_PINS=1`
 the port-buffer experiment of run grt-fast-03 (off in every released
-layout), `make checks`
+layout), `make supply-pins VARIANT=final_eco`
+writes the list of final 1.1's supply pins that the fast revision's grid
+step reads, `make checks`
 the own checks, `make checks-test`
 shows each own check failing on its bad input, and `make mutants-tb` the
 runs and proofs for the mutants that the sign-off's draw leaves.
