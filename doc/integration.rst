@@ -501,5 +501,5 @@ come from ``make handoff VARIANT=fast``. For the chip, three things differ:
 - The clock tree, the placement, with the bank columns 86.4 µm further east,
   and with them the clock arrival at the port registers are the fast
   revision's own (run signoff-fast-05). Its supply pins are final 1.1's,
-  strap for strap and end for end (run handoff-06).
+  strap for strap and end for end (runs handoff-06 and handoff-07).
 

@@ -67,3 +67,6 @@ The hand-off views of all four were written and checked:
 Not checked here: the kit's extra DRC rules, which the release bars leave
 out (run signoff-fast-05 runs them on this layout). The command's FAIL is
 its verdict; no release is claimed from this run.
+
+Later: the command was repeated from commit 12c0f84, with the new rows, as
+run handoff-07, and passed (all four SIGNOFF PASS at the same DEFs).

@@ -66,3 +66,8 @@ handoff-05,2026-12-21,c7f102b,handoff,0.263,0.000,0.027,,,,,make signoff of the 
 grt-fast-05,2026-12-22,8527437,grt,0.415,0.000,0.061,0,0,1002541,47.0,fast revision build d12: the wide-strip floorplan of d11 with a supply-pin step after the grid that gives each TopMetal1 strap final 1.1's ends (2 ends moved and 1 via stack removed); last global route with no overflow (die over 100% 0.2%; the same DEF 2184e806 in handoff-06); routed DEF 6873857e with a PINS section equal to final 1.1's; sign-off slack and electrical pass (setup +0.415 ns hold +0.061 ns); see grt-fast-05.rst
 handoff-06,2026-12-22,8527437,handoff,0.415,0.000,0.027,,,,,make signoff of the fast revision with final 1.1's supply pins: 137 minutes FAIL; base final final_eco SIGNOFF PASS at their released DEFs; fast failed only the record check (setup 0.415 ns against the recorded 0.091 of signoff-fast-02) with its 30 other checks passed; views equal sign-off to 0.0 ps; 672 port slacks equal; pins of fast identical to final 1.1 supply straps included; see handoff-06.rst
 signoff-fast-05,2026-12-22,8527437,signoff,0.415,0.000,0.061,0,0,1002541,47.0,fast revision build d12 (wide strip with final 1.1's supply pins): whole sign-off with --record and the kit's extra DRC rules: SIGNOFF PASS 30 checks; no DRC marker; own checks pass with the ranking share; rows of runs/signoff.csv written; see signoff-fast-05.rst
+signoff-base-08,2026-12-22,12c0f84,signoff,0.392,0.000,0.027,3,0,953173,44.7,release 1.2 release run (make signoff from a clean checkout on a new machine): base rebuilt to DEF 5f575e06; SIGNOFF PASS at the release bars (30 checks; lock compared) and own checks pass; last global route 3 edges one track over as released; see signoff-base-08.rst
+signoff-final-05,2026-12-22,12c0f84,signoff,0.336,0.000,0.062,0,0,978305,45.9,final revision rebuilt as at release 1.0 (DEF 0a6ea659) in the same make signoff; SIGNOFF PASS (31 checks incl. frozen) and own checks pass; see signoff-final-05.rst
+signoff-final_eco-04,2026-12-22,12c0f84,signoff,0.336,0.000,0.062,,0,980741,46.0,final revision of release 1.1 by the functional ECO (DEF 8858ffcf) in the same make signoff; SIGNOFF PASS (31 checks incl. frozen) and own checks pass; see signoff-final_eco-04.rst
+signoff-fast-06,2026-12-22,12c0f84,signoff,0.415,0.000,0.061,0,0,1002541,47.0,fast revision (DEF 6873857e as in signoff-fast-05) in the same make signoff: SIGNOFF PASS at the release bars in three modes (31 checks incl. frozen and record) and own checks pass; last global route without overflow; see signoff-fast-06.rst
+handoff-07,2026-12-22,12c0f84,handoff,0.415,0.000,0.027,,,,,release run of release 1.2: make signoff from a clean checkout on a new machine: 82 minutes PASS (exit 0); all four SIGNOFF PASS at the DEFs of handoff-06; views equal sign-off to 0.0 ps in three modes at both corners; 672 port slacks equal; pins of fast identical to final 1.1 supply straps included; see handoff-07.rst

@@ -213,3 +213,7 @@ The release bars are not applied in this run; the ``make signoff`` of run
 handoff-06 applied them to the same layout, where all but the record check
 passed. The proofs of the two mutant survivors were not
 run again on this layout, since they concern the RTL, which is unchanged.
+
+Later: the release run of this layout, at the release bars in one ``make
+signoff`` with these rows, is run signoff-fast-06 (run handoff-07): SIGNOFF
+PASS, the same DEF and figures.

@@ -21,30 +21,27 @@ in the west strip, the solver, bridge and registers in the north band, and the
 syndromes and output in the east strip. TopMetal1 straps, the block's supply
 pins, run north and south. The cells of the ECO are marked in
 `runs/signoff-final_eco-01.png`, and the fast revision's layout is in
-`runs/signoff-fast-05.png`.
+`runs/signoff-fast-06.png` (run signoff-fast-06).
 
 ## Release 1.2
 
 This is release 1.2. It adds the fast revision, a 150 MHz speed grade of the
 final revision of release 1.1, in the same outline, pins and pin order, so
 that the chip can take either one in the same place. The figures below come
-from one `make signoff` from a clean checkout of commit `8527437` (run
-handoff-06), which rebuilt the base and final revisions from their sources,
+from one `make signoff` from a clean checkout of commit `12c0f84` (run
+handoff-07), which rebuilt the base and final revisions from their sources,
 applied the functional ECO of release 1.1 to the final revision's layout,
 built the fast revision, ran the whole sign-off of all four layouts at the
 release bars (`signoff run --release`) in the modes `func`, `shift` and
 `capture`, the project's own checks on each, and wrote and checked the
-hand-off views of all four, in 137 minutes with its 8 threads held to 9 of
-the machine's 15 cores. Base, final 1.0 and final 1.1 gave SIGNOFF PASS at
-their released DEFs. The fast revision passed every check but one: the
-record check, since `runs/signoff.csv` still held the figures of its layout
-before. Its whole sign-off with `--record` then passed and wrote the new
-rows (run signoff-fast-05), and commit `9ea4c7c` carries them. One `make
-signoff` of that commit, which builds what `8527437` built, is the release
-run; until its record lands here, the fast revision's SIGNOFF PASS at the
-release bars from that one command is open. Release 1.1 is commit
-`3b26606`; the base, final and final 1.1 layouts of this release are its
-layouts, rebuilt to the same DEFs.
+hand-off views of all four, in 82 minutes with its 8 threads held to 14 of
+the machine's 15 cores, and exited 0. All four layouts gave SIGNOFF PASS
+(runs signoff-base-08, signoff-final-05, signoff-final_eco-04 and
+signoff-fast-06). Base, final 1.0 and final 1.1 came out to their released
+DEFs, and the fast revision to the DEF whose whole sign-off with the
+record and the kit's extra DRC rules passed in run signoff-fast-05.
+Release 1.1 is commit `3b26606`; the base, final and final 1.1 layouts of
+this release are its layouts, rebuilt to the same DEFs.
 
 What changed from 1.1, and why:
 
@@ -88,11 +85,11 @@ What changed from 1.1, and why:
 
 Base is the base revision and final 1.1 the final revision of release 1.1,
 which goes to the chip. Fast is its 150 MHz speed grade. The final revision
-of release 1.0 is rebuilt and signed off as well (run signoff-final-03).
+of release 1.0 is rebuilt and signed off as well (run signoff-final-05).
 
 | target | limit | base | final 1.1 | fast | source |
 |---|---|---|---|---|---|
-| run, from commit `8527437` | | handoff-06 | handoff-06 | handoff-06, signoff-fast-05 | `make signoff` |
+| run, from commit `12c0f84` | | signoff-base-08 | signoff-final_eco-04 | signoff-fast-06 | `make signoff` (run handoff-07) |
 | core clock | 133 MHz; fast 150 MHz | 7.518 ns | 7.518 ns | 6.667 ns | SDC, sign-off |
 | sustained rate | 16 cycles a codeword at most | 16.00 | 16.00 | 16.00 | bench `test=workload` |
 | latency, last symbol to word 0 | 48 cycles at most, fixed | 40 on every codeword | 40 | 41 | bench, every run |
@@ -118,12 +115,12 @@ The block is flat, so flat timing across a hierarchy does not apply.
 
 Closed:
 
-- Base, final 1.0 and final 1.1 pass the whole sign-off at the release bars
-  in all three modes and the project's own checks (floorplan, scan shift,
-  four-state, utilization, clock report, and the ranking share for the final
-  revisions) from one `make signoff` (run handoff-06). The fast revision
-  passes the whole sign-off with its record (run signoff-fast-05) and all
-  of the release run's checks but the record (run handoff-06).
+- All four layouts, base, final 1.0, final 1.1 and fast, pass the whole
+  sign-off at the release bars in all three modes and the project's own
+  checks (floorplan, scan shift, four-state, utilization, clock report, and
+  the ranking share for the final and fast revisions) from one `make
+  signoff` (run handoff-07). The fast revision's whole sign-off with the
+  record and the kit's extra DRC rules passes too (run signoff-fast-05).
   `signoff/pending` is empty.
 - The fast revision closes at 6.667 ns (150 MHz), with ports, pins, pin order
   and outline unchanged from the final revision of release 1.1, checked by its
@@ -139,23 +136,20 @@ Closed:
   a fresh timing session give the sign-off slack in all three modes at both
   corners, the delivered SDC gives the project SDC's slack at 14 sample
   ports, and the pins of all four are identical (`make handoff-check`, run
-  handoff-06). Each corner's timing model is written in a session that loads
+  handoff-07). Each corner's timing model is written in a session that loads
   that corner's libraries alone.
 - Design-review findings D5 to D7 are fixed in every revision, D8 in the
   final revision of release 1.1 and the fast revision, each with the
   directed test that failed before the fix (run `slots` of the testbench).
 
-Open:
-
-- The fast revision's release run from one `make signoff` with the new
-  recorded rows (commit `9ea4c7c`).
+Open, none of them a sign-off item:
 
 - The base revision's last global route before detailed routing still ends
   with 3 gcell edges one track over their adjusted capacity, with free
-  tracks beside them (run handoff-06); detailed routing leaves no
+  tracks beside them (run signoff-base-08); detailed routing leaves no
   marker, and the routing check passes. The base layout stays as released.
   The final revision's route has none, and the final revision of release 1.1
-  keeps that route (run handoff-06). Earlier records gave 4 and 1 for
+  keeps that route (runs signoff-final-05 and signoff-final_eco-04). Earlier records gave 4 and 1 for
   the 1.0 layouts, which were the router's routes before its last one. The
   fast revision's zero has no edge to spare: with its west strip 14.4 µm
   narrower one edge stayed over (run grt-fast-04).
