@@ -183,12 +183,12 @@ unconnected supplies), the equivalence of the placed netlist against the
 RTL, signoff's early run on the placed design, and the floorplan check with
 its failing case, then signoff's design and bench checks on the final
 revision of release 1.1 and on the fast revision. From a fresh clone of
-commit `9ea4c7c`, with an empty home folder, held to 6 of this machine's 15
-cores while a `make signoff` ran on the other 9, `.ci/run` passed in 8
-minutes 0 seconds (7 minutes 4 seconds at commit `9f81ee5` on all 15 cores
-with nothing else running, 8 minutes 49 seconds at commit `090ad42`, and 13
-minutes 21 seconds at commit `1c9c0c1`, with the base revision's checks
-ahead of the flow).
+commit `934881f`, with an empty home folder, on all 15 cores of a new
+machine of the same kind with nothing else running, `.ci/run` passed in 4
+minutes 11 seconds (8 minutes 0 seconds at commit `9ea4c7c` on 6 cores
+beside a `make signoff`, 7 minutes 4 seconds at commit `9f81ee5` on all 15
+cores of the machine before, and 13 minutes 21 seconds at commit `1c9c0c1`,
+with the base revision's checks ahead of the flow).
 
 `make signoff` rebuilds the base revision to GDS and signs it off, applies
 the ranking patch (`eco/`) to a copy of the RTL, rebuilds the final revision
