@@ -423,3 +423,92 @@ times whenever ``synd_valid`` is set. No finding was serious.
        codeword's first pass-1 read shifts it, not 12.
      - Wording corrected.
      - specification, section Speed grade
+
+Spare cells and metal-only fix
+------------------------------
+
+The plan of the specification's sections Spare and decoupling cells and
+Metal-only fix, the register row of the interface, the change list and the
+two ECO scripts were worked through by a reviewer who had no part in them,
+against the built layouts of ``final_spare`` and ``final_metal``. The cases
+were a spare flop or tie left floating, a spare in the scan or clock path,
+the register read beside another access, the change list naming a used,
+missing or wrong cell, a hold or slew failure on a rerouted net with no cell
+to add, and the decoupling cells against the frozen placement and the grid.
+No finding stops the design from working: every spare input is on its own
+cluster's tie with at most 8 loads, no spare pin is on a clock net, the
+decode computes ``reg_req`` and ``reg_addr`` equal to 0x00E, the old read
+value there is 0, and timing, slew, capacitance and fan-out pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - M1
+     - minor
+     - The ECO stage accepted change lists that break the design: a spare
+       flop's clock onto a clock leaf net, a logic cell's ``SCD``, ``CLK`` or
+       ``RESET_B`` moved onto a spare's net (a broken chain or a gated
+       clock), three more inputs on a tie (fan-out 11), a spare input on
+       ``VDD``, a NOR's input on its own output, and an input on a tie 1.7 mm
+       away in another cluster. Sign-off would catch most of them, but only
+       after routing.
+     - The stage refuses supply and clock nets, clock, scan and reset pins on
+       ``load`` lines, another cluster's ties, a tie above 8 loads and a spare
+       driving its own input, before any change.
+     - ``make metal-eco-test`` (seven bad lists, each stopped before a change)
+   * - M2
+     - minor
+     - Bit 16 took the OR of cluster 30, 307 µm from its flop, so its path
+       ran about 770 µm and lost 0.83 ns of setup slack.
+     - Bit 16 uses cluster 31's ``a22oi`` as a NOR and its inverter, 80 µm
+       from the read-data flops.
+     - ``eco/final_metal_changes.txt``; ``make metal-paths`` in the run record
+   * - M3
+     - minor
+     - The plan said that every tie holds its gate at a value that does not
+       control it. That is false for the ``a22oi`` (all four inputs high
+       force Y low), the ``a21oi`` (A2 low blocks the AND) and the ``o21ai``
+       (B1 low forces Y high); the change list moves those inputs.
+     - The specification says which gates need an input moved when used.
+     - specification, section Spare and decoupling cells
+   * - M4
+     - minor
+     - The plan said that ``reg_addr`` changes a cycle before ``reg_req``;
+       both change on the same edge. It also gave four levels of spares and
+       about 7 ns of slack, where the longest new path has six levels and
+       3.7 ns, and left out that the OR sits in series with the existing read
+       paths of five bits (their slack fell from 2.3 to 1.9 ns at worst).
+     - The plan gives the same-edge reasoning, rests hold on the decode's
+       own delay, and the run record gives the measured setup and hold of
+       the new and the changed paths.
+     - sign-off slack; ``make metal-paths`` in the run record
+   * - M5
+     - minor
+     - The plan's numbers: four channels without grid points where there are
+       six, 230 µm between clusters where the core less the banks gives 211,
+       7 decode gates where there are 9, 0.1 ns for a 225 µm route where a
+       spare of drive 1 takes about 0.3 ns, and a cited run with no record.
+     - Corrected in the specification; the figures cite run
+       signoff-final_spare-01.
+     - run signoff-final_spare-01
+   * - M6
+     - minor
+     - The stage's report counted 40 rerouted nets where 41 nets differ in
+       wiring: the detailed router also moved a neighbour's wires near
+       cluster 32, which a metal-only fix may do.
+     - The report counts the nets whose pins changed; sign-off's
+       ``nets_rerouted`` counts every net whose wiring differs.
+     - sign-off frozen (``base_layers``)
+   * - M7
+     - none
+     - Timing of the start checks 96 spare flops as unclocked registers,
+       where final 1.1 has none, and sign-off's constrained and equivalence
+       checks had not been run with them.
+     - Both checks passed on ``final_spare``.
+     - run signoff-final_spare-01 (constrained, equiv)

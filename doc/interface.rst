@@ -273,6 +273,13 @@ write to it is ignored with an OKAY response.
      - RW
      - 0
      - bits 4..0: ``irq`` is the OR of the enabled status bits
+   * - 0x038
+     - ``REVISION``
+     - RO
+     - see below
+     - layout revision (``final_metal`` only): bits 7..0 latency in ``clk``
+       cycles, bit 8 erasure ranking, bit 9 the D8 fix, bits 19..16 metal
+       revision; reads 0 in every other layout
    * - 0x040
      - ``CW_COUNT``
      - RW
@@ -319,6 +326,19 @@ write to it is ignored with an OKAY response.
      - RW
      - 0
      - bits 15..0: symbols of track t flagged at arrival, t = 0 to 31
+
+``REVISION`` reads the same value after either reset and whatever was
+written to it. Each layout reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - ``REVISION``
+   * - ``base``, ``final``, final 1.1 (``final_eco``), ``fast``, ``final_spare``
+     - 0 (no register)
+   * - ``final_metal``
+     - 0x0001_0328 (latency 40, ranking, the D8 fix, metal revision 1)
 
 The counters at 0x040 to 0x05C are 32 bits and those at 0x080 to 0x0FC are 16
 bits. Every counter saturates at all ones. A write loads the written value.

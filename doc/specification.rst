@@ -952,6 +952,198 @@ router finds fuller than detailed routing can fill fell from 1.7% to 0.4%.
 The zero has no edge to spare: with the strip 14.4 µm narrower and the same
 blockage, one edge stayed over (run grt-fast-04, build d10).
 
+Spare and decoupling cells
+--------------------------
+
+Revision ``final_spare`` is the tapeout database of the final revision of
+release 1.1. Its RTL, netlist and function are final 1.1's (bench
+``+revision=final_eco``), and a scripted stage on final 1.1's routed database
+(``flow/spare_cells.tcl``) adds spare cells and decoupling cells in the free
+rows. No cell of final 1.1 moves or goes, and its clock tree, pins and outline
+stay. A late fix can then be made in the metal layers alone, on spares that
+are already on the wafer.
+
+Late fixes land where the control logic is: slot control, the register file,
+the output, the solver's control and the bank write side. The mix was counted
+in the units that the synthesized netlist keeps apart (``rsd_slot``,
+``rsd_regs``, ``rsd_out`` and the bridge ``rsd_ahb``, 13,217 cells), since the
+solver's control and the bank write side are flattened into their units
+there. Of those cells 19% are AND-OR-invert cells (``a22oi``), 18% reset
+flops, 13% inverters, 10% ``o21ai`` and ``a21oi``, 11% NAND2 and NOR2, 8% XOR
+and XNOR and 5% buffers. The cluster follows that mix, with
+fixed two-input AND and OR gates and a multiplexer added, since a fix is
+usually written as a new term, a gated enable or a selected value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells in each cluster
+     - count
+     - inputs tied to
+   * - ``sg13g2_inv_1``
+     - 2
+     - tie-low
+   * - ``sg13g2_buf_2``
+     - 1
+     - tie-low
+   * - ``sg13g2_nand2_1``, ``sg13g2_and2_1``
+     - 1 each
+     - tie-high
+   * - ``sg13g2_nor2_1``, ``sg13g2_or2_1``
+     - 1 each
+     - tie-low
+   * - ``sg13g2_a22oi_1``
+     - 1
+     - tie-high
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xnor2_1``,
+       ``sg13g2_mux2_1``
+     - 1 each
+     - tie-low
+   * - ``sg13g2_dfrbp_1`` (reset flop, Q and QN)
+     - 2
+     - tie-low (D, CLK, RESET_B)
+   * - ``sg13g2_tiehi``
+     - 1
+     - drives the 8 tie-high inputs
+   * - ``sg13g2_tielo``
+     - 3
+     - each drives 8 tie-low inputs
+
+Each cluster has 14 spare gates and flops and 4 tie cells, 248.5 µm². The
+inputs of the NAND, AND and AND-OR-invert gates sit on the tie-high and all
+others on a tie-low, so a NAND or AND used with fewer inputs keeps the others
+where they are, and a NOR or OR likewise. The other complex gates need an
+input moved to the other tie when they are used (the ``o21ai`` as a NOR needs
+B1 high, the ``a21oi`` as a NOR needs A2 high, the ``a22oi`` as a NAND needs
+one B input low), and the change list says so. A tie cell drives at most 8 inputs, the kit's fan-out limit.
+Outputs are left open. The spare flops are held in reset with their clock
+low, are not scan flops and join no chain, and their clock pin is on a tie
+net, so the clock tree does not see them. Every spare is named
+``spare_NN_CELL_K`` (cluster NN, for example ``spare_31_nor2_1_0``) and its tie
+nets ``spare_NN_hiK`` and ``spare_NN_loK``, so a script finds them with
+``spare_*``.
+
+The clusters stand on a grid of 7 columns by 8 rows over the core, a pitch of
+223.1 µm by 244.3 µm. Of its 56 points, 20 fall on a bank and are dropped.
+Two of the eight bank channels hold grid points (the grid row at 866 µm runs
+through them); each of the other six gets two clusters, at a quarter and
+three quarters of the bank's width. That makes 48 clusters: 672 spare gates
+and flops, 1.55% of the 43,339 logic cells of final 1.1, and 192 tie cells,
+11,932 µm² in all. The grid pitch follows from the count. About 1.5% of the
+logic in clusters of 14 gives 48 clusters, and 48 points over the 2.13 mm² of
+core that the banks leave come to about 211 µm apart, which the 7 x 8 grid
+over the whole core gives with its points on the banks dropped. The detailed placer moves each cluster's cells into free sites
+within 30 µm of its point, with every other cell locked. In run
+signoff-final_spare-01 every logic cell lies within 225 µm of a cluster in a
+straight line (about 300 µm along the routes), 99% within 196 µm and half
+within 91 µm. A spare of drive 1 at the slow corner takes about 0.3 ns more
+into a 230 µm route than into a near load (0.42 ns for the ``a22oi`` in
+cluster 32 on 233 µm and 42 fF), which a path with a few hundred
+picoseconds to spare can take; a longer or more heavily loaded net takes the
+cluster's ``buf_2``.
+
+Utilization counts the spare cells and leaves decoupling and fill cells out.
+Final 1.1 is at 46.0%, and the spares add 0.56%, so ``final_spare`` stays
+under the 48% of the final revisions.
+
+Decoupling cells (``sg13g2_decap_8``, then ``sg13g2_decap_4``) go into every
+gap of four sites or more that the clusters leave, the bank channels and the
+rows beside the clock buffers included, and ``sg13g2_fill_2`` and
+``sg13g2_fill_1`` fill the rest of each gap. In run signoff-final_spare-01
+this gave 68,573 ``decap_8`` and 10,488 ``decap_4``, 947,050 µm², and 26,286
+fill cells, 70,225 µm². The amount is all that fits, and here is why it is
+not too much. At 68 mW and 1.2 V the core draws 0.43 nC in each 7.518 ns
+cycle, a switched capacitance of about 355 pF. A common rule asks for about
+ten times that in decoupling to hold a cycle's local droop to a few percent,
+3.5 nF. The decoupling cells' thin-oxide gates total 209,600 µm² (0.84 µm²
+of NMOS and 2.0 µm² of PMOS gate in a ``decap_8``, from the kit's netlist),
+which at an oxide capacitance of about 10 fF/µm² is roughly 2 nF (an
+estimate; the kit gives no capacitance for the cell). The idle logic's own
+capacitance makes up the rest. Their leakage is 0.79 nW a cell in the
+typical library, under 0.1 mW in all.
+
+Fill cells come out of final 1.1's layout to make room. Sign-off's frozen
+check does not count fill as placement, so ``final_spare`` keeps final 1.1's
+placement, clock tree, pins, pin order and outline. The check counts every
+added flop as a change to the clock tree, so the 96 spare flops are listed as
+exceptions: their clock pins are on a tie-low, and the tree's cells, places
+and sinks are final 1.1's. The
+tie nets are routed new, and the detailed router mends the wiring that the new
+cells' shapes disturb. Timing and the drop are signed off again on the new
+layout.
+
+Metal-only fix
+--------------
+
+Revision ``final_metal`` is the first metal-only fix of ``final_spare``. It
+adds a read-only revision register (interface, section Registers) at 0x038,
+an address that no layout has used, so every earlier layout reads 0 there.
+Its value gives the layout's latency in cycles, its function and a metal
+revision number, so software can tell which layout the chip carries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - ``final_metal``
+   * - 7..0
+     - latency, last symbol to word 0, in ``clk`` cycles
+     - 40
+   * - 8
+     - erasure ranking present
+     - 1
+   * - 9
+     - the D8 fix present (a data-set start postpones an idle flush)
+     - 1
+   * - 19..16
+     - metal revision
+     - 1
+
+The change is a patch on final 1.1's RTL (``eco/final_metal_revision.patch``,
+applied by ``eco/apply_final_metal.sh``), so the released revisions keep
+their RTL. In ``rsd_regs`` the read mux gets one more address, and a write
+there is ignored, as at any address not in the table.
+
+In gates, a read of 0x038 is ``reg_req`` with ``reg_addr`` equal to 0x00E.
+The decode takes 9 spare gates, an ``a21oi`` used as a NOR of the two halves
+gives the hit, and on a hit bits 3, 5, 8, 9 and 16 of the read data are set
+ahead of their ``reg_rdata`` flops, by an OR gate, a multiplexer with one
+input on the tie-high, or (bit 16) an ``a22oi`` used as a NOR and an inverter.
+That is 16 spares in clusters 31 and 32, which stand within 80 µm and 230 µm
+of the address, request and read-data flops. The OR sits in series with the
+existing read paths of those five bits, which had 2.3 ns or more of setup
+slack. The
+mapping is a committed change list (``eco/final_metal_changes.txt``) with two
+kinds of line: ``spare CELL PIN NET`` moves a pin of a free spare, and
+``load CELL PIN NET`` moves an input of a logic cell onto a net that a spare
+of the list drives. The ECO stage (``flow/metal_eco.tcl``) checks the whole
+list before it changes anything, and stops on a line it cannot read, a cell
+that is not a spare, a spare already in use (an output connected or an input
+off its ties), a pin named twice, a missing cell, pin or net, a new net
+(named ``metal_*``) with no spare driving it, a logic cell moved onto
+anything else or on a clock, scan or reset pin, a supply or clock net, another
+cluster's tie, a tie that would drive more than 8 inputs, and a spare that
+would drive its own input. It then moves the pins, removes the wires of every net whose
+pins changed, routes those nets again and stops on an antenna violation,
+since a diode would be a new cell.
+Last it compares every cell's master, place and orientation with the start,
+fill and decoupling cells included.
+
+Timing is repaired with what the layers allow. A path or a limit that fails
+takes a different spare, a spare buffer or inverter pair from a nearby
+cluster, or other routing, never a new or resized cell. The paths that the
+fix adds run from the ``reg_addr`` and ``reg_req`` flops through up to seven
+levels of spares to five ``reg_rdata`` flops, all on ``clk``; their setup and
+hold slack at sign-off are in the run record. ``reg_addr`` and ``reg_req``
+change on the same edge (``reg_req`` follows the new request by one cycle, as
+``reg_addr`` takes the held address), so hold rests on the decode's own delay
+through at least three spares, about 0.4 ns at the fast corner.
+
+Sign-off holds ``final_metal`` to ``base_layers``, ports, pins, pin order,
+outline and clock tree against ``final_spare``'s routed DEF, and proves the
+netlist equal to the patched RTL, synthesized again.
+
 Review findings
 ---------------
 
