@@ -130,15 +130,15 @@ place-report: $(PLACE_STAMP)
 # ----------------------------------------------------------------------------
 # Checks on the placed design
 
-# The functional ECO variant has no placement stage of its own. Its routed layout is checked
-# for pins, scan and layers; the banks' halos are placement objects, and sign-off's frozen
+# The functional ECO variant, the tapeout database and its metal fix have no placement stage
+# of their own. Their routed layouts are checked for pins, scan and layers; the banks' halos are placement objects, and sign-off's frozen
 # check holds every bank and cell of the start in place.
 # The fast revision's repair at 6.667 ns sizes cells during placement already, so its
 # placement shows 44.5% and the later stages add 4.7% of cell area (948,766 um2 placed,
 # 993,450 um2 final, run record-fast-01), against 41.5% and 6% for the other revisions.
 PLACE_TARGET_fast := --place-target 44.5
 
-ifeq ($(VARIANT),final_eco)
+ifneq ($(filter final_eco final_spare final_metal,$(VARIANT)),)
 FLOORPLAN_CHECK_DEF = $(RESULTS)/6_final.def
 FLOORPLAN_CHECK_STAGE := final --only pins,scan,layers
 check-floorplan: $(RESULTS)/6_final.def
@@ -199,6 +199,7 @@ endif
 ECO_HASH := $(call content_hash,$(ECO_BEFORE_HASH) $(CAPTURE_HOLD_MARGIN) $(CAPTURE_DELAY_CELL)$(if $(ECO_SETUP_MARGIN), setup $(ECO_SETUP_MARGIN)),flow/eco.tcl \
 	flow/eco_capture.tcl $(CAPTURE_SDC) constraints/ondes_rsd_common.sdc $(PERIOD_SDC) $(ECO_SETUP_FILES))
 ECO_STAMP := $(STAMPS)/eco-$(ECO_HASH)
+include flow/tapeout.mk
 GDS_HASH := $(call content_hash,$(ECO_HASH),)
 GDS_STAMP := $(STAMPS)/gds-$(GDS_HASH)
 
@@ -234,6 +235,7 @@ $(ROUTE_STAMP): | $(GRT_STAMP)
 FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)
 ECO_HOLD_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk)
 
+ifeq ($(filter $(TAPEOUT_VARIANTS),$(VARIANT)),)
 $(ECO_STAMP): | $(ECO_BEFORE_STAMP)
 	rm -f $(STAMPS)/eco-*
 	$(call layout_eco,$(RESULTS),$(REPORTS)/5_4_eco.log)
@@ -244,6 +246,7 @@ $(ECO_STAMP): | $(ECO_BEFORE_STAMP)
 		$(LAYOUT_RUN) flow/eco_capture.tcl > $(REPORTS)/5_5_capture.log 2>&1 || { tail -20 $(REPORTS)/5_5_capture.log; exit 1; }
 	grep "eco capture" $(REPORTS)/5_5_capture.log
 	touch $@
+endif
 
 # The final database, its DEF and netlist, and the GDS merged with the SRAM's own
 $(GDS_STAMP): | $(ECO_STAMP)
@@ -300,17 +303,21 @@ speed-report:
 
 # ----------------------------------------------------------------------------
 # Sign-off
-# make signoff builds the three layouts in order: the base and the final revision of release
-# 1.0 from their sources to GDS (the final revision's frozen start is the base layout), then
-# the final revision of release 1.1 by the functional ECO on the final layout. It runs each
-# one's whole sign-off and the project's own checks, then writes and checks the hand-off
-# views of all three. It goes on whatever one of them gives, and fails if any of them fails.
-# OWN_CHECKS are make targets, extended by tools/checks.mk.
+# make signoff builds the six layouts in order: the base and the final revision of release
+# 1.0 from their sources to GDS (the final revision's frozen start is the base layout), the
+# final revision of release 1.1 by the functional ECO on the final layout, the fast revision,
+# then final 1.1's tapeout database with its spare and decoupling cells (final_spare) and
+# the metal-only fix on it (final_metal). It runs each one's whole sign-off and the
+# project's own checks, then writes and checks the hand-off views of all six. It goes on
+# whatever one of them gives, and fails if any of them fails. OWN_CHECKS are make targets,
+# extended by tools/checks.mk.
 
 SIGNOFF_CONFIG_base := signoff/$(DESIGN).toml
 SIGNOFF_CONFIG_final := signoff/$(DESIGN)_final.toml
 SIGNOFF_CONFIG_final_eco := signoff/$(DESIGN)_final_eco.toml
 SIGNOFF_CONFIG_fast := signoff/$(DESIGN)_fast.toml
+SIGNOFF_CONFIG_final_spare := signoff/$(DESIGN)_final_spare.toml
+SIGNOFF_CONFIG_final_metal := signoff/$(DESIGN)_final_metal.toml
 SIGNOFF_CONFIG = $(SIGNOFF_CONFIG_$(VARIANT))
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?= --release
@@ -318,10 +325,11 @@ SIGNOFF_OUT = $(BUILD)/signoff/$(VARIANT)
 FINAL_RTL_DIR := $(BUILD)/final/rtl
 FINAL_ECO_RTL_DIR := $(BUILD)/final_eco/rtl
 FAST_RTL_DIR := $(BUILD)/fast/rtl
-OWN_CHECKS := check-floorplan checks
+FINAL_METAL_RTL_DIR := $(BUILD)/final_metal/rtl
+OWN_CHECKS := check-floorplan checks $(if $(filter final_metal,$(VARIANT)),metal-eco-test)
 include tools/checks.mk
 
-.PHONY: signoff signoff-revision signoff-quick own-checks early ci-flow final-rtl final-eco-rtl fast-rtl
+.PHONY: signoff signoff-revision signoff-quick own-checks early ci-flow final-rtl final-eco-rtl fast-rtl final-metal-rtl
 
 final-rtl:
 	eco/apply_final.sh $(FINAL_RTL_DIR)
@@ -332,6 +340,9 @@ final-eco-rtl:
 fast-rtl:
 	eco/apply_fast.sh $(FAST_RTL_DIR)
 
+final-metal-rtl:
+	eco/apply_final_metal.sh $(FINAL_METAL_RTL_DIR)
+
 signoff:
 	@start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory signoff-revision VARIANT=base || status=1; \
@@ -341,9 +352,12 @@ signoff:
 	$(MAKE) --no-print-directory signoff-revision VARIANT=final_eco RTL_DIR=$(FINAL_ECO_RTL_DIR) || status=1; \
 	$(MAKE) --no-print-directory fast-rtl || status=1; \
 	$(MAKE) --no-print-directory signoff-revision VARIANT=fast RTL_DIR=$(FAST_RTL_DIR) || status=1; \
+	$(MAKE) --no-print-directory signoff-revision VARIANT=final_spare RTL_DIR=$(FINAL_ECO_RTL_DIR) || status=1; \
+	$(MAKE) --no-print-directory final-metal-rtl || status=1; \
+	$(MAKE) --no-print-directory signoff-revision VARIANT=final_metal RTL_DIR=$(FINAL_METAL_RTL_DIR) || status=1; \
 	{ $(MAKE) --no-print-directory handoff-all && $(MAKE) --no-print-directory handoff-check; } || status=1; \
-	for variant in base final final_eco fast; do \
-		printf '%-9s %s\n' $$variant "$$(tail -1 $(BUILD)/signoff/$$variant/verdict.txt 2>/dev/null || echo 'no verdict')"; \
+	for variant in $(HANDOFF_VARIANTS); do \
+		printf '%-11s %s\n' $$variant "$$(tail -1 $(BUILD)/signoff/$$variant/verdict.txt 2>/dev/null || echo 'no verdict')"; \
 	done; \
 	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes, $$(test $$status -eq 0 && echo PASS || echo FAIL)"; \
 	exit $$status
@@ -385,13 +399,13 @@ ci-flow:
 # ----------------------------------------------------------------------------
 # Hand-off views: GDS, abstract, netlist, pin order, and for each corner the parasitics, a
 # timing model and the constraints of each mode. make handoff writes the revision that
-# VARIANT names from its routed database, handoff-all all three layouts. Each corner is written
+# VARIANT names from its routed database, handoff-all every layout. Each corner is written
 # in a session of its own, because a timing model written with several corners loaded takes
 # the slow delays.
 
 HANDOFF_ROOT ?= $(BUILD)/handoff
 HANDOFF = $(HANDOFF_ROOT)/$(VARIANT)
-HANDOFF_VARIANTS := base final final_eco fast
+HANDOFF_VARIANTS := base final final_eco fast final_spare final_metal
 HANDOFF_MODES := func shift capture
 HANDOFF_LEFS := $(TECH_LEF_FILE) $(STDCELL_LEF) $(SRAM_LEF)
 HANDOFF_LIBS_slow := $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)
@@ -458,9 +472,10 @@ handoff-all:
 
 # Each revision's views in a fresh timing session, in every mode at both corners, against
 # the port slack of the project's SDC and against sign-off, then the pins of each revision
-# against the base revision's views in the same root (the fast revision's against the final
-# revision's of release 1.1). The sign-off figures are taken from the
-# report of a run on the same DEF, else the flow's. A mode without figures there fails.
+# against the base revision's views in the same root (the fast revision's, final_spare's and
+# final_metal's against the final revision's of release 1.1). The sign-off figures are taken
+# from the report of a run on the same DEF, else the flow's. A mode without figures there
+# fails.
 HANDOFF_CHECK = $(HANDOFF_ROOT)/check
 HANDOFF_SIGNOFF_REPORTS ?= $(wildcard $(BUILD)/signoff/*/report.json)
 
@@ -481,7 +496,7 @@ handoff-check:
 	$(PYTHON) scripts/handoff_report.py --views $(HANDOFF_ROOT) --check $(HANDOFF_CHECK) --variants $(HANDOFF_VARIANTS) \
 		--modes $(HANDOFF_MODES) --signoff $(HANDOFF_SIGNOFF_REPORTS) --report $(HANDOFF_ROOT)/check.txt || status=1; \
 	for variant in $(filter-out base,$(HANDOFF_VARIANTS)); do \
-		reference=base; test $$variant = fast && reference=final_eco; \
+		reference=base; case $$variant in fast|final_spare|final_metal) reference=final_eco;; esac; \
 		if test -f $(HANDOFF_ROOT)/$$reference/ondes_rsd.lef; then \
 			$(PYTHON) scripts/compare_pins.py $(HANDOFF_ROOT)/$$reference $(HANDOFF_ROOT)/$$variant \
 				--report $(HANDOFF_ROOT)/pins_$$variant.txt || status=1; \
@@ -533,11 +548,12 @@ clean-flow:
 # The testbench and model targets live in tools/sim.mk (make bench, bench-final,
 # model-selftest). CI runs signoff's lock, design, bench, mutant and coverage checks on the
 # base revision beside the flow's part, then the design and bench checks on the final
-# revision of release 1.1, whose slots case 1 expects the D8 fix, and on the fast revision.
+# revision of release 1.1, whose slots case 1 expects the D8 fix, on the fast revision and on
+# final_metal, whose register test reads the revision register.
 
 include tools/sim.mk
 
-.PHONY: ci ci-signoff ci-signoff-eco ci-signoff-fast
+.PHONY: ci ci-signoff ci-signoff-eco ci-signoff-fast ci-signoff-metal
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG_base) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
@@ -548,9 +564,12 @@ ci-signoff-eco: final-eco-rtl
 ci-signoff-fast: fast-rtl
 	signoff run $(SIGNOFF_CONFIG_fast) -j $(SIGNOFF_JOBS) --only design,bench --out $(BUILD)/signoff/ci-fast
 
+ci-signoff-metal: final-metal-rtl
+	signoff run $(SIGNOFF_CONFIG_final_metal) -j $(SIGNOFF_JOBS) --only design,bench --out $(BUILD)/signoff/ci-metal
+
 # The base revision's checks run beside the flow's part, which keeps only three to four cores
-# busy; the benches of final 1.1 and of the fast revision follow the flow's part, beside the
-# end of the base revision's mutants. Each runs in a make of its own, since the flow's stages
+# busy; the benches of final 1.1, of the fast revision and of final_metal follow the flow's
+# part, beside the end of the base revision's mutants. Each runs in a make of its own, since the flow's stages
 # must not run in parallel. The logs follow in that order once all have ended.
 ci:
 	@mkdir -p $(BUILD)
@@ -558,8 +577,11 @@ ci:
 	$(MAKE) --no-print-directory ci-flow; flow=$$?; \
 	$(MAKE) --no-print-directory ci-signoff-eco SIGNOFF_JOBS=4 > $(BUILD)/ci-signoff-eco.log 2>&1 & eco=$$!; \
 	$(MAKE) --no-print-directory ci-signoff-fast SIGNOFF_JOBS=4 > $(BUILD)/ci-signoff-fast.log 2>&1 & fast=$$!; \
+	$(MAKE) --no-print-directory ci-signoff-metal SIGNOFF_JOBS=4 > $(BUILD)/ci-signoff-metal.log 2>&1 & metal=$$!; \
 	wait $$base; base_status=$$?; \
 	wait $$eco; eco_status=$$?; \
 	wait $$fast; fast_status=$$?; \
-	cat $(BUILD)/ci-signoff.log $(BUILD)/ci-signoff-eco.log $(BUILD)/ci-signoff-fast.log; \
-	test $$base_status -eq 0 && test $$flow -eq 0 && test $$eco_status -eq 0 && test $$fast_status -eq 0
+	wait $$metal; metal_status=$$?; \
+	cat $(BUILD)/ci-signoff.log $(BUILD)/ci-signoff-eco.log $(BUILD)/ci-signoff-fast.log $(BUILD)/ci-signoff-metal.log; \
+	test $$base_status -eq 0 && test $$flow -eq 0 && test $$eco_status -eq 0 && test $$fast_status -eq 0 && \
+		test $$metal_status -eq 0

@@ -1,5 +1,6 @@
 # Layout pictures from a DEF, for the run records
-# IMAGE shows the cells, or every routed layer with ROUTED=1. HEATMAP adds the placement
+# IMAGE shows the cells, or every routed layer with ROUTED=1, of the die or of AREA (x0 y0
+# x1 y1 in um). HEATMAP adds the placement
 # density, and CONGESTION the global router's congestion, routed again here on the same
 # layers and capacities, since this session cannot read the flow's database.
 read_lef $::env(TECH_LEF)
@@ -10,6 +11,9 @@ read_def $::env(DEF)
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+if {[info exists ::env(AREA)]} {
+  set area $::env(AREA)
+}
 set routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED)}]
 
 gui::set_display_controls "Layers/*" visible $routed
@@ -20,13 +24,16 @@ gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Nets/Power" visible $routed
 gui::set_display_controls "Nets/Ground" visible $routed
 
-# Cells named in MARK, one a line, are highlighted, for the picture of a patch
-if {[info exists ::env(MARK)]} {
-  set file [open $::env(MARK)]
-  foreach name [split [string trim [read $file]] "\n"] {
-    select -type Inst -name $name -highlight 0
+# Cells named in MARK, one a line, are highlighted, for the picture of a patch; those in
+# MARK_USED get the second colour, for the spares that a metal fix used
+foreach {variable group} {MARK 0 MARK_USED 4} {
+  if {[info exists ::env($variable)]} {
+    set file [open $::env($variable)]
+    foreach name [split [string trim [read $file]] "\n"] {
+      select -type Inst -name $name -highlight $group
+    }
+    close $file
   }
-  close $file
 }
 save_image -area $area -width $::env(IMAGE_WIDTH) $::env(IMAGE)
 
