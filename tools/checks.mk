@@ -22,7 +22,7 @@ CHECK_DEF ?= $(call latest,3_place.def 4_cts.def 5_route.def 6_final.def)
 .PHONY: checks checks-test check-scan check-scan-test check-fourstate check-fourstate-test \
 	check-utilization check-utilization-test check-clocks check-clocks-test targets targets-test
 
-checks: check-scan check-fourstate check-utilization check-clocks $(if $(filter final final_eco fast,$(VARIANT)),check-ranking)
+checks: check-scan check-fourstate check-utilization check-clocks $(if $(filter final final_eco fast final_spare final_metal,$(VARIANT)),check-ranking)
 checks-test: check-scan-test check-fourstate-test check-utilization-test check-clocks-test targets-test \
 	check-ranking-test
 
@@ -97,6 +97,8 @@ UTILIZATION_TARGET_base := --target 44
 UTILIZATION_TARGET_final := --target 48 --ceiling
 UTILIZATION_TARGET_final_eco := $(UTILIZATION_TARGET_final)
 UTILIZATION_TARGET_fast := $(UTILIZATION_TARGET_final)
+UTILIZATION_TARGET_final_spare := $(UTILIZATION_TARGET_final)
+UTILIZATION_TARGET_final_metal := $(UTILIZATION_TARGET_final)
 
 check-utilization:
 	@test -n "$(CHECK_DEF)" || { echo "check-utilization: no DEF in $(RESULTS)"; exit 1; }
@@ -119,7 +121,7 @@ check-utilization-test:
 
 RANKING_DIR := build/scripts/ranking
 RANKING_TABLES = --base build/synth/base/units/cells_by_unit.txt \
-	--final build/synth/$(if $(filter final_eco fast,$(VARIANT)),$(VARIANT),final)/units/cells_by_unit.txt
+	--final build/synth/$(if $(filter final_eco fast final_spare final_metal,$(VARIANT)),$(VARIANT),final)/units/cells_by_unit.txt
 
 check-ranking:
 	mkdir -p $(RANKING_DIR)
@@ -170,6 +172,8 @@ SIGNOFF_REPORT ?= build/signoff/$(DESIGN)-$(VARIANT)/report.json
 TARGETS_ARGS_final := --utilization-target 48 --utilization-ceiling --ranking $(RANKING_DIR)
 TARGETS_ARGS_final_eco := $(TARGETS_ARGS_final)
 TARGETS_ARGS_fast := $(TARGETS_ARGS_final)
+TARGETS_ARGS_final_spare := $(TARGETS_ARGS_final)
+TARGETS_ARGS_final_metal := $(TARGETS_ARGS_final)
 
 targets:
 	$(PYTHON) scripts/targets.py --report $(SIGNOFF_REPORT) --checks $(CHECKS) $(TARGETS_ARGS_$(VARIANT))
