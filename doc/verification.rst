@@ -102,9 +102,10 @@ uses no DPI, writes no file and does not look inside the design. A run is
 chosen with ``+test=NAME``, and ``+revision=final`` switches the expected
 outcome to the final revision. ``+revision=final_eco`` is the final revision
 of release 1.1, which adds the rule of design review D8 (specification,
-section Release), and any other value fails the run. The stimulus comes from
-a xorshift generator seeded from the run's name, so every simulator sees the
-same run.
+section Release). ``+revision=final_metal`` expects the same function and
+the revision register as well, and any other value fails the run. The
+stimulus comes from a xorshift generator seeded from the run's name, so every
+simulator sees the same run.
 
 Track drivers
   Each track walks its codewords data set by data set, with its own start
@@ -243,7 +244,8 @@ Runs
      - cases 1, 3, 5
    * - ``registers``
      - Reset value, field width, clamps and read-only behaviour of every
-       register, unmapped addresses, ``haddr[1:0]`` ignored, ERROR for hsize
+       register, ``REVISION`` (0x038) in every revision, unmapped
+       addresses, ``haddr[1:0]`` ignored, ERROR for hsize
        0, 1 and 3 with no effect, IDLE and BUSY. Then 146 codewords at 16
        cycles a symbol: saturation of a 32-bit and a 16-bit counter, an
        uncorrectable codeword with ``irq``, W1C (writing 0 leaves the bit),
@@ -549,6 +551,9 @@ targets below also work without ``-f tools/sim.mk``.
    * - ``REVISION=final_eco RTL_DIR=build/final_eco/rtl``
      - any of the above for the final revision of release 1.1, on the RTL
        that ``eco/apply_final_eco.sh`` writes there
+   * - ``REVISION=final_metal RTL_DIR=build/final_metal/rtl``
+     - any of the above for the metal revision, on the RTL that
+       ``eco/apply_final_metal.sh`` writes there
    * - ``SIM_DIR=DIR``
      - puts the build and the logs in ``DIR`` (default ``build/bench``)
    * - ``make -f tools/sim.mk mutants-caught``
@@ -767,6 +772,84 @@ asynchronous reset and its data flops none, as in the rest of the syndrome
 unit. In run ``reset_core`` the core reset falls while the stage holds a
 codeword (seen in a traced build of the bench), and the run passes at 41
 cycles after it.
+
+Revision register
+~~~~~~~~~~~~~~~~~
+
+The ``registers`` run checks ``REVISION`` (0x038) in every revision. It reads
+the register right after both resets, directly after ``ID``, and again
+between a read of ``ID`` and a write of ``TRACK_ABSENT``, so a decode that
+overlaps a neighbour shows. It then writes all ones and 0 to it, each write
+followed by a read, and both must get OKAY and leave the value as it was. The
+unmapped words 0x034 and 0x03C and the control registers are read again after
+those writes, to catch a write that reaches another register. The fast and
+``final_spare`` layouts run with ``+revision=final_eco`` and so expect 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``+revision``
+     - ``REVISION`` read
+   * - ``base``, ``final``, ``final_eco``
+     - 0
+   * - ``final_metal``
+     - 0x0001_0328 (latency 40, ranking, the D8 fix, metal revision 1)
+
+The twelve runs pass on the base RTL, on the release 1.0 final RTL, on the
+release 1.1 RTL, on the fast RTL at 6.667 ns, and on the metal revision RTL
+(``eco/apply_final_metal.sh``) with ``+revision=final_metal``. With
+``THREADS=4`` they take 5.7 to 7.7 seconds together. The release 1.1 RTL
+with ``+revision=final_metal`` fails ``registers`` with 4 errors, the first
+being "register step 1 (038) reads 00000000, expected 00010328", and the metal
+revision RTL fails the same four reads with ``+revision=final_eco``.
+
+On 2026-12-22 we ran ``registers`` on nine hand mutants of the register, each
+a change of ``rsd_regs.v`` in a copy of the metal revision RTL outside the
+repository, with ``make -f tools/sim.mk bench-run RUN=registers
+REVISION=final_metal RTL_DIR=COPY SIM_DIR=DIR``. Every one ended in BENCH
+FAIL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - mutant
+     - errors
+     - caught by
+   * - LATENCY 41 (bit 0)
+     - 4
+     - the four reads of 0x038 (00010329)
+   * - bit 8 cleared (ranking)
+     - 4
+     - the four reads of 0x038 (00010228)
+   * - bit 9 cleared (D8 fix)
+     - 4
+     - the four reads of 0x038 (00010128)
+   * - METAL 0 (bit 16)
+     - 4
+     - the four reads of 0x038 (00000328)
+   * - address moved to 0x034
+     - 5
+     - the reads of 0x038, and 0x034 after the writes
+   * - address moved to 0x03C
+     - 6
+     - the reads of 0x038, and both reads of 0x03C
+   * - writable (a flop loaded by a write to 0x038)
+     - 2
+     - the reads after the writes (ffffffff, then 00000000)
+   * - also decoded at 0x03C for reads
+     - 2
+     - both reads of 0x03C
+   * - a write to 0x038 also loads ``TRACK_MASK``
+     - 1
+     - ``TRACK_MASK`` read after the writes (00000000)
+
+Three things are not tested. The register is read after the power-on reset
+of both domains only, not after a reset of one domain alone, since the reset
+runs stay as they were (the RTL drives a constant). The latency field is not
+compared with the latency that the bench measures. A write to 0x038 that
+also reached a counter or ``ERASE_LIMIT`` would not show, since the writes of
+all ones and then 0 leave those at the values that they already hold.
 
 Surviving mutants
 -----------------

@@ -29,6 +29,7 @@ module ondes_rsd_tb;
   localparam logic [11:0] A_TRACK_PENDING = 12'h020;
   localparam logic [11:0] A_IRQ_STATUS = 12'h024;
   localparam logic [11:0] A_IRQ_ENABLE = 12'h028;
+  localparam logic [11:0] A_REVISION = 12'h038;
   localparam logic [11:0] A_CW_COUNT = 12'h040;
   localparam logic [11:0] A_UNCORR_COUNT = 12'h044;
   localparam logic [11:0] A_CORR_COUNT = 12'h048;
@@ -38,6 +39,9 @@ module ondes_rsd_tb;
   localparam logic [11:0] A_SKEW_COUNT = 12'h058;
   localparam logic [11:0] A_IDLE_COUNT = 12'h05C;
   localparam logic [11:0] A_TRK_ERASED = 12'h080;
+
+  // REVISION of final_metal: metal 1, the D8 fix, ranking, latency 40
+  localparam logic [31:0] METAL_REVISION = {12'd0, 4'd1, 6'd0, 1'b1, 1'b1, 8'd40};
 
   // Ports
   logic clk = 1'b0;
@@ -109,6 +113,7 @@ module ondes_rsd_tb;
   int seed;
   bit final_rev;
   bit start_postpones_flush;
+  logic [31:0] revision_value;
 
   // Clocks
   initial begin
@@ -1337,6 +1342,7 @@ module ondes_rsd_tb;
     // reset values
     steps.delete();
     step_read(A_ID, 32'h5253_4431);
+    step_read(A_REVISION, revision_value);
     step_read(A_QUAL_THR, 1);
     step_read(A_SKEW_LIMIT, 48);
     step_read(A_DS_LEN, 128);
@@ -1388,12 +1394,27 @@ module ondes_rsd_tb;
     step_read(A_IRQ_ENABLE, 32'h0000_001F);
     step_write(A_ID, 32'h0);
     step_read(A_ID, 32'h5253_4431);
+    step_read(A_REVISION, revision_value);
     step_write(A_TRACK_ABSENT, 32'hFFFF_FFFF);
     step_read(A_TRACK_ABSENT, 0);
     step_write(A_TRACK_PENDING, 32'h0);
     step_read(A_TRACK_PENDING, 32'hFFFF_FFFF);
     step_write(12'h030, 32'hFFFF_FFFF);
     step_read(12'h030, 0);
+    step_write(A_REVISION, 32'hFFFF_FFFF);
+    step_read(A_REVISION, revision_value);
+    step_write(A_REVISION, 32'h0);
+    step_read(A_REVISION, revision_value);
+
+    // the writes to REVISION reached no neighbour
+    step_read(12'h034, 0);
+    step_read(12'h03C, 0);
+    step_read(A_QUAL_THR, 3);
+    step_read(A_SKEW_LIMIT, 30);
+    step_read(A_DS_LEN, 12'hFFF);
+    step_read(A_IDLE_LIMIT, 32'h0000_FFFF);
+    step_read(A_TRACK_MASK, 32'hA5A5_5A5A);
+    step_read(A_IRQ_ENABLE, 32'h0000_001F);
     for (int a = 12'h040; a <= 12'h05C; a += 4)
       step_write(a[11:0], 32'h8765_4301 + (a << 12));
     for (int a = 12'h040; a <= 12'h05C; a += 4)
@@ -1759,8 +1780,9 @@ module ondes_rsd_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($value$plusargs("error_lines=%d", error_lines));
-    final_rev = (revision == "final" || revision == "final_eco");
-    start_postpones_flush = (revision == "final_eco");
+    final_rev = (revision == "final" || revision == "final_eco" || revision == "final_metal");
+    start_postpones_flush = (revision == "final_eco" || revision == "final_metal");
+    revision_value = (revision == "final_metal") ? METAL_REVISION : 32'h0;
     rng_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + test_name.len() * 32'h0001_0003 + 1);
     void'(rnd());
 
