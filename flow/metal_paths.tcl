@@ -3,22 +3,7 @@
 # the worst paths through the spares' new nets (metal_*) in the functional mode: setup at the
 # slow corner, hold at the fast one, and the slew and load of each new net.
 
-set corner $::env(CORNER)
-set run $::env(RUN_DIR)
-set side [expr {$corner eq "slow" ? "max" : "min"}]
-
-suppress_message STA 1212
-foreach lib $::env(LIBS) {
-  read_liberty $lib
-}
-read_db $run/layout/final.odb
-set spef [glob $run/parasitics/${corner}_*.spef]
-sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-read_spef $spef
-sta::set_path_divider /
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] signoff_session.tcl]
 
 set nets [get_nets metal_*]
 if {[llength $nets] == 0} {

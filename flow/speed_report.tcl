@@ -10,25 +10,10 @@
 #                bank's B_CLK against its capture flops'
 # CORNER is slow (setup) or fast (hold); LIBS are that corner's Liberty files.
 
-set corner $::env(CORNER)
-set run $::env(RUN_DIR)
+source [file join [file dirname [info script]] signoff_session.tcl]
 set out $::env(OUT)
 set margin [expr {[info exists ::env(MARGIN)] ? $::env(MARGIN) : 0.3}]
-set side [expr {$corner eq "slow" ? "max" : "min"}]
 file mkdir $out
-
-suppress_message STA 1212
-foreach lib $::env(LIBS) {
-  read_liberty $lib
-}
-read_db $run/layout/final.odb
-set spef [glob $run/parasitics/${corner}_*.spef]
-sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-read_spef $spef
-sta::set_path_divider /
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 
 # The unit of a flat name is its first level, without its index
 proc unit {name} {
