@@ -28,9 +28,10 @@ Views
 
 ``make handoff`` writes the hand-off views of a layout (``VARIANT=base``,
 ``final`` for the final revision of release 1.0, ``final_eco`` for that of
-release 1.1, which goes to the chip, or ``fast`` for its 150 MHz speed grade)
-from its routed database into ``build/handoff/VARIANT/``, and
-``make handoff-all`` writes all four. The
+release 1.1, ``fast`` for its 150 MHz speed grade, ``final_spare`` for final
+1.1's tapeout database, which goes to the chip, or ``final_metal`` for the
+metal-only fix on it) from its routed database into
+``build/handoff/VARIANT/``, and ``make handoff-all`` writes all six. The
 views of one layout can be used
 without the rest of the project, with the PDK's technology, cell and SRAM
 views beside them.
@@ -75,8 +76,8 @@ database it was written from. ``make handoff-check`` loads each revision's
 views into a fresh timing session and compares the result with sign-off and
 with the project's SDC through 14 sample ports, in every mode at both
 corners, and compares each revision's pin order and abstract pins with the
-base revision's, and the fast revision's with the final revision's of
-release 1.1.
+base revision's, and those of the fast revision, ``final_spare`` and
+``final_metal`` with the final revision's of release 1.1.
 
 Outline
 -------
@@ -502,4 +503,23 @@ come from ``make handoff VARIANT=fast``. For the chip, three things differ:
   and with them the clock arrival at the port registers are the fast
   revision's own (run signoff-fast-05). Its supply pins are final 1.1's,
   strap for strap and end for end (runs handoff-06 and handoff-07).
+
+Tapeout database and metal fix
+------------------------------
+
+The chip takes ``final_spare``: final 1.1 with 48 clusters of spare cells and
+decoupling cells in its free rows (specification, section Spare and
+decoupling cells). Its function, logic cells and their places, clock tree,
+pins and supply straps are final 1.1's. The netlist view adds the spares and
+their ties, the GDS the decoupling cells, and the timing views are its own,
+since the router moved some wires around the new cells (run
+signoff-final_spare-01). A later fix in the metal layers uses those spares.
+
+``final_metal`` is the first such fix. It adds the read-only register
+``REVISION`` at 0x038 (interface, section Registers), which reads 0x0001_0328:
+latency 40 cycles, erasure ranking, the D8 fix and metal revision 1. Every
+other layout reads 0 there, so software can tell the layouts apart, and a
+data-set buffer schedule that needs the latency can read it. Its pins, outline
+and clock tree are ``final_spare``'s, and its base layers too, so only the
+metal and via masks change between the two.
 

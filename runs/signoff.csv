@@ -71,3 +71,39 @@ ondes_rsd-final_eco,setup_slack_ns,0.335659
 ondes_rsd-final_eco,synth_cells,45146
 ondes_rsd-final_eco,timed_endpoints,53834
 ondes_rsd-final_eco,wire_length_um,3.9538e+06
+ondes_rsd-final_metal,bench_cycles_per_codeword,16
+ondes_rsd-final_metal,bench_latency_cycles,40
+ondes_rsd-final_metal,bench_recovery_cycles,2275
+ondes_rsd-final_metal,bench_skew_latency_cycles,40
+ondes_rsd-final_metal,cell_area_um2,992673
+ondes_rsd-final_metal,core_area_um2,3.0524e+06
+ondes_rsd-final_metal,die_area_um2,3.12768e+06
+ondes_rsd-final_metal,die_aspect,1.24958
+ondes_rsd-final_metal,excepted_endpoints,6153
+ondes_rsd-final_metal,exceptions,17
+ondes_rsd-final_metal,hold_slack_ns,0.061494
+ondes_rsd-final_metal,max_delays_ns,7.5
+ondes_rsd-final_metal,period_ns,7.518
+ondes_rsd-final_metal,power_mw,68.0824
+ondes_rsd-final_metal,setup_slack_ns,0.337166
+ondes_rsd-final_metal,synth_cells,44934
+ondes_rsd-final_metal,timed_endpoints,53834
+ondes_rsd-final_metal,wire_length_um,3.96576e+06
+ondes_rsd-final_spare,bench_cycles_per_codeword,16
+ondes_rsd-final_spare,bench_latency_cycles,40
+ondes_rsd-final_spare,bench_recovery_cycles,2275
+ondes_rsd-final_spare,bench_skew_latency_cycles,40
+ondes_rsd-final_spare,cell_area_um2,992673
+ondes_rsd-final_spare,core_area_um2,3.0524e+06
+ondes_rsd-final_spare,die_area_um2,3.12768e+06
+ondes_rsd-final_spare,die_aspect,1.24958
+ondes_rsd-final_spare,excepted_endpoints,6153
+ondes_rsd-final_spare,exceptions,17
+ondes_rsd-final_spare,hold_slack_ns,0.061541
+ondes_rsd-final_spare,max_delays_ns,7.5
+ondes_rsd-final_spare,period_ns,7.518
+ondes_rsd-final_spare,power_mw,68.0809
+ondes_rsd-final_spare,setup_slack_ns,0.337166
+ondes_rsd-final_spare,synth_cells,45146
+ondes_rsd-final_spare,timed_endpoints,53834
+ondes_rsd-final_spare,wire_length_um,3.96295e+06
