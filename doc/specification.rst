@@ -1033,10 +1033,10 @@ and flops, 1.55% of the 43,339 logic cells of final 1.1, and 192 tie cells,
 logic in clusters of 14 gives 48 clusters, and 48 points over the 2.13 mm² of
 core that the banks leave come to about 211 µm apart, which the 7 x 8 grid
 over the whole core gives with its points on the banks dropped. The detailed placer moves each cluster's cells into free sites
-within 30 µm of its point, with every other cell locked. In run
-signoff-final_spare-01 every logic cell lies within 225 µm of a cluster in a
-straight line (about 300 µm along the routes), 99% within 196 µm and half
-within 91 µm. A spare of drive 1 at the slow corner takes about 0.3 ns more
+within 30 µm of its point, with every other cell locked. In the layout
+of run signoff-final_spare-01 every placed cell lies within 225 µm of a
+cluster's centre in a straight line (302 µm along x and y), 99% within
+196 µm and half within 91 µm (``make spare-reach``). A spare of drive 1 at the slow corner takes about 0.3 ns more
 into a 230 µm route than into a near load (0.42 ns for the ``a22oi`` in
 cluster 32 on 233 µm and 42 fF), which a path with a few hundred
 picoseconds to spare can take; a longer or more heavily loaded net takes the

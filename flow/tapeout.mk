@@ -140,3 +140,8 @@ metal-paths:
 			|| { tail -20 $(SPEED_RUN)-metal-paths-$$corner.txt; exit 1; }; \
 		grep "^metal paths\|^metal_" $(SPEED_RUN)-metal-paths-$$corner.txt; \
 	done
+
+# How far each placed cell lies from the nearest spare cluster (scripts/spare_reach.py)
+.PHONY: spare-reach
+spare-reach:
+	$(PYTHON) scripts/spare_reach.py $(RESULTS)/6_final.def
