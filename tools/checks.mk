@@ -97,8 +97,9 @@ UTILIZATION_TARGET_base := --target 44
 UTILIZATION_TARGET_final := --target 48 --ceiling
 UTILIZATION_TARGET_final_eco := $(UTILIZATION_TARGET_final)
 UTILIZATION_TARGET_fast := $(UTILIZATION_TARGET_final)
-UTILIZATION_TARGET_final_spare := $(UTILIZATION_TARGET_final)
-UTILIZATION_TARGET_final_metal := $(UTILIZATION_TARGET_final)
+# Release 1.3 holds the tapeout database and its metal fix to 48% at most, spares counted
+UTILIZATION_TARGET_final_spare := --target 48 --ceiling --tolerance 0
+UTILIZATION_TARGET_final_metal := $(UTILIZATION_TARGET_final_spare)
 
 check-utilization:
 	@test -n "$(CHECK_DEF)" || { echo "check-utilization: no DEF in $(RESULTS)"; exit 1; }
