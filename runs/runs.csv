@@ -73,3 +73,10 @@ signoff-fast-06,2026-12-22,12c0f84,signoff,0.415,0.000,0.061,0,0,1002541,47.0,fa
 handoff-07,2026-12-22,12c0f84,handoff,0.415,0.000,0.027,,,,,release run of release 1.2: make signoff from a clean checkout on a new machine: 82 minutes PASS (exit 0); all four SIGNOFF PASS at the DEFs of handoff-06; views equal sign-off to 0.0 ps in three modes at both corners; 672 port slacks equal; pins of fast identical to final 1.1 supply straps included; see handoff-07.rst
 signoff-final_spare-01,2026-12-22,3d79203,signoff,0.337,0.000,0.062,,0,992673,46.56,tapeout database of final 1.1: 48 spare clusters (864 cells) and 79061 decoupling cells added to final 1.1's routed layout (DEF 97d44740); whole sign-off with --record and the kit's extra DRC rules: SIGNOFF PASS (30 checks; frozen placement and clock tree against final 1.1 with the 96 spare flops excepted); own checks pass; see signoff-final_spare-01.rst
 signoff-final_metal-01,2026-12-22,3d79203,signoff,0.337,0.000,0.061,,0,992673,46.56,metal-only fix on final_spare: the revision register mapped onto 16 spares by the change list (DEF 72cd87eb); whole sign-off with --record and the kit's extra DRC rules: SIGNOFF PASS (30 checks; frozen base layers against final_spare; netlist proved equal to the patched RTL synthesized again); new paths +1.528 ns setup and +0.399 ns hold; see signoff-final_metal-01.rst
+signoff-base-09,2026-12-22,bb4e551,signoff,0.392,0.000,0.027,3,0,953173,44.7,release 1.3 release run (make signoff from a clean checkout): base rebuilt to DEF 5f575e06; SIGNOFF PASS at the release bars (30 checks) and own checks pass; last global route 3 edges one track over as released; see signoff-base-09.rst
+signoff-final-06,2026-12-22,bb4e551,signoff,0.336,0.000,0.062,0,0,978305,45.9,final revision of release 1.0 rebuilt to DEF 0a6ea659 in the same make signoff; SIGNOFF PASS (31 checks incl. frozen) and own checks pass; see signoff-final-06.rst
+signoff-final_eco-05,2026-12-22,bb4e551,signoff,0.336,0.000,0.062,,0,980741,46.0,final revision of release 1.1 by the functional ECO (DEF 8858ffcf) in the same make signoff; SIGNOFF PASS (31 checks incl. frozen) and own checks pass; see signoff-final_eco-05.rst
+signoff-fast-07,2026-12-22,bb4e551,signoff,0.415,0.000,0.061,0,0,1002541,47.0,fast revision (DEF 6873857e) in the same make signoff: SIGNOFF PASS at the release bars (31 checks incl. frozen and record) and own checks pass; see signoff-fast-07.rst
+signoff-final_spare-02,2026-12-22,bb4e551,signoff,0.337,0.000,0.062,,0,992673,46.56,final_spare rebuilt to DEF 97d44740 in the same make signoff: SIGNOFF PASS at the release bars (31 checks incl. frozen and record) and own checks pass; see signoff-final_spare-02.rst
+signoff-final_metal-02,2026-12-22,bb4e551,signoff,0.337,0.000,0.061,,0,992673,46.56,final_metal rebuilt to DEF 72cd87eb in the same make signoff: SIGNOFF PASS at the release bars (31 checks incl. frozen base layers and record) and own checks pass; see signoff-final_metal-02.rst
+handoff-08,2026-12-22,bb4e551,handoff,0.337,0.000,0.027,,,,,release run of release 1.3: make signoff from a clean checkout: 121 minutes PASS (exit 0); all six SIGNOFF PASS at the DEFs of the runs before; views equal sign-off to 0.0 ps in three modes at both corners; 1008 port slacks equal; pins of fast, final_spare and final_metal identical to final 1.1; see handoff-08.rst
