@@ -785,6 +785,16 @@ unmapped words 0x034 and 0x03C and the control registers are read again after
 those writes, to catch a write that reaches another register. The fast and
 ``final_spare`` layouts run with ``+revision=final_eco`` and so expect 0.
 
+Two more runs read it after a reset of one domain alone. ``reset_core`` reads
+it after the core reset, next to ``TRACK_PENDING``, and ``reset_fabric`` after
+the fabric reset, once the bridge has taken the writes that follow it. Every
+run also reads ``REVISION`` once at its end, after the outputs have drained,
+when it has measured the fixed latency. In ``final_metal`` bits 7..0 must equal
+that latency, bit 8 the ranking, bit 9 the D8 fix and the whole word the
+expected value, and in every other revision the word must read 0. All twelve
+runs measure the latency, which is 40 cycles in every RTL at 7.518 ns and 41
+in the fast RTL at 6.667 ns.
+
 .. list-table::
    :header-rows: 1
 
@@ -798,10 +808,31 @@ those writes, to catch a write that reaches another register. The fast and
 The twelve runs pass on the base RTL, on the release 1.0 final RTL, on the
 release 1.1 RTL, on the fast RTL at 6.667 ns, and on the metal revision RTL
 (``eco/apply_final_metal.sh``) with ``+revision=final_metal``. With
-``THREADS=4`` they take 5.7 to 7.7 seconds together. The release 1.1 RTL
+``THREADS=4`` they take 6.7 to 9.3 seconds together. The four-state bench
+passes all twelve runs on the metal revision RTL. The release 1.1 RTL
 with ``+revision=final_metal`` fails ``registers`` with 4 errors, the first
 being "register step 1 (038) reads 00000000, expected 00010328", and the metal
 revision RTL fails the same four reads with ``+revision=final_eco``.
+
+The new checks fail on two bad inputs, and every run ends in BENCH FAIL on
+both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - input
+     - first message of the new checks
+   * - metal revision RTL with ``REVISION_LATENCY`` 41
+     - "REVISION latency field 41, measured latency 40" and "REVISION (038)
+       reads 00010329 at the end of the run, expected 00010328" in each run,
+       and in the reset runs also "REVISION after the core reset (038) reads
+       00010329, expected 00010328" and its fabric counterpart
+   * - metal revision RTL with ``+revision=final_eco``
+     - "REVISION after the core reset (038) reads 00010328, expected
+       00000000", "REVISION after the fabric reset (038) reads 00010328,
+       expected 00000000", and "REVISION (038) reads 00010328 at the end of
+       the run, expected 0" in each run
 
 On 2026-12-22 we ran ``registers`` on nine hand mutants of the register, each
 a change of ``rsd_regs.v`` in a copy of the metal revision RTL outside the
@@ -844,12 +875,9 @@ FAIL.
      - 1
      - ``TRACK_MASK`` read after the writes (00000000)
 
-Three things are not tested. The register is read after the power-on reset
-of both domains only, not after a reset of one domain alone, since the reset
-runs stay as they were (the RTL drives a constant). The latency field is not
-compared with the latency that the bench measures. A write to 0x038 that
-also reached a counter or ``ERASE_LIMIT`` would not show, since the writes of
-all ones and then 0 leave those at the values that they already hold.
+One thing is not tested. A write to 0x038 that also reached a counter or
+``ERASE_LIMIT`` would not show, since the writes of all ones and then 0 leave
+those at the values that they already hold.
 
 Surviving mutants
 -----------------

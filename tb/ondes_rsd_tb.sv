@@ -1134,6 +1134,25 @@ module ondes_rsd_tb;
       reg_expect(A_IDLE_COUNT, idles, "IDLE_COUNT");
   endtask
 
+  // REVISION against the latency measured in the run
+  task automatic check_revision();
+    logic [31:0] data;
+    reg_read(A_REVISION, data);
+    if (revision_value == 0) begin
+      if (data !== 32'h0)
+        fail($sformatf("REVISION (038) reads %08h at the end of the run, expected 0", data));
+    end else begin
+      if (data[7:0] !== 8'(latency_ref))
+        fail($sformatf("REVISION latency field %0d, measured latency %0d", data[7:0], latency_ref));
+      if (data[8] !== final_rev)
+        fail($sformatf("REVISION bit 8 (ranking) %b, expected %b", data[8], final_rev));
+      if (data[9] !== start_postpones_flush)
+        fail($sformatf("REVISION bit 9 (D8 fix) %b, expected %b", data[9], start_postpones_flush));
+      if (data !== revision_value)
+        fail($sformatf("REVISION (038) reads %08h at the end of the run, expected %08h", data, revision_value));
+    end
+  endtask
+
   task automatic check_erased_counts(int skip_track);
     for (int t = 0; t < track_count; t++)
       if (t != skip_track)
@@ -1606,6 +1625,7 @@ module ondes_rsd_tb;
     reg_expect(A_QUAL_THR, 1, "QUAL_THR after the core reset");
     reg_expect(A_SKEW_LIMIT, 48, "SKEW_LIMIT after the core reset (no replay)");
     reg_expect(A_TRACK_PENDING, 32'hFFFF_FFFF, "TRACK_PENDING after the core reset");
+    reg_expect(A_REVISION, revision_value, "REVISION after the core reset");
     wait_clk(100);
     junk_mode = 1'b0;
     reg_expect(A_CW_COUNT, 0, "CW_COUNT after the core reset");
@@ -1684,6 +1704,7 @@ module ondes_rsd_tb;
     wait_hclk(50);
     reg_expect(A_SKEW_LIMIT, 30, "SKEW_LIMIT (no replay after the fabric reset)");
     reg_expect(A_QUAL_THR, 2, "QUAL_THR held through the fabric reset");
+    reg_expect(A_REVISION, revision_value, "REVISION after the fabric reset");
     if (!final_rev && irq !== 1'b1)
       fail("irq not restored after the fabric reset");
 
@@ -1836,6 +1857,9 @@ module ondes_rsd_tb;
           fail($sformatf("unknown test %s", test_name));
       end
     endcase
+
+    if (latency_ref >= 0)
+      check_revision();
 
     $display("%0d codewords out, %0d uncorrectable, %0d ranked, %0d with the latency checked",
              out_codewords, sum_uncorr, sum_ranked, latency_checked);
