@@ -86,6 +86,12 @@ What changed from 1.2, and why:
 - The testbench is no longer locked, since the register is new function. Its
   register run reads `REVISION` in every revision and catches nine hand
   mutants of the register; none of its checks was removed or weakened.
+  After the release run, commit `ccb9483` added reads of `REVISION` after a
+  reset of one domain alone and at the end of every run, where it must agree
+  with the latency that the run measured. At that commit the bench passes
+  all twelve runs on the five RTLs, and sign-off's bench check passed in CI
+  on base, final 1.1, fast and `final_metal`, with coverage and mutants on
+  base. The whole `make signoff` was not run again at that commit.
 - The plan was reviewed against the built layouts before they were signed
   off (design review, section Spare cells and metal-only fix): the ECO's list
   check was widened, one OR moved to a nearer cluster, and the plan's figures
@@ -174,10 +180,9 @@ Open, none of them a sign-off item:
 
 - The fast revision has no spare cells, no decoupling cells and no revision
   register: it reads 0 at 0x038, like every layout but `final_metal`.
-- `REVISION` is read after the power-on reset of both domains only, not
-  after a reset of one domain alone, and its latency field is not compared
-  with the latency that the bench measures (verification plan, section
-  Revision register). Sign-off's mutant draw covers the register file like
+- A write to `REVISION` that also reached a counter or `ERASE_LIMIT` would
+  not show in the bench (verification plan, section Revision register).
+  Sign-off's mutant draw covers the register file like
   any unit but drew none of the register's own lines in `final_metal`; the
   nine hand mutants of the register are caught.
 - In `final_spare` the static drop read on VDD rose from 0.171% to 0.219%,
@@ -224,9 +229,9 @@ unconnected supplies), the equivalence of the placed netlist against the
 RTL, signoff's early run on the placed design, and the floorplan check with
 its failing case, then signoff's design and bench checks on the final
 revision of release 1.1, on the fast revision and on `final_metal`. From a
-fresh clone of commit `c0db630`, with an empty home folder and nothing else
-running on the machine's 15 cores, `.ci/run` passed in 4 minutes 6 seconds
-(4 minutes 11 seconds at commit `934881f` on all 15 cores, before
+fresh clone of commit `ccb9483`, with an empty home folder and nothing else
+running on the machine's 15 cores, `.ci/run` passed in 3 minutes 54 seconds
+(4 minutes 6 seconds at commit `c0db630`, 4 minutes 11 seconds at commit `934881f` on all 15 cores, before
 `final_metal`'s checks were added, 8 minutes 0 seconds at commit `9ea4c7c` on
 6 cores beside a `make signoff`, and 13 minutes 21 seconds at commit
 `1c9c0c1`, with the base revision's checks ahead of the flow).
