@@ -552,6 +552,7 @@ clean-flow:
 # final_metal, whose register test reads the revision register.
 
 include tools/sim.mk
+include tools/regs.mk
 
 .PHONY: ci ci-signoff ci-signoff-eco ci-signoff-fast ci-signoff-metal
 
@@ -575,6 +576,7 @@ ci:
 	@mkdir -p $(BUILD)
 	$(MAKE) --no-print-directory ci-signoff > $(BUILD)/ci-signoff.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory ci-flow; flow=$$?; \
+	$(MAKE) --no-print-directory check-regs-test || flow=1; \
 	$(MAKE) --no-print-directory ci-signoff-eco SIGNOFF_JOBS=4 > $(BUILD)/ci-signoff-eco.log 2>&1 & eco=$$!; \
 	$(MAKE) --no-print-directory ci-signoff-fast SIGNOFF_JOBS=4 > $(BUILD)/ci-signoff-fast.log 2>&1 & fast=$$!; \
 	$(MAKE) --no-print-directory ci-signoff-metal SIGNOFF_JOBS=4 > $(BUILD)/ci-signoff-metal.log 2>&1 & metal=$$!; \

@@ -875,9 +875,143 @@ FAIL.
      - 1
      - ``TRACK_MASK`` read after the writes (00000000)
 
-One thing is not tested. A write to 0x038 that also reached a counter or
-``ERASE_LIMIT`` would not show, since the writes of all ones and then 0 leave
-those at the values that they already hold.
+The bench alone cannot see a write to 0x038 that also reaches a counter or
+``ERASE_LIMIT``, since the writes of all ones and then 0 leave those at the
+values that they already hold. The unit test of the register file below
+covers that case.
+
+Register file unit test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/regs/regs_tb.sv`` tests ``rsd_regs`` of the metal revision RTL on its
+own. It drives the register file's request port (``reg_req``, ``reg_write``,
+``reg_addr``, ``reg_wdata``) and its event inputs directly, at most one access
+per ``clk`` cycle, and holds ``TRACK_ABSENT`` and ``TRACK_PENDING`` at fixed
+patterns. A model of the register table follows every ``clk`` edge, with the
+limits of the configuration registers, the clear by writing 1 of
+``IRQ_STATUS`` and the saturating counters, and every check compares with it.
+
+After reading the reset values, the test moves every writable register and
+every counter away from reset. The configuration registers and
+``IRQ_ENABLE`` are written, and the counters and ``IRQ_STATUS`` are set by 40
+cycles of events, so each counter holds a value of its own. Bits 2 and 4 of
+``IRQ_STATUS`` are then cleared, which leaves ``irq_core`` high through bit 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - reset
+     - before the ``REVISION`` writes
+   * - ``QUAL_THR``, ``SKEW_LIMIT``, ``DS_LEN``
+     - 1, 48, 128
+     - 2, 37, 0x5A3
+   * - ``IDLE_LIMIT``, ``ERASE_LIMIT``, ``TRACK_MASK``
+     - 64, 8, 0
+     - 0xC3A, 3, 0x6B1D_03C4
+   * - ``IRQ_STATUS``, ``IRQ_ENABLE``
+     - 0, 0
+     - 0x0B, 0x06
+   * - ``CW_COUNT``, ``UNCORR_COUNT``, ``CORR_COUNT``, ``ERASE_COUNT``
+     - 0
+     - 40, 14, 186, 1235
+   * - ``RANKED_COUNT``, ``DROP_COUNT``, ``SKEW_COUNT``, ``IDLE_COUNT``
+     - 0
+     - 8, 115, 20, 10
+   * - ``TRK_ERASED[t]``
+     - 0
+     - t + 1
+
+``REVISION`` is then written with eight values: all ones, all zeros,
+0xA5A5_A5A5, 0x5A5A_5A5A, its own value 0x0001_0328, its complement
+0xFFFE_FCD7, 0x0000_FFFF and 0xFFFF_0000. The eight writes are made five
+times:
+
+* one at a time, each followed by a check of the whole register space,
+* back to back in eight consecutive cycles,
+* each followed by a read of ``REVISION`` in the next cycle,
+* each in the same cycle as an event of every counter (a codeword with
+  ``ev_uncorr``, ``ev_ranked``, ``ev_ncorr`` 9 and ``ev_nerase`` 13, with
+  ``ev_drop`` 5, ``ev_skew``, ``ev_idle`` and every track's erased event),
+  each followed by a check,
+* back to back with those events in every cycle.
+
+A check reads all 1024 words of the 4 KB space, the unmapped ones included,
+and compares the six ``cfg_*`` outputs and ``irq_core`` with the model before
+and after. Every register must keep its value, except that the counters and
+``IRQ_STATUS`` take the events that the test applied and nothing else.
+``REVISION`` must read 0x0001_0328 throughout. The outputs are also checked
+after every write of the bursts. Each mismatch is an ``$error`` that names
+the step, the register with its address, and both values. The last line is
+UNIT PASS or UNIT FAIL, and the simulator exits with 1 on any error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - does
+   * - ``make -f tools/regs.mk check-regs``
+     - writes the metal revision RTL to ``build/scripts/regs/rtl`` with
+       ``eco/apply_final_metal.sh`` and runs the test on its ``rsd_regs.v``
+       in the four-state simulator
+   * - ``make -f tools/regs.mk check-regs-test``
+     - ``check-regs``, then the test on each mutant that
+       ``tests/regs/mutate.py`` makes, which must end in UNIT FAIL and name
+       the register that the mutant reaches
+
+The target makes its own copy of the RTL, so it always reads the current
+patch rather than an older ``build/final_metal/rtl``. We ran both targets on
+the metal revision RTL of commit fe5eb9e. ``check-regs`` passes with 20,489
+reads and 40 ``REVISION`` writes ("regs_tb: 20489 reads, 40 REVISION
+writes", then "UNIT PASS"), and both targets together take under 2
+seconds. The test also passes in Verilator. On the register file of ``rtl/``,
+which has no ``REVISION``, it fails with 29 errors, the first being "after
+reset: REVISION (038) reads 00000000, expected 00010328".
+
+Each mutant lets a write to 0x038 reach one more register, as such a bug
+would look in the RTL, and each ends in UNIT FAIL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 48
+
+   * - mutant
+     - change
+     - errors
+     - first message
+   * - ``erase_limit``
+     - 0x038 also decoded as ``ERASE_LIMIT`` on write
+     - 70
+     - "after REVISION write ffffffff: cfg_erase_limit is a, expected 3",
+       then "ERASE_LIMIT (014) reads 0000000a, expected 00000003"
+   * - ``cw_count``
+     - 0x038 also loads ``CW_COUNT``
+     - 18
+     - "after REVISION write ffffffff: CW_COUNT (040) reads ffffffff,
+       expected 00000028"
+   * - ``idle_count``
+     - 0x038 also loads ``IDLE_COUNT``
+     - 18
+     - "after REVISION write ffffffff: IDLE_COUNT (05c) reads ffffffff,
+       expected 0000000a"
+   * - ``track_erased``
+     - 0x038 also loads ``TRK_ERASED[14]``
+     - 18
+     - "after REVISION write ffffffff: TRK_ERASED[14] (0b8) reads 0000ffff,
+       expected 0000000f"
+   * - ``irq_clear``
+     - 0x038 also clears ``IRQ_STATUS``
+     - 35
+     - "after REVISION write ffffffff: IRQ_STATUS (024) reads 00000000,
+       expected 0000000b", then "irq_core is 0, expected 1"
+   * - ``corr_event``
+     - a write to 0x038 drops the ``CORR_COUNT`` event of its cycle
+     - 9
+     - "after REVISION write ffffffff with events: CORR_COUNT (048) reads
+       000000ba, expected 000000c3"
+
+The last mutant loads nothing, so only the writes in the same cycle as an
+event catch it.
 
 Surviving mutants
 -----------------
