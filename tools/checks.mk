@@ -22,9 +22,10 @@ CHECK_DEF ?= $(call latest,3_place.def 4_cts.def 5_route.def 6_final.def)
 .PHONY: checks checks-test check-scan check-scan-test check-fourstate check-fourstate-test \
 	check-utilization check-utilization-test check-clocks check-clocks-test targets targets-test
 
-checks: check-scan check-fourstate check-utilization check-clocks $(if $(filter final final_eco fast final_spare final_metal,$(VARIANT)),check-ranking)
+checks: check-scan check-fourstate check-utilization check-clocks $(if $(filter final final_eco fast final_spare final_metal compact,$(VARIANT)),check-ranking) \
+	$(if $(filter fast compact,$(VARIANT)),check-capture)
 checks-test: check-scan-test check-fourstate-test check-utilization-test check-clocks-test targets-test \
-	check-ranking-test
+	check-ranking-test $(if $(filter fast compact,$(VARIANT)),check-capture-test)
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain of the netlist written from the database
@@ -100,6 +101,8 @@ UTILIZATION_TARGET_fast := $(UTILIZATION_TARGET_final)
 # Release 1.3 holds the tapeout database and its metal fix to 48% at most, spares counted
 UTILIZATION_TARGET_final_spare := --target 48 --ceiling --tolerance 0
 UTILIZATION_TARGET_final_metal := $(UTILIZATION_TARGET_final_spare)
+# Release 1.4's compact derivative is sized for about 60%, spares counted
+UTILIZATION_TARGET_compact := --target 60
 
 check-utilization:
 	@test -n "$(CHECK_DEF)" || { echo "check-utilization: no DEF in $(RESULTS)"; exit 1; }
@@ -122,7 +125,7 @@ check-utilization-test:
 
 RANKING_DIR := build/scripts/ranking
 RANKING_TABLES = --base build/synth/base/units/cells_by_unit.txt \
-	--final build/synth/$(if $(filter final_eco fast final_spare final_metal,$(VARIANT)),$(VARIANT),final)/units/cells_by_unit.txt
+	--final build/synth/$(if $(filter final_eco fast final_spare final_metal compact,$(VARIANT)),$(VARIANT),final)/units/cells_by_unit.txt
 
 check-ranking:
 	mkdir -p $(RANKING_DIR)
@@ -166,6 +169,32 @@ check-clocks-test:
 	@echo "check-clocks-test: the delayed bank clock fails"
 
 # ----------------------------------------------------------------------------
+# Capture flops within 50 um of their bank's read pins, in the revisions that place them there
+
+CAPTURE_DIR := $(CHECKS)/capture
+CAPTURE_LIMIT_UM := 50
+capture_reach = ODB=$(1) MAX_UM=$(CAPTURE_LIMIT_UM) REPORT=$(2) $(3) $(CHECK_LAYOUT_RUN) scripts/capture_reach.tcl > $(2:.txt=.log) 2>&1
+
+.PHONY: check-capture check-capture-test
+
+check-capture:
+	@test -n "$(CHECK_DB)" || { echo "check-capture: no placed or routed database in $(RESULTS)"; exit 1; }
+	rm -rf $(CAPTURE_DIR) && mkdir -p $(CAPTURE_DIR)
+	echo "$(notdir $(CHECK_DB)) of $(VARIANT)" > $(CAPTURE_DIR)/source.txt
+	$(call capture_reach,$(CHECK_DB),$(CAPTURE_DIR)/report.txt) || { tail -5 $(CAPTURE_DIR)/report.log; exit 1; }
+	tail -1 $(CAPTURE_DIR)/report.txt
+	grep -q "PASS$$" $(CAPTURE_DIR)/report.txt
+
+# One capture flop moved 60 um north of its place must fail.
+check-capture-test:
+	@test -n "$(CHECK_DB)" || { echo "check-capture-test: no placed or routed database in $(RESULTS)"; exit 1; }
+	mkdir -p $(CAPTURE_DIR)
+	$(call capture_reach,$(CHECK_DB),$(CAPTURE_DIR)/moved.txt,SETUP_TCL=tests/capture/move_flop.tcl)
+	grep "^FAIL .*rd_word" $(CAPTURE_DIR)/moved.txt
+	tail -1 $(CAPTURE_DIR)/moved.txt | grep -q "FAIL$$"
+	@echo "check-capture-test: the moved flop fails"
+
+# ----------------------------------------------------------------------------
 # Targets against measured results, for the README
 
 SIGNOFF_REPORT ?= build/signoff/$(DESIGN)-$(VARIANT)/report.json
@@ -175,6 +204,7 @@ TARGETS_ARGS_final_eco := $(TARGETS_ARGS_final)
 TARGETS_ARGS_fast := $(TARGETS_ARGS_final)
 TARGETS_ARGS_final_spare := $(TARGETS_ARGS_final)
 TARGETS_ARGS_final_metal := $(TARGETS_ARGS_final)
+TARGETS_ARGS_compact := --utilization-target 60 --ranking $(RANKING_DIR)
 
 targets:
 	$(PYTHON) scripts/targets.py --report $(SIGNOFF_REPORT) --checks $(CHECKS) $(TARGETS_ARGS_$(VARIANT))
