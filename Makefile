@@ -45,6 +45,9 @@ RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/$(VARIANT)
 REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/$(DESIGN)/$(VARIANT)
 STAMPS := $(BUILD)/flow/stamps/$(VARIANT)
 
+# Revision compact reads its own settings after the common ones
+FLOW_SETTINGS_compact := $(if $(filter compact,$(VARIANT)),flow/compact.mk)
+
 include tools/tools.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -75,7 +78,7 @@ $(SYNTH_STAMP):
 # ----------------------------------------------------------------------------
 # Floorplan: netlist into the database, outline, pins, banks, scan flops, grid
 
-FLOORPLAN_HASH := $(call content_hash,$(SYNTH_HASH),flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/supply_pins.tcl flow/supply_pins_final_eco.txt flow/write_def.tcl)
+FLOORPLAN_HASH := $(call content_hash,$(SYNTH_HASH),flow/config.mk $(FLOW_SETTINGS_compact) flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/supply_pins.tcl flow/supply_pins_final_eco.txt flow/write_def.tcl)
 FLOORPLAN_STAMP := $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
 
 floorplan: $(FLOORPLAN_STAMP)
@@ -147,7 +150,7 @@ FLOORPLAN_CHECK_DEF = $(RESULTS)/3_place.def
 FLOORPLAN_CHECK_STAGE := place
 check-floorplan: $(PLACE_STAMP)
 endif
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_CHECK_DEF) --config flow/config.mk \
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_CHECK_DEF) --config flow/config.mk $(FLOW_SETTINGS_compact) \
 		--lef $(STDCELL_LEF) $(SRAM_LEF) --sync-list $(SYNTH_DIR)/units/synchronizers.txt \
 		--stage $(FLOORPLAN_CHECK_STAGE) $(PLACE_TARGET_$(VARIANT)) --report $(REPORTS)/check_floorplan.txt
 
@@ -200,7 +203,9 @@ ECO_HASH := $(call content_hash,$(ECO_BEFORE_HASH) $(CAPTURE_HOLD_MARGIN) $(CAPT
 	flow/eco_capture.tcl $(CAPTURE_SDC) constraints/ondes_rsd_common.sdc $(PERIOD_SDC) $(ECO_SETUP_FILES))
 ECO_STAMP := $(STAMPS)/eco-$(ECO_HASH)
 include flow/tapeout.mk
-GDS_HASH := $(call content_hash,$(ECO_HASH),)
+GDS_BEFORE_HASH ?= $(ECO_HASH)
+GDS_BEFORE_STAMP ?= $(ECO_STAMP)
+GDS_HASH := $(call content_hash,$(GDS_BEFORE_HASH),)
 GDS_STAMP := $(STAMPS)/gds-$(GDS_HASH)
 
 .PHONY: grt eco layout-report layout-picture congestion-picture
@@ -249,7 +254,7 @@ $(ECO_STAMP): | $(ECO_BEFORE_STAMP)
 endif
 
 # The final database, its DEF and netlist, and the GDS merged with the SRAM's own
-$(GDS_STAMP): | $(ECO_STAMP)
+$(GDS_STAMP): | $(GDS_BEFORE_STAMP)
 	rm -f $(STAMPS)/gds-*
 	$(ORFS) do-finish
 	$(ORFS) do-gds
@@ -318,6 +323,7 @@ SIGNOFF_CONFIG_final_eco := signoff/$(DESIGN)_final_eco.toml
 SIGNOFF_CONFIG_fast := signoff/$(DESIGN)_fast.toml
 SIGNOFF_CONFIG_final_spare := signoff/$(DESIGN)_final_spare.toml
 SIGNOFF_CONFIG_final_metal := signoff/$(DESIGN)_final_metal.toml
+SIGNOFF_CONFIG_compact := signoff/$(DESIGN)_compact.toml
 SIGNOFF_CONFIG = $(SIGNOFF_CONFIG_$(VARIANT))
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?= --release
@@ -355,6 +361,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-revision VARIANT=final_spare RTL_DIR=$(FINAL_ECO_RTL_DIR) || status=1; \
 	$(MAKE) --no-print-directory final-metal-rtl || status=1; \
 	$(MAKE) --no-print-directory signoff-revision VARIANT=final_metal RTL_DIR=$(FINAL_METAL_RTL_DIR) || status=1; \
+	$(MAKE) --no-print-directory signoff-revision VARIANT=compact RTL_DIR=$(FINAL_METAL_RTL_DIR) || status=1; \
 	{ $(MAKE) --no-print-directory handoff-all && $(MAKE) --no-print-directory handoff-check; } || status=1; \
 	for variant in $(HANDOFF_VARIANTS); do \
 		printf '%-11s %s\n' $$variant "$$(tail -1 $(BUILD)/signoff/$$variant/verdict.txt 2>/dev/null || echo 'no verdict')"; \
@@ -405,7 +412,7 @@ ci-flow:
 
 HANDOFF_ROOT ?= $(BUILD)/handoff
 HANDOFF = $(HANDOFF_ROOT)/$(VARIANT)
-HANDOFF_VARIANTS := base final final_eco fast final_spare final_metal
+HANDOFF_VARIANTS := base final final_eco fast final_spare final_metal compact
 HANDOFF_MODES := func shift capture
 HANDOFF_LEFS := $(TECH_LEF_FILE) $(STDCELL_LEF) $(SRAM_LEF)
 HANDOFF_LIBS_slow := $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)
@@ -496,9 +503,10 @@ handoff-check:
 	$(PYTHON) scripts/handoff_report.py --views $(HANDOFF_ROOT) --check $(HANDOFF_CHECK) --variants $(HANDOFF_VARIANTS) \
 		--modes $(HANDOFF_MODES) --signoff $(HANDOFF_SIGNOFF_REPORTS) --report $(HANDOFF_ROOT)/check.txt || status=1; \
 	for variant in $(filter-out base,$(HANDOFF_VARIANTS)); do \
-		reference=base; case $$variant in fast|final_spare|final_metal) reference=final_eco;; esac; \
+		reference=base; case $$variant in fast|final_spare|final_metal|compact) reference=final_eco;; esac; \
 		if test -f $(HANDOFF_ROOT)/$$reference/ondes_rsd.lef; then \
 			$(PYTHON) scripts/compare_pins.py $(HANDOFF_ROOT)/$$reference $(HANDOFF_ROOT)/$$variant \
+				$$(test $$variant = compact && echo --order-only) \
 				--report $(HANDOFF_ROOT)/pins_$$variant.txt || status=1; \
 		else \
 			echo "FAIL: no $$reference views in $(HANDOFF_ROOT) to compare the $$variant pins with"; status=1; \

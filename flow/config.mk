@@ -95,3 +95,8 @@ endif
 
 # Finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# Revision compact: its own outline and floorplan settings
+ifeq ($(FLOW_VARIANT),compact)
+include $(FLOW_DIR)/compact.mk
+endif

@@ -72,6 +72,37 @@ $(ECO_STAMP): | $(SYNTH_STAMP)
 
 endif
 
+ifeq ($(VARIANT),compact)
+
+# Revision compact is laid out from its own netlist to the timing ECO like any revision,
+# and its spare and decoupling cells then go onto that routed database as in final_spare.
+# The ECO's database is kept as 5_4_eco.odb, so that this stage can run again alone.
+COMPACT_SPARE_COLUMNS := 7
+COMPACT_SPARE_ROWS := 8
+COMPACT_DECAP_CELLS := sg13g2_decap_8 sg13g2_decap_4
+COMPACT_GAP_FILL_CELLS := sg13g2_fill_2 sg13g2_fill_1
+
+SPARE_HASH := $(call content_hash,$(ECO_HASH) $(COMPACT_SPARE_COLUMNS) $(COMPACT_SPARE_ROWS) $(COMPACT_DECAP_CELLS) \
+	$(COMPACT_GAP_FILL_CELLS),flow/spare_cells.tcl flow/fastroute.tcl)
+SPARE_STAMP := $(STAMPS)/spare-$(SPARE_HASH)
+GDS_BEFORE_HASH := $(SPARE_HASH)
+GDS_BEFORE_STAMP = $(SPARE_STAMP)
+
+.PHONY: spare
+spare: $(SPARE_STAMP)
+
+$(SPARE_STAMP): | $(ECO_STAMP)
+	rm -f $(STAMPS)/spare-*
+	grep -qx "$(ECO_HASH)" $(RESULTS)/5_4_eco.hash 2>/dev/null || \
+		{ cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco.odb && echo "$(ECO_HASH)" > $(RESULTS)/5_4_eco.hash; }
+	$(TAPEOUT_SETUP) START_DB=$(RESULTS)/5_4_eco.odb SPARE_COLUMNS=$(COMPACT_SPARE_COLUMNS) SPARE_ROWS=$(COMPACT_SPARE_ROWS) \
+		DECAP_CELLS="$(COMPACT_DECAP_CELLS)" GAP_FILL_CELLS="$(COMPACT_GAP_FILL_CELLS)" \
+		$(LAYOUT_RUN) flow/spare_cells.tcl > $(REPORTS)/5_5_spare.log 2>&1 || { tail -20 $(REPORTS)/5_5_spare.log; exit 1; }
+	cat $(REPORTS)/spare_cells.txt | grep -v "^spare_"
+	touch $@
+
+endif
+
 # The ECO stage must stop on a bad change list before it changes anything: a logic cell on a
 # spare line, a line with a field missing, a spare that does not exist, a spare input on a
 # clock net, a logic cell's scan input moved, another cluster's tie, and the good list again

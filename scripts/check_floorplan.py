@@ -506,7 +506,7 @@ def resolve_core(settings):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--config", required=True, help="flow/config.mk")
+    parser.add_argument("--config", nargs="+", required=True, help="flow/config.mk, then a revision's own settings")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
     parser.add_argument("--sync-list", help="synchronizer instances from synthesis")
     parser.add_argument("--only", default=",".join(CHECKS), help="checks to run: " + ",".join(CHECKS))
@@ -515,7 +515,9 @@ def main():
     parser.add_argument("--report")
     args = parser.parse_args()
 
-    settings = read_settings(args.config)
+    settings = {}
+    for path in args.config:
+        settings.update(read_settings(path))
     if args.place_target:
         settings["PLACE_UTILIZATION"] = args.place_target
     settings["CORE_AREA_RESOLVED"] = resolve_core(settings)

@@ -59,6 +59,8 @@ def main():
     parser.add_argument("reference", type=Path, help="hand-off folder of the reference revision")
     parser.add_argument("other", type=Path, help="hand-off folder to compare with it")
     parser.add_argument("--report", type=Path)
+    parser.add_argument("--order-only", action="store_true",
+                        help="compare edge, place in the order and layer of each pin, not positions or the outline")
     args = parser.parse_args()
 
     lines = []
@@ -71,9 +73,12 @@ def main():
 
     names = (args.reference.name, args.other.name)
     orders = [read_pin_order(folder / "pin_order.txt") for folder in (args.reference, args.other)]
+    full_orders = orders
     abstracts = [read_abstract(folder / "ondes_rsd.lef") for folder in (args.reference, args.other)]
 
-    # Pin order, line by line
+    # Pin order, line by line; a derivative in another outline keeps only edge, order and layer
+    if args.order_only:
+        orders = [[row[:4] for row in order] for order in full_orders]
     for index in range(max(len(order) for order in orders)):
         rows = [order[index] if index < len(order) else None for order in orders]
         if rows[0] != rows[1]:
@@ -84,21 +89,26 @@ def main():
 
     # Outline and pin shapes of the abstracts
     (size, pins), (other_size, other_pins) = abstracts
-    if size != other_size:
+    if args.order_only:
+        for name in sorted(set(pins) ^ set(other_pins)):
+            fail(f"{name}: only in {names[0] if name in pins else names[1]}")
+        lines.append(f"abstract: outline {size[0]} x {size[1]} um against {other_size[0]} x {other_size[1]} um, "
+                     "shapes not compared")
+    elif size != other_size:
         fail(f"outline: {names[0]} is {size}, {names[1]} is {other_size}")
-    for name in sorted(set(pins) | set(other_pins)):
+    for name in sorted(set(pins) | set(other_pins)) if not args.order_only else []:
         if name not in pins or name not in other_pins:
             fail(f"{name}: only in {names[0] if name in pins else names[1]}")
             continue
         for key in ("direction", "use", "shapes"):
             if pins[name][key] != other_pins[name][key]:
                 fail(f"{name} differs in {key}: {names[0]} {pins[name][key]}, {names[1]} {other_pins[name][key]}")
-    if size == other_size and pins == other_pins:
+    if not args.order_only and size == other_size and pins == other_pins:
         shapes = sum(len(pin["shapes"]) for pin in pins.values())
         lines.append(f"abstract: identical outline {size[0]} x {size[1]} um, {len(pins)} pins, {shapes} shapes")
 
     # Each pin of the pin order lies on its pin in the same folder's abstract
-    for name, order, (_, own_pins) in zip(names, orders, abstracts):
+    for name, order, (_, own_pins) in zip(names, full_orders, abstracts):
         for edge, index, port, layer, x, y in order:
             shapes = own_pins.get(port, {}).get("shapes", [])
             if not any(shape[0] == layer and inside((float(x), float(y)), shape) for shape in shapes):
