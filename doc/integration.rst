@@ -523,3 +523,126 @@ data-set buffer schedule that needs the latency can read it. Its pins, outline
 and clock tree are ``final_spare``'s, and its base layers too, so only the
 metal and via masks change between the two.
 
+
+Make targets
+------------
+
+Every target runs from the top of a checkout. A target that builds or reads a
+layout takes ``VARIANT`` (``base`` by default), and the checks run on that
+layout's database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it does
+   * - ``make ci``
+     - The test command. It runs signoff's lock, design, bench, mutant and
+       coverage checks on the base revision beside the flow through global
+       placement with its checks (unconstrained endpoints, constraints that
+       match nothing, illegal macros, unconnected supplies), the equivalence
+       of the placed netlist against the RTL, signoff's early run on the
+       placed design, and the floorplan check with its failing case. Then it
+       runs signoff's design and bench checks on the final revision of release
+       1.1, on the fast revision and on ``final_metal``.
+   * - ``make signoff``
+     - Rebuilds every layout, signs each one off, runs the own checks on each,
+       writes and checks the hand-off views of every layout, and fails if
+       anything fails (order below).
+   * - ``make handoff VARIANT=base|final|final_eco|fast|final_spare|final_metal``
+     - Writes one layout's views (GDS, LEF, Liberty and SPEF for the slow and
+       fast corners, netlist, SDC of each mode, pin order).
+   * - ``make handoff-all``, ``make handoff-check``
+     - Write the views of every layout, and check them (section Views).
+   * - ``make bench``, ``make bench-final``
+     - Run the testbench on the base and on the final revision.
+   * - ``make bench-long``
+     - Runs the testbench run that is too long for the sign-off list.
+   * - ``make checks``
+     - Runs the own checks (``check-scan``, ``check-fourstate``,
+       ``check-utilization``, ``check-clocks``, and ``check-ranking`` for the
+       final revisions), each also a target of its own.
+   * - ``make checks-test``
+     - Shows each own check failing on its bad input.
+   * - ``make mutants-tb``
+     - Checks the mutants that the sign-off's draw leaves, by testbench runs
+       and proofs.
+   * - ``make patch VARIANT=final_eco``
+     - Runs the first step of the functional ECO of release 1.1, ahead of the
+       ECO stage.
+   * - ``make eco-picture VARIANT=final_eco RUN=name``
+     - Draws the functional ECO's cells.
+   * - ``make supply-pins VARIANT=final_eco``
+     - Writes the list of final 1.1's supply pins that the fast revision's
+       grid step reads.
+   * - ``make speed-report SPEED_RUN=folder``
+     - Reports the timing of a sign-off run's layout by unit, with the bank
+       read paths.
+   * - ``make fast-rtl``, then ``make grt VARIANT=fast RTL_DIR=build/fast/rtl
+       PORT_BUFFERS_AT_PINS=1``
+     - Repeats the port-buffer experiment of run grt-fast-03. The port buffers
+       at the pins are off in every released layout.
+   * - ``make spare-picture VARIANT=final_spare|final_metal RUN=name``
+     - Draws the layout with the spares marked.
+   * - ``make spare-reach VARIANT=final_spare``
+     - Measures how far each placed cell lies from its nearest spare cluster.
+   * - ``make metal-eco-test``
+     - Runs the metal ECO on its seven bad change lists, each of which must
+       stop it before any change.
+   * - ``make metal-paths VARIANT=final_metal SPEED_RUN=folder``
+     - Reports the new register's paths in a sign-off run's layout.
+
+For the layouts of release 1.3, ``make signoff`` works in this order:
+
+#. It rebuilds the base revision to GDS and signs it off.
+#. It applies the ranking patch (``eco/``) to a copy of the RTL, rebuilds the
+   final revision in the same outline and signs it off against the base
+   layout.
+#. It applies the D8 patch on top and carries it into the final layout by the
+   functional ECO (``VARIANT=final_eco``), then signs that off against the
+   final layout.
+#. It applies the pipeline patch on top of that, builds the fast revision at
+   6.667 ns (``VARIANT=fast``) and signs it off against the final layout of
+   release 1.1.
+#. It adds the spare and decoupling cells to final 1.1's routed database
+   (``VARIANT=final_spare``) and signs that off against it.
+#. It applies the register patch to final 1.1's RTL, maps it onto the spares
+   by the metal ECO (``VARIANT=final_metal``) and signs that off against
+   ``final_spare``.
+#. It runs the own checks on each layout, then writes and checks the hand-off
+   views.
+
+Repository
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - contents
+   * - ``rtl/``
+     - the RTL, one module per file
+   * - ``tb/``, ``model/``, ``tests/``
+     - testbench, reference model, unit tests, proofs and test inputs
+   * - ``constraints/``
+     - SDC for modes ``func``, ``shift`` and ``capture``, and the core period
+       of the speed grade
+   * - ``flow/``
+     - floorplan, pins, banks, grid, scan, clock tree, routing, ECO and
+       hand-off scripts
+   * - ``tools/``
+     - everything that names a tool
+   * - ``scripts/``
+     - the project's own checks
+   * - ``eco/``
+     - the final revision's patches (ranking, and the D8 fix of release 1.1),
+       the fast revision's pipeline patch, the revision register's patch, the
+       functional ECO's register list and the metal ECO's change list
+   * - ``signoff/``
+     - sign-off configuration of each revision, locked limits and open items
+   * - ``doc/``
+     - specification, interface, integration notes, verification plan, design
+       review, release notes
+   * - ``runs/``
+     - table of runs, a record of each run that decided something, sign-off
+       figures

@@ -1,0 +1,471 @@
+Ondes-RSD release notes
+=======================
+
+Ondes-RSD is the read-path Reed-Solomon decoder of a 32-track tape drive
+controller, one flat block in IHP SG13G2. Every layout of releases 1.0 to 1.3
+has the outline, pins and pin order of the first base layout, so the chip can
+take any of them in the same place. Each release was signed off by one ``make
+signoff`` from a clean checkout, which we call its release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - built from commit
+     - release run
+     - time
+     - layouts and their runs
+   * - 1.3
+     - ``bb4e551``
+     - handoff-08
+     - 121 minutes
+     - base (signoff-base-09), final 1.0 (signoff-final-06), final 1.1
+       (signoff-final_eco-05), fast (signoff-fast-07), ``final_spare``
+       (signoff-final_spare-02), ``final_metal`` (signoff-final_metal-02)
+   * - 1.2
+     - ``12c0f84``
+     - handoff-07
+     - 82 minutes
+     - base (signoff-base-08), final 1.0 (signoff-final-05), final 1.1
+       (signoff-final_eco-04), fast (signoff-fast-06)
+   * - 1.1
+     - ``a440772``
+     - handoff-03
+     - 82 minutes
+     - base (signoff-base-05), final 1.0 (signoff-final-02), final 1.1
+       (signoff-final_eco-01)
+   * - 1.0
+     - ``50c1c56``
+     - handoff-02
+     - 54 minutes
+     - base (signoff-base-04), final (signoff-final-01)
+
+Release 1.3
+-----------
+
+Release 1.3 adds two layouts of the final revision of release 1.1, in its
+outline, pins and pin order. ``final_spare`` is the tapeout database, which
+goes to the chip. It is final 1.1's routed layout with 48 clusters of spare
+cells and 79,061 decoupling cells in its free rows, and it keeps that layout's
+placement, clock tree and function. ``final_metal`` is the first fix on it
+made in the metal layers alone. It adds a read-only register ``REVISION`` at
+0x038 that gives the layout's latency, its function and a metal revision
+number, and it is mapped onto 16 of the spares. In ``final_metal`` the
+register reads 0x0001_0328 (40 cycles, ranking, the D8 fix, metal revision 1),
+and every other layout reads 0 there.
+
+Release run of 1.3
+~~~~~~~~~~~~~~~~~~
+
+The release run (run handoff-08) was one ``make signoff`` from a clean
+checkout of commit ``bb4e551``. It rebuilt the base and final revisions from
+their sources, applied the functional ECO of release 1.1, and built the fast
+revision, then ``final_spare`` and ``final_metal``. It ran the whole sign-off
+of all six layouts at the release bars (``signoff run --release``) in the
+modes ``func``, ``shift`` and ``capture``, the project's own checks on each,
+and wrote and checked the hand-off views of all six. It took 121 minutes with
+its 8 threads held to 14 of the machine's 15 cores, and exited 0.
+
+All six layouts gave SIGNOFF PASS, each at the DEF of the runs before. Base,
+final 1.0, final 1.1 and fast came out to the DEFs of run handoff-07. The own
+checks passed on each layout (floorplan, scan shift, four-state, utilization,
+clock report, the ranking share for the final revisions, and the metal ECO's
+bad lists for ``final_metal``). The whole sign-offs of ``final_spare`` and
+``final_metal`` with the record and the kit's extra DRC rules passed before
+the release run (runs signoff-final_spare-01 and signoff-final_metal-01). The
+README's targets table gives this run's figures for base, final 1.1, fast,
+``final_spare`` and ``final_metal``.
+
+The hand-off views of all six layouts (``make handoff-all``), read alone in a
+fresh timing session, give the sign-off slack in all three modes at both
+corners, to 0.0 ps. The delivered SDC gives the project SDC's slack at 14
+sample ports, and the pins of all six are identical (``make handoff-check``).
+Each corner's timing model is written in a session that loads that corner's
+libraries alone.
+
+After the run, the own utilization check of the two new layouts was tightened
+from the final revisions' 50% to the 48% that release 1.3 asks. It passed on
+the same DEFs (46.56%). Release 1.2 is commit ``74df419``.
+
+The front picture is the routed ``final_spare`` layout (run
+signoff-final_spare-02). It shows two bank columns of four facing pairs, the
+track lanes in the west strip, the solver, bridge and registers in the north
+band, and the syndromes and output in the east strip. The TopMetal1 straps,
+which are the block's supply pins, run north and south. The spare clusters are
+marked in ``runs/signoff-final_spare-01.png``, and the spares that the metal
+fix uses in ``runs/signoff-final_metal-01-area.png``.
+
+Changes from 1.2
+~~~~~~~~~~~~~~~~
+
+- Final 1.1's layout had fill cells only, so any fix after the base layers
+  needed every mask again, and the banks and the 68 mW of switching had no
+  decoupling beside them. ``final_spare`` (specification, section Spare and
+  decoupling cells) adds 48 clusters of 14 spare gates and flops with 4 tie
+  cells each. That makes 672 spares, or 1.55% of the logic, on a 7 x 8 grid
+  with the points on the banks dropped and two clusters added in each bank
+  channel that the grid misses. Every placed cell lies within 225 µm of a
+  cluster. The mix follows the control logic's cells. Inputs are tied and
+  outputs left open, and the spare flops are held in reset with their clock
+  tied low, out of every scan chain. Decoupling cells fill every gap of four
+  sites or more (947,050 µm²), and fill cells the rest. Utilization, which
+  counts the spares, goes from 46.00% to 46.56%.
+- Software could not tell the layouts apart, although they differ in latency
+  (40 cycles, 41 in the fast revision) and function. ``final_metal``
+  (specification, section Metal-only fix) adds ``REVISION`` as a patch on
+  final 1.1's RTL (``eco/final_metal_revision.patch``), so the released
+  revisions keep their RTL. A scripted stage maps it onto spares from a
+  committed change list. The stage checks the list whole before any change,
+  and it stops on a cell that is not a spare, a spare in use, a bad line and
+  the other cases that the review found (``make metal-eco-test``, seven bad
+  lists). Sign-off holds the base layers, pins and clock tree to
+  ``final_spare``'s and proves the netlist equal to the patched RTL
+  synthesized again. The new paths keep +1.528 ns of setup and +0.399 ns of
+  hold (run signoff-final_metal-01).
+- The testbench is no longer locked, since the register is new function. Its
+  register run reads ``REVISION`` in every revision and catches nine hand
+  mutants of the register. None of its checks was removed or weakened.
+- The plan was reviewed against the built layouts before they were signed off
+  (design review, section Spare cells and metal-only fix). The ECO's list
+  check was widened, one OR moved to a nearer cluster, and the plan's figures
+  corrected.
+
+``final_spare`` passes the frozen check against final 1.1's DEF (ports, pins,
+pin order, outline, placement and clock tree). The 96 spare flops are excepted
+from it, because the check counts an added flop as a change of the tree. Its
+netlist is proved equal to final 1.1's. ``final_metal`` passes the frozen
+check against ``final_spare``'s DEF with the base layers kept, so no cell is
+added, removed, resized or moved, fill and decoupling cells included. Its
+netlist is proved equal to the patched RTL synthesized again.
+
+After the release
+~~~~~~~~~~~~~~~~~
+
+Commit ``ccb9483`` added reads of ``REVISION`` to the testbench after a reset
+of one domain alone, and at the end of every run, where the register must
+agree with the latency that the run measured. At that commit the bench passes
+all twelve runs on the five RTLs, and sign-off's bench check passed in CI on
+base, final 1.1, fast and ``final_metal``, with coverage and mutants on base.
+The whole ``make signoff`` was not run again at that commit. From a fresh
+clone of commit ``c0db630``, CI passed in 4 minutes 6 seconds.
+
+Open in 1.3
+~~~~~~~~~~~
+
+- The fast revision has no spare cells, no decoupling cells and no revision
+  register. It reads 0 at 0x038, like every layout but ``final_metal``.
+- A write to ``REVISION`` that also reached a counter or ``ERASE_LIMIT`` would
+  not show in the bench (verification plan, section Revision register).
+  Sign-off's mutant draw covers the register file like any unit, but it drew
+  none of the register's own lines in ``final_metal``. The nine hand mutants
+  of the register are caught.
+- In ``final_spare`` the static drop read on VDD rose from 0.171% to 0.219%,
+  and its worst node moved to the west strip. The decoupling cells' leakage
+  cannot account for it, and their supply pins more than double the branches
+  of the drop's grid model. We did not find which of the two moved the node
+  (run signoff-final_spare-01).
+- The base revision's last global route before detailed routing still ends
+  with 3 gcell edges one track over their adjusted capacity, with free tracks
+  beside them (run signoff-base-09). Detailed routing leaves no marker, and
+  the routing check passes. The base layout stays as released. The final
+  revision's route has none, and final 1.1, ``final_spare`` and
+  ``final_metal`` keep it.
+- The slot behaviour described under release 1.1 (a track jumping past open
+  slots) stays in the fast revision and the release 1.3 layouts.
+- The capture flops of the base and final layouts, and so of ``final_spare``
+  and ``final_metal``, lie up to 984 µm from their read pins, against the
+  specification's 50 µm (design review U3). They meet timing at 7.518 ns and
+  stay as signed off.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the fast revision (specification, section Speed grade), a
+150 MHz speed grade of the final revision of release 1.1, in the same outline,
+pins and pin order. It is final 1.1 closed at 6.667 ns with the syndrome
+update registered (latency 41), its bank columns 86.4 µm further east, its
+capture flops under their bank's read pins, and final 1.1's supply pins (runs
+signoff-fast-05 and handoff-07).
+
+Release run of 1.2
+~~~~~~~~~~~~~~~~~~
+
+The release run (run handoff-07) was one ``make signoff`` from a clean
+checkout of commit ``12c0f84`` on a new machine. It rebuilt the base and final
+revisions from their sources, applied the functional ECO of release 1.1 to the
+final revision's layout, and built the fast revision. It ran the whole
+sign-off of all four layouts at the release bars in the modes ``func``,
+``shift`` and ``capture``, the project's own checks on each, and wrote and
+checked the hand-off views of all four. It took 82 minutes with its 8 threads
+held to 14 of the machine's 15 cores, and exited 0.
+
+All four layouts gave SIGNOFF PASS (runs signoff-base-08, signoff-final-05,
+signoff-final_eco-04 and signoff-fast-06). Base, final 1.0 and final 1.1 came
+out to their released DEFs, and the fast revision to the DEF whose whole
+sign-off with the record and the kit's extra DRC rules passed in run
+signoff-fast-05. The figures of base, final 1.1 and fast equal those of the
+README's targets table, which the release run of 1.3 took from the same DEFs. The hand-off views of all four
+give the sign-off slack, and their pins are identical. Release 1.1 is commit
+``3b26606``, and the base, final and final 1.1 layouts of release 1.2 are its
+layouts, rebuilt to the same DEFs. The fast revision's layout is in
+``runs/signoff-fast-06.png``.
+
+Changes from 1.1
+~~~~~~~~~~~~~~~~
+
+- The fast revision closes ``clk`` at 6.667 ns at the slow corner. Timed at
+  that clock, the 1.1 layout missed setup on 89 endpoints by up to 0.515 ns
+  (run grade-final_eco-01). Most were weak drivers on long wires sized for
+  7.518 ns. The other cause was the syndrome update, the one cone whose logic
+  binds.
+  The fast revision's RTL registers that cone's two 8-lane half sums (a patch
+  in ``eco/``, 163 flops). This takes the latency from 40 to 41 cycles, fixed,
+  with the rate unchanged at one codeword per 16 cycles (about 506 MB/s of
+  user data). The plan was worked through before the RTL changed (design
+  review, section Speed grade).
+- Its layout places each bank's capture flops under their read pins, within
+  19 µm, as the specification's floorplan asks. In the released layouts the
+  placer had pulled them up to 984 µm away. The bank reads now keep 1.13 to
+  1.41 ns at 6.667 ns.
+- Its two bank columns stand 86.4 µm further east than in the other
+  revisions. This widens the west strip, where every track input runs north or
+  south from its pin to its lane, from 263.6 to 350 µm. With two blockages at
+  the north-west corner of the top bank of column A, and a last global route
+  without the critical nets' reserve, its last global route ends with no
+  overflow, where the first release 1.2 builds had 4 edges one track over
+  (runs grt-fast-03 to grt-fast-05). The zero has no edge to spare, because with the west strip 14.4 µm narrower one edge stayed over
+  (run grt-fast-04).
+- After the grid, its TopMetal1 straps, the supply pins, take the ends of
+  final 1.1's straps (``flow/supply_pins.tcl``). The grid ends a strap by what
+  lies under it, and with the banks moved two VSS straps ended 0.41 µm off
+  final 1.1's, which the hand-off's pin check caught (run handoff-05).
+- After the timing ECO, a setup repair timed in the functional mode, as
+  sign-off times it, repairs any end with less than 0.45 ns on the flow's
+  extraction, because the ECO itself times with the test controls free. No
+  end of this layout needed it. Sign-off reads +0.415 ns of setup at the slow
+  corner.
+- Every SDC takes the core period from ``CLK_PERIOD_NS`` and bounds the
+  crossings by 7.5 ns or one core period, whichever is less, so the fast
+  revision's crossings are bounded by 6.667 ns. The released revisions' SDC
+  read as before.
+- The kit's extra DRC rules were run on the final revision's 1.1 layout and on
+  the fast layout, with no marker on either. The four-state bench target is
+  named for its function (``bench-fourstate``).
+
+The fast revision passes its frozen check against final 1.1 (ports, pins, pin
+order and outline), and its supply pins are identical to final 1.1's by the
+hand-off's pin check. Its testbench in release 1.2 was the locked one,
+unchanged, with ``+revision=final_eco``.
+
+The base revision's last global route ended with 3 gcell edges one track over
+(run signoff-base-08), and the final revision's route with none (runs
+signoff-final-05 and signoff-final_eco-04). Earlier records gave 4 and 1 for
+the 1.0 layouts, which were the router's routes before its last one.
+
+CI times
+~~~~~~~~
+
+From a fresh clone of commit ``934881f``, with an empty home folder, on all 15
+cores of the new machine with nothing else running, CI passed in 4 minutes 11
+seconds, before the checks of ``final_metal`` were added. Earlier figures were
+8 minutes 0 seconds at commit ``9ea4c7c`` on 6 cores beside a ``make
+signoff``, 7 minutes 4 seconds at commit ``9f81ee5`` on all 15 cores of the
+machine before, and 13 minutes 21 seconds at commit ``1c9c0c1``, with the base
+revision's checks ahead of the flow.
+
+Release 1.1
+-----------
+
+In release 1.1 the final revision, which then went to the chip, carries a
+late fix of slot control, brought into its signed-off layout by a functional
+ECO.
+
+Release run of 1.1
+~~~~~~~~~~~~~~~~~~
+
+The release run (run handoff-03) was one ``make signoff`` from a clean
+checkout of commit ``a440772``. It rebuilt the base and final revisions from
+their sources as at release 1.0, applied the functional ECO to the final
+revision's routed layout, ran the whole sign-off of all three layouts at the
+release bars in the modes ``func``, ``shift`` and ``capture``, the project's
+own checks on each, and wrote and checked the hand-off views of all three, in
+82 minutes. Each layout gave SIGNOFF PASS (runs signoff-base-05,
+signoff-final-02 and signoff-final_eco-01). The hand-off views read alone in a
+fresh timing session give the sign-off slack in all three modes at both
+corners, the delivered SDC gives the project SDC's slack at 14 sample ports,
+and the pins of all three are identical. Release 1.0 is commit ``50c1c56``,
+and its layouts are those that this run rebuilt before the changes below. The
+cells of the ECO are marked in ``runs/signoff-final_eco-01.png``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (signoff-base-05)
+     - final 1.0 (signoff-final-02)
+     - final 1.1 (signoff-final_eco-01)
+   * - setup slack, every mode and corner
+     - +0.392 ns (func, slow)
+     - +0.336 ns (func, slow)
+     - +0.336 ns (func, slow)
+   * - hold and removal slack, every mode and corner
+     - +0.027 ns (capture removal, fast)
+     - +0.062 ns (capture removal, fast)
+     - +0.062 ns (capture removal, fast)
+   * - hold slack in ``func``
+     - +0.101 ns (fast)
+     - +0.119 ns (fast)
+     - +0.119 ns (fast)
+   * - port registers against the mean clock arrival
+     - 0.114 ns
+     - 0.114 ns
+     - 0.127 ns
+   * - static IR drop
+     - 0.23% at 67.96 mW
+     - 0.18% at 67.90 mW
+     - 0.18% at 68.01 mW
+   * - utilization
+     - 44.7%
+     - 45.9%
+     - 46.0%
+   * - ranking logic
+     - none
+     - 1.95%
+     - 1.98%
+   * - logic cells
+     - 42,185
+     - 43,110
+     - 43,339
+   * - ECO against final 1.0
+     -
+     -
+     - 488 cells added, 186 removed, 0 resized, 0 moved, 1,374 nets rerouted
+
+Rate, latency, coverage, mutants, scan shift, four-state and DRC and LVS were
+those of release 1.0, with final 1.1 as the final revision.
+
+Changes from 1.0
+~~~~~~~~~~~~~~~~
+
+- The final revision carries the fix of design review D8. A data-set start
+  one edge before the tracks heard of an idle flush was ended by it, and the
+  track was erased for its data set. The fix is a patch of slot control and
+  the track front end on top of the ranking patch (specification, section
+  Release). It entered the final revision's routed 1.0 layout as a functional
+  ECO (``make patch VARIANT=final_eco``, then the ECO stage, both within
+  ``make signoff``). The ECO took 509 gates of the 19 changed registers' cones
+  from the resynthesized netlist and placed them with every other cell locked.
+  It removed 186 gates of the old cones, routed again only the nets whose
+  pins changed, and then ran the existing ECO stage confined to the patch.
+  Sign-off proves the patched layout equal to the resynthesized netlist and
+  to the RTL. Its frozen check finds the placement, clock tree, pins and
+  outline of the 1.0 layout unchanged, with the 186 removed gates listed.
+- Scan capture is timed. The locked limits gained the mode ``capture``, and
+  its SDC follows the tester's conditions (specification, section Clocks,
+  resets and test). In the base revision the removal of the port reset at the
+  core reset synchronizer missed in capture by 0.056 ns at the fast corner.
+  The ECO stage now checks capture after its timing repair, and it put one
+  delay cell in front of each of the two flops, so the base layout differs
+  from 1.0 by those two cells. The final revision's 1.0 layout met capture as
+  it was and is unchanged (DEF sha256 0a6ea659).
+- The base revision keeps the D8 behaviour, since it does not go to the chip
+  and its testbench expectation stays its own.
+- The delivered SDC of the hand-off views is written by the timer itself. It
+  gives the project SDC's slack exactly where the earlier writer was 1.45 ns
+  off in capture.
+
+Design-review findings D5 to D7 are fixed in every revision, and D8 in the
+final revision of release 1.1 and the layouts built on it, each with the
+directed test that failed before the fix (run ``slots`` of the testbench).
+From a fresh clone of commit ``3e29765``, with an empty home folder, CI passed
+in 9 minutes 25 seconds on the machine's 15 cores.
+
+Open in 1.1
+~~~~~~~~~~~
+
+- Design review D8 stays in the base revision and in the final revision of
+  release 1.0. A data-set start sampled exactly one edge before the tracks
+  hear of an idle flush is ended by the flush, and that track is erased for
+  the whole data set (correctable, never silent).
+- A track that starts its next data set before a flush, while slots that it
+  has not written are still open, jumps past them, and its words there are
+  judged by their lap alone (specification, section Release). Bank words
+  never written since power-up can carry a matching lap. The testbench writes
+  every slot once before it checks this, and gate simulation from random
+  states does not cover it.
+
+Release 1.0
+-----------
+
+Release 1.0 has two revisions in one outline and pin placement: ``base``, for
+early builds, and ``final``, which adds erasure ranking as a patch to one
+module (``rsd_eraloc``).
+
+The release run (run handoff-02, with the layouts of runs signoff-base-04 and
+signoff-final-01) was one ``make signoff`` from a clean checkout of commit
+``50c1c56``. It rebuilt both revisions from their sources to GDS in 54
+minutes and gave SIGNOFF PASS at the release bars for each, with every own
+check passing and the hand-off views of both checked. The final revision
+passes the frozen check against the base revision's routed layout, so its
+ports, pin shapes, pin order and outline are unchanged. Design-review findings
+D5 to D7 in the slot rules were fixed, each with the directed test that failed
+before the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (signoff-base-04)
+     - final (signoff-final-01)
+   * - sustained rate, cycles a codeword
+     - 16.00
+     - 16.00
+   * - latency, last symbol to word 0
+     - 40 on every codeword
+     - 40
+   * - setup slack
+     - +0.392 ns (func, slow)
+     - +0.336 ns (func, slow)
+   * - hold slack
+     - +0.101 ns (fast)
+     - +0.119 ns (fast)
+   * - port registers against the mean clock arrival
+     - 0.080 ns
+     - 0.113 ns
+   * - static IR drop
+     - 0.23% at 67.96 mW
+     - 0.18% at 67.90 mW
+   * - utilization
+     - 44.7%
+     - 45.9%
+   * - ranking logic
+     - none
+     - 1.95% (883 cells by unit)
+   * - logic cells
+     - 42,185
+     - 43,110
+   * - coverage, lines and branches
+     - 99.6% and 99.8%
+     - 99.6% and 99.8%
+   * - mutants caught
+     - 29 of 30, 18 of 20 in control
+     - 30 of 30, 18 of 20 in control
+   * - scan shift, 8 chains
+     - 7 x 1,059 to 1,060 and 93 flops, 0 wrong
+     - 7 x 1,080 to 1,081 and 93 flops, 0 wrong
+   * - control outputs unknown after reset
+     - none
+     - none
+   * - DRC and LVS
+     - clean
+     - clean
+
+Open in 1.0, besides D8, were the global route edges (4 in base and 1 in
+final, which later proved to be the router's routes before its last one) and
+scan capture with ``test_mode`` at 1, which neither sign-off mode timed until
+release 1.1.
+
+At ``ERASE_LIMIT`` 8, 1.8% of ranked codewords with two wrong symbols left
+unerased decode to another codeword within the bound, which no decoder can
+flag (specification, section Final revision). This holds for every release
+that has the ranking.
