@@ -1,11 +1,8 @@
-# Ondes-RSD build: synthesis, layout stages and their checks
-#
-# A stage runs again when the content of its inputs changes, not their dates: each stage
-# leaves a stamp under build/flow/stamps whose name carries the hash of its inputs.
-# VARIANT keeps the results of each revision apart, and RTL_DIR names the RTL to build.
+# Ondes-RSD build
 
 # ----------------------------------------------------------------------------
 # Settings
+# VARIANT keeps the results of each revision apart, and RTL_DIR names the RTL to build.
 
 DESIGN := ondes_rsd
 VARIANT ?= base
@@ -55,7 +52,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	PROJECT_DIR=$(CURDIR) SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
 	SCAN_SYNC_LIST=$(abspath $(SYNTH_DIR)/units/synchronizers.txt) OPENROAD_EXE=$(OPENROAD_EXE)
 
-# Content hash of a text and of the files named after it
+# Content hash of a text and of the files named after it. A stage runs again when the
+# content of its inputs changes, not their dates: its stamp under build/flow/stamps carries
+# the hash of its inputs.
 content_hash = $(firstword $(shell { echo '$(1)'; cat /dev/null $(2) 2>/dev/null; } | sha256sum))
 
 .PHONY: synth floorplan place place-report check-floorplan check-floorplan-test equiv cts route gds clean-flow

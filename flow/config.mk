@@ -1,5 +1,4 @@
 # ORFS settings for ondes_rsd on IHP SG13G2
-# The root Makefile passes PROJECT_DIR, VARIANT and the netlist; stages pick these up.
 
 export DESIGN_NAME = ondes_rsd
 export DESIGN_NICKNAME = ondes_rsd

@@ -1,9 +1,4 @@
 # Codeword buffer placement: two columns of four facing bank pairs
-#
-# Bank b is written by tracks b/2 mod 8 + {0, 8, 16, 24}, so banks 2j and 2j+1 hear the
-# same four tracks and share one channel. Pair j goes to row j/2 counted from the north,
-# in column A for even j and B for odd j, because the middle of its four tracks moves south
-# by one track per j. All banks are read together, so the read side prefers no order.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -61,6 +56,10 @@ set bank_height [expr {[[[lindex $banks 0 1] getMaster] getHeight] / double($dbu
 set pair_pitch [expr {2 * $bank_height + $channel + $pair_gap}]
 
 # Place and fix
+# Bank b is written by tracks b/2 mod 8 + {0, 8, 16, 24}, so banks 2j and 2j+1 hear the
+# same four tracks and share one channel. Pair j goes to row j/2 counted from the north,
+# in column A for even j and B for odd j, because the middle of its four tracks moves south
+# by one track per j.
 foreach entry $banks {
   lassign $entry index inst
   set pair [expr {$index / 2}]

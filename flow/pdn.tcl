@@ -1,6 +1,4 @@
-# Power grid: Metal1 rails, Metal5 over the banks and the logic, TopMetal1 straps as the block's pins
-# TopMetal2 belongs to the chip grid and is left free. The sizes are derived in the
-# specification, section Power grid.
+# Power grid
 
 # Supply nets, SRAM pins included
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -12,6 +10,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
+# TopMetal1 straps are the block's supply pins. TopMetal2 belongs to the chip grid and is
+# left free.
 set rail_width 0.44
 set top_width 4.0
 set top_spacing 4.0

@@ -1,9 +1,4 @@
-# Spare and decoupling cells on final 1.1's routed database (revision final_spare)
-# Spare clusters go on a regular grid over the standard-cell area. Grid points that fall
-# on a bank are dropped, and each bank channel without a grid point gets two clusters.
-# Every cell of the start stays locked where it is. Decoupling cells then take the free
-# sites, fill cells the rest, and only the tie nets and whatever the new cells disturb are
-# routed.
+# Spare and decoupling cells on a routed database
 
 read_db $::env(START_DB)
 set block [ord::get_db_block]

@@ -1,11 +1,7 @@
-# Tapeout database and metal-only fix (release 1.3)
-#
-# final_spare starts from final 1.1's routed database and adds spare clusters and
-# decoupling cells (flow/spare_cells.tcl). final_metal starts from final_spare's routed
-# database and maps the revision register onto its spares from a change list
-# (flow/metal_eco.tcl). Neither runs floorplan, placement, clock tree, routing or the timing
-# ECO, and both end in the usual final stage. Their stage takes the place of the ECO stage.
+# Spare, decoupling and metal-fix stages of the tapeout databases
 
+# final_spare and final_metal start from a routed database and run no floorplan, placement,
+# clock tree, routing or timing ECO. Their stage takes the place of the ECO stage.
 TAPEOUT_VARIANTS := final_spare final_metal
 METAL_CHANGES_FILE := eco/final_metal_changes.txt
 TAPEOUT_SETUP = PROJECT_DIR=$(CURDIR) RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) \
