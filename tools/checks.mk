@@ -1,5 +1,4 @@
-# The project's own checks, each with a -test target that passes only when the check fails
-# on its bad input. Included after tools.mk.
+# Project checks, each with a -test target run on its bad input
 
 SIM_TOOL ?= poppy
 LAYOUT_TOOL ?= laypnr

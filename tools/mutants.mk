@@ -1,19 +1,15 @@
-# Surviving mutants of the sign-off's draw, made by hand in copies of the RTL. The corners
-# run must fail on those that change an output, and a formal proof shows that the others
-# change none. Included from tools/sim.mk, run from the project root.
-#
-# eqcheck was tried first on mutants 3 and 92 (the mutated RTL, synthesized, against the
-# RTL, registers free, mode reset). It ended INCONCLUSIVE after 770 to 1,000 s each time,
-# finding no relation between the registers, because the mutated register differs in
-# states that no output reads. The proofs below therefore use SymbiYosys.
+# Surviving mutants, made by hand in copies of the RTL
 
 MUTANT_DIR ?= build/mutants_tb
 MUTANT_RTL := $(MUTANT_DIR)/rtl
 MUTANT_FINAL_RTL := $(MUTANT_DIR)/final/rtl
+# eqcheck ended INCONCLUSIVE after 770 to 1,000 s on mutants 3 and 92, because the mutated
+# register differs only in states that no output reads, so the proofs use SymbiYosys
 SBY ?= sby
 PROOF_TIMEOUT ?= 1800
 
-# run, revision and RTL copy of each mutant that a run must catch
+# Mutants that change an output, each with the run that must catch it, its revision and
+# its RTL copy
 CAUGHT_MUTANTS := 1 5 16 3f
 CAUGHT_1 := corners base m1
 CAUGHT_5 := corners base m5
@@ -63,9 +59,9 @@ mutants-caught: mutant-copies $(BENCH_CASES)
 	done; \
 	exit $$failed
 
-# Proofs. Mutants 92 and 108 are proved through a property of the RTL's slot control that
-# the proof file adds to a copy of it; mutant 3 through a miter of the class path. Each
-# proof must also fail on its bad input.
+# Proofs that the other mutants change no output. Mutants 92 and 108 are proved through a
+# property of the RTL's slot control that the proof file adds to a copy of it, mutant 3
+# through a miter of the class path. Each proof must also fail on its bad input.
 PROOF_DIR := $(MUTANT_DIR)/proofs
 # SLOT_RTL_DIR=build/final_eco/rtl or build/fast/rtl proves the slot properties on the release
 # 1.1 final revision or the fast revision, whose draws have the same two survivors in slot

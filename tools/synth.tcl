@@ -1,5 +1,4 @@
 # Synthesis of ondes_rsd with gatesyn
-# Inputs come from the environment, set by tools/tools.mk.
 
 set top $::env(SYNTH_TOP)
 set out $::env(SYNTH_OUT)

@@ -1,5 +1,4 @@
-# Cell count by unit, and the synchronizer instances, from a build that keeps the hierarchy
-# The layout uses the flat netlist of tools/synth.tcl; this build only counts and names.
+# Cell counts by unit and the synchronizer list, hierarchy kept
 
 set top $::env(SYNTH_TOP)
 set out $::env(SYNTH_OUT)/units
@@ -25,6 +24,7 @@ read_rtl -top $top -include $::env(SYNTH_INCLUDE) {*}$::env(SYNTH_FILES)
 link_design $top
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# For counts and names only, the layout takes the flat netlist of tools/synth.tcl
 synthesize
 write_netlist $out/$top.hier.v
 report_cell_usage > $out/cell_usage.txt

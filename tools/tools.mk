@@ -1,7 +1,6 @@
-# Tool bindings: synthesis (gatesyn), layout (laypnr), equivalence (eqcheck), simulation (poppy)
-# Everything that names one of these tools stays in tools/; the root Makefile uses the
-# variables and recipes below.
+# Tool bindings for synthesis, layout, equivalence and simulation
 
+# Only tools/ names these tools. The root Makefile uses the variables and recipes below.
 SYNTH_TOOL := gatesyn
 LAYOUT_TOOL := /usr/local/bin/laypnr
 EQUIV_TOOL := eqcheck
