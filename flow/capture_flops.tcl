@@ -1,12 +1,4 @@
 # Bank capture flops at the read pins, before global placement
-#
-# Each bank's read-data capture flop goes into the channel row next to the bank's pin edge,
-# under its B_DOUT pin, and stays fixed. The timing-driven placer otherwise pulls the flops
-# toward the syndrome unit, up to a millimetre from the pins, and the SRAM's access then
-# shares the cycle with that wire. Set free after global placement, the legalizations of
-# the later stages moved one of them 54 um from its pin (run grt-fast-02), so they stay
-# fixed, and once the scan chains are stitched they keep their size too
-# (flow/scan_stitch.tcl); the repair buffers their outputs instead.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -137,6 +129,8 @@ foreach bank [$block getInsts] {
     }
     $flop setOrient [$row getOrient]
     $flop setLocation $x [$row_box yMin]
+    # Fixed, because the timing-driven placer pulls these flops up to a millimetre toward the
+    # syndrome unit, and a later legalization moved a free one 54 um (run grt-fast-02)
     $flop setPlacementStatus FIRM
     dict lappend spans $row [list $x [expr {$x + $width}]]
     set distance [expr {(abs($x + $width / 2 - $pin_x) + abs(([$row_box yMin] + [$row_box yMax]) / 2 - ([$pin_box yMin] + [$pin_box yMax]) / 2)) / double($dbu)}]

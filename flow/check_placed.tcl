@@ -1,7 +1,4 @@
 # Placed design checks: constraints, macros and supplies
-# Reads the placed database with one mode's SDC and exits non-zero on any of: an endpoint or
-# port without a constraint, a query in the SDC that matches nothing, a bank that is not a
-# legal fixed macro, or a supply pin on no supply net.
 
 set failures {}
 proc fail {text} {

@@ -1,7 +1,4 @@
 # Timing ECO on the routed database, ahead of the final stage
-# Limits, setup and hold are repaired on extracted parasitics at both corners. Fillers
-# come out first so that new and resized cells find room. The wires of every net whose
-# pins were added, resized or moved are destroyed, and only those nets are routed again.
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {

@@ -1,8 +1,4 @@
 # Scan capture on the routed database, after the timing ECO
-# The timing ECO repairs in the functional mode. In capture the port resets reach the reset
-# synchronizers as data timed from the tester's clock edge, so removal there is checked
-# again at the fast corner, and an endpoint short of the margin gets a delay cell on its
-# own pin. Nothing else is touched, and a database with no such endpoint is left as it is.
 
 define_corners fast
 foreach lib $::env(FAST_LIB_FILES) {
@@ -11,6 +7,9 @@ foreach lib $::env(FAST_LIB_FILES) {
 read_db $::env(RESULTS_DIR)/5_route.odb
 set block [ord::get_db_block]
 
+# The timing ECO works in the functional mode. In capture the port resets reach the reset
+# synchronizers as data from the tester's clock edge, so removal is checked again here at
+# the fast corner.
 set ::clock_tree_built 1
 read_sdc $::env(CAPTURE_SDC)
 set_propagated_clock [all_clocks]

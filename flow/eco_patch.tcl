@@ -1,8 +1,4 @@
-# Functional ECO on a routed database: the changed registers' cones from the resynthesized
-# netlist (scripts/eco_cones.py) go in beside the old logic, which is removed once nothing
-# reads it. Only the new cells are placed, with every other cell locked, and only the nets
-# whose pins changed lose their wires and are routed again. Fill and timing repair follow in
-# the ECO stage (flow/eco.tcl).
+# Functional ECO patch on a routed database
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {

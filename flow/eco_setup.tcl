@@ -1,14 +1,4 @@
-# Setup repair on the routed database, in the functional mode as sign-off times it
-# The fast revision's timing ECO (flow/eco.tcl) times with the test controls free, as the
-# layout flow does, so that the shift paths get their hold repair. There a path from the
-# test_mode port through the reset multiplexers is its worst end, one that no mode of
-# sign-off has, and its repair stops there. This step times with the test controls at their
-# functional values (the SDC without SCAN_MODE_FREE) and repairs setup on the routed
-# design, routing and extracting again after each round, until each end keeps
-# ECO_SETUP_MARGIN in hand on the flow's extraction. That extraction read the worst end of
-# the fast layouts 0.18 and 0.32 ns better than sign-off's slow corner (runs
-# signoff-fast-01 and grt-fast-04). Hold is repaired to the flow's margin in the same
-# rounds. Scan capture is checked after it (flow/eco_capture.tcl).
+# Functional-mode setup repair on the routed database
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
@@ -20,6 +10,9 @@ foreach lib $::env(FAST_LIB_FILES) {
 read_db $::env(RESULTS_DIR)/5_route.odb
 set block [ord::get_db_block]
 
+# Test controls at their functional values (no SCAN_MODE_FREE). With them free, as in the
+# timing ECO, a test_mode path through the reset multiplexers is the worst end, and that
+# repair stops at a path that no sign-off mode has.
 set ::clock_tree_built 1
 read_sdc $::env(ONDES_SDC)
 set_propagated_clock [all_clocks]
@@ -36,6 +29,8 @@ report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 1 -digits 3
 
+# The flow's extraction read the worst end of the fast layouts 0.18 and 0.32 ns better than
+# sign-off's slow corner (runs signoff-fast-01 and grt-fast-04), hence ECO_SETUP_MARGIN.
 remove_fillers
 repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]

@@ -1,13 +1,8 @@
-# Functional ECO of the final revision (VARIANT=final_eco, release 1.1)
-#
-# The start is the final revision's routed database of release 1.0, which make signoff
-# builds first. The fixed RTL is synthesized as usual, the changed registers' cones are
-# carried into a copy of that database (flow/eco_patch.tcl), and the ECO stage then repairs,
-# routes and fills with the placement of every other cell kept. Floorplan, placement, clock
-# tree and routing of this variant are never run.
+# Functional ECO of the final revision (final_eco, release 1.1)
 
 ifeq ($(VARIANT),final_eco)
 
+# The start is release 1.0 of the final revision, which make signoff builds first
 ECO_START_DIR := $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/final
 ECO_START_DB := $(ECO_START_DIR)/5_route.odb
 ECO_START_DEF := $(ECO_START_DIR)/6_final.def
@@ -20,6 +15,9 @@ ECO_SETUP_MARGIN := 0.3
 PATCH_HASH := $(call content_hash,$(SYNTH_HASH) $(ECO_SETUP_MARGIN),flow/eco_patch.tcl flow/fastroute.tcl scripts/eco_cones.py \
 	$(ECO_REGISTERS) $(ECO_START_DB) $(ECO_START_DEF) $(ECO_START_NETLIST))
 PATCH_STAMP := $(STAMPS)/patch-$(PATCH_HASH)
+
+# The ECO stage follows the patch directly, so this variant never runs floorplan,
+# placement, clock tree or routing
 ECO_BEFORE_HASH := $(PATCH_HASH)
 ECO_BEFORE_STAMP = $(PATCH_STAMP)
 

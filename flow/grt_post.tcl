@@ -1,7 +1,5 @@
-# A full global route after the router's repairs
-# The repairs reroute only the nets that they touch, in a few passes, and left one gcell
-# edge one track over at the corner of the top bank (run grt-base-06). A full route with
-# all its passes clears it. Antennas are repaired again on the new routes.
+# Full global route after the router's repairs
+
 set route_args {}
 # In the fast revision the share of tracks that the router keeps for timing-critical nets
 # overflowed three gcell edges by a track above the north-west corner of the top bank of
@@ -10,6 +8,9 @@ set route_args {}
 if {[info exists ::env(GRT_CRITICAL_NETS_PERCENTAGE)]} {
   lappend route_args -critical_nets_percentage $::env(GRT_CRITICAL_NETS_PERCENTAGE)
 }
+
+# The repairs reroute only their own nets in a few passes and left one gcell edge one
+# track over at the corner of the top bank (run grt-base-06). A full route clears it.
 global_route -congestion_iterations 30 {*}$route_args -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt
 repair_antennas
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_final.log

@@ -1,8 +1,5 @@
 # Layout pictures from a DEF, for the run records
-# IMAGE shows the cells, or every routed layer with ROUTED=1, of the die or of AREA (x0 y0
-# x1 y1 in um). HEATMAP adds the placement
-# density, and CONGESTION the global router's congestion, routed again here on the same
-# layers and capacities, since this session cannot read the flow's database.
+
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 read_lef $::env(SRAM_LEF)
@@ -45,6 +42,8 @@ if {[info exists ::env(HEATMAP)]} {
 }
 
 if {[info exists ::env(CONGESTION)]} {
+  # Routed again with the flow's layers and capacities, because this session cannot read
+  # the flow's database
   source $::env(FASTROUTE_TCL)
   global_route
   gui::set_display_controls "Layers/*" visible false

@@ -1,8 +1,4 @@
-# Metal-only ECO on final_spare's routed database (revision final_metal)
-# The change list moves pins of spare cells, and inputs of logic cells onto nets that those
-# spares drive. The list is checked whole before anything changes. No cell is added,
-# removed, resized or moved. The nets whose pins changed lose their wires and are routed
-# again; the detailed router may also move a neighbour's wires to make room.
+# Metal-only ECO on the final_spare layout (final_metal)
 
 read_db $::env(START_DB)
 set block [ord::get_db_block]
@@ -221,6 +217,7 @@ foreach name [dict keys $touched] {
   }
 }
 global_route -end_incremental
+# The detailed router may also move a neighbour's wires to make room
 detailed_route -output_drc $::env(REPORTS_DIR)/metal_eco_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 

@@ -1,7 +1,4 @@
 # Paths of the metal fix in a signed-off layout, for the run record
-# Reads the database and parasitics of a sign-off run (RUN_DIR) at one corner and reports
-# the worst paths through the spares' new nets (metal_*) in the functional mode: setup at the
-# slow corner, hold at the fast one, and the slew and load of each new net.
 
 source [file join [file dirname [info script]] signoff_session.tcl]
 

@@ -1,6 +1,4 @@
-# Pin order: tracks on the west edge, decoded output on the east, fabric and test on the north
-# Written from the port list, so the order follows the RTL's ports. Track 0 is at the north
-# end of the west edge and each track's pins sit together.
+# Pin placement by edge
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,3 +1,2 @@
-# Setup repair once placement buffering is done, so that the placed design is timed as
-# repaired; hold waits for the clock tree.
+# Setup repair after placement, hold after the clock tree
 repair_timing_helper -setup

@@ -1,17 +1,4 @@
-# Track port buffers at their pins, after global placement, then the scan stitch
-# (make PORT_BUFFERS_AT_PINS=1; not part of any released or signed-off layout)
-#
-# Track t writes banks 2t mod 16 and 2t+1 mod 16, so the placer puts the lanes of tracks t,
-# t+8, t+16 and t+24 toward the same banks, while the pin order of the released outline
-# puts track t's pins in the t-th slot of the west edge from the north. The timing-driven
-# placer takes each trk_* port's input buffer to its lane, so the port nets themselves run
-# north and south along the west core edge: 347 um on average and up to 1,424 um in the
-# fast revision's build b5. This step puts each buffer back in the row of its pin at the
-# west core edge, so that the port sees one short net and the long run becomes the
-# buffer's own net. On the fast revision the global route then still ended with 5 edges
-# one track over at the same place, since the buffers' nets took the same columns (run
-# grt-fast-03), so the flow leaves it out. The buffers stay PLACED: the legalizations may
-# shift them along their rows.
+# Track port buffers at their pins (in no released layout)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -49,6 +36,10 @@ set taken [dict create]
 set moved 0
 set run_before 0.0
 set run_after 0.0
+
+# The timing-driven placer takes each trk_* buffer to its lane, so the port nets ran up to
+# 1,424 um along the west edge (fast build b5). With the buffers moved, the route still had
+# 5 gcell edges one track over there (run grt-fast-03), so the flow leaves this step out.
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {![string match trk_* $name]} {
@@ -89,6 +80,7 @@ foreach bterm [$block getBTerms] {
   set x [expr {[$row_box xMin] + 2 * [[$row getSite] getWidth]}]
   $buffer setOrient [$row getOrient]
   $buffer setLocation $x [$row_box yMin]
+  # Left PLACED, so the later legalizations may shift it along its row
   $buffer setPlacementStatus PLACED
   set run_after [expr {$run_after + abs([$row_box yMin] - $pin_y) / double($dbu)}]
   incr moved

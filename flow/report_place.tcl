@@ -1,5 +1,4 @@
-# Timing of a database at both corners, with 5% derates and the uncertainties of the SDC
-# STAGE names the database: 3_place on ideal clocks, later ones on the built tree.
+# Timing of a flow database at both corners
 set stage $::env(STAGE)
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {

@@ -1,7 +1,7 @@
 # Rows cut around the banks
-# Three microns clear at the pin edge leave the SRAM pins a free lane on Metal2 and keep
-# the cells' N-well 1.8 um from the bank's. At 2 um a flipped row above a mirrored bank
-# came 1.55 um from it (NW.b1, run signoff-base-01).
+
+# 3 um at the pin edge leaves the SRAM pins a free Metal2 lane and keeps the N-well 1.8 um
+# from the bank's. At 2 um a flipped row came 1.55 um from it (NW.b1, run signoff-base-01).
 cut_rows -halo_width_x 5 -halo_width_y 3
 
 # No rows between the two bank columns: the gap is kept for wires running north and

@@ -1,9 +1,4 @@
 # Scan chains stitched by location, after global placement
-#
-# Chains 0 to 6 take the clk flops and chain 7 the hclk flops, so no chain crosses clocks.
-# The flops of each clock are ordered along a snake of horizontal bands over the core and
-# cut into runs of equal length. A synchronizer's stages move as one unit, in stage order,
-# so that its first stage feeds only its second and no chain ends on a first stage.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -86,7 +81,9 @@ foreach inst [$block getInsts] {
 }
 
 # Stage lines inside a synchronizer, one for each bit: each stage reads the Q of the one
-# before, and the first stage reads something outside
+# before, and the first stage reads something outside. A line goes into its chain as one
+# unit, in stage order, so that a first stage feeds only its second and no chain ends on a
+# first stage.
 dict for {sync members} $groups {
   set placed {}
   foreach first $members {
@@ -162,6 +159,7 @@ proc split_chains {units count} {
   return $chains
 }
 
+# Chains 0 to 6 on clk and chain 7 on hclk, so that no chain crosses clocks
 set band [expr {round($band_height * $dbu)}]
 set chains [split_chains [snake [dict get $units clk] $band] $core_chains]
 lappend chains [lindex [split_chains [snake [dict get $units hclk] $band] 1] 0]

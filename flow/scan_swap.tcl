@@ -1,7 +1,4 @@
 # Scan flops in place of plain ones, before the power grid
-# scan_replace breaks once the grid is built on this kit, so the swap is plain odb work:
-# each flop is rebuilt under its own name from its scan twin, with every pin on its old net
-# and the scan enable on scan_en. Scan data stays open until the stitch after placement.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -33,11 +30,14 @@ foreach inst [$block getInsts] {
     }
   }
 
+  # Rebuilt in odb under the same name, because scan_replace breaks on this kit once the
+  # grid is built
   odb::dbInst_destroy $inst
   set twin [odb::dbInst_create $block [$db findMaster [dict get $scan_twin $master_name]] $name]
   foreach {pin net} $connections {
     [$twin findITerm $pin] connect $net
   }
+  # Scan enable only, SCD stays open until the stitch after placement
   [$twin findITerm SCE] connect $scan_enable
   incr swapped
 }

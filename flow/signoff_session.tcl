@@ -1,6 +1,4 @@
-# Timing session on a sign-off run's layout: its database and one corner's parasitics
-# (RUN_DIR: layout/final.odb and parasitics/CORNER_*.spef), the corner's Liberty files (LIBS)
-# and the SDC (SDC), with the clocks propagated
+# Timing session on a sign-off run's layout at one corner
 
 set corner $::env(CORNER)
 set run $::env(RUN_DIR)

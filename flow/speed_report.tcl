@@ -1,14 +1,4 @@
-# Timing of a signed-off layout at a speed grade, for the speed grade's run records
-#
-# Reads the database and parasitics of a sign-off run (RUN_DIR: layout/final.odb and
-# parasitics/CORNER.spef), times it with the functional SDC at the core clock period that
-# CLK_PERIOD_NS gives, and writes to OUT:
-#   units.txt    setup (slow) or hold (fast) endpoints under MARGIN, by start and end unit
-#   paths.txt    the worst path of each start and end unit pair, in full
-#   banks.txt    each bank's read paths from B_DOUT to its capture flops: worst slack, the
-#                longest distance from a B_DOUT pin to its flop, and the clock arrival at the
-#                bank's B_CLK against its capture flops'
-# CORNER is slow (setup) or fast (hold); LIBS are that corner's Liberty files.
+# Timing of a signed-off layout at a speed grade, for the run records
 
 source [file join [file dirname [info script]] signoff_session.tcl]
 set out $::env(OUT)

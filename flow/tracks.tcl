@@ -1,5 +1,6 @@
-# Routing tracks on the standard cells' own grid
-# The platform's pitches miss the cell pins; 0.48 um across and 0.42 um up fit them.
+# Routing tracks on the standard cells' grid
+
+# The platform's pitches miss the cell pins, while 0.48 um across and 0.42 um up fit them
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
 }

@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Fan-in cones of the changed registers of a resynthesized netlist, written as a patch for
-the routed database (flow/eco_patch.tcl applies it).
-
-Each changed register's data input is traced back through the new netlist's gates to
-register outputs and ports, and every gate on the way is copied under a new name. Register
-names match between the netlists and the database, gate and net names do not, so the cone's
-inputs are written as register pins and ports, and the database resolves them.
-"""
+"""Fan-in cones of changed registers, as a patch for the layout."""
 
 import argparse
 import re
@@ -216,6 +209,8 @@ def main():
     def new_name(name):
         return PREFIX + re.sub(r"[^\w]", "_", name).strip("_")
 
+    # Only register names match between the netlists and the database, so cone inputs are
+    # written as register pins and ports for the database to resolve
     def reference(net):
         if net in boundary:
             kind = boundary[net]

@@ -1,5 +1,4 @@
-// Smoke test of the datapath through the whole top: streams encoded codewords on 32
-// tracks, with errors and erasures, and checks the output words, tags and latency.
+// Datapath smoke test through the whole top
 
 `timescale 1ns/1ps
 

@@ -1,6 +1,4 @@
-// Miter of the class path for mutant 3: rsd_syndrome and rsd_eraloc of the RTL against the
-// same with the mutated rsd_syndrome. The class relation of lane 6 is a helper that the
-// proof must hold as well.
+// Miter of the class path for mutant 3
 module class_miter (
   input  wire         clk,
   input  wire         rst_n,
@@ -53,7 +51,8 @@ module class_miter (
 
   always @(*) assert (out_gold == out_gate);
 
-  // lane 6 of a read keeps bit 0 only in class 7 in the mutant, and a class of 1 never occurs
+  // The proof needs this lane 6 class relation as an invariant. In the mutant, lane 6 of a
+  // read keeps bit 0 only in class 7, and a class of 1 never occurs.
   genvar p;
   generate
     for (p = 0; p < 64; p = p + 1) begin : class_check

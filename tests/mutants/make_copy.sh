@@ -1,11 +1,5 @@
 #!/usr/bin/env bash
-# Copy of an RTL folder with one of the sign-off's surviving mutants made by hand
-#
-#   tests/mutants/make_copy.sh NUMBER SOURCE DEST
-#
-# NUMBER is the mutant's number in the table of the sign-off run that drew it (1 from the
-# run after the slot fixes, the others from signoff-base-03). SOURCE is rtl/ or the final
-# revision's copy, and DEST must lie under build/.
+# RTL copy with one surviving mutant made by hand
 set -euo pipefail
 
 number="$1"
@@ -34,6 +28,8 @@ edit() {
   rm "$file.orig"
 }
 
+# Numbers as in the mutant table of the sign-off run that drew them, signoff-base-03 for all
+# but 1, which comes from the run after the slot fixes
 case "$number" in
   1)
     # bit 6 of the advanced head base inverted

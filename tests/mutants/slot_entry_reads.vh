@@ -1,7 +1,7 @@
-// Entry 0 of the release queue against mutant 92, which writes it in every cycle in which it
-// is the write entry. The mutant's copy may differ from the RTL's after such a write without
-// a hand-over, until the next hand-over into entry 0 writes both alike. No read may select
-// entry 0 in that window.
+// Entry 0 of the release queue against mutant 92
+
+// Mutant 92 writes entry 0 whenever it is the write entry, so its copy may differ from the
+// RTL's until the next hand-over into entry 0. No read may select entry 0 in that window.
 reg entry0_stale = 1'b1;
 
 always @(posedge clk) begin

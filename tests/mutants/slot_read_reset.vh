@@ -1,7 +1,7 @@
-// Read data after a core reset, against mutant 108, whose read enable keeps its value into
-// the reset. Its first edge in reset can then clock the banks' address and capture flops.
-// The syndrome unit takes the capture flops only with a descriptor, which must come after
-// an edge with the read enable high, where both designs load them from the same SRAM output.
+// Read data after a core reset, against mutant 108
+
+// The mutant's read enable keeps its value into the reset, so its first edge in reset can
+// clock the banks' address and capture flops
 reg read_since_reset;
 
 always @(posedge clk or negedge rst_n) begin
@@ -14,6 +14,8 @@ end
 
 initial assume (!rst_n);
 
+// The syndrome unit reads the capture flops only with a descriptor, which must follow an
+// edge with the read enable high, where both designs load them from the same SRAM output
 always @(*) begin
   assert (!desc_valid | read_since_reset);
 end

@@ -1,8 +1,4 @@
-# Solver unit test: rsd_eraloc, rsd_bm and rsd_chien against solver_model.py
-#
-#   make -C tests/solver            all widths
-#   make -C tests/solver WIDTHS=8   one width
-#   make -C tests/solver FINAL=1    the final revision, from the patched copy of rtl/
+# Solver unit test against the Python model
 
 ROOT := $(abspath ../..)
 WIDTHS ?= 4 5 6 8 12 16

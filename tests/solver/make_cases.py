@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the solver unit test's cases, each checked against an independent decoder.
-
-Every case holds the class vector, the syndromes and the expected status and
-error values from solver_model.solve, and for the final revision the erase
-limit that it runs at. Before a case is written, the model's result must match
-pgz_decode on the erasures used, and a pattern within the decoding bound of
-those erasures must come back exactly as it was injected.
-"""
+"""Solver unit test cases, checked against an independent decoder."""
 
 import argparse
 import random

@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Write good.def and bad.def, small placed layouts for scripts/check_floorplan.py.
-
-good.def has the 16 banks, every port and eight two-flop scan chains where the floorplan
-puts them. bad.def differs in three places: bank 5 is not mirrored, out_valid sits on the
-west edge, and chain 3 takes a flop clocked by hclk.
-"""
+"""Good and bad placed DEF cases for the floorplan check."""
 
 import os
 
