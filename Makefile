@@ -514,7 +514,8 @@ handoff-check:
 	exit $$status
 
 # Two altered copies of the final revision's views must fail: one with a pin moved by a track
-# in the abstract and two pins swapped in the pin order, which fails the pin comparison, and
+# in the abstract and two pins swapped in the pin order, which fails the pin comparison (the
+# swap also fails the comparison by order alone that revision compact gets), and
 # one whose functional SDC at the slow corner has the track input budget 0.1 ns later, which
 # fails the port comparison with the project's SDC.
 ALTERED_PINS = $(HANDOFF_CHECK)/altered_pins
@@ -530,6 +531,8 @@ handoff-check-test:
 	! $(PYTHON) scripts/compare_pins.py $(HANDOFF_ROOT)/base $(ALTERED_PINS) --report $(ALTERED_PINS)/pins.txt
 	grep "pin order line .*out_data\[1\]" $(ALTERED_PINS)/pins.txt
 	grep "trk_sym\[0\] differs in shapes" $(ALTERED_PINS)/pins.txt
+	! $(PYTHON) scripts/compare_pins.py $(HANDOFF_ROOT)/base $(ALTERED_PINS) --order-only --report $(ALTERED_PINS)/order.txt
+	grep "pin order line .*out_data\[1\]" $(ALTERED_PINS)/order.txt
 	rm -rf $(ALTERED_VIEWS) && mkdir -p $(ALTERED_VIEWS)/final/logs $(ALTERED_VIEWS)/check
 	ln -s $(abspath $(HANDOFF_ROOT)/final)/ondes_rsd* $(ALTERED_VIEWS)/final/
 	cp $(HANDOFF_ROOT)/final/logs/source.txt $(HANDOFF_ROOT)/final/logs/ports_func_slow.txt $(ALTERED_VIEWS)/final/logs/

@@ -512,3 +512,161 @@ value there is 0, and timing, slew, capacitance and fan-out pass.
        checks had not been run with them.
      - Both checks passed on ``final_spare``.
      - run signoff-final_spare-01 (constrained, equiv)
+
+Review of release 1.3
+---------------------
+
+The release of ``final_spare`` and ``final_metal`` was reviewed against its
+records. The findings, and what release 1.4 did about them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - R1
+     - minor
+     - The release figures came from the ``make signoff`` of commit bb4e551,
+       but the testbench changed at ccb9483 and the whole run was not
+       repeated at the release head.
+     - Release 1.4's ``make signoff`` runs from a clean checkout of the
+       commit that the README names, and only run records and the README
+       follow it.
+     - the release run of release 1.4
+   * - R2
+     - minor
+     - A write to ``REVISION`` that also reached a counter or
+       ``ERASE_LIMIT`` would not show, and the bench is now locked.
+     - A unit test of the patched register file writes ``REVISION`` alone,
+       back to back and beside counter events, and checks every register,
+       counter, output and the interrupt. It fails on six mutants that let
+       such a write through.
+     - ``make check-regs-test``, in CI
+   * - R3
+     - minor
+     - The static drop on VDD rose from 0.171% to 0.219% in
+       ``final_spare`` with no cause found.
+     - The drop model takes the decoupling cells' supply pins as rail nodes
+       and carries a rail's current through a cell pin at one place. With
+       the decoupling cells deleted the same database reads final 1.1's
+       2.05 mV. The layout's rails are unchanged, and the figure errs on the
+       safe side.
+     - run drop-final_spare-01
+   * - R4
+     - minor
+     - The README was about 19,700 characters, where the hand-off sheet
+       asks for a short one.
+     - About 7,000 characters now; the release history is in the release
+       notes and the make targets in the integration notes.
+     - README
+   * - R5
+     - minor
+     - Some flow scripts opened with a paragraph that listed their steps.
+     - Every file opens with one short line; the reasons moved beside the
+       code they explain.
+     - the files
+
+Compact derivative
+------------------
+
+The plan of the specification's section Compact derivative, with the
+sections that it relies on and the ``REVISION`` row of the interface, was
+worked through by a reviewer who had no part in it and got only the hand-off
+sheet and the plan. The reviewer recomputed the outline, sites and rows,
+utilization, strips, region areas, pin slots, grid estimate, spare grid and
+decoupling estimate. The die, core, banks, utilization, stack height, north
+band, pin slot, strap count, rail and via-stack drops, spare grid and
+cluster count were confirmed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - C1
+     - major
+     - The hand-off sheet's 44% and 48% are missed at 60.07%, and the plan
+       named only the outline as an exception. Even the widest core under
+       the 2,650,000 µm² cap leaves the final function at 59.8% or more.
+     - The plan now derives the derivative's own target of 60% from the cap
+       and names the aspect of 1.202. The locked limits hold no utilization
+       bar; the own check holds ``compact`` to 60% within 2 points.
+     - ``make check-utilization`` in ``make signoff``
+   * - C2
+     - major
+     - The region table gave the north band the register file and the
+       bridge, which would fill it past 100% after scan, the tree and
+       repair.
+     - The table now gives the measured cell area of each region in the
+       routed layout (west strip 65.8%, east 59.2%, north band 60.8%), and
+       the units where the placer put them.
+     - run signoff-compact-01
+   * - C3
+     - minor
+     - A strap fed only at its ends carries 18.5 µA per µm (one 0.14 mA
+       stack every 7.56 µm), not 9.2, so it would drop 3.1% at the estimate,
+       and the released table had the same error (8.3 for 16.8).
+     - Both tables corrected. The chip grid must land on the straps along
+       their length; sign-off feeds them over the pins and measures 0.22%.
+     - sign-off ir
+   * - C4
+     - minor
+     - The rail overhang past the last VDD strap is 36.2 µm, not 24.2.
+     - Corrected (0.32 mV).
+     - specification
+   * - C5
+     - minor
+     - 3,052 sites, not 3,050, is the widest core under the cap.
+     - The plan gives the reason for 3,050: 2,021 µm² in hand.
+     - sign-off goals
+   * - C6
+     - minor
+     - The released strips share 691.97 µm, not 692.4.
+     - Corrected. The other strip figures stand (column B ends at 1,212.77
+       µm, so the east strip is 251.23 µm).
+     - specification
+   * - C7
+     - minor
+     - The plan cited a section that does not exist, and gave the drop of
+       VDD alone.
+     - Reference fixed; both rails given.
+     - specification
+   * - C8
+     - minor
+     - ``REVISION`` was said to let software tell the layouts apart, yet
+       ``compact`` and ``final_metal`` read the same value.
+     - The register names function, latency and the function's fix level,
+       which both layouts share; the chip's part number tells the layouts
+       apart. Section Metal-only fix and the interface say so.
+     - the register test of the bench with ``+revision=final_metal``
+   * - C9
+     - minor
+     - The pin positions change with the outline, so the abutting detectors
+       and the data-set buffer must move with them.
+     - The integration notes give the compact pin positions and
+       ``doc/pin_order_compact.txt``.
+     - ``make handoff-check`` (order alone)
+   * - C10
+     - none
+     - The block's share of the 3% drop is not stated.
+     - The block is one level and measures 0.22%; the chip grid's drop
+       above the TopMetal1 pins adds to it.
+     - specification
+   * - C11
+     - none
+     - The decoupling cells come to about 1 nF against the rule's 3.5 nF.
+     - Listed as open in the README; no dynamic drop is signed off.
+     - README, open items
+   * - C12
+     - none
+     - The region table did not name the Berlekamp-Massey solver.
+     - Named.
+     - specification

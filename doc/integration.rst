@@ -517,12 +517,57 @@ signoff-final_spare-01). A later fix in the metal layers uses those spares.
 
 ``final_metal`` is the first such fix. It adds the read-only register
 ``REVISION`` at 0x038 (interface, section Registers), which reads 0x0001_0328:
-latency 40 cycles, erasure ranking, the D8 fix and metal revision 1. Every
-other layout reads 0 there, so software can tell the layouts apart, and a
-data-set buffer schedule that needs the latency can read it. Its pins, outline
+latency 40 cycles, erasure ranking, the D8 fix and metal revision 1. The
+layouts of release 1.3 and earlier read 0 there, and ``compact`` reads what
+``final_metal`` reads. Software can tell the function from it, and a data-set
+buffer schedule that needs the latency can read it. Its pins, outline
 and clock tree are ``final_spare``'s, and its base layers too, so only the
 metal and via masks change between the two.
 
+
+Revision compact
+----------------
+
+``compact`` is ``final_metal``'s function in a smaller outline
+(specification, section Compact derivative): the same ports, port budgets,
+clocks, modes, scan chains and register map, and ``REVISION`` reads
+0x0001_0328 as in ``final_metal``. The chip tells the two layouts apart by
+its part number. Its views come from its own routed database, and its outline
+and pin positions are its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``compact``
+     - released outline
+   * - die
+     - 1,484.16 x 1,784.16 µm, 2,647,979 µm²
+     - 1,582.08 x 1,976.94 µm, 3,127,677 µm²
+   * - core
+     - 1,464.00 x 1,761.48 µm from (10.08, 11.34) µm
+     - 1,561.92 x 1,954.26 µm from (10.08, 11.34) µm
+   * - west pins, ``trk_*``
+     - y 3.78 to 1,780.38, 13 pins in every 55.76 µm track slot
+     - y 4.62 to 1,972.32, 61.78 µm slots
+   * - east pins, ``out_*``
+     - y 590.10 to 839.58, 2.52 µm apart, centred at 0.4 of the height
+     - y 667.38 to 916.86
+   * - north pins
+     - x 120.00 to 534.72, 3.84 µm apart
+     - the same
+   * - supply straps
+     - 17 TopMetal1 pairs at 88.3 µm from x 25.08 µm
+     - 18 pairs
+
+The order of the pins along each edge is the released one, and sign-off holds
+it to final 1.1's (``pin_order``). The positions follow the smaller die, so
+the chip places the read-channel detectors against the 55.76 µm track slots
+and the data-set buffer against the east pins of ``doc/pin_order_compact.txt``,
+which lists every pin with its edge, index, layer and centre. The 2.7 ns input
+budget of the track ports still assumes abutting detectors. ``make handoff
+VARIANT=compact`` writes the views, and ``make handoff-check`` compares its
+pin order with final 1.1's by edge, index and layer alone.
 
 Make targets
 ------------

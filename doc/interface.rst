@@ -277,9 +277,9 @@ write to it is ignored with an OKAY response.
      - ``REVISION``
      - RO
      - see below
-     - layout revision (``final_metal`` only): bits 7..0 latency in ``clk``
-       cycles, bit 8 erasure ranking, bit 9 the D8 fix, bits 19..16 metal
-       revision; reads 0 in every other layout
+     - layout revision (``final_metal`` and ``compact``): bits 7..0 latency
+       in ``clk`` cycles, bit 8 erasure ranking, bit 9 the D8 fix, bits 19..16
+       metal revision; reads 0 in every other layout
    * - 0x040
      - ``CW_COUNT``
      - RW
@@ -339,6 +339,13 @@ written to it. Each layout reads:
      - 0 (no register)
    * - ``final_metal``
      - 0x0001_0328 (latency 40, ranking, the D8 fix, metal revision 1)
+   * - ``compact``
+     - 0x0001_0328, as ``final_metal``
+
+``compact`` is ``final_metal``'s RTL laid out again in a smaller outline, so
+it reads what ``final_metal`` reads. The register names the function and the
+latency that software and the data-set buffer depend on, and those are the
+same in both. The chip tells the two layouts apart by its own part number.
 
 The counters at 0x040 to 0x05C are 32 bits and those at 0x080 to 0x0FC are 16
 bits. Every counter saturates at all ones. A write loads the written value.

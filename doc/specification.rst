@@ -704,13 +704,16 @@ sign-off replaces it. The table derives the drops from it.
      - 0.13 mA (0.07 mA a cut, limit 0.4)
    * - via stack, 4 levels of 2 cuts at 20 Ω and TopVia1
      - 42 Ω, 5.5 mV (0.46%)
-   * - strap fed only at its two ends, worst case (1,955 µm, 0.021 Ω/sq, 4 µm, 8.3 µA/µm)
-     - 20.8 mV (1.7%)
+   * - strap fed only at its two ends, worst case (1,955 µm, 0.021 Ω/sq, 4 µm,
+       16.8 µA/µm, one 0.13 mA stack every 7.56 µm)
+     - 42 mV (3.5%)
 
 Fed over its TopMetal1 pins, as sign-off feeds it, the worst drop is the rail
-and the via stack, about 0.5% of each rail. Even a strap fed only at its ends
-stays at 2.2%, under the 3% limit, with 2 mA/µm in it against a limit of
-15 mA/µm.
+and the via stack, about 0.5% of each rail. A strap fed only at its two ends
+would pass 3% at this estimate, so the chip's TopMetal2 grid must land on the
+straps along their length. At the measured 68 mW the same strap would drop
+about 0.7%. An earlier issue of this table gave 8.3 µA/µm and 20.8 mV for
+that case, half the current that the via stacks put into a strap.
 
 The testbench's workload draws 67.96 mW at the typical corner, a fifth of the
 estimate, and sign-off measures a worst static drop of 0.22% on VDD and 0.23%
@@ -1078,8 +1081,11 @@ Metal-only fix
 Revision ``final_metal`` is the first metal-only fix of ``final_spare``. It
 adds a read-only revision register (interface, section Registers) at 0x038,
 an address that no layout has used, so every earlier layout reads 0 there.
-Its value gives the layout's latency in cycles, its function and a metal
-revision number, so software can tell which layout the chip carries.
+Its value gives the latency in cycles, the function and the function's
+metal fix level, which software and the data-set buffer depend on. Two
+layouts of the same function and fix level read the same value (revision
+``compact``, section Compact derivative), and the chip's part number tells
+them apart.
 
 .. list-table::
    :header-rows: 1
@@ -1143,6 +1149,221 @@ through at least three spares, about 0.4 ns at the fast corner.
 Sign-off holds ``final_metal`` to ``base_layers``, ports, pins, pin order,
 outline and clock tree against ``final_spare``'s routed DEF, and proves the
 netlist equal to the patched RTL, synthesized again.
+
+Compact derivative
+------------------
+
+Revision ``compact`` is ``final_metal``'s function in less silicon, for a
+lower-cost drive. Its RTL is final 1.1's with the revision register patch,
+unchanged, so it reads ``REVISION`` 0x0001_0328, has latency 40 and runs the
+bench as ``final_metal``. It is laid out again from its own synthesis, on
+all layers, in a die of at most 2,650,000 µm², with every target of the
+hand-off sheet except the outline's size. The released outline was sized
+for 44% in the base revision with room for the final drop. The final
+function is fixed now, and that room held 947,050 µm² of decoupling cells in
+``final_spare``.
+
+Outline
+~~~~~~~
+
+The die must be 1.2 to 1.3 times as tall as wide. Every congested place of
+the earlier layouts was a vertical gcell edge in a strip beside the bank
+columns, so we take about the widest die that the area allows and give the
+width to the strips. With the core inset 10.08 µm at the sides and 11.34 µm
+at top and bottom, as before, a die 1.2 times as tall as wide is about 1,486
+µm wide. The widest core is 3,052 sites, whose die would lie 308 µm² under
+the goal; we take 3,050 sites (1,464.00 µm) to keep 2,021 µm² in hand. At
+that width the die may be 1,785.5 µm tall, which leaves 466 rows (1,761.48
+µm) of core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - die
+     - 1,484.16 x 1,784.16 µm, 2,647,979 µm² (15.3% under 3,127,677 µm²),
+       aspect 1.202
+   * - core
+     - 1,464.00 x 1,761.48 µm (3,050 sites by 466 rows), 2,578,807 µm²
+   * - 16 banks
+     - 920,329 µm²
+   * - core less the banks
+     - 1,658,478 µm²
+   * - cells, spares counted (``final_metal``: final 1.1's 980,741 µm² and
+       11,932 µm² of spares)
+     - 992,673 µm², so 59.9%
+   * - measured, build c2 (run grt-compact-02)
+     - 996,204 µm², 60.07% (``make check-utilization``)
+
+Utilization counts the spares and leaves decoupling and fill cells out, as in
+``final_spare``. The hand-off sheet's 44% and 48% size the released outline.
+In a die capped at 2,650,000 µm² even the widest core leaves 1,660,169 µm²
+beside the banks, so the final function cannot be under 59.8%. The
+derivative's own target is therefore 60%, which ``make check-utilization``
+holds to within 2 points, and its aspect of 1.202 lies inside the 1.2 to 1.3
+that the locked limits allow.
+
+Strips and channels
+~~~~~~~~~~~~~~~~~~~
+
+The bank columns keep their shape: two columns of four facing pairs, 419.95
+µm wide, channels of 60.9 µm, backs 5.9 µm apart, 30 µm between the
+columns, and the stack on the core's south edge (1,357.06 µm tall). Only the
+strips around them shrink. Across the core, the two strips share 1,464.00 -
+869.95 = 594.05 µm, and the north band above the stack is 404.4 µm tall,
+against 691.97 µm and 597.2 µm in the released outline.
+
+The data flow decides what each strip holds. The track lanes sit in the west
+strip beside their pins, the bank write and read flops in the channels, and
+the read side converges on the syndromes, the Chien search and the output in
+the east strip. The Berlekamp-Massey solver (``rsd_bm``) and the erasure
+locator take the north band over the columns. Slot control, the register
+file and the bridge sit at the top of the west strip and in the north band
+beside it, under the north pins. The table gives each region's standard-cell
+area in build c2 (run signoff-compact-01, routed DEF sha256 ``026718fb``),
+counted by cell centre, with fill and decoupling cells left out, and the
+units whose flops lie there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - units (share of their flops)
+     - cell area
+     - region area
+     - density
+   * - west strip (342.8 µm, full height)
+     - track lanes (99%), slot control (67%), registers (58%), bridge (34%)
+     - 397,228 µm²
+     - 603,871 µm²
+     - 65.8%
+   * - east strip (251.2 µm, full height)
+     - Chien search (92%), output (92%), syndromes (54%), solver (26%)
+     - 261,774 µm²
+     - 442,537 µm²
+     - 59.2%
+   * - north band over the columns (404.4 µm)
+     - erasure locator (80%), solver (73%), bridge (65%), registers (41%),
+       syndromes (22%)
+     - 213,869 µm²
+     - 351,825 µm²
+     - 60.8%
+   * - channels and the gaps between banks
+     - bank write and read flops (99%), syndromes (23%)
+     - 104,814 µm²
+     - 204,600 µm² of channel rows
+     - 51.2%
+
+The regions come out near the 60% average, the west strip highest. A first
+split by unit had given the register file and the bridge to the north band,
+which would have put it over 100% once scan, the tree and repair were added;
+the placer takes them to the top of the west strip instead, where the north
+pins start.
+
+The west strip's width comes from the crossbar. Track t writes banks 2t mod
+16 and 2t+1 mod 16, so the lanes of tracks t, t+8, t+16 and t+24 are pulled
+to the same pair while their pins lie a quarter of the edge apart, and every
+track input and lane output runs north or south in the strip. The base
+revision's 263.6 µm kept 3 gcell edges over, and the fast revision's 350 µm
+routed with none (runs signoff-base-09 and grt-fast-05). The east strip's
+width comes from the solver. Its north and south wires join the capture flops
+in the eight channels to the syndromes and the Chien lanes. At 244.0 µm, with
+the west strip at 350 µm, one edge beside column B stayed a track over (run
+grt-compact-01). One gcell (7.2 µm) moved from west to east cleared it: the
+columns stand 79.2 µm east of the base revision's, for strips of 342.8 µm
+and 251.2 µm (run grt-compact-02). The router still finds 2.7% of the die
+fuller than detailed routing can fill, against 0.2% to 0.4% in the fast
+revision's outline, and the detailed route leaves no violation.
+
+The fast revision's other steps stay: the capture flops fixed under their
+``B_DOUT`` pins before global placement (all 240 within 19.0 µm, ``make
+check-capture`` against the 50 µm of section Floorplan), the two blockages
+at the top corner of column A, and no reserve for critical nets in the last
+global route. The placement density target is 0.68, above the 56% that
+placement shows, so that the placer can fill the strips where the wires
+allow.
+
+Pins
+~~~~
+
+The pin order along each edge is final 1.1's, which sign-off's frozen check
+holds against final 1.1's routed DEF (``pin_order``: edge and order). The
+positions follow the smaller die by the same script: each track's pins in its
+slot of 1/32 of the west edge (55.76 µm), the decoded output centred at 0.4
+of the east edge, and the fabric bus and test pins from 120 µm along the
+north edge. Ports, their budgets and the port registers' clock arrivals are
+as in every revision. The positions are the derivative's own, so the chip
+places the read-channel detectors against the 55.76 µm track slots and the
+data-set buffer against the east pins of this outline (integration notes,
+section Revision compact).
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps the widths, pitches and offsets of section Power grid. Its
+TopMetal1 pairs repeat every 88.3 µm from 15 µm, so the core of 1,464 µm gets
+17 pairs, the last VDD strap starts 36.2 µm from the east core edge and the
+last pair ends 24.2 µm from it. The Metal5 ties over the logic fall at the
+same heights over the bank middles, since the stack stands where it did. The
+table repeats the estimate of section Power grid with the same current, 0.30
+µA per µm² of cells (from the 333 mW estimate), at the strips' higher local
+density of about 70%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - current per µm² of core, at 70% local density
+     - 0.21 µA
+   * - current per µm of a rail (7.56 µm of rows)
+     - 1.59 µA
+   * - rail drop between straps 88.3 µm apart, j·r·L²/8
+     - 0.48 mV (0.04%)
+   * - rail end 36.2 µm past its last strap, j·r·L²/2
+     - 0.32 mV
+   * - current through one via stack, j·L
+     - 0.14 mA
+   * - via stack, 4 levels of 2 cuts at 20 Ω and TopVia1, 42 Ω
+     - 5.9 mV (0.49%)
+   * - current along a strap, one stack every 7.56 µm
+     - 18.5 µA/µm
+   * - strap fed only at its two ends, 1,761 µm, 0.021 Ω/sq, 4 µm
+     - 37.6 mV (3.1%)
+
+Fed over its TopMetal1 pins, as sign-off feeds it, the worst drop is the rail
+and the via stack, about 0.5% of each rail. A strap fed only at its two ends
+would pass 3% at the 333 mW estimate, as in the released outline (section
+Power grid), so the chip's TopMetal2 grid must land on the straps along their
+length. At the 68 mW that the workload draws the same strap would drop about
+0.75%. Sign-off feeds the grid over its pins and measures 0.22% on VDD and
+0.23% on VSS at 68.0 mW (run signoff-compact-01). The block is one level, so
+that figure is the block's share of the 3%, and the chip grid's drop above
+the TopMetal1 pins adds to it.
+
+Spare and decoupling cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clusters are ``final_spare``'s (section Spare and decoupling cells), 48
+of them, since the logic is the same. On the smaller core a 7 x 8 grid has a
+pitch of 209.1 x 220.2 µm. Of its 56 points 20 fall on a bank, six channels
+without a point get two clusters each, and 48 clusters remain: 672 spares
+(1.55% of the logic) and 192 ties, 11,932 µm². In build c2 every logic cell
+lies within 181 µm of a cluster centre (253 µm along x and y), 99% within
+145 µm (``make spare-reach``), closer than the 225 µm of ``final_spare``.
+
+The stage runs after the timing ECO on ``compact``'s own routed database,
+with ``final_spare``'s script, and the ECO's database is kept as
+``5_4_eco.odb`` so that the stage can run alone. Decoupling cells fill the
+gaps: 32,620 ``decap_8`` and 7,977 ``decap_4`` in build c2, 472,194 µm², half
+of ``final_spare``'s, because the free area is. Their gates come to about
+104,000 µm², roughly 1 nF by the estimate of section Spare and decoupling
+cells, against about 2 nF in ``final_spare`` and the 3.5 nF that the rule
+asks for the same switched load of 355 pF. The static drop does not depend
+on them, and no dynamic drop is signed off, so we list the shortfall as an
+open item. Both figures are estimates, since the kit gives no capacitance for
+the cell.
 
 Review findings
 ---------------
