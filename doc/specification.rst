@@ -1338,7 +1338,9 @@ would pass 3% at the 333 mW estimate, as in the released outline (section
 Power grid), so the chip's TopMetal2 grid must land on the straps along their
 length. At the 68 mW that the workload draws the same strap would drop about
 0.75%. Sign-off feeds the grid over its pins and measures 0.22% on VDD and
-0.23% on VSS at 68.0 mW (run signoff-compact-01). The block is one level, so
+0.19% on VSS at 67.99 mW (run signoff-compact-01). Of the 0.22%, about 0.04%
+is the drop model's reading of the decoupling cells' supply pins (run
+drop-final_spare-01). The block is one level, so
 that figure is the block's share of the 3%, and the chip grid's drop above
 the TopMetal1 pins adds to it.
 

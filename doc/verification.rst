@@ -1134,6 +1134,14 @@ both properties on the fast revision's slot control, and both fail on their
 bad inputs. That command also runs the class-path miter of mutant 3, which
 concerns the base revision's draw and still reads the base syndrome unit.
 
+Revision ``compact`` runs ``final_metal``'s RTL. Its draw in run
+signoff-compact-01 caught 30 of 30 and 18 of 20 in control logic, and its
+two survivors are again the same two statements of ``rsd_slot``, numbered 92
+(``handover`` stuck at 1 in the entry write) and 110 (``rd_en`` never reset).
+``make mutants-proved SLOT_RTL_DIR=build/final_metal/rtl`` proves both
+properties on that slot control, and both fail on their bad inputs (run on
+this RTL after run signoff-compact-01, 4.5 minutes).
+
 Not covered
 -----------
 

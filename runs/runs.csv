@@ -80,3 +80,7 @@ signoff-fast-07,2026-12-22,bb4e551,signoff,0.415,0.000,0.061,0,0,1002541,47.0,fa
 signoff-final_spare-02,2026-12-22,bb4e551,signoff,0.337,0.000,0.062,,0,992673,46.56,final_spare rebuilt to DEF 97d44740 in the same make signoff: SIGNOFF PASS at the release bars (31 checks incl. frozen and record) and own checks pass; see signoff-final_spare-02.rst
 signoff-final_metal-02,2026-12-22,bb4e551,signoff,0.337,0.000,0.061,,0,992673,46.56,final_metal rebuilt to DEF 72cd87eb in the same make signoff: SIGNOFF PASS at the release bars (31 checks incl. frozen base layers and record) and own checks pass; see signoff-final_metal-02.rst
 handoff-08,2026-12-22,bb4e551,handoff,0.337,0.000,0.027,,,,,release run of release 1.3: make signoff from a clean checkout: 121 minutes PASS (exit 0); all six SIGNOFF PASS at the DEFs of the runs before; views equal sign-off to 0.0 ps in three modes at both corners; 1008 port slacks equal; pins of fast, final_spare and final_metal identical to final 1.1; see handoff-08.rst
+grt-compact-01,2026-12-22,94f38ea,grt,0.574,0.000,0.014,1,,965829,58.2,revision compact build c1: the fast revision's floorplan (bank columns 86.4 um east: west strip 350.0 um and east strip 244.0 um) in a die of 1484.16 x 1784.16 um (2647979 um2); last global route 1 edge one track over in the east strip beside column B (syndrome nets); 2.7% of the die over 100%; see grt-compact-01.rst
+grt-compact-02,2026-12-22,94f38ea,grt,0.448,0.000,-0.056,0,,972462,58.6,revision compact build c2: columns 79.2 um east (west strip 342.8 um and east strip 251.2 um); last global route without overflow (2 edges before the repairs' reroute); hold before the ECO; routed with no violation; global-routed DEF 3d40691e; see grt-compact-02.rst
+drop-final_spare-01,2026-12-22,3b1608b,ir,,,,,,,,static drop of final_spare against final 1.1 (0.219% against 0.171% on VDD): the drop model takes the decoupling cells' supply pins as rail nodes and carries a rail's current through a cell pin at one place (1.14 mV over 1.2 um); with the decoupling cells deleted the same database reads final 1.1's 2.05 mV (compact: 2.64 to 2.17 mV); the layout's rails are unchanged; see drop-final_spare-01.rst
+signoff-compact-01,2026-12-22,247eefc,signoff,0.182,0.000,0.052,0,0,996204,60.07,revision compact build c2 (DEF 026718fb): whole sign-off with --record and the kit's extra DRC rules: SIGNOFF PASS (30 checks incl. frozen ports and pin order against final 1.1 and the die goal 2647979 um2); own checks pass; capture flops within 19.0 um; rows of runs/signoff.csv written; see signoff-compact-01.rst

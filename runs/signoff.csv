@@ -17,6 +17,24 @@ ondes_rsd-base,setup_slack_ns,0.39238
 ondes_rsd-base,synth_cells,43908
 ondes_rsd-base,timed_endpoints,52940
 ondes_rsd-base,wire_length_um,3.8058e+06
+ondes_rsd-compact,bench_cycles_per_codeword,16
+ondes_rsd-compact,bench_latency_cycles,40
+ondes_rsd-compact,bench_recovery_cycles,2275
+ondes_rsd-compact,bench_skew_latency_cycles,40
+ondes_rsd-compact,cell_area_um2,996204
+ondes_rsd-compact,core_area_um2,2.57881e+06
+ondes_rsd-compact,die_area_um2,2.64798e+06
+ondes_rsd-compact,die_aspect,1.20213
+ondes_rsd-compact,excepted_endpoints,6153
+ondes_rsd-compact,exceptions,17
+ondes_rsd-compact,hold_slack_ns,0.052009
+ondes_rsd-compact,max_delays_ns,7.5
+ondes_rsd-compact,period_ns,7.518
+ondes_rsd-compact,power_mw,67.9946
+ondes_rsd-compact,setup_slack_ns,0.181774
+ondes_rsd-compact,synth_cells,44934
+ondes_rsd-compact,timed_endpoints,53834
+ondes_rsd-compact,wire_length_um,3.65227e+06
 ondes_rsd-fast,bench_cycles_per_codeword,16
 ondes_rsd-fast,bench_latency_cycles,41
 ondes_rsd-fast,bench_recovery_cycles,2259
