@@ -588,13 +588,14 @@ layout's database.
        match nothing, illegal macros, unconnected supplies), the equivalence
        of the placed netlist against the RTL, signoff's early run on the
        placed design, and the floorplan check with its failing case. Then it
-       runs signoff's design and bench checks on the final revision of release
-       1.1, on the fast revision and on ``final_metal``.
+       runs the register file's unit test with its mutants, and signoff's
+       design and bench checks on the final revision of release 1.1, on the
+       fast revision and on ``final_metal`` (whose RTL ``compact`` shares).
    * - ``make signoff``
      - Rebuilds every layout, signs each one off, runs the own checks on each,
        writes and checks the hand-off views of every layout, and fails if
        anything fails (order below).
-   * - ``make handoff VARIANT=base|final|final_eco|fast|final_spare|final_metal``
+   * - ``make handoff VARIANT=base|final|final_eco|fast|final_spare|final_metal|compact``
      - Writes one layout's views (GDS, LEF, Liberty and SPEF for the slow and
        fast corners, netlist, SDC of each mode, pin order).
    * - ``make handoff-all``, ``make handoff-check``
@@ -605,8 +606,9 @@ layout's database.
      - Runs the testbench run that is too long for the sign-off list.
    * - ``make checks``
      - Runs the own checks (``check-scan``, ``check-fourstate``,
-       ``check-utilization``, ``check-clocks``, and ``check-ranking`` for the
-       final revisions), each also a target of its own.
+       ``check-utilization``, ``check-clocks``, ``check-ranking`` for the
+       final revisions, and ``check-capture`` for ``fast`` and ``compact``),
+       each also a target of its own.
    * - ``make checks-test``
      - Shows each own check failing on its bad input.
    * - ``make mutants-tb``
@@ -636,8 +638,16 @@ layout's database.
        stop it before any change.
    * - ``make metal-paths VARIANT=final_metal SPEED_RUN=folder``
      - Reports the new register's paths in a sign-off run's layout.
+   * - ``make check-regs``, ``make check-regs-test``
+     - Run the unit test of the patched register file, and show it failing
+       on each of its six mutants.
+   * - ``make final-metal-rtl``, then ``make grt VARIANT=compact
+       RTL_DIR=build/final_metal/rtl``
+     - Builds revision ``compact`` to its global route, for judging a
+       floorplan; ``make gds`` with the same settings goes on through the
+       timing ECO and the spare stage (``make spare``) to GDS.
 
-For the layouts of release 1.3, ``make signoff`` works in this order:
+``make signoff`` works in this order:
 
 #. It rebuilds the base revision to GDS and signs it off.
 #. It applies the ranking patch (``eco/``) to a copy of the RTL, rebuilds the
@@ -654,6 +664,9 @@ For the layouts of release 1.3, ``make signoff`` works in this order:
 #. It applies the register patch to final 1.1's RTL, maps it onto the spares
    by the metal ECO (``VARIANT=final_metal``) and signs that off against
    ``final_spare``.
+#. It lays out ``final_metal``'s RTL again in the compact outline
+   (``VARIANT=compact``) with its own spares and decoupling cells, and signs
+   that off against final 1.1's pin order.
 #. It runs the own checks on each layout, then writes and checks the hand-off
    views.
 

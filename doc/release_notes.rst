@@ -40,6 +40,25 @@ signoff`` from a clean checkout, which we call its release run.
      - 54 minutes
      - base (signoff-base-04), final (signoff-final-01)
 
+Release 1.4
+-----------
+
+Release 1.4 adds revision ``compact``, ``final_metal``'s function laid out
+again from its own synthesis in a die of 1,484.16 x 1,784.16 µm (2,647,979
+µm², 15.3% under the released 3,127,677 µm²), for a lower-cost drive. It
+keeps every target of the hand-off sheet but the outline's size, the pin
+order along each edge of final 1.1 and the register map, and ``REVISION``
+reads 0x0001_0328 as in ``final_metal``. Its bank columns stand 79.2 µm east
+of the base revision's, its capture flops sit at their read pins, and it has
+its own 48 spare clusters and 40,597 decoupling cells (specification,
+section Compact derivative). Its record run, signoff-compact-01, gave SIGNOFF
+PASS with the kit's extra DRC rules. The other layouts are unchanged.
+
+Besides ``compact``, the release brings a unit test of the patched register
+file (``make check-regs-test``, in CI), the capture-flop reach check, the
+cause of ``final_spare``'s drop rise (run drop-final_spare-01), a
+corrected grid estimate, and a shorter README.
+
 Release 1.3
 -----------
 
