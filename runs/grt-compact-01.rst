@@ -53,3 +53,19 @@ columns 79.2 µm east of the base revision's instead of 86.4 µm, a west strip
 of 342.8 µm and an east strip of 251.2 µm. The west strip of the base
 revision (263.6 µm) kept 3 edges over and the fast revision's (350 µm) none,
 so 342.8 µm is the narrowest step down from the strip that routed clean.
+
+Why the bank arrangement stays
+------------------------------
+
+We kept the released arrangement of the banks and shrank only the strips,
+following the article "Combating congestion in high-performance, low-cost
+systems on chip". Its section Channels between macros sizes a channel from
+the nets that pass through it: the nets through each bank channel and the
+30 µm gap between the columns are the same in the smaller outline, so their
+widths stay. Its section Tackling congestion puts hard jogs at the macro
+corners, where wires turn, and screens the density where timing-critical
+cells crowd: the 24 x 12 µm corner jogs, the soft blockages at the channel
+mouths and the two blockages at the top corner of column A stay as they were.
+What the outline takes away is strip width, and the strips carry the wires
+that turn north and south, so the width went to them first (section Outline
+of the specification's Compact derivative).

@@ -84,3 +84,11 @@ grt-compact-01,2026-12-22,94f38ea,grt,0.574,0.000,0.014,1,,965829,58.2,revision 
 grt-compact-02,2026-12-22,94f38ea,grt,0.448,0.000,-0.056,0,,972462,58.6,revision compact build c2: columns 79.2 um east (west strip 342.8 um and east strip 251.2 um); last global route without overflow (2 edges before the repairs' reroute); hold before the ECO; routed with no violation; global-routed DEF 3d40691e; see grt-compact-02.rst
 drop-final_spare-01,2026-12-22,3b1608b,ir,,,,,,,,static drop of final_spare against final 1.1 (0.219% against 0.171% on VDD): the drop model takes the decoupling cells' supply pins as rail nodes and carries a rail's current through a cell pin at one place (1.14 mV over 1.2 um); with the decoupling cells deleted the same database reads final 1.1's 2.05 mV (compact: 2.64 to 2.17 mV); the layout's rails are unchanged; see drop-final_spare-01.rst
 signoff-compact-01,2026-12-22,247eefc,signoff,0.182,0.000,0.052,0,0,996204,60.07,revision compact build c2 (DEF 026718fb): whole sign-off with --record and the kit's extra DRC rules: SIGNOFF PASS (30 checks incl. frozen ports and pin order against final 1.1 and the die goal 2647979 um2); own checks pass; capture flops within 19.0 um; rows of runs/signoff.csv written; see signoff-compact-01.rst
+signoff-base-10,2026-12-22,3fbc784,signoff,0.392,0.000,0.027,3,0,953173,44.7,release 1.4 release run (make signoff from a clean checkout): base rebuilt to DEF 5f575e06; SIGNOFF PASS at the release bars (30 checks) and own checks pass; see handoff-09.rst
+signoff-final-07,2026-12-22,3fbc784,signoff,0.336,0.000,0.062,0,0,978305,45.9,final revision of release 1.0 rebuilt to DEF 0a6ea659 in the same make signoff; SIGNOFF PASS (31 checks incl. frozen); see handoff-09.rst
+signoff-final_eco-06,2026-12-22,3fbc784,signoff,0.336,0.000,0.062,,0,980741,46.0,final revision of release 1.1 by the functional ECO (DEF 8858ffcf) in the same make signoff; SIGNOFF PASS (31 checks incl. frozen); see handoff-09.rst
+signoff-fast-08,2026-12-22,3fbc784,signoff,0.415,0.000,0.061,0,0,1002541,47.0,fast revision (DEF 6873857e) in the same make signoff: SIGNOFF PASS (31 checks incl. frozen and record); see handoff-09.rst
+signoff-final_spare-03,2026-12-22,3fbc784,signoff,0.337,0.000,0.062,,0,992673,46.56,final_spare rebuilt to DEF 97d44740 in the same make signoff: SIGNOFF PASS (31 checks incl. frozen and record); see handoff-09.rst
+signoff-final_metal-03,2026-12-22,3fbc784,signoff,0.337,0.000,0.061,,0,992673,46.56,final_metal rebuilt to DEF 72cd87eb in the same make signoff: SIGNOFF PASS (31 checks incl. frozen base layers and record); see handoff-09.rst
+signoff-compact-02,2026-12-22,3fbc784,signoff,0.182,0.000,0.052,0,0,996204,60.07,revision compact rebuilt to DEF 026718fb in the same make signoff: SIGNOFF PASS at the release bars (31 checks incl. frozen ports and pin order, goals with the die of 2647979 um2, and record) and own checks pass; see handoff-09.rst
+handoff-09,2026-12-22,3fbc784,handoff,0.182,0.000,0.027,,,,,release run of release 1.4: make signoff from a clean checkout: 146 minutes PASS (exit 0); all seven SIGNOFF PASS at the DEFs of the runs before; views equal sign-off to 0.0 ps in three modes at both corners; 1176 port slacks equal; compact's pin order equal to final 1.1's; see handoff-09.rst

@@ -23,17 +23,15 @@ search and output (east), and the solver above them.
 
 ## Targets and results
 
-This commit is the candidate for release 1.4, whose release run (one `make
-signoff` from a clean checkout of it) is still to come. The `compact` column
-comes from its record run signoff-compact-01 (commit `247eefc`, the same
-layout stages and DEF). The other columns come from release 1.3's `make
-signoff` from a clean checkout of commit `bb4e551` (run handoff-08), which
-also rebuilt and signed off final 1.0 (run signoff-final-06). Flat timing
-across a hierarchy does not apply.
+This is release 1.4, commit `3fbc784`. The figures below come from one
+`make signoff` from a clean checkout of that commit (run handoff-09), which
+also rebuilt and signed off final 1.0 (run signoff-final-07). Every layout
+came out to the DEF of the runs before. Flat timing across a hierarchy does
+not apply.
 
 | target | limit | base | final 1.1 | fast | `final_spare` | `final_metal` | `compact` | source |
 |---|---|---|---|---|---|---|---|---|
-| run, from commit `bb4e551` | | signoff-base-09 | signoff-final_eco-05 | signoff-fast-07 | signoff-final_spare-02 | signoff-final_metal-02 | signoff-compact-01, `247eefc` | run handoff-08 |
+| run, from commit `3fbc784` | | signoff-base-10 | signoff-final_eco-06 | signoff-fast-08 | signoff-final_spare-03 | signoff-final_metal-03 | signoff-compact-02 | run handoff-09 |
 | core clock | 133 MHz; fast 150 MHz | 7.518 ns | 7.518 ns | 6.667 ns | 7.518 ns | 7.518 ns | 7.518 ns | SDC, sign-off |
 | sustained rate | 16 cycles a codeword at most | 16.00 | 16.00 | 16.00 | 16.00 | 16.00 | 16.00 | bench `test=workload` |
 | latency, last symbol to word 0 | 48 cycles at most, fixed | 40 on every codeword | 40 | 41 | 40 | 40, and `REVISION` reads 40 | 40, and `REVISION` reads 40 | bench, every run |
@@ -42,7 +40,7 @@ across a hierarchy does not apply.
 | crossing bound | one core period at most (7.5 ns limit) | 7.5 ns | 7.5 ns | 6.667 ns | 7.5 ns | 7.5 ns | 7.5 ns | sign-off sdc |
 | `clk` latency and skew, slow corner | | 2.166 ns, 0.242 ns | 2.185 ns, 0.250 ns | 1.906 ns, 0.241 ns | 2.185 ns, 0.250 ns | 2.185 ns, 0.250 ns | 2.092 ns, 0.220 ns | sign-off clocks |
 | port registers against the mean clock arrival | 0.5 ns | 0.114 ns | 0.127 ns | 0.150 ns | 0.127 ns | 0.127 ns | 0.103 ns | sign-off clocks |
-| static IR drop | 3% per rail | 0.23% at 67.96 mW | 0.18% at 68.01 mW | 0.19% at 76.66 mW | 0.22% at 68.08 mW | 0.22% at 68.08 mW | 0.22% at 67.99 mW | sign-off ir, power |
+| static IR drop | 3% per rail | 0.23% at 67.81 mW | 0.18% at 67.87 mW | 0.19% at 76.50 mW | 0.22% at 67.93 mW | 0.22% at 67.93 mW | 0.22% at 67.99 mW | sign-off ir, power |
 | utilization (cells and spares over core less banks) | 44% base, 48% at most in the released outline | 44.7% | 46.0% | 47.0% | 46.6% | 46.6% | 60.1% (its target 60%) | `make check-utilization` |
 | capture flops from their read pins | 50 µm | up to 984 µm | up to 984 µm | 19 µm | up to 984 µm | up to 984 µm | 19.0 µm | `make check-capture` (fast, compact); run records |
 | spare cells (clusters, spares and ties) | 1 to 2% of the logic | none | none | none | 48, 672 (1.55%) and 192 | 16 used, 656 left | 48, 672 (1.55%) and 192 | spare and metal stages |
@@ -54,15 +52,17 @@ across a hierarchy does not apply.
 | global route overflow before detailed routing | none | 3 edges one track over | none (final 1.0's route) | none | none (final 1.1's) | none (final 1.1's) | none | flow's global route |
 | coverage, lines and branches | 90% | 99.6% and 99.8% | 99.6% and 99.8% | 99.6% and 99.8% | 99.6% and 99.8% | 99.6% and 99.8% | 99.6% and 99.8% | sign-off coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | sign-off mutants |
-| DRC and LVS, with the kit's extra rules in every layout but base | clean | clean | clean | clean | clean | clean | clean | sign-off drc, lvs |
+| DRC and LVS, with the kit's extra rules in every layout but base (in the record runs) | clean | clean | clean | clean | clean | clean | clean | sign-off drc, lvs |
 
 ## Status
 
-Closed, at commit `bb4e551` (run handoff-08) unless another is named:
+Closed, at commit `3fbc784` (run handoff-09) unless another is named:
 
-- All six layouts pass the whole sign-off at the release bars, frozen
+- All seven layouts pass the whole sign-off at the release bars, frozen
   checks included, and the own checks. Their hand-off views give the
-  sign-off slack with identical pins. `signoff/pending` is empty.
+  sign-off slack; the pins are identical to their references, and
+  `compact`'s keep final 1.1's order in its own outline. `signoff/pending`
+  is empty.
 - Design-review findings D5 to D7 are fixed in every revision, and D8 in
   final 1.1 and its derivatives.
 - At commit `ccb9483` the testbench also reads `REVISION` after a reset of
@@ -72,17 +72,15 @@ Closed, at commit `bb4e551` (run handoff-08) unless another is named:
   (`make check-regs-test`) shows that a write to `REVISION` changes no other
   register, counter or output, and fails on six mutants that let such a
   write through (verification plan, section Register file unit test).
-- Revision `compact` passes the whole sign-off with the record and the kit's
-  extra DRC rules (run signoff-compact-01, commit `247eefc`), its die goal
-  of 2,650,000 µm² included, and its own checks; its capture flops lie
-  within 19.0 µm of their read pins.
+- Revision `compact` meets its die goal of 2,650,000 µm² and passed the
+  kit's extra DRC rules in its record run (signoff-compact-01, commit
+  `247eefc`); its capture flops lie within 19.0 µm of their read pins.
 - The drop rise of `final_spare` (0.171% to 0.219% on VDD) is the drop
   model's reading of the decoupling cells' supply pins; with them deleted
   the same database reads final 1.1's figure (run drop-final_spare-01).
 
 Open, none of them a sign-off item:
 
-- The release run of release 1.4, with `compact`, is still to come.
 - `compact`'s decoupling cells come to about 1 nF, against the 3.5 nF that
   the usual rule asks for its switched load (an estimate; no dynamic drop is
   signed off).
