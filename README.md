@@ -111,9 +111,9 @@ The test command is
 It runs signoff's checks on the base revision and the flow to global
 placement, the register file's unit test with its mutants, then signoff's
 design and bench checks on final 1.1, fast and `final_metal` (whose RTL
-`compact` shares). From a fresh clone of commit `70bc567`, with an empty
-home folder, `.ci/run` passed in 5 minutes 49 seconds on 7 cores of a
-machine that was running a sign-off on the others.
+`compact` shares). From a fresh clone of commit `529241c`, with an empty
+home folder, `.ci/run` passed in 4 minutes 12 seconds on an idle 15-core
+machine.
 `make signoff` rebuilds and signs off every layout, and the integration
 notes (section Make targets) list every target.
 
