@@ -183,8 +183,9 @@ When ``out_valid`` is low every ``out_*`` port is 0. There is no back-pressure.
      - final revision only: 1 when more than 10 positions were flagged and
        only the ``ERASE_LIMIT`` worst were kept as erasures
    * - ``out_tag``
-     - data-set number since reset or the last idle flush (mod 256) in bits
-       19..12, codeword number n within the data set in bits 11..0
+     - data-set number, 0 after reset (mod 256), in bits 19..12, and
+       codeword number n within the data set in bits 11..0 (specification,
+       section Data sets and slots)
 
 Latency is fixed. Word 0 is at the output pins a fixed number of cycles after
 the edge that samples the codeword's completing symbol (the last symbol due
@@ -228,13 +229,20 @@ write to it is ignored with an OKAY response.
      - ``SKEW_LIMIT``
      - RW
      - 48
-     - bits 5..0: skew release distance in codewords; a write above 56
-       stores 56, and a write below 8 stores 8
+     - bits 5..0: skew release distance in codewords. A write stores bits
+       5..0 of the written word, a value above 56 as 56 and one below 8 as 8
+       (a write of 72 stores 8). The skew between tracks must also stay below
+       ``DS_LEN`` codewords (specification, section Data sets and slots).
    * - 0x00C
      - ``DS_LEN``
      - RW
      - 128
-     - bits 11..0: codewords in a data set; a write of 0 stores 1
+     - bits 11..0: codewords in a data set. A write stores bits 11..0 of the
+       written word, a value of 0 as 1. It may be written only while no track
+       holds a base and the decoder is empty, that is after a reset, or after
+       an idle flush once its last codeword has been output, and before the
+       next data-set start. Codewords still in the decoder take their row
+       tags and read order from ``DS_LEN``.
    * - 0x010
      - ``IDLE_LIMIT``
      - RW
@@ -244,8 +252,9 @@ write to it is ignored with an OKAY response.
      - ``ERASE_LIMIT``
      - RW
      - 8
-     - bits 3..0: erasures kept by ranking (final revision); a write above 10
-       stores 10
+     - bits 3..0: erasures kept by ranking (final revision). A write stores
+       bits 3..0 of the written word, a value above 10 as 10 (a write of 16
+       stores 0).
    * - 0x018
      - ``TRACK_MASK``
      - RW
@@ -325,7 +334,9 @@ write to it is ignored with an OKAY response.
      - ``TRK_ERASED[t]``
      - RW
      - 0
-     - bits 15..0: symbols of track t flagged at arrival, t = 0 to 31
+     - bits 15..0: flagged symbols that track t takes, t = 0 to 31, one
+       dropped for spacing included. Symbols before the track's first
+       data-set start (section Track inputs) are not counted.
 
 ``REVISION`` reads the same value after either reset and whatever was
 written to it. Each layout reads:
@@ -358,13 +369,18 @@ Register access timing
 A transfer (``hsel``, ``hready`` and ``htrans`` NONSEQ or SEQ) is taken in its
 address phase. Its data phase holds ``hreadyout`` low while the access crosses
 to the core and back, 6 ``hclk`` cycles for a read and 7 for a write (whose
-data comes one cycle later), with up to one more for each crossing whose
-synchronizer resolves late, as counted from the RTL (the testbench does not
-measure them). It ends with ``hreadyout`` high
-and ``hresp`` OKAY, with ``hrdata`` valid for a read. IDLE and BUSY transfers
-get a zero-wait OKAY. An ERROR response takes the usual two cycles:
-``hreadyout`` low with ``hresp`` high, then both high. ``hrdata`` is 0 outside
-a read's last data-phase cycle.
+data comes one cycle later) with ``clk`` at 133 MHz and ``hclk`` at 100 MHz.
+The counts change with the clock ratio, because a read's ``hreadyout`` rises
+at the third ``hclk`` edge after the fifth ``clk`` edge that follows the edge
+at which it is taken. A write counts from one ``hclk`` edge later, when its
+data is taken. With ``hclk`` at 10.3 ns, or with the fast revision's 150 MHz
+``clk``, a read takes 5 or 6 cycles and a write 6 or 7. Each crossing whose
+synchronizer resolves late adds up to one more. These counts are taken from
+the RTL, and the testbench does not measure them. The data phase ends with
+``hreadyout`` high and ``hresp`` OKAY, with ``hrdata`` valid for a read. IDLE
+and BUSY transfers get a zero-wait OKAY. An ERROR response takes the usual
+two cycles: ``hreadyout`` low with ``hresp`` high, then both high. ``hrdata``
+is 0 outside a read's last data-phase cycle.
 
 A write takes effect in the core before ``hreadyout`` rises. A symbol sampled
 after that edge sees the new value, and a symbol sampled during the access may
@@ -422,9 +438,12 @@ clears that side's handshake flops.
    * - ``rst_n`` alone
      - The core is reset: registers take their reset values, the codeword
        buffer state is emptied, every track becomes pending, and no output
-       word is sent. Track inputs are ignored while the core is in reset. AHB
-       transfers get ERROR responses from the moment the bridge sees the core
-       reset until the bridge is ready again.
+       word is sent. Track inputs are ignored while the core is in reset. A
+       symbol sampled at the first or second ``clk`` edge after ``rst_n``
+       rises is ignored, and one sampled at the fourth edge or later is taken
+       as usual. At the third edge either can happen, because ``rst_n`` is
+       released asynchronously. AHB transfers get ERROR responses from the
+       moment the bridge sees the core reset until the bridge is ready again.
    * - ``hresetn`` alone
      - The bridge is reset and decoding goes on with the held configuration.
        While the bridge is in reset, including the two ``hclk`` edges that its

@@ -67,9 +67,17 @@ track without a base (after a reset or an idle flush, see below) adopts the
 head base, which is the newest base that any track has taken. The first track
 to start after a reset has nothing to adopt, and takes the release pointer R
 as base. An idle flush sets the head base to the slot after the last slot it
-releases (R itself if it releases none) and advances the data set count, so
-every track that starts after the flush begins the next data set in that
-slot.
+releases (R itself if it releases none), so every track that starts after the
+flush begins the next data set in that slot. In the row tags, the first
+codeword after the flush is codeword 0 of the data set after that of the
+codeword before it. The flush therefore advances the data-set number, unless
+the read ended at a data-set boundary, where the number has advanced already.
+
+A data-set start does not say which data set it begins, so the skew between
+tracks must stay below ``DS_LEN`` codewords. After a reset with ``DS_LEN`` at
+14, for example, a track that starts 23 codewords after the others adopts base
+14, the base of the next data set, and counts as present in slots 0 to 13,
+which it never wrote.
 
 Take a data set of 1,000 codewords with B_d = 0, and track 5 leading by 20
 codewords. Track 5 stops at codeword 500, becomes absent, and comes back at
@@ -173,7 +181,8 @@ Release
 ~~~~~~~
 
 The release pointer R names the oldest slot not yet handed to the solver.
-Slots are released strictly in order, one at a time, in three ways.
+Slots are released strictly in order, one at a time, in three ways, and R
+advances at most once every two cycles.
 
 * Complete. Slot R is complete when every unmasked track that is pending or
   active has delivered both of its symbols for R (its pointer is past R), and
@@ -185,17 +194,20 @@ Slots are released strictly in order, one at a time, in three ways.
   track that had not delivered both symbols for R, and every pending track,
   becomes absent. ``SKEW_COUNT`` counts these releases.
 * Idle flush. When no unmasked active track has delivered a symbol for
-  ``IDLE_LIMIT`` × 16 cycles, a flush begins. Its end point is fixed as it
-  begins: the newest slot that an unmasked track which is not absent has
-  written. Every slot from R up to and including the end point is released in
-  order, with the missing tracks absent, and no slot beyond it. Slots past the
-  end point hold symbols of absent or masked tracks at most, which would decode
+  ``IDLE_LIMIT`` × 16 cycles, a flush begins. The idle time runs only while
+  some track holds a base. The end point of the flush is fixed as it begins:
+  the newest slot that an unmasked track which is not absent has written.
+  Every slot from R up to and including the end point is released in order,
+  with the missing tracks absent, and no slot beyond it. Slots past the end
+  point hold symbols of absent or masked tracks at most, which would decode
   as nothing but erasures. The flush acts on the tracks as it begins: every
-  track becomes pending without a base, the data set count advances, and the
-  head base becomes the slot after the end point. The flush ends once its last
-  slot has been handed over, and ``IDLE_COUNT`` counts it. This releases the
-  last codewords of a read when a track stops near the end and no later symbol
-  or data-set start would push them out.
+  track becomes pending without a base, and the head base becomes the slot
+  after the end point (section Data sets and slots). The flush ends once the
+  last released slot has been handed over, including slots released before
+  the flush began. Its end is counted in ``IDLE_COUNT`` and sets
+  ``IRQ_STATUS`` bit 3. This releases the last codewords of a read when a
+  track stops near the end and no later symbol or data-set start would push
+  them out.
 
 A data-set start while a flush drains is a start after the flush. The track
 takes the slot after the end point as its base, so its writes go to slots past
@@ -241,16 +253,14 @@ pending for the whole data set, and its two positions are erased in every
 codeword of it (design review D8). Those codewords stay correctable, and
 nothing is passed without a flag.
 
-A skew or flush release is decided from the track states and pointers before
-any data-set start in the same cycle. Slot control decides a release one cycle
-before R advances, from its own copy of the track pointers, which follows the
-tracks by a cycle, so a start comes after the release when the copy did not
-show it yet at the decision. For example, a start sampled on the edge after the
-symbol that brought the leading track ``SKEW_LIMIT`` codewords past R comes
-after the skew release of R, and every start while a flush drains comes after
-each of its releases. A track whose start comes after a skew release is absent
-in the released slot if it had not delivered both symbols for it, and it
-returns with the start (section Data sets and slots).
+A release decided from the symbols sampled up to edge E counts every data-set
+start sampled at E or earlier, and none sampled later. For example, a start
+sampled on the edge after the symbol that brought the leading track
+``SKEW_LIMIT`` codewords past R comes after the skew release of R, and every
+start while a flush drains comes after each of its releases. A track whose
+start comes after a skew release is absent in the released slot if it had not
+delivered both symbols for it, and it returns with the start
+(section Data sets and slots).
 
 Slot control holds a track absent for the released slots that still wait for
 hand-over in two cases: a returning track whose new base lies below R, for the
@@ -525,9 +535,10 @@ stage.
 
 The register file and every counter live in the core domain. The bridge on
 ``hclk`` passes each access through a toggle handshake, with address, write
-data and read data held while the toggle crosses, so an access takes about 6
-``hclk`` cycles with ``hreadyout`` low (counted from the RTL). ``irq`` is a
-level synchronized from the core's interrupt status.
+data and read data held while the toggle crosses, so an access holds
+``hreadyout`` low for several ``hclk`` cycles (interface, section Register
+access timing). ``irq`` is a level synchronized from the core's interrupt
+status.
 
 Either reset clears the handshake flops on both sides, each reset being
 synchronized into the other domain. Until both domains are out of reset and
