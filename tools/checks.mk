@@ -21,7 +21,7 @@ CHECK_DEF ?= $(call latest,3_place.def 4_cts.def 5_route.def 6_final.def)
 .PHONY: checks checks-test check-scan check-scan-test check-fourstate check-fourstate-test \
 	check-utilization check-utilization-test check-clocks check-clocks-test targets targets-test
 
-checks: check-scan check-fourstate check-utilization check-clocks $(if $(filter final final_eco fast final_spare final_metal compact,$(VARIANT)),check-ranking) \
+checks: check-scan check-fourstate check-utilization check-clocks $(if $(filter final fast compact,$(VARIANT)),check-ranking) \
 	$(if $(filter fast compact,$(VARIANT)),check-capture)
 checks-test: check-scan-test check-fourstate-test check-utilization-test check-clocks-test targets-test \
 	check-ranking-test $(if $(filter fast compact,$(VARIANT)),check-capture-test)
@@ -91,15 +91,13 @@ check-fourstate-test:
 UTILIZATION_DIR := $(CHECKS)/utilization
 UTILIZATION_LEFS = $(TECH_LEF_FILE) $(STDCELL_LEF) $(SRAM_LEF)
 
-# The base revision is held to 44%, and the final revision, with the ranking logic, must fit
-# the same outline at the hand-off sheet's expected 48% or less.
+# The base revision is held to 44%. The final revision, with the ranking logic, must fit the
+# same outline at the hand-off sheet's expected 48%. It ships with its spares and is held to
+# 48% at most with them counted, as release 1.3's tapeout database was. The fast revision,
+# which has no spares, may go 2% over.
 UTILIZATION_TARGET_base := --target 44
-UTILIZATION_TARGET_final := --target 48 --ceiling
-UTILIZATION_TARGET_final_eco := $(UTILIZATION_TARGET_final)
-UTILIZATION_TARGET_fast := $(UTILIZATION_TARGET_final)
-# Release 1.3 holds the tapeout database and its metal fix to 48% at most, spares counted
-UTILIZATION_TARGET_final_spare := --target 48 --ceiling --tolerance 0
-UTILIZATION_TARGET_final_metal := $(UTILIZATION_TARGET_final_spare)
+UTILIZATION_TARGET_final := --target 48 --ceiling --tolerance 0
+UTILIZATION_TARGET_fast := --target 48 --ceiling
 # Release 1.4's compact derivative is sized for about 60%, spares counted
 UTILIZATION_TARGET_compact := --target 60
 
@@ -124,7 +122,7 @@ check-utilization-test:
 
 RANKING_DIR := build/scripts/ranking
 RANKING_TABLES = --base build/synth/base/units/cells_by_unit.txt \
-	--final build/synth/$(if $(filter final_eco fast final_spare final_metal compact,$(VARIANT)),$(VARIANT),final)/units/cells_by_unit.txt
+	--final build/synth/$(if $(filter fast compact,$(VARIANT)),$(VARIANT),final)/units/cells_by_unit.txt
 
 check-ranking:
 	mkdir -p $(RANKING_DIR)
@@ -198,11 +196,8 @@ check-capture-test:
 
 SIGNOFF_REPORT ?= build/signoff/$(DESIGN)-$(VARIANT)/report.json
 
-TARGETS_ARGS_final := --utilization-target 48 --utilization-ceiling --ranking $(RANKING_DIR)
-TARGETS_ARGS_final_eco := $(TARGETS_ARGS_final)
-TARGETS_ARGS_fast := $(TARGETS_ARGS_final)
-TARGETS_ARGS_final_spare := $(TARGETS_ARGS_final)
-TARGETS_ARGS_final_metal := $(TARGETS_ARGS_final)
+TARGETS_ARGS_final := --utilization-target 48 --utilization-ceiling --utilization-tolerance 0 --ranking $(RANKING_DIR)
+TARGETS_ARGS_fast := --utilization-target 48 --utilization-ceiling --ranking $(RANKING_DIR)
 TARGETS_ARGS_compact := --utilization-target 60 --ranking $(RANKING_DIR)
 
 targets:

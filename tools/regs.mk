@@ -1,4 +1,4 @@
-# Unit test of the register file on the metal revision RTL (poppy), from the project root
+# Unit test of the register file on the final revision RTL (poppy), from the project root
 
 PYTHON ?= python3
 REGS_SIM_TOOL ?= poppy
@@ -12,11 +12,11 @@ regs_sim = $(REGS_SIM_TOOL) sim -f $(1)/files.f --top regs_tb --seed 1 --threads
 
 .PHONY: regs-rtl check-regs check-regs-test
 
-# The test makes its own copy of the metal revision RTL with eco/apply_final_metal.sh, so that it
-# always reads the current patch and not an older build/final_metal.
+# The test makes its own copy of the final revision RTL with eco/apply_final.sh, so that it
+# always reads the current patches and not an older build/final.
 regs-rtl:
 	@mkdir -p $(REGS_DIR)
-	eco/apply_final_metal.sh $(REGS_RTL) > $(REGS_DIR)/rtl.log 2>&1 || { cat $(REGS_DIR)/rtl.log; exit 1; }
+	eco/apply_final.sh $(REGS_RTL) > $(REGS_DIR)/rtl.log 2>&1 || { cat $(REGS_DIR)/rtl.log; exit 1; }
 
 check-regs: regs-rtl
 	rm -rf $(REGS_DIR)/good && mkdir -p $(REGS_DIR)/good
