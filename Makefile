@@ -92,12 +92,13 @@ $(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
 	$(call layout_def,$(RESULTS)/2_floorplan.odb,$(RESULTS)/2_floorplan.def)
 	touch $@
 
-# The supply pins that the fast revision takes from final 1.1 (flow/supply_pins.tcl), written
-# from final 1.1's routed layout: make supply-pins VARIANT=final_eco
+# The fast revision's grid step takes its supply pins from a list (SUPPLY_PIN_REFERENCE in
+# flow/config.mk, read by flow/supply_pins.tcl). make supply-pins VARIANT=final writes the
+# final revision's list from its routed layout.
 .PHONY: supply-pins
 supply-pins: $(RESULTS)/6_final.odb
-	@test "$(VARIANT)" = final_eco || { echo "supply-pins: VARIANT=final_eco only"; exit 1; }
-	ODB=$(RESULTS)/6_final.odb OUT=flow/supply_pins_final_eco.txt VARIANT=$(VARIANT) \
+	@test "$(VARIANT)" = final || { echo "supply-pins: VARIANT=final only"; exit 1; }
+	ODB=$(RESULTS)/6_final.odb OUT=flow/supply_pins_final.txt VARIANT=$(VARIANT) \
 		$(LAYOUT_RUN) scripts/supply_pins.tcl
 
 # ----------------------------------------------------------------------------
@@ -132,26 +133,15 @@ place-report: $(PLACE_STAMP)
 # ----------------------------------------------------------------------------
 # Checks on the placed design
 
-# The functional ECO variant, the tapeout database and its metal fix have no placement stage
-# of their own. Their routed layouts are checked for pins, scan and layers; the banks' halos are placement objects, and sign-off's frozen
-# check holds every bank and cell of the start in place.
 # The fast revision's repair at 6.667 ns sizes cells during placement already, so its
 # placement shows 44.5% and the later stages add 4.7% of cell area (948,766 um2 placed,
 # 993,450 um2 final, run record-fast-01), against 41.5% and 6% for the other revisions.
 PLACE_TARGET_fast := --place-target 44.5
 
-ifneq ($(filter final_eco final_spare final_metal,$(VARIANT)),)
-FLOORPLAN_CHECK_DEF = $(RESULTS)/6_final.def
-FLOORPLAN_CHECK_STAGE := final --only pins,scan,layers
-check-floorplan: $(RESULTS)/6_final.def
-else
-FLOORPLAN_CHECK_DEF = $(RESULTS)/3_place.def
-FLOORPLAN_CHECK_STAGE := place
 check-floorplan: $(PLACE_STAMP)
-endif
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_CHECK_DEF) --config flow/config.mk $(FLOW_SETTINGS_compact) \
+	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config flow/config.mk $(FLOW_SETTINGS_compact) \
 		--lef $(STDCELL_LEF) $(SRAM_LEF) --sync-list $(SYNTH_DIR)/units/synchronizers.txt \
-		--stage $(FLOORPLAN_CHECK_STAGE) $(PLACE_TARGET_$(VARIANT)) --report $(REPORTS)/check_floorplan.txt
+		--stage place $(PLACE_TARGET_$(VARIANT)) --report $(REPORTS)/check_floorplan.txt
 
 # The check on two small layouts: the good one must pass and the bad one must fail on each
 # of its three faults.
@@ -186,9 +176,6 @@ ROUTE_STAMP := $(STAMPS)/route-$(ROUTE_HASH)
 # that adds delay where it is short
 CAPTURE_HOLD_MARGIN := 0.05
 CAPTURE_DELAY_CELL := sg13g2_dlygate4sd1_1
-ECO_BEFORE_HASH := $(ROUTE_HASH)
-ECO_BEFORE_STAMP = $(ROUTE_STAMP)
-include flow/functional_eco.mk
 # The fast revision repairs setup once more after the ECO, timed as sign-off times the
 # functional mode, until each end keeps ECO_SETUP_MARGIN in hand on the flow's extraction:
 # the larger of the gaps seen between that extraction and sign-off's slow corner on the
@@ -198,7 +185,7 @@ ifeq ($(VARIANT),fast)
 ECO_SETUP_MARGIN := 0.45
 ECO_SETUP_FILES := flow/eco_setup.tcl $(FUNC_SDC)
 endif
-ECO_HASH := $(call content_hash,$(ECO_BEFORE_HASH) $(CAPTURE_HOLD_MARGIN) $(CAPTURE_DELAY_CELL)$(if $(ECO_SETUP_MARGIN), setup $(ECO_SETUP_MARGIN)),flow/eco.tcl \
+ECO_HASH := $(call content_hash,$(ROUTE_HASH) $(CAPTURE_HOLD_MARGIN) $(CAPTURE_DELAY_CELL)$(if $(ECO_SETUP_MARGIN), setup $(ECO_SETUP_MARGIN)),flow/eco.tcl \
 	flow/eco_capture.tcl $(CAPTURE_SDC) constraints/ondes_rsd_common.sdc $(PERIOD_SDC) $(ECO_SETUP_FILES))
 ECO_STAMP := $(STAMPS)/eco-$(ECO_HASH)
 include flow/tapeout.mk
@@ -239,8 +226,7 @@ $(ROUTE_STAMP): | $(GRT_STAMP)
 FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)
 ECO_HOLD_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk)
 
-ifeq ($(filter $(TAPEOUT_VARIANTS),$(VARIANT)),)
-$(ECO_STAMP): | $(ECO_BEFORE_STAMP)
+$(ECO_STAMP): | $(ROUTE_STAMP)
 	rm -f $(STAMPS)/eco-*
 	$(call layout_eco,$(RESULTS),$(REPORTS)/5_4_eco.log)
 	$(if $(ECO_SETUP_MARGIN),$(call layout_eco_setup,$(RESULTS),$(REPORTS)/5_4_setup.log))
@@ -250,7 +236,6 @@ $(ECO_STAMP): | $(ECO_BEFORE_STAMP)
 		$(LAYOUT_RUN) flow/eco_capture.tcl > $(REPORTS)/5_5_capture.log 2>&1 || { tail -20 $(REPORTS)/5_5_capture.log; exit 1; }
 	grep "eco capture" $(REPORTS)/5_5_capture.log
 	touch $@
-endif
 
 # The final database, its DEF and netlist, and the GDS merged with the SRAM's own
 $(GDS_STAMP): | $(GDS_BEFORE_STAMP)
@@ -307,60 +292,46 @@ speed-report:
 
 # ----------------------------------------------------------------------------
 # Sign-off
-# make signoff builds the six layouts in order: the base and the final revision of release
-# 1.0 from their sources to GDS (the final revision's frozen start is the base layout), the
-# final revision of release 1.1 by the functional ECO on the final layout, the fast revision,
-# then final 1.1's tapeout database with its spare and decoupling cells (final_spare) and
-# the metal-only fix on it (final_metal). It runs each one's whole sign-off and the
-# project's own checks, then writes and checks the hand-off views of all six. It goes on
-# whatever one of them gives, and fails if any of them fails. OWN_CHECKS are make targets,
-# extended by tools/checks.mk.
+# make signoff builds the four layouts in order, each from its own sources to GDS: the base
+# revision, the final revision in the base revision's outline and pins (its frozen start is
+# the base layout), the fast revision and revision compact. The final revision and compact
+# get their spare and decoupling cells after the timing ECO (flow/tapeout.mk). It runs each
+# one's whole sign-off and the project's own checks, then writes and checks the hand-off
+# views of all four. It goes on whatever one of them gives, and fails if any of them fails.
+# OWN_CHECKS are make targets, extended by tools/checks.mk.
+# The functional ECO of final 1.1 (final_eco), its tapeout database (final_spare) and the
+# metal fix on it (final_metal) are no longer built. Their scripts, patches and
+# configurations stay in the tree and build at commit a735532.
 
 SIGNOFF_CONFIG_base := signoff/$(DESIGN).toml
 SIGNOFF_CONFIG_final := signoff/$(DESIGN)_final.toml
-SIGNOFF_CONFIG_final_eco := signoff/$(DESIGN)_final_eco.toml
 SIGNOFF_CONFIG_fast := signoff/$(DESIGN)_fast.toml
-SIGNOFF_CONFIG_final_spare := signoff/$(DESIGN)_final_spare.toml
-SIGNOFF_CONFIG_final_metal := signoff/$(DESIGN)_final_metal.toml
 SIGNOFF_CONFIG_compact := signoff/$(DESIGN)_compact.toml
 SIGNOFF_CONFIG = $(SIGNOFF_CONFIG_$(VARIANT))
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_OUT = $(BUILD)/signoff/$(VARIANT)
 FINAL_RTL_DIR := $(BUILD)/final/rtl
-FINAL_ECO_RTL_DIR := $(BUILD)/final_eco/rtl
 FAST_RTL_DIR := $(BUILD)/fast/rtl
-FINAL_METAL_RTL_DIR := $(BUILD)/final_metal/rtl
-OWN_CHECKS := check-floorplan checks $(if $(filter final_metal,$(VARIANT)),metal-eco-test)
+OWN_CHECKS := check-floorplan checks
 include tools/checks.mk
 
-.PHONY: signoff signoff-revision signoff-quick own-checks early ci-flow final-rtl final-eco-rtl fast-rtl final-metal-rtl
+.PHONY: signoff signoff-revision signoff-quick own-checks early ci-flow final-rtl fast-rtl
 
 final-rtl:
 	eco/apply_final.sh $(FINAL_RTL_DIR)
 
-final-eco-rtl:
-	eco/apply_final_eco.sh $(FINAL_ECO_RTL_DIR)
-
 fast-rtl:
 	eco/apply_fast.sh $(FAST_RTL_DIR)
-
-final-metal-rtl:
-	eco/apply_final_metal.sh $(FINAL_METAL_RTL_DIR)
 
 signoff:
 	@start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory signoff-revision VARIANT=base || status=1; \
 	$(MAKE) --no-print-directory final-rtl || status=1; \
 	$(MAKE) --no-print-directory signoff-revision VARIANT=final RTL_DIR=$(FINAL_RTL_DIR) || status=1; \
-	$(MAKE) --no-print-directory final-eco-rtl || status=1; \
-	$(MAKE) --no-print-directory signoff-revision VARIANT=final_eco RTL_DIR=$(FINAL_ECO_RTL_DIR) || status=1; \
 	$(MAKE) --no-print-directory fast-rtl || status=1; \
 	$(MAKE) --no-print-directory signoff-revision VARIANT=fast RTL_DIR=$(FAST_RTL_DIR) || status=1; \
-	$(MAKE) --no-print-directory signoff-revision VARIANT=final_spare RTL_DIR=$(FINAL_ECO_RTL_DIR) || status=1; \
-	$(MAKE) --no-print-directory final-metal-rtl || status=1; \
-	$(MAKE) --no-print-directory signoff-revision VARIANT=final_metal RTL_DIR=$(FINAL_METAL_RTL_DIR) || status=1; \
-	$(MAKE) --no-print-directory signoff-revision VARIANT=compact RTL_DIR=$(FINAL_METAL_RTL_DIR) || status=1; \
+	$(MAKE) --no-print-directory signoff-revision VARIANT=compact RTL_DIR=$(FINAL_RTL_DIR) || status=1; \
 	{ $(MAKE) --no-print-directory handoff-all && $(MAKE) --no-print-directory handoff-check; } || status=1; \
 	for variant in $(HANDOFF_VARIANTS); do \
 		printf '%-11s %s\n' $$variant "$$(tail -1 $(BUILD)/signoff/$$variant/verdict.txt 2>/dev/null || echo 'no verdict')"; \
@@ -411,7 +382,7 @@ ci-flow:
 
 HANDOFF_ROOT ?= $(BUILD)/handoff
 HANDOFF = $(HANDOFF_ROOT)/$(VARIANT)
-HANDOFF_VARIANTS := base final final_eco fast final_spare final_metal compact
+HANDOFF_VARIANTS := base final fast compact
 HANDOFF_MODES := func shift capture
 HANDOFF_LEFS := $(TECH_LEF_FILE) $(STDCELL_LEF) $(SRAM_LEF)
 HANDOFF_LIBS_slow := $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)
@@ -478,10 +449,9 @@ handoff-all:
 
 # Each revision's views in a fresh timing session, in every mode at both corners, against
 # the port slack of the project's SDC and against sign-off, then the pins of each revision
-# against the base revision's views in the same root (the fast revision's, final_spare's and
-# final_metal's against the final revision's of release 1.1). The sign-off figures are taken
-# from the report of a run on the same DEF, else the flow's. A mode without figures there
-# fails.
+# against the base revision's views in the same root (the fast revision's and compact's
+# against the final revision's). The sign-off figures are taken from the report of a run on
+# the same DEF, else the flow's. A mode without figures there fails.
 HANDOFF_CHECK = $(HANDOFF_ROOT)/check
 HANDOFF_SIGNOFF_REPORTS ?= $(wildcard $(BUILD)/signoff/*/report.json)
 
@@ -502,7 +472,7 @@ handoff-check:
 	$(PYTHON) scripts/handoff_report.py --views $(HANDOFF_ROOT) --check $(HANDOFF_CHECK) --variants $(HANDOFF_VARIANTS) \
 		--modes $(HANDOFF_MODES) --signoff $(HANDOFF_SIGNOFF_REPORTS) --report $(HANDOFF_ROOT)/check.txt || status=1; \
 	for variant in $(filter-out base,$(HANDOFF_VARIANTS)); do \
-		reference=base; case $$variant in fast|final_spare|final_metal|compact) reference=final_eco;; esac; \
+		reference=base; case $$variant in fast|compact) reference=final;; esac; \
 		if test -f $(HANDOFF_ROOT)/$$reference/ondes_rsd.lef; then \
 			$(PYTHON) scripts/compare_pins.py $(HANDOFF_ROOT)/$$reference $(HANDOFF_ROOT)/$$variant \
 				$$(test $$variant = compact && echo --order-only) \
@@ -558,42 +528,36 @@ clean-flow:
 # The testbench and model targets live in tools/sim.mk (make bench, bench-final,
 # model-selftest). CI runs signoff's lock, design, bench, mutant and coverage checks on the
 # base revision beside the flow's part, then the design and bench checks on the final
-# revision of release 1.1, whose slots case 1 expects the D8 fix, on the fast revision and on
-# final_metal, whose register test reads the revision register.
+# revision, whose slots case 1 expects the D8 fix and whose register test reads the revision
+# register, and on the fast revision.
 
 include tools/sim.mk
 include tools/regs.mk
 
-.PHONY: ci ci-signoff ci-signoff-eco ci-signoff-fast ci-signoff-metal
+.PHONY: ci ci-signoff ci-signoff-final ci-signoff-fast
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG_base) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 
-ci-signoff-eco: final-eco-rtl
-	signoff run $(SIGNOFF_CONFIG_final_eco) -j $(SIGNOFF_JOBS) --only design,bench --out $(BUILD)/signoff/ci-eco
+ci-signoff-final: final-rtl
+	signoff run $(SIGNOFF_CONFIG_final) -j $(SIGNOFF_JOBS) --only design,bench --out $(BUILD)/signoff/ci-final
 
 ci-signoff-fast: fast-rtl
 	signoff run $(SIGNOFF_CONFIG_fast) -j $(SIGNOFF_JOBS) --only design,bench --out $(BUILD)/signoff/ci-fast
 
-ci-signoff-metal: final-metal-rtl
-	signoff run $(SIGNOFF_CONFIG_final_metal) -j $(SIGNOFF_JOBS) --only design,bench --out $(BUILD)/signoff/ci-metal
-
 # The base revision's checks run beside the flow's part, which keeps only three to four cores
-# busy; the benches of final 1.1, of the fast revision and of final_metal follow the flow's
-# part, beside the end of the base revision's mutants. Each runs in a make of its own, since the flow's stages
+# busy; the benches of the final and the fast revision follow the flow's part, beside the end
+# of the base revision's mutants. Each runs in a make of its own, since the flow's stages
 # must not run in parallel. The logs follow in that order once all have ended.
 ci:
 	@mkdir -p $(BUILD)
 	$(MAKE) --no-print-directory ci-signoff > $(BUILD)/ci-signoff.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory ci-flow; flow=$$?; \
 	$(MAKE) --no-print-directory check-regs-test || flow=1; \
-	$(MAKE) --no-print-directory ci-signoff-eco SIGNOFF_JOBS=4 > $(BUILD)/ci-signoff-eco.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory ci-signoff-final SIGNOFF_JOBS=4 > $(BUILD)/ci-signoff-final.log 2>&1 & final=$$!; \
 	$(MAKE) --no-print-directory ci-signoff-fast SIGNOFF_JOBS=4 > $(BUILD)/ci-signoff-fast.log 2>&1 & fast=$$!; \
-	$(MAKE) --no-print-directory ci-signoff-metal SIGNOFF_JOBS=4 > $(BUILD)/ci-signoff-metal.log 2>&1 & metal=$$!; \
 	wait $$base; base_status=$$?; \
-	wait $$eco; eco_status=$$?; \
+	wait $$final; final_status=$$?; \
 	wait $$fast; fast_status=$$?; \
-	wait $$metal; metal_status=$$?; \
-	cat $(BUILD)/ci-signoff.log $(BUILD)/ci-signoff-eco.log $(BUILD)/ci-signoff-fast.log $(BUILD)/ci-signoff-metal.log; \
-	test $$base_status -eq 0 && test $$flow -eq 0 && test $$eco_status -eq 0 && test $$fast_status -eq 0 && \
-		test $$metal_status -eq 0
+	cat $(BUILD)/ci-signoff.log $(BUILD)/ci-signoff-final.log $(BUILD)/ci-signoff-fast.log; \
+	test $$base_status -eq 0 && test $$flow -eq 0 && test $$final_status -eq 0 && test $$fast_status -eq 0

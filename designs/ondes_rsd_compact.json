@@ -1,27 +1,27 @@
 {
   "top": "ondes_rsd",
   "files": [
-    "build/final_metal/rtl/ondes_rsd.v",
-    "build/final_metal/rtl/rsd_ahb.v",
-    "build/final_metal/rtl/rsd_bank.v",
-    "build/final_metal/rtl/rsd_bank_write.v",
-    "build/final_metal/rtl/rsd_bm.v",
-    "build/final_metal/rtl/rsd_chien.v",
-    "build/final_metal/rtl/rsd_clock_gate.v",
-    "build/final_metal/rtl/rsd_eraloc.v",
-    "build/final_metal/rtl/rsd_gf_inv.v",
-    "build/final_metal/rtl/rsd_gf_mul.v",
-    "build/final_metal/rtl/rsd_gf_scale.v",
-    "build/final_metal/rtl/rsd_out.v",
-    "build/final_metal/rtl/rsd_regs.v",
-    "build/final_metal/rtl/rsd_reset_sync.v",
-    "build/final_metal/rtl/rsd_slot.v",
-    "build/final_metal/rtl/rsd_sync.v",
-    "build/final_metal/rtl/rsd_syndrome.v",
-    "build/final_metal/rtl/rsd_track.v"
+    "build/final/rtl/ondes_rsd.v",
+    "build/final/rtl/rsd_ahb.v",
+    "build/final/rtl/rsd_bank.v",
+    "build/final/rtl/rsd_bank_write.v",
+    "build/final/rtl/rsd_bm.v",
+    "build/final/rtl/rsd_chien.v",
+    "build/final/rtl/rsd_clock_gate.v",
+    "build/final/rtl/rsd_eraloc.v",
+    "build/final/rtl/rsd_gf_inv.v",
+    "build/final/rtl/rsd_gf_mul.v",
+    "build/final/rtl/rsd_gf_scale.v",
+    "build/final/rtl/rsd_out.v",
+    "build/final/rtl/rsd_regs.v",
+    "build/final/rtl/rsd_reset_sync.v",
+    "build/final/rtl/rsd_slot.v",
+    "build/final/rtl/rsd_sync.v",
+    "build/final/rtl/rsd_syndrome.v",
+    "build/final/rtl/rsd_track.v"
   ],
   "inc": [
-    "build/final_metal/rtl"
+    "build/final/rtl"
   ],
   "clocks": [
     {
@@ -61,18 +61,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +revision=final_metal",
-      "+test=skew +revision=final_metal",
-      "+test=rate +revision=final_metal",
-      "+test=decode +revision=final_metal",
-      "+test=stall +revision=final_metal",
-      "+test=datasets +revision=final_metal",
-      "+test=registers +revision=final_metal",
-      "+test=reset_core +revision=final_metal",
-      "+test=reset_fabric +revision=final_metal",
-      "+test=ranking +revision=final_metal",
-      "+test=slots +revision=final_metal",
-      "+test=corners +revision=final_metal"
+      "+test=workload +revision=final",
+      "+test=skew +revision=final",
+      "+test=rate +revision=final",
+      "+test=decode +revision=final",
+      "+test=stall +revision=final",
+      "+test=datasets +revision=final",
+      "+test=registers +revision=final",
+      "+test=reset_core +revision=final",
+      "+test=reset_fabric +revision=final",
+      "+test=ranking +revision=final",
+      "+test=slots +revision=final",
+      "+test=corners +revision=final"
     ]
   },
   "spec": "doc/specification.rst",

@@ -61,18 +61,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +revision=final_eco",
-      "+test=skew +revision=final_eco",
-      "+test=rate +revision=final_eco",
-      "+test=decode +revision=final_eco",
-      "+test=stall +revision=final_eco",
-      "+test=datasets +revision=final_eco",
-      "+test=registers +revision=final_eco",
-      "+test=reset_core +revision=final_eco",
-      "+test=reset_fabric +revision=final_eco",
-      "+test=ranking +revision=final_eco",
-      "+test=slots +revision=final_eco",
-      "+test=corners +revision=final_eco"
+      "+test=workload +revision=fast",
+      "+test=skew +revision=fast",
+      "+test=rate +revision=fast",
+      "+test=decode +revision=fast",
+      "+test=stall +revision=fast",
+      "+test=datasets +revision=fast",
+      "+test=registers +revision=fast",
+      "+test=reset_core +revision=fast",
+      "+test=reset_fabric +revision=fast",
+      "+test=ranking +revision=fast",
+      "+test=slots +revision=fast",
+      "+test=corners +revision=fast"
     ]
   },
   "spec": "doc/specification.rst",

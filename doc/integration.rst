@@ -589,13 +589,13 @@ layout's database.
        of the placed netlist against the RTL, signoff's early run on the
        placed design, and the floorplan check with its failing case. Then it
        runs the register file's unit test with its mutants, and signoff's
-       design and bench checks on the final revision of release 1.1, on the
-       fast revision and on ``final_metal`` (whose RTL ``compact`` shares).
+       design and bench checks on the final and the fast revision side by
+       side.
    * - ``make signoff``
      - Rebuilds every layout, signs each one off, runs the own checks on each,
        writes and checks the hand-off views of every layout, and fails if
        anything fails (order below).
-   * - ``make handoff VARIANT=base|final|final_eco|fast|final_spare|final_metal|compact``
+   * - ``make handoff VARIANT=base|final|fast|compact``
      - Writes one layout's views (GDS, LEF, Liberty and SPEF for the slow and
        fast corners, netlist, SDC of each mode, pin order).
    * - ``make handoff-all``, ``make handoff-check``
@@ -606,22 +606,24 @@ layout's database.
      - Runs the testbench run that is too long for the sign-off list.
    * - ``make checks``
      - Runs the own checks (``check-scan``, ``check-fourstate``,
-       ``check-utilization``, ``check-clocks``, ``check-ranking`` for the
-       final revisions, and ``check-capture`` for ``fast`` and ``compact``),
-       each also a target of its own.
+       ``check-utilization``, ``check-clocks``, ``check-ranking`` for
+       ``final``, ``fast`` and ``compact``, and ``check-capture`` for
+       ``fast`` and ``compact``), each also a target of its own.
    * - ``make checks-test``
      - Shows each own check failing on its bad input.
    * - ``make mutants-tb``
      - Checks the mutants that the sign-off's draw leaves, by testbench runs
        and proofs.
-   * - ``make patch VARIANT=final_eco``
-     - Runs the first step of the functional ECO of release 1.1, ahead of the
-       ECO stage.
-   * - ``make eco-picture VARIANT=final_eco RUN=name``
-     - Draws the functional ECO's cells.
-   * - ``make supply-pins VARIANT=final_eco``
-     - Writes the list of final 1.1's supply pins that the fast revision's
-       grid step reads.
+   * - ``make final-rtl``, ``make fast-rtl``
+     - Write the RTL of the final revision (``build/final/rtl``, which
+       ``compact`` shares) and of the fast revision (``build/fast/rtl``) from
+       ``rtl/`` and the patches in ``eco/``.
+   * - ``make spare VARIANT=final|compact RTL_DIR=build/final/rtl``
+     - Runs the layout through the timing ECO and adds the spare and
+       decoupling cells to it, the stage before GDS.
+   * - ``make supply-pins VARIANT=final``
+     - Writes the final revision's supply pins from its routed layout, as a
+       list for the fast revision's grid step.
    * - ``make speed-report SPEED_RUN=folder``
      - Reports the timing of a sign-off run's layout by unit, with the bank
        read paths.
@@ -629,46 +631,39 @@ layout's database.
        PORT_BUFFERS_AT_PINS=1``
      - Repeats the port-buffer experiment of run grt-fast-03. The port buffers
        at the pins are off in every released layout.
-   * - ``make spare-picture VARIANT=final_spare|final_metal RUN=name``
+   * - ``make spare-picture VARIANT=final|compact RUN=name``
      - Draws the layout with the spares marked.
-   * - ``make spare-reach VARIANT=final_spare``
+   * - ``make spare-reach VARIANT=final|compact``
      - Measures how far each placed cell lies from its nearest spare cluster.
-   * - ``make metal-eco-test``
-     - Runs the metal ECO on its seven bad change lists, each of which must
-       stop it before any change.
-   * - ``make metal-paths VARIANT=final_metal SPEED_RUN=folder``
-     - Reports the new register's paths in a sign-off run's layout.
    * - ``make check-regs``, ``make check-regs-test``
-     - Run the unit test of the patched register file, and show it failing
-       on each of its six mutants.
-   * - ``make final-metal-rtl``, then ``make grt VARIANT=compact
-       RTL_DIR=build/final_metal/rtl``
+     - Run the unit test of the final revision's register file, and show it
+       failing on each of its six mutants.
+   * - ``make final-rtl``, then ``make grt VARIANT=compact
+       RTL_DIR=build/final/rtl``
      - Builds revision ``compact`` to its global route, for judging a
-       floorplan; ``make gds`` with the same settings goes on through the
-       timing ECO and the spare stage (``make spare``) to GDS.
+       floorplan. ``make gds`` with the same settings goes on through the
+       timing ECO and the spare stage to GDS.
 
 ``make signoff`` works in this order:
 
 #. It rebuilds the base revision to GDS and signs it off.
-#. It applies the ranking patch (``eco/``) to a copy of the RTL, rebuilds the
-   final revision in the same outline and signs it off against the base
-   layout.
-#. It applies the D8 patch on top and carries it into the final layout by the
-   functional ECO (``VARIANT=final_eco``), then signs that off against the
-   final layout.
-#. It applies the pipeline patch on top of that, builds the fast revision at
-   6.667 ns (``VARIANT=fast``) and signs it off against the final layout of
-   release 1.1.
-#. It adds the spare and decoupling cells to final 1.1's routed database
-   (``VARIANT=final_spare``) and signs that off against it.
-#. It applies the register patch to final 1.1's RTL, maps it onto the spares
-   by the metal ECO (``VARIANT=final_metal``) and signs that off against
-   ``final_spare``.
-#. It lays out ``final_metal``'s RTL again in the compact outline
+#. It applies the ranking patch and the revision register patch (``eco/``) to
+   a copy of the RTL, rebuilds the final revision in the base revision's
+   outline and pins, adds its spare and decoupling cells after its timing
+   ECO, and signs it off against the base layout.
+#. It applies the ranking patch and the pipeline patch to another copy of the
+   RTL, builds the fast revision at 6.667 ns (``VARIANT=fast``) and signs it
+   off against the final layout.
+#. It lays out the final revision's RTL again in the compact outline
    (``VARIANT=compact``) with its own spares and decoupling cells, and signs
-   that off against final 1.1's pin order.
+   that off against the final revision's pin order.
 #. It runs the own checks on each layout, then writes and checks the hand-off
    views.
+
+The functional ECO of final 1.1 (``final_eco``), its tapeout database
+(``final_spare``) and the metal-only fix on it (``final_metal``) are no longer
+built, and their scripts, patches and sign-off configurations run at commit
+``a735532``.
 
 Repository
 ----------

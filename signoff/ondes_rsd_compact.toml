@@ -1,5 +1,5 @@
-# Sign-off configuration of Ondes-RSD, revision compact of release 1.4: final_metal's
-# function, laid out again in a smaller outline
+# Sign-off configuration of Ondes-RSD, revision compact: the final revision's RTL, laid out
+# again in a smaller outline
 include = ["signoff/ondes_rsd.limits.toml", "signoff/ondes_rsd_common.toml", "signoff/ondes_rsd_modes.toml"]
 name = "ondes_rsd-compact"
 design = "designs/ondes_rsd_compact.json"
@@ -14,13 +14,14 @@ variant = "compact"
 figure = "die_area_um2"
 max = 2650000.0
 
-# Ports and the order of the pins along each edge are final 1.1's. Pin positions, outline,
-# placement and clock tree are the derivative's own.
+# Ports and the order of the pins along each edge are the final revision's. Pin positions,
+# outline, placement and clock tree are the derivative's own.
 [frozen]
-start = "build/flow/results/ihp-sg13g2/ondes_rsd/final_eco/6_final.def"
+start = "build/flow/results/ihp-sg13g2/ondes_rsd/final/6_final.def"
 keep = ["ports", "pin_order"]
 reason = "an area-recovery derivative of the final revision that the chip takes with the same port order on each edge"
 
-# Activity for power and drop: the testbench's sustained workload, with final_metal's function
+# Activity for power and drop: the testbench's sustained workload, with the final revision's
+# function
 [power]
-workload = "test=workload,revision=final_metal"
+workload = "test=workload,revision=final"

@@ -1,6 +1,6 @@
-# Sign-off configuration of Ondes-RSD, fast revision of release 1.2: the final revision of
-# release 1.1 (ranking and the D8 fix) closed with the core clock at 150 MHz, in the final
-# revision's outline, ports and pin positions
+# Sign-off configuration of Ondes-RSD, fast revision: the final revision's function without the
+# revision register, closed with the core clock at 150 MHz, in the final revision's outline,
+# ports and pin positions
 include = ["signoff/ondes_rsd.limits.toml", "signoff/ondes_rsd_common.toml"]
 name = "ondes_rsd-fast"
 design = "designs/ondes_rsd_fast.json"
@@ -34,14 +34,13 @@ name = "capture"
 sdc = ["constraints/ondes_rsd_capture.sdc"]
 vars = { CLK_PERIOD_NS = "6.667" }
 
-# Same outline, ports, pin positions and pin order as the final revision of release 1.1;
-# placement and clock tree are the fast revision's own
+# Same outline, ports, pin positions and pin order as the final revision; placement and
+# clock tree are the fast revision's own
 [frozen]
-start = "build/flow/results/ihp-sg13g2/ondes_rsd/final_eco/6_final.def"
+start = "build/flow/results/ihp-sg13g2/ondes_rsd/final/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "a speed grade of the final revision that the chip takes in the same place"
 
-# Activity for power and drop: the testbench's sustained workload, with the final revision's
-# function of release 1.1
+# Activity for power and drop: the testbench's sustained workload
 [power]
-workload = "test=workload,revision=final_eco"
+workload = "test=workload,revision=fast"

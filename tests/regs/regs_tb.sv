@@ -5,7 +5,7 @@ module regs_tb;
 
   localparam real CLK_PERIOD = 7.518;
   localparam logic [31:0] ID_VALUE = 32'h5253_4431;
-  localparam logic [31:0] REVISION_VALUE = 32'h0001_0328;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0728;
   localparam logic [9:0] REVISION_WORD = 10'h00E;
   localparam logic [31:0] ABSENT_PATTERN = 32'h0000_8421;
   localparam logic [31:0] PENDING_PATTERN = 32'hF0F0_0F0F;
@@ -14,7 +14,7 @@ module regs_tb;
   localparam int PATTERNS = 8;
   localparam logic [31:0] PATTERN [PATTERNS] = '{
     32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A,
-    32'h0001_0328, 32'hFFFE_FCD7, 32'h0000_FFFF, 32'hFFFF_0000
+    32'h0000_0728, 32'hFFFF_F8D7, 32'h0000_FFFF, 32'hFFFF_0000
   };
 
   reg          clk = 1'b0;
