@@ -61,12 +61,26 @@ pointer G = B_d + n is 8 bits, the slot is G mod 64 and the lap is bits 7..6
 of G.
 
 Data sets have a fixed length of ``DS_LEN`` codewords, so B_(d+1) = B_d +
-``DS_LEN``. A track that starts a data set while it holds a base takes its own
-base plus ``DS_LEN``. It never derives the base from its own symbol count. A
-track without a base (after a reset or an idle flush, see below) adopts the
-head base, which is the newest base that any track has taken. The first track
-to start after a reset has nothing to adopt, and takes the release pointer R
-as base. An idle flush sets the head base to the slot after the last slot it
+``DS_LEN``. The head base is the newest base that any unmasked track has
+taken. A track whose own base is the head base begins the data set after it at
+its next start, with base head + ``DS_LEN``, and moves the head there. A track
+behind the head adopts the head base. So does a track without a base (after a
+reset or an idle flush, see below). Once the head's data set is complete,
+that is once an unmasked track that is not absent has delivered both symbols
+of its last codeword, every start begins the data set after the head's, so a
+track that missed the whole of a data set starts the next one in the right
+slots. The first track to start after a reset has nothing to adopt, and takes
+the release pointer R as base. A masked track's starts move no head base.
+
+A track counts its codewords from its base. When it delivers a symbol after
+``DS_LEN`` codewords without a start flag, it takes the symbol as the first of
+the next data set, with base B_d + ``DS_LEN``, as if the flag had been set.
+A detector that misses one start flag therefore costs nothing, and the track
+never writes past its own two positions. Pointers are kept modulo 256, so a
+track in the head's data set looks for its last codeword only while that lies
+within 127 slots of R, which every track that slot control waits for does.
+
+An idle flush sets the head base to the slot after the last slot it
 releases (R itself if it releases none), so every track that starts after the
 flush begins the next data set in that slot. In the row tags, the first
 codeword after the flush is codeword 0 of the data set after that of the
@@ -76,21 +90,25 @@ the read ended at a data-set boundary, where the number has advanced already.
 A data-set start does not say which data set it begins, so the skew between
 tracks must stay below ``DS_LEN`` codewords. After a reset with ``DS_LEN`` at
 14, for example, a track that starts 23 codewords after the others adopts base
-14, the base of the next data set, and counts as present in slots 0 to 13,
-which it never wrote.
+14, the base of the next data set, and writes its first data set into the
+slots of the second.
 
 Take a data set of 1,000 codewords with B_d = 0, and track 5 leading by 20
 codewords. Track 5 stops at codeword 500, becomes absent, and comes back at
 its next data-set start while the other tracks are at codeword 980. Track 5
-still holds base 0, so it takes 1,000 and writes the right slots. The other
-tracks take 1,000 too when they reach their own start, so the recovered track
-costs nothing beyond its own positions in codewords 500 to 999. A returning
-track stays absent for every slot below its new base, even after its start,
-because its pointer has jumped past slots that it never wrote. For the same
-reason it stays absent for every slot that was released before its start and
-is handed over after it. When the new base lies below R, such slots can lie
-at or above the base, and R then waits until they have been handed over
-(section Release).
+still holds the head base 0, so it takes 1,000 and writes the right slots. The
+other tracks adopt 1,000 when they reach their own start, so the recovered
+track costs nothing beyond its own positions in codewords 500 to 999.
+
+A start can move a track's pointer past slots that it has not written: a
+returning track's, a track's that lost symbols before its start, a track's
+that missed a whole data set, or a pending track's that adopts a head base
+other than R. Such a track stays absent for every slot below its new base,
+even after its start, because their old words may carry a matching lap. For
+the same reason it stays absent for every slot that was released before its
+start and is handed over after it. When the new base lies below R, such slots
+can lie at or above the base, and R then waits until they have been handed
+over (section Release).
 
 Track states
 ~~~~~~~~~~~~
@@ -190,15 +208,16 @@ advances at most once every two cycles.
   ``RELEASE_DELAY`` cycles after the edge that sampled its completing symbol,
   which covers the worst write wait, so the latency does not depend on skew.
 * Skew rule. When the leading unmasked active track is ``SKEW_LIMIT``
-  codewords or more past R and R is not complete, R is released at once. Every
-  track that had not delivered both symbols for R, and every pending track,
-  becomes absent. ``SKEW_COUNT`` counts these releases.
+  codewords or more past R and R is not complete, R is released at once,
+  unless released slots still wait for hand-over (see below). Every track that
+  had not delivered both symbols for R, and every pending track, becomes
+  absent. ``SKEW_COUNT`` counts these releases.
 * Idle flush. When no unmasked active track has delivered a symbol for
   ``IDLE_LIMIT`` × 16 cycles, a flush begins. The idle time runs only while
   some track holds a base. The end point of the flush is fixed as it begins:
   the newest slot that an unmasked track which is not absent has written.
   Every slot from R up to and including the end point is released in order,
-  with the missing tracks absent, and no slot beyond it. Slots past the end
+  with the tracks absent that had not delivered it, and no slot beyond it. Slots past the end
   point hold symbols of absent or masked tracks at most, which would decode
   as nothing but erasures. The flush acts on the tracks as it begins: every
   track becomes pending without a base, and the head base becomes the slot
@@ -212,10 +231,11 @@ advances at most once every two cycles.
 A data-set start while a flush drains is a start after the flush. The track
 takes the slot after the end point as its base, so its writes go to slots past
 the flushed ones, it stays active when the flush ends, and the tracks that
-start later adopt the same base. Other symbols are ignored from the beginning
-of the flush until the track's next data-set start. The flushed slots are
-judged by the track states and pointers from before the flush, and
-``TRACK_PENDING`` and ``TRACK_ABSENT`` keep showing those until the flush ends.
+start later adopt the same base. Other symbols are ignored from the cycle
+after the tracks learn of the flush until the track's next data-set start. The
+flushed slots are judged by the track states and pointers from before the
+flush, and ``TRACK_PENDING`` and ``TRACK_ABSENT`` keep showing those until the
+flush ends.
 
 As an example, take ``IDLE_LIMIT`` at 1 and a read whose last symbol from an
 unmasked active track is sampled at edge A. The tracks learn of the flush at
@@ -230,28 +250,21 @@ there, as the track takes it: that cycle does not begin the flush, and the
 start then restarts the idle time as an earlier one does. Every data-set
 start therefore comes either before the flush or after it, and a flush never
 ends one. A symbol other than a start sampled at A + 17 comes before the flush
-but too late to postpone it, so the flush ignores it.
+but too late to postpone it, so the flush ignores it. One sampled at A + 18 is
+still written at the track's pointer and counted in ``TRK_ERASED`` when
+flagged, but moves no pointer, and one sampled at A + 19 or later is ignored.
 A release or a data-set start in the last 10 cycles before the idle time runs
 out delays the flush by up to 10 cycles, while its end point is found.
 
 A track that starts before the flush while slots that it has not written are
-still open jumps past them, as at any data-set start: they complete with the
-track present, and its words in them are judged by their lap alone (section
-Data sets and slots). In the example, a track that stopped after the first
-symbol of codeword 3 and starts again at A + 17 is present in codewords 3 to
-5, where a flush would have made it absent. With ``DS_LEN`` at 8 and reads of
-6 codewords, codewords 6 and 7, which no track sent, are released as well once
+still open jumps past them, as at any data-set start, and stays absent in them
+(section Data sets and slots). In the example, a track that stopped after the
+first symbol of codeword 3 and starts again at A + 17 is absent in codewords 3
+to 5, as a flush would have made it. With ``DS_LEN`` at 8 and reads of 6
+codewords, codewords 6 and 7, which no track sent, are released as well once
 every track is past them, with every position erased: the base revision marks
 them uncorrectable, and the final revision's ranking gives the zero word with
 ``out_ranked`` set.
-
-The rule for A + 17 holds from release 1.1 in the final revision. The base
-revision, and the final revision of release 1.0, begin the flush in the cycle
-in which the track takes such a start. The track hears of the flush on the
-next edge and drops the base that the start has just set, so it stays
-pending for the whole data set, and its two positions are erased in every
-codeword of it (design review D8). Those codewords stay correctable, and
-nothing is passed without a flag.
 
 A release decided from the symbols sampled up to edge E counts every data-set
 start sampled at E or earlier, and none sampled later. For example, a start
@@ -263,10 +276,11 @@ delivered both symbols for it, and it returns with the start
 (section Data sets and slots).
 
 Slot control holds a track absent for the released slots that still wait for
-hand-over in two cases: a returning track whose new base lies below R, for the
-slots released before its start, and a track whose ``TRACK_MASK`` bit is
-cleared, for the slots released while the bit was set. No slot is released
-while a track is held. R moves again once the held slots have been handed
+hand-over in two cases: a track whose start moved its pointer past slots that
+it had not written and whose new base lies below R, for the slots released
+before its start, and a track whose ``TRACK_MASK`` bit is cleared, for the
+slots released while the bit was set. No slot is released while a track is
+held. R moves again once the held slots have been handed
 over, one every solver interval (section Solver schedule). The second case is
 needed because no release marks a masked track absent. A dead track that was
 masked would otherwise be present in those slots after the clear, and its old
@@ -276,10 +290,15 @@ was set, however late the slot is handed over.
 
 A released slot carries a 32-bit absent vector, taken when it is handed to
 pass 1: a track is absent for the slot if its mask bit was set at any time
-from the slot's release to its hand-over, if it is absent, if it is a
-returning track for which the slot lies below its new base or was released
-before its start, or (for a skew release or a flush) if it had not delivered
-both symbols. Pass 1 treats the two positions of an absent track, and any word
+from the slot's release to its hand-over, if it is absent, if its start moved
+its pointer past the slot without writing it (the slot lies below its new base
+or was released before its start), or (for a skew release or a flush) if it
+had not delivered both symbols. A track that a later release marks absent
+stays present in the slots that it delivered, so a skew release or a flush
+release that would mark a track absent for the first time waits until every
+released slot has been handed over, at one every solver interval. A flush
+marks its missing tracks in the hand-over vector alone, and leaves the track
+states as they were before it. Pass 1 treats the two positions of an absent track, and any word
 whose lap does not match, as erasures with symbol value 0, and pass 2 applies
 the same zero-forcing, so what such a word holds never matters.
 
@@ -378,9 +397,9 @@ the error values, and packs positions 0 to 53 into seven words.
 Final revision
 --------------
 
-The final revision of release 1.0 changes only ``rsd_eraloc``. Release 1.1
-adds the start rule of design review D8 in slot control and the track front end
-(section Release). When e > 10 it keeps as
+The final revision changes two modules of the base RTL: ``rsd_eraloc``, which
+ranks the erasures, and ``rsd_regs``, which gains the revision register
+(section Metal-only fix). When e > 10 it keeps as
 erasures the ``ERASE_LIMIT`` flagged positions of the highest class, ties by
 lower position, and sets ``out_ranked``. When e ≤ 10 it erases every flagged
 position, exactly as the base does, so the final revision never does worse than

@@ -140,9 +140,14 @@ module ondes_rsd #(
   wire [1:0]   bank_phase;
   wire [7:0]   release_ptr;
   wire [7:0]   handover_ptr;
-  wire [7:0]   head_base;
+  wire [7:0]   head_start;
+  wire [7:0]   head_next;
   wire         head_valid;
   wire         head_gen;
+  wire         head_done;
+  wire         head_end_near;
+  wire         head_jumps;
+  wire         next_jumps;
   wire         flush_tracks;
   wire [7:0]   late_ptr;
   wire [7:0]   finish_ptr;
@@ -164,6 +169,9 @@ module ondes_rsd #(
   wire [31:0]  trk_base_ahead;
   wire [31:0]  trk_accept;
   wire [31:0]  trk_start;
+  wire [31:0]  trk_start_now;
+  wire [31:0]  trk_jump;
+  wire [31:0]  trk_done;
   wire [31:0]  trk_first_base;
   wire [31:0]  trk_head_advance;
   wire [31:0]  trk_head_gen;
@@ -185,6 +193,9 @@ module ondes_rsd #(
     .trk_base_ahead(trk_base_ahead),
     .trk_accept(trk_accept),
     .trk_start(trk_start),
+    .trk_start_now(trk_start_now),
+    .trk_jump(trk_jump),
+    .trk_done(trk_done),
     .trk_first_base(trk_first_base),
     .trk_head_advance(trk_head_advance),
     .trk_head_gen(trk_head_gen),
@@ -193,9 +204,14 @@ module ondes_rsd #(
     .bank_phase(bank_phase),
     .release_ptr(release_ptr),
     .handover_ptr(handover_ptr),
-    .head_base(head_base),
+    .head_start(head_start),
+    .head_next(head_next),
     .head_valid(head_valid),
     .head_gen(head_gen),
+    .head_done(head_done),
+    .head_end_near(head_end_near),
+    .head_jumps(head_jumps),
+    .next_jumps(next_jumps),
     .flush_tracks(flush_tracks),
     .late_ptr(late_ptr),
     .finish_ptr(finish_ptr),
@@ -240,13 +256,17 @@ module ondes_rsd #(
         .trk_dss(trk_dss[t]),
         .cfg_qual_thr(cfg_qual_thr),
         .cfg_mask(cfg_track_mask[t]),
-        .cfg_ds_len(cfg_ds_len[7:0]),
         .bank_phase(bank_phase),
         .release_ptr(release_ptr),
         .handover_ptr(handover_ptr),
-        .head_base(head_base),
+        .head_base(head_start),
+        .head_next(head_next),
         .head_valid(head_valid),
         .head_gen(head_gen),
+        .head_done(head_done),
+        .head_end_near(head_end_near),
+        .head_jumps(head_jumps),
+        .next_jumps(next_jumps),
         .flush(flush_tracks),
         .has_base(trk_has_base[t]),
         .ptr(trk_ptr[8 * t +: 8]),
@@ -254,6 +274,9 @@ module ondes_rsd #(
         .base_ahead(trk_base_ahead[t]),
         .ev_accept(trk_accept[t]),
         .ev_start(trk_start[t]),
+        .start_now(trk_start_now[t]),
+        .ev_jump(trk_jump[t]),
+        .at_head_end(trk_done[t]),
         .ev_first_base(trk_first_base[t]),
         .ev_head_advance(trk_head_advance[t]),
         .ev_head_gen(trk_head_gen[t]),

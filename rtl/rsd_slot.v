@@ -25,6 +25,9 @@ module rsd_slot #(
   input  wire [31:0]  trk_base_ahead,
   input  wire [31:0]  trk_accept,
   input  wire [31:0]  trk_start,
+  input  wire [31:0]  trk_start_now,
+  input  wire [31:0]  trk_jump,
+  input  wire [31:0]  trk_done,
   input  wire [31:0]  trk_first_base,
   input  wire [31:0]  trk_head_advance,
   input  wire [31:0]  trk_head_gen,
@@ -35,9 +38,14 @@ module rsd_slot #(
   output reg  [1:0]   bank_phase,
   output reg  [7:0]   release_ptr,
   output reg  [7:0]   handover_ptr,
-  output reg  [7:0]   head_base,
+  output wire [7:0]   head_start,
+  output wire [7:0]   head_next,
   output reg          head_valid,
   output reg          head_gen,
+  output wire         head_done,
+  output wire         head_end_near,
+  output wire         head_jumps,
+  output wire         next_jumps,
   output reg          flush_tracks,
   output reg  [7:0]   late_ptr,
   output reg  [7:0]   finish_ptr,
@@ -91,7 +99,8 @@ module rsd_slot #(
     end
   end
 
-  // Idle flush state
+  // Head base and idle flush state
+  reg  [7:0]   head_base;
   reg          flush_mode;
   reg          flush_end;
   reg  [7:0]   flush_stop;
@@ -146,16 +155,21 @@ module rsd_slot #(
   wire        skew_due = (leading != 32'd0);
 
   // Release. A flush releases up to its end point and nothing else, and no slot is released
-  // while a returning track is held absent for slots that wait for hand-over.
+  // while a returning track is held absent for slots that wait for hand-over. A release that
+  // would mark a track absent for the first time waits until every released slot has been
+  // handed over, because the hand-over reads the marks as they are then, and the track has
+  // delivered those slots.
   reg         release_go;
   reg         release_skew;
   reg         release_recent;
   reg  [31:0] held;
+  reg  [31:0] flush_missing;
 
-  wire        hold_block = (held != 32'd0);
-  wire        flush_more = (release_ptr != flush_stop);
-  wire        release_now = ~release_go & ~hold_block & (flush_mode ? flush_more : (complete | skew_due));
   wire        queue_empty = (handover_ptr == release_ptr);
+  wire        hold_block = (held != 32'd0);
+  wire        mark_block = ((missing & ~absent & ~flush_missing) != 32'd0) & ~queue_empty;
+  wire        flush_more = (release_ptr != flush_stop);
+  wire        release_now = ~release_go & ~hold_block & ~mark_block & (flush_mode ? flush_more : (complete | skew_due));
   wire        flush_drained;
 
   always @(posedge clk or negedge rst_n) begin
@@ -180,10 +194,11 @@ module rsd_slot #(
     end
   end
 
-  // Absent tracks: every release marks the tracks that had not delivered the slot, at the
-  // edge that advances R, a data-set start clears its track, and the end of a flush clears
-  // all. A complete slot marks only tracks that are absent already. Starts while a flush
-  // drains come after the flush and leave the states alone.
+  // Absent tracks: every skew release marks the tracks that had not delivered the slot, at
+  // the edge that advances R, a data-set start clears its track, and the end of a flush
+  // clears all. A complete slot marks only tracks that are absent already. A flush release
+  // marks the hand-over's flush set instead, so the track states stay those from before the
+  // flush. Starts while a flush drains come after the flush and leave the states alone.
   //
   // A release is decided a cycle before R advances, from the arrival copies, which do not yet
   // show a start seen in that cycle or the next. We keep the decision's missing tracks and
@@ -194,7 +209,7 @@ module rsd_slot #(
 
   wire [31:0] live_start = trk_start & {32{~flush_mode}};
   wire [31:0] release_missing = decision_missing & {32{release_go}};
-  wire [31:0] return_start = ((absent | release_missing) & live_start) | (release_missing & decision_start);
+  wire [31:0] return_start = ((absent | release_missing | trk_jump) & live_start) | (release_missing & decision_start);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -211,8 +226,18 @@ module rsd_slot #(
       absent <= 32'd0;
     end else if (flush_end) begin
       absent <= 32'd0;
-    end else begin
+    end else if (~flush_mode) begin
       absent <= (absent | (release_missing & ~decision_start)) & ~live_start;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_missing <= 32'd0;
+    end else if (flush_end) begin
+      flush_missing <= 32'd0;
+    end else if (flush_mode) begin
+      flush_missing <= flush_missing | release_missing;
     end
   end
 
@@ -221,8 +246,10 @@ module rsd_slot #(
 
   // Returning tracks. A track that leaves the absent state at its data-set start jumps to
   // its new base, so it is past slots it never wrote, and their old words may carry a
-  // matching lap. We keep it absent in the hand-over vector until the hand-over reaches
-  // its base. The set wins in the first cycle, while base_ahead still follows the old base.
+  // matching lap. So does a track whose start moves its pointer past slots that it has not
+  // written (trk_jump). We keep it absent in the hand-over vector until the hand-over
+  // reaches its base. The set wins in the first cycle, while base_ahead still follows the
+  // old base.
   reg  [31:0] returning;
 
   always @(posedge clk or negedge rst_n) begin
@@ -267,15 +294,46 @@ module rsd_slot #(
     end
   end
 
-  // Head base. A track that starts the head's data set reports an advance together with the
-  // generation bit it saw. Reports of an older generation come from tracks that started a
-  // cycle or two after the one that moved the head, and are ignored, so the head moves once.
-  // A flush sets the head to the slot after its last slot, for every start that follows it.
-  // An advance reported while the tracks hear of the flush comes from a start before it.
-  wire any_first_base = (trk_first_base != 32'd0);
-  wire any_head_advance = ((trk_head_advance & ~(trk_head_gen ^ {32{head_gen}})) != 32'd0);
+  // Head base. A track that begins the data set after the head's, at a start or by running
+  // past its end, reports an advance together with the generation bit it saw. Reports of an
+  // older generation come from tracks that started a cycle or two after the one that moved
+  // the head, and are ignored, so the head moves once. A flush sets the head to the slot
+  // after its last slot, for every start that follows it. An advance reported while the
+  // tracks hear of the flush comes from a start before it. A masked track's starts move
+  // nothing.
+  wire [31:0] same_gen = ~(trk_head_gen ^ {32{head_gen}});
+  wire any_first_base = ((trk_first_base & ~cfg_track_mask) != 32'd0);
+  wire any_head_advance = ((trk_head_advance & same_gen & ~cfg_track_mask) != 32'd0);
   wire flush_start;
   wire [7:0] flush_stop_next;
+  wire head_moves = head_valid & ~flush_start & any_head_advance & ~flush_tracks;
+
+  // Until a track holds a base the tracks see R as the head base, so the first start takes R
+  assign head_start = head_valid ? head_base : release_ptr;
+  assign head_next = head_start + cfg_ds_len[7:0];
+
+  // The head's data set is complete once an unmasked track that is not absent has both
+  // symbols of its last codeword in. A start then begins the next data set, even on a track
+  // that has missed the whole of the head's data set. The tracks report it as they see the
+  // head, so a report taken before the head moved, or before a flush set it, is dropped.
+  reg head_done_seen;
+  reg head_done_gen;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_done_seen <= 1'b0;
+      head_done_gen <= 1'b0;
+    end else begin
+      head_done_seen <= ((trk_done & waited) != 32'd0) & ~flush_start;
+      head_done_gen <= head_gen;
+    end
+  end
+
+  assign head_done = head_done_seen & (head_done_gen == head_gen) & ~flush_mode & ~flush_tracks;
+
+  // A track without a base that adopts a base other than R jumps past the slots from R on
+  assign head_jumps = (head_start != release_ptr);
+  assign next_jumps = (head_next != release_ptr);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -291,7 +349,7 @@ module rsd_slot #(
         head_base <= release_ptr;
       end
     end else if (any_head_advance & ~flush_tracks) begin
-      head_base <= head_base + cfg_ds_len[7:0];
+      head_base <= head_next;
       head_gen <= ~head_gen;
     end
   end
@@ -344,8 +402,40 @@ module rsd_slot #(
     end
   end
 
-  assign flush_start = idle_running & idle_expired & search_done & ~search_restart;
+  // A data-set start that a track takes in the cycle in which the flush would begin reaches
+  // the arrival copies only on the next edge, when the tracks would already hear of the
+  // flush and drop the base that the start has just set. Such a start postpones the flush,
+  // as a start a cycle earlier does through the search restart, so every start comes either
+  // before the flush or after it, and none is ended by it.
+  wire start_taken = (trk_start_now != 32'd0);
+
+  assign flush_start = idle_running & idle_expired & search_done & ~search_restart & ~start_taken;
   assign flush_stop_next = release_ptr + {1'b0, search_key[7:1]} + {7'd0, search_key[0]};
+
+  // Distance of R past the head base, in full. Pointers are kept modulo 256, so a track in
+  // the head's data set checks for its end only while the end lies within 127 slots of R,
+  // which every track that slot control waits for stays within.
+  reg  [13:0] head_distance;
+
+  wire [13:0] release_step = {13'd0, release_go};
+  wire [13:0] flush_distance = {6'd0, 1'b0, search_key[7:1]} + {13'd0, search_key[0]};
+  wire [13:0] end_distance = {2'd0, cfg_ds_len} - head_distance;
+
+  assign head_end_near = end_distance[13] | (end_distance < 14'd128);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_distance <= 14'd0;
+    end else if (flush_start) begin
+      head_distance <= 14'd0 - flush_distance;
+    end else if (~head_valid) begin
+      head_distance <= 14'd0;
+    end else if (head_moves) begin
+      head_distance <= head_distance + release_step - {2'd0, cfg_ds_len};
+    end else begin
+      head_distance <= head_distance + release_step;
+    end
+  end
 
   // The tracks hear of the flush one cycle before it drains: they drop their bases, and a
   // start from then on takes the head base, the end point. A start that slot control sees
@@ -392,7 +482,7 @@ module rsd_slot #(
   wire handover_done = history[0];
 
   wire [11:0] handover_n_next = handover_n + 12'd1;
-  wire [31:0] handover_absent = absent | returning | held | mask_seen;
+  wire [31:0] handover_absent = absent | flush_missing | returning | held | mask_seen;
   wire [63:0] absent_doubled = {handover_absent, handover_absent} << handover_n[4:0];
   wire [31:0] handover_absent_pos = absent_doubled[63:32];
 

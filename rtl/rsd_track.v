@@ -1,8 +1,10 @@
 // Front end of one track: input flops, erasure policy, symbol pointer and hold register.
 // Every symbol after the track's data-set start gets a codeword pointer G (slot and lap) and
-// a position; the first symbol of a data set takes the track's own base plus DS_LEN, or the
-// head base, or the release pointer when no track holds a base yet. The symbol then waits in
-// a one-entry hold register until the bank rotation reaches this track.
+// a position. The first symbol of a data set takes the head base plus DS_LEN when the track
+// is in the head's data set or that data set is complete, else the head base (R while no
+// track holds a base). A track that runs past the end of its data set without a start
+// carries on in the next one. The symbol then waits in a one-entry hold register until the
+// bank rotation reaches this track.
 
 module rsd_track #(
   parameter TRACK = 0
@@ -21,15 +23,19 @@ module rsd_track #(
   // Configuration
   input  wire [1:0]  cfg_qual_thr,
   input  wire        cfg_mask,
-  input  wire [7:0]  cfg_ds_len,
 
   // From slot control
   input  wire [1:0]  bank_phase,
   input  wire [7:0]  release_ptr,
   input  wire [7:0]  handover_ptr,
   input  wire [7:0]  head_base,
+  input  wire [7:0]  head_next,
   input  wire        head_valid,
   input  wire        head_gen,
+  input  wire        head_done,
+  input  wire        head_end_near,
+  input  wire        head_jumps,
+  input  wire        next_jumps,
   input  wire        flush,
 
   // Pointer state, read by slot control
@@ -41,6 +47,9 @@ module rsd_track #(
   // Events
   output reg         ev_accept,
   output reg         ev_start,
+  output wire        start_now,
+  output reg         ev_jump,
+  output wire        at_head_end,
   output reg         ev_first_base,
   output reg         ev_head_advance,
   output reg         ev_head_gen,
@@ -89,19 +98,46 @@ module rsd_track #(
   wire low_quality = in_qual < cfg_qual_thr;
   wire flagged = in_dropout | low_quality | cfg_mask;
 
-  // Base for a data-set start. A start in the cycle of the flush that drops the base
-  // counts as a start without a base, so it takes the head base, the flush's end point.
+  // Base for a data-set start. A track in the head's data set, or any track once that data
+  // set is complete, begins the data set after it; a track behind the head adopts the head
+  // base. While no track holds a base, slot control gives R as the head base. A start in the
+  // cycle of the flush that drops the base counts as a start without a base, so it takes the
+  // head base, the flush's end point.
+  wire       base_is_head = (base == head_base);
   wire       fresh = ~has_base | flush;
-  wire [7:0] own_next_base = base + cfg_ds_len;
-  wire [7:0] start_base = fresh ? (head_valid ? head_base : release_ptr) : own_next_base;
+  wire       takes_next = head_done | (~fresh & base_is_head);
+  wire [7:0] start_base = takes_next ? head_next : head_base;
+
+  // End of the track's data set: its pointer at the base that its next start would take,
+  // both symbols of the last codeword in. In the head's data set this is checked only while
+  // slot control finds the end within reach of R, because pointers are kept modulo 256 and a
+  // long data set passes the same pointer value earlier.
+  wire       at_base = (ptr == start_base);
+  wire       at_end = has_base & ~half & at_base & (~base_is_head | head_end_near);
+
+  // Reached by a track of the head's data set, for slot control's head_done
+  assign at_head_end = at_end & base_is_head;
 
   wire start = in_valid & in_dss;
   wire accept = start | (in_valid & has_base);
 
+  // A symbol at the end of the data set without a start flag begins the next data set
+  wire rollover = in_valid & ~in_dss & at_end & ~flush;
+
+  // The start as it is taken, a cycle before ev_start, for the flush decision of slot control
+  assign start_now = start;
+
+  // A start that moves the pointer past slots that the track has not written. Slot control
+  // keeps the track absent in them.
+  wire fresh_jump = head_valid & (takes_next ? next_jumps : head_jumps);
+  wire own_jump = ~at_base | half;
+  wire jump = start & (fresh ? fresh_jump : own_jump);
+
   // Position of this symbol
+  wire       new_set = start | rollover;
   wire [7:0] sym_ptr = start ? start_base : ptr;
   wire       sym_half = start ? 1'b0 : half;
-  wire [4:0] sym_rot = start ? TRACK_ROT : rot;
+  wire [4:0] sym_rot = new_set ? TRACK_ROT : rot;
 
   // Hold register
   wire hold_leaves = hold_valid & (bank_phase == TRACK_PHASE);
@@ -159,8 +195,8 @@ module rsd_track #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       base <= 8'd0;
-    end else if (start) begin
-      base <= start_base;
+    end else if (new_set) begin
+      base <= sym_ptr;
     end
   end
 
@@ -180,6 +216,7 @@ module rsd_track #(
     if (!rst_n) begin
       ev_accept <= 1'b0;
       ev_start <= 1'b0;
+      ev_jump <= 1'b0;
       ev_first_base <= 1'b0;
       ev_head_advance <= 1'b0;
       ev_head_gen <= 1'b0;
@@ -188,8 +225,9 @@ module rsd_track #(
     end else begin
       ev_accept <= accept;
       ev_start <= start;
+      ev_jump <= jump;
       ev_first_base <= start & fresh & ~head_valid;
-      ev_head_advance <= start & ~fresh & (base == head_base);
+      ev_head_advance <= head_valid & ((start & takes_next) | (rollover & base_is_head));
       ev_head_gen <= head_gen;
       ev_erased <= accept & flagged;
       ev_drop <= accept & ~hold_free;
