@@ -72,7 +72,8 @@
       "+test=reset_fabric",
       "+test=ranking",
       "+test=slots",
-      "+test=corners"
+      "+test=corners",
+      "+test=repairs"
     ]
   },
   "spec": "doc/specification.rst",

@@ -72,7 +72,8 @@
       "+test=reset_fabric +revision=final",
       "+test=ranking +revision=final",
       "+test=slots +revision=final",
-      "+test=corners +revision=final"
+      "+test=corners +revision=final",
+      "+test=repairs +revision=final"
     ]
   },
   "spec": "doc/specification.rst",

@@ -72,7 +72,8 @@
       "+test=reset_fabric +revision=fast",
       "+test=ranking +revision=fast",
       "+test=slots +revision=fast",
-      "+test=corners +revision=fast"
+      "+test=corners +revision=fast",
+      "+test=repairs +revision=fast"
     ]
   },
   "spec": "doc/specification.rst",

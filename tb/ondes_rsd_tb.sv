@@ -40,8 +40,8 @@ module ondes_rsd_tb;
   localparam logic [11:0] A_IDLE_COUNT = 12'h05C;
   localparam logic [11:0] A_TRK_ERASED = 12'h080;
 
-  // REVISION of final_metal: metal 1, the D8 fix, ranking, latency 40
-  localparam logic [31:0] METAL_REVISION = {12'd0, 4'd1, 6'd0, 1'b1, 1'b1, 8'd40};
+  // REVISION of final: metal 0, the slot, track and bridge repair, the D8 fix, ranking, latency 40
+  localparam logic [31:0] FINAL_REVISION = {12'd0, 4'd0, 5'd0, 1'b1, 1'b1, 1'b1, 8'd40};
 
   // Ports
   logic clk = 1'b0;
@@ -112,7 +112,6 @@ module ondes_rsd_tb;
   real clk_period;
   int seed;
   bit final_rev;
-  bit start_postpones_flush;
   logic [31:0] revision_value;
 
   // Clocks
@@ -277,7 +276,7 @@ module ondes_rsd_tb;
   localparam int KIND_SKEW = 0;
   localparam int KIND_FLUSH = 1;
   localparam int KIND_MASK = 2;
-  // Words of an earlier lap in slots that a start released, read as erasures
+  // Slots that a track's data-set start jumped past without writing them
   localparam int KIND_STALE = 3;
 
   // Error mix for generated codewords
@@ -1146,8 +1145,10 @@ module ondes_rsd_tb;
         fail($sformatf("REVISION latency field %0d, measured latency %0d", data[7:0], latency_ref));
       if (data[8] !== final_rev)
         fail($sformatf("REVISION bit 8 (ranking) %b, expected %b", data[8], final_rev));
-      if (data[9] !== start_postpones_flush)
-        fail($sformatf("REVISION bit 9 (D8 fix) %b, expected %b", data[9], start_postpones_flush));
+      if (data[9] !== 1'b1)
+        fail($sformatf("REVISION bit 9 (D8 fix) %b, expected 1", data[9]));
+      if (data[10] !== 1'b1)
+        fail($sformatf("REVISION bit 10 (slot, track and bridge repair) %b, expected 1", data[10]));
       if (data !== revision_value)
         fail($sformatf("REVISION (038) reads %08h at the end of the run, expected %08h", data, revision_value));
     end
@@ -1790,6 +1791,7 @@ module ondes_rsd_tb;
   // Runs of slot corner cases, and of cases found by fault insertion
   `include "slot_runs.svh"
   `include "corner_runs.svh"
+  `include "repair_runs.svh"
 
   // Main sequence
 
@@ -1801,9 +1803,8 @@ module ondes_rsd_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($value$plusargs("error_lines=%d", error_lines));
-    final_rev = (revision == "final" || revision == "final_eco" || revision == "final_metal");
-    start_postpones_flush = (revision == "final_eco" || revision == "final_metal");
-    revision_value = (revision == "final_metal") ? METAL_REVISION : 32'h0;
+    final_rev = (revision == "final" || revision == "fast");
+    revision_value = (revision == "final") ? FINAL_REVISION : 32'h0;
     rng_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + test_name.len() * 32'h0001_0003 + 1);
     void'(rnd());
 
@@ -1847,6 +1848,7 @@ module ondes_rsd_tb;
       "reset_fabric": run_reset_fabric();
       "decode": run_vectors("tests/cases/decode.hex");
       "ranking": run_vectors("tests/cases/ranking.hex");
+      "repairs": run_repairs();
       default: begin
         bit found;
         found = 1'b0;

@@ -132,12 +132,10 @@
   // takes the slot after the flushed ones, stays active, and the later tracks adopt
   // that base.
   //
-  // The start at 17 edges, into the last read, is review D8. The base revision and the
-  // release 1.0 final lose it with the base, so the track stays pending and the final
-  // flush releases every codeword of the last read with it absent. In release 1.1 the
-  // start postpones the flush and the track jumps to its base plus DS_LEN. Slots 3 to 7
-  // of the read before then complete with it present, and the last read decodes
-  // without erasures of its own.
+  // The start at 17 edges, into the last read, is review D8. It postpones the flush and
+  // the track jumps to its base plus DS_LEN, past slots 3 to 7 of the read before, which it
+  // has not written, so it is absent in them. The last read decodes without erasures of
+  // its own.
   task automatic slot_flush_starts();
     int starter [8] = '{6, 17, 28, 11, 22, 1, 31, 24};
     int offset [8] = '{18, 19, 20, 21, 22, 29, 39, 17};
@@ -148,7 +146,6 @@
     int last_symbol;
     int early = -1;
     int early_edge = 0;
-    int lost_erased = 0;
     int g;
 
     reg_write(A_DS_LEN, SLOT_SET);
@@ -156,18 +153,14 @@
     error_budget = 10;
     clean_percent = 30;
 
-    // With the start kept, the reads leave words unwritten in slots that are read. A
-    // first stream therefore writes all 64 slots, so the reads run in the second lap
-    // and such a word is an erasure by its lap, not power-up contents.
-    if (start_postpones_flush) begin
-      fill_sets = 64 / SLOT_SET;
-      stream_begin(0, 64);
-      plan_aligned(cycle + 20, 8, 0);
-      stream_go();
-      stream_wait(2000);
-      drain(3000);
-      flushes++;
-    end
+    // A first stream writes all 64 slots, so the reads run in the second lap
+    fill_sets = 64 / SLOT_SET;
+    stream_begin(0, 64);
+    plan_aligned(cycle + 20, 8, 0);
+    stream_go();
+    stream_wait(2000);
+    drain(3000);
+    flushes++;
 
     read_start = cycle + 20;
     for (int j = 0; j < reads; j++) begin
@@ -187,36 +180,25 @@
         absent_kind[starter[j]] = KIND_FLUSH;
         generate_codeword(g);
         slot_craft_half(g, starter[j], 8);
-        if (start_postpones_flush && offset[j] == 17) begin
-          // Codeword 3 reads the wrong first symbol and an erasure, so it is
-          // uncorrectable with 9 flags. Codewords 6 and 7 hold only first-lap words, and
-          // the ranking keeps 8 of their 64 erasures, which leaves the zero word.
-          slot_expect_outcome(g, 0, 9, 1'b1);
-          absent_from[starter[j]] = g + 1;
+        if (offset[j] == 17) begin
+          // The track is absent in codewords 3 to 7, so codeword 3 has 10 erasures.
+          // Codewords 6 and 7 have all 64 positions erased: the base revision marks them
+          // uncorrectable, and the ranking keeps 8, which leaves the zero word.
           absent_to[starter[j]] = g + 5;
           absent_kind[starter[j]] = KIND_STALE;
           for (int n = 6; n < SLOT_SET; n++) begin
             generate_codeword(set * SLOT_SET + n);
             for (int q = 0; q < position_count; q++)
               cw_mem[set * SLOT_SET + n][q] = 8'h00;
-            slot_expect_outcome(set * SLOT_SET + n, 0, N, 1'b0, 1'b1);
+            slot_expect_outcome(set * SLOT_SET + n, 0, N, !final_rev, final_rev);
           end
           flushes--;
         end
-      end else if (!start_postpones_flush) begin
-        // The track that lost its start is absent from its half-delivered codeword of
-        // the previous read to the end of this one. Its first symbol here is not
-        // flagged, and the others are ignored.
-        g = set * SLOT_SET;
-        absent_to[early] = g + 6;
-        generate_codeword(g);
-        ctl_mem[g][2 * (early % TRACKS)] = 3'b110;
-        lost_erased = erased_count[early];
       end
       stream_go();
       if (j < reads - 1)
         slot_skip_second(starter[j], g, 6);
-      if (j == reads - 1 && start_postpones_flush) begin
+      if (j == reads - 1) begin
         // during the last read: no flush since the start at 17 edges, and every track active
         slot_wait_until(read_start + 40);
         reg_expect(A_TRACK_PENDING, 32'h0, "TRACK_PENDING in the last read");
@@ -234,8 +216,6 @@
                  set, early, offset[j]);
       end
     end
-    if (!start_postpones_flush)
-      erased_count[early] = lost_erased;
     wait_clk(60);
     drain(3000);
 
@@ -256,9 +236,9 @@
   // completing while X is absent. Both catch up at 4 cycles a symbol.
   //
   // A start before the release jumps X's pointer past the slot, which then completes
-  // with X present, and its first word (written in this lap) is read: the codeword is
-  // uncorrectable with 9 flags. When the skew rule releases the slot, X had not
-  // delivered both symbols and must be absent: 10 erasures, corrected. We tell the two
+  // with X absent, because X has not written both of its words. When the skew rule
+  // releases the slot, X had not delivered both symbols and is absent too. Either way the
+  // codeword has 10 erasures and is corrected. We tell the two
   // apart by irq, with only the skew bit enabled, and require both kinds in the sweep,
   // in order of the start edge, so that one start falls in the release cycle. The
   // first stream sweeps 9 down to 3, which the skew rule releases. The second stream,
@@ -328,7 +308,6 @@
           if (s == 0)
             fail($sformatf("bench: start offset %0d completed its slot in the first lap, whose second word was never written",
                            offset[s][i]));
-          slot_expect_outcome(codeword[i], 0, 9, 1'b1);
         end
         begin
           string kind = "completion";

@@ -1,0 +1,444 @@
+// Slot control and track front-end cases of flushes, masked and missed starts and open slots
+
+  // Codewords seen at the output in the current case, and the status of each by tag
+  int repair_firsts = 0;
+  int repair_ncorr [int];
+  int repair_nerase [int];
+
+  // Codewords in which a track's own positions may be erased or not, by g
+  int choice_track [int];
+  bit repair_flag_cleared = 1'b0;
+
+  always @(negedge clk)
+    if (checks_on && rst_n && out_valid) begin
+      if (out_first)
+        repair_firsts++;
+      if (out_last) begin
+        repair_ncorr[int'(out_tag)] = out_ncorr;
+        repair_nerase[int'(out_tag)] = out_nerase;
+      end
+    end
+
+  task automatic repair_case_begin(string name);
+    repair_firsts = 0;
+    repair_ncorr.delete();
+    repair_nerase.delete();
+    choice_track.delete();
+    slot_case_begin(name);
+  endtask
+
+  // Every codeword sent comes out once, and no other. The wait covers an idle flush at the
+  // reset value of IDLE_LIMIT, which would release slots that still wait.
+  task automatic repair_case_end(string name, int sent);
+    wait_clk(1300);
+    if (repair_firsts != sent)
+      fail($sformatf("%0d codewords out, %0d sent", repair_firsts, sent));
+    repair_check_choices();
+    slot_case_end(name);
+  endtask
+
+  // Codeword g with correct, unflagged symbols and `wrong` errors off the positions of the
+  // two tracks given
+  function automatic void repair_craft(int g, int wrong, int first_track, int second_track);
+    int n = codeword_of(g);
+    int p;
+    bit taken [N];
+    generate_codeword(g);
+    for (int q = 0; q < position_count; q++) begin
+      rx_mem[g][q] = cw_mem[g][q];
+      ctl_mem[g][q] = 3'b110;
+      taken[q] = (track_at(q, n) == first_track) || (track_at(q, n) == second_track);
+    end
+    for (int i = 0; i < wrong; i++) begin
+      do p = rnd_range(0, N - 1); while (taken[p]);
+      taken[p] = 1'b1;
+      rx_mem[g][p] = cw_mem[g][p] ^ 8'(rnd_range(1, 255));
+    end
+  endfunction
+
+  // Codeword g with four errors off track t, which the rule lets lose its own positions.
+  // The monitor checks the data and bounds the status (two erasures more than with track
+  // t present), and the case end requires one of the four outcomes of track t's positions.
+  function automatic void repair_choice(int g, int t);
+    loose_extra[g] = 2;
+    repair_craft(g, 4, t, -1);
+    choice_track[g] = t;
+  endfunction
+
+  function automatic bit repair_allowed(int g, int t, int ncorr, int nerase);
+    int first = 2 * ((t + codeword_of(g)) % TRACKS);
+    for (int subset = 0; subset < 4; subset++) begin
+      int erased = 0;
+      int changed = 0;
+      int wrong = 0;
+      for (int p = 0; p < position_count; p++) begin
+        bit forced = (p == first && (subset & 1) != 0) || (p == first + 1 && (subset & 2) != 0);
+        bit flagged = forced || arrival_flag[g][p];
+        logic [7:0] received = forced ? 8'h00 : rx_mem[g][p];
+        if (flagged)
+          erased++;
+        if (received != cw_mem[g][p])
+          changed++;
+        if (!flagged && received != cw_mem[g][p])
+          wrong++;
+      end
+      if (2 * wrong + erased <= MAX_ERRORS && ncorr == changed && nerase == erased)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic repair_check_choices();
+    foreach (choice_track[g]) begin
+      int tag = (((data_set_of(g) - data_set_offset) & 255) << 12) | codeword_of(g);
+      if (repair_nerase.exists(tag) &&
+          !repair_allowed(g, choice_track[g], repair_ncorr[tag], repair_nerase[tag]))
+        fail($sformatf("data set %0d n %0d: ncorr %0d nerase %0d, not an outcome with only track %0d's positions erased",
+                       tag >> 12, codeword_of(g), repair_ncorr[tag], repair_nerase[tag], choice_track[g]));
+    end
+  endtask
+
+  // Every position of g erased: uncorrectable in the base revision, the zero word with
+  // out_ranked in the final revisions
+  function automatic void repair_all_erased(int g);
+    generate_codeword(g);
+    for (int q = 0; q < position_count; q++)
+      cw_mem[g][q] = 8'h00;
+    if (final_rev)
+      slot_expect_outcome(g, 0, N, 1'b0, 1'b1);
+    else
+      slot_expect_outcome(g, 0, N, 1'b1);
+  endfunction
+
+  // An idle flush that meets a later mark. Track 19 stops after the first symbol of codeword
+  // 1 and track 30 after codeword 4. The idle flush releases 1 to 7, and a track that a later
+  // release marks absent must stay present in the slots that it delivered, so 1 to 4 lack
+  // track 19 alone and 5 to 7 lack both. Each is at the limit of the code. TRACK_ABSENT
+  // keeps the state from before the flush, which is 0, until the flush ends.
+  task automatic repair_flush_marks();
+    int set = 0;
+    int g0;
+    int first;
+    int last_symbol;
+    int drain_reads = 0;
+    logic [31:0] absent;
+    logic [31:0] pending;
+    logic [31:0] idle;
+
+    reg_write(A_DS_LEN, 16);
+    reg_write(A_IDLE_LIMIT, 1);
+    error_budget = 10;
+    clean_percent = 30;
+    g0 = set * ds_len;
+    stream_begin(set, 8);
+    first = cycle + 20;
+    plan_aligned(first, 8, 0);
+    end_g[30] = g0 + 5;
+    absent_from[19] = g0 + 1;
+    absent_to[19] = g0 + 8;
+    absent_kind[19] = KIND_FLUSH;
+    absent_from[30] = g0 + 5;
+    absent_to[30] = g0 + 8;
+    absent_kind[30] = KIND_FLUSH;
+    for (int n = 1; n < 8; n++)
+      repair_craft(g0 + n, (n < 5) ? 4 : 3, 19, 30);
+    stream_go();
+    slot_skip_second(19, g0 + 1, 2);
+    stream_wait(2000);
+
+    // The drain begins 19 edges after the last symbol and hands over a slot every 12 cycles.
+    // Reads count as ones in the drain when IDLE_COUNT is still 0 after them. TRACK_ABSENT
+    // must read 0 before, during and after the flush.
+    last_symbol = first + 15 * 8;
+    slot_wait_until(last_symbol + 22);
+    for (int i = 0; i < 8; i++) begin
+      reg_read(A_TRACK_ABSENT, absent);
+      reg_read(A_TRACK_PENDING, pending);
+      reg_read(A_IDLE_COUNT, idle);
+      if (absent != 0)
+        fail($sformatf("TRACK_ABSENT reads %08h in the flush of data set 0", absent));
+      if (idle != 0)
+        break;
+      if (pending != 0)
+        fail($sformatf("TRACK_PENDING reads %08h while the flush drains", pending));
+      drain_reads++;
+    end
+    $display("%0d reads of TRACK_ABSENT while the flush drained", drain_reads);
+    if (drain_reads == 0)
+      fail("bench: no read of TRACK_ABSENT while the flush drained");
+
+    drain(3000);
+    reg_expect(A_IDLE_COUNT, 1, "IDLE_COUNT after the flush");
+    reg_expect(A_TRACK_ABSENT, 32'h0, "TRACK_ABSENT after the flush");
+    reg_expect(A_TRACK_PENDING, 32'hFFFF_FFFF, "TRACK_PENDING after the flush");
+    check_totals(0, 0, 1);
+  endtask
+
+  // Starts of a masked track. Track 8 is masked and sends three data-set starts and nothing
+  // else, then the other tracks read 3 data sets with up to 32 cycles of skew. The masked
+  // starts must move no base, so every codeword comes out with track 8's positions erased
+  // and at the fixed latency, and no slot that was never sent comes out.
+  task automatic repair_masked_starts();
+    int set = 1;
+    int track = 8;
+    int first;
+
+    reg_write(A_DS_LEN, 53);
+    reg_write(A_TRACK_MASK, 32'h1 << track);
+    error_budget = 10;
+    clean_percent = 30;
+
+    // Each start is a stream of its own that is cut off after its first symbol
+    stream_expect = 1'b0;
+    stream_begin(set + 3, 1);
+    first = cycle + 20;
+    for (int i = 0; i < 3; i++) begin
+      for (int t = 0; t < track_count; t++)
+        end_g[t] = (t == track) ? NEVER : 0;
+      start_edge[track][0] = first + 8 * i;
+      period[track][0] = 8;
+      stream_go();
+      wait_track(track, 1);
+    end
+    stream_on = 1'b0;
+    stream_expect = 1'b1;
+
+    slot_release_tracks();
+    end_g[track] = 0;
+    absent_from[track] = set * ds_len;
+    absent_to[track] = (set + 3) * ds_len;
+    absent_kind[track] = KIND_MASK;
+    for (int t = 0; t < track_count; t++)
+      for (int r = 0; r < set_count; r++)
+        lag[t][r] = rnd_range(0, 32);
+    stream_begin(set, 3 * ds_len);
+    plan_lags(cycle + 20, 8);
+    stream_go();
+    stream_wait(8000);
+    drain(4000);
+    reg_expect(A_TRACK_ABSENT, 32'h0, "TRACK_ABSENT with track 8 masked");
+    check_totals(0, 0, -1);
+  endtask
+
+  // A missed data-set start. Track 11 runs 5 cycles behind and sends the first symbol of
+  // data set 1 without its start flag. It may lose its own positions in data set 1 and
+  // nothing else, and is back at its start of data set 2.
+  task automatic repair_missed_start();
+    int set = 3;
+    int track = 11;
+    int g0;
+    int first;
+    logic [31:0] data;
+
+    reg_write(A_DS_LEN, 78);
+    reg_write(A_IDLE_LIMIT, 0);
+    error_budget = 10;
+    clean_percent = 30;
+    g0 = set * ds_len;
+    stream_begin(set, 4 * ds_len);
+    first = cycle + 20;
+    plan_aligned(first, 8, 0);
+    for (int r = 0; r < 4; r++)
+      start_edge[track][r] += 5;
+    // A skew release of data set 1 is one of the allowed outcomes, so its codewords are
+    // kept out of the latency check: their delivered count can no longer match.
+    for (int g = g0 + ds_len; g < g0 + 2 * ds_len; g++) begin
+      repair_choice(g, track);
+      delivered[g] = -N;
+    end
+
+    // The driver raises trk_dss on the negative edge, and we clear it 1 ns later
+    repair_flag_cleared = 1'b0;
+    fork
+      begin
+        forever begin
+          @(negedge clk);
+          #1;
+          if (next_j[track] == 2 * ds_len + 1) begin
+            trk_dss[track] = 1'b0;
+            repair_flag_cleared = 1'b1;
+            break;
+          end
+        end
+      end
+    join_none
+    stream_go();
+    stream_wait(12000);
+    drain(6000);
+    if (!repair_flag_cleared)
+      fail("bench: the start flag of track 11 in data set 1 was never cleared");
+
+    reg_expect(A_TRACK_ABSENT, 32'h0, "TRACK_ABSENT after data set 3");
+    reg_expect(A_TRACK_PENDING, 32'h0, "TRACK_PENDING after data set 3");
+    reg_read(A_SKEW_COUNT, data);
+    if (data > 1)
+      fail($sformatf("SKEW_COUNT %0d, at most one release for track 11 in data set 1", data));
+    reg_read(A_DROP_COUNT, data);
+    if (data > 2 * ds_len)
+      fail($sformatf("DROP_COUNT %0d, more than track 11's %0d symbols of data set 1", data, 2 * ds_len));
+    check_totals(-1, -1, 0);
+  endtask
+
+  // A data set missed in silence. At DS_LEN 4 track 14 is silent through data set 2, too
+  // short for the skew rule, and starts data set 3 with the others. It may lose its own
+  // positions in data set 2, and must write data set 3 into its own slots.
+  task automatic repair_silent_data_set();
+    int set = 140;
+    int track = 14;
+    int g0;
+
+    reg_write(A_DS_LEN, 4);
+    error_budget = 10;
+    clean_percent = 30;
+    g0 = set * ds_len;
+    stream_begin(set, 4 * ds_len);
+    plan_aligned(cycle + 20, 8, 0);
+    silent_from[track] = g0 + 2 * ds_len;
+    silent_to[track] = g0 + 3 * ds_len;
+    for (int g = g0 + 2 * ds_len; g < g0 + 3 * ds_len; g++)
+      repair_choice(g, track);
+    stream_go();
+    stream_wait(3000);
+    drain(3000);
+    reg_expect(A_TRACK_ABSENT, 32'h0, "TRACK_ABSENT after data set 3");
+    check_totals(0, 0, -1);
+  endtask
+
+  // Slots that a start jumps past. After 64 codewords that write every bank word and a core
+  // reset, the old words carry the lap of the new ones. A read of 6 codewords in data sets
+  // of 8, then every track starts the next data set 6 to 13 edges after its last symbol,
+  // which jumps past slots 6 and 7. No track wrote them, so every position is erased there.
+  task automatic repair_open_slots();
+    int fill_set = 150;
+    int set = 158;
+    int g0;
+    int first;
+    int last_symbol;
+
+    reg_write(A_DS_LEN, 8);
+    error_budget = 10;
+    clean_percent = 30;
+    stream_begin(fill_set, 64);
+    plan_aligned(cycle + 20, 8, 0);
+    stream_go();
+    stream_wait(3000);
+    drain(3000);
+    check_totals(0, 0, -1);
+
+    slot_core_reset(set);
+    reg_write(A_IDLE_LIMIT, 1);
+    reg_write(A_DS_LEN, 8);
+    error_budget = 10;
+    clean_percent = 30;
+    g0 = set * ds_len;
+    stream_begin(set, 6);
+    first = cycle + 20;
+    plan_aligned(first, 8, 0);
+    for (int n = 6; n < 8; n++)
+      repair_all_erased(g0 + n);
+    stream_go();
+    stream_wait(2000);
+
+    last_symbol = first + 11 * 8;
+    stream_begin(set + 1, 8);
+    for (int t = 0; t < track_count; t++) begin
+      start_edge[t][0] = last_symbol + 6 + t % 8;
+      period[t][0] = 8;
+    end
+    stream_go();
+    stream_wait(2000);
+    wait_clk(60);
+    drain(3000);
+    reg_expect(A_IDLE_COUNT, 1, "IDLE_COUNT after the read");
+    reg_expect(A_TRACK_ABSENT, 32'h0, "TRACK_ABSENT after the read");
+    check_totals(0, 0, 1);
+  endtask
+
+  // Review D8 at IDLE_LIMIT 1 to 3. A read of 5 codewords, and every track starts
+  // data set 1 at A + 16 x IDLE_LIMIT + 1, in the cycle that would begin the flush. The
+  // start postpones it, so data sets 1 and 2 come out under their own tags and every track
+  // is active in data set 1. A first stream writes all 64 slots, so the slots that the
+  // start jumps past (5 to 7) hold words of the first lap and read as erasures by any rule.
+  task automatic repair_start_postpones_flush();
+    for (int limit = 1; limit <= 3; limit++) begin
+      int fill_set = 170 + 11 * (limit - 1);
+      int set = fill_set + 8;
+      int g0;
+      int first;
+      int last_symbol;
+      int start_at;
+
+      if (limit > 1)
+        slot_core_reset(fill_set);
+      reg_write(A_DS_LEN, 8);
+      reg_write(A_IDLE_LIMIT, limit);
+      error_budget = 10;
+      clean_percent = 30;
+      stream_begin(fill_set, 64);
+      plan_aligned(cycle + 20, 8, 0);
+      stream_go();
+      stream_wait(3000);
+      drain(3000);
+
+      g0 = set * ds_len;
+      stream_begin(set, 5);
+      first = cycle + 20;
+      plan_aligned(first, 8, 0);
+      for (int n = 5; n < 8; n++)
+        repair_all_erased(g0 + n);
+      stream_go();
+      stream_wait(2000);
+
+      last_symbol = first + 9 * 8;
+      start_at = last_symbol + 16 * limit + 1;
+      stream_begin(set + 1, 2 * ds_len);
+      for (int t = 0; t < track_count; t++) begin
+        start_edge[t][0] = start_at;
+        start_edge[t][1] = start_at + 16 * ds_len;
+        period[t][0] = 8;
+        period[t][1] = 8;
+      end
+      stream_go();
+      slot_wait_until(start_at + 40);
+      reg_expect(A_TRACK_PENDING, 32'h0, $sformatf("TRACK_PENDING in data set 1 at IDLE_LIMIT %0d", limit));
+      reg_expect(A_IDLE_COUNT, 1, $sformatf("IDLE_COUNT in data set 1 at IDLE_LIMIT %0d", limit));
+      stream_wait(3000);
+      wait_clk(60);
+      drain(3000);
+      reg_expect(A_IDLE_COUNT, 2, $sformatf("IDLE_COUNT after data set 2 at IDLE_LIMIT %0d", limit));
+      reg_expect(A_TRACK_PENDING, 32'hFFFF_FFFF, "TRACK_PENDING after the last flush");
+      reg_expect(A_TRACK_ABSENT, 32'h0, "TRACK_ABSENT after the last flush");
+      check_totals(0, 0, 2);
+    end
+  endtask
+
+  task automatic run_repairs();
+    repair_case_begin("flush_marks");
+    repair_flush_marks();
+    repair_case_end("flush_marks", 8);
+
+    slot_core_reset(1);
+    repair_case_begin("masked_starts");
+    repair_masked_starts();
+    repair_case_end("masked_starts", 3 * 53);
+
+    slot_core_reset(3);
+    repair_case_begin("missed_start");
+    repair_missed_start();
+    repair_case_end("missed_start", 4 * 78);
+
+    slot_core_reset(140);
+    repair_case_begin("silent_data_set");
+    repair_silent_data_set();
+    repair_case_end("silent_data_set", 4 * 4);
+
+    slot_core_reset(150);
+    repair_case_begin("open_slots");
+    repair_open_slots();
+    repair_case_end("open_slots", 64 + 16);
+
+    slot_core_reset(170);
+    repair_case_begin("start_postpones_flush");
+    repair_start_postpones_flush();
+    repair_case_end("start_postpones_flush", 3 * (64 + 8 + 16));
+  endtask
