@@ -72,8 +72,7 @@
       "+test=reset_fabric",
       "+test=ranking",
       "+test=slots",
-      "+test=corners",
-      "+test=repairs"
+      "+test=corners"
     ]
   },
   "spec": "doc/specification.rst",

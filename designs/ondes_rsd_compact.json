@@ -72,8 +72,7 @@
       "+test=reset_fabric +revision=final",
       "+test=ranking +revision=final",
       "+test=slots +revision=final",
-      "+test=corners +revision=final",
-      "+test=repairs +revision=final"
+      "+test=corners +revision=final"
     ]
   },
   "spec": "doc/specification.rst",

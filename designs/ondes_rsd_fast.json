@@ -72,8 +72,7 @@
       "+test=reset_fabric +revision=fast",
       "+test=ranking +revision=fast",
       "+test=slots +revision=fast",
-      "+test=corners +revision=fast",
-      "+test=repairs +revision=fast"
+      "+test=corners +revision=fast"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1848,7 +1848,6 @@ module ondes_rsd_tb;
       "reset_fabric": run_reset_fabric();
       "decode": run_vectors("tests/cases/decode.hex");
       "ranking": run_vectors("tests/cases/ranking.hex");
-      "repairs": run_repairs();
       default: begin
         bit found;
         found = 1'b0;

@@ -639,7 +639,11 @@
 task automatic run_slot_case(string name, output bit found);
   found = 1'b1;
   case (name)
-    "slots": run_slots();
+    "slots": begin
+      run_slots();
+      slot_core_reset(0);
+      run_repairs();
+    end
     "laps": run_laps();
     default: found = 1'b0;
   endcase
