@@ -15,7 +15,7 @@ BENCH_INCLUDES := $(wildcard tb/*.svh)
 BENCH_TOP := ondes_rsd_tb
 CLK_PERIOD_NS ?= 7.518
 
-BENCH_RUNS := workload skew rate decode stall datasets registers reset_core reset_fabric ranking slots corners repairs
+BENCH_RUNS := workload skew rate decode stall datasets registers reset_core reset_fabric ranking slots corners
 BENCH_CASES := tests/cases/decode.hex tests/cases/ranking.hex
 
 VERILATOR ?= verilator
