@@ -66,7 +66,8 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer owns the release, so the port has no hold requirement.
 set_false_path -hold -from [get_ports rst_n]
 # hresetn keeps its AHB input delay, and the rest of the crossing bound covers its path to
-# the fabric synchronizer and to the copy that the core synchronizes.
+# the two fabric synchronizers that it clears. The core takes the fabric reset from a flop
+# of the fabric synchronizer, so that path falls under the bound between the clocks.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports hresetn]
 # The synchronizers own the release, so the port has no hold requirement.
 set_false_path -hold -from [get_ports hresetn]

@@ -297,6 +297,26 @@ tests, by the testbench or by reasoning about the rules.
        decodes with no erasure of its own; the same run fails on the release
        1.0 final RTL with 24 errors. Base and final keep the expectation that
        the track is erased for the data set.
+   * - D9
+     - serious
+     - Either reset alone was asserted asynchronously into the other
+       domain's handshake flops, because the two port resets were joined
+       ahead of both link synchronizers. With ``rst_n`` falling 0.1 ns before
+       an ``hclk`` edge and one clear of the reset net 0.2 ns late, a waiting
+       read ended OKAY with the data of the read before. With ``hresetn``
+       falling in the setup window of the ``clk`` edge that takes a write,
+       each register bit could keep its old value or take the new one on its
+       own (``ERASE_LIMIT`` going from 8 to 7 could end at 15).
+     - Each reset reaches the other domain only through a two-flop
+       synchronizer of that domain's clock, so each link reset and
+       ``reg_req`` fall at an edge of their own clock. After its reset the
+       core holds ``core_cleared`` low until it has seen the fabric link in
+       reset, and the acknowledge toggle is cleared only by the fabric link
+       reset (specification, section Clocks, resets and test). The bridge is
+       ready again within 10 ``hclk`` cycles of the later reset, not 8.
+     - ``make check-bridge`` (``tests/bridge``, cases 1 and 2, which the
+       bridge before the fix fails); sign-off crossings;
+       ``test=reset_core`` and ``test=reset_fabric``
 
 Review of release 1.0
 ---------------------

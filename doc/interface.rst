@@ -448,13 +448,15 @@ clears that side's handshake flops.
      - The bridge is reset and decoding goes on with the held configuration.
        While the bridge is in reset, including the two ``hclk`` edges that its
        synchronizer takes to release it, ``hreadyout`` is low, ``hresp`` is 0,
-       ``hrdata`` is 0 and ``irq`` is 0. An access that was in flight in the
-       core completes there or is dropped, and is never replayed.
+       ``hrdata`` is 0 and ``irq`` is 0. The core hears of the fabric reset
+       at the second or third ``clk`` edge after ``hresetn`` falls. An access
+       that has reached ``reg_req`` before that edge completes in the core,
+       a later one is dropped, and none is replayed.
    * - both
      - both of the above
    * - after a reset ends
      - The bridge answers every transfer with ERROR until both domains are
-       out of reset and the handshake toggles agree, which takes at most 8
+       out of reset and the handshake toggles agree, which takes at most 10
        ``hclk`` cycles after the later reset ends. The first transfer after
        that gets a normal response. A transfer whose address phase is sampled
        in the first ``hclk`` cycle after either reset ends therefore gets

@@ -559,16 +559,63 @@ data and read data held while the toggle crosses, so an access holds
 access timing). ``irq`` is a level synchronized from the core's interrupt
 status.
 
-Either reset clears the handshake flops on both sides, each reset being
-synchronized into the other domain. Until both domains are out of reset and
-the toggles agree, the bridge answers every access with ERROR and the core
-executes nothing. Without the cross-resets, a core reset alone would leave the
-bridge's toggle at 1 and the core's at 0, and the core would replay the last
-access after its reset.
+Either reset clears the handshake flops on both sides. Without that, a core
+reset alone would leave the bridge's toggle at 1 and the core's at 0, and the
+core would replay the last access after its reset. Each port reset is
+asserted asynchronously only into flops of its own clock and released through
+synchronizers of that clock. It reaches the other domain only through a
+two-flop synchronizer of the other clock, so each side's link reset asserts on
+an edge of its own clock. The bridge has three such crossings:
 
-Every crossing is a toggle with held data, a two-flop synchronizer behind the
-wrapper ``rsd_sync``, or a reset synchronizer. Each is bounded by a
-``set_max_delay`` of at most 7.5 ns with ``set_false_path -hold``.
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - carries
+   * - ``u_bus_reset`` (``hclk``)
+     - ``u_core_link_reset`` (``clk``)
+     - the fabric reset, which asserts the core link reset
+   * - ``core_cleared`` (``clk``)
+     - ``u_bus_link_reset`` (``hclk``)
+     - the core reset, which holds the fabric link reset
+   * - ``u_bus_link_reset`` (``hclk``)
+     - ``u_bus_link_seen`` (``clk``)
+     - the fabric link reset, which clears the acknowledge toggle and lets
+       ``core_cleared`` rise
+
+The fabric link reset (``bus_link_rst_n``) clears the request toggle and the
+acknowledge and ready synchronizers. The core link reset
+(``core_link_rst_n``) clears the request synchronizer, ``core_ready`` and
+``reg_req``. A core reset drops ``core_ready`` and ``core_cleared`` at once.
+The fabric sees ``core_cleared`` low at an ``hclk`` edge and clears its side,
+so every fabric flop that reads ``link_up`` or the toggles sees the core reset
+at that one edge. Once out of its own reset, the core waits until it has seen
+the fabric link in reset, then raises ``core_cleared`` and releases its link,
+and the fabric link follows two ``hclk`` edges later. This order holds for a
+core reset of any length. The acknowledge toggle is cleared only when the
+core sees the fabric link in reset, not by the core's own reset, because an
+acknowledge cleared together with ``core_ready`` could reach the fabric one
+edge before ``link_up`` falls and end a waiting read with OKAY and stale data.
+
+A fabric reset clears the fabric side at once, the request toggle included.
+The core sees the synchronized fabric reset a few ``clk`` edges later and
+clears its side at that edge, so ``reg_req``, the write strobe of every
+register, falls only at a ``clk`` edge. An access that the core took in those
+cycles completes there. Note that ``core_link_rst_n`` must follow
+``u_core_link_reset`` with no flop between them, because ``u_req_sync`` can
+show the cleared request toggle one edge before the reset arrives. ``reg_req``
+then rises for that edge only and is cleared before the register file samples
+it.
+
+Until both domains are out of reset and the toggles agree, the bridge answers
+every access with ERROR and the core executes nothing (interface, section
+Resets).
+
+Every crossing is a toggle with held data or a two-flop synchronizer behind
+the wrapper ``rsd_sync``, and every port reset enters a synchronizer of its
+own clock. Each is bounded by a ``set_max_delay`` of at most 7.5 ns with
+``set_false_path -hold``.
 
 Full scan uses 8 chains, 0 to 6 on ``clk`` and 7 on ``hclk``, so no chain
 crosses clocks. Flops are swapped for scan flops after the floorplan and

@@ -2,8 +2,9 @@
 // A transfer taken in its address phase is held (address, write flag, write data) while a
 // request toggle crosses into clk, where it becomes one reg_req pulse. The read data is held
 // in clk while an acknowledge toggle crosses back, and the data phase then ends with OKAY.
-// Either reset clears the handshake on both sides, and the bridge answers ERROR until the
-// core side reports ready, so no access is run twice or completes without being run.
+// A reset of either side reaches the other side only through a synchronizer of that side's
+// clock, and the bridge answers ERROR until the core side reports ready, so no access is run
+// twice or completes without being run.
 module rsd_ahb (
   input  wire        hclk,
   input  wire        hresetn,
@@ -31,10 +32,9 @@ module rsd_ahb (
   input  wire        irq_core
 );
 
-  // Reset synchronizers
+  // Own resets
   wire bus_rst_n;
-  wire bus_link_rst_n;
-  wire core_link_rst_n;
+  wire core_rst_n;
 
   rsd_reset_sync u_bus_reset (
     .clk       (hclk),
@@ -43,23 +43,71 @@ module rsd_ahb (
     .rst_out_n (bus_rst_n)
   );
 
-  // The two resets are joined ahead of the synchronizers rather than after them, so that
-  // every handshake flop sees one reset net whose release is timed to its own clock.
-  wire link_rst_in_n = hresetn & rst_n;
-
-  rsd_reset_sync u_bus_link_reset (
-    .clk       (hclk),
-    .rst_in_n  (link_rst_in_n),
-    .test_mode (test_mode),
-    .rst_out_n (bus_link_rst_n)
-  );
-
-  rsd_reset_sync u_core_link_reset (
+  rsd_reset_sync u_core_reset (
     .clk       (clk),
-    .rst_in_n  (link_rst_in_n),
+    .rst_in_n  (rst_n),
     .test_mode (test_mode),
-    .rst_out_n (core_link_rst_n)
+    .rst_out_n (core_rst_n)
   );
+
+  // Cross resets
+  // Each side learns of the other's reset through a two-flop synchronizer of its own clock,
+  // so its link reset asserts on its own clock edge. After its reset the core holds
+  // core_cleared low until it has seen the fabric link in reset, and the fabric link stays
+  // in reset until core_cleared comes back, so even a short core reset clears req_toggle
+  // before the core side is released.
+  wire bus_link_sync;
+  wire bus_down_core;
+  wire bus_reset_core;
+  reg  core_cleared;
+
+  rsd_sync u_bus_link_reset (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (core_cleared),
+    .q     (bus_link_sync)
+  );
+
+  // No reset here, so that the core's view of the fabric link is valid on the first edge
+  // after its own reset ends.
+  rsd_sync u_bus_link_seen (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (~bus_link_sync),
+    .q     (bus_down_core)
+  );
+
+  rsd_sync u_core_link_reset (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (~bus_rst_n),
+    .q     (bus_reset_core)
+  );
+
+  always @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_cleared <= 1'b0;
+    end else if (bus_down_core) begin
+      core_cleared <= 1'b1;
+    end
+  end
+
+  // Link resets, straight from the ports in test mode
+  // core_link_rst_n must follow u_core_link_reset with no flop between them. A fabric reset
+  // clears req_toggle, and u_req_sync may show that one edge before u_core_link_reset shows
+  // the reset. reg_req then rises at that edge and is cleared with the link before the
+  // register file samples it, where one more flop would let a replayed write through. If a
+  // fabric reset arrives at the edge at which core_cleared rises, the AND can pulse high just
+  // after that edge, which changes no flop because no clock edge falls inside the pulse.
+  wire port_rst_n = hresetn & rst_n;
+  wire bus_link_rst_n = test_mode ? port_rst_n : bus_link_sync;
+  wire core_link_rst_n = test_mode ? port_rst_n : core_cleared & ~bus_reset_core;
+
+  // The core's own reset leaves the acknowledge toggle alone, and it is cleared only once
+  // the fabric's acknowledge synchronizer is held in reset. Cleared together with
+  // core_ready, it could reach the fabric an edge before link_up falls and end a waiting
+  // read with OKAY.
+  wire ack_rst_n = test_mode ? port_rst_n : ~bus_down_core;
 
   // Handshake flops and held data
   reg        req_toggle;
@@ -198,12 +246,20 @@ module rsd_ahb (
       core_ready <= 1'b0;
       req_seen <= 1'b0;
       reg_req <= 1'b0;
-      reply_due <= 1'b0;
-      ack_toggle <= 1'b0;
     end else begin
       core_ready <= 1'b1;
       req_seen <= req_sync;
       reg_req <= new_request;
+    end
+  end
+
+  // reply_due sits behind the acknowledge reset too, so that the acknowledge toggle and the
+  // read data hold always take the same reply_due when the core reset falls near an edge.
+  always @(posedge clk or negedge ack_rst_n) begin
+    if (!ack_rst_n) begin
+      reply_due <= 1'b0;
+      ack_toggle <= 1'b0;
+    end else begin
       reply_due <= reg_req;
       ack_toggle <= ack_toggle ^ reply_due;
     end

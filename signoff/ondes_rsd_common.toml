@@ -40,6 +40,14 @@ scheme = "qualified"
 from = ["u_ahb.held_write", "u_ahb.held_addr", "u_ahb.held_wdata"]
 reason = "held by the bridge until the request toggle has crossed; taken on the synchronized toggle's edge"
 
+# Fabric to core, resets: the fabric's synchronized reset level, which asserts the core's
+# link reset, and the fabric's link reset, which the core waits for after its own reset and
+# which clears the acknowledge toggle
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.u_bus_reset.stage2", "u_ahb.u_bus_link_reset.stage2"]
+reason = "fabric reset and fabric link reset levels, each into a two-flop synchronizer on clk"
+
 # Core to fabric: the acknowledge toggle, the core-ready level and the interrupt level
 # through two-flop synchronizers, and the read data held in the core until the
 # acknowledge has crossed
@@ -53,14 +61,22 @@ scheme = "qualified"
 from = ["u_ahb.rdata_hold"]
 reason = "held in the core until the acknowledge toggle has crossed; read when the synchronized toggles agree"
 
-# Resets: the port resets enter their synchronizers in functional mode, each on its own
-# and both joined for the handshake flops of either side. In shift mode, where test mode
-# bypasses the synchronizers, the SDC holds both resets released, so nothing crosses there.
+# Core to fabric, reset: the core's cleared flag, low from a core reset until the core has
+# seen the fabric link in reset, which holds the fabric's link reset
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.core_cleared"]
+reason = "core reset level for the fabric link reset, into a two-flop synchronizer on hclk"
+
+# Resets: in functional mode each port reset enters only synchronizers of its own clock, and
+# reaches the other domain through the listed crossings above. In shift mode, where test
+# mode bypasses the synchronizers, the SDC holds both resets released, so nothing crosses
+# there.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
-reason = "asserted asynchronously, released through a two-flop reset synchronizer in each domain"
+reason = "asserted asynchronously, released through two-flop synchronizers of its own domain"
 
 # In capture mode the tester pulses both resets, and test mode takes them past the
 # synchronizers to the flops of both clocks, where the SDC times recovery and removal.
