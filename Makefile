@@ -533,6 +533,7 @@ clean-flow:
 
 include tools/sim.mk
 include tools/regs.mk
+include tools/bridge.mk
 
 .PHONY: ci ci-signoff ci-signoff-final ci-signoff-fast
 
@@ -554,6 +555,7 @@ ci:
 	$(MAKE) --no-print-directory ci-signoff > $(BUILD)/ci-signoff.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory ci-flow; flow=$$?; \
 	$(MAKE) --no-print-directory check-regs-test || flow=1; \
+	$(MAKE) --no-print-directory check-bridge-test || flow=1; \
 	$(MAKE) --no-print-directory ci-signoff-final SIGNOFF_JOBS=4 > $(BUILD)/ci-signoff-final.log 2>&1 & final=$$!; \
 	$(MAKE) --no-print-directory ci-signoff-fast SIGNOFF_JOBS=4 > $(BUILD)/ci-signoff-fast.log 2>&1 & fast=$$!; \
 	wait $$base; base_status=$$?; \
