@@ -260,10 +260,14 @@ tests, by the testbench or by reasoning about the rules.
      - A data-set start in the same cycle as a skew or flush release clears
        the absent bit that the release was about to set for that slot, so only
        the lap check guards the track's old word in it.
-     - The release is decided from the track states and pointers before the
-       start, so the track is absent in the slot and returns with the start. A
-       returning track also stays absent for slots released before its start,
-       and R waits while such slots at or above its new base are still queued.
+     - A release decided from the symbols sampled up to edge E counts every
+       data-set start sampled at E or earlier, and none later. A track whose
+       start comes after the release is absent in the slot if it had not
+       delivered both symbols, and returns with the start. A track whose
+       start moves its pointer past slots that it has not written stays
+       absent in them, slots released before its start included, and R waits
+       while such slots at or above its new base are still queued
+       (specification, section Release).
      - ``test=slots``
    * - D7
      - serious
@@ -278,8 +282,7 @@ tests, by the testbench or by reasoning about the rules.
        meanwhile, as for a returning track (specification, section Release).
      - ``test=slots``, case 4
    * - D8
-     - minor, fixed in the final revision of release 1.1, open in the base
-       revision
+     - minor, fixed in every revision
      - A data-set start sampled one edge before the tracks hear of an idle
        flush (edge A + 17 at ``IDLE_LIMIT`` 1, in the example of the
        specification, section Release) is ended by the flush. The track stays
@@ -288,15 +291,14 @@ tests, by the testbench or by reasoning about the rules.
        passed without a flag.
      - Slot control sees a start in the cycle in which the track takes it,
        and such a start postpones the flush, so every start comes either
-       before the flush or after it (specification, section Release). The
-       final revision of release 1.1 carries the fix, brought into its
-       signed-off layout by a functional ECO. The base revision and the final
-       revision of release 1.0 keep the old behaviour.
-     - ``test=slots``, case 1 (the start at A + 17): with
-       ``revision=final_eco`` the start takes effect and the last read
-       decodes with no erasure of its own; the same run fails on the release
-       1.0 final RTL with 24 errors. Base and final keep the expectation that
-       the track is erased for the data set.
+       before the flush or after it (specification, section Release). Slot
+       control in ``rtl/`` has the rule, so every revision has it.
+     - ``test=slots``, case 1 (the start at A + 17): the start takes effect
+       and the last read decodes with no erasure of its own. The case failed
+       with 24 errors on the final RTL of release 1.0, which lacked the rule.
+       ``test=slots``, repair case ``start_postpones_flush``: every track starts
+       at A + 16 × ``IDLE_LIMIT`` + 1, at ``IDLE_LIMIT`` 1 to 3, and both
+       data sets that follow come out under their own tags.
    * - D9
      - serious
      - Either reset alone was asserted asynchronously into the other
@@ -481,14 +483,16 @@ value there is 0, and timing, slew, capacitance and fan-out pass.
      - The stage refuses supply and clock nets, clock, scan and reset pins on
        ``load`` lines, another cluster's ties, a tie above 8 loads and a spare
        driving its own input, before any change.
-     - ``make metal-eco-test`` (seven bad lists, each stopped before a change)
+     - ``make metal-eco-test`` (seven bad lists, each stopped before a
+       change), run at commit ``a735532``
    * - M2
      - minor
      - Bit 16 took the OR of cluster 30, 307 µm from its flop, so its path
        ran about 770 µm and lost 0.83 ns of setup slack.
      - Bit 16 uses cluster 31's ``a22oi`` as a NOR and its inverter, 80 µm
        from the read-data flops.
-     - ``eco/final_metal_changes.txt``; ``make metal-paths`` in the run record
+     - ``eco/final_metal_changes.txt``; ``make metal-paths`` in the run
+       record, run at commit ``a735532``
    * - M3
      - minor
      - The plan said that every tie holds its gate at a value that does not
@@ -507,7 +511,8 @@ value there is 0, and timing, slew, capacitance and fan-out pass.
      - The plan gives the same-edge reasoning, rests hold on the decode's
        own delay, and the run record gives the measured setup and hold of
        the new and the changed paths.
-     - sign-off slack; ``make metal-paths`` in the run record
+     - sign-off slack; ``make metal-paths`` in the run record, run at
+       commit ``a735532``
    * - M5
      - minor
      - The plan's numbers: four channels without grid points where there are
@@ -666,7 +671,8 @@ cluster count were confirmed.
      - The register names function, latency and the function's fix level,
        which both layouts share; the chip's part number tells the layouts
        apart. Section Metal-only fix and the interface say so.
-     - the register test of the bench with ``+revision=final_metal``
+     - the register test of the bench with ``+revision=final``, which
+       ``compact`` runs too
    * - C9
      - minor
      - The pin positions change with the outline, so the abutting detectors

@@ -27,12 +27,10 @@ Views
 -----
 
 ``make handoff`` writes the hand-off views of a layout (``VARIANT=base``,
-``final`` for the final revision of release 1.0, ``final_eco`` for that of
-release 1.1, ``fast`` for its 150 MHz speed grade, ``final_spare`` for final
-1.1's tapeout database, which goes to the chip, or ``final_metal`` for the
-metal-only fix on it) from its routed database into
-``build/handoff/VARIANT/``, and ``make handoff-all`` writes all six. The
-views of one layout can be used
+``final`` for the final revision, which goes to the chip, ``fast`` for its
+150 MHz speed grade, or ``compact`` for the final revision in a smaller
+outline) from its routed database into ``build/handoff/VARIANT/``, and ``make
+handoff-all`` writes all four. The views of one layout can be used
 without the rest of the project, with the PDK's technology, cell and SRAM
 views beside them.
 
@@ -75,9 +73,9 @@ netlist, that corner's SPEF and propagated clocks. Its head names the
 database it was written from. ``make handoff-check`` loads each revision's
 views into a fresh timing session and compares the result with sign-off and
 with the project's SDC through 14 sample ports, in every mode at both
-corners, and compares each revision's pin order and abstract pins with the
-base revision's, and those of the fast revision, ``final_spare`` and
-``final_metal`` with the final revision's of release 1.1.
+corners. It compares the final revision's pin order and abstract pins with
+the base revision's, the fast revision's with the final revision's, and the
+pin order of ``compact`` with the final revision's.
 
 Outline
 -------
@@ -448,7 +446,14 @@ floorplan, grid or wiring. Their layouts, netlists and timing views differ.
      - ``final``
    * - RTL
      - as committed
-     - the ranking patch applied to ``rsd_eraloc`` alone
+     - the ranking patch applied to ``rsd_eraloc`` and the revision register
+       patch to ``rsd_regs``
+   * - ``REVISION`` at 0x038
+     - 0 (no register)
+     - 0x0000_0728
+   * - spare and decoupling cells
+     - none
+     - 48 spare clusters and decoupling cells, added after the timing ECO
    * - erasures beyond 10
      - codeword uncorrectable
      - the ``ERASE_LIMIT`` flagged positions of the worst class kept as
@@ -484,11 +489,12 @@ revision's logic as ``make check-ranking`` counts it in the same command.
 Speed grade
 -----------
 
-The fast revision is the final revision of release 1.1 closed with ``clk`` at
-6.667 ns (150 MHz). It has the same outline, pins, pin positions, pin order
-and supply straps, so the chip can take either layout in the same place, and
-its sign-off checks that against the final revision's 1.1 layout. Its views
-come from ``make handoff VARIANT=fast``. For the chip, three things differ:
+The fast revision is the final revision's function closed with ``clk`` at
+6.667 ns (150 MHz), without the revision register and the spare cells. It has
+the same outline, pins, pin positions, pin order and supply straps, so the
+chip can take either layout in the same place, and its sign-off checks that
+against the final revision's layout. Its views come from ``make handoff
+VARIANT=fast``. For the chip, four things differ:
 
 - The core clock runs at up to 150 MHz, with the same uncertainties. The
   delivered SDC of the fast views sets that period, the port budgets in
@@ -501,39 +507,36 @@ come from ``make handoff VARIANT=fast``. For the chip, three things differ:
   user data at 150 MHz.
 - The clock tree, the placement, with the bank columns 86.4 µm further east,
   and with them the clock arrival at the port registers are the fast
-  revision's own (run signoff-fast-05). Its supply pins are final 1.1's,
-  strap for strap and end for end (runs handoff-06 and handoff-07).
+  revision's own (run signoff-fast-05). Its supply pins are the final
+  revision's, strap for strap and end for end, which ``make handoff-check``
+  compares.
+- ``REVISION`` reads 0, so software tells the fast revision from the final
+  one by the chip's part number.
 
-Tapeout database and metal fix
-------------------------------
+Spare cells and revision register
+---------------------------------
 
-The chip takes ``final_spare``: final 1.1 with 48 clusters of spare cells and
-decoupling cells in its free rows (specification, section Spare and
-decoupling cells). Its function, logic cells and their places, clock tree,
-pins and supply straps are final 1.1's. The netlist view adds the spares and
-their ties, the GDS the decoupling cells, and the timing views are its own,
-since the router moved some wires around the new cells (run
-signoff-final_spare-01). A later fix in the metal layers uses those spares.
+The final revision, which goes to the chip, has 48 clusters of spare cells and
+decoupling cells in its free rows, added after its timing ECO (specification,
+section Spare and decoupling cells). The netlist view holds the spares and
+their ties, and the GDS the decoupling cells. A later fix in the metal layers
+alone uses those spares, so it keeps the base layers of the final layout.
 
-``final_metal`` is the first such fix. It adds the read-only register
-``REVISION`` at 0x038 (interface, section Registers), which reads 0x0001_0328:
-latency 40 cycles, erasure ranking, the D8 fix and metal revision 1. The
-layouts of release 1.3 and earlier read 0 there, and ``compact`` reads what
-``final_metal`` reads. Software can tell the function from it, and a data-set
-buffer schedule that needs the latency can read it. Its pins, outline
-and clock tree are ``final_spare``'s, and its base layers too, so only the
-metal and via masks change between the two.
-
+The final revision's read-only register ``REVISION`` at 0x038 gives the
+latency in cycles, the function and the metal revision (interface, section
+Registers, which also gives each layout's value). Software can tell the
+function from it, and a data-set buffer schedule that needs the latency can
+read it.
 
 Revision compact
 ----------------
 
-``compact`` is ``final_metal``'s function in a smaller outline
-(specification, section Compact derivative): the same ports, port budgets,
-clocks, modes, scan chains and register map, and ``REVISION`` reads
-0x0001_0328 as in ``final_metal``. The chip tells the two layouts apart by
-its part number. Its views come from its own routed database, and its outline
-and pin positions are its own.
+``compact`` is the final revision's RTL in a smaller outline (specification,
+section Compact derivative): the same ports, port budgets, clocks, modes, scan
+chains and register map, and ``REVISION`` reads what the final revision
+reads. The chip tells the two layouts apart by its part number. Its views
+come from its own routed database, and its outline and pin positions are its
+own.
 
 .. list-table::
    :header-rows: 1
@@ -561,13 +564,13 @@ and pin positions are its own.
      - 18 pairs
 
 The order of the pins along each edge is the released one, and sign-off holds
-it to final 1.1's (``pin_order``). The positions follow the smaller die, so
-the chip places the read-channel detectors against the 55.76 µm track slots
-and the data-set buffer against the east pins of ``doc/pin_order_compact.txt``,
-which lists every pin with its edge, index, layer and centre. The 2.7 ns input
+it to the final revision's (``pin_order``). The positions follow the smaller
+die, so the chip places the read-channel detectors against the 55.76 µm track
+slots and the data-set buffer against the east pins of
+``doc/pin_order_compact.txt``, which lists every pin with its edge, index, layer and centre. The 2.7 ns input
 budget of the track ports still assumes abutting detectors. ``make handoff
 VARIANT=compact`` writes the views, and ``make handoff-check`` compares its
-pin order with final 1.1's by edge, index and layer alone.
+pin order with the final revision's by edge, index and layer alone.
 
 Make targets
 ------------
@@ -688,9 +691,9 @@ Repository
    * - ``scripts/``
      - the project's own checks
    * - ``eco/``
-     - the final revision's patches (ranking, and the D8 fix of release 1.1),
-       the fast revision's pipeline patch, the revision register's patch, the
-       functional ECO's register list and the metal ECO's change list
+     - the ranking patch, the revision register patch and the fast revision's
+       pipeline patch with the scripts that apply them, and the files of the
+       ECOs that build at commit ``a735532`` (section Make targets)
    * - ``signoff/``
      - sign-off configuration of each revision, locked limits and open items
    * - ``doc/``

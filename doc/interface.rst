@@ -286,9 +286,11 @@ write to it is ignored with an OKAY response.
      - ``REVISION``
      - RO
      - see below
-     - layout revision (``final_metal`` and ``compact``): bits 7..0 latency
-       in ``clk`` cycles, bit 8 erasure ranking, bit 9 the D8 fix, bits 19..16
-       metal revision; reads 0 in every other layout
+     - layout revision (``final`` and ``compact``): bits 7..0 latency in
+       ``clk`` cycles, bit 8 erasure ranking, bit 9 the D8 fix, bit 10 the
+       repair of slot control, the track front end and the bridge, bits
+       19..16 metal revision, every other bit 0 (specification, section
+       Metal-only fix). Each layout's value is in the table below.
    * - 0x040
      - ``CW_COUNT``
      - RW
@@ -346,15 +348,18 @@ written to it. Each layout reads:
 
    * - layout
      - ``REVISION``
-   * - ``base``, ``final``, final 1.1 (``final_eco``), ``fast``, ``final_spare``
+   * - ``base``
      - 0 (no register)
-   * - ``final_metal``
-     - 0x0001_0328 (latency 40, ranking, the D8 fix, metal revision 1)
+   * - ``final``
+     - 0x0000_0728 (latency 40, ranking, the D8 fix, the repair, metal
+       revision 0)
+   * - ``fast``
+     - 0 (no register)
    * - ``compact``
-     - 0x0001_0328, as ``final_metal``
+     - 0x0000_0728, as ``final``
 
-``compact`` is ``final_metal``'s RTL laid out again in a smaller outline, so
-it reads what ``final_metal`` reads. The register names the function and the
+``compact`` is the final revision's RTL laid out again in a smaller outline,
+so it reads what ``final`` reads. The register names the function and the
 latency that software and the data-set buffer depend on, and those are the
 same in both. The chip tells the two layouts apart by its own part number.
 

@@ -40,6 +40,127 @@ signoff`` from a clean checkout, which we call its release run.
      - 54 minutes
      - base (signoff-base-04), final (signoff-final-01)
 
+Release 1.5
+-----------
+
+Release 1.5 repairs slot control, the track front end and the AHB bridge.
+Every revision that ships is laid out anew from its repaired RTL, and the ECO
+chain of releases 1.1 to 1.3 leaves the build.
+
+Changes from 1.4
+~~~~~~~~~~~~~~~~
+
+Six faults are repaired. The first five lost codewords or passed them wrong,
+and the sixth could end a read with stale data or corrupt a register.
+
+- An idle flush could mark a track absent in the slots that it had
+  delivered, because later releases changed the states that a waiting
+  hand-over read. A track that a later release makes absent now stays present
+  in the slots that it delivered, and ``TRACK_ABSENT`` keeps its old value
+  until the flush ends.
+- The data-set starts of a masked track moved the head base of every track,
+  so the good tracks wrote into the wrong slots. A masked track's starts now
+  move no base.
+- A track that missed a start flag, or was silent for a whole data set, wrote
+  into other tracks' positions and then stayed a data set behind. It now
+  takes the symbol after ``DS_LEN`` codewords as the start of the next data
+  set, and a track that missed a whole data set starts the next one in the
+  right slots.
+- A start that moved a track past slots that it had not written left it
+  present there, so old words with a matching lap, for example from before a
+  core reset, came out as data under new tags. The track is now absent in
+  every slot that its start jumps past.
+- In the base revision a data-set start in the cycle that would begin an idle
+  flush was ended by it (design review D8), which lost a data set and filed
+  the next one under its tags. Every revision now has the final revision's
+  rule, under which such a start postpones the flush.
+- A reset of one domain alone reached the other domain's handshake flops
+  asynchronously, so a waiting read could end OKAY with the data of the read
+  before, and a fabric reset could leave a mix of two values in a register
+  that the core was writing. Each side of the bridge now learns of the other
+  side's reset through a synchronizer on its own clock.
+
+The testbench's run ``slots`` gains a case for each of the first five
+faults, and ``slots`` case 1 expects the D8 rule in every revision. A
+unit test of the bridge (``make check-bridge``) skews one clear of the reset
+net to show the sixth, and ``make check-bridge-test`` requires it to fail on
+the bridge before the repair (verification plan, sections Runs and Bridge
+unit test).
+
+Layouts
+~~~~~~~
+
+Four layouts are built and handed off, each from its own RTL to GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - RTL
+     - outline and cells
+     - ``REVISION``
+   * - ``base``
+     - ``rtl/``
+     - the released outline and pins
+     - 0
+   * - ``final``
+     - ``rtl/`` with the ranking patch and the revision register patch
+     - its own synthesis in the base revision's outline and pins, with 48
+       spare clusters on a 7 x 8 grid, their tie cells and decoupling cells
+       added after its timing ECO
+     - 0x0000_0728
+   * - ``fast``
+     - ``rtl/`` with the ranking patch and the pipeline patch
+     - 150 MHz and latency 41 in the final revision's outline and pins, no
+       spare cells
+     - 0
+   * - ``compact``
+     - the final revision's
+     - its own smaller die with the final revision's pin order, spares and
+       decoupling cells after its timing ECO
+     - 0x0000_0728
+
+The final layout is the one that goes to the chip. ``REVISION`` 0x0000_0728
+gives latency 40, erasure ranking, the D8 fix, the repair of this release
+(bit 10, new) and metal revision 0 (specification, section Metal-only fix).
+
+Final 1.0, final 1.1 (``final_eco``), its tapeout database (``final_spare``),
+which went to the chip in releases 1.3 and 1.4, and its metal-only fix
+(``final_metal``) are no longer built or handed off. They carry the faults
+that this release repairs. Their scripts, patches and sign-off configurations
+stay in the tree and build at commit ``a735532``.
+
+Interface rules
+~~~~~~~~~~~~~~~
+
+Ten rules that a reader of the interface and the specification could not
+settle before are now stated. No port or register behaves differently
+because of them.
+
+- A write to ``SKEW_LIMIT``, ``ERASE_LIMIT`` or ``DS_LEN`` stores the
+  field's bits of the written word and then clamps them (a write of 72 to
+  ``SKEW_LIMIT`` stores 8, and one of 16 to ``ERASE_LIMIT`` stores 0).
+  ``DS_LEN`` may be written only while no track holds a base and the decoder
+  is empty.
+- The idle time runs only while some track holds a base.
+- R advances at most once every two cycles.
+- A flush that meets released slots still waiting for hand-over ends once
+  the last of them has been handed over, and its end is counted in
+  ``IDLE_COUNT`` and sets ``IRQ_STATUS`` bit 3.
+- The data-set number in ``out_tag`` is 0 after reset, and a flush advances
+  it unless the read ended at a data-set boundary.
+- A symbol sampled at the first or second ``clk`` edge after ``rst_n`` rises
+  is ignored, one at the fourth edge or later is taken, and one at the third
+  may be either.
+- A release decided from the symbols sampled up to edge E counts every
+  data-set start sampled at E or earlier, and none later.
+- ``TRK_ERASED`` counts the flagged symbols that the track takes, a symbol
+  dropped for spacing included, and none before the track's first start.
+- The skew between tracks must stay below ``DS_LEN`` codewords.
+- A register access holds ``hreadyout`` low for 6 ``hclk`` cycles (read) or 7
+  (write) with ``clk`` at 133 MHz and ``hclk`` at 100 MHz. With ``hclk`` at
+  10.3 ns or ``clk`` at 150 MHz a read takes 5 or 6 and a write 6 or 7.
+
 Release 1.4
 -----------
 

@@ -452,8 +452,8 @@ block of error values. We build with ``CHIEN_W`` = 6, the smallest width
 that keeps the 12-cycle interval (section Solver schedule), which gives
 SOLVE_LAT = 20 and a latency of 40 cycles, 8 under the limit. The stages
 below are counted from the RTL. The testbench measures 40 cycles on every
-codeword whose latency it checks, in every run (run workload, recorded by
-sign-off runs signoff-base-04 and signoff-final-01).
+codeword whose latency it checks, in every run of the base and the final
+revision (``FIGURE latency_cycles`` of run workload).
 
 .. list-table::
    :header-rows: 1
@@ -800,83 +800,48 @@ VDD and 0.18% on VSS (run signoff-final-01).
 Speed grade
 -----------
 
-Revision ``fast`` is the final revision of release 1.1 (ranking and the D8
-fix) closed with ``clk`` at 6.667 ns (150 MHz) at the slow corner, in the
-final revision's outline, ports, pin positions and pin order, so that the
-chip can take either one in the same place. Everything else stays as in the
-other revisions: 0.23 ns setup and 0.05 ns hold uncertainty on ``clk``,
-``hclk`` at 10 ns with 0.3 ns, shift and capture at 20 ns, the port budgets
-in nanoseconds (``trk_*`` 2.7, ``out_*`` 3.0, AHB-Lite 5.0), 3% static drop
-per rail and the layers. The crossings' bound comes down to one core period:
+Revision ``fast`` is the final revision's function closed with ``clk`` at
+6.667 ns (150 MHz) at the slow corner, in the final revision's outline, ports,
+pin positions and pin order, so that the chip can take either one in the same
+place. Its RTL is ``rtl/`` with the ranking patch and
+``eco/fast_pipeline.patch`` (``eco/apply_fast.sh``). It has no revision
+register and reads 0 at 0x038. Everything else stays as in the other
+revisions: 0.23 ns setup and 0.05 ns hold uncertainty on ``clk``, ``hclk`` at
+10 ns with 0.3 ns, shift and capture at 20 ns, the port budgets in
+nanoseconds (``trk_*`` 2.7, ``out_*`` 3.0, AHB-Lite 5.0), 3% static drop per
+rail and the layers. The crossings' bound comes down to one core period:
 every SDC reads the core period from ``CLK_PERIOD_NS`` (default 7.518 ns) and
 bounds the crossings by 7.5 ns or one core period, whichever is less
 (``constraints/ondes_rsd_period.sdc``), so the fast revision's bound is
 6.667 ns. The sustained rate stays one codeword per 16 cycles, about
 506 MB/s of user data (54 bytes every 16 cycles of 6.667 ns).
 
-The 1.1 layout at 6.667 ns
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Paths at 6.667 ns
+~~~~~~~~~~~~~~~~~
 
-The final revision's routed 1.1 layout, unchanged, timed by sign-off with
-``clk`` at 6.667 ns (run grade-final_eco-01), misses setup at the slow corner
-on 89 endpoints, by 0.515 ns at worst; hold, the other modes and the
-crossings at 6.667 ns pass.
+A layout of the final function closed at 7.518 ns and timed by sign-off with
+``clk`` at 6.667 ns misses setup at the slow corner on 89 endpoints, by
+0.515 ns at worst, while hold, the other modes and the crossings pass (run
+grade-final_eco-01). The misses have two causes. The syndrome update
+(``pass1_sym`` to ``synd``) holds 65 of the endpoints under 0.3 ns and the
+worst slack, and it is bound by its logic. Every other failing path is a long
+wire behind a weak driver sized for 7.518 ns. An ``a22oi_1`` in slot control
+drives 88 fF in 1.28 ns, an ``o21ai_1`` on the track path drives 88 fF in
+1.18 ns, and the read of bank 1 passes a ``buf_1`` on 194 fF.
 
-.. list-table::
-   :header-rows: 1
+The same function synthesized and laid out with the clock at 6.667 ns (run
+probe-fast-01) passes every slack item of sign-off, because the repair sizes
+those drivers. Its worst setup slack is +0.043 ns, and all 52 endpoints under
+0.6 ns are the syndrome update. The next unit comes at +0.42 ns (slot control
+to the tracks), and the bank reads at +0.46 ns.
 
-   * - start unit to end unit
-     - endpoints under 0.3 ns
-     - worst slack (ns)
-   * - syndromes to syndromes (``pass1_sym`` to ``synd``)
-     - 65
-     - -0.515
-   * - track front end to slot control (``ev_accept`` to ``head_base``,
-       ``search_cand``, ``flush_stop``)
-     - 28
-     - -0.429
-   * - registers to track front end (``cfg_ds_len`` to ``ptr``)
-     - 16
-     - -0.273
-   * - slot control to bank write (``bank_phase`` to ``wr_en``)
-     - 14
-     - -0.187
-   * - within the track front end (``in_valid`` to the hold gate)
-     - 18
-     - -0.167
-   * - slot control to track front end
-     - 10
-     - -0.121
-   * - bank reads (``B_DOUT`` to ``rd_word``)
-     - 13
-     - -0.031
-   * - within slot control
-     - 17
-     - -0.006
-   * - Chien and Forney
-     - 4
-     - +0.092
-
-Every failing path but the syndromes' is a long wire behind a weak driver,
-sized for 7.518 ns: on the worst slot path the D8 patch's ``a22oi_1`` drives
-88 fF in 1.28 ns, on the track path an ``o21ai_1`` drives 88 fF in 1.18 ns,
-and the bank read of bank 1 passes a ``buf_1`` on 194 fF. The bank read paths
-show a second cause: the capture flops are not at the read pins, as section
-Floorplan asks. The placer pulled them toward the syndrome unit, up to
-984 µm from their ``B_DOUT`` pins in column A, where the reads had 0.15 to
-0.67 ns left against 0.93 to 1.28 ns in column B, whose flops lie within
-350 µm. The banks' clock arrives before their capture flops' by 0.59 to
-0.72 ns at the slow corner, which the read path uses.
-
-The same RTL synthesized and laid out with the clock at 6.667 ns (run
-probe-fast-01, the flow as for the final revision) passes every slack item
-of sign-off: the repair sizes those drivers. Its worst setup slack is
-+0.043 ns, and all 52 endpoints under 0.6 ns are the syndrome update
-(``pass1_sym`` to ``synd``); the next unit comes at +0.42 ns (slot control
-to the tracks), the bank reads at +0.46 ns. Its global route ends with 5
-gcell edges one track over: four beside the north-west corner of the top bank
-of column A, where slot control's copies of the 32 track pointers turn east,
-and one in the syndrome unit.
+The bank reads also depend on where their capture flops stand, which section
+Floorplan bounds at 50 µm. Left to the placer, the flops are pulled toward
+the syndrome unit, up to 984 µm from their ``B_DOUT`` pins in column A, where
+the reads keep 0.15 to 0.67 ns at 6.667 ns, against 0.93 to 1.28 ns in column
+B, whose flops lie within 350 µm. The banks' clock arrives before their
+capture flops' by 0.59 to 0.72 ns at the slow corner, which the read path
+uses.
 
 Plan
 ~~~~
@@ -909,9 +874,10 @@ answers.
    * - pass 2 against the error values
      - RTL: slot control counts the stage in the pass-2 offset, which it
        computes from the solver's latency plus one. The offset rounds to an
-       odd count, and stays 27 cycles, so pass 2 reads as before; its data
-       reaches ``rsd_out`` one cycle earlier against error block 0 than at
-       release 1.1, within the two cycles that the pass-2 register holds it.
+       odd count, and stays 27 cycles, so pass 2 reads as before. Its data
+       reaches ``rsd_out`` one cycle earlier against error block 0 than
+       without the stage, within the two cycles that the pass-2 register
+       holds it.
      - 0
    * - track to slot control, registers to tracks, slot control to the bank
        writes, inside the track front end
@@ -930,8 +896,8 @@ answers.
        allows ``B_CLK`` at most 0.1 ns after the earliest capture flop. The
        read-address flops share the capture flops' gated clock, so the hold of
        ``B_ADDR``, ``B_MEN`` and ``B_REN`` at the fast corner (+0.122 ns in
-       the 1.1 layout, helped by ``B_CLK`` 0.18 ns early) is repaired with the
-       rest, against 5 ns of setup slack
+       the layout closed at 7.518 ns, helped by ``B_CLK`` 0.18 ns early) is
+       repaired with the rest, against 5 ns of setup slack
      - 0
    * - bank writes, ``wr_*`` to ``A_*``
      - layout: unchanged; the write flops sit in the channel, and the write
@@ -951,12 +917,9 @@ The latency becomes 18 + 1 + SOLVE_LAT + 2 = 41 cycles at ``CHIEN_W`` = 6,
 fixed, 7 under the limit. The rate, the solver's 12-cycle interval, the
 hand-over rule, the write rotation, the release and the skew rule are
 unchanged, so the recovery times of section Solver schedule hold as they
-are. The testbench's run stall measures 2,259 cycles at 6.667 ns for both the
-1.1 RTL and the fast RTL (2,275 at 7.518 ns), since the bench's own timing
-of the stall follows the clock period.
-The fast revision's RTL is the final revision's of release 1.1 with the
-patch ``eco/fast_pipeline.patch`` (``eco/apply_fast.sh``), and the released
-revisions keep theirs.
+are. The testbench's run stall measures 2,259 cycles at 6.667 ns against
+2,275 at 7.518 ns. The difference comes from the bench's own timing of the
+stall, which follows the clock period, and not from the new stage.
 
 Layout of the fast revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -973,18 +936,19 @@ them for the variant ``fast``):
   its grid, and the one nearest the 88.3 µm pitch of the TopMetal1 straps, so
   each bank keeps its place against the straps within 1.9 µm.
 - After the power grid, each TopMetal1 strap of VDD and VSS takes the ends
-  of final 1.1's strap at the same x, and the supply pins are written from
-  final 1.1's list (``flow/supply_pins.tcl``, with
-  ``flow/supply_pins_final_eco.txt``, which ``make supply-pins
-  VARIANT=final_eco`` writes from final 1.1's routed layout). The grid ends a
-  strap where its last via stack ends: over the bottom VSS rail the stack's
-  TopMetal1 reaches 0.41 µm further south than the core edge where a strap
-  ends over a bank. With the columns moved east, the straps at x 287.98 and
-  1,170.98 µm had swapped what lies under them, so their ends, and with them
-  the supply pins, differed from final 1.1's by 0.41 µm (run handoff-05). The
-  step takes the first back to the core edge, with the one stack that reached
-  past it (the rail keeps its stacks on the three straps further west), and
-  extends the second to 10.71 µm, below the bank.
+  of the final revision's strap at the same x, and the supply pins are
+  written from a list of those straps (``flow/supply_pins.tcl``, with the
+  list that ``SUPPLY_PIN_REFERENCE`` names in ``flow/config.mk``). ``make
+  supply-pins VARIANT=final`` writes the list from the final revision's
+  routed layout. The grid ends a strap where its last via stack ends. Over
+  the bottom VSS rail the stack's TopMetal1 reaches 0.41 µm further south
+  than the core edge where a strap ends over a bank. With the columns moved
+  east, the straps at x 287.98 and 1,170.98 µm swap what lies under them, so
+  without this step their ends, and with them the supply pins, differ from
+  the final revision's by 0.41 µm (run handoff-05). The step takes the first
+  back to the core edge, with the one stack that reached past it (the rail
+  keeps its stacks on the three straps further west), and extends the second
+  to 10.71 µm, below the bank.
 
 - Before global placement each bank's 15 capture flops go into the channel
   row next to the bank's pin edge, each under its ``B_DOUT`` pin, and stay
@@ -1035,13 +999,15 @@ blockage, one edge stayed over (run grt-fast-04, build d10).
 Spare and decoupling cells
 --------------------------
 
-Revision ``final_spare`` is the tapeout database of the final revision of
-release 1.1. Its RTL, netlist and function are final 1.1's (bench
-``+revision=final_eco``), and a scripted stage on final 1.1's routed database
-(``flow/spare_cells.tcl``) adds spare cells and decoupling cells in the free
-rows. No cell of final 1.1 moves or goes, and its clock tree, pins and outline
-stay. A late fix can then be made in the metal layers alone, on spares that
-are already on the wafer.
+The final revision and revision ``compact`` get spare cells and decoupling
+cells after their timing ECO. A scripted stage (``flow/spare_cells.tcl``)
+takes the ECO's routed database, which it keeps as ``5_4_eco.odb`` so that
+the stage can run again alone, and adds spare cells and decoupling cells in
+the free rows. No placed cell moves or goes, and the clock tree, pins and
+outline stay. A late fix can then be made in the metal layers alone, on
+spares that are already on the wafer. This section gives the stage in the
+base outline, which the final revision has. Section Compact derivative gives
+the smaller outline's figures.
 
 Late fixes land where the control logic is: slot control, the register file,
 the output, the solver's control and the bank write side. The mix was counted
@@ -1095,7 +1061,8 @@ others on a tie-low, so a NAND or AND used with fewer inputs keeps the others
 where they are, and a NOR or OR likewise. The other complex gates need an
 input moved to the other tie when they are used (the ``o21ai`` as a NOR needs
 B1 high, the ``a21oi`` as a NOR needs A2 high, the ``a22oi`` as a NAND needs
-one B input low), and the change list says so. A tie cell drives at most 8 inputs, the kit's fan-out limit.
+one B input low), and a fix that uses them must move it. A tie cell drives
+at most 8 inputs, the kit's fan-out limit.
 Outputs are left open. The spare flops are held in reset with their clock
 low, are not scan flops and join no chain, and their clock pin is on a tie
 net, so the clock tree does not see them. Every spare is named
@@ -1108,31 +1075,33 @@ The clusters stand on a grid of 7 columns by 8 rows over the core, a pitch of
 Two of the eight bank channels hold grid points (the grid row at 866 µm runs
 through them); each of the other six gets two clusters, at a quarter and
 three quarters of the bank's width. That makes 48 clusters: 672 spare gates
-and flops, 1.55% of the 43,339 logic cells of final 1.1, and 192 tie cells,
-11,932 µm² in all. The grid pitch follows from the count. About 1.5% of the
+and flops and 192 tie cells, 11,932 µm² in all. The grid pitch follows from
+the count. About 1.5% of the
 logic in clusters of 14 gives 48 clusters, and 48 points over the 2.13 mm² of
 core that the banks leave come to about 211 µm apart, which the 7 x 8 grid
-over the whole core gives with its points on the banks dropped. The detailed placer moves each cluster's cells into free sites
-within 30 µm of its point, with every other cell locked. In the layout
-of run signoff-final_spare-01 every placed cell lies within 225 µm of a
+over the whole core gives with its points on the banks dropped. The detailed
+placer moves each cluster's cells into free sites within 30 µm of its point,
+with every other cell locked. ``make spare-reach`` measures how far each
+placed cell lies from the nearest cluster centre. On this grid, in the layout
+of run signoff-final_spare-01, every placed cell lies within 225 µm of a
 cluster's centre in a straight line (302 µm along x and y), 99% within
-196 µm and half within 91 µm (``make spare-reach``). A spare of drive 1 at the slow corner takes about 0.3 ns more
-into a 230 µm route than into a near load (0.42 ns for the ``a22oi`` in
-cluster 32 on 233 µm and 42 fF), which a path with a few hundred
-picoseconds to spare can take; a longer or more heavily loaded net takes the
-cluster's ``buf_2``.
+196 µm and half within 91 µm. A spare of drive 1 at the slow corner takes
+about 0.3 ns more into a 230 µm route than into a near load, which a path
+with a few hundred picoseconds to spare can take. A longer or more heavily
+loaded net takes the cluster's ``buf_2``.
 
 Utilization counts the spare cells and leaves decoupling and fill cells out.
-Final 1.1 is at 46.0%, and the spares add 0.56%, so ``final_spare`` stays
-under the 48% of the final revisions.
+In the base outline the spares add 0.56% (11,932 µm² of the 2.13 mm² of core
+that the banks leave), and the final revision with its spares must stay at
+or under 48% (``make check-utilization``).
 
 Decoupling cells (``sg13g2_decap_8``, then ``sg13g2_decap_4``) go into every
 gap of four sites or more that the clusters leave, the bank channels and the
 rows beside the clock buffers included, and ``sg13g2_fill_2`` and
-``sg13g2_fill_1`` fill the rest of each gap. In run signoff-final_spare-01
-this gave 68,573 ``decap_8`` and 10,488 ``decap_4``, 947,050 µm², and 26,286
-fill cells, 70,225 µm². The amount is all that fits, and here is why it is
-not too much. At 68 mW and 1.2 V the core draws 0.43 nC in each 7.518 ns
+``sg13g2_fill_1`` fill the rest of each gap. In the base outline, in run
+signoff-final_spare-01, this gave 68,573 ``decap_8`` and 10,488 ``decap_4``,
+947,050 µm², and 26,286 fill cells, 70,225 µm². The amount is all that fits,
+and here is why it is not too much. At 68 mW and 1.2 V the core draws 0.43 nC in each 7.518 ns
 cycle, a switched capacitance of about 355 pF. A common rule asks for about
 ten times that in decoupling to hold a cycle's local droop to a few percent,
 3.5 nF. The decoupling cells' thin-oxide gates total 209,600 µm² (0.84 µm²
@@ -1142,34 +1111,31 @@ estimate; the kit gives no capacitance for the cell). The idle logic's own
 capacitance makes up the rest. Their leakage is 0.79 nW a cell in the
 typical library, under 0.1 mW in all.
 
-Fill cells come out of final 1.1's layout to make room. Sign-off's frozen
-check does not count fill as placement, so ``final_spare`` keeps final 1.1's
-placement, clock tree, pins, pin order and outline. The check counts every
-added flop as a change to the clock tree, so the 96 spare flops are listed as
-exceptions: their clock pins are on a tie-low, and the tree's cells, places
-and sinks are final 1.1's. The
-tie nets are routed new, and the detailed router mends the wiring that the new
-cells' shapes disturb. Timing and the drop are signed off again on the new
-layout.
+Fill cells come out of the routed layout to make room, and every placed cell
+is locked while the stage runs. The tie nets are routed new, and the detailed
+router mends the wiring that the new cells' shapes disturb. Sign-off then
+times the layout with its spares and measures its drop. Its frozen check holds
+the final revision to the base revision's ports, pins, pin order and outline
+only, so the spares and decoupling cells need no exception there.
 
 Metal-only fix
 --------------
 
-Revision ``final_metal`` is the first metal-only fix of ``final_spare``. It
-adds a read-only revision register (interface, section Registers) at 0x038,
-an address that no layout has used, so every earlier layout reads 0 there.
-Its value gives the latency in cycles, the function and the function's
-metal fix level, which software and the data-set buffer depend on. Two
-layouts of the same function and fix level read the same value (revision
-``compact``, section Compact derivative), and the chip's part number tells
-them apart.
+The final revision has a read-only revision register at 0x038 (interface,
+section Registers). Its value gives the latency in cycles, the function and
+the metal revision, which software and the data-set buffer depend on. A new
+layout reads metal revision 0, and a later fix made in the metal layers
+alone, on the spares of section Spare and decoupling cells, raises it. Two
+layouts of the same function and metal revision read the same value
+(revision ``compact``, section Compact derivative), and the chip's part
+number tells them apart.
 
 .. list-table::
    :header-rows: 1
 
    * - bits
      - field
-     - ``final_metal``
+     - final revision
    * - 7..0
      - latency, last symbol to word 0, in ``clk`` cycles
      - 40
@@ -1179,66 +1145,39 @@ them apart.
    * - 9
      - the D8 fix present (a data-set start postpones an idle flush)
      - 1
+   * - 10
+     - the repair of slot control, the track front end and the bridge
+       present
+     - 1
    * - 19..16
      - metal revision
-     - 1
+     - 0
+   * - 15..11, 31..20
+     - reserved
+     - 0
+   * - 31..0
+     - the whole word
+     - 0x0000_0728
 
-The change is a patch on final 1.1's RTL (``eco/final_metal_revision.patch``,
-applied by ``eco/apply_final_metal.sh``), so the released revisions keep
-their RTL. In ``rsd_regs`` the read mux gets one more address, and a write
-there is ignored, as at any address not in the table.
-
-In gates, a read of 0x038 is ``reg_req`` with ``reg_addr`` equal to 0x00E.
-The decode takes 9 spare gates, an ``a21oi`` used as a NOR of the two halves
-gives the hit, and on a hit bits 3, 5, 8, 9 and 16 of the read data are set
-ahead of their ``reg_rdata`` flops, by an OR gate, a multiplexer with one
-input on the tie-high, or (bit 16) an ``a22oi`` used as a NOR and an inverter.
-That is 16 spares in clusters 31 and 32, which stand within 80 µm and 230 µm
-of the address, request and read-data flops. The OR sits in series with the
-existing read paths of those five bits, which had 2.3 ns or more of setup
-slack. The
-mapping is a committed change list (``eco/final_metal_changes.txt``) with two
-kinds of line: ``spare CELL PIN NET`` moves a pin of a free spare, and
-``load CELL PIN NET`` moves an input of a logic cell onto a net that a spare
-of the list drives. The ECO stage (``flow/metal_eco.tcl``) checks the whole
-list before it changes anything, and stops on a line it cannot read, a cell
-that is not a spare, a spare already in use (an output connected or an input
-off its ties), a pin named twice, a missing cell, pin or net, a new net
-(named ``metal_*``) with no spare driving it, a logic cell moved onto
-anything else or on a clock, scan or reset pin, a supply or clock net, another
-cluster's tie, a tie that would drive more than 8 inputs, and a spare that
-would drive its own input. It then moves the pins, removes the wires of every net whose
-pins changed, routes those nets again and stops on an antenna violation,
-since a diode would be a new cell.
-Last it compares every cell's master, place and orientation with the start,
-fill and decoupling cells included.
-
-Timing is repaired with what the layers allow. A path or a limit that fails
-takes a different spare, a spare buffer or inverter pair from a nearby
-cluster, or other routing, never a new or resized cell. The paths that the
-fix adds run from the ``reg_addr`` and ``reg_req`` flops through up to seven
-levels of spares to five ``reg_rdata`` flops, all on ``clk``; their setup and
-hold slack at sign-off are in the run record. ``reg_addr`` and ``reg_req``
-change on the same edge (``reg_req`` follows the new request by one cycle, as
-``reg_addr`` takes the held address), so hold rests on the decode's own delay
-through at least three spares, about 0.4 ns at the fast corner.
-
-Sign-off holds ``final_metal`` to ``base_layers``, ports, pins, pin order,
-outline and clock tree against ``final_spare``'s routed DEF, and proves the
-netlist equal to the patched RTL, synthesized again.
+The register is a patch on ``rtl/`` (``eco/final_revision.patch``, applied by
+``eco/apply_final.sh`` after the ranking patch), so the base and the fast
+revision have none. In ``rsd_regs`` the read mux gets one more address, and a
+write there is ignored, as at any address not in the table. The metal-only
+ECO's scripts and change list stay in the tree and build at commit
+``a735532``.
 
 Compact derivative
 ------------------
 
-Revision ``compact`` is ``final_metal``'s function in less silicon, for a
-lower-cost drive. Its RTL is final 1.1's with the revision register patch,
-unchanged, so it reads ``REVISION`` 0x0001_0328, has latency 40 and runs the
-bench as ``final_metal``. It is laid out again from its own synthesis, on
-all layers, in a die of at most 2,650,000 µm², with every target of the
-hand-off sheet except the outline's size. The released outline was sized
-for 44% in the base revision with room for the final drop. The final
-function is fixed now, and that room held 947,050 µm² of decoupling cells in
-``final_spare``.
+Revision ``compact`` is the final revision in less silicon, for a
+lower-cost drive. Its RTL is the final revision's, unchanged, so it reads
+``REVISION`` 0x0000_0728, has latency 40 and runs the bench with
+``+revision=final``. It is laid out again from its own synthesis, on all
+layers, in a die of at most 2,650,000 µm², with every target of the hand-off
+sheet except the outline's size. The released outline was sized for 44% in
+the base revision with room for the final drop. The final function is fixed
+now, and in the final revision's layout that room holds decoupling cells
+(section Spare and decoupling cells).
 
 Outline
 ~~~~~~~
@@ -1267,14 +1206,14 @@ that width the die may be 1,785.5 µm tall, which leaves 466 rows (1,761.48
      - 920,329 µm²
    * - core less the banks
      - 1,658,478 µm²
-   * - cells, spares counted (``final_metal``: final 1.1's 980,741 µm² and
+   * - cells, spares counted (980,741 µm² of the final function's logic and
        11,932 µm² of spares)
      - 992,673 µm², so 59.9%
    * - measured, build c2 (run grt-compact-02)
      - 996,204 µm², 60.07% (``make check-utilization``)
 
 Utilization counts the spares and leaves decoupling and fill cells out, as in
-``final_spare``. The hand-off sheet's 44% and 48% size the released outline.
+the final revision. The hand-off sheet's 44% and 48% size the released outline.
 In a die capped at 2,650,000 µm² even the widest core leaves 1,660,169 µm²
 beside the banks, so the final function cannot be under 59.8%. The
 derivative's own target is therefore 60%, which ``make check-utilization``
@@ -1364,8 +1303,9 @@ allow.
 Pins
 ~~~~
 
-The pin order along each edge is final 1.1's, which sign-off's frozen check
-holds against final 1.1's routed DEF (``pin_order``: edge and order). The
+The pin order along each edge is the final revision's, which sign-off's
+frozen check holds against the final revision's routed DEF (``pin_order``:
+edge and order). The
 positions follow the smaller die by the same script: each track's pins in its
 slot of 1/32 of the west edge (55.76 µm), the decoded output centred at 0.4
 of the east edge, and the fabric bus and test pins from 120 µm along the
@@ -1424,21 +1364,20 @@ the TopMetal1 pins adds to it.
 Spare and decoupling cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The clusters are ``final_spare``'s (section Spare and decoupling cells), 48
-of them, since the logic is the same. On the smaller core a 7 x 8 grid has a
+The clusters hold the same cells as the final revision's (section Spare and
+decoupling cells), and there are 48 of them, since the logic is the same. On the smaller core a 7 x 8 grid has a
 pitch of 209.1 x 220.2 µm. Of its 56 points 20 fall on a bank, six channels
 without a point get two clusters each, and 48 clusters remain: 672 spares
 (1.55% of the logic) and 192 ties, 11,932 µm². In build c2 every logic cell
 lies within 181 µm of a cluster centre (253 µm along x and y), 99% within
-145 µm (``make spare-reach``), closer than the 225 µm of ``final_spare``.
+145 µm (``make spare-reach``), closer than the 225 µm in the base outline.
 
 The stage runs after the timing ECO on ``compact``'s own routed database,
-with ``final_spare``'s script, and the ECO's database is kept as
-``5_4_eco.odb`` so that the stage can run alone. Decoupling cells fill the
+with the final revision's script and cells. Decoupling cells fill the
 gaps: 32,620 ``decap_8`` and 7,977 ``decap_4`` in build c2, 472,194 µm², half
-of ``final_spare``'s, because the free area is. Their gates come to about
+of the base outline's, because the free area is. Their gates come to about
 104,000 µm², roughly 1 nF by the estimate of section Spare and decoupling
-cells, against about 2 nF in ``final_spare`` and the 3.5 nF that the rule
+cells, against about 2 nF in the base outline and the 3.5 nF that the rule
 asks for the same switched load of 355 pF. The static drop does not depend
 on them, and no dynamic drop is signed off, so we list the shortfall as an
 open item. Both figures are estimates, since the kit gives no capacitance for

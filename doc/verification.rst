@@ -44,16 +44,21 @@ not model cycle timing beyond the order of events.
   start is flushed, with codewords 0 to 9 released and 31 tracks absent
   (absent vector ``ffffffdf``), and at 8 every codeword of it decodes.
 
-The model's revision is ``base``, ``final`` or ``final_eco``. The last is the
-final revision of release 1.1, in which a data-set start in the last cycle
-before an idle flush postpones the flush (design review D8). In the other two
-the flush ends that start, and the track stays pending. In the self-test the
-stopped track of the ``slots`` case 1 pattern starts one cycle before the
-flush. With the old rule both reads are flushed and the second goes out with
-the track absent. With the new one no flush comes between the reads, slots 3
-to 7 of the first complete with the track present (1, 2, 2, 64 and 64
-erasures, the last two ranked to the zero word), and the second read decodes
-without erasures.
+The model's revision is ``base``, ``final`` or ``final_eco``, and its front
+end follows the slot rules from before the repair of slot control and the
+track front end. Only ``final_eco`` has the rule of design review D8, under
+which a data-set start in the last cycle before an idle flush postpones the
+flush. Every revision of the RTL now has that rule, and the RTL holds a track
+absent in the slots that its start jumps past, where the model's
+``final_eco`` still counts it present. The model is therefore no reference
+for those cases, and the testbench, which has its own expectation, checks
+them (run ``slots``). In the self-test the stopped track of
+the ``slots`` case 1 pattern starts one cycle before the flush. In ``base``
+and ``final`` both reads are flushed and the second goes out with the track
+absent. In ``final_eco`` no flush comes between the reads, slots 3 to 7 of
+the first complete with the track present (1, 2, 2, 64 and 64 erasures, the
+last two ranked to the zero word), and the second read decodes without
+erasures.
 
 The worked case of the review builds a random codeword, adds the four values
 below and flags positions 16 and 17. The model prints this table, and the
@@ -99,13 +104,13 @@ Testbench
 ``tb/ondes_rsd_tb.sv`` (top ``ondes_rsd_tb``, instance ``dut``) runs ``clk``
 at ``+period_ns`` (7.518 ns) and ``hclk`` at 10 ns, from unrelated phases. It
 uses no DPI, writes no file and does not look inside the design. A run is
-chosen with ``+test=NAME``, and ``+revision=final`` switches the expected
-outcome to the final revision. ``+revision=final_eco`` is the final revision
-of release 1.1, which adds the rule of design review D8 (specification,
-section Release). ``+revision=final_metal`` expects the same function and
-the revision register as well, and any other value fails the run. The
-stimulus comes from a xorshift generator seeded from the run's name, so every
-simulator sees the same run.
+chosen with ``+test=NAME`` and the expected revision with ``+revision``:
+``base`` (the default), ``final``, which expects the ranking and the revision
+register, and ``fast``, which expects the ranking and no register. Any other
+value fails the run. Every revision has the rule of design review D8
+(specification, section Release), so the expectation of the slot rules is
+the same in all three. The stimulus comes from a xorshift generator seeded
+from the run's name, so every simulator sees the same run.
 
 Track drivers
   Each track walks its codewords data set by data set, with its own start
@@ -296,7 +301,9 @@ Runs
    * - ``slots``
      - DS_LEN 8 and five cases, with a core reset before each.
 
-       Case 1 has nine reads of six codewords at IDLE_LIMIT 1. In each of
+       Case 1 begins with 64 codewords that write every slot, so the reads
+       run in the second lap (data sets 8 to 16). It has nine reads of six
+       codewords at IDLE_LIMIT 1. In each of
        the first eight one track sends a wrong first symbol of codeword 3 and
        stops, so the idle flush releases codewords 3 to 5 with it absent
        (codeword 3 also has 8 dropouts and decodes with 10 erasures). The
@@ -305,34 +312,29 @@ Runs
        and adopt its base, and that read must decode with no erasure of its
        own.
 
-       The eighth track starts the last read at 17 edges (D8), and here the
-       revisions differ. In the base revision and the final revision of
-       release 1.0 the start is lost with the base, so the last read goes out
-       with the track absent. With ``+revision=final_eco`` the start
-       postpones the flush and the track takes its base plus DS_LEN. Slots 3
-       to 7 of the eighth read then complete with the track present, and the
-       last read must decode with no erasure of its own. Codeword 3 holds the
-       wrong symbol and an unwritten word, which is an erasure by its lap, so
-       it is uncorrectable with 9 flags. Codewords 4 and 5 have the track's
-       positions erased. Codewords 6 and 7, which no track sent, read 64
-       erasures, and the ranking keeps 8 of them and returns the zero word
-       with ``out_ranked`` set. In the last read ``TRACK_PENDING`` must read
-       0 and ``IDLE_COUNT`` must not have counted a flush since the start.
-
-       The four-state simulator starts the banks unknown, so those unwritten
-       words must come from the run. For ``final_eco`` the case therefore
-       begins with 64 codewords that write every slot, and the reads run in
-       the second lap (data sets 8 to 16). ``IDLE_COUNT`` ends at 9 in every
-       revision, because with ``final_eco`` the first stream adds a flush and
-       the start at 17 edges removes one.
+       The eighth track starts the last read at 17 edges (D8). The start
+       postpones the flush in every revision, and the track takes its base
+       plus DS_LEN, past slots 3 to 7 of the eighth read, which it has not
+       written. It is absent in them, so codeword 3 decodes with 10 erasures
+       and codewords 4 and 5 with the track's positions erased. Codewords 6
+       and 7, which no track sent, have all 64 positions erased: the base
+       revision marks them uncorrectable, and the ranking keeps 8 and
+       returns the zero word with ``out_ranked`` set. The last read must
+       decode with no erasure of its own, and in it ``TRACK_PENDING`` must
+       read 0 and ``IDLE_COUNT`` must not have counted a flush since the
+       start. ``IDLE_COUNT`` ends at 9, because the first stream adds a flush
+       and the start at 17 edges removes one. The first stream also keeps
+       the four-state simulator, which starts the banks unknown, from
+       reading a word that the run never wrote.
 
        In case 2 (``SKEW_LIMIT`` 8) a track sends a wrong first symbol of
        codeword 7 and starts its next data set at one of 14 consecutive
        edges, from 4 before to 9 after the edge at which the leading tracks
-       reach 8 past that slot. Released by the skew rule it must be absent
-       (10 erasures, corrected), and released by completion present (9 flags,
-       uncorrectable). Both kinds must occur, so one start falls in the
-       release cycle.
+       reach 8 past that slot. Released by the skew rule or by completion,
+       the track must be absent in the slot (10 erasures, corrected), since
+       it has not written both of its words there. The bench tells the two
+       kinds apart by ``irq``, with only the skew bit enabled. Both kinds
+       must occur, so one start falls in the release cycle.
 
        In case 3 ``TRACK_MASK`` is cleared between the two symbols of
        codeword 3, with the track 8 cycles behind. Codewords 0 to 2 go out
@@ -376,6 +378,54 @@ Runs
        configuration and ``irq`` must then be as before the reset.
      - ``ERASE_LIMIT`` 0 and 9, survivors 3 (final revision), 5 and 16 of
        the mutant draw, and 1 of the draw after the slot fixes
+   * - ``slots``, repair cases
+     - Six more cases of slot control and the track front end, after cases 1
+       to 5 of the same run, with a core reset before each. In every case each codeword sent must come out once, and
+       no codeword that was never sent.
+
+       ``flush_marks``: IDLE_LIMIT 1, DS_LEN 16, eight codewords. Track 19
+       stops after the first symbol of codeword 1 and track 30 after
+       codeword 4, and the idle flush releases codewords 1 to 7. Codewords 1
+       to 4 carry 4 wrong, unflagged symbols and must decode with track 19
+       absent alone, and codewords 5 to 7 carry 3 and must decode with both
+       absent, each at the limit of the code. ``TRACK_ABSENT`` must read 0
+       before, during and after the flush, and at least one read must fall
+       while it drains.
+
+       ``masked_starts``: DS_LEN 53 and track 8 masked. Track 8 sends three
+       data-set starts 8 cycles apart and nothing else, then the other 31
+       tracks read 3 data sets with up to 32 cycles of skew. Every codeword
+       must decode at the fixed latency with track 8's positions erased.
+
+       ``missed_start``: DS_LEN 78, IDLE_LIMIT 0, four data sets. Track 11
+       runs 5 cycles behind and sends the first symbol of data set 1 without
+       ``trk_dss``. It may lose its own two positions in data set 1 and
+       nothing else, and must be back at its start of data set 2. At the end
+       ``SKEW_COUNT`` must be at most 1, ``DROP_COUNT`` at most its 156
+       symbols of data set 1, and ``TRACK_ABSENT`` and ``TRACK_PENDING`` 0.
+
+       ``silent_data_set``: DS_LEN 4. Track 14 is silent through data set 2,
+       too short for the skew rule, and starts data set 3 with the others. It
+       may lose its own positions in data set 2 and must write data set 3
+       into its own slots.
+
+       ``open_slots``: 64 codewords that write every bank word, then a core
+       reset, so the old words carry the laps of the new ones. A read of 6
+       codewords in data sets of 8 follows at IDLE_LIMIT 1, and every track
+       starts the next data set 6 to 13 edges after its last symbol, which
+       jumps past slots 6 and 7. Both must come out with all 64 positions
+       erased, uncorrectable in the base revision and the zero word with
+       ``out_ranked`` in the others.
+
+       ``start_postpones_flush``: at IDLE_LIMIT 1, 2 and 3, after 64
+       codewords that write every slot, a read of 5 codewords in data sets of
+       8 whose last symbol is sampled at edge A. Every track starts data set
+       1 at A + 16 × IDLE_LIMIT + 1, in the cycle that would begin the flush.
+       The start must postpone the flush (``TRACK_PENDING`` 0 and
+       ``IDLE_COUNT`` 1 in data set 1), and data sets 1 and 2 must come out
+       under their own tags. Slots 5 to 7 of the read, which the start jumps
+       past, must have every position erased.
+     - D8
 
 In ``slots`` case 4 (D7) track 9 stops at codeword 7, so the slots behind it
 wait. Track 21 runs 8 cycles behind the others at 48 cycles a symbol and
@@ -396,11 +446,11 @@ slots. The track must be absent in all of them and present from codeword 8
 on. Both cases also check ``TRK_ERASED``, ``TRACK_ABSENT`` and the counter
 totals.
 
-The run ``laps`` is not in the sign-off list, which holds at most twelve runs
-that take under 40 seconds together. It sets DS_LEN 1 and sends 264
-codewords, each its own data set, with the tracks out of line by up to 40
-cycles, so the data-set numbers pass 255 and the pointer goes through four
-laps. ``make bench-long`` runs it. It fails on a copy of the RTL with a 7-bit
+The run ``laps`` is not in the sign-off list, because sign-off's bench check
+takes at most twelve runs that take under 40 seconds together. It sets DS_LEN
+1 and sends 264 codewords, each its own data set, with the tracks out of line
+by up to 40 cycles, so the data-set numbers pass 255 and the pointer goes
+through four laps. ``make bench-long`` runs it. It fails on a copy of the RTL with a 7-bit
 data-set tag.
 
 Review findings
@@ -470,11 +520,11 @@ Review findings
      - a mask cleared while slots released under it wait for hand-over: the
        track is absent in them
    * - D8
-     - ``slots``, case 1 (the start at 17 edges)
-     - base and release 1.0 final, open: the flush ends the start, and the
-       track is erased for that data set. Release 1.1 final
-       (``+revision=final_eco``): the start postpones the flush, and the
-       track is present in the slots it jumps past and in its own data set
+     - ``slots``, case 1 (the start at 17 edges), and its repair case
+       ``start_postpones_flush``
+     - every revision has the rule: the start postpones the flush, the track
+       is present in its own data set and absent in the slots it jumps past,
+       and the data sets after the start come out under their own tags
 
 The second review added six cases.
 
@@ -537,23 +587,21 @@ targets below also work without ``-f tools/sim.mk``.
    * - ``make -f tools/sim.mk bench-cases``
      - writes the vectors again
    * - ``make -f tools/sim.mk bench``
-     - builds the bench in Verilator and runs the twelve runs of the
-       sign-off list
+     - builds the bench in Verilator and runs every run of ``BENCH_RUNS``,
+       the sign-off list
    * - ``make -f tools/sim.mk bench-run RUN=stall``
      - one run
    * - ``make -f tools/sim.mk bench-final``
-     - applies the final revision's patch to a copy of ``rtl/`` in
-       ``build/final/rtl`` and runs the twelve runs with ``+revision=final``
+     - applies the final revision's patches to a copy of ``rtl/`` in
+       ``build/final/rtl`` (``eco/apply_final.sh``) and runs the same list
+       with ``+revision=final``
    * - ``make -f tools/sim.mk bench-long``
      - the runs outside the sign-off list (``laps``)
    * - ``REVISION=final RTL_DIR=DIR``
      - any of the above for the final revision, on the RTL in ``DIR``
-   * - ``REVISION=final_eco RTL_DIR=build/final_eco/rtl``
-     - any of the above for the final revision of release 1.1, on the RTL
-       that ``eco/apply_final_eco.sh`` writes there
-   * - ``REVISION=final_metal RTL_DIR=build/final_metal/rtl``
-     - any of the above for the metal revision, on the RTL that
-       ``eco/apply_final_metal.sh`` writes there
+   * - ``REVISION=fast RTL_DIR=build/fast/rtl CLK_PERIOD_NS=6.667``
+     - any of the above for the fast revision at its clock, on the RTL that
+       ``eco/apply_fast.sh`` writes there
    * - ``SIM_DIR=DIR``
      - puts the build and the logs in ``DIR`` (default ``build/bench``)
    * - ``make -f tools/sim.mk mutants-caught``
@@ -566,11 +614,13 @@ The four-state simulator runs the same list through a target of its own in
 
 The final revision's run list is the base list with ``+revision=final``
 added to every entry. With ``THREADS=4`` the Verilator build takes about
-110 seconds, and the twelve runs then take about 17 seconds together on the
-base RTL and 14 seconds on the final RTL. On the release 1.1 RTL with
-``+revision=final_eco`` they took 13.3 seconds, and up to 22 seconds while
-the machine was busy with other jobs. ``slots`` is the longest at about
-3 seconds, and ``laps`` takes under 2 seconds.
+110 seconds, and the twelve runs up to ``corners`` then took about 17
+seconds together on the base RTL and 14 seconds on the final RTL before the
+repair, and up to 22 seconds while the machine was busy with other jobs.
+``slots`` is the longest of those at about 3 seconds, and ``laps`` takes
+under 2 seconds. The repair cases make ``slots`` the longest run, at 4.5 seconds on the
+repaired base RTL, and the twelve runs took 10 seconds together there on an
+idle machine (Verilator build of commit 4e7e69c).
 
 Results
 -------
@@ -627,22 +677,21 @@ Its survivors (the class bit of ``rsd_syndrome`` in the base, and the forced
 hand-over write and unreset read enable of ``rsd_slot``) are answered under
 Surviving mutants.
 
-With the ``final_eco`` expectation added, the testbench prints the same log
-as before in every run for base and final, wall-clock times aside. The twelve
-runs pass on the base RTL,
-on the release 1.0 final RTL with ``+revision=final``, and on the release 1.1
-final RTL (``eco/apply_final_eco.sh``) with ``+revision=final_eco``, each
-built with ``THREADS=4``. On the release 1.1 RTL every run but ``slots``
-prints the same log as the final revision of release 1.0, and the figures in
-the table above are the same. The twelve runs with ``+revision=final_eco``
-also pass in the four-state simulator on the release 1.1 RTL
-(``make -f tools/sim.mk bench-fourstate REVISION=final_eco
-RTL_DIR=build/final_eco/rtl``).
+Before the repair of slot control, the track front end and the bridge, only
+the final revision of release 1.1 had the D8 rule, and the bench expected it
+with ``+revision=final_eco``. With that expectation added, the testbench
+printed the same log as before in every run for base and final, wall-clock
+times aside. The twelve runs passed on the base RTL, on the release 1.0 final
+RTL with ``+revision=final``, and on the release 1.1 final RTL with
+``+revision=final_eco``, each built with ``THREADS=4``, and with
+``+revision=final_eco`` in the four-state simulator as well. On the release
+1.1 RTL every run but ``slots`` printed the same log as the final revision of
+release 1.0, and the figures in the table above were the same. Every revision
+now has the rule, and ``slots`` case 1 expects it in each.
 
-The release 1.1 expectation fails on the release 1.0 final RTL as it
-should. ``make -f tools/sim.mk bench-run RUN=slots REVISION=final_eco
-RTL_DIR=build/final/rtl`` ends in BENCH FAIL with 24 errors, all in case 1.
-Its first lines are::
+The D8 expectation failed on the release 1.0 final RTL, which lacked the
+rule, as it should. ``slots`` with ``+revision=final_eco`` on that RTL ended
+in BENCH FAIL with 24 errors, all in case 1. Its first lines were::
 
   ERROR t=17637000 cycle=2346: status of data set 15 n 3: ncorr 10 nerase 10 uncorr 0 ranked 0, expected 0 9 1 0
   ERROR t=17998000 cycle=2394: TRACK_PENDING in the last read (020) reads 01000000, expected 00000000
@@ -651,16 +700,16 @@ Its first lines are::
   ERROR t=18697000 cycle=2487: latency 137, expected 40 (data set 16 n 0)
   ERROR t=18742000 cycle=2493: status of data set 16 n 0: ncorr 2 nerase 2 uncorr 0 ranked 0, expected 0 0 0 0
 
-The flush there releases codeword 3 with the track absent (10 erasures),
-never releases codewords 6 and 7, and leaves the track pending, so every
-codeword of the last read has two more erasures than the bench planned for.
-Two of them then carry 12 flags. The ranking leaves one uncorrectable and
-decodes the other (n 4) to wrong data with ``out_ranked`` set, and
-``IDLE_COUNT`` ends at 10.
+The flush there released codeword 3 with the track absent (10 erasures),
+never released codewords 6 and 7, and left the track pending, so every
+codeword of the last read had two more erasures than the bench planned for.
+Two of them then carried 12 flags. The ranking left one uncorrectable and
+decoded the other (n 4) to wrong data with ``out_ranked`` set, and
+``IDLE_COUNT`` ended at 10.
 
-A copy of the bench without the first stream fails ``slots`` in the
+A copy of the bench without the first stream failed ``slots`` in the
 four-state simulator on the release 1.1 RTL. Codewords 6 and 7 of the
-eighth read then hold words that no run wrote, and the monitor reports
+eighth read then held words that no run wrote, and the monitor reported
 "unknown value on the output port" on codeword 6.
 
 The final expectations fail on the base RTL as they should: ``ranking``,
@@ -738,17 +787,17 @@ Three runs failed earlier and were fixed as follows.
 Fast revision
 ~~~~~~~~~~~~~
 
-The fast revision (specification, section Speed grade) has the function of
-the final revision of release 1.1, so the testbench runs it with
-``+revision=final_eco``, at its clock of 6.667 ns (``+period_ns``). The bench
-and the case data are locked and unchanged. Only the latency differs, and the
-bench measures it rather than expecting a number: 41 cycles on every
-codeword whose latency it checks, in every run, against 40 for the other
-revisions. The twelve runs pass on the fast RTL (``eco/apply_fast.sh``) in
-the simulator and in the four-state simulator (``make -f tools/sim.mk bench``
-and ``bench-fourstate`` with ``REVISION=final_eco CLK_PERIOD_NS=6.667``), with
-the figures below. The sign-off's bench check runs them from
-``designs/ondes_rsd_fast.json``.
+The fast revision (specification, section Speed grade) has the final
+revision's function without the revision register, and the testbench runs it
+with ``+revision=fast`` at its clock of 6.667 ns (``+period_ns``). Only the
+latency differs, and the bench measures it rather than expecting a number: 41
+cycles on every codeword whose latency it checks, in every run, against 40
+for the other revisions. The sign-off's bench check runs the list from
+``designs/ondes_rsd_fast.json``. Before the repair the fast RTL had the
+function of the final revision of release 1.1, and the twelve runs passed on
+it in the simulator and in the four-state simulator with that revision's
+expectation (``+revision=final_eco``, ``CLK_PERIOD_NS=6.667``), with the
+figures below.
 
 .. list-table::
    :header-rows: 1
@@ -767,7 +816,7 @@ the figures below. The sign-off's bench check runs them from
      - 2,259
 
 The stall figure follows the clock period, not the RTL: the final RTL of
-release 1.1 also gives 2,259 at 6.667 ns. The new stage's flags have an
+release 1.1 also gave 2,259 at 6.667 ns. The new stage's flags have an
 asynchronous reset and its data flops none, as in the rest of the syndrome
 unit. In run ``reset_core`` the core reset falls while the stage holds a
 codeword (seen in a traced build of the bench), and the run passes at 41
@@ -782,39 +831,42 @@ between a read of ``ID`` and a write of ``TRACK_ABSENT``, so a decode that
 overlaps a neighbour shows. It then writes all ones and 0 to it, each write
 followed by a read, and both must get OKAY and leave the value as it was. The
 unmapped words 0x034 and 0x03C and the control registers are read again after
-those writes, to catch a write that reaches another register. The fast and
-``final_spare`` layouts run with ``+revision=final_eco`` and so expect 0.
+those writes, to catch a write that reaches another register.
 
 Two more runs read it after a reset of one domain alone. ``reset_core`` reads
 it after the core reset, next to ``TRACK_PENDING``, and ``reset_fabric`` after
 the fabric reset, once the bridge has taken the writes that follow it. Every
 run also reads ``REVISION`` once at its end, after the outputs have drained,
-when it has measured the fixed latency. In ``final_metal`` bits 7..0 must equal
-that latency, bit 8 the ranking, bit 9 the D8 fix and the whole word the
-expected value, and in every other revision the word must read 0. All twelve
-runs measure the latency, which is 40 cycles in every RTL at 7.518 ns and 41
-in the fast RTL at 6.667 ns.
+when it has measured the fixed latency. With ``+revision=final`` bits 7..0
+must equal that latency, bit 8 must be set for the ranking, bits 9 and 10 for
+the D8 fix and the repair, and the whole word must be 0x0000_0728. With
+``base`` and ``fast`` the word must read 0. Every run measures the latency,
+which is 40 cycles at 7.518 ns and 41 in the fast RTL at 6.667 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - ``+revision``
      - ``REVISION`` read
-   * - ``base``, ``final``, ``final_eco``
+   * - ``base``, ``fast``
      - 0
-   * - ``final_metal``
-     - 0x0001_0328 (latency 40, ranking, the D8 fix, metal revision 1)
+   * - ``final``
+     - 0x0000_0728 (latency 40, ranking, the D8 fix, the repair, metal
+       revision 0)
 
-The twelve runs pass on the base RTL, on the release 1.0 final RTL, on the
-release 1.1 RTL, on the fast RTL at 6.667 ns, and on the metal revision RTL
-(``eco/apply_final_metal.sh``) with ``+revision=final_metal``. With
-``THREADS=4`` they take 6.7 to 9.3 seconds together. The four-state bench
-passes all twelve runs on the metal revision RTL. The release 1.1 RTL
-with ``+revision=final_metal`` fails ``registers`` with 4 errors, the first
-being "register step 1 (038) reads 00000000, expected 00010328", and the metal
-revision RTL fails the same four reads with ``+revision=final_eco``.
+The checks were written for the metal revision of release 1.3, whose
+register read 0x0001_0328 (latency 40, ranking, the D8 fix, metal revision
+1) and had no bit 10, and the results below were taken on that RTL
+(``+revision=final_metal``, at commit ``a735532`` and before). The twelve
+runs passed on the base RTL, on the release 1.0 final RTL, on the release 1.1
+RTL, on the fast RTL at 6.667 ns, and on the metal revision RTL. With
+``THREADS=4`` they took 6.7 to 9.3 seconds together. The four-state bench
+passed all twelve runs on the metal revision RTL. The release 1.1 RTL with
+``+revision=final_metal`` failed ``registers`` with 4 errors, the first being
+"register step 1 (038) reads 00000000, expected 00010328", and the metal
+revision RTL failed the same four reads with ``+revision=final_eco``.
 
-The new checks fail on two bad inputs, and every run ends in BENCH FAIL on
+The checks failed on two bad inputs, and every run ended in BENCH FAIL on
 both.
 
 .. list-table::
@@ -883,7 +935,7 @@ covers that case.
 Register file unit test
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``tests/regs/regs_tb.sv`` tests ``rsd_regs`` of the metal revision RTL on its
+``tests/regs/regs_tb.sv`` tests ``rsd_regs`` of the final revision RTL on its
 own. It drives the register file's request port (``reg_req``, ``reg_write``,
 ``reg_addr``, ``reg_wdata``) and its event inputs directly, at most one access
 per ``clk`` cycle, and holds ``TRACK_ABSENT`` and ``TRACK_PENDING`` at fixed
@@ -923,8 +975,8 @@ cycles of events, so each counter holds a value of its own. Bits 2 and 4 of
      - t + 1
 
 ``REVISION`` is then written with eight values: all ones, all zeros,
-0xA5A5_A5A5, 0x5A5A_5A5A, its own value 0x0001_0328, its complement
-0xFFFE_FCD7, 0x0000_FFFF and 0xFFFF_0000. The eight writes are made five
+0xA5A5_A5A5, 0x5A5A_5A5A, its own value 0x0000_0728, its complement
+0xFFFF_F8D7, 0x0000_FFFF and 0xFFFF_0000. The eight writes are made five
 times:
 
 * one at a time, each followed by a check of the whole register space,
@@ -940,7 +992,7 @@ A check reads all 1024 words of the 4 KB space, the unmapped ones included,
 and compares the six ``cfg_*`` outputs and ``irq_core`` with the model before
 and after. Every register must keep its value, except that the counters and
 ``IRQ_STATUS`` take the events that the test applied and nothing else.
-``REVISION`` must read 0x0001_0328 throughout. The outputs are also checked
+``REVISION`` must read 0x0000_0728 throughout. The outputs are also checked
 after every write of the bursts. Each mismatch is an ``$error`` that names
 the step, the register with its address, and both values. The last line is
 UNIT PASS or UNIT FAIL, and the simulator exits with 1 on any error.
@@ -951,22 +1003,23 @@ UNIT PASS or UNIT FAIL, and the simulator exits with 1 on any error.
    * - command
      - does
    * - ``make -f tools/regs.mk check-regs``
-     - writes the metal revision RTL to ``build/scripts/regs/rtl`` with
-       ``eco/apply_final_metal.sh`` and runs the test on its ``rsd_regs.v``
-       in the four-state simulator
+     - writes the final revision RTL to ``build/scripts/regs/rtl`` with
+       ``eco/apply_final.sh`` and runs the test on its ``rsd_regs.v`` in the
+       four-state simulator
    * - ``make -f tools/regs.mk check-regs-test``
      - ``check-regs``, then the test on each mutant that
        ``tests/regs/mutate.py`` makes, which must end in UNIT FAIL and name
        the register that the mutant reaches
 
 The target makes its own copy of the RTL, so it always reads the current
-patch rather than an older ``build/final_metal/rtl``. We ran both targets on
-the metal revision RTL of commit fe5eb9e. ``check-regs`` passes with 20,489
-reads and 40 ``REVISION`` writes ("regs_tb: 20489 reads, 40 REVISION
-writes", then "UNIT PASS"), and both targets together take under 2
-seconds. The test also passes in Verilator. On the register file of ``rtl/``,
-which has no ``REVISION``, it fails with 29 errors, the first being "after
-reset: REVISION (038) reads 00000000, expected 00010328".
+patches rather than an older ``build/final/rtl``. We ran both targets on the
+final revision RTL with the repair. ``check-regs``
+passes with 20,489 reads and 40 ``REVISION`` writes ("regs_tb: 20489 reads,
+40 REVISION writes", then "UNIT PASS"), and both targets together take about
+2 seconds. On the register file of ``rtl/``, which has no ``REVISION``, the
+test fails with 29 errors, the first being "after reset: REVISION (038) reads
+00000000, expected 00000728". On the metal revision RTL of commit fe5eb9e,
+whose register read 0x0001_0328, the test also passed in Verilator.
 
 Each mutant lets a write to 0x038 reach one more register, as such a bug
 would look in the RTL, and each ends in UNIT FAIL.
@@ -1012,6 +1065,101 @@ would look in the RTL, and each ends in UNIT FAIL.
 
 The last mutant loads nothing, so only the writes in the same cycle as an
 event catch it.
+
+Bridge unit test
+~~~~~~~~~~~~~~~~
+
+``tests/bridge/bridge_tb.sv`` tests ``rsd_ahb`` and its synchronizers on their
+own, across resets of one domain. It runs ``hclk`` at 10 ns and ``clk`` at
+7.518 ns, with the ``clk`` edges 1.3 ns after the ``hclk`` edges in the first
+and third of its four passes and 4.6 ns after them in the other two. The first
+two passes have the bridge alone on the bus, and the last two put it on a
+shared bus, where another slave that is always ready drives ``hready``
+whenever the bridge does not own the data phase. A model of the register file
+answers ``reg_req`` with the read data one cycle later, from 1024 words that
+the core reset sets to 0xC0DE_0000 plus the word's index.
+
+The fault that the test was written for needs a skew on the reset net, so the
+test makes one. The clear of the fabric's ready synchronizer (``u_ready_sync``)
+arrives 0.2 ns after the clear of the other flops of that reset. A second
+synchronizer on the same clock and data, with its reset 0.2 ns late, drives
+the first one's output through a ``force``, because both simulators merge an
+input port with the net that drives it. A check that the late clear is in
+effect runs at every later clear.
+
+Every transfer is scored against the accesses that the register file saw.
+
+* A transfer runs in the core at most once, and a write with the data that
+  the master sent.
+* An OKAY needs an access that the core ran, with the core's read data for a
+  read, and for a write an access at least half an ``hclk`` period before
+  the end of the transfer.
+* ERROR is required for ``hsize`` other than 2, for an address phase in the
+  first ``hclk`` cycle after either reset rises, and for a transfer taken
+  while ``rst_n`` has been low for 4 ``hclk`` periods or more. A transfer that
+  ends in ERROR must not have run.
+* OKAY is required from the ninth ``hclk`` edge after both resets have ended,
+  when no reset falls during the transfer.
+* The core must see no access that no transfer asked for.
+
+Besides, ``reg_req`` must be known at every ``clk`` edge once the core is
+out of reset, and may change only at a rising edge of ``clk`` (within
+0.01 ns) while ``rst_n`` is high. ``hreadyout``, ``hresp``, ``hrdata`` and ``irq`` must be 0 while
+``hresetn`` is low and for the two ``hclk`` edges after it rises, and ``irq``
+must follow the core's interrupt at the end of each scenario. Every scenario
+ends with a read once both resets are over.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - case
+     - scenarios in each pass
+   * - 1
+     - ``rst_n`` falls while a read waits in its data phase, 0.35, 0.15,
+       0.1 or 0.05 ns before or 0.05 or 0.25 ns after the first, second or
+       third ``hclk`` edge of the wait, and while a write waits, 0.15 or
+       0.05 ns before those edges (24 scenarios). The transfer may end in
+       ERROR, or in OKAY only once the core has run it, and never with the
+       data of the read before.
+   * - 2
+     - ``hresetn`` falls while a write is in flight: at nine points from
+       0.3 to 7.18 ns after the ``clk`` edge that raises ``reg_req``, at
+       1.0, 3.8 and 6.6 ns after the first and second ``clk`` edges after
+       the write is launched, and 1.9 and 5.6 ns after the edge that
+       follows ``reg_req`` (17 scenarios). ``reg_req``, which is the write
+       strobe of every register, must not move between ``clk`` edges.
+   * - 3
+     - traffic with ``hsize`` 1 and 0 transfers among it, each reset alone
+       in mid-traffic (four core resets and three fabric resets), and a
+       transfer in the first ``hclk`` cycle after each reset ends (8
+       scenarios).
+
+The last lines give the counts and the verdict, for example "bridge_tb: 196
+scenarios, 1368 transfers (735 with OKAY expected, 284 with ERROR), 0
+failures", then UNIT PASS or UNIT FAIL. The test has a watchdog of 2 ms of
+simulated time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - does
+   * - ``make -f tools/bridge.mk check-bridge``
+     - runs the test in the four-state simulator on ``rsd_ahb.v`` and the
+       synchronizers of ``BRIDGE_RTL_DIR`` (default ``rtl/``), and needs
+       UNIT PASS
+   * - ``make -f tools/bridge.mk check-bridge-test``
+     - ``check-bridge``, then the test on the bridge before the repair,
+       which the target rebuilds from ``tests/bridge/unmended.patch`` on a
+       copy of the repaired one. It must end in UNIT FAIL with the stale
+       OKAY of case 1 ("ended OKAY") and a ``reg_req`` that moves between
+       ``clk`` edges in case 2 ("reg_req went")
+
+``check-bridge`` passes on the repaired bridge with the line above, in under
+a second. ``check-bridge-test`` was not run, because
+``tests/bridge/unmended.patch`` is not yet in the tree, and a check that
+cannot run fails.
 
 Surviving mutants
 -----------------
@@ -1115,31 +1263,34 @@ mutant that clears bit 2 of the lane-6 class instead.
 The equivalence checker was tried first on mutants 3 and 92 and gave no answer
 within its budget (``tools/README.rst``).
 
-The draw on the release 1.1 final RTL (``signoff run
+The draws in the rest of this section ran on the RTL before the repair of
+slot control, the track front end and the bridge, which builds at commit
+``a735532``. The draw on the release 1.1 final RTL (``signoff run
 signoff/ondes_rsd_final_eco.toml --only design,bench,coverage,mutants,gatesim``,
 in the working build before run signoff-final_eco-01) caught 30 of 30 and 18
 of 20 in control logic, and reached 99.6% of lines (978 of 982) and 99.8% of
 branches (415 of 416). Its two survivors are the same statements of
 ``rsd_slot`` as mutants 92 and 108, numbered 92 and 110 there, since the D8
-patch moves the lines. ``make mutants-proved SLOT_RTL_DIR=build/final_eco/rtl``
-proves both properties on that slot control, and both still fail on their bad
-inputs.
+patch moved the lines. ``make mutants-proved SLOT_RTL_DIR=build/final_eco/rtl``
+proved both properties on that slot control, and both still failed on their
+bad inputs.
 
 The fast revision's draw (run signoff-fast-01) also caught 30 of 30 and 18
 of 20, with 99.6% of lines and 99.8% of branches. Its survivors are the same
 two statements of ``rsd_slot``, numbered 92 and 110 again, since the fast
 patch changes only the pass-2 offset's formula there, not its value.
-``make -f tools/sim.mk mutants-proved SLOT_RTL_DIR=build/fast/rtl`` proves
-both properties on the fast revision's slot control, and both fail on their
+``make -f tools/sim.mk mutants-proved SLOT_RTL_DIR=build/fast/rtl`` proved
+both properties on the fast revision's slot control, and both failed on their
 bad inputs. That command also runs the class-path miter of mutant 3, which
 concerns the base revision's draw and still reads the base syndrome unit.
 
-Revision ``compact`` runs ``final_metal``'s RTL. Its draw in run
-signoff-compact-01 caught 30 of 30 and 18 of 20 in control logic, and its
-two survivors are again the same two statements of ``rsd_slot``, numbered 92
+Revision ``compact`` now runs the final revision's RTL, and ran
+``final_metal``'s in run signoff-compact-01. Its draw there caught 30 of 30
+and 18 of 20 in control logic, and its two survivors are again the same two
+statements of ``rsd_slot``, numbered 92
 (``handover`` stuck at 1 in the entry write) and 110 (``rd_en`` never reset).
-``make mutants-proved SLOT_RTL_DIR=build/final_metal/rtl`` proves both
-properties on that slot control, and both fail on their bad inputs (run on
+``make mutants-proved SLOT_RTL_DIR=build/final_metal/rtl`` proved both
+properties on that slot control, and both failed on their bad inputs (run on
 this RTL after run signoff-compact-01, 4.5 minutes).
 
 Not covered
@@ -1173,11 +1324,7 @@ Other gaps:
   of both clocks. On the release 1.0 base layout the removal at the core
   reset synchronizer misses by up to 0.056 ns (fast corner).
 
-One weakness is known and left open in the base revision and in the final
-revision of release 1.0. A data-set start sampled one edge before the tracks
-hear of an idle flush is ended by the flush (design review D8). The track
-stays pending for that whole data set, so its two positions are erased in
-every codeword of it. The codewords stay correctable and nothing passes
-without a flag, which ``slots`` case 1 checks with its start at 17 edges.
-The final revision of release 1.1 keeps such a start, and the same case
-checks that with ``+revision=final_eco``.
+Design review D8 is no longer a weakness of any revision. A data-set start
+sampled one edge before the tracks hear of an idle flush postpones the flush
+in every revision, which ``slots`` case 1 checks with its start at 17 edges
+and its repair case ``start_postpones_flush`` at ``IDLE_LIMIT`` 1 to 3.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy of the metal revision's rsd_regs.v in which a write to REVISION reaches another register."""
+"""Copy of the final revision's rsd_regs.v in which a write to REVISION reaches another register."""
 
 import argparse
 import pathlib
@@ -44,7 +44,7 @@ MUTANTS = {
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("name", nargs="?", choices=sorted(MUTANTS))
-    parser.add_argument("source", nargs="?", help="rsd_regs.v of the metal revision RTL")
+    parser.add_argument("source", nargs="?", help="rsd_regs.v of the final revision RTL")
     parser.add_argument("dest", nargs="?", help="folder for the mutated rsd_regs.v")
     parser.add_argument("--list", action="store_true", help="print each mutant with the register it reaches")
     args = parser.parse_args()
