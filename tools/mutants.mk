@@ -63,9 +63,8 @@ mutants-caught: mutant-copies $(BENCH_CASES)
 # property of the RTL's slot control that the proof file adds to a copy of it, mutant 3
 # through a miter of the class path. Each proof must also fail on its bad input.
 PROOF_DIR := $(MUTANT_DIR)/proofs
-# SLOT_RTL_DIR=build/final_eco/rtl or build/fast/rtl proves the slot properties on the release
-# 1.1 final revision or the fast revision, whose draws have the same two survivors in slot
-# control (their mutants 92 and 110)
+# SLOT_RTL_DIR=build/fast/rtl proves the slot properties on the fast revision's slot control,
+# the only one that differs from rtl/
 SLOT_RTL_DIR ?= $(MUTANT_RTL)
 SLOT_PROOF_FILES := $(SLOT_RTL_DIR)/rsd_slot.v $(SLOT_RTL_DIR)/rsd_solver_timing.vh
 
