@@ -2,7 +2,8 @@
 
 ROOT := $(abspath ../..)
 BUILD ?= $(ROOT)/build/host
-RTL := $(addprefix $(ROOT)/rtl/,rsd_sync.v rsd_reset_sync.v rsd_ahb.v rsd_regs.v)
+RTL_DIR ?= $(ROOT)/rtl
+RTL := $(addprefix $(RTL_DIR)/,rsd_sync.v rsd_reset_sync.v rsd_ahb.v rsd_regs.v)
 THREADS ?= 4
 
 # Seed, hclk phase (ns) and clk period (ns) of each run
@@ -14,7 +15,7 @@ all: lint sim bad
 
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL --top-module rsd_ahb $(RTL)
-	verilator --lint-only -Wall --top-module rsd_regs $(ROOT)/rtl/rsd_regs.v
+	verilator --lint-only -Wall --top-module rsd_regs $(RTL_DIR)/rsd_regs.v
 
 $(BUILD)/Vhost_tb: host_tb.sv $(RTL)
 	mkdir -p $(BUILD)
@@ -37,4 +38,4 @@ sim: $(BUILD)/Vhost_tb
 
 # Broken copies of the RTL, each of which the bench must fail
 bad: $(BUILD)/Vhost_tb
-	python3 bad_inputs.py --build $(BUILD)/bad
+	python3 bad_inputs.py --build $(BUILD)/bad --rtl $(RTL_DIR)

@@ -13,11 +13,11 @@ SOURCES = ["rsd_sync.v", "rsd_reset_sync.v", "rsd_ahb.v", "rsd_regs.v"]
 # (name, file, text, replacement); a list of such pairs breaks several places at once
 BREAKS = [
     ("no core reset in the bridge", "rsd_ahb.v",
-     "    .rst_in_n  (link_rst_in_n),\n    .test_mode (test_mode),\n    .rst_out_n (bus_link_rst_n)",
-     "    .rst_in_n  (hresetn),\n    .test_mode (test_mode),\n    .rst_out_n (bus_link_rst_n)"),
+     "    .d     (core_cleared),\n    .q     (bus_link_sync)",
+     "    .d     (1'b1),\n    .q     (bus_link_sync)"),
     ("no fabric reset in the core", "rsd_ahb.v",
-     "    .rst_in_n  (link_rst_in_n),\n    .test_mode (test_mode),\n    .rst_out_n (core_link_rst_n)",
-     "    .rst_in_n  (rst_core_n),\n    .test_mode (test_mode),\n    .rst_out_n (core_link_rst_n)"),
+     "    .d     (~bus_rst_n),\n    .q     (bus_reset_core)",
+     "    .d     (1'b0),\n    .q     (bus_reset_core)"),
     ("bridge reset as before: ready in reset, tail ignored", "rsd_ahb.v",
      [("      hreadyout <= 1'b0;\n      hresp <= 1'b0;\n      hrdata <= 32'd0;",
        "      hreadyout <= 1'b1;\n      hresp <= 1'b0;\n      hrdata <= 32'd0;"),
@@ -64,13 +64,13 @@ BREAKS = [
 ]
 
 
-def run(build, file_name, text, replacement, index):
+def run(build, rtl, file_name, text, replacement, index):
     work = build / f"{index:02d}"
     shutil.rmtree(work, ignore_errors=True)
     (work / "rtl").mkdir(parents=True)
     changes = text if isinstance(text, list) else [(text, replacement)]
     for source in SOURCES:
-        content = (ROOT / "rtl" / source).read_text()
+        content = (rtl / source).read_text()
         if source == file_name:
             for old, new in changes:
                 if old not in content:
@@ -99,12 +99,13 @@ def run(build, file_name, text, replacement, index):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", type=pathlib.Path, default=ROOT / "build" / "host" / "bad")
+    parser.add_argument("--rtl", type=pathlib.Path, default=ROOT / "rtl")
     args = parser.parse_args()
     missed = 0
     for index, entry in enumerate(BREAKS):
         name, file_name, text = entry[:3]
         replacement = entry[3] if len(entry) > 3 else None
-        verdict = run(args.build, file_name, text, replacement, index)
+        verdict = run(args.build, args.rtl, file_name, text, replacement, index)
         print(f"{name:52s} {verdict}")
         if not verdict.startswith("caught"):
             missed += 1

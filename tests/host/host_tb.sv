@@ -301,6 +301,40 @@ module host_tb;
     last_reg_req <= reg_req;
   end
 
+  // Core side of a fabric reset
+  // The core hears of the reset at the second or third clk edge after hresetn falls, and an
+  // access that reached reg_req before that edge is taken there. From the fourth edge on
+  // reg_req stays low until the bridge is ready again. Only a core reset may clear reg_req
+  // between clk edges.
+  int      fabric_reset_edges = 0;
+  logic    fabric_reset_open = 1'b0;
+  realtime clk_edge_time = 0.0;
+
+  always @(negedge hresetn) begin
+    if (!test_mode) begin
+      fabric_reset_edges = 0;
+      fabric_reset_open = 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    clk_edge_time = $realtime;
+    if (fabric_reset_open) begin
+      fabric_reset_edges++;
+      if (fabric_reset_edges > 3) begin
+        check(!reg_req, $sformatf("reg_req at clk edge %0d after hresetn fell", fabric_reset_edges));
+      end
+    end
+  end
+
+  always @(posedge hclk) begin
+    if (hresetn && u_ahb.bus_rst_n && u_ahb.link_up && u_ahb.toggles_agree) fabric_reset_open = 1'b0;
+  end
+
+  always @(negedge reg_req) begin
+    if (rst_n && !test_mode) check($realtime - clk_edge_time < 0.001, "reg_req cleared between clk edges");
+  end
+
   // Read data arrives registered in the cycle after reg_req
   logic        read_due = 1'b0;
   logic [31:0] read_expected;
@@ -406,6 +440,7 @@ module host_tb;
   localparam int EXPECT_OKAY = 0;
   localparam int EXPECT_ERROR = 1;
   localparam int EXPECT_ANY = 2;
+  localparam int EXPECT_HANDSHAKE = 3;
 
   typedef struct {
     logic [1:0]  trans;
@@ -419,6 +454,8 @@ module host_tb;
     logic [31:0] rdata;
     int          waits;
     logic        executed;
+    logic        handshake_ready;
+    realtime     sampled_at;
   } transfer_t;
 
   transfer_t transfers [$];
@@ -447,6 +484,8 @@ module host_tb;
     item.rdata = 32'd0;
     item.waits = 0;
     item.executed = 1'b0;
+    item.handshake_ready = 1'b0;
+    item.sampled_at = 0.0;
     transfers.push_back(item);
   endtask
 
@@ -466,13 +505,18 @@ module host_tb;
     end
   endtask
 
-  // The core may or may not have executed an access that a reset cut short.
+  // The core may or may not have executed an access that a reset cut short. EXPECT_HANDSHAKE
+  // asks for OKAY if the handshake was ready when the address phase was sampled, else ERROR.
   task automatic finish(input int index, input logic error, input logic [31:0] data);
     transfer_t item;
     item = transfers[index];
     item.done = 1'b1;
     item.error = error;
     item.rdata = data;
+    if (item.trans[1] && item.expect_resp == EXPECT_HANDSHAKE) begin
+      check(error != item.handshake_ready, $sformatf("%s at %0t with the handshake %sready", error ? "ERROR" : "OKAY",
+            item.sampled_at, item.handshake_ready ? "" : "not "));
+    end
     if (item.trans[1] && !error) begin
       okay_count++;
       check(executed.size() == 1, $sformatf("OKAY %s of %h with %0d core accesses",
@@ -495,7 +539,7 @@ module host_tb;
       end
       check(item.expect_resp != EXPECT_ERROR, $sformatf("OKAY where ERROR is due, address %h", item.addr));
       // RTL simulation at the real clocks gives one figure for every phase
-      if (nominal_clocks() && item.expect_resp == EXPECT_OKAY) begin
+      if (nominal_clocks() && (item.expect_resp == EXPECT_OKAY || item.expect_resp == EXPECT_HANDSHAKE)) begin
         check(item.waits == (item.write ? 7 : 6), $sformatf("%0d wait cycles", item.waits));
       end
     end else if (item.trans[1]) begin
@@ -526,6 +570,7 @@ module host_tb;
     while (data_index >= 0 || address_index < transfers.size()) begin
       logic ready;
       logic error;
+      logic handshake;
       logic [31:0] data;
       @(negedge hclk);
       if (!hresetn) begin
@@ -533,6 +578,7 @@ module host_tb;
         return;
       end
       ready = hready;
+      handshake = u_ahb.bus_rst_n && u_ahb.link_up && u_ahb.toggles_agree;
       error = bus_resp;
       data = hrdata;
       if (data_index >= 0 && !ready) transfers[data_index].waits++;
@@ -547,6 +593,10 @@ module host_tb;
       @(posedge hclk);
       if (ready) begin
         if (data_index >= 0) finish(data_index, error, data);
+        if (address_index < transfers.size()) begin
+          transfers[address_index].handshake_ready = handshake;
+          transfers[address_index].sampled_at = $realtime;
+        end
         data_index = address_index < transfers.size() ? address_index : -1;
         if (address_index < transfers.size()) address_index++;
         #1;
@@ -596,16 +646,18 @@ module host_tb;
     end while (!(u_ahb.bus_rst_n && u_ahb.link_up && u_ahb.toggles_agree) && edges < 100);
   endtask
 
-  // The promise holds at the real clocks. With a 20 ns core clock the five core cycles of the
-  // two reset synchronizers and core_ready take longer.
+  // The promise holds at the real clocks. With a 20 ns core clock the core's share of the way
+  // out of reset (a reset synchronizer, core_cleared and core_ready) takes longer.
   function automatic int ready_limit();
-    return clk_period < 8.0 ? 8 : 14;
+    return clk_period < 8.0 ? 10 : 14;
   endfunction
 
   int ready_core_max = 0;
   int reset_tail_errors = 0;
   int ready_bus_max = 0;
   int ready_both_max = 0;
+  int in_flight_completed = 0;
+  int in_flight_dropped = 0;
 
   // Tests
   logic [31:0] value;
@@ -658,6 +710,8 @@ module host_tb;
     for (int k = 0; k < 32; k++) if (wait_histogram_write[k] != 0) $display("  %0d: %0d", k, wait_histogram_write[k]);
     $display("ready edges, worst: core reset %0d, fabric reset %0d, both %0d", ready_core_max, ready_bus_max, ready_both_max);
     $display("transfers sampled in the fabric reset tail and answered with ERROR: %0d", reset_tail_errors);
+    $display("writes in flight at a fabric reset: %0d completed in the core, %0d dropped", in_flight_completed,
+             in_flight_dropped);
     $display("bridge reset cycles checked idle: %0d", reset_cycles_checked);
     $display("irq latency, worst: %0.3f ns", irq_latency_max);
     $display("saturations: %0d %0d %0d %0d %0d %0d %0d %0d, track %0d", saturated[0], saturated[1], saturated[2],
@@ -887,7 +941,7 @@ module host_tb;
     if (edges > ready_core_max) ready_core_max = edges;
     check(edges <= ready_limit(), $sformatf("ready %0d hclk edges after the core reset", edges));
 
-    // A transfer at the 8th edge after the release gets OKAY and sees the reset values
+    // A transfer once the bridge is ready gets OKAY and sees the reset values
     read_reg(12'h004, value);
     check(value == 32'd1, "QUAL_THR after the core reset (a replayed write?)");
     read_reg(12'h018, value);
@@ -907,6 +961,7 @@ module host_tb;
     int first;
     int start_edge;
     int accesses_before;
+    realtime release_time;
     logic [31:0] mask;
     mask = $urandom;
     write_reg(12'h018, mask);
@@ -933,13 +988,22 @@ module host_tb;
               "bridge outputs not idle in the fabric reset");
       end
     join
+
+    // Until the core hears of the reset it may still take the write, and nothing else
+    wait (fabric_reset_edges >= 3);
+    @(negedge clk);
     accesses_before = core_accesses;
     if (executed.size() == 1) begin
       access_t entry;
       entry = executed.pop_front();
-      check(entry.write && entry.wdata == ~mask, "in-flight write executed as another access");
+      check(round % 2 == 1 && entry.write && entry.addr == 10'h006 && entry.wdata == ~mask,
+            "in-flight write executed as another access");
     end
     check(executed.size() == 0, "more than one core access for the in-flight write");
+    if (round % 2 == 1) begin
+      if (cfg_track_mask == ~mask) in_flight_completed++;
+      else in_flight_dropped++;
+    end
 
     // Decoding goes on with the held configuration
     repeat (20) begin
@@ -962,7 +1026,7 @@ module host_tb;
         #1;
         first = transfers.size();
         add(1'b1, 12'h004, 32'd0, EXPECT_ERROR);
-        add(1'b0, 12'h004, 32'd0, EXPECT_ANY);
+        add(1'b0, 12'h004, 32'd0, EXPECT_HANDSHAKE);
         run_transfers(first);
       end
     join
@@ -976,19 +1040,35 @@ module host_tb;
     if (edges > ready_bus_max) ready_bus_max = edges;
     check(edges <= ready_limit(), $sformatf("ready %0d hclk edges after the fabric reset", edges));
 
-    // The first transfer after the bridge leaves its own reset gets ERROR
+    // The first transfer after the bridge leaves its own reset gets ERROR. Reads behind it get
+    // ERROR until the handshake is ready and OKAY from then on, and one sampled later than
+    // ready_limit() cycles after the release must get OKAY.
     hresetn = 1'b0;
     quiet(2);
     @(posedge hclk);
     #1;
     hresetn = 1'b1;
-    wait (u_ahb.bus_rst_n == 1'b1);
-    #1;
-    first = transfers.size();
-    add(1'b0, 12'h004, 32'd0, EXPECT_ERROR);
-    run_transfers(first);
-
-    read_reg(12'h004, value);
+    release_time = $realtime;
+    fork
+      measure_ready(edges);
+      begin
+        wait (u_ahb.bus_rst_n == 1'b1);
+        #1;
+        first = transfers.size();
+        add(1'b0, 12'h004, 32'd0, EXPECT_ERROR);
+        repeat (ready_limit()) add(1'b0, 12'h004, 32'd0, EXPECT_HANDSHAKE);
+        run_transfers(first);
+      end
+    join
+    if (edges > ready_bus_max) ready_bus_max = edges;
+    check(edges <= ready_limit(), $sformatf("ready %0d hclk edges after the fabric reset", edges));
+    for (int k = first + 1; k < transfers.size(); k++) begin
+      if (transfers[k].sampled_at - release_time >= ready_limit() * hclk_period) begin
+        check(!transfers[k].error, $sformatf("ERROR %0.1f ns after the fabric reset ended",
+                                             transfers[k].sampled_at - release_time));
+      end
+    end
+    value = transfers[transfers.size() - 1].rdata;
     check(value == 32'd3, "QUAL_THR after the fabric reset");
     check(executed.size() == 0, "core accesses left over");
   endtask
