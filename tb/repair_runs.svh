@@ -7,7 +7,9 @@
 
   // Codewords in which a track's own positions may be erased or not, by g
   int choice_track [int];
-  bit repair_flag_cleared = 1'b0;
+
+  // Start flags cleared in the missed-start case
+  int repair_flags_cleared = 0;
 
   always @(negedge clk)
     if (checks_on && rst_n && out_valid) begin
@@ -220,63 +222,58 @@
     check_totals(0, 0, -1);
   endtask
 
-  // A missed data-set start. Track 11 runs 5 cycles behind and sends the first symbol of
-  // data set 1 without its start flag. It may lose its own positions in data set 1 and
-  // nothing else, and is back at its start of data set 2.
+  // Tracks that lose the start flag of data set r in the missed-start case
+  function automatic bit repair_drops_flag(int t, int r);
+    return (r >= 1) && ((t + 1) % 3 == r - 1);
+  endfunction
+
+  // Missed data-set starts. Every track loses the start flag of one of data sets 1 to 3, a
+  // third of the tracks at each boundary, with track 11 among those of data set 1. Tracks
+  // run 0 to 7 cycles apart and track 11 runs 5 cycles behind. A track takes the symbol after
+  // its last codeword as the first of the next data set, so every codeword comes out exactly.
   task automatic repair_missed_start();
     int set = 3;
-    int track = 11;
-    int g0;
     int first;
-    logic [31:0] data;
 
     reg_write(A_DS_LEN, 78);
     reg_write(A_IDLE_LIMIT, 0);
     error_budget = 10;
     clean_percent = 30;
-    g0 = set * ds_len;
     stream_begin(set, 4 * ds_len);
     first = cycle + 20;
     plan_aligned(first, 8, 0);
-    for (int r = 0; r < 4; r++)
-      start_edge[track][r] += 5;
-    // A skew release of data set 1 is one of the allowed outcomes, so its codewords are
-    // kept out of the latency check: their delivered count can no longer match.
-    for (int g = g0 + ds_len; g < g0 + 2 * ds_len; g++) begin
-      repair_choice(g, track);
-      delivered[g] = -N;
-    end
+    for (int t = 0; t < track_count; t++)
+      for (int r = 0; r < 4; r++)
+        start_edge[t][r] += (t == 11) ? 5 : (3 * t) % 8;
+    stream_go();
 
     // The driver raises trk_dss on the negative edge, and we clear it 1 ns later
-    repair_flag_cleared = 1'b0;
+    repair_flags_cleared = 0;
     fork
       begin
-        forever begin
+        while (stream_on && repair_flags_cleared < track_count) begin
           @(negedge clk);
           #1;
-          if (next_j[track] == 2 * ds_len + 1) begin
-            trk_dss[track] = 1'b0;
-            repair_flag_cleared = 1'b1;
-            break;
+          for (int t = 0; t < track_count; t++) begin
+            int j = next_j[t] - 1;
+            if (trk_valid[t] && trk_dss[t] && j % (2 * ds_len) == 0 && repair_drops_flag(t, j / (2 * ds_len))) begin
+              trk_dss[t] = 1'b0;
+              repair_flags_cleared++;
+            end
           end
         end
       end
     join_none
-    stream_go();
     stream_wait(12000);
     drain(6000);
-    if (!repair_flag_cleared)
-      fail("bench: the start flag of track 11 in data set 1 was never cleared");
+    if (repair_flags_cleared != track_count)
+      fail($sformatf("bench: %0d start flags cleared, expected one on each of the %0d tracks",
+                     repair_flags_cleared, track_count));
 
     reg_expect(A_TRACK_ABSENT, 32'h0, "TRACK_ABSENT after data set 3");
     reg_expect(A_TRACK_PENDING, 32'h0, "TRACK_PENDING after data set 3");
-    reg_read(A_SKEW_COUNT, data);
-    if (data > 1)
-      fail($sformatf("SKEW_COUNT %0d, at most one release for track 11 in data set 1", data));
-    reg_read(A_DROP_COUNT, data);
-    if (data > 2 * ds_len)
-      fail($sformatf("DROP_COUNT %0d, more than track 11's %0d symbols of data set 1", data, 2 * ds_len));
-    check_totals(-1, -1, 0);
+    check_erased_counts(-1);
+    check_totals(0, 0, 0);
   endtask
 
   // A data set missed in silence. At DS_LEN 4 track 14 is silent through data set 2, too
@@ -302,6 +299,31 @@
     drain(3000);
     reg_expect(A_TRACK_ABSENT, 32'h0, "TRACK_ABSENT after data set 3");
     check_totals(0, 0, -1);
+  endtask
+
+  // A data set longer than the pointer range. At DS_LEN 300 a track's pointer passes the
+  // value of its data set's end, modulo 256, at codeword 44, so the end must be looked for
+  // only near R. Three data sets with up to 32 cycles of skew, the last one cut short, must
+  // come out exactly.
+  task automatic repair_long_data_set();
+    int set = 2;
+
+    reg_write(A_DS_LEN, 300);
+    reg_write(A_IDLE_LIMIT, 0);
+    error_budget = 10;
+    clean_percent = 30;
+    for (int t = 0; t < track_count; t++)
+      for (int r = 0; r < set_count; r++)
+        lag[t][r] = rnd_range(0, 32);
+    stream_begin(set, 2 * ds_len + 60);
+    plan_lags(cycle + 20, 8);
+    stream_go();
+    stream_wait(14000);
+    drain(4000);
+    reg_expect(A_TRACK_ABSENT, 32'h0, "TRACK_ABSENT after data set 2");
+    reg_expect(A_TRACK_PENDING, 32'h0, "TRACK_PENDING after data set 2");
+    check_erased_counts(-1);
+    check_totals(0, 0, 0);
   endtask
 
   // Slots that a start jumps past. After 64 codewords that write every bank word and a core
@@ -431,6 +453,11 @@
     repair_case_begin("silent_data_set");
     repair_silent_data_set();
     repair_case_end("silent_data_set", 4 * 4);
+
+    slot_core_reset(2);
+    repair_case_begin("long_data_set");
+    repair_long_data_set();
+    repair_case_end("long_data_set", 2 * 300 + 60);
 
     slot_core_reset(150);
     repair_case_begin("open_slots");
