@@ -206,7 +206,8 @@ proc remove_unloaded {net} {
 
 # Port buffer: a buffer placed at a scan port, between the port's net and the chain.
 # The flow buffers the ports before this stitch, so the scan ports would otherwise meet a
-# flop directly.
+# flop directly. The buffers are kept from timing repair, which removed scan_in_buffer_2
+# in the final revision's first build and left the port on a flop.
 set port_buffer [[ord::get_db] findMaster sg13g2_buf_2]
 proc port_buffer {block master bterm name from to} {
   set buffer [odb::dbInst_create $block $master $name]
@@ -218,6 +219,7 @@ proc port_buffer {block master bterm name from to} {
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
 }
 
 # Stitch
