@@ -92,3 +92,11 @@ signoff-final_spare-03,2026-12-22,3fbc784,signoff,0.337,0.000,0.062,,0,992673,46
 signoff-final_metal-03,2026-12-22,3fbc784,signoff,0.337,0.000,0.061,,0,992673,46.56,final_metal rebuilt to DEF 72cd87eb in the same make signoff: SIGNOFF PASS (31 checks incl. frozen base layers and record); see handoff-09.rst
 signoff-compact-02,2026-12-22,3fbc784,signoff,0.182,0.000,0.052,0,0,996204,60.07,revision compact rebuilt to DEF 026718fb in the same make signoff: SIGNOFF PASS at the release bars (31 checks incl. frozen ports and pin order, goals with the die of 2647979 um2, and record) and own checks pass; see handoff-09.rst
 handoff-09,2026-12-22,3fbc784,handoff,0.182,0.000,0.027,,,,,release run of release 1.4: make signoff from a clean checkout: 146 minutes PASS (exit 0); all seven SIGNOFF PASS at the DEFs of the runs before; views equal sign-off to 0.0 ps in three modes at both corners; 1176 port slacks equal; compact's pin order equal to final 1.1's; see handoff-09.rst
+synth-repair-01,2026-12-23,011662b,synth,,,,,,,,repaired slot control and track front end: base synthesized to 1691586 um2 with banks (first form; placed 44.00%) then 1669599 um2 (one compare of pointer and start base; no own base adder) against 1656512 before; see synth-repair-01.rst
+bench-repairs-01,2026-12-23,da131c2,bench,,,,,,,,repair cases of slot control and the track front end: 18 2584 794 34 2 211 errors on the base RTL before the repair and 0 after on base final and fast; see bench-repairs-01.rst
+record-base-11,2026-12-23,49efffd,signoff,0.355,0.000,0.070,1,,969875,45.49,base revision of the repaired RTL (DEF 9c3c6218): --record --only the recorded checks; rows of runs/signoff.csv written
+signoff-base-11,2026-12-23,49efffd,signoff,0.355,0.000,0.070,1,0,969875,45.49,base revision of the repaired RTL (DEF 9c3c6218) built at 4 threads: SIGNOFF PASS at the release bars (30 checks); own checks pass; mutants 27 of 30 and 17 of 20; see signoff-base-11.rst
+signoff-final-08,2026-12-23,b634c82,signoff,,,,3,0,,47.27,final revision of the repaired RTL with spares (DEF b9b4a13d): SIGNOFF FAIL on electrical (scan_in[2] on a flop: the setup repair after placement removed its port buffer); fixed in 92cdec7; see signoff-final-08.rst
+record-final-08,2026-12-23,b634c82,signoff,0.211,0.000,0.065,3,,1007823,47.27,final revision (DEF b9b4a13d; first build at 6 threads): --record --only the recorded checks; rows of runs/signoff.csv written, replaced by the record runs of the next layouts before they were committed
+record-fast-09,2026-12-23,b634c82,signoff,0.508,0.000,0.065,2,,1014705,47.59,fast revision of the repaired RTL (DEF 53762360) built at 4 threads: --record --only the recorded checks (bench latency 41); rows of runs/signoff.csv written, replaced by the record runs of the next layouts before they were committed
+record-compact-03,2026-12-23,b634c82,signoff,0.286,0.000,0.013,1,,1008166,60.79,revision compact of the repaired RTL (DEF 83046607) built at 3 threads: --record --only the recorded checks; rows of runs/signoff.csv written, replaced by the record runs of the next layouts before they were committed
