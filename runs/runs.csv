@@ -100,3 +100,7 @@ signoff-final-08,2026-12-23,b634c82,signoff,,,,3,0,,47.27,final revision of the 
 record-final-08,2026-12-23,b634c82,signoff,0.211,0.000,0.065,3,,1007823,47.27,final revision (DEF b9b4a13d; first build at 6 threads): --record --only the recorded checks; rows of runs/signoff.csv written, replaced by the record runs of the next layouts before they were committed
 record-fast-09,2026-12-23,b634c82,signoff,0.508,0.000,0.065,2,,1014705,47.59,fast revision of the repaired RTL (DEF 53762360) built at 4 threads: --record --only the recorded checks (bench latency 41); rows of runs/signoff.csv written, replaced by the record runs of the next layouts before they were committed
 record-compact-03,2026-12-23,b634c82,signoff,0.286,0.000,0.013,1,,1008166,60.79,revision compact of the repaired RTL (DEF 83046607) built at 3 threads: --record --only the recorded checks; rows of runs/signoff.csv written, replaced by the record runs of the next layouts before they were committed
+record-base-12,2026-12-23,92cdec7,signoff,0.161,0.000,0.060,1,0,972918,45.63,base revision of the repaired RTL laid out again at 8 threads (DEF f02e9847): --record --only the recorded checks pass; rows of runs/signoff.csv written; see record-repaired-01.rst
+record-final-09,2026-12-23,92cdec7,signoff,0.294,0.000,0.068,12,0,1003728,47.08,final revision with spares at 8 threads (DEF abe61bdd): --record --only the recorded checks pass; rows of runs/signoff.csv written; see record-repaired-01.rst
+record-fast-10,2026-12-23,92cdec7,signoff,0.291,0.000,0.050,0,0,1026785,48.16,fast revision at 8 threads (DEF 1f74f117): --record --only the recorded checks pass (latency 41); rows of runs/signoff.csv written; see record-repaired-01.rst
+record-compact-04,2026-12-23,92cdec7,signoff,0.172,0.000,0.064,1,0,1003546,60.51,revision compact at 8 threads (DEF c1f7ab56): --record --only the recorded checks pass; rows of runs/signoff.csv written; see record-repaired-01.rst
