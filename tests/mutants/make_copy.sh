@@ -32,8 +32,8 @@ edit() {
 # but 1, which comes from the run after the slot fixes
 case "$number" in
   1)
-    # bit 6 of the advanced head base inverted
-    edit rsd_slot.v 's/head_base <= head_base + cfg_ds_len\[7:0\];/head_base <= (head_base + cfg_ds_len[7:0]) ^ 8'"'"'h40;/'
+    # bit 6 of the advanced head base inverted (the head base that the next start takes)
+    edit rsd_slot.v 's/assign head_next = head_start + cfg_ds_len\[7:0\];/assign head_next = (head_start + cfg_ds_len[7:0]) ^ 8'"'"'h40;/'
     ;;
   3)
     # bit 0 of a low-quality class in lane 6 stuck at 0
