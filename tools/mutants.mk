@@ -27,8 +27,10 @@ mutant-copies:
 	cp -p $(RTL_DIR)/*.v $(RTL_DIR)/*.vh $(MUTANT_RTL)/
 	rm -rf $(MUTANT_FINAL_RTL) && mkdir -p $(MUTANT_FINAL_RTL)
 	cp -p $(MUTANT_RTL)/* $(MUTANT_FINAL_RTL)/
-	patch --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -p2 -d $(MUTANT_FINAL_RTL) \
-		< eco/final_rsd_eraloc.patch
+	for patch_file in eco/final_rsd_eraloc.patch eco/final_revision.patch; do \
+		patch --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -p2 -d $(MUTANT_FINAL_RTL) \
+			< $$patch_file || exit 1; \
+	done
 	for number in 1 3 5 16 92 108; do \
 		tests/mutants/make_copy.sh $$number $(MUTANT_RTL) $(MUTANT_DIR)/m$$number/rtl || exit 1; \
 	done
