@@ -137,6 +137,11 @@ place-report: $(PLACE_STAMP)
 # placement shows 44.5% and the later stages add 4.7% of cell area (948,766 um2 placed,
 # 993,450 um2 final, run record-fast-01), against 41.5% and 6% for the other revisions.
 PLACE_TARGET_fast := --place-target 44.5
+# The final revision is held to the same 48% at most as the fast revision, its spares
+# counted. With the ranking logic and the repair of release 1.5 its placement shows 43.9%,
+# and the later stages with the spares bring it to 47.08% (DEF abe61bdd, run
+# record-repaired-01), so it takes the fast revision's placement target.
+PLACE_TARGET_final := --place-target 44.5
 
 check-floorplan: $(PLACE_STAMP)
 	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config flow/config.mk $(FLOW_SETTINGS_compact) \
