@@ -104,3 +104,11 @@ record-base-12,2026-12-23,92cdec7,signoff,0.161,0.000,0.060,1,0,972918,45.63,bas
 record-final-09,2026-12-23,92cdec7,signoff,0.294,0.000,0.068,12,0,1003728,47.08,final revision with spares at 8 threads (DEF abe61bdd): --record --only the recorded checks pass; rows of runs/signoff.csv written; see record-repaired-01.rst
 record-fast-10,2026-12-23,92cdec7,signoff,0.291,0.000,0.050,0,0,1026785,48.16,fast revision at 8 threads (DEF 1f74f117): --record --only the recorded checks pass (latency 41); rows of runs/signoff.csv written; see record-repaired-01.rst
 record-compact-04,2026-12-23,92cdec7,signoff,0.172,0.000,0.064,1,0,1003546,60.51,revision compact at 8 threads (DEF c1f7ab56): --record --only the recorded checks pass; rows of runs/signoff.csv written; see record-repaired-01.rst
+mutants-tb-01,2026-12-23,4f37cf3,bench,,,,,,,,make -f tools/sim.mk mutants-tb on the repaired RTL: corners passes on the RTL and fails on hand mutants 1 (now on head_next) 5 16 and 3f; proofs of 3 92 and 108 pass and their bad inputs fail; 7 minutes at THREADS=2
+handoff-10,2026-12-23,fa8194d,handoff,0.161,0.000,0.050,12,0,,,first release run of release 1.5: make signoff from a clean checkout: 83 minutes FAIL (exit 2); all four SIGNOFF PASS at the DEFs of record-repaired-01 but the final revision's own floorplan check failed (placement 43.9% against 41.5 +/- 2); mended in 53e3d73; see handoff-10.rst
+signoff-base-12,2026-12-23,53e3d73,signoff,0.161,0.000,0.060,1,0,972918,45.63,base revision of the repaired RTL (DEF f02e9847) in the release run: SIGNOFF PASS at the release bars (30 checks); own checks pass; mutants 28 of 30 and 18 of 20; see handoff-11.rst
+signoff-final-09,2026-12-23,53e3d73,signoff,0.294,0.000,0.068,12,0,1003728,47.08,final revision with spares (DEF abe61bdd) in the release run: SIGNOFF PASS (31 checks); own checks pass (placement 43.9% against 44.5 +/- 2); mutants 29 of 30 and 18 of 20; see handoff-11.rst
+signoff-fast-09,2026-12-23,53e3d73,signoff,0.291,0.000,0.050,0,0,1026785,48.16,fast revision (DEF 1f74f117) in the release run: SIGNOFF PASS (31 checks); own checks pass; latency 41; see handoff-11.rst
+signoff-compact-03,2026-12-23,53e3d73,signoff,0.172,0.000,0.064,1,0,1003546,60.51,revision compact (DEF c1f7ab56) in the release run: SIGNOFF PASS (31 checks); own checks pass; mutants 29 of 30 and 19 of 20; see handoff-11.rst
+handoff-11,2026-12-23,53e3d73,handoff,0.161,0.000,0.050,12,0,,,release run of release 1.5: make signoff from a clean checkout: 99 minutes PASS (exit 0); all four SIGNOFF PASS at the DEFs of record-repaired-01; views equal sign-off to 0.0 ps; pins of base final and fast identical and compact's order equal to final's; see handoff-11.rst
+ci-15,2026-12-23,53e3d73,ci,,,,,,,,.ci/run from a fresh clone with an empty home folder: exit 0 after 392 s
