@@ -591,7 +591,8 @@ layout's database.
        match nothing, illegal macros, unconnected supplies), the equivalence
        of the placed netlist against the RTL, signoff's early run on the
        placed design, and the floorplan check with its failing case. Then it
-       runs the register file's unit test with its mutants, and signoff's
+       runs the register file's unit test with its mutants, the bridge unit
+       test with the bridge before its repair as the failing case, and signoff's
        design and bench checks on the final and the fast revision side by
        side.
    * - ``make signoff``

@@ -15,6 +15,20 @@ signoff`` from a clean checkout, which we call its release run.
      - release run
      - time
      - layouts and their runs
+   * - 1.5
+     - ``53e3d73``
+     - handoff-11
+     - 99 minutes
+     - base (signoff-base-12), final (signoff-final-09), fast
+       (signoff-fast-09), ``compact`` (signoff-compact-03)
+   * - 1.4
+     - ``3fbc784``
+     - handoff-09
+     - 146 minutes
+     - base (signoff-base-10), final 1.0 (signoff-final-07), final 1.1
+       (signoff-final_eco-06), fast (signoff-fast-08), ``final_spare``
+       (signoff-final_spare-03), ``final_metal`` (signoff-final_metal-03),
+       ``compact`` (signoff-compact-02)
    * - 1.3
      - ``bb4e551``
      - handoff-08
@@ -160,6 +174,50 @@ because of them.
 - A register access holds ``hreadyout`` low for 6 ``hclk`` cycles (read) or 7
   (write) with ``clk`` at 133 MHz and ``hclk`` at 100 MHz. With ``hclk`` at
   10.3 ns or ``clk`` at 150 MHz a read takes 5 or 6 and a write 6 or 7.
+
+Release run of 1.5
+~~~~~~~~~~~~~~~~~~
+
+The release run (run handoff-11) was one ``make signoff`` from a clean
+checkout of commit ``53e3d73``, with an empty build folder. It built the
+four layouts from their RTL at the pinned 8 threads, held to 14 of the
+machine's 15 cores, ran the whole sign-off of each at the release bars in the
+modes ``func``, ``shift`` and ``capture``, the own checks and targets on each,
+and wrote and checked the hand-off views of all four. It took 99 minutes
+and exited 0, and all four gave SIGNOFF PASS at the DEFs of the record runs
+before it (run record-repaired-01). The README's targets table gives its
+figures.
+
+The run before it, from commit ``fa8194d`` (run handoff-10), gave SIGNOFF
+PASS on all four layouts but failed the final revision's own floorplan check,
+which held its placement (43.9%) to the base revision's target of 41.5% +/-
+2. The final revision takes the fast revision's 44.5% +/- 2 since commit
+``53e3d73``, as both are held to 48% at most after the later stages.
+
+The hand-off views of the four layouts, read alone in a fresh timing session,
+give the sign-off slack in all three modes at both corners to 0.0 ps. Base,
+final and fast have identical pins, and ``compact`` has the final layout's
+pin order in its own outline (``make handoff-check``).
+
+Open in 1.5
+~~~~~~~~~~~
+
+- The layouts of releases 1.0 to 1.4 that are no longer built carry the six
+  faults. Their ECO and metal-fix scripts build at commit ``a735532``.
+- ``fresh_jump`` of track 13 stuck at 1 survives every mutant draw; the
+  reason it changes no output is argued, not proved (verification plan,
+  section Surviving mutants).
+- A track that misses a whole data set and then the start flag of the next
+  one is not covered by the testbench, and the reference model was not
+  brought to the repaired rules.
+- The global routes end with gcell edges one track over their adjusted
+  capacity, with free tracks beside them: 1 in base and ``compact``, 12 in
+  final. Detailed routing leaves no marker.
+- The capture flops of base and final lie up to 197.3 µm and 192.6 µm from
+  their read pins, against 50 µm (design review U3); they meet timing.
+- ``compact``'s decoupling estimate (about 1 nF against 3.5 nF) and the fast
+  revision's lack of spares, decoupling cells and ``REVISION`` stay as in
+  release 1.4.
 
 Release 1.4
 -----------

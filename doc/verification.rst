@@ -1293,6 +1293,31 @@ statements of ``rsd_slot``, numbered 92
 properties on that slot control, and both failed on their bad inputs (run on
 this RTL after run signoff-compact-01, 4.5 minutes).
 
+The draws on the repaired RTL, in the release run of release 1.5
+(handoff-11), caught 28 of 30 and 18 of 20 in control logic on the base
+revision, 29 of 30 and 18 of 20 on final and fast, and 29 of 30 and 19 of 20
+on ``compact`` (18 of 20 in handoff-10 on the same netlist). Their
+survivors over all modules are 4 in base (the class bit of ``rsd_syndrome``,
+mutant 3 above) and ``fresh_jump`` of track 13 stuck at 1 (26 in base, final
+and ``compact``, 27 in fast), and in control logic the same two statements
+of ``rsd_slot`` as mutants 92 and 108 (92 and 110 outside base). The repair
+moved the head base that a start takes into ``head_next``, so mutant 1 now
+inverts bit 6 of ``head_next``. ``make -f tools/sim.mk mutants-tb`` on the
+repaired RTL (commit 4f37cf3, 7 minutes) gave BENCH PASS on the RTL and BENCH
+FAIL on mutants 1, 5, 16 and 3f in ``corners``, and proved the properties of
+3, 92 and 108 on the repaired slot control, each bad input failing.
+
+Mutant ``fresh_jump`` stuck at 1 has no test and no proof. It can only mark
+a track that holds no base absent in slots queued before its start. Such a
+track blocks completion while it is pending, a skew release makes it absent
+and it returns by that path, and the queue is empty after a reset or a
+flush, so it has no queued slot in which it counts as present. That is an
+argument, and the mutant stays a survivor. Two earlier survivors of the
+repaired draw are caught since commit 5582bf3: ``rollover`` of track 15 stuck
+at 0 fails ``missed_start`` (every track misses one start flag), and
+``~flush_tracks`` inverted in ``head_moves`` fails ``long_data_set`` (a data
+set of 300 codewords).
+
 Not covered
 -----------
 

@@ -7,97 +7,116 @@ with one shared solver, and streams the 54 corrected data symbols out as
 64-bit words with a row tag and status. It is one flat block in IHP SG13G2
 at 133 MHz, with an AHB-Lite register port on a 100 MHz fabric clock.
 
-Six layouts share one outline and pins. `base` is for early builds, `final`
-adds erasure ranking, final 1.1 adds a fix of slot control by a functional
-ECO, and `fast` is final 1.1 at 150 MHz. The chip takes `final_spare`, final
-1.1 with spare and decoupling cells, and `final_metal` is a metal-only fix of
-it that adds the register `REVISION`. Release 1.4 adds `compact`:
-`final_metal`'s function laid out again in a die 15% smaller, with the same
-pin order. The release notes describe each release.
+Release 1.5 repairs slot control, the track front end and the AHB bridge, and
+hands off four layouts, each built from its own RTL to GDS. `base` is for
+early builds. `final` adds erasure ranking and the register `REVISION`, and
+carries spare and decoupling cells: it is the layout that goes to the chip.
+`fast` is the final revision's function at 150 MHz (latency 41), and
+`compact` is the final revision in a die 15% smaller with the same pin order.
+Base, final and fast share one outline and pins. The release notes describe
+each release.
 
-<img src="doc/layout.png" width="320" alt="compact layout">
+<img src="doc/layout.png" width="320" alt="final layout">
 
-The picture is the routed `compact` layout (run signoff-compact-01), with the
-banks in two columns between the track lanes (west) and the syndromes, Chien
-search and output (east), and the solver above them.
+The picture is the routed `final` layout (DEF `abe61bdd`, run
+record-repaired-01), with the track lanes in the west strip, two columns of
+four facing bank pairs, the solver, bridge and registers in the north band,
+and the syndromes, Chien search and output in the east strip.
 
 ## Targets and results
 
-This is release 1.4, commit `3fbc784`. The figures below come from one
-`make signoff` from a clean checkout of that commit (run handoff-09), which
-also rebuilt and signed off final 1.0 (run signoff-final-07). Every layout
-came out to the DEF of the runs before. Flat timing across a hierarchy does
+This is release 1.5. The figures below come from one `make signoff` from a
+clean checkout of commit `53e3d73` (run handoff-11); the commits after it
+change documents and run records only. Flat timing across a hierarchy does
 not apply.
 
-| target | limit | base | final 1.1 | fast | `final_spare` | `final_metal` | `compact` | source |
-|---|---|---|---|---|---|---|---|---|
-| run, from commit `3fbc784` | | signoff-base-10 | signoff-final_eco-06 | signoff-fast-08 | signoff-final_spare-03 | signoff-final_metal-03 | signoff-compact-02 | run handoff-09 |
-| core clock | 133 MHz; fast 150 MHz | 7.518 ns | 7.518 ns | 6.667 ns | 7.518 ns | 7.518 ns | 7.518 ns | SDC, sign-off |
-| sustained rate | 16 cycles a codeword at most | 16.00 | 16.00 | 16.00 | 16.00 | 16.00 | 16.00 | bench `test=workload` |
-| latency, last symbol to word 0 | 48 cycles at most, fixed | 40 on every codeword | 40 | 41 | 40 | 40, and `REVISION` reads 40 | 40, and `REVISION` reads 40 | bench, every run |
-| setup slack, every mode and corner (worst in func, slow) | 0 ns or more | +0.392 ns | +0.336 ns | +0.415 ns | +0.337 ns | +0.337 ns | +0.182 ns | sign-off slack |
-| hold and removal slack, every mode and corner (worst in capture, fast) | 0 ns or more | +0.027 ns | +0.062 ns | +0.061 ns | +0.062 ns | +0.061 ns | +0.052 ns | sign-off slack |
-| crossing bound | one core period at most (7.5 ns limit) | 7.5 ns | 7.5 ns | 6.667 ns | 7.5 ns | 7.5 ns | 7.5 ns | sign-off sdc |
-| `clk` latency and skew, slow corner | | 2.166 ns, 0.242 ns | 2.185 ns, 0.250 ns | 1.906 ns, 0.241 ns | 2.185 ns, 0.250 ns | 2.185 ns, 0.250 ns | 2.092 ns, 0.220 ns | sign-off clocks |
-| port registers against the mean clock arrival | 0.5 ns | 0.114 ns | 0.127 ns | 0.150 ns | 0.127 ns | 0.127 ns | 0.103 ns | sign-off clocks |
-| static IR drop | 3% per rail | 0.23% at 67.81 mW | 0.18% at 67.87 mW | 0.19% at 76.50 mW | 0.22% at 67.93 mW | 0.22% at 67.93 mW | 0.22% at 67.99 mW | sign-off ir, power |
-| utilization (cells and spares over core less banks) | 44% base, 48% at most in the released outline | 44.7% | 46.0% | 47.0% | 46.6% | 46.6% | 60.1% (its target 60%) | `make check-utilization` |
-| capture flops from their read pins | 50 µm | up to 984 µm | up to 984 µm | 19 µm | up to 984 µm | up to 984 µm | 19.0 µm | `make check-capture` (fast, compact); run records |
-| spare cells (clusters, spares and ties) | 1 to 2% of the logic | none | none | none | 48, 672 (1.55%) and 192 | 16 used, 656 left | 48, 672 (1.55%) and 192 | spare and metal stages |
-| decoupling cells | the free rows | none | none | none | 79,061, 947,050 µm² | same | 40,597, 472,194 µm² | spare stage |
-| ranking logic | about 8% of the base logic | none | 1.98% | 1.98% | 1.98% | 2.03% | 2.03% | `make check-ranking` |
-| outline | die at most 3,127,700 µm² (`compact` 2,650,000), 1.2 to 1.3 tall | 1,582.08 x 1,976.94 µm (1.250) | same, frozen | same, frozen | same, frozen | same, frozen | 1,484.16 x 1,784.16 µm (1.202), 2,647,979 µm², at most 2,650,000 | sign-off goals, frozen |
-| logic cells | about 31,000 planned, 62,000 ceiling | 42,185 | 43,339 | 43,533 | 43,339 | 43,339 in the layout (42,918 synthesized again) | 42,918 synthesized | sign-off size |
-| wire length | | 3.81 m | 3.95 m | 3.84 m | 3.96 m | 3.97 m | 3.65 m | sign-off routing |
-| global route overflow before detailed routing | none | 3 edges one track over | none (final 1.0's route) | none | none (final 1.1's) | none (final 1.1's) | none | flow's global route |
-| coverage, lines and branches | 90% | 99.6% and 99.8% | 99.6% and 99.8% | 99.6% and 99.8% | 99.6% and 99.8% | 99.6% and 99.8% | 99.6% and 99.8% | sign-off coverage |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | sign-off mutants |
-| DRC and LVS, with the kit's extra rules in every layout but base (in the record runs) | clean | clean | clean | clean | clean | clean | clean | sign-off drc, lvs |
+| target | limit | base | final | fast | `compact` | source |
+|---|---|---|---|---|---|---|
+| run, from commit `53e3d73` | | signoff-base-12 | signoff-final-09 | signoff-fast-09 | signoff-compact-03 | run handoff-11 |
+| core clock | 133 MHz; fast 150 MHz | 7.518 ns | 7.518 ns | 6.667 ns | 7.518 ns | SDC, sign-off |
+| sustained rate | 16 cycles a codeword at most | 16.00 | 16.00 | 16.00 | 16.00 | bench `test=workload` |
+| latency, last symbol to word 0 | 48 cycles at most, fixed | 40 on every codeword | 40, and `REVISION` reads 40 | 41 | 40, and `REVISION` reads 40 | bench, every run |
+| setup slack, every mode and corner (worst in func, slow) | 0 ns or more | +0.161 ns | +0.294 ns | +0.291 ns | +0.172 ns | sign-off slack |
+| hold and removal slack, every mode and corner (worst in capture, fast) | 0 ns or more | +0.060 ns | +0.068 ns | +0.050 ns | +0.064 ns | sign-off slack |
+| crossing bound | one core period at most (7.5 ns limit) | 7.5 ns | 7.5 ns | 6.667 ns | 7.5 ns | sign-off sdc |
+| `clk` latency and skew, slow corner | | 2.275 ns, 0.193 ns | 1.861 ns, 0.225 ns | 2.021 ns, 0.226 ns | 1.868 ns, 0.231 ns | sign-off clocks |
+| port registers against the mean clock arrival | 0.5 ns | 0.092 ns | 0.098 ns | 0.098 ns | 0.149 ns | sign-off clocks |
+| static IR drop | 3% per rail | 0.21% at 68.14 mW | 0.23% at 69.26 mW | 0.28% at 76.30 mW | 0.23% at 68.58 mW | sign-off ir, power |
+| utilization (cells and spares over core less banks) | 44% base, 48% at most in the released outline | 45.6% | 47.1% | 48.2% (no spares; its check allows 2% over) | 60.5% (its target 60%) | `make check-utilization` |
+| capture flops from their read pins | 50 µm | up to 197.3 µm | up to 192.6 µm | 19.0 µm | 19.0 µm | `make check-capture` (fast, `compact`); run record-repaired-01 |
+| spare cells (clusters, spares and ties) | 1 to 2% of the logic | none | 48, 672 (1.53%) and 192 | none | 48, 672 (1.53%) and 192 | spare stage |
+| decoupling cells | the free rows | none | 78,152, 934,688 µm² | none | 40,157, 464,886 µm² | spare stage |
+| ranking logic | about 8% of the base logic | none | 1.98% | 1.99% | 1.98% | `make check-ranking` |
+| outline | die at most 3,127,700 µm² (`compact` 2,650,000), 1.2 to 1.3 tall | 1,582.08 x 1,976.94 µm (1.250) | same | same | 1,484.16 x 1,784.16 µm (1.202), 2,647,979 µm² | sign-off goals |
+| logic cells | about 31,000 planned, 62,000 ceiling | 43,031 | 43,933 | 44,533 | 43,933 | sign-off size |
+| wire length | | 3.89 m | 4.00 m | 4.08 m | 3.74 m | sign-off routing |
+| global route overflow before detailed routing | none | 1 edge one track over | 12 edges one track over | none | 1 edge one track over | flow's global route |
+| coverage, lines and branches | 90% | 99.6% and 99.8% | 99.6% and 99.8% | 99.6% and 99.8% | 99.6% and 99.8% | sign-off coverage |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 | sign-off mutants |
+| DRC (590 rules of the kit's deck) and LVS | clean | clean | clean | clean | clean | sign-off drc, lvs |
 
 ## Status
 
-Closed, at commit `3fbc784` (run handoff-09) unless another is named:
+Closed, at commit `53e3d73` (run handoff-11) unless another is named:
 
-- All seven layouts pass the whole sign-off at the release bars, frozen
-  checks included, and the own checks. Their hand-off views give the
-  sign-off slack; the pins are identical to their references, and
-  `compact`'s keep final 1.1's order in its own outline. `signoff/pending`
-  is empty.
-- Design-review findings D5 to D7 are fixed in every revision, and D8 in
-  final 1.1 and its derivatives.
-- At commit `ccb9483` the testbench also reads `REVISION` after a reset of
-  one domain alone and at the end of every run, and passes all twelve runs
-  (without a new `make signoff`).
-- At commit `06e6d48` a unit test of the patched register file
-  (`make check-regs-test`) shows that a write to `REVISION` changes no other
-  register, counter or output, and fails on six mutants that let such a
-  write through (verification plan, section Register file unit test).
-- Revision `compact` meets its die goal of 2,650,000 µm² and passed the
-  kit's extra DRC rules in its record run (signoff-compact-01, commit
-  `247eefc`); its capture flops lie within 19.0 µm of their read pins.
-- The drop rise of `final_spare` (0.171% to 0.219% on VDD) is the drop
-  model's reading of the decoupling cells' supply pins; with them deleted
-  the same database reads final 1.1's figure (run drop-final_spare-01).
+- All four layouts pass the whole sign-off at the release bars and the own
+  checks. Their hand-off views give the sign-off slack, base, final and
+  fast have identical pins, and `compact` keeps the final layout's pin order
+  in its own outline. `signoff/pending` is empty.
+- Six faults of releases 1.0 to 1.4 are repaired in the RTL of every layout
+  (release notes, section Release 1.5): the marks of an idle flush, the
+  starts of a masked track, a missed start or a silent data set, a start
+  that jumps past open slots, design review D8 in the base revision, and the
+  reset crossings of the bridge (design review D9). The testbench's run
+  `slots` has a case for each of the first five, and `make check-bridge`
+  for the sixth. Each failed on the base RTL before the repair (runs
+  bench-repairs-01 and the bridge unit test's failing case,
+  `make check-bridge-test`).
+- Design-review findings D5 to D9 are fixed in every layout.
+- The hand-made mutants of earlier draws are caught or proved equivalent on
+  the repaired RTL (`make -f tools/sim.mk mutants-tb`, run after commit
+  `4f37cf3`).
+- The unit test of the register file (`make check-regs-test`) shows that a
+  write to `REVISION` changes no other register, counter or output.
+- `compact` meets its die goal of 2,650,000 µm², and its capture flops and
+  the fast layout's lie within 50 µm of their read pins.
 
 Open, none of them a sign-off item:
 
+- Final 1.0, final 1.1 (`final_eco`), its tapeout database `final_spare`
+  and its metal fix `final_metal`, handed off in releases 1.1 to 1.4, carry
+  the six faults. They are no longer built or handed off; their ECO scripts,
+  patches and sign-off configurations stay in `eco/`, `flow/` and
+  `signoff/`, outside the build and CI, and build at commit `a735532`.
+- Mutant 26 of the base revision's draw (`fresh_jump` of track 13 stuck at
+  1, 26 or 27 in the other draws) survives every run. It can only mark a
+  track without a base absent in slots queued before its start, where such a
+  track never counts as present: an argument, not a proof. Survivor 4 of the
+  base draw (a bit of the syndrome unit's erasure class) and the two
+  statements of slot control that survive every draw are proved to change no
+  output (`make -f tools/sim.mk mutants-proved`, verification plan, section
+  Surviving mutants).
+- The testbench does not cover a track that misses a whole data set and
+  then the start flag of the next one (two faults on one track). The
+  reference model (`model/rsd_model.py`) was not brought to the repaired
+  rules, so the repair cases rest on the bench's own expectations.
+- The skew between tracks must stay below `DS_LEN` codewords (interface,
+  register `SKEW_LIMIT`): no decoder can tell a late track from one that
+  begins the next data set.
+- The global routes end with gcell edges over their adjusted capacity, with
+  free tracks beside them: 1 edge in base and `compact`, 12 in final, each one track over, and none in fast. Detailed routing leaves no marker, and
+  sign-off's routing and DRC checks pass.
+- The capture flops of base and final lie up to 197.3 µm and 192.6 µm from
+  their read pins, against the specification's 50 µm (design review U3;
+  `make check-capture` on the DEFs of run record-repaired-01, which only
+  fast and `compact` must pass). They meet timing at 7.518 ns.
 - `compact`'s decoupling cells come to about 1 nF, against the 3.5 nF that
   the usual rule asks for its switched load (an estimate; no dynamic drop is
-  signed off).
-- The fast revision has no spare cells, decoupling cells or revision
-  register.
-- Sign-off's drop figure includes the model's reading of the decoupling
-  cells, about 0.05% on the safe side in `final_spare` and `compact`.
-- The base revision's last global route ends with 3 gcell edges one track
-  over (run signoff-base-09). Detailed routing leaves no marker.
-- Design review D8 stays in the base revision and in final 1.0 (correctable,
-  never silent).
-- A track that starts its next data set before a flush jumps past open
-  slots that it has not written, and its words there are judged by their
-  lap alone (specification, section Release).
-- The capture flops of every layout but fast and `compact` lie up to 984 µm from their
-  read pins, against the specification's 50 µm (design review U3). They
-  meet timing at 7.518 ns.
+  signed off). Sign-off's drop figure includes the drop model's reading of
+  the decoupling cells' supply pins, about 0.05% on the safe side in
+  `final` and `compact`.
+- The fast layout has no spare cells, decoupling cells or revision register,
+  and reads 0 at `REVISION`'s address.
 - At `ERASE_LIMIT` 8, 1.8% of ranked codewords with two wrong symbols left
   unerased decode to another codeword within the bound, which no decoder can
   flag (specification, section Final revision).
@@ -109,11 +128,11 @@ The test command is
     make ci
 
 It runs signoff's checks on the base revision and the flow to global
-placement, the register file's unit test with its mutants, then signoff's
-design and bench checks on final 1.1, fast and `final_metal` (whose RTL
-`compact` shares). From a fresh clone of commit `529241c`, with an empty
-home folder, `.ci/run` passed in 4 minutes 12 seconds on an idle 15-core
-machine.
+placement, the unit tests of the register file and of the bridge with their
+failing cases, then signoff's design and bench checks on the final revision
+(whose RTL `compact` shares) and on the fast revision. From a fresh clone
+of commit `53e3d73`, with an empty home folder, `.ci/run` passed in 6 minutes
+32 seconds on a 15-core machine.
 `make signoff` rebuilds and signs off every layout, and the integration
 notes (section Make targets) list every target.
 
