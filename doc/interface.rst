@@ -232,7 +232,9 @@ write to it is ignored with an OKAY response.
      - bits 5..0: skew release distance in codewords. A write stores bits
        5..0 of the written word, a value above 56 as 56 and one below 8 as 8
        (a write of 72 stores 8). The skew between tracks must also stay below
-       ``DS_LEN`` codewords (specification, section Data sets and slots).
+       ``DS_LEN`` − 1/2 codewords, so that every track starts a data set
+       before any track has delivered its last codeword (specification,
+       section Data sets and slots).
    * - 0x00C
      - ``DS_LEN``
      - RW

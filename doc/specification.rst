@@ -88,8 +88,9 @@ codeword before it. The flush therefore advances the data-set number, unless
 the read ended at a data-set boundary, where the number has advanced already.
 
 A data-set start does not say which data set it begins, so the skew between
-tracks must stay below ``DS_LEN`` codewords. After a reset with ``DS_LEN`` at
-14, for example, a track that starts 23 codewords after the others adopts base
+tracks must stay below ``DS_LEN`` − 1/2 codewords, so that every track starts a
+data set before any track has delivered its last codeword. After a reset with
+``DS_LEN`` at 14, for example, a track that starts 23 codewords after the others adopts base
 14, the base of the next data set, and writes its first data set into the
 slots of the second.
 

@@ -100,9 +100,9 @@ Open, none of them a sign-off item:
   then the start flag of the next one (two faults on one track). The
   reference model (`model/rsd_model.py`) was not brought to the repaired
   rules, so the repair cases rest on the bench's own expectations.
-- The skew between tracks must stay below `DS_LEN` codewords (interface,
-  register `SKEW_LIMIT`): no decoder can tell a late track from one that
-  begins the next data set.
+- The skew between tracks must stay below `DS_LEN` − 1/2 codewords
+  (interface, register `SKEW_LIMIT`): no decoder can tell a late track from
+  one that begins the next data set.
 - The global routes end with gcell edges over their adjusted capacity, with
   free tracks beside them: 1 edge in base and `compact`, 12 in final, each one track over, and none in fast. Detailed routing leaves no marker, and
   sign-off's routing and DRC checks pass.
