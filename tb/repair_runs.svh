@@ -21,6 +21,106 @@
       end
     end
 
+  // Outcome of each codeword out while a g range is tallied: decoded to the data sent under
+  // its tag, uncorrectable, or wrong without a flag. A codeword that comes out before its
+  // data is sent counts as wrong. Tags outside the range and tags out twice are counted apart.
+  int tally_from = 0;
+  int tally_to = 0;
+  int tally_g = -1;
+  int tally_word = 0;
+  bit tally_match = 1'b1;
+  bit tally_seen [int];
+  int tally_decoded = 0;
+  int tally_uncorr = 0;
+  int tally_wrong = 0;
+  int tally_stray = 0;
+  int tally_twice = 0;
+  int tally_n;
+  int tally_at;
+
+  always @(negedge clk)
+    if (checks_on && rst_n && out_valid && tally_to > tally_from) begin
+      if (out_first) begin
+        tally_n = int'(out_tag[11:0]);
+        tally_at = (data_set_offset + int'(out_tag[19:12])) * ds_len + tally_n;
+        tally_g = -1;
+        if (tally_n < ds_len && tally_at >= tally_from && tally_at < tally_to)
+          tally_g = tally_at;
+        tally_word = 0;
+        tally_match = (tally_g >= 0);
+      end
+      if (tally_g >= 0)
+        for (int i = 0; i < 8; i++)
+          if (8 * tally_word + i < K && out_data[8 * i +: 8] != cw_mem[tally_g][8 * tally_word + i])
+            tally_match = 1'b0;
+      if (out_last) begin
+        if (out_uncorr)
+          tally_uncorr++;
+        else if (tally_match)
+          tally_decoded++;
+        else
+          tally_wrong++;
+        if (tally_g < 0)
+          tally_stray++;
+        else if (tally_seen.exists(tally_g))
+          tally_twice++;
+        else
+          tally_seen[tally_g] = 1'b1;
+      end
+      tally_word++;
+    end
+
+  function automatic void tally_begin(int from, int to);
+    tally_from = from;
+    tally_to = to;
+    tally_g = -1;
+    tally_seen.delete();
+    tally_decoded = 0;
+    tally_uncorr = 0;
+    tally_wrong = 0;
+    tally_stray = 0;
+    tally_twice = 0;
+  endfunction
+
+  function automatic void tally_report(string what);
+    int sent = 0;
+    int missing = 0;
+    for (int g = tally_from; g < tally_to; g++)
+      if (generated[g]) begin
+        sent++;
+        if (!tally_seen.exists(g))
+          missing++;
+      end
+    $display("%s: %0d codewords sent, %0d out: %0d decoded, %0d uncorrectable, %0d wrong without a flag",
+             what, sent, tally_decoded + tally_uncorr + tally_wrong, tally_decoded, tally_uncorr, tally_wrong);
+    $display("%s: %0d out under a tag never sent, %0d under a tag already out, %0d sent tags never out",
+             what, tally_stray, tally_twice, missing);
+    tally_to = tally_from;
+  endfunction
+
+  // Codewords g0 to g0 + count - 1 lose their loose status from earlier cases
+  function automatic void repair_firm(int g0, int count);
+    for (int g = g0; g < g0 + count && g < MAXG; g++)
+      loose_extra[g] = 0;
+  endfunction
+
+  // +case=NAME runs that repair case alone in the run slots
+  string repair_only = "";
+  int repair_ran = 0;
+
+  function automatic bit repair_case_named();
+    if (repair_only == "")
+      void'($value$plusargs("case=%s", repair_only));
+    return repair_only != "";
+  endfunction
+
+  function automatic bit repair_wanted(string name);
+    if (repair_case_named() && repair_only != name)
+      return 1'b0;
+    repair_ran++;
+    return 1'b1;
+  endfunction
+
   task automatic repair_case_begin(string name);
     repair_firsts = 0;
     repair_ncorr.delete();
@@ -33,6 +133,8 @@
   // reset value of IDLE_LIMIT, which would release slots that still wait.
   task automatic repair_case_end(string name, int sent);
     wait_clk(1300);
+    if (tally_to > tally_from)
+      tally_report(name);
     if (repair_firsts != sent)
       fail($sformatf("%0d codewords out, %0d sent", repair_firsts, sent));
     repair_check_choices();
@@ -434,38 +536,338 @@
     end
   endtask
 
+  // Codeword g, clean, in which track t may lose its own two positions and nothing else
+  function automatic void repair_may_lose(int g, int t);
+    loose_extra[g] = 2;
+    repair_craft(g, 0, t, -1);
+    choice_track[g] = t;
+  endfunction
+
+  // Track t sends its symbol j without the start flag. The driver raises trk_dss on the
+  // negative edge, and we clear it 1 ns later.
+  task automatic repair_miss_flag(int t, int j);
+    repair_flags_cleared = 0;
+    fork
+      begin
+        while (stream_on && repair_flags_cleared == 0) begin
+          @(negedge clk);
+          #1;
+          if (trk_valid[t] && trk_dss[t] && next_j[t] == j + 1) begin
+            trk_dss[t] = 1'b0;
+            repair_flags_cleared++;
+          end
+        end
+      end
+    join_none
+  endtask
+
+  // Bases compared modulo 256. At DS_LEN 128 data sets 0 and 2 have the same base modulo 256.
+  // Track 26 stops after codeword 32 and the skew rule makes it absent. It sends nothing in
+  // data set 1 and starts data set 2 at its usual time, 20 cycles after the first track, when
+  // other tracks have moved the head base there. It must adopt that base rather than take the
+  // next one, so it is present in every codeword of data sets 2 and 3 and nothing is dropped.
+  task automatic repair_head_wrap();
+    int set = 12;
+    int track = 26;
+    int g0;
+    int first;
+    int offset [TRACKS];
+    int complete_at = 0;
+    int erased [4] = '{0, 0, 0, 0};
+
+    reg_write(A_DS_LEN, 128);
+    reg_write(A_IDLE_LIMIT, 0);
+    error_budget = 0;
+    g0 = set * ds_len;
+    stream_begin(set, 4 * ds_len);
+    repair_firm(g0, 4 * ds_len);
+    first = cycle + 20;
+    for (int t = 0; t < track_count; t++) begin
+      offset[t] = (t == track) ? 20 : (17 * t) % 41;
+      for (int r = 0; r < set_count; r++) begin
+        start_edge[t][r] = first + 16 * ds_len * r + offset[t];
+        period[t][r] = 8;
+      end
+    end
+    silent_from[track] = g0 + 33;
+    silent_to[track] = g0 + 2 * ds_len;
+    absent_from[track] = g0 + 33;
+    absent_to[track] = g0 + 2 * ds_len;
+    absent_kind[track] = KIND_SKEW;
+
+    // Every slot of data set 2 completes after track 26 starts, so none may lack it
+    for (int t = 0; t < track_count; t++)
+      if (t != track && start_edge[t][2] + 8 > complete_at)
+        complete_at = start_edge[t][2] + 8;
+    if (complete_at <= start_edge[track][2] + 8)
+      fail("bench: data set 2 n 0 completes before track 26 starts");
+
+    tally_begin(g0, g0 + 4 * ds_len);
+    stream_go();
+    stream_wait(12000);
+    drain(5000);
+    foreach (repair_nerase[tag])
+      if ((tag >> 12) < 4 && repair_nerase[tag] != 0)
+        erased[tag >> 12]++;
+    $display("codewords with erasures: %0d of data set 2, %0d of data set 3", erased[2], erased[3]);
+    reg_expect(A_TRACK_ABSENT, 32'h0, "TRACK_ABSENT after data set 3");
+    reg_expect(A_TRACK_PENDING, 32'h0, "TRACK_PENDING after data set 3");
+    check_erased_counts(-1);
+    check_totals(0, 1, 0);
+  endtask
+
+  // A silent data set, then a missed start flag. After an idle flush track 8 sends data set 0,
+  // nothing in data set 1, and its first symbol of data set 2 without the flag. That symbol
+  // counts as its start of data set 2, where the other tracks have moved the head base
+  // (specification, section Data sets and slots). Track 8 may lose its own positions in data sets 1 and 2 but
+  // change no other, and it is present from its flagged start of data set 3 on.
+  //
+  // The read before the flush, one data set of 64, writes every bank word, so that whatever
+  // ran before, the slots of data set 1 hold words of the lap before. It takes row tag 0, so
+  // data sets 0 to 4 come out with tags 1 to 5.
+  task automatic repair_silent_unflagged();
+    int lengths [2] = '{6, 23};
+    int sets [2] = '{20, 25};
+    int track = 8;
+
+    for (int i = 0; i < 2; i++) begin
+      int length = lengths[i];
+      int set = sets[i];
+      int g0 = set * length;
+      int refused = 0;
+
+      slot_core_reset(set - 1);
+      reg_write(A_DS_LEN, 64);
+      reg_write(A_IDLE_LIMIT, 1);
+      error_budget = 0;
+      repair_firm((set - 1) * 64, 64);
+      stream_begin(set - 1, 64);
+      plan_aligned(cycle + 20, 8, 0);
+      stream_go();
+      stream_wait(2000);
+      drain(2000);
+      wait_clk(40);
+      reg_expect(A_IDLE_COUNT, 1, $sformatf("IDLE_COUNT after the first read, DS_LEN %0d next", length));
+
+      reg_write(A_DS_LEN, length);
+      reg_write(A_IDLE_LIMIT, 0);
+      repair_firm(g0, 5 * length);
+      stream_begin(set, 5 * length);
+      plan_aligned(cycle + 20, 8, 0);
+      silent_from[track] = g0 + length;
+      silent_to[track] = g0 + 2 * length;
+      for (int g = g0 + length; g < g0 + 3 * length; g++)
+        repair_may_lose(g, track);
+      tally_begin(g0, g0 + 5 * length);
+      stream_go();
+      repair_miss_flag(track, 4 * length);
+      stream_wait(2000 + 80 * length);
+      drain(3000);
+      if (repair_flags_cleared != 1)
+        fail($sformatf("bench: %0d start flags cleared at DS_LEN %0d, expected 1", repair_flags_cleared, length));
+      wait_clk(300);
+      tally_report($sformatf("silent_unflagged at DS_LEN %0d", length));
+      foreach (choice_track[g]) begin
+        int tag = (((data_set_of(g) - data_set_offset) & 255) << 12) | codeword_of(g);
+        if (repair_nerase.exists(tag) && !repair_allowed(g, track, repair_ncorr[tag], repair_nerase[tag]))
+          refused++;
+      end
+      $display("DS_LEN %0d: %0d codewords of data sets 1 and 2 (tags 2 and 3) changed beyond the positions of track %0d",
+               length, refused, track);
+      repair_check_choices();
+      choice_track.delete();
+      repair_ncorr.delete();
+      repair_nerase.delete();
+      reg_expect(A_TRACK_ABSENT, 32'h0, $sformatf("TRACK_ABSENT after the read at DS_LEN %0d", length));
+      reg_expect(A_TRACK_PENDING, 32'h0, $sformatf("TRACK_PENDING after the read at DS_LEN %0d", length));
+      check_erased_counts(-1);
+      check_totals(-1, 0, 1);
+    end
+  endtask
+
+  // Symbols lost in a data set longer than the pointer range. At DS_LEN 300 track 19 loses
+  // codewords 32 to 172 of data set 0 and goes on with 173, which the decoder counts as 32.
+  // The skew rule makes it absent at 32, and its pointer later passes the value of its data
+  // set's end modulo 256. It must not roll over there: every codeword comes out under its own
+  // tag, with track 19 erased from codeword 32 to its start of data set 1. Each codeword has
+  // room for two more erasures.
+  task automatic repair_lost_stretch();
+    int set = 3;
+    int track = 19;
+    int g0;
+    int first;
+
+    reg_write(A_DS_LEN, 300);
+    reg_write(A_SKEW_LIMIT, 48);
+    reg_write(A_IDLE_LIMIT, 0);
+    error_budget = 8;
+    clean_percent = 0;
+    g0 = set * ds_len;
+    stream_begin(set, 3 * ds_len);
+    repair_firm(g0, 3 * ds_len);
+    first = cycle + 20;
+    for (int t = 0; t < track_count; t++)
+      for (int r = 0; r < set_count; r++) begin
+        start_edge[t][r] = first + 16 * ds_len * r + (7 * t) % 25;
+        period[t][r] = 8;
+      end
+    silent_from[track] = g0 + 32;
+    silent_to[track] = g0 + 173;
+    absent_from[track] = g0 + 32;
+    absent_to[track] = g0 + ds_len;
+    absent_kind[track] = KIND_SKEW;
+    tally_begin(g0, g0 + 3 * ds_len);
+    stream_go();
+    stream_wait(16000);
+    drain(6000);
+    reg_expect(A_TRACK_ABSENT, 32'h0, "TRACK_ABSENT after data set 2");
+    reg_expect(A_TRACK_PENDING, 32'h0, "TRACK_PENDING after data set 2");
+    check_erased_counts(track);
+    check_totals(-1, 1, 0);
+  endtask
+
+  // A start that jumps past unsent codewords while released slots wait for hand-over. A read
+  // of 20 codewords in data sets of 32 at SKEW_LIMIT 8, and track 26 stops after codeword 9.
+  // The skew release of slot 10 completes 11 to 17 at once, and every track starts data set 1
+  // while 14 to 19 still wait. The tracks delivered those slots and stay present there. Only
+  // 20 to 31, which no track sent, have every position erased.
+  task automatic repair_jump_backlog();
+    int set = 40;
+    int track = 26;
+    int g0;
+    int first;
+    int offset [TRACKS];
+    int last_start = 0;
+    int out_at = -1;
+    int handover_from;
+
+    reg_write(A_DS_LEN, 32);
+    reg_write(A_SKEW_LIMIT, 8);
+    reg_write(A_IDLE_LIMIT, 0);
+    error_budget = 10;
+    clean_percent = 30;
+    g0 = set * ds_len;
+    stream_begin(set, 20);
+    repair_firm(g0, ds_len + 8);
+    first = cycle + 20;
+    for (int t = 0; t < track_count; t++) begin
+      offset[t] = (5 * t) % 7;
+      start_edge[t][0] = first + offset[t];
+      period[t][0] = 8;
+    end
+    end_g[track] = g0 + 10;
+    absent_from[track] = g0 + 10;
+    absent_to[track] = g0 + ds_len;
+    absent_kind[track] = KIND_SKEW;
+    for (int n = 20; n < ds_len; n++)
+      repair_all_erased(g0 + n);
+    tally_begin(g0, g0 + ds_len + 8);
+    stream_go();
+    stream_wait(2000);
+
+    // data set 1 at the usual time, 16 cycles after the first symbol of codeword 19
+    slot_release_tracks();
+    stream_begin(set + 1, 8);
+    for (int t = 0; t < track_count; t++) begin
+      start_edge[t][0] = first + offset[t] + 40 * 8;
+      period[t][0] = 8;
+      if (start_edge[t][0] > last_start)
+        last_start = start_edge[t][0];
+    end
+    stream_go();
+    stream_wait(2000);
+    drain(3000);
+
+    // word 0 leaves at most latency - RELEASE_DELAY (4) cycles after the hand-over
+    foreach (first_g[i])
+      if (first_g[i] == g0 + 14)
+        out_at = first_edges[i];
+    handover_from = out_at - (latency_ref - 4);
+    $display("last start of data set 1 at cycle %0d, data set 0 n 14 handed over at cycle %0d or later",
+             last_start, handover_from);
+    if (out_at < 0 || handover_from <= last_start)
+      fail("bench: data set 0 n 14 was not handed over after the starts of data set 1");
+    reg_expect(A_TRACK_ABSENT, 32'h0, "TRACK_ABSENT after data set 1");
+    reg_expect(A_TRACK_PENDING, 32'h0, "TRACK_PENDING after data set 1");
+    check_totals(0, 1, 0);
+  endtask
+
   task automatic run_repairs();
-    repair_case_begin("flush_marks");
-    repair_flush_marks();
-    repair_case_end("flush_marks", 8);
+    if (repair_wanted("flush_marks")) begin
+      repair_case_begin("flush_marks");
+      repair_flush_marks();
+      repair_case_end("flush_marks", 8);
+    end
 
-    slot_core_reset(1);
-    repair_case_begin("masked_starts");
-    repair_masked_starts();
-    repair_case_end("masked_starts", 3 * 53);
+    if (repair_wanted("masked_starts")) begin
+      slot_core_reset(1);
+      repair_case_begin("masked_starts");
+      repair_masked_starts();
+      repair_case_end("masked_starts", 3 * 53);
+    end
 
-    slot_core_reset(3);
-    repair_case_begin("missed_start");
-    repair_missed_start();
-    repair_case_end("missed_start", 4 * 78);
+    if (repair_wanted("missed_start")) begin
+      slot_core_reset(3);
+      repair_case_begin("missed_start");
+      repair_missed_start();
+      repair_case_end("missed_start", 4 * 78);
+    end
 
-    slot_core_reset(140);
-    repair_case_begin("silent_data_set");
-    repair_silent_data_set();
-    repair_case_end("silent_data_set", 4 * 4);
+    if (repair_wanted("silent_data_set")) begin
+      slot_core_reset(140);
+      repair_case_begin("silent_data_set");
+      repair_silent_data_set();
+      repair_case_end("silent_data_set", 4 * 4);
+    end
 
-    slot_core_reset(2);
-    repair_case_begin("long_data_set");
-    repair_long_data_set();
-    repair_case_end("long_data_set", 2 * 300 + 60);
+    if (repair_wanted("long_data_set")) begin
+      slot_core_reset(2);
+      repair_case_begin("long_data_set");
+      repair_long_data_set();
+      repair_case_end("long_data_set", 2 * 300 + 60);
+    end
 
-    slot_core_reset(150);
-    repair_case_begin("open_slots");
-    repair_open_slots();
-    repair_case_end("open_slots", 64 + 16);
+    if (repair_wanted("open_slots")) begin
+      slot_core_reset(150);
+      repair_case_begin("open_slots");
+      repair_open_slots();
+      repair_case_end("open_slots", 64 + 16);
+    end
 
-    slot_core_reset(170);
-    repair_case_begin("start_postpones_flush");
-    repair_start_postpones_flush();
-    repair_case_end("start_postpones_flush", 3 * (64 + 8 + 16));
+    if (repair_wanted("start_postpones_flush")) begin
+      slot_core_reset(170);
+      repair_case_begin("start_postpones_flush");
+      repair_start_postpones_flush();
+      repair_case_end("start_postpones_flush", 3 * (64 + 8 + 16));
+    end
+
+    if (repair_wanted("head_wrap")) begin
+      slot_core_reset(12);
+      repair_case_begin("head_wrap");
+      repair_head_wrap();
+      repair_case_end("head_wrap", 4 * 128);
+    end
+
+    if (repair_wanted("silent_unflagged")) begin
+      repair_case_begin("silent_unflagged");
+      repair_silent_unflagged();
+      repair_case_end("silent_unflagged", 2 * 64 + 5 * 6 + 5 * 23);
+    end
+
+    if (repair_wanted("lost_stretch")) begin
+      slot_core_reset(3);
+      repair_case_begin("lost_stretch");
+      repair_lost_stretch();
+      repair_case_end("lost_stretch", 3 * 300);
+    end
+
+    if (repair_wanted("jump_backlog")) begin
+      slot_core_reset(40);
+      repair_case_begin("jump_backlog");
+      repair_jump_backlog();
+      repair_case_end("jump_backlog", 32 + 8);
+    end
+
+    if (repair_ran == 0)
+      fail($sformatf("unknown case %s", repair_only));
   endtask

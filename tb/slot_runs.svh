@@ -640,8 +640,10 @@ task automatic run_slot_case(string name, output bit found);
   found = 1'b1;
   case (name)
     "slots": begin
-      run_slots();
-      slot_core_reset(0);
+      if (!repair_case_named()) begin
+        run_slots();
+        slot_core_reset(0);
+      end
       run_repairs();
     end
     "laps": run_laps();
