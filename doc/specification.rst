@@ -72,13 +72,22 @@ track that missed the whole of a data set starts the next one in the right
 slots. The first track to start after a reset has nothing to adopt, and takes
 the release pointer R as base. A masked track's starts move no head base.
 
-A track counts its codewords from its base. When it delivers a symbol after
-``DS_LEN`` codewords without a start flag, it takes the symbol as the first of
-the next data set, with base B_d + ``DS_LEN``, as if the flag had been set.
-A detector that misses one start flag therefore costs nothing, and the track
-never writes past its own two positions. Pointers are kept modulo 256, so a
-track in the head's data set looks for its last codeword only while that lies
-within 127 slots of R, which every track that slot control waits for does.
+Bases are kept modulo 256, and two data sets a multiple of 256 codewords apart
+have the same base. A track therefore tells whether its base is the head base
+by data set: it counts the head's moves since its start, as none, one, or two
+and more.
+
+A track counts its codewords from its base. A symbol that it delivers after
+``DS_LEN`` codewords without a start flag is taken as a data-set start, as if
+the flag had been set. It begins the data set that a flagged start would, which
+is the one with base B_d + ``DS_LEN`` unless the track has fallen a whole data
+set behind, and then it adopts the head base like any late start. A detector
+that misses one start flag therefore costs nothing, and the track never writes
+past its own two positions. With ``DS_LEN`` above 256 a pointer passes the
+value of its data set's end before the end, so only a track that slot control
+waits for looks for its end, and in the head's data set only while the end
+lies within 127 slots of R. An absent track at such a length keeps its
+rotation until its next flagged start.
 
 An idle flush sets the head base to the slot after the last slot it
 releases (R itself if it releases none), so every track that starts after the
@@ -103,13 +112,21 @@ track costs nothing beyond its own positions in codewords 500 to 999.
 
 A start can move a track's pointer past slots that it has not written: a
 returning track's, a track's that lost symbols before its start, a track's
-that missed a whole data set, or a pending track's that adopts a head base
-other than R. Such a track stays absent for every slot below its new base,
-even after its start, because their old words may carry a matching lap. For
-the same reason it stays absent for every slot that was released before its
-start and is handed over after it. When the new base lies below R, such slots
-can lie at or above the base, and R then waits until they have been handed
-over (section Release).
+that missed a whole data set or stopped early in a short read, or a pending
+track's that adopts a head base other than R. Such a track stays absent, even
+after its start, in every slot from the first one that it had not delivered
+up to its new base, because their old words may carry a matching lap. It stays
+present in the slots that it delivered before, also in those handed over after
+its start. A track that was absent or had no base at its start counts as
+having delivered none of the slots that still wait for hand-over. When the new
+base lies below R, slots released before the start can lie at or above the
+base, and R then waits until they have been handed over (section Release).
+
+Slot control finds the new base from the head base, as the head base,
+head_next, or one or two data sets behind the head. In the rare case that the
+head moves three times before the hand-over reaches a track's new base, the
+track stays absent until the hand-over reaches the base two data sets behind
+the head.
 
 Track states
 ~~~~~~~~~~~~
@@ -293,7 +310,7 @@ A released slot carries a 32-bit absent vector, taken when it is handed to
 pass 1: a track is absent for the slot if its mask bit was set at any time
 from the slot's release to its hand-over, if it is absent, if its start moved
 its pointer past the slot without writing it (the slot lies below its new base
-or was released before its start), or (for a skew release or a flush) if it
+and at or above the first slot that it had not delivered), or (for a skew release or a flush) if it
 had not delivered both symbols. A track that a later release marks absent
 stays present in the slots that it delivered, so a skew release or a flush
 release that would mark a track absent for the first time waits until every

@@ -143,12 +143,15 @@ module ondes_rsd #(
   wire [7:0]   head_start;
   wire [7:0]   head_next;
   wire         head_valid;
-  wire         head_gen;
   wire         head_done;
+  wire         head_step;
   wire         head_end_near;
+  wire         long_sets;
   wire         head_jumps;
   wire         next_jumps;
   wire         flush_tracks;
+  wire         draining;
+  wire [3:0]   handover_below;
   wire [7:0]   late_ptr;
   wire [7:0]   finish_ptr;
   wire         rd_en;
@@ -167,14 +170,13 @@ module ondes_rsd #(
   wire [255:0] trk_ptr;
   wire [31:0]  trk_half;
   wire [31:0]  trk_base_ahead;
+  wire [31:0]  trk_skip_ahead;
   wire [31:0]  trk_accept;
   wire [31:0]  trk_start;
   wire [31:0]  trk_start_now;
   wire [31:0]  trk_jump;
   wire [31:0]  trk_done;
-  wire [31:0]  trk_first_base;
   wire [31:0]  trk_head_advance;
-  wire [31:0]  trk_head_gen;
   wire [31:0]  trk_drop;
   wire [15:0]  bank_drop;
 
@@ -191,14 +193,13 @@ module ondes_rsd #(
     .trk_ptr(trk_ptr),
     .trk_half(trk_half),
     .trk_base_ahead(trk_base_ahead),
+    .trk_skip_ahead(trk_skip_ahead),
     .trk_accept(trk_accept),
     .trk_start(trk_start),
     .trk_start_now(trk_start_now),
     .trk_jump(trk_jump),
     .trk_done(trk_done),
-    .trk_first_base(trk_first_base),
     .trk_head_advance(trk_head_advance),
-    .trk_head_gen(trk_head_gen),
     .trk_drop(trk_drop),
     .bank_drop(bank_drop),
     .bank_phase(bank_phase),
@@ -207,12 +208,15 @@ module ondes_rsd #(
     .head_start(head_start),
     .head_next(head_next),
     .head_valid(head_valid),
-    .head_gen(head_gen),
+    .head_step(head_step),
     .head_done(head_done),
     .head_end_near(head_end_near),
+    .long_sets(long_sets),
     .head_jumps(head_jumps),
     .next_jumps(next_jumps),
     .flush_tracks(flush_tracks),
+    .draining(draining),
+    .handover_below(handover_below),
     .late_ptr(late_ptr),
     .finish_ptr(finish_ptr),
     .rd_en(rd_en),
@@ -256,30 +260,33 @@ module ondes_rsd #(
         .trk_dss(trk_dss[t]),
         .cfg_qual_thr(cfg_qual_thr),
         .cfg_mask(cfg_track_mask[t]),
+        .long_sets(long_sets),
         .bank_phase(bank_phase),
         .release_ptr(release_ptr),
         .handover_ptr(handover_ptr),
         .head_base(head_start),
         .head_next(head_next),
         .head_valid(head_valid),
-        .head_gen(head_gen),
+        .head_step(head_step),
         .head_done(head_done),
         .head_end_near(head_end_near),
         .head_jumps(head_jumps),
         .next_jumps(next_jumps),
         .flush(flush_tracks),
+        .draining(draining),
+        .absent(st_track_absent[t]),
+        .handover_below(handover_below),
         .has_base(trk_has_base[t]),
         .ptr(trk_ptr[8 * t +: 8]),
         .half(trk_half[t]),
         .base_ahead(trk_base_ahead[t]),
+        .skip_ahead(trk_skip_ahead[t]),
         .ev_accept(trk_accept[t]),
         .ev_start(trk_start[t]),
         .start_now(trk_start_now[t]),
         .ev_jump(trk_jump[t]),
         .at_head_end(trk_done[t]),
-        .ev_first_base(trk_first_base[t]),
         .ev_head_advance(trk_head_advance[t]),
-        .ev_head_gen(trk_head_gen[t]),
         .ev_erased(ev_track_erased[t]),
         .ev_drop(trk_drop[t]),
         .hold_valid(hold_valid[t]),

@@ -23,14 +23,13 @@ module rsd_slot #(
   input  wire [255:0] trk_ptr,
   input  wire [31:0]  trk_half,
   input  wire [31:0]  trk_base_ahead,
+  input  wire [31:0]  trk_skip_ahead,
   input  wire [31:0]  trk_accept,
   input  wire [31:0]  trk_start,
   input  wire [31:0]  trk_start_now,
   input  wire [31:0]  trk_jump,
   input  wire [31:0]  trk_done,
-  input  wire [31:0]  trk_first_base,
   input  wire [31:0]  trk_head_advance,
-  input  wire [31:0]  trk_head_gen,
   input  wire [31:0]  trk_drop,
   input  wire [15:0]  bank_drop,
 
@@ -41,12 +40,15 @@ module rsd_slot #(
   output wire [7:0]   head_start,
   output wire [7:0]   head_next,
   output reg          head_valid,
-  output reg          head_gen,
+  output reg          head_step,
   output wire         head_done,
   output wire         head_end_near,
+  output wire         long_sets,
   output wire         head_jumps,
   output wire         next_jumps,
   output reg          flush_tracks,
+  output wire         draining,
+  output reg  [3:0]   handover_below,
   output reg  [7:0]   late_ptr,
   output reg  [7:0]   finish_ptr,
 
@@ -247,9 +249,9 @@ module rsd_slot #(
   // Returning tracks. A track that leaves the absent state at its data-set start jumps to
   // its new base, so it is past slots it never wrote, and their old words may carry a
   // matching lap. So does a track whose start moves its pointer past slots that it has not
-  // written (trk_jump). We keep it absent in the hand-over vector until the hand-over
-  // reaches its base. The set wins in the first cycle, while base_ahead still follows the
-  // old base.
+  // written (trk_jump). We keep it absent in the hand-over vector from the first slot that
+  // it has not delivered (trk_skip_ahead falls there) until the hand-over reaches its base.
+  // The set wins in the first cycle, while base_ahead still follows the old base.
   reg  [31:0] returning;
 
   always @(posedge clk or negedge rst_n) begin
@@ -294,16 +296,16 @@ module rsd_slot #(
     end
   end
 
-  // Head base. A track that begins the data set after the head's, at a start or by running
-  // past its end, reports an advance together with the generation bit it saw. Reports of an
-  // older generation come from tracks that started a cycle or two after the one that moved
-  // the head, and are ignored, so the head moves once. A flush sets the head to the slot
-  // after its last slot, for every start that follows it. An advance reported while the
-  // tracks hear of the flush comes from a start before it. A masked track's starts move
-  // nothing.
-  wire [31:0] same_gen = ~(trk_head_gen ^ {32{head_gen}});
-  wire any_first_base = ((trk_first_base & ~cfg_track_mask) != 32'd0);
-  wire any_head_advance = ((trk_head_advance & same_gen & ~cfg_track_mask) != 32'd0);
+  // Head base. A track that begins the data set after the head's reports an advance a cycle
+  // after its start. Reports that arrive with head_step, the first cycle in which the tracks
+  // see a moved head, come from starts that took the same base as the one that moved it,
+  // and are ignored, so the head moves once. A flush sets the head to the slot after its
+  // last slot, for every start that follows it. An advance reported while the tracks hear of
+  // the flush comes from a start before it. A masked track's starts move nothing. The first
+  // start after a reset is seen by its track's arrival copy, which no flush freezes before
+  // a head base is held.
+  wire any_first_base = ((trk_start & ~arrival_based & ~cfg_track_mask) != 32'd0);
+  wire any_head_advance = ~head_step & ((trk_head_advance & ~cfg_track_mask) != 32'd0);
   wire flush_start;
   wire [7:0] flush_stop_next;
   wire head_moves = head_valid & ~flush_start & any_head_advance & ~flush_tracks;
@@ -312,24 +314,55 @@ module rsd_slot #(
   assign head_start = head_valid ? head_base : release_ptr;
   assign head_next = head_start + cfg_ds_len[7:0];
 
+  // Hand-over pointer against the bases that a track can hold: the head base, head_next, and
+  // one and two data sets behind the head. A track picks the one of its own data set. From
+  // the cycle in which the tracks hear of a flush until it has drained, the bases are those
+  // of before the flush, for the tracks that it dropped.
+  reg  [7:0] flushed_head;
+
+  wire [7:0] ref_head = (flush_tracks | flush_mode) ? flushed_head : head_start;
+  wire [7:0] ref_next = ref_head + cfg_ds_len[7:0];
+  wire [7:0] ref_back = ref_head - cfg_ds_len[7:0];
+  wire [7:0] ref_back_two = ref_back - cfg_ds_len[7:0];
+
+  function below_base;
+    input [7:0] pointer;
+    input [7:0] base;
+    reg [7:0] gap;
+    begin
+      gap = pointer - base;
+      below_base = gap[7];
+    end
+  endfunction
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flushed_head <= 8'd0;
+      handover_below <= 4'd0;
+    end else begin
+      if (flush_start) begin
+        flushed_head <= head_start;
+      end
+      handover_below <= {below_base(handover_ptr, ref_back_two), below_base(handover_ptr, ref_back),
+                         below_base(handover_ptr, ref_next), below_base(handover_ptr, ref_head)};
+    end
+  end
+
   // The head's data set is complete once an unmasked track that is not absent has both
   // symbols of its last codeword in. A start then begins the next data set, even on a track
   // that has missed the whole of the head's data set. The tracks report it as they see the
   // head, so a report taken before the head moved, or before a flush set it, is dropped.
   reg head_done_seen;
-  reg head_done_gen;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_done_seen <= 1'b0;
-      head_done_gen <= 1'b0;
     end else begin
       head_done_seen <= ((trk_done & waited) != 32'd0) & ~flush_start;
-      head_done_gen <= head_gen;
     end
   end
 
-  assign head_done = head_done_seen & (head_done_gen == head_gen) & ~flush_mode & ~flush_tracks;
+  assign head_done = head_done_seen & ~head_step & ~flush_mode & ~flush_tracks;
 
   // A track without a base that adopts a base other than R jumps past the slots from R on
   assign head_jumps = (head_start != release_ptr);
@@ -337,9 +370,16 @@ module rsd_slot #(
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      head_step <= 1'b0;
+    end else begin
+      head_step <= head_moves;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       head_valid <= 1'b0;
       head_base <= 8'd0;
-      head_gen <= 1'b0;
     end else if (flush_start) begin
       head_valid <= 1'b1;
       head_base <= flush_stop_next;
@@ -350,7 +390,6 @@ module rsd_slot #(
       end
     end else if (any_head_advance & ~flush_tracks) begin
       head_base <= head_next;
-      head_gen <= ~head_gen;
     end
   end
 
@@ -363,6 +402,7 @@ module rsd_slot #(
 
   // The flush ends once R has reached the end point and every flushed slot is handed over.
   assign flush_drained = flush_mode & ~flush_end & ~release_go & ~flush_more & queue_empty;
+  assign draining = flush_mode;
 
   wire idle_running = (arrival_based != 32'd0) & ~flush_mode & ~flush_tracks & (cfg_idle_limit != 16'd0);
   wire activity = ((trk_accept & waited) != 32'd0);
@@ -422,6 +462,7 @@ module rsd_slot #(
   wire [13:0] end_distance = {2'd0, cfg_ds_len} - head_distance;
 
   assign head_end_near = end_distance[13] | (end_distance < 14'd128);
+  assign long_sets = (cfg_ds_len > 12'd256);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -482,7 +523,7 @@ module rsd_slot #(
   wire handover_done = history[0];
 
   wire [11:0] handover_n_next = handover_n + 12'd1;
-  wire [31:0] handover_absent = absent | flush_missing | returning | held | mask_seen;
+  wire [31:0] handover_absent = absent | flush_missing | (returning & ~trk_skip_ahead) | held | mask_seen;
   wire [63:0] absent_doubled = {handover_absent, handover_absent} << handover_n[4:0];
   wire [31:0] handover_absent_pos = absent_doubled[63:32];
 

@@ -1,10 +1,10 @@
 // Front end of one track: input flops, erasure policy, symbol pointer and hold register.
 // Every symbol after the track's data-set start gets a codeword pointer G (slot and lap) and
-// a position. The first symbol of a data set takes the head base plus DS_LEN when the track
-// is in the head's data set or that data set is complete, else the head base (R while no
-// track holds a base). A track that runs past the end of its data set without a start
-// carries on in the next one. The symbol then waits in a one-entry hold register until the
-// bank rotation reaches this track.
+// a position. A start takes the head base plus DS_LEN when the track is in the head's data
+// set or that data set is complete, else the head base (R while no track holds a base). A
+// symbol after the last codeword of the track's data set counts as a start even without its
+// flag. The symbol then waits in a one-entry hold register until the bank rotation reaches
+// this track.
 
 module rsd_track #(
   parameter TRACK = 0
@@ -23,6 +23,7 @@ module rsd_track #(
   // Configuration
   input  wire [1:0]  cfg_qual_thr,
   input  wire        cfg_mask,
+  input  wire        long_sets,
 
   // From slot control
   input  wire [1:0]  bank_phase,
@@ -31,18 +32,22 @@ module rsd_track #(
   input  wire [7:0]  head_base,
   input  wire [7:0]  head_next,
   input  wire        head_valid,
-  input  wire        head_gen,
+  input  wire        head_step,
   input  wire        head_done,
   input  wire        head_end_near,
   input  wire        head_jumps,
   input  wire        next_jumps,
   input  wire        flush,
+  input  wire        draining,
+  input  wire        absent,
+  input  wire [3:0]  handover_below,
 
   // Pointer state, read by slot control
   output reg         has_base,
   output reg  [7:0]  ptr,
   output reg         half,
-  output reg         base_ahead,
+  output wire        base_ahead,
+  output reg         skip_ahead,
 
   // Events
   output reg         ev_accept,
@@ -50,9 +55,7 @@ module rsd_track #(
   output wire        start_now,
   output reg         ev_jump,
   output wire        at_head_end,
-  output reg         ev_first_base,
   output reg         ev_head_advance,
-  output reg         ev_head_gen,
   output reg         ev_erased,
   output reg         ev_drop,
 
@@ -67,16 +70,26 @@ module rsd_track #(
   localparam [1:0] TRACK_PHASE = TRACK[4:3];
   localparam [4:0] TRACK_ROT = TRACK[4:0];
 
+  // Data set of the base against the head's, also the index into handover_below
+  localparam [1:0] SET_HEAD = 2'd0;
+  localparam [1:0] SET_NEXT = 2'd1;
+  localparam [1:0] SET_BEHIND = 2'd2;
+  localparam [1:0] SET_FAR = 2'd3;
+
   reg        in_valid;
   reg [7:0]  in_sym;
   reg        in_dropout;
   reg [1:0]  in_qual;
   reg        in_dss;
 
-  reg [7:0]  base;
   reg [4:0]  rot;
+  reg [1:0]  set_state;
+  reg        ended;
+  reg [7:0]  skip_from;
+  reg        skip_all;
 
   wire       hold_clk;
+  wire       start_clk;
 
   // Input flops
   always @(posedge clk or negedge rst_n) begin
@@ -98,31 +111,51 @@ module rsd_track #(
   wire low_quality = in_qual < cfg_qual_thr;
   wire flagged = in_dropout | low_quality | cfg_mask;
 
+  // Data set of the base. Pointers are kept modulo 256, so the track follows the head's moves
+  // instead of comparing bases: a track whose start took head_next (SET_NEXT) is in the
+  // head's data set once the head moves there, and every other move puts it one data set
+  // further behind. head_step marks the cycle in which the tracks first see a moved head.
+  reg [1:0] set_now;
+
+  always @(*) begin
+    set_now = set_state;
+    if (head_step) begin
+      case (set_state)
+        SET_NEXT: set_now = SET_HEAD;
+        SET_HEAD: set_now = SET_BEHIND;
+        default: set_now = SET_FAR;
+      endcase
+    end
+  end
+
   // Base for a data-set start. A track in the head's data set, or any track once that data
   // set is complete, begins the data set after it; a track behind the head adopts the head
   // base. While no track holds a base, slot control gives R as the head base. A start in the
   // cycle of the flush that drops the base counts as a start without a base, so it takes the
   // head base, the flush's end point.
-  wire       base_is_head = (base == head_base);
+  wire       base_is_head = (set_now == SET_HEAD);
   wire       fresh = ~has_base | flush;
   wire       takes_next = head_done | (~fresh & base_is_head);
   wire [7:0] start_base = takes_next ? head_next : head_base;
 
   // End of the track's data set: its pointer at the base that its next start would take,
-  // both symbols of the last codeword in. In the head's data set this is checked only while
-  // slot control finds the end within reach of R, because pointers are kept modulo 256 and a
-  // long data set passes the same pointer value earlier.
+  // both symbols of the last codeword in. That base is the track's own next one only in the
+  // head's data set or one behind it, so the end is latched for a track that falls further
+  // behind. With DS_LEN above 256 the pointer passes the same value earlier, so the end is
+  // looked for only on a track that slot control waits for, and in the head's data set only
+  // while the end lies within reach of R.
+  wire       waited = ~absent & ~cfg_mask;
   wire       at_base = (ptr == start_base);
-  wire       at_end = has_base & ~half & at_base & (~base_is_head | head_end_near);
+  wire       end_head = (set_now == SET_HEAD) & (~long_sets | (waited & head_end_near));
+  wire       end_behind = (set_now == SET_BEHIND) & (~long_sets | waited);
+  wire       at_end = has_base & ~half & ((at_base & (end_head | end_behind)) | ended);
 
   // Reached by a track of the head's data set, for slot control's head_done
   assign at_head_end = at_end & base_is_head;
 
-  wire start = in_valid & in_dss;
+  // A symbol after the end of the data set is a start, flag or not
+  wire start = in_valid & (in_dss | (at_end & ~flush));
   wire accept = start | (in_valid & has_base);
-
-  // A symbol at the end of the data set without a start flag begins the next data set
-  wire rollover = in_valid & ~in_dss & at_end & ~flush;
 
   // The start as it is taken, a cycle before ev_start, for the flush decision of slot control
   assign start_now = start;
@@ -134,10 +167,9 @@ module rsd_track #(
   wire jump = start & (fresh ? fresh_jump : own_jump);
 
   // Position of this symbol
-  wire       new_set = start | rollover;
   wire [7:0] sym_ptr = start ? start_base : ptr;
   wire       sym_half = start ? 1'b0 : half;
-  wire [4:0] sym_rot = new_set ? TRACK_ROT : rot;
+  wire [4:0] sym_rot = start ? TRACK_ROT : rot;
 
   // Hold register
   wire hold_leaves = hold_valid & (bank_phase == TRACK_PHASE);
@@ -190,24 +222,51 @@ module rsd_track #(
     end
   end
 
-  // The base is kept when an idle flush drops has_base, because the slots that the flush
-  // releases are handed over afterwards and base_ahead must still describe them.
+  // Data set state, and the end once reached. The state stands still while an idle flush has
+  // dropped the base, because the slots that the flush releases are handed over afterwards
+  // and base_ahead must still describe them.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      base <= 8'd0;
-    end else if (new_set) begin
-      base <= sym_ptr;
+      set_state <= SET_HEAD;
+      ended <= 1'b0;
+    end else begin
+      if (start) begin
+        set_state <= takes_next ? SET_NEXT : SET_HEAD;
+      end else if (has_base) begin
+        set_state <= set_now;
+      end
+      ended <= at_end & ~start;
     end
   end
 
-  // Base still ahead of the slot being handed over
-  wire [7:0] handover_gap = handover_ptr - base;
+  // Base still ahead of the slot being handed over. Slot control compares the hand-over
+  // pointer with the head base, head_next and the two bases before the head, from before
+  // the flush while one drains. A track that starts while a flush drains takes a base past
+  // every flushed slot.
+  assign base_ahead = (draining & has_base) | handover_below[set_state];
+
+  // First slot that the track has not delivered, for a start that jumps. A track that slot
+  // control holds absent, or one without a base, has delivered none of the slots still
+  // waiting for hand-over.
+  rsd_clock_gate u_start_gate (
+    .clk(clk),
+    .enable(start),
+    .scan_en(scan_en),
+    .gated_clk(start_clk)
+  );
+
+  always @(posedge start_clk) begin
+    skip_from <= ptr;
+    skip_all <= fresh | absent;
+  end
+
+  wire [7:0] skip_gap = handover_ptr - skip_from;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      base_ahead <= 1'b0;
+      skip_ahead <= 1'b0;
     end else begin
-      base_ahead <= handover_gap[7];
+      skip_ahead <= ~skip_all & skip_gap[7];
     end
   end
 
@@ -217,18 +276,14 @@ module rsd_track #(
       ev_accept <= 1'b0;
       ev_start <= 1'b0;
       ev_jump <= 1'b0;
-      ev_first_base <= 1'b0;
       ev_head_advance <= 1'b0;
-      ev_head_gen <= 1'b0;
       ev_erased <= 1'b0;
       ev_drop <= 1'b0;
     end else begin
       ev_accept <= accept;
       ev_start <= start;
       ev_jump <= jump;
-      ev_first_base <= start & fresh & ~head_valid;
-      ev_head_advance <= head_valid & ((start & takes_next) | (rollover & base_is_head));
-      ev_head_gen <= head_gen;
+      ev_head_advance <= head_valid & start & takes_next;
       ev_erased <= accept & flagged;
       ev_drop <= accept & ~hold_free;
     end
