@@ -792,6 +792,73 @@
     check_totals(0, 1, 0);
   endtask
 
+  // An idle flush behind a jump. A read of 20 codewords in data sets of 32, then every track
+  // starts data set 1 at its usual time and jumps past 20 to 31, which are released at once
+  // with every position erased. The tracks send 3 codewords of data set 1 and stop, and the
+  // flush begins while the backlog still waits. The tracks delivered slots 32 to 34 after
+  // their starts, so they must stay present there while the flush drains.
+  //
+  // Slot 19 is released 4 cycles before the last start, and the first tracks to start are
+  // then 12 past R, so the skew rule releases slot 20 once. It is erased anyway.
+  task automatic repair_flush_after_jump();
+    int set = 52;
+    int g0;
+    int first;
+    int offset [TRACKS];
+    int last_start = 0;
+    int last_symbol;
+    int out_at = -1;
+    int handover_from;
+
+    reg_write(A_DS_LEN, 32);
+    reg_write(A_SKEW_LIMIT, 8);
+    reg_write(A_IDLE_LIMIT, 1);
+    error_budget = 10;
+    clean_percent = 30;
+    g0 = set * ds_len;
+    stream_begin(set, 20);
+    repair_firm(g0, ds_len + 3);
+    first = cycle + 20;
+    for (int t = 0; t < track_count; t++) begin
+      offset[t] = (5 * t) % 7;
+      start_edge[t][0] = first + offset[t];
+      period[t][0] = 8;
+    end
+    for (int n = 20; n < ds_len; n++)
+      repair_all_erased(g0 + n);
+    tally_begin(g0, g0 + ds_len + 3);
+    stream_go();
+    stream_wait(2000);
+
+    // data set 1 at the usual time, 16 cycles after the first symbol of codeword 19
+    stream_begin(set + 1, 3);
+    for (int t = 0; t < track_count; t++) begin
+      start_edge[t][0] = first + offset[t] + 40 * 8;
+      period[t][0] = 8;
+      if (start_edge[t][0] > last_start)
+        last_start = start_edge[t][0];
+    end
+    stream_go();
+    stream_wait(2000);
+    drain(3000);
+
+    // The tracks hear of the flush 18 edges after the last symbol. Word 0 leaves at most
+    // latency - RELEASE_DELAY (4) cycles after the hand-over.
+    last_symbol = last_edge[g0 + ds_len + 2];
+    foreach (first_g[i])
+      if (first_g[i] == g0 + ds_len)
+        out_at = first_edges[i];
+    handover_from = out_at - (latency_ref - 4);
+    $display("last start of data set 1 at cycle %0d, flush at cycle %0d, data set 1 n 0 handed over at cycle %0d or later",
+             last_start, last_symbol + 18, handover_from);
+    if (out_at < 0 || handover_from <= last_symbol + 18)
+      fail("bench: data set 1 n 0 was handed over before the flush began");
+    reg_expect(A_IDLE_COUNT, 1, "IDLE_COUNT after the flush");
+    reg_expect(A_TRACK_ABSENT, 32'h0, "TRACK_ABSENT after the flush");
+    reg_expect(A_TRACK_PENDING, 32'hFFFF_FFFF, "TRACK_PENDING after the flush");
+    check_totals(0, 1, 1);
+  endtask
+
   task automatic run_repairs();
     if (repair_wanted("flush_marks")) begin
       repair_case_begin("flush_marks");
@@ -866,6 +933,13 @@
       repair_case_begin("jump_backlog");
       repair_jump_backlog();
       repair_case_end("jump_backlog", 32 + 8);
+    end
+
+    if (repair_wanted("flush_after_jump")) begin
+      slot_core_reset(52);
+      repair_case_begin("flush_after_jump");
+      repair_flush_after_jump();
+      repair_case_end("flush_after_jump", 32 + 3);
     end
 
     if (repair_ran == 0)
