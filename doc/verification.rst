@@ -107,7 +107,9 @@ uses no DPI, writes no file and does not look inside the design. A run is
 chosen with ``+test=NAME`` and the expected revision with ``+revision``:
 ``base`` (the default), ``final``, which expects the ranking and the revision
 register, and ``fast``, which expects the ranking and no register. Any other
-value fails the run. Every revision has the rule of design review D8
+value fails the run. In the run ``slots``, ``+case=NAME`` runs one of the
+repair cases alone, without cases 1 to 5, and a name that no case has fails
+the run. Every revision has the rule of design review D8
 (specification, section Release), so the expectation of the slot rules is
 the same in all three. The stimulus comes from a xorshift generator seeded
 from the run's name, so every simulator sees the same run.
@@ -379,8 +381,8 @@ Runs
      - ``ERASE_LIMIT`` 0 and 9, survivors 3 (final revision), 5 and 16 of
        the mutant draw, and 1 of the draw after the slot fixes
    * - ``slots``, repair cases
-     - Six more cases of slot control and the track front end, after cases 1
-       to 5 of the same run, with a core reset before each. In every case each codeword sent must come out once, and
+     - Twelve more cases of slot control and the track front end, after cases
+       1 to 5 of the same run, with a core reset before most of them. In every case each codeword sent must come out once, and
        no codeword that was never sent.
 
        ``flush_marks``: IDLE_LIMIT 1, DS_LEN 16, eight codewords. Track 19
@@ -425,6 +427,43 @@ Runs
        ``IDLE_COUNT`` 1 in data set 1), and data sets 1 and 2 must come out
        under their own tags. Slots 5 to 7 of the read, which the start jumps
        past, must have every position erased.
+
+       ``head_wrap``: DS_LEN 128, starts spread over 40 cycles. Track 26 is
+       absent from codeword 33 of data set 0, silent through data set 1, and
+       starts data set 2 20 cycles after the first track, when the head base
+       is that of data set 2, equal modulo 256 to its own. It must be present
+       in every codeword of data sets 2 and 3, with ``DROP_COUNT`` 0 and
+       ``SKEW_COUNT`` 1.
+
+       ``silent_unflagged``: after a read of 64 codewords that writes every
+       bank word and ends in an idle flush, five data sets at DS_LEN 6 and
+       again at 23. Track 8 is silent through data set 1 and sends its first
+       symbol of data set 2 without ``trk_dss``. Every codeword of data sets
+       1 and 2 must be an outcome with at most track 8's positions erased,
+       and the other data sets must be exact.
+
+       ``lost_stretch``: DS_LEN 300, SKEW_LIMIT 48, three data sets with
+       errors and flags leaving room for two erasures. Track 19 does not
+       deliver codewords 32 to 172 of data set 0, so its pointer passes the
+       value of its end modulo 256 near R. All 900 codewords must come out
+       under their own tags, with track 19 absent from codeword 32 to its
+       start of data set 1.
+
+       ``jump_backlog``: DS_LEN 32, SKEW_LIMIT 8, a read of 20 codewords in
+       which track 26 stops after codeword 9, then data set 1. Every track
+       starts data set 1 while slots 14 to 19 still wait for hand-over, which
+       the case checks. Codewords 0 to 19 must decode with track 26 absent
+       from 10 on, and 20 to 31 must have every position erased.
+
+       ``flush_after_jump``: as ``jump_backlog`` at IDLE_LIMIT 1, with 3
+       codewords of data set 1. The idle flush begins while the backlog
+       still waits, which the case checks, and data set 1 n 0 to 2 must
+       decode with no track erased while the flush drains. ``SKEW_COUNT``
+       reads 1, since slot 20 is released by the skew rule in the cycles
+       between the first and the last start.
+
+       Each of the last five prints a tally of the codewords out: decoded,
+       uncorrectable, wrong without a flag, and under tags never sent.
      - D8
 
 In ``slots`` case 4 (D7) track 9 stops at codeword 7, so the slots behind it
@@ -452,6 +491,14 @@ takes at most twelve runs that take under 40 seconds together. It sets DS_LEN
 by up to 40 cycles, so the data-set numbers pass 255 and the pointer goes
 through four laps. ``make bench-long`` runs it. It fails on a copy of the RTL with a 7-bit
 data-set tag.
+
+``laps`` fails since release 1.5, on the RTL of commit d665453 as on the
+current one, with the same 12 error lines from data set 8 on (word 0 of data
+set 8 n 0 out at latency 32, 16 erasures). Its lag of up to 40 cycles is 2.5
+codewords at DS_LEN 1, far beyond the skew bound of DS_LEN − 1/2 codewords,
+and since release 1.5 a start after the head's data set is complete begins
+the next one. The run stays as it is, as a listed miss, and data-set numbers
+past 255 have no passing run.
 
 Review findings
 ---------------
@@ -1342,7 +1389,8 @@ Other gaps:
 * Scan shift, and ``test_mode`` beyond the fabric reset bypass. They have
   their own simulation.
 * Data-set numbers past 255 and pointer wrap beyond two laps in one run are
-  covered only by ``laps``, which is outside the sign-off list.
+  covered only by ``laps``, which is outside the sign-off list and fails
+  because its skew exceeds the bound (section Runs).
 * Capture with ``test_mode`` at 1 is timed, not simulated. Sign-off mode
   ``capture`` times every capture path of both clocks and the recovery and
   removal of ``rst_n`` and ``hresetn`` through the reset bypass, at the flops

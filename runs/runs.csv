@@ -112,3 +112,13 @@ signoff-fast-09,2026-12-23,53e3d73,signoff,0.291,0.000,0.050,0,0,1026785,48.16,f
 signoff-compact-03,2026-12-23,53e3d73,signoff,0.172,0.000,0.064,1,0,1003546,60.51,revision compact (DEF c1f7ab56) in the release run: SIGNOFF PASS (31 checks); own checks pass; mutants 29 of 30 and 19 of 20; see handoff-11.rst
 handoff-11,2026-12-23,53e3d73,handoff,0.161,0.000,0.050,12,0,,,release run of release 1.5: make signoff from a clean checkout: 99 minutes PASS (exit 0); all four SIGNOFF PASS at the DEFs of record-repaired-01; views equal sign-off to 0.0 ps; pins of base final and fast identical and compact's order equal to final's; see handoff-11.rst
 ci-15,2026-12-23,53e3d73,ci,,,,,,,,.ci/run from a fresh clone with an empty home folder: exit 0 after 392 s
+synth-repair-02,2026-12-23,de111fc,synth,,,,,,,,size of the start end and jump rules: base revision synthesized four times while the mend was written; 1669039 um2 with banks against 1667780 before (+1259); see synth-repair-02.rst
+bench-repairs-02,2026-12-23,de111fc,bench,,,,,,,,the four new slot cases head_wrap silent_unflagged lost_stretch jump_backlog fail on the RTL of d665453 in base and final (260 56 7468 48 errors) and pass on de111fc; laps fails on both (skew beyond the bound); see bench-repairs-02.rst
+signoff-base-13,2026-12-23,de111fc,signoff,0.118,0.000,0.062,3,0,978949,45.92,base revision of the mended RTL at 8 threads (DEF 1b540546): SIGNOFF FAIL on record alone (figures moved); every other check and own check passes; mutants 28 of 30 and 18 of 20; see record-repaired-02.rst
+signoff-fast-10,2026-12-23,de111fc,signoff,0.278,0.000,0.091,0,0,1013264,47.52,fast revision at 8 threads (DEF 75360a4e): SIGNOFF FAIL on record and on frozen (run before the final layout existed); latency 41; see record-repaired-02.rst
+signoff-final-10,2026-12-23,de111fc,signoff,0.155,0.000,0.037,9,0,1010020,47.37,final revision with spares at 8 threads (DEF 72a8623a): SIGNOFF FAIL on record alone; own checks pass; mutants 29 of 30 and 18 of 20; see record-repaired-02.rst
+signoff-compact-04,2026-12-23,de111fc,signoff,0.343,0.000,0.092,1,0,996931,60.11,revision compact at 8 threads (DEF 05b4bbd2): SIGNOFF FAIL on record alone; own checks pass; see record-repaired-02.rst
+record-base-13,2026-12-23,de111fc,signoff,0.118,0.000,0.062,3,0,978949,45.92,base revision of the mended RTL (DEF 1b540546): --record --only size routing power slack sdc exceptions goals: the six pass and write their rows of runs/signoff.csv; goals fails for want of the bench's figures; see record-repaired-02.rst
+record-fast-11,2026-12-23,de111fc,signoff,0.278,0.000,0.091,0,0,1013264,47.52,fast revision (DEF 75360a4e): --record --only size routing power slack sdc exceptions pass; rows of runs/signoff.csv written; see record-repaired-02.rst
+record-final-10,2026-12-23,de111fc,signoff,0.155,0.000,0.037,9,0,1010020,47.37,final revision with spares (DEF 72a8623a): --record --only size routing power slack sdc exceptions pass; rows of runs/signoff.csv written; see record-repaired-02.rst
+record-compact-05,2026-12-23,de111fc,signoff,0.343,0.000,0.092,1,0,996931,60.11,revision compact (DEF 05b4bbd2): --record --only size routing power slack sdc exceptions pass; rows of runs/signoff.csv written; see record-repaired-02.rst

@@ -7,16 +7,16 @@ ondes_rsd-base,cell_area_um2,972918
 ondes_rsd-base,core_area_um2,3.0524e+06
 ondes_rsd-base,die_area_um2,3.12768e+06
 ondes_rsd-base,die_aspect,1.24958
-ondes_rsd-base,excepted_endpoints,6317
+ondes_rsd-base,excepted_endpoints,5891
 ondes_rsd-base,exceptions,17
-ondes_rsd-base,hold_slack_ns,0.060057
+ondes_rsd-base,hold_slack_ns,0.061943
 ondes_rsd-base,max_delays_ns,7.5
 ondes_rsd-base,period_ns,7.518
-ondes_rsd-base,power_mw,68.1391
-ondes_rsd-base,setup_slack_ns,0.160598
-ondes_rsd-base,synth_cells,44712
+ondes_rsd-base,power_mw,67.718
+ondes_rsd-base,setup_slack_ns,0.11805
+ondes_rsd-base,synth_cells,44605
 ondes_rsd-base,timed_endpoints,53620
-ondes_rsd-base,wire_length_um,3.89436e+06
+ondes_rsd-base,wire_length_um,3.98896e+06
 ondes_rsd-compact,bench_cycles_per_codeword,16
 ondes_rsd-compact,bench_latency_cycles,40
 ondes_rsd-compact,bench_recovery_cycles,2275
@@ -25,16 +25,16 @@ ondes_rsd-compact,cell_area_um2,1.00355e+06
 ondes_rsd-compact,core_area_um2,2.57881e+06
 ondes_rsd-compact,die_area_um2,2.64798e+06
 ondes_rsd-compact,die_aspect,1.20213
-ondes_rsd-compact,excepted_endpoints,6335
+ondes_rsd-compact,excepted_endpoints,5909
 ondes_rsd-compact,exceptions,17
-ondes_rsd-compact,hold_slack_ns,0.064061
+ondes_rsd-compact,hold_slack_ns,0.091702
 ondes_rsd-compact,max_delays_ns,7.5
 ondes_rsd-compact,period_ns,7.518
-ondes_rsd-compact,power_mw,68.5756
-ondes_rsd-compact,setup_slack_ns,0.171553
-ondes_rsd-compact,synth_cells,45959
+ondes_rsd-compact,power_mw,66.5568
+ondes_rsd-compact,setup_slack_ns,0.342615
+ondes_rsd-compact,synth_cells,45557
 ondes_rsd-compact,timed_endpoints,54514
-ondes_rsd-compact,wire_length_um,3.74015e+06
+ondes_rsd-compact,wire_length_um,3.64865e+06
 ondes_rsd-fast,bench_cycles_per_codeword,16
 ondes_rsd-fast,bench_latency_cycles,41
 ondes_rsd-fast,bench_recovery_cycles,2259
@@ -43,16 +43,16 @@ ondes_rsd-fast,cell_area_um2,1.02679e+06
 ondes_rsd-fast,core_area_um2,3.0524e+06
 ondes_rsd-fast,die_area_um2,3.12768e+06
 ondes_rsd-fast,die_aspect,1.24958
-ondes_rsd-fast,excepted_endpoints,6337
+ondes_rsd-fast,excepted_endpoints,5911
 ondes_rsd-fast,exceptions,17
-ondes_rsd-fast,hold_slack_ns,0.049569
+ondes_rsd-fast,hold_slack_ns,0.090834
 ondes_rsd-fast,max_delays_ns,6.667
 ondes_rsd-fast,period_ns,6.667
-ondes_rsd-fast,power_mw,76.2955
-ondes_rsd-fast,setup_slack_ns,0.291252
-ondes_rsd-fast,synth_cells,46175
+ondes_rsd-fast,power_mw,75.9652
+ondes_rsd-fast,setup_slack_ns,0.278373
+ondes_rsd-fast,synth_cells,45816
 ondes_rsd-fast,timed_endpoints,55497
-ondes_rsd-fast,wire_length_um,4.08353e+06
+ondes_rsd-fast,wire_length_um,3.97293e+06
 ondes_rsd-final,bench_cycles_per_codeword,16
 ondes_rsd-final,bench_latency_cycles,40
 ondes_rsd-final,bench_recovery_cycles,2275
@@ -61,16 +61,16 @@ ondes_rsd-final,cell_area_um2,1.00373e+06
 ondes_rsd-final,core_area_um2,3.0524e+06
 ondes_rsd-final,die_area_um2,3.12768e+06
 ondes_rsd-final,die_aspect,1.24958
-ondes_rsd-final,excepted_endpoints,6335
+ondes_rsd-final,excepted_endpoints,5909
 ondes_rsd-final,exceptions,17
-ondes_rsd-final,hold_slack_ns,0.067742
+ondes_rsd-final,hold_slack_ns,0.037131
 ondes_rsd-final,max_delays_ns,7.5
 ondes_rsd-final,period_ns,7.518
-ondes_rsd-final,power_mw,69.2632
-ondes_rsd-final,setup_slack_ns,0.29409
-ondes_rsd-final,synth_cells,45959
+ondes_rsd-final,power_mw,67.5022
+ondes_rsd-final,setup_slack_ns,0.15462
+ondes_rsd-final,synth_cells,45557
 ondes_rsd-final,timed_endpoints,54514
-ondes_rsd-final,wire_length_um,3.99586e+06
+ondes_rsd-final,wire_length_um,4.05257e+06
 ondes_rsd-final_eco,bench_cycles_per_codeword,16
 ondes_rsd-final_eco,bench_latency_cycles,40
 ondes_rsd-final_eco,bench_recovery_cycles,2275
