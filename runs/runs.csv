@@ -122,3 +122,4 @@ record-base-13,2026-12-23,de111fc,signoff,0.118,0.000,0.062,3,0,978949,45.92,bas
 record-fast-11,2026-12-23,de111fc,signoff,0.278,0.000,0.091,0,0,1013264,47.52,fast revision (DEF 75360a4e): --record --only size routing power slack sdc exceptions pass; rows of runs/signoff.csv written; see record-repaired-02.rst
 record-final-10,2026-12-23,de111fc,signoff,0.155,0.000,0.037,9,0,1010020,47.37,final revision with spares (DEF 72a8623a): --record --only size routing power slack sdc exceptions pass; rows of runs/signoff.csv written; see record-repaired-02.rst
 record-compact-05,2026-12-23,de111fc,signoff,0.343,0.000,0.092,1,0,996931,60.11,revision compact (DEF 05b4bbd2): --record --only size routing power slack sdc exceptions pass; rows of runs/signoff.csv written; see record-repaired-02.rst
+mutants-tb-02,2026-12-23,9a9865f,bench,,,,,,,,make -f tools/sim.mk mutants-tb on the mended RTL: corners passes on the RTL and fails on hand mutants 1 5 16 and 3f; proofs of 3 92 and 108 pass and their bad inputs fail; about 30 minutes on one core
