@@ -15,6 +15,12 @@ signoff`` from a clean checkout, which we call its release run.
      - release run
      - time
      - layouts and their runs
+   * - 1.6
+     - ``9a9865f``
+     - handoff-12
+     - 225 minutes
+     - base (signoff-base-14), final (signoff-final-11), fast
+       (signoff-fast-11), ``compact`` (signoff-compact-05)
    * - 1.5
      - ``53e3d73``
      - handoff-11
@@ -53,6 +59,96 @@ signoff`` from a clean checkout, which we call its release run.
      - handoff-02
      - 54 minutes
      - base (signoff-base-04), final (signoff-final-01)
+
+Release 1.6
+-----------
+
+Release 1.6 mends four cases in which the start, end and jump rules of
+slot control and the track front end lost or misfiled codewords, and lays
+out the four layouts of release 1.5 again from the mended RTL in the same
+outlines and pins.
+
+Changes from 1.5
+~~~~~~~~~~~~~~~~
+
+- A track told whether its base was the head base by comparing the two
+  8-bit pointers, so at ``DS_LEN`` 128 a track that missed a data set took
+  the base after the head's and stayed a data set ahead, erased in every
+  codeword, with every symbol dropped. A track now counts the head's moves
+  since its start.
+- A track that was silent through a data set and then missed the next start
+  flag never found the end of its data set and wrote into another track's
+  positions. A symbol after the end of the data set now counts as a start,
+  with or without its flag, so such a track adopts the head base.
+- At ``DS_LEN`` above 256 an absent track whose pointer passed the value of
+  its end modulo 256 rolled over early and moved the head base twice, and
+  whole data sets went to the wrong slots. Only a track that slot control
+  waits for looks for its end at such lengths.
+- A start that jumped past unsent codewords left the track absent in the
+  queued slots that it had delivered, so a short read could lose whole
+  codewords. A start now leaves a track absent only from the first slot that
+  it had not delivered up to its new base.
+- The skew bound is ``DS_LEN`` − 1/2 codewords, not ``DS_LEN``.
+
+The testbench's run ``slots`` gains a case for each of the four, and
+``+case=NAME`` runs one repair case alone. Each failed on the RTL of
+release 1.5 in the base and the final revision (run bench-repairs-02).
+``REVISION`` reads 0x0000_0728 as in release 1.5, since its bits name the
+function that software depends on and no bit was added for this mend.
+
+Layouts
+~~~~~~~
+
+The four layouts of release 1.5 are built again from the mended RTL, with
+the same outlines, pins, patches and flow settings. The mend drops each
+track's base register, since slot control now compares the hand-over pointer
+with the head's bases once for all tracks, and adds each track's first
+undelivered slot on a clock gate, so the base revision grows by 1,259 µm² in
+synthesis and reads 45.92% in its layout, against the 46% that its check
+allows (run synth-repair-02).
+
+Release run of 1.6
+~~~~~~~~~~~~~~~~~~
+
+The release run (run handoff-12) was one ``make signoff`` from a clean
+clone of commit ``9a9865f``, with an empty build folder. It built the four
+layouts from their RTL at the pinned 8 threads, held to 14 of the machine's
+15 cores, ran the whole sign-off of each at the release bars in the modes
+``func``, ``shift`` and ``capture``, the own checks and targets on each, and
+wrote and checked the hand-off views of all four. It took 225 minutes and
+exited 0, and all four gave SIGNOFF PASS at the DEFs of the record runs
+before it (run record-repaired-02). It ran on a machine on which each
+layout's sign-off took 30 to 45 minutes, about twice the time of the runs
+before it, so its time is not comparable with that of release 1.5. The
+README's targets table gives its figures.
+
+Every control draw of the run caught 19 of 20. Survivor 102 of the record
+runs (the copy of the head from before an idle flush following the head) is
+caught by case ``flush_after_jump``, which came into the bench after those
+runs.
+
+The hand-off views of the four layouts, read alone in a fresh timing session,
+give the sign-off slack in all three modes at both corners to within 0.1 ps.
+Base, final and fast have identical pins, and ``compact`` has the final
+layout's pin order in its own outline (``make handoff-check``).
+
+Open in 1.6
+~~~~~~~~~~~
+
+- The layouts of release 1.5 carry the four faults of this release and build
+  at commit ``d665453``; those of releases 1.0 to 1.4 build at ``a735532``.
+- ``REVISION`` reads as in release 1.5.
+- ``fresh_jump`` of track 13 stuck at 1 survives every draw, argued and not
+  proved.
+- The run ``laps`` fails since release 1.5, because its tracks lag beyond
+  the skew bound; the reference model was not brought to the repaired rules.
+- An absent track at ``DS_LEN`` above 256 that also misses its start flag
+  runs its rotation on until its next flagged start.
+- The global routes end with gcell edges one track over their adjusted
+  capacity: 3 in base, 9 in final and 1 in ``compact``. Detailed routing
+  leaves no marker.
+- The capture flops of base and final lie up to 200.9 µm and 191.6 µm from
+  their read pins, against 50 µm (design review U3); they meet timing.
 
 Release 1.5
 -----------

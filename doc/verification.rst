@@ -1354,6 +1354,22 @@ repaired RTL (commit 4f37cf3, 7 minutes) gave BENCH PASS on the RTL and BENCH
 FAIL on mutants 1, 5, 16 and 3f in ``corners``, and proved the properties of
 3, 92 and 108 on the repaired slot control, each bad input failing.
 
+The draws on the RTL of release 1.6, in the record runs before its release
+run (record-repaired-02, RTL of commit de111fc), caught 28 of 30 and 18 of 20
+in control logic on the base revision, and 29 of 30 and 18 of 20 on final,
+fast and ``compact``. Their survivors were 4 in base, ``fresh_jump`` of
+track 13 stuck at 1, and in control logic mutant 92 and 102, the condition
+of ``flushed_head <= head_start`` stuck at 1. Case ``flush_after_jump`` of
+``slots`` fails on a copy of slot control with mutant 102 (commit e6f5278).
+The release run (handoff-12, commit 9a9865f), whose bench has that case,
+caught 28 of 30 and 19 of 20 in control logic on the base revision, and 29
+of 30 and 19 of 20 on final, fast and ``compact``. Its survivors are 4 in
+base, ``fresh_jump`` of track 13 stuck at 1 (24 in base, final and
+``compact``, 25 in fast), and mutant 92 in every control draw. ``make -f
+tools/sim.mk mutants-tb`` on the RTL of commit 9a9865f (about 30 minutes on
+one core) gave BENCH PASS on the RTL and BENCH FAIL on mutants 1, 5, 16 and
+3f, and proved the properties of 3, 92 and 108, each bad input failing.
+
 Mutant ``fresh_jump`` stuck at 1 has no test and no proof. It can only mark
 a track that holds no base absent in slots queued before its start. Such a
 track blocks completion while it is pending, a skew release makes it absent

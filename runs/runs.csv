@@ -123,3 +123,8 @@ record-fast-11,2026-12-23,de111fc,signoff,0.278,0.000,0.091,0,0,1013264,47.52,fa
 record-final-10,2026-12-23,de111fc,signoff,0.155,0.000,0.037,9,0,1010020,47.37,final revision with spares (DEF 72a8623a): --record --only size routing power slack sdc exceptions pass; rows of runs/signoff.csv written; see record-repaired-02.rst
 record-compact-05,2026-12-23,de111fc,signoff,0.343,0.000,0.092,1,0,996931,60.11,revision compact (DEF 05b4bbd2): --record --only size routing power slack sdc exceptions pass; rows of runs/signoff.csv written; see record-repaired-02.rst
 mutants-tb-02,2026-12-23,9a9865f,bench,,,,,,,,make -f tools/sim.mk mutants-tb on the mended RTL: corners passes on the RTL and fails on hand mutants 1 5 16 and 3f; proofs of 3 92 and 108 pass and their bad inputs fail; about 30 minutes on one core
+signoff-base-14,2026-12-23,9a9865f,signoff,0.118,0.000,0.062,3,0,978949,45.92,base revision of the mended RTL (DEF 1b540546) in the release run: SIGNOFF PASS at the release bars (30 checks); own checks pass; mutants 28 of 30 and 19 of 20; see handoff-12.rst
+signoff-final-11,2026-12-23,9a9865f,signoff,0.155,0.000,0.037,9,0,1010020,47.37,final revision with spares (DEF 72a8623a) in the release run: SIGNOFF PASS (31 checks); own checks pass (placement 44.1% against 44.5 +/- 2); mutants 29 of 30 and 19 of 20; see handoff-12.rst
+signoff-fast-11,2026-12-23,9a9865f,signoff,0.278,0.000,0.091,0,0,1013264,47.52,fast revision (DEF 75360a4e) in the release run: SIGNOFF PASS (31 checks); own checks pass; latency 41; mutants 29 of 30 and 19 of 20; see handoff-12.rst
+signoff-compact-05,2026-12-24,9a9865f,signoff,0.343,0.000,0.092,1,0,996931,60.11,revision compact (DEF 05b4bbd2) in the release run: SIGNOFF PASS (31 checks); own checks pass; mutants 29 of 30 and 19 of 20; see handoff-12.rst
+handoff-12,2026-12-24,9a9865f,handoff,0.118,0.000,0.037,9,0,,,release run of release 1.6: make signoff from a clean clone: 225 minutes PASS (exit 0); all four SIGNOFF PASS at the DEFs of record-repaired-02; lock passed in each; views equal sign-off to within 0.1 ps; pins of base final and fast identical and compact's order equal to final's; see handoff-12.rst
