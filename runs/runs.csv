@@ -128,3 +128,4 @@ signoff-final-11,2026-12-23,9a9865f,signoff,0.155,0.000,0.037,9,0,1010020,47.37,
 signoff-fast-11,2026-12-23,9a9865f,signoff,0.278,0.000,0.091,0,0,1013264,47.52,fast revision (DEF 75360a4e) in the release run: SIGNOFF PASS (31 checks); own checks pass; latency 41; mutants 29 of 30 and 19 of 20; see handoff-12.rst
 signoff-compact-05,2026-12-24,9a9865f,signoff,0.343,0.000,0.092,1,0,996931,60.11,revision compact (DEF 05b4bbd2) in the release run: SIGNOFF PASS (31 checks); own checks pass; mutants 29 of 30 and 19 of 20; see handoff-12.rst
 handoff-12,2026-12-24,9a9865f,handoff,0.118,0.000,0.037,9,0,,,release run of release 1.6: make signoff from a clean clone: 225 minutes PASS (exit 0); all four SIGNOFF PASS at the DEFs of record-repaired-02; lock passed in each; views equal sign-off to within 0.1 ps; pins of base final and fast identical and compact's order equal to final's; see handoff-12.rst
+ci-16,2026-12-24,f9a1b4c,ci,,,,,,,,.ci/run from a fresh clone with an empty home folder and a cleared environment (PATH alone): exit 0 after 908 s; lock not applicable (no locked limits beside the clone); a first run from 07d7759 with the same cleared environment failed in synthesis on an empty library path (FLOW_HOME unset); fixed in f9a1b4c

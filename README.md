@@ -27,7 +27,7 @@ and the syndromes, Chien search and output in the east strip.
 
 This is release 1.6. The figures below come from one `make signoff` from a
 clean checkout of commit `9a9865f` (run handoff-12); the commits after it
-change documents and run records only. Flat timing across a hierarchy does
+change documents, run records and CI's entry script only. Flat timing across a hierarchy does
 not apply.
 
 | target | limit | base | final | fast | `compact` | source |
@@ -145,13 +145,17 @@ It runs signoff's checks on the base revision and the flow to global
 placement, the unit tests of the register file and of the bridge with their
 failing cases, then signoff's design and bench checks on the final revision
 (whose RTL `compact` shares) and on the fast revision. From a fresh clone
-of commit `53e3d73`, with an empty home folder, `.ci/run` passed in 6 minutes
-32 seconds on a 15-core machine.
+of commit `f9a1b4c`, with an empty home folder and a cleared environment,
+`.ci/run` passed in 15 minutes 8 seconds on a 15-core machine (run ci-16;
+signoff's `lock` check is not applicable there, as no locked limits lie
+beside a fresh clone).
 `make signoff` rebuilds and signs off every layout, and the integration
 notes (section Make targets) list every target.
 
 The sign-off is the machine's `signoff` command, configured in `signoff/`,
 and only SIGNOFF PASS counts. The project also needs OpenROAD-flow-scripts
 with the IHP SG13G2 platform and PDK, OpenROAD, Verilator, KLayout,
-SymbiYosys and Python 3. `tools/README.rst` names the synthesis, layout,
+SymbiYosys and Python 3. `FLOW_HOME` names the flow scripts' folder and
+`PDK_ROOT` the kit's; `.ci/run` takes `/opt/orfs/flow` and `/opt/pdk` when
+they are unset and stops if either folder is missing. `tools/README.rst` names the synthesis, layout,
 simulation and equivalence tools with their versions and steps.
