@@ -83,8 +83,9 @@ bench-final:
 	$(MAKE) -f tools/sim.mk bench REVISION=final RTL_DIR=$(FINAL_RTL_DIR) \
 		SIM_DIR=$(SIM_DIR)-final BENCH_RUNS="$(FINAL_RUNS)"
 
-# Runs too long for the sign-off list: data-set numbers past 255 and four laps of the slots
-LONG_RUNS := laps
+# Runs outside the sign-off list, which holds twelve: data-set numbers past 255 and four laps
+# of the slots, with skew beyond the bound (laps, a listed miss) and within it (laps_aligned)
+LONG_RUNS := laps laps_aligned
 
 .PHONY: bench-long
 bench-long:
