@@ -636,6 +636,51 @@
     check_totals(0, 0, 0);
   endtask
 
+  // As laps, with every track inside the skew bound of DS_LEN - 1/2 codewords. At DS_LEN 1
+  // the lags stay below 8 cycles, so every track starts a data set before any track has sent
+  // its last symbol. At DS_LEN 2 they reach 23 cycles: the leader starts the next data set
+  // while the last track is still in codeword 1 of this one, and the pointer wraps every 128
+  // data sets while the tag wraps every 256.
+  task automatic laps_aligned_streams(int length, int longest_lag, int first_set, int streams);
+    int widest = 0;
+    reg_write(A_DS_LEN, length);
+    reg_write(A_IDLE_LIMIT, 0);
+    error_budget = 10;
+    clean_percent = 30;
+    for (int s = 0; s < streams; s++) begin
+      int first = cycle + 20;
+      reset_plan();
+      stream_begin(first_set + set_count * s, set_count * length);
+      for (int t = 0; t < track_count; t++) begin
+        int lag = (s % 4 == 0) ? 0 : rnd_range(0, longest_lag);
+        if (lag > widest)
+          widest = lag;
+        for (int r = 0; r < set_count; r++) begin
+          start_edge[t][r] = first + 16 * length * r + lag;
+          period[t][r] = 8;
+        end
+      end
+      stream_go();
+      stream_wait(2000);
+    end
+    drain(3000);
+    $display("DS_LEN %0d: %0d data sets, lags up to %0d cycles", length, streams * set_count, widest);
+
+    reg_expect(A_TRACK_ABSENT, 32'h0, "TRACK_ABSENT after the laps");
+    reg_expect(A_TRACK_PENDING, 32'h0, "TRACK_PENDING after the laps");
+    check_erased_counts(-1);
+    check_totals(0, 0, 0);
+  endtask
+
+  task automatic run_laps_aligned();
+    int streams = 33;
+    laps_aligned_streams(1, 7, 0, streams);
+
+    // DS_LEN may be written only while no track holds a base, so reset the core first
+    slot_core_reset(streams * set_count);
+    laps_aligned_streams(2, 23, streams * set_count, streams);
+  endtask
+
 task automatic run_slot_case(string name, output bit found);
   found = 1'b1;
   case (name)
@@ -647,6 +692,7 @@ task automatic run_slot_case(string name, output bit found);
       run_repairs();
     end
     "laps": run_laps();
+    "laps_aligned": run_laps_aligned();
     default: found = 1'b0;
   endcase
 endtask
