@@ -93,6 +93,10 @@ Changes from 1.5
 The testbench's run ``slots`` gains a case for each of the four, and
 ``+case=NAME`` runs one repair case alone. Each failed on the RTL of
 release 1.5 in the base and the final revision (run bench-repairs-02).
+The run ``laps_aligned`` of ``make bench-long`` sends 264 data sets at
+``DS_LEN`` 1 and at 2 with every track inside the skew bound, so data-set
+numbers past 255 have a passing run (bench-laps-01). It came after the
+release run and is outside the sign-off list.
 ``REVISION`` reads 0x0000_0728 as in release 1.5, since its bits name the
 function that software depends on and no bit was added for this mend.
 
@@ -141,7 +145,9 @@ Open in 1.6
 - ``fresh_jump`` of track 13 stuck at 1 survives every draw, argued and not
   proved.
 - The run ``laps`` fails since release 1.5, because its tracks lag beyond
-  the skew bound; the reference model was not brought to the repaired rules.
+  the skew bound. The reference model was not brought to the repaired rules.
+  The run ``laps_aligned`` covers data-set numbers past 255 within the bound
+  and passes, but reads no stale word.
 - An absent track at ``DS_LEN`` above 256 that also misses its start flag
   runs its rotation on until its next flagged start.
 - The global routes end with gcell edges one track over their adjusted

@@ -497,8 +497,19 @@ current one, with the same 12 error lines from data set 8 on (word 0 of data
 set 8 n 0 out at latency 32, 16 erasures). Its lag of up to 40 cycles is 2.5
 codewords at DS_LEN 1, far beyond the skew bound of DS_LEN − 1/2 codewords,
 and since release 1.5 a start after the head's data set is complete begins
-the next one. The run stays as it is, as a listed miss, and data-set numbers
-past 255 have no passing run.
+the next one. The run stays as it is, as a listed miss.
+
+The run ``laps_aligned`` sends the same 264 data sets twice within the bound:
+at DS_LEN 1 with each track's lag drawn from 0 to 7 cycles, and after a core
+reset at DS_LEN 2 with lags from 0 to 23 cycles, where the leading track
+starts the next data set while the last one is still in codeword 1. Besides
+the checks of ``laps`` it reads ``TRACK_PENDING`` as 0 at the end. It passes
+on the RTL of commit 7daca48 (run bench-laps-01), and fails on a copy whose
+data-set tag keeps bit 7 at 0 (first error: tag data set 0 n 0, expected
+data set 128 n 0). Every track writes every slot in it, so no stale word is
+read and the lap bits of the slot compare are not exercised, and its lags
+reach the bound with no margin. ``make bench-long`` runs both and fails as
+long as ``laps`` does.
 
 Review findings
 ---------------
@@ -643,7 +654,7 @@ targets below also work without ``-f tools/sim.mk``.
        ``build/final/rtl`` (``eco/apply_final.sh``) and runs the same list
        with ``+revision=final``
    * - ``make -f tools/sim.mk bench-long``
-     - the runs outside the sign-off list (``laps``)
+     - the runs outside the sign-off list (``laps`` and ``laps_aligned``)
    * - ``REVISION=final RTL_DIR=DIR``
      - any of the above for the final revision, on the RTL in ``DIR``
    * - ``REVISION=fast RTL_DIR=build/fast/rtl CLK_PERIOD_NS=6.667``
@@ -674,7 +685,8 @@ Results
 
 The twelve runs of the sign-off list pass in Verilator on the base RTL of
 commit b66731e, and on the final RTL (``eco/apply_final.sh``) with
-``+revision=final``. ``laps`` passes on the base RTL. The twelve runs also
+``+revision=final``. ``laps`` passed on that base RTL and fails since
+release 1.5 (section Runs). The twelve runs also
 pass in the four-state simulator on the base RTL of release commit 50c1c56,
 whose RTL and testbench are those of b66731e. On the final RTL the ``ranking`` run
 sees 12 ranked and 2 uncorrectable codewords, ``decode`` 4 ranked and 10
@@ -1405,8 +1417,9 @@ Other gaps:
 * Scan shift, and ``test_mode`` beyond the fabric reset bypass. They have
   their own simulation.
 * Data-set numbers past 255 and pointer wrap beyond two laps in one run are
-  covered only by ``laps``, which is outside the sign-off list and fails
-  because its skew exceeds the bound (section Runs).
+  covered only by ``laps`` and ``laps_aligned``, outside the sign-off list.
+  ``laps`` fails because its skew exceeds the bound, and ``laps_aligned``
+  passes but never reads a stale word (section Runs).
 * Capture with ``test_mode`` at 1 is timed, not simulated. Sign-off mode
   ``capture`` times every capture path of both clocks and the recovery and
   removal of ``rst_n`` and ``hresetn`` through the reset bypass, at the flops

@@ -27,7 +27,8 @@ and the syndromes, Chien search and output in the east strip.
 
 This is release 1.6. The figures below come from one `make signoff` from a
 clean checkout of commit `9a9865f` (run handoff-12); the commits after it
-change documents, run records and CI's entry script only. Flat timing across a hierarchy does
+change documents, run records and CI's entry script, and add the testbench
+run `laps_aligned`, which is outside the sign-off list. Flat timing across a hierarchy does
 not apply.
 
 | target | limit | base | final | fast | `compact` | source |
@@ -103,8 +104,10 @@ Open, none of them a sign-off item:
   mutants-tb`, verification plan, section Surviving mutants).
 - The run `laps` (`make bench-long`, outside the sign-off list) fails, as it
   did on the RTL of release 1.5: its tracks lag by up to 2.5 codewords at
-  `DS_LEN` 1, beyond the skew bound. Data-set numbers past 255 therefore have
-  no passing run. The reference model (`model/rsd_model.py`) was not brought
+  `DS_LEN` 1, beyond the skew bound. The run `laps_aligned` sends the same
+  data sets within the bound at `DS_LEN` 1 and 2 and passes (commit
+  `7daca48`, run bench-laps-01), but never reads a stale word, so the lap
+  bits of the slot compare have no run. The reference model (`model/rsd_model.py`) was not brought
   to the repaired rules, so the repair cases rest on the bench's own
   expectations.
 - An absent track at `DS_LEN` above 256 does not look for the end of its
