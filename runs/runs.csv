@@ -130,3 +130,4 @@ signoff-compact-05,2026-12-24,9a9865f,signoff,0.343,0.000,0.092,1,0,996931,60.11
 handoff-12,2026-12-24,9a9865f,handoff,0.118,0.000,0.037,9,0,,,release run of release 1.6: make signoff from a clean clone: 225 minutes PASS (exit 0); all four SIGNOFF PASS at the DEFs of record-repaired-02; lock passed in each; views equal sign-off to within 0.1 ps; pins of base final and fast identical and compact's order equal to final's; see handoff-12.rst
 ci-16,2026-12-24,f9a1b4c,ci,,,,,,,,.ci/run from a fresh clone with an empty home folder and a cleared environment (PATH alone): exit 0 after 908 s; lock not applicable (no locked limits beside the clone); a first run from 07d7759 with the same cleared environment failed in synthesis on an empty library path (FLOW_HOME unset); fixed in f9a1b4c
 bench-laps-01,2026-12-24,7daca48,bench,,,,,,,,make -f tools/sim.mk bench-long: laps BENCH FAIL as listed (skew beyond the bound); laps_aligned BENCH PASS (264 data sets at DS_LEN 1 with lags up to 7 cycles and 264 at DS_LEN 2 with lags up to 23; 792 codewords latency-checked); laps_aligned on a copy of the RTL whose data-set tag keeps bit 7 at 0: BENCH FAIL (codeword out of order: tag data set 0 n 0 expected data set 128 n 0)
+ci-17,2026-12-24,7daca48,ci,,,,,,,,.ci/run from a fresh clone with an empty home folder and a cleared environment (PATH alone): exit 0 after 1034 s with make bench-long on three other cores beside it; lock not applicable (no locked limits beside the clone)

@@ -148,8 +148,9 @@ It runs signoff's checks on the base revision and the flow to global
 placement, the unit tests of the register file and of the bridge with their
 failing cases, then signoff's design and bench checks on the final revision
 (whose RTL `compact` shares) and on the fast revision. From a fresh clone
-of commit `f9a1b4c`, with an empty home folder and a cleared environment,
-`.ci/run` passed in 15 minutes 8 seconds on a 15-core machine (run ci-16;
+of commit `7daca48`, with an empty home folder and a cleared environment,
+`.ci/run` passed in 17 minutes 14 seconds on a 15-core machine, with a
+three-core bench run beside it (run ci-17;
 signoff's `lock` check is not applicable there, as no locked limits lie
 beside a fresh clone).
 `make signoff` rebuilds and signs off every layout, and the integration
