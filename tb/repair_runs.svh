@@ -859,6 +859,206 @@
     check_totals(0, 1, 1);
   endtask
 
+  // The tallied codewords all decoded, each once, and nothing else out under their tags
+  function automatic void repair_tally_decoded(string what, int count);
+    if (tally_decoded != count || tally_uncorr != 0 || tally_wrong != 0 || tally_stray != 0 || tally_twice != 0)
+      fail($sformatf("%s: %0d of %0d codewords decoded, %0d uncorrectable, %0d wrong, %0d stray, %0d out twice",
+                     what, tally_decoded, count, tally_uncorr, tally_wrong, tally_stray, tally_twice));
+  endfunction
+
+  // The hold of a returning track. After a read that writes every bank word and a core reset,
+  // the old words carry lap 0. Track 18 sends its first five symbols, then nothing until its
+  // flagged start of codeword 72, in step with the others. At SKEW_LIMIT 56 the skew release
+  // of slot 2 leaves slots up to about 60 waiting for hand-over, and track 18 starts later
+  // data sets while they drain. It must be absent in codewords 2 to 71 alone. Those carry four
+  // errors off its positions and the later ones five, so any other outcome of its positions
+  // is uncorrectable. Track 18 returns at data set 9 with DS_LEN 8 and at data set 3 with 24.
+  task automatic repair_return_hold();
+    int lengths [2] = '{8, 24};
+    int fill_sets [2] = '{100, 140};
+    int sets [2] = '{108, 50};
+    int track = 18;
+    int back = 72;
+    int codewords = 144;
+
+    for (int i = 0; i < 2; i++) begin
+      int length = lengths[i];
+      int set = sets[i];
+      int g0 = set * length;
+      int first;
+
+      // every bank word written in lap 0
+      slot_core_reset(fill_sets[i]);
+      reg_write(A_DS_LEN, 8);
+      error_budget = 10;
+      clean_percent = 30;
+      repair_firm(fill_sets[i] * 8, 64);
+      stream_begin(fill_sets[i], 64);
+      plan_aligned(cycle + 20, 8, 0);
+      stream_go();
+      stream_wait(3000);
+      drain(3000);
+      check_totals(0, 0, -1);
+
+      slot_core_reset(set);
+      reg_write(A_DS_LEN, length);
+      reg_write(A_SKEW_LIMIT, 56);
+      reg_write(A_IDLE_LIMIT, 0);
+      repair_firm(g0, codewords);
+      silent_to[track] = g0 + back;
+      absent_from[track] = g0 + 2;
+      absent_to[track] = g0 + back;
+      absent_kind[track] = KIND_SKEW;
+      tally_begin(g0, g0 + codewords);
+      first = cycle + 20;
+
+      // Streams of up to eight data sets, back to back
+      for (int done = 0; done < codewords; done += set_count * length) begin
+        int count = codewords - done;
+        if (count > set_count * length)
+          count = set_count * length;
+        stream_begin(set + done / length, count);
+        plan_aligned(first + 16 * done, 8, 0);
+        for (int g = g0 + done; g < g0 + done + count; g++)
+          repair_craft(g, (g < g0 + back) ? 4 : 5, track, -1);
+        stream_go();
+        if (done == 0)
+          slot_skip_second(track, g0 + 2, 4);
+        stream_wait(16 * count + 2000);
+      end
+      drain(4000);
+      tally_report($sformatf("return_hold at DS_LEN %0d", length));
+      repair_tally_decoded($sformatf("DS_LEN %0d", length), codewords);
+      reg_expect(A_TRACK_ABSENT, 32'h0, $sformatf("TRACK_ABSENT after the read at DS_LEN %0d", length));
+      reg_expect(A_TRACK_PENDING, 32'h0, $sformatf("TRACK_PENDING after the read at DS_LEN %0d", length));
+      check_erased_counts(-1);
+      check_totals(0, 1, 0);
+    end
+  endtask
+
+  // A masked track that misses a start flag at DS_LEN 300. Track 5 is masked but sends in
+  // step, 8 cycles behind the others, and its first symbol of data set 1 comes without the
+  // flag. Track 22 runs 24 cycles behind, so that no slot is released before the masked
+  // symbols are written. Track 5 must still find the end of its data set and write its own
+  // positions alone, so every codeword has exactly its two positions erased, with four errors
+  // elsewhere. Data set 2 is cut short after the flagged start.
+  task automatic repair_masked_long();
+    int set = 3;
+    int track = 5;
+    int late = 22;
+    int codewords = 2 * 300 + 30;
+    int g0;
+    int first;
+
+    reg_write(A_DS_LEN, 300);
+    reg_write(A_IDLE_LIMIT, 0);
+    reg_write(A_TRACK_MASK, 32'h1 << track);
+    g0 = set * ds_len;
+    repair_firm(g0, codewords);
+    stream_begin(set, codewords);
+    first = cycle + 20;
+    for (int t = 0; t < track_count; t++)
+      for (int r = 0; r < 3; r++) begin
+        start_edge[t][r] = first + 16 * ds_len * r;
+        if (t == track)
+          start_edge[t][r] += 8;
+        if (t == late)
+          start_edge[t][r] += 24;
+        period[t][r] = 8;
+      end
+    absent_from[track] = g0;
+    absent_to[track] = g0 + codewords;
+    absent_kind[track] = KIND_MASK;
+    for (int g = g0; g < g0 + codewords; g++)
+      repair_craft(g, 4, track, -1);
+    tally_begin(g0, g0 + codewords);
+    stream_go();
+    repair_miss_flag(track, 2 * ds_len);
+    stream_wait(16 * codewords + 2000);
+    drain(4000);
+    if (repair_flags_cleared != 1)
+      fail($sformatf("bench: %0d start flags of track %0d cleared, expected 1", repair_flags_cleared, track));
+    tally_report("masked_long");
+    repair_tally_decoded("masked_long", codewords);
+    reg_expect(A_TRACK_ABSENT, 32'h0, "TRACK_ABSENT after data set 2");
+    reg_expect(A_TRACK_PENDING, 32'h0, "TRACK_PENDING after data set 2");
+    check_erased_counts(-1);
+    check_totals(0, 0, 0);
+  endtask
+
+  // An absent track that misses a start flag at DS_LEN 300. The tracks send every 12 cycles,
+  // track 13 eight cycles behind the others and track 6 at 24, so that no slot is released
+  // before track 13's symbols are written. Track 13 stops after codeword 5 of data set 0 until
+  // the skew release of slot 6 has made it absent, then sends the rest of data set 0 every 8
+  // cycles and is back in step from codeword 168. Its first symbol of data set 1 comes without
+  // the flag while it is still absent, so it must find the end of its data set by its count.
+  // It is erased in codewords 6 to 299: by the skew release, as an absent track, or by the
+  // hold up to its new base for slots still waiting at its return. It is present in codewords
+  // 0 to 5 and from data set 1 on. Those carry five errors off its positions and the others
+  // four, so an erasure where it is present, or a write on another track's word, is beyond
+  // the code.
+  task automatic repair_absent_long();
+    int set = 3;
+    int track = 13;
+    int late = 6;
+    int stop = 6;
+    int caught = 168;
+    int codewords = 2 * 300 + 30;
+    int g0;
+    int first;
+    int resume;
+
+    reg_write(A_DS_LEN, 300);
+    reg_write(A_SKEW_LIMIT, 48);
+    reg_write(A_IDLE_LIMIT, 0);
+    g0 = set * ds_len;
+    repair_firm(g0, codewords);
+    stream_begin(set, codewords);
+    first = cycle + 20;
+    for (int t = 0; t < track_count; t++)
+      for (int r = 0; r < 3; r++) begin
+        start_edge[t][r] = first + 24 * ds_len * r;
+        if (t == track)
+          start_edge[t][r] += 8;
+        if (t == late)
+          start_edge[t][r] += 24;
+        period[t][r] = 12;
+      end
+    resume = start_edge[track][0] + 24 * caught - 16 * (caught - stop);
+    absent_from[track] = g0 + stop;
+    absent_to[track] = g0 + ds_len;
+    absent_kind[track] = KIND_SKEW;
+    for (int g = g0; g < g0 + codewords; g++)
+      repair_craft(g, absent_plan(track, g) ? 4 : 5, track, -1);
+    tally_begin(g0, g0 + codewords);
+    stream_go();
+
+    // pause and catch-up of the absent track
+    fork
+      begin
+        for (int j = 2 * stop; j < 2 * caught; j++) begin
+          while (stream_on && next_j[track] < j)
+            @(posedge clk);
+          next_edge[track] = resume + 8 * (j - 2 * stop);
+        end
+      end
+    join_none
+    repair_miss_flag(track, 2 * ds_len);
+
+    slot_wait_until(first + 24 * (ds_len - 20));
+    reg_expect(A_TRACK_ABSENT, 32'h1 << track, "TRACK_ABSENT at the end of data set 0");
+    stream_wait(24 * codewords + 2000);
+    drain(4000);
+    if (repair_flags_cleared != 1)
+      fail($sformatf("bench: %0d start flags of track %0d cleared, expected 1", repair_flags_cleared, track));
+    tally_report("absent_long");
+    repair_tally_decoded("absent_long", codewords);
+    reg_expect(A_TRACK_ABSENT, 32'h0, "TRACK_ABSENT after data set 2");
+    reg_expect(A_TRACK_PENDING, 32'h0, "TRACK_PENDING after data set 2");
+    check_erased_counts(-1);
+    check_totals(-1, 1, 0);
+  endtask
+
   task automatic run_repairs();
     if (repair_wanted("flush_marks")) begin
       repair_case_begin("flush_marks");
@@ -940,6 +1140,26 @@
       repair_case_begin("flush_after_jump");
       repair_flush_after_jump();
       repair_case_end("flush_after_jump", 32 + 3);
+    end
+
+    if (repair_wanted("return_hold")) begin
+      repair_case_begin("return_hold");
+      repair_return_hold();
+      repair_case_end("return_hold", 2 * (64 + 144));
+    end
+
+    if (repair_wanted("masked_long")) begin
+      slot_core_reset(3);
+      repair_case_begin("masked_long");
+      repair_masked_long();
+      repair_case_end("masked_long", 2 * 300 + 30);
+    end
+
+    if (repair_wanted("absent_long")) begin
+      slot_core_reset(3);
+      repair_case_begin("absent_long");
+      repair_absent_long();
+      repair_case_end("absent_long", 2 * 300 + 30);
     end
 
     if (repair_ran == 0)
