@@ -83,11 +83,9 @@ the flag had been set. It begins the data set that a flagged start would, which
 is the one with base B_d + ``DS_LEN`` unless the track has fallen a whole data
 set behind, and then it adopts the head base like any late start. A detector
 that misses one start flag therefore costs nothing, and the track never writes
-past its own two positions. With ``DS_LEN`` above 256 a pointer passes the
-value of its data set's end before the end, so only a track that slot control
-waits for looks for its end, and in the head's data set only while the end
-lies within 127 slots of R. An absent track at such a length keeps its
-rotation until its next flagged start.
+past its own two positions. This holds for every track at every ``DS_LEN``,
+masked and absent tracks included, because the track counts codewords and
+does not compare its pointer, which wraps at 256.
 
 An idle flush sets the head base to the slot after the last slot it
 releases (R itself if it releases none), so every track that starts after the
@@ -122,11 +120,14 @@ having delivered none of the slots that still wait for hand-over. When the new
 base lies below R, slots released before the start can lie at or above the
 base, and R then waits until they have been handed over (section Release).
 
-Slot control finds the new base from the head base, as the head base,
-head_next, or one or two data sets behind the head. In the rare case that the
-head moves three times before the hand-over reaches a track's new base, the
-track stays absent until the hand-over reaches the base two data sets behind
-the head.
+The track keeps these skipped slots, from the first one that it had not
+delivered to the base of that start, until the hand-over has passed them.
+Its later starts and the head's moves leave them alone, so a track that
+returns behind a long queue is absent exactly in the slots that it skipped.
+Only a start that again jumps or returns before the hand-over has passed
+them moves their end on to its own base. The skipped slots then run from the
+first start's first undelivered slot, and the slots that the track delivered
+between the two starts are erased too.
 
 Track states
 ~~~~~~~~~~~~

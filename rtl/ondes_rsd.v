@@ -145,13 +145,11 @@ module ondes_rsd #(
   wire         head_valid;
   wire         head_done;
   wire         head_step;
-  wire         head_end_near;
-  wire         long_sets;
   wire         head_jumps;
   wire         next_jumps;
   wire         flush_tracks;
   wire         draining;
-  wire [3:0]   handover_below;
+  wire [31:0]  trk_returning;
   wire [7:0]   late_ptr;
   wire [7:0]   finish_ptr;
   wire         rd_en;
@@ -210,13 +208,11 @@ module ondes_rsd #(
     .head_valid(head_valid),
     .head_step(head_step),
     .head_done(head_done),
-    .head_end_near(head_end_near),
-    .long_sets(long_sets),
     .head_jumps(head_jumps),
     .next_jumps(next_jumps),
     .flush_tracks(flush_tracks),
     .draining(draining),
-    .handover_below(handover_below),
+    .returning(trk_returning),
     .late_ptr(late_ptr),
     .finish_ptr(finish_ptr),
     .rd_en(rd_en),
@@ -260,7 +256,7 @@ module ondes_rsd #(
         .trk_dss(trk_dss[t]),
         .cfg_qual_thr(cfg_qual_thr),
         .cfg_mask(cfg_track_mask[t]),
-        .long_sets(long_sets),
+        .cfg_ds_len(cfg_ds_len),
         .bank_phase(bank_phase),
         .release_ptr(release_ptr),
         .handover_ptr(handover_ptr),
@@ -269,13 +265,12 @@ module ondes_rsd #(
         .head_valid(head_valid),
         .head_step(head_step),
         .head_done(head_done),
-        .head_end_near(head_end_near),
         .head_jumps(head_jumps),
         .next_jumps(next_jumps),
         .flush(flush_tracks),
         .draining(draining),
         .absent(st_track_absent[t]),
-        .handover_below(handover_below),
+        .returning(trk_returning[t]),
         .has_base(trk_has_base[t]),
         .ptr(trk_ptr[8 * t +: 8]),
         .half(trk_half[t]),

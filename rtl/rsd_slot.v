@@ -42,13 +42,11 @@ module rsd_slot #(
   output reg          head_valid,
   output reg          head_step,
   output wire         head_done,
-  output wire         head_end_near,
-  output wire         long_sets,
   output wire         head_jumps,
   output wire         next_jumps,
   output reg          flush_tracks,
   output wire         draining,
-  output reg  [3:0]   handover_below,
+  output reg  [31:0]  returning,
   output reg  [7:0]   late_ptr,
   output reg  [7:0]   finish_ptr,
 
@@ -249,11 +247,10 @@ module rsd_slot #(
   // Returning tracks. A track that leaves the absent state at its data-set start jumps to
   // its new base, so it is past slots it never wrote, and their old words may carry a
   // matching lap. So does a track whose start moves its pointer past slots that it has not
-  // written (trk_jump). We keep it absent in the hand-over vector from the first slot that
-  // it has not delivered (trk_skip_ahead falls there) until the hand-over reaches its base.
-  // The set wins in the first cycle, while base_ahead still follows the old base.
-  reg  [31:0] returning;
-
+  // written (trk_jump). The track keeps the skipped slots, from the first one that it had
+  // not delivered (trk_skip_ahead falls there) up to the base of that start (trk_base_ahead
+  // falls there), and we keep it absent in them until the hand-over has passed them. The
+  // set wins over the clear in the cycle after the start.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       returning <= 32'd0;
@@ -313,40 +310,6 @@ module rsd_slot #(
   // Until a track holds a base the tracks see R as the head base, so the first start takes R
   assign head_start = head_valid ? head_base : release_ptr;
   assign head_next = head_start + cfg_ds_len[7:0];
-
-  // Hand-over pointer against the bases that a track can hold: the head base, head_next, and
-  // one and two data sets behind the head. A track picks the one of its own data set. From
-  // the cycle in which the tracks hear of a flush until it has drained, the bases are those
-  // of before the flush, for the tracks that it dropped.
-  reg  [7:0] flushed_head;
-
-  wire [7:0] ref_head = (flush_tracks | flush_mode) ? flushed_head : head_start;
-  wire [7:0] ref_next = ref_head + cfg_ds_len[7:0];
-  wire [7:0] ref_back = ref_head - cfg_ds_len[7:0];
-  wire [7:0] ref_back_two = ref_back - cfg_ds_len[7:0];
-
-  function below_base;
-    input [7:0] pointer;
-    input [7:0] base;
-    reg [7:0] gap;
-    begin
-      gap = pointer - base;
-      below_base = gap[7];
-    end
-  endfunction
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      flushed_head <= 8'd0;
-      handover_below <= 4'd0;
-    end else begin
-      if (flush_start) begin
-        flushed_head <= head_start;
-      end
-      handover_below <= {below_base(handover_ptr, ref_back_two), below_base(handover_ptr, ref_back),
-                         below_base(handover_ptr, ref_next), below_base(handover_ptr, ref_head)};
-    end
-  end
 
   // The head's data set is complete once an unmasked track that is not absent has both
   // symbols of its last codeword in. A start then begins the next data set, even on a track
@@ -451,32 +414,6 @@ module rsd_slot #(
 
   assign flush_start = idle_running & idle_expired & search_done & ~search_restart & ~start_taken;
   assign flush_stop_next = release_ptr + {1'b0, search_key[7:1]} + {7'd0, search_key[0]};
-
-  // Distance of R past the head base, in full. Pointers are kept modulo 256, so a track in
-  // the head's data set checks for its end only while the end lies within 127 slots of R,
-  // which every track that slot control waits for stays within.
-  reg  [13:0] head_distance;
-
-  wire [13:0] release_step = {13'd0, release_go};
-  wire [13:0] flush_distance = {6'd0, 1'b0, search_key[7:1]} + {13'd0, search_key[0]};
-  wire [13:0] end_distance = {2'd0, cfg_ds_len} - head_distance;
-
-  assign head_end_near = end_distance[13] | (end_distance < 14'd128);
-  assign long_sets = (cfg_ds_len > 12'd256);
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      head_distance <= 14'd0;
-    end else if (flush_start) begin
-      head_distance <= 14'd0 - flush_distance;
-    end else if (~head_valid) begin
-      head_distance <= 14'd0;
-    end else if (head_moves) begin
-      head_distance <= head_distance + release_step - {2'd0, cfg_ds_len};
-    end else begin
-      head_distance <= head_distance + release_step;
-    end
-  end
 
   // The tracks hear of the flush one cycle before it drains: they drop their bases, and a
   // start from then on takes the head base, the end point. A start that slot control sees

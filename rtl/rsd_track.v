@@ -1,10 +1,10 @@
 // Front end of one track: input flops, erasure policy, symbol pointer and hold register.
 // Every symbol after the track's data-set start gets a codeword pointer G (slot and lap) and
 // a position. A start takes the head base plus DS_LEN when the track is in the head's data
-// set or that data set is complete, else the head base (R while no track holds a base). A
-// symbol after the last codeword of the track's data set counts as a start even without its
-// flag. The symbol then waits in a one-entry hold register until the bank rotation reaches
-// this track.
+// set or that data set is complete, else the head base (R while no track holds a base). The
+// track counts its codewords from the start, and a symbol after DS_LEN of them counts as a
+// start even without its flag. The symbol then waits in a one-entry hold register until the
+// bank rotation reaches this track.
 
 module rsd_track #(
   parameter TRACK = 0
@@ -23,7 +23,7 @@ module rsd_track #(
   // Configuration
   input  wire [1:0]  cfg_qual_thr,
   input  wire        cfg_mask,
-  input  wire        long_sets,
+  input  wire [11:0] cfg_ds_len,
 
   // From slot control
   input  wire [1:0]  bank_phase,
@@ -34,13 +34,12 @@ module rsd_track #(
   input  wire        head_valid,
   input  wire        head_step,
   input  wire        head_done,
-  input  wire        head_end_near,
   input  wire        head_jumps,
   input  wire        next_jumps,
   input  wire        flush,
   input  wire        draining,
   input  wire        absent,
-  input  wire [3:0]  handover_below,
+  input  wire        returning,
 
   // Pointer state, read by slot control
   output reg         has_base,
@@ -70,11 +69,10 @@ module rsd_track #(
   localparam [1:0] TRACK_PHASE = TRACK[4:3];
   localparam [4:0] TRACK_ROT = TRACK[4:0];
 
-  // Data set of the base against the head's, also the index into handover_below
+  // Data set of the base against the head's
   localparam [1:0] SET_HEAD = 2'd0;
   localparam [1:0] SET_NEXT = 2'd1;
   localparam [1:0] SET_BEHIND = 2'd2;
-  localparam [1:0] SET_FAR = 2'd3;
 
   reg        in_valid;
   reg [7:0]  in_sym;
@@ -82,14 +80,15 @@ module rsd_track #(
   reg [1:0]  in_qual;
   reg        in_dss;
 
-  reg [4:0]  rot;
+  reg [11:0] count;
   reg [1:0]  set_state;
-  reg        ended;
   reg [7:0]  skip_from;
   reg        skip_all;
+  reg [7:0]  skip_end;
 
   wire       hold_clk;
-  wire       start_clk;
+  wire       skip_clk;
+  wire       skip_end_clk;
 
   // Input flops
   always @(posedge clk or negedge rst_n) begin
@@ -113,18 +112,14 @@ module rsd_track #(
 
   // Data set of the base. Pointers are kept modulo 256, so the track follows the head's moves
   // instead of comparing bases: a track whose start took head_next (SET_NEXT) is in the
-  // head's data set once the head moves there, and every other move puts it one data set
-  // further behind. head_step marks the cycle in which the tracks first see a moved head.
+  // head's data set once the head moves there, and every other move puts it behind.
+  // head_step marks the cycle in which the tracks first see a moved head.
   reg [1:0] set_now;
 
   always @(*) begin
     set_now = set_state;
     if (head_step) begin
-      case (set_state)
-        SET_NEXT: set_now = SET_HEAD;
-        SET_HEAD: set_now = SET_BEHIND;
-        default: set_now = SET_FAR;
-      endcase
+      set_now = (set_state == SET_NEXT) ? SET_HEAD : SET_BEHIND;
     end
   end
 
@@ -138,17 +133,10 @@ module rsd_track #(
   wire       takes_next = head_done | (~fresh & base_is_head);
   wire [7:0] start_base = takes_next ? head_next : head_base;
 
-  // End of the track's data set: its pointer at the base that its next start would take,
-  // both symbols of the last codeword in. That base is the track's own next one only in the
-  // head's data set or one behind it, so the end is latched for a track that falls further
-  // behind. With DS_LEN above 256 the pointer passes the same value earlier, so the end is
-  // looked for only on a track that slot control waits for, and in the head's data set only
-  // while the end lies within reach of R.
-  wire       waited = ~absent & ~cfg_mask;
+  // End of the track's data set: DS_LEN codewords since its start, both symbols of the last
+  // one in. The count, not the pointer, tells it, because the pointer wraps at 256.
   wire       at_base = (ptr == start_base);
-  wire       end_head = (set_now == SET_HEAD) & (~long_sets | (waited & head_end_near));
-  wire       end_behind = (set_now == SET_BEHIND) & (~long_sets | waited);
-  wire       at_end = has_base & ~half & ((at_base & (end_head | end_behind)) | ended);
+  wire       at_end = has_base & ~half & (count == cfg_ds_len);
 
   // Reached by a track of the head's data set, for slot control's head_done
   assign at_head_end = at_end & base_is_head;
@@ -166,10 +154,11 @@ module rsd_track #(
   wire own_jump = ~at_base | half;
   wire jump = start & (fresh ? fresh_jump : own_jump);
 
-  // Position of this symbol
-  wire [7:0] sym_ptr = start ? start_base : ptr;
-  wire       sym_half = start ? 1'b0 : half;
-  wire [4:0] sym_rot = start ? TRACK_ROT : rot;
+  // Position of this symbol. The rotation moves on by one with every codeword.
+  wire [7:0]  sym_ptr = start ? start_base : ptr;
+  wire        sym_half = start ? 1'b0 : half;
+  wire [11:0] sym_count = start ? 12'd0 : count;
+  wire [4:0]  sym_rot = TRACK_ROT + sym_count[4:0];
 
   // Hold register
   wire hold_leaves = hold_valid & (bank_phase == TRACK_PHASE);
@@ -215,52 +204,65 @@ module rsd_track #(
     end
   end
 
-  // Rotation is read only once the track has a base.
+  // Codewords since the start. Read only once the track has a base.
   always @(posedge clk) begin
-    if (accept) begin
-      rot <= sym_rot + {4'd0, sym_half};
+    if (start | (accept & ~flush)) begin
+      count <= sym_count + {11'd0, sym_half};
     end
   end
 
-  // Data set state, and the end once reached. The state stands still while an idle flush has
-  // dropped the base, because the slots that the flush releases are handed over afterwards
-  // and base_ahead must still describe them.
+  // Data set state. It stands still while an idle flush has dropped the base.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       set_state <= SET_HEAD;
-      ended <= 1'b0;
     end else begin
       if (start) begin
         set_state <= takes_next ? SET_NEXT : SET_HEAD;
       end else if (has_base) begin
         set_state <= set_now;
       end
-      ended <= at_end & ~start;
     end
   end
 
-  // Base still ahead of the slot being handed over. Slot control compares the hand-over
-  // pointer with the head base, head_next and the two bases before the head, from before
-  // the flush while one drains. A track that starts while a flush drains takes a base past
-  // every flushed slot.
-  assign base_ahead = (draining & has_base) | handover_below[set_state];
+  // Skipped slots of a start that jumps or returns: from the first slot that the track has
+  // not delivered up to the base of that start. A track that slot control holds absent, or
+  // one without a base, has delivered none of the slots still waiting for hand-over.
+  // Every start loads them while slot control holds none for this track. Once it holds some,
+  // or in the cycle after a start that it has still to judge, only a start that jumps or
+  // returns moves the end on, and the skipped slots then run from the first start's. Starts
+  // while a flush drains are never returns, so they leave a held range alone.
+  wire skip_busy = returning | ev_start;
+  wire skip_load = start & ~skip_busy;
+  wire skip_extend = start & skip_busy & (jump | absent) & ~draining;
 
-  // First slot that the track has not delivered, for a start that jumps. A track that slot
-  // control holds absent, or one without a base, has delivered none of the slots still
-  // waiting for hand-over.
-  rsd_clock_gate u_start_gate (
+  rsd_clock_gate u_skip_gate (
     .clk(clk),
-    .enable(start),
+    .enable(skip_load),
     .scan_en(scan_en),
-    .gated_clk(start_clk)
+    .gated_clk(skip_clk)
   );
 
-  always @(posedge start_clk) begin
+  rsd_clock_gate u_skip_end_gate (
+    .clk(clk),
+    .enable(skip_load | skip_extend),
+    .scan_en(scan_en),
+    .gated_clk(skip_end_clk)
+  );
+
+  always @(posedge skip_clk) begin
     skip_from <= ptr;
     skip_all <= fresh | absent;
   end
 
+  always @(posedge skip_end_clk) begin
+    skip_end <= start_base;
+  end
+
+  // Hand-over pointer below the first skipped slot, and below the end of the skipped slots
   wire [7:0] skip_gap = handover_ptr - skip_from;
+  wire [7:0] end_gap = handover_ptr - skip_end;
+
+  assign base_ahead = end_gap[7];
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
