@@ -7,16 +7,16 @@ ondes_rsd-base,cell_area_um2,972918
 ondes_rsd-base,core_area_um2,3.0524e+06
 ondes_rsd-base,die_area_um2,3.12768e+06
 ondes_rsd-base,die_aspect,1.24958
-ondes_rsd-base,excepted_endpoints,5891
+ondes_rsd-base,excepted_endpoints,5775
 ondes_rsd-base,exceptions,17
-ondes_rsd-base,hold_slack_ns,0.061943
+ondes_rsd-base,hold_slack_ns,0.042016
 ondes_rsd-base,max_delays_ns,7.5
 ondes_rsd-base,period_ns,7.518
-ondes_rsd-base,power_mw,67.718
-ondes_rsd-base,setup_slack_ns,0.11805
-ondes_rsd-base,synth_cells,44605
+ondes_rsd-base,power_mw,69.6381
+ondes_rsd-base,setup_slack_ns,0.173459
+ondes_rsd-base,synth_cells,46736
 ondes_rsd-base,timed_endpoints,53620
-ondes_rsd-base,wire_length_um,3.98896e+06
+ondes_rsd-base,wire_length_um,4.2204e+06
 ondes_rsd-compact,bench_cycles_per_codeword,16
 ondes_rsd-compact,bench_latency_cycles,40
 ondes_rsd-compact,bench_recovery_cycles,2275
