@@ -988,15 +988,14 @@
 
   // An absent track that misses a start flag at DS_LEN 300. The tracks send every 12 cycles,
   // track 13 eight cycles behind the others and track 6 at 24, so that no slot is released
-  // before track 13's symbols are written. Track 13 stops after codeword 5 of data set 0 until
-  // the skew release of slot 6 has made it absent, then sends the rest of data set 0 every 8
-  // cycles and is back in step from codeword 168. Its first symbol of data set 1 comes without
-  // the flag while it is still absent, so it must find the end of its data set by its count.
-  // It is erased in codewords 6 to 299: by the skew release, as an absent track, or by the
-  // hold up to its new base for slots still waiting at its return. It is present in codewords
-  // 0 to 5 and from data set 1 on. Those carry five errors off its positions and the others
-  // four, so an erasure where it is present, or a write on another track's word, is beyond
-  // the code.
+  // before track 13's symbols are written. Track 13 stops after codeword 5 until the skew
+  // release of slot 6 has made it absent, then sends the rest of data set 0 every 8 cycles,
+  // in step again from codeword 168. It is still absent at its first symbol of data set 1,
+  // which comes without the flag, so it must find the end of its data set by its count. It is
+  // erased in codewords 6 to 299, as an absent track or, in slots still waiting at its return,
+  // by the hold up to its new base, and present everywhere else. Codewords where it is present
+  // carry five errors off its positions and the others four, so an erasure where it is
+  // present, or a write on another track's word, is beyond the code.
   task automatic repair_absent_long();
     int set = 3;
     int track = 13;
@@ -1033,7 +1032,8 @@
     tally_begin(g0, g0 + codewords);
     stream_go();
 
-    // pause and catch-up of the absent track
+    // Pause and catch-up of track 13. The driver plans one period per data set, so its edges
+    // are set here one symbol at a time.
     fork
       begin
         for (int j = 2 * stop; j < 2 * caught; j++) begin
