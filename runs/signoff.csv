@@ -43,16 +43,16 @@ ondes_rsd-fast,cell_area_um2,1.02679e+06
 ondes_rsd-fast,core_area_um2,3.0524e+06
 ondes_rsd-fast,die_area_um2,3.12768e+06
 ondes_rsd-fast,die_aspect,1.24958
-ondes_rsd-fast,excepted_endpoints,5911
+ondes_rsd-fast,excepted_endpoints,5795
 ondes_rsd-fast,exceptions,17
-ondes_rsd-fast,hold_slack_ns,0.090834
+ondes_rsd-fast,hold_slack_ns,0.06047
 ondes_rsd-fast,max_delays_ns,6.667
 ondes_rsd-fast,period_ns,6.667
-ondes_rsd-fast,power_mw,75.9652
-ondes_rsd-fast,setup_slack_ns,0.278373
-ondes_rsd-fast,synth_cells,45816
+ondes_rsd-fast,power_mw,78.1887
+ondes_rsd-fast,setup_slack_ns,0.356399
+ondes_rsd-fast,synth_cells,48174
 ondes_rsd-fast,timed_endpoints,55497
-ondes_rsd-fast,wire_length_um,3.97293e+06
+ondes_rsd-fast,wire_length_um,4.19509e+06
 ondes_rsd-final,bench_cycles_per_codeword,16
 ondes_rsd-final,bench_latency_cycles,40
 ondes_rsd-final,bench_recovery_cycles,2275
@@ -61,16 +61,16 @@ ondes_rsd-final,cell_area_um2,1.00373e+06
 ondes_rsd-final,core_area_um2,3.0524e+06
 ondes_rsd-final,die_area_um2,3.12768e+06
 ondes_rsd-final,die_aspect,1.24958
-ondes_rsd-final,excepted_endpoints,5909
+ondes_rsd-final,excepted_endpoints,5793
 ondes_rsd-final,exceptions,17
-ondes_rsd-final,hold_slack_ns,0.037131
+ondes_rsd-final,hold_slack_ns,0.051274
 ondes_rsd-final,max_delays_ns,7.5
 ondes_rsd-final,period_ns,7.518
-ondes_rsd-final,power_mw,67.5022
-ondes_rsd-final,setup_slack_ns,0.15462
-ondes_rsd-final,synth_cells,45557
+ondes_rsd-final,power_mw,69.3683
+ondes_rsd-final,setup_slack_ns,0.40344
+ondes_rsd-final,synth_cells,47991
 ondes_rsd-final,timed_endpoints,54514
-ondes_rsd-final,wire_length_um,4.05257e+06
+ondes_rsd-final,wire_length_um,4.29519e+06
 ondes_rsd-final_eco,bench_cycles_per_codeword,16
 ondes_rsd-final_eco,bench_latency_cycles,40
 ondes_rsd-final_eco,bench_recovery_cycles,2275
