@@ -3,7 +3,7 @@ ondes_rsd-base,bench_cycles_per_codeword,16
 ondes_rsd-base,bench_latency_cycles,40
 ondes_rsd-base,bench_recovery_cycles,2275
 ondes_rsd-base,bench_skew_latency_cycles,40
-ondes_rsd-base,cell_area_um2,972918
+ondes_rsd-base,cell_area_um2,1.02834e+06
 ondes_rsd-base,core_area_um2,3.0524e+06
 ondes_rsd-base,die_area_um2,3.12768e+06
 ondes_rsd-base,die_aspect,1.24958
@@ -15,7 +15,7 @@ ondes_rsd-base,period_ns,7.518
 ondes_rsd-base,power_mw,69.6381
 ondes_rsd-base,setup_slack_ns,0.173459
 ondes_rsd-base,synth_cells,46736
-ondes_rsd-base,timed_endpoints,53620
+ondes_rsd-base,timed_endpoints,56252
 ondes_rsd-base,wire_length_um,4.2204e+06
 ondes_rsd-compact,bench_cycles_per_codeword,16
 ondes_rsd-compact,bench_latency_cycles,40
@@ -25,16 +25,16 @@ ondes_rsd-compact,cell_area_um2,1.00355e+06
 ondes_rsd-compact,core_area_um2,2.57881e+06
 ondes_rsd-compact,die_area_um2,2.64798e+06
 ondes_rsd-compact,die_aspect,1.20213
-ondes_rsd-compact,excepted_endpoints,5909
+ondes_rsd-compact,excepted_endpoints,5793
 ondes_rsd-compact,exceptions,17
-ondes_rsd-compact,hold_slack_ns,0.091702
+ondes_rsd-compact,hold_slack_ns,0.099787
 ondes_rsd-compact,max_delays_ns,7.5
 ondes_rsd-compact,period_ns,7.518
-ondes_rsd-compact,power_mw,66.5568
-ondes_rsd-compact,setup_slack_ns,0.342615
-ondes_rsd-compact,synth_cells,45557
+ondes_rsd-compact,power_mw,68.2723
+ondes_rsd-compact,setup_slack_ns,0.289023
+ondes_rsd-compact,synth_cells,47991
 ondes_rsd-compact,timed_endpoints,54514
-ondes_rsd-compact,wire_length_um,3.64865e+06
+ondes_rsd-compact,wire_length_um,3.89609e+06
 ondes_rsd-fast,bench_cycles_per_codeword,16
 ondes_rsd-fast,bench_latency_cycles,41
 ondes_rsd-fast,bench_recovery_cycles,2259
@@ -57,7 +57,7 @@ ondes_rsd-final,bench_cycles_per_codeword,16
 ondes_rsd-final,bench_latency_cycles,40
 ondes_rsd-final,bench_recovery_cycles,2275
 ondes_rsd-final,bench_skew_latency_cycles,40
-ondes_rsd-final,cell_area_um2,1.00373e+06
+ondes_rsd-final,cell_area_um2,1.05489e+06
 ondes_rsd-final,core_area_um2,3.0524e+06
 ondes_rsd-final,die_area_um2,3.12768e+06
 ondes_rsd-final,die_aspect,1.24958
@@ -69,7 +69,7 @@ ondes_rsd-final,period_ns,7.518
 ondes_rsd-final,power_mw,69.3683
 ondes_rsd-final,setup_slack_ns,0.40344
 ondes_rsd-final,synth_cells,47991
-ondes_rsd-final,timed_endpoints,54514
+ondes_rsd-final,timed_endpoints,57146
 ondes_rsd-final,wire_length_um,4.29519e+06
 ondes_rsd-final_eco,bench_cycles_per_codeword,16
 ondes_rsd-final_eco,bench_latency_cycles,40
