@@ -39,7 +39,7 @@ ondes_rsd-fast,bench_cycles_per_codeword,16
 ondes_rsd-fast,bench_latency_cycles,41
 ondes_rsd-fast,bench_recovery_cycles,2259
 ondes_rsd-fast,bench_skew_latency_cycles,41
-ondes_rsd-fast,cell_area_um2,1.02679e+06
+ondes_rsd-fast,cell_area_um2,1.06921e+06
 ondes_rsd-fast,core_area_um2,3.0524e+06
 ondes_rsd-fast,die_area_um2,3.12768e+06
 ondes_rsd-fast,die_aspect,1.24958
@@ -51,7 +51,7 @@ ondes_rsd-fast,period_ns,6.667
 ondes_rsd-fast,power_mw,78.1887
 ondes_rsd-fast,setup_slack_ns,0.356399
 ondes_rsd-fast,synth_cells,48174
-ondes_rsd-fast,timed_endpoints,55497
+ondes_rsd-fast,timed_endpoints,58129
 ondes_rsd-fast,wire_length_um,4.19509e+06
 ondes_rsd-final,bench_cycles_per_codeword,16
 ondes_rsd-final,bench_latency_cycles,40
