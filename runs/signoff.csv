@@ -21,7 +21,7 @@ ondes_rsd-compact,bench_cycles_per_codeword,16
 ondes_rsd-compact,bench_latency_cycles,40
 ondes_rsd-compact,bench_recovery_cycles,2275
 ondes_rsd-compact,bench_skew_latency_cycles,40
-ondes_rsd-compact,cell_area_um2,1.00355e+06
+ondes_rsd-compact,cell_area_um2,1.05105e+06
 ondes_rsd-compact,core_area_um2,2.57881e+06
 ondes_rsd-compact,die_area_um2,2.64798e+06
 ondes_rsd-compact,die_aspect,1.20213
@@ -33,7 +33,7 @@ ondes_rsd-compact,period_ns,7.518
 ondes_rsd-compact,power_mw,68.2723
 ondes_rsd-compact,setup_slack_ns,0.289023
 ondes_rsd-compact,synth_cells,47991
-ondes_rsd-compact,timed_endpoints,54514
+ondes_rsd-compact,timed_endpoints,57146
 ondes_rsd-compact,wire_length_um,3.89609e+06
 ondes_rsd-fast,bench_cycles_per_codeword,16
 ondes_rsd-fast,bench_latency_cycles,41
