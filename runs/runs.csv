@@ -131,3 +131,17 @@ handoff-12,2026-12-24,9a9865f,handoff,0.118,0.000,0.037,9,0,,,release run of rel
 ci-16,2026-12-24,f9a1b4c,ci,,,,,,,,.ci/run from a fresh clone with an empty home folder and a cleared environment (PATH alone): exit 0 after 908 s; lock not applicable (no locked limits beside the clone); a first run from 07d7759 with the same cleared environment failed in synthesis on an empty library path (FLOW_HOME unset); fixed in f9a1b4c
 bench-laps-01,2026-12-24,7daca48,bench,,,,,,,,make -f tools/sim.mk bench-long: laps BENCH FAIL as listed (skew beyond the bound); laps_aligned BENCH PASS (264 data sets at DS_LEN 1 with lags up to 7 cycles and 264 at DS_LEN 2 with lags up to 23; 792 codewords latency-checked); laps_aligned on a copy of the RTL whose data-set tag keeps bit 7 at 0: BENCH FAIL (codeword out of order: tag data set 0 n 0 expected data set 128 n 0)
 ci-17,2026-12-24,7daca48,ci,,,,,,,,.ci/run from a fresh clone with an empty home folder and a cleared environment (PATH alone): exit 0 after 1034 s with make bench-long on three other cores beside it; lock not applicable (no locked limits beside the clone)
+bench-repairs-03,2026-12-24,980646c,bench,,,,,,,,slots cases return_hold and masked_long fail on the RTL of 455f530 (release 1.6) in base and final (193 and 1375 errors) and absent_long in base (1583); all pass on 980646c with the twelve runs of the sign-off list in base and final; see bench-repairs-03.rst
+synth-repair-03,2026-12-24,980646c,synth,,,,,,,,base revision of the mend: 1708777 um2 with banks against 1669039 (+39738); a track has 86 flops against 72 (6567 um2 against 5132); see record-repaired-03.rst
+record-base-14,2026-12-24,980646c,signoff,0.173,0.000,0.042,2,0,,48.23,base layout of the mend (DEF 25cfbdec): --record --only size routing power slack sdc exceptions pass and write their rows; utilization own check FAIL (48.23% against 44 +/- 2); see record-repaired-03.rst
+record-final-11,2026-12-24,980646c,signoff,0.403,0.000,0.051,3,0,,49.48,final layout with spares (DEF 2ee1eaf1): --record --only size routing power slack sdc exceptions pass; utilization own check FAIL (49.48% against 48 at most); see record-repaired-03.rst
+record-fast-12,2026-12-24,980646c,signoff,0.356,0.000,0.060,0,0,,50.15,fast layout (DEF 4e54ae14): --record --only size routing power slack sdc exceptions pass; utilization own check FAIL (50.15% against 50 at most); see record-repaired-03.rst
+record-compact-06,2026-12-24,980646c,signoff,0.289,0.000,0.100,1,0,,63.37,compact layout (DEF 3e6e7829): --record --only size routing power slack sdc exceptions pass; utilization own check FAIL (63.37% against 60 +/- 2); see record-repaired-03.rst
+signoff-base-15,2026-12-24,fa78666,signoff,0.173,0.000,0.042,2,0,1028340,48.23,base layout (DEF 25cfbdec): SIGNOFF FAIL on record alone (cell area and timed endpoints still at release 1.6's); 29 checks pass; mutants 28 of 30 and 19 of 20; own checks fail on utilization alone; see record-repaired-03.rst
+record-base-15,2026-12-24,47d5b6f,signoff,,,,,,1028340,,base layout: --record --only placement constrained pass and write cell area and timed endpoints (56252); see record-repaired-03.rst
+record-final-12,2026-12-24,47d5b6f,signoff,,,,,,1054890,,final layout: --record --only placement constrained pass (57146 timed endpoints); see record-repaired-03.rst
+record-fast-13,2026-12-24,47d5b6f,signoff,,,,,,1069210,,fast layout: --record --only placement constrained pass (58129 timed endpoints); see record-repaired-03.rst
+record-compact-07,2026-12-24,65e0f3e,signoff,,,,,,1051050,,compact layout: --record --only placement constrained pass (57146 timed endpoints); see record-repaired-03.rst
+mutants-tb-03,2026-12-24,980646c,mutants,,,,,,,,make -f tools/sim.mk mutants-tb on the RTL of the mend (85 minutes on 3 cores beside the record runs): BENCH PASS on the RTL and BENCH FAIL on mutants 1 5 16 and 3f in corners; the properties of 3 92 and 108 proved and each bad input fails
+signoff-final-12,2026-12-24,65e0f3e,signoff,0.403,0.000,0.051,3,0,1054887,49.48,final layout with spares (DEF 2ee1eaf1) at -j 8 beside the record runs: SIGNOFF PASS (31 passed) in 58 minutes; mutants 29 of 30 and 19 of 20 (survivors 24 fresh_jump and 94); own checks and targets fail on utilization alone; see record-repaired-03.rst
+signoff-compact-06,2026-12-24,9a5816c,signoff,0.289,0.000,0.100,1,0,1051050,63.37,compact layout (DEF 3e6e7829) at -j 14 alone: SIGNOFF PASS (31 passed) in 26 minutes; mutants 29 of 30 and 19 of 20; own checks and targets fail on utilization alone (63.37% and placement 59.5%); see record-repaired-03.rst
