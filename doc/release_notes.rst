@@ -4,8 +4,8 @@ Ondes-RSD release notes
 Ondes-RSD is the read-path Reed-Solomon decoder of a 32-track tape drive
 controller, one flat block in IHP SG13G2. Every layout of releases 1.0 to 1.3
 has the outline, pins and pin order of the first base layout, so the chip can
-take any of them in the same place. Each release was signed off by one ``make
-signoff`` from a clean checkout, which we call its release run.
+take any of them in the same place. Releases 1.0 to 1.6 were each signed off
+by one ``make signoff`` from a clean checkout, which we call its release run.
 
 .. list-table::
    :header-rows: 1
@@ -15,6 +15,12 @@ signoff`` from a clean checkout, which we call its release run.
      - release run
      - time
      - layouts and their runs
+   * - 1.7
+     - ``9a5816c``
+     - none
+     - 134 minutes of sign-off
+     - base (signoff-base-16), final (signoff-final-12), fast
+       (signoff-fast-12), ``compact`` (signoff-compact-06)
    * - 1.6
      - ``9a9865f``
      - handoff-12
@@ -59,6 +65,95 @@ signoff`` from a clean checkout, which we call its release run.
      - handoff-02
      - 54 minutes
      - base (signoff-base-04), final (signoff-final-01)
+
+Release 1.7
+-----------
+
+Release 1.7 mends two more cases in which slot control and the track front
+end lost codewords, and lays out the four layouts of release 1.6 again from
+the mended RTL in the same outlines and pins.
+
+Changes from 1.6
+~~~~~~~~~~~~~~~~
+
+- A track that returned behind a long queue lost its hold over the slots
+  that it had skipped once it started the next data set, so old words with a
+  matching lap were read as its symbols. A track now keeps the skipped slots
+  of the start that jumps or returns until the hand-over has passed them,
+  whatever its later starts and the head do.
+- At ``DS_LEN`` above 256 a masked or absent track that missed its start
+  flag never found the end of its data set and wrote on other tracks' words.
+  Every track now counts its codewords and finds its end at every
+  ``DS_LEN``.
+
+The run ``slots`` gains the cases ``return_hold``, ``masked_long`` and
+``absent_long``. Each failed on the RTL of release 1.6 (run bench-repairs-03;
+``absent_long`` in the base revision only). ``REVISION`` still reads
+0x0000_0728.
+
+Layouts
+~~~~~~~
+
+The four layouts are built again from the mended RTL, with the same outlines,
+pins, patches and flow settings. Each track gains a 12-bit codeword count and
+the end of its skipped slots and loses its rotation register and end latch,
+14 flops more, so synthesis of the base revision grows by 39,738 µm² and the
+layouts' utilization by 2.1 to 3.3 points (run record-repaired-03). No
+layout meets its utilization target now: base reads 48.23% against 44 ± 2,
+final 49.48% and fast 50.15% against 48 and 50 at most, and ``compact``
+63.37% against 60 ± 2.
+
+Sign-off of 1.7
+~~~~~~~~~~~~~~~
+
+Release 1.7 has no release run. Each layout was built once in one build
+folder and signed off there with ``make signoff-revision``, one sign-off at a
+time, at the release bars in the modes ``func``, ``shift`` and ``capture``,
+with the own checks and targets on each (runs signoff-final-12,
+signoff-compact-06, signoff-fast-12 and signoff-base-16). The records of each
+layout's figures came first, in two steps (run record-repaired-03). Final
+was signed off at commit ``65e0f3e``, beside the last record runs, in 60
+minutes, and ``compact``, fast and base at ``9a5816c``, which adds only
+``compact``'s records, each alone, in 25, 22 and 27 minutes. All four gave
+SIGNOFF PASS, with the lock checked.
+The base layout's first sign-off (signoff-base-15) had failed ``record``
+alone, on two figures that the first record step had not renewed.
+
+Every control draw caught 19 of 20. The survivors are ``fresh_jump`` of
+track 13 stuck at 1 (24, and 25 in fast) and 94, the statement that mutant
+92 of the earlier draws named, which ``make -f tools/sim.mk mutants-tb``
+proves harmless on the mended RTL (run mutants-tb-03). Every own check and
+target passes on every layout but utilization, after placement in base,
+fast and ``compact`` and at the end in all four, and ``make check-capture``
+still fails on base and final, as in release 1.6.
+
+The hand-off views of the four layouts, read alone in a fresh timing session,
+give the sign-off slack in all three modes at both corners to within 0.1 ps
+(run handoff-13). Base, final and fast have identical pins, and ``compact``
+has the final layout's pin order in its own outline (``make handoff-check``).
+
+Open in 1.7
+~~~~~~~~~~~
+
+- No layout meets its utilization target (section Layouts), and ``make
+  signoff`` ends in FAIL on those own checks.
+- The layouts of release 1.6 carry the two faults of this release and build
+  at commit ``9a9865f``; those of release 1.5 at ``d665453`` and those of
+  releases 1.0 to 1.4 at ``a735532``.
+- ``REVISION`` reads as in releases 1.5 and 1.6.
+- ``fresh_jump`` of track 13 stuck at 1 survives every draw, argued and not
+  proved.
+- The run ``laps`` fails, because its tracks lag beyond the skew bound. The
+  reference model was not brought to the rules of releases 1.6 and 1.7.
+  The run ``laps_aligned`` passes but reads no stale word.
+- A track that jumps or returns again before the hand-over has passed its
+  skipped slots is erased also in the slots that it delivered between the
+  two starts, and that rule has no case.
+- The global routes end with gcell edges one track over their adjusted
+  capacity: 2 in base, 3 in final and 1 in ``compact``. Detailed routing
+  leaves no marker.
+- The capture flops of base and final lie up to 190.0 µm and 188.5 µm from
+  their read pins, against 50 µm (design review U3); they meet timing.
 
 Release 1.6
 -----------

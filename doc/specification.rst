@@ -84,8 +84,7 @@ is the one with base B_d + ``DS_LEN`` unless the track has fallen a whole data
 set behind, and then it adopts the head base like any late start. A detector
 that misses one start flag therefore costs nothing, and the track never writes
 past its own two positions. This holds for every track at every ``DS_LEN``,
-masked and absent tracks included, because the track counts codewords and
-does not compare its pointer, which wraps at 256.
+masked and absent tracks included.
 
 An idle flush sets the head base to the slot after the last slot it
 releases (R itself if it releases none), so every track that starts after the

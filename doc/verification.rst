@@ -462,8 +462,32 @@ Runs
        reads 1, since slot 20 is released by the skew rule in the cycles
        between the first and the last start.
 
-       Each of the last five prints a tally of the codewords out: decoded,
-       uncorrectable, wrong without a flag, and under tags never sent.
+       ``return_hold``: after 64 codewords that write every bank word and a
+       core reset, DS_LEN 8 and then 24 at SKEW_LIMIT 56, 144 codewords in
+       step. Track 18 sends its first five symbols and then nothing until its
+       flagged start of codeword 72, so the skew release leaves a long queue
+       that drains while it starts later data sets. It must be absent in
+       codewords 2 to 71 and present with no erasure from 72 on. Codewords
+       0 to 71 carry four errors off its positions and the later ones five,
+       so every other outcome is uncorrectable.
+
+       ``masked_long``: DS_LEN 300, track 5 masked but sending in step 8
+       cycles behind the others, track 22 24 cycles behind, and 630
+       codewords with four errors each. Track 5 sends its first symbol of
+       data set 1 without ``trk_dss``. Every codeword must decode with
+       exactly track 5's two positions erased.
+
+       ``absent_long``: DS_LEN 300, SKEW_LIMIT 48, tracks every 12 cycles,
+       630 codewords. Track 13 stops after codeword 5 until the skew release
+       of slot 6 makes it absent, catches up within data set 0 at 8 cycles a
+       symbol, and sends its first symbol of data set 1 without ``trk_dss``
+       while still absent. It must be erased in codewords 6 to 299 alone,
+       with five errors off its positions where it is present and four
+       elsewhere.
+
+       Each of the last eight prints a tally of the codewords out: decoded,
+       uncorrectable, wrong without a flag, and under tags never sent. The
+       last three fail unless every tallied codeword decoded, once.
      - D8
 
 In ``slots`` case 4 (D7) track 9 stops at codeword 7, so the slots behind it
@@ -1382,6 +1406,16 @@ tools/sim.mk mutants-tb`` on the RTL of commit 9a9865f (about 30 minutes on
 one core) gave BENCH PASS on the RTL and BENCH FAIL on mutants 1, 5, 16 and
 3f, and proved the properties of 3, 92 and 108, each bad input failing.
 
+The draws on the RTL of release 1.7 (commit 980646c), in the whole sign-off
+of each layout (record-repaired-03), caught 28 of 30 and 19 of 20 in
+control logic on the base revision, and 29 of 30 and 19 of 20 on final, fast
+and ``compact``. Their survivors are 4 in base, ``fresh_jump`` of track 13
+stuck at 1 (24, and 25 in fast), and 94 in every control draw, the
+statement of mutant 92 above, renumbered. ``make -f tools/sim.mk
+mutants-tb`` on that RTL (run mutants-tb-03) gave BENCH PASS on the RTL and
+BENCH FAIL on mutants 1, 5, 16 and 3f, and proved the properties of 3, 92
+and 108, each bad input failing.
+
 Mutant ``fresh_jump`` stuck at 1 has no test and no proof. It can only mark
 a track that holds no base absent in slots queued before its start. Such a
 track blocks completion while it is pending, a skew release makes it absent
@@ -1420,6 +1454,17 @@ Other gaps:
   covered only by ``laps`` and ``laps_aligned``, outside the sign-off list.
   ``laps`` fails because its skew exceeds the bound, and ``laps_aligned``
   passes but never reads a stale word (section Runs).
+* A track that jumps or returns again before the hand-over has passed the
+  skipped slots of its last start. The specification's rule for it, one
+  range from the first start's first undelivered slot to the second start's
+  base, is read from the RTL and has no case.
+* ``return_hold`` has one track returning in step, at DS_LEN 8 and 24. A
+  return whose base lies below R behind a long queue, and one while a flush
+  drains, have no case of their own (``slots`` case 5 has a base below R
+  behind a short queue). ``masked_long`` and ``absent_long`` cover one
+  track, one phase of the bank rotation and one DS_LEN each, and
+  ``absent_long`` checks no ``DROP_COUNT``. The run ``slots`` ends at
+  959 µs of its 1 ms watchdog.
 * Capture with ``test_mode`` at 1 is timed, not simulated. Sign-off mode
   ``capture`` times every capture path of both clocks and the recovery and
   removal of ``rst_n`` and ``hresetn`` through the reset bypass, at the flops

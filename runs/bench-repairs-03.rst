@@ -8,7 +8,8 @@ it had never delivered ended early and old words with a matching lap were read
 as its symbols. At DS_LEN above 256 a masked or absent track that missed its
 start flag never found the end of its data set, because only a track that slot
 control waited for looked for it, and its rotation ran on into other tracks'
-words. Each got a case in ``tb/repair_runs.svh`` (commit e0abfd2), written
+words. Each got a case in ``tb/repair_runs.svh`` (commit e0abfd2, which also
+brought ``absent_long``, the absent form of the second fault), written
 from the specification and the failing input, and each was run alone
 (``+case=NAME``) before the mend and in the whole run ``slots`` after it, in
 Verilator.
@@ -45,6 +46,14 @@ bench.
        262 uncorrectable and 2 wrong without a flag (366 of 630 decoded)
      - 1,375 errors, the same
      - 0, 0
+   * - ``absent_long``
+     - DS_LEN 300, SKEW_LIMIT 48, track 13 absent by the skew release of slot
+       6, back in step within data set 0 and still absent at its first
+       symbol of data set 1, sent without the flag
+     - 1,583 errors: all 300 codewords of data set 1 uncorrectable (330 of
+       630 decoded)
+     - not run
+     - 0 in base; final in its sign-off's bench
 
 .. code-block:: text
 
@@ -58,6 +67,12 @@ erased in codewords 2 to 71 and present from 72 on, and all 630 of
 runs of the sign-off list pass in both revisions, with ``slots`` case 5 (a
 pending track whose base lies below R) included.
 
-Not run: the cases on the fast revision alone (its sign-off runs the bench),
+``absent_long`` came after the runs of the twelve-run list above. It was run
+alone on both RTLs in the base revision, and the whole run ``slots`` with it
+ends at 959 µs of its 1 ms watchdog. The whole sign-offs of the four layouts
+(record-repaired-03) run it in every revision.
+
+Not run: ``absent_long`` on the final revision of release 1.6, the cases on
+the fast revision alone (its sign-off runs the bench),
 and a case in which a track jumps or returns again before the hand-over has
 passed its skipped slots (verification plan, section Not covered).

@@ -143,5 +143,9 @@ record-final-12,2026-12-24,47d5b6f,signoff,,,,,,1054890,,final layout: --record 
 record-fast-13,2026-12-24,47d5b6f,signoff,,,,,,1069210,,fast layout: --record --only placement constrained pass (58129 timed endpoints); see record-repaired-03.rst
 record-compact-07,2026-12-24,65e0f3e,signoff,,,,,,1051050,,compact layout: --record --only placement constrained pass (57146 timed endpoints); see record-repaired-03.rst
 mutants-tb-03,2026-12-24,980646c,mutants,,,,,,,,make -f tools/sim.mk mutants-tb on the RTL of the mend (85 minutes on 3 cores beside the record runs): BENCH PASS on the RTL and BENCH FAIL on mutants 1 5 16 and 3f in corners; the properties of 3 92 and 108 proved and each bad input fails
-signoff-final-12,2026-12-24,65e0f3e,signoff,0.403,0.000,0.051,3,0,1054887,49.48,final layout with spares (DEF 2ee1eaf1) at -j 8 beside the record runs: SIGNOFF PASS (31 passed) in 58 minutes; mutants 29 of 30 and 19 of 20 (survivors 24 fresh_jump and 94); own checks and targets fail on utilization alone; see record-repaired-03.rst
-signoff-compact-06,2026-12-24,9a5816c,signoff,0.289,0.000,0.100,1,0,1051050,63.37,compact layout (DEF 3e6e7829) at -j 14 alone: SIGNOFF PASS (31 passed) in 26 minutes; mutants 29 of 30 and 19 of 20; own checks and targets fail on utilization alone (63.37% and placement 59.5%); see record-repaired-03.rst
+signoff-final-12,2026-12-24,65e0f3e,signoff,0.403,0.000,0.051,3,0,1054887,49.48,final layout with spares (DEF 2ee1eaf1) at -j 8 beside the record runs: SIGNOFF PASS (31 passed) in 60 minutes; mutants 29 of 30 and 19 of 20 (survivors 24 fresh_jump and 94); own checks and targets fail on utilization alone; see record-repaired-03.rst
+signoff-compact-06,2026-12-24,9a5816c,signoff,0.289,0.000,0.100,1,0,1051050,63.37,compact layout (DEF 3e6e7829) at -j 14 alone: SIGNOFF PASS (31 passed) in 25 minutes; mutants 29 of 30 and 19 of 20; own checks and targets fail on utilization alone (63.37% and placement 59.5%); see record-repaired-03.rst
+signoff-fast-12,2026-12-24,9a5816c,signoff,0.356,0.000,0.060,0,0,1069208,50.15,fast layout (DEF 4e54ae14) at -j 14 alone: SIGNOFF PASS (31 passed) in 22 minutes; latency 41; mutants 29 of 30 and 19 of 20 (survivors 25 fresh_jump and 94); own checks and targets fail on utilization alone (50.15% and placement 46.9%); see record-repaired-03.rst
+handoff-13,2026-12-24,9a5816c,handoff,,,,,,,,make handoff-all and make handoff-check on the four layouts of the mend: views in a fresh session equal the sign-off slack in every mode at both corners (0.0 ps); 672 of 672 port slacks the same with the delivered SDC; pins of base final and fast identical and compact's order equal to final's; exit 0
+signoff-base-16,2026-12-24,9a5816c,signoff,0.173,0.000,0.042,2,0,1028340,48.23,base layout (DEF 25cfbdec) at -j 14 alone after the second record step: SIGNOFF PASS (30 passed) in 27 minutes; mutants 28 of 30 and 19 of 20 (survivors 4 24 and 94); own checks and targets fail on utilization alone (48.23% and placement 45.6%); see record-repaired-03.rst
+ci-18,2026-12-24,cd20c09,ci,,,,,,,,.ci/run from a fresh clone with an empty home folder and a cleared environment (PATH alone) on 6 cores beside the base sign-off: exit 2 after 1199 s; check-floorplan fails on the base placement's utilization (45.6% against 41.5 +/- 2) and stops ci-flow before check-floorplan-test (place equiv and early passed before it); the register and bridge unit tests and signoff's design bench coverage and mutants checks on base and design and bench on final and fast pass; lock N/A
