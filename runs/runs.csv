@@ -57,7 +57,7 @@ signoff-fast-02,2026-12-21,a6f26d9,signoff,0.091,0.000,0.074,4,0,993453,46.6,fas
 grt-fast-03,2026-12-21,a6f26d9,grt,0.140,0.000,,5,,,,working builds of the fast revision: b5 again (4 edges over; their nets are track input ports running north-south from pins to lanes placed by the write map); c1 track port buffers at their pins (PORT_BUFFERS_AT_PINS=1): 5 edges at the same place on the buffers own nets; left out; see grt-fast-03.rst
 handoff-04,2026-12-21,a6f26d9,handoff,0.091,0.000,0.027,,,,,release 1.2 make signoff from a clean checkout: 174 minutes exit 0 all four SIGNOFF PASS; views of the four layouts in three modes equal sign-off to 0.0 ps in fresh sessions; 672 port slacks equal under the delivered SDC; pins of fast identical to final 1.1; see handoff-04.rst
 grt-fast-04,2026-12-21,996c607,grt,0.031,0.000,,0,,,,working builds d1 to d11 of the fast revision: bank columns 14.4 to 86.4 um east widen the west strip (die fuller than routing can fill 1.7% to 0.2 to 0.4%) with 0 to 3 edges over; d9 (86.4 um and a blockage beside the top bank corner) ends with no overflow; routed it met setup by 0.00003 ns at sign-off; d11 adds a setup repair after the ECO in the sign-off functional mode: +0.263 ns; see grt-fast-04.rst
-signoff-fast-03,2026-12-21,bb04a42,signoff,0.263,0.000,0.089,0,0,1011566,47.5,fast revision build d11 (bank columns 86.4 um east; blockage beside the top bank corner; setup repair after the ECO): whole sign-off with --record and the kit's extra DRC rules: SIGNOFF PASS 30 checks; last global route with no overflow; own checks pass but the ranking share (no base synthesis in the working folder); supply pins later failed against final 1.1 (handoff-05), so not released; see signoff-fast-03.rst
+signoff-fast-03,2026-12-21,bb04a42,signoff,0.263,0.000,0.089,0,0,1011566,47.5,"fast revision build d11 (bank columns 86.4 um east; blockage beside the top bank corner; setup repair after the ECO): whole sign-off with --record and the kit's extra DRC rules: SIGNOFF PASS 30 checks; last global route with no overflow; own checks pass but the ranking share (no base synthesis in the working folder); supply pins later failed against final 1.1 (handoff-05), so not released; see signoff-fast-03.rst"
 signoff-base-07,2026-12-21,c7f102b,signoff,0.392,0.000,0.027,3,0,953173,44.7,make signoff of the wide-strip fast flow from a clean checkout: base rebuilt to DEF 5f575e06; SIGNOFF PASS at the release bars (30 checks; lock compared) and own checks pass; see signoff-base-07.rst
 signoff-final-04,2026-12-21,c7f102b,signoff,0.336,0.000,0.062,0,0,978305,45.9,final revision rebuilt as at release 1.0 (DEF 0a6ea659) in the same make signoff; SIGNOFF PASS (31 checks incl. frozen) and own checks pass; see signoff-final-04.rst
 signoff-final_eco-03,2026-12-21,c7f102b,signoff,0.336,0.000,0.062,,0,980741,46.0,final revision of release 1.1 by the functional ECO (DEF 8858ffcf) in the same make signoff; SIGNOFF PASS (31 checks incl. frozen) and own checks pass; see signoff-final_eco-03.rst
@@ -79,7 +79,7 @@ signoff-final_eco-05,2026-12-22,bb4e551,signoff,0.336,0.000,0.062,,0,980741,46.0
 signoff-fast-07,2026-12-22,bb4e551,signoff,0.415,0.000,0.061,0,0,1002541,47.0,fast revision (DEF 6873857e) in the same make signoff: SIGNOFF PASS at the release bars (31 checks incl. frozen and record) and own checks pass; see signoff-fast-07.rst
 signoff-final_spare-02,2026-12-22,bb4e551,signoff,0.337,0.000,0.062,,0,992673,46.56,final_spare rebuilt to DEF 97d44740 in the same make signoff: SIGNOFF PASS at the release bars (31 checks incl. frozen and record) and own checks pass; see signoff-final_spare-02.rst
 signoff-final_metal-02,2026-12-22,bb4e551,signoff,0.337,0.000,0.061,,0,992673,46.56,final_metal rebuilt to DEF 72cd87eb in the same make signoff: SIGNOFF PASS at the release bars (31 checks incl. frozen base layers and record) and own checks pass; see signoff-final_metal-02.rst
-handoff-08,2026-12-22,bb4e551,handoff,0.337,0.000,0.027,,,,,release run of release 1.3: make signoff from a clean checkout: 121 minutes PASS (exit 0); all six SIGNOFF PASS at the DEFs of the runs before; views equal sign-off to 0.0 ps in three modes at both corners; 1008 port slacks equal; pins of fast, final_spare and final_metal identical to final 1.1; see handoff-08.rst
+handoff-08,2026-12-22,bb4e551,handoff,0.337,0.000,0.027,,,,,"release run of release 1.3: make signoff from a clean checkout: 121 minutes PASS (exit 0); all six SIGNOFF PASS at the DEFs of the runs before; views equal sign-off to 0.0 ps in three modes at both corners; 1008 port slacks equal; pins of fast, final_spare and final_metal identical to final 1.1; see handoff-08.rst"
 grt-compact-01,2026-12-22,94f38ea,grt,0.574,0.000,0.014,1,,965829,58.2,revision compact build c1: the fast revision's floorplan (bank columns 86.4 um east: west strip 350.0 um and east strip 244.0 um) in a die of 1484.16 x 1784.16 um (2647979 um2); last global route 1 edge one track over in the east strip beside column B (syndrome nets); 2.7% of the die over 100%; see grt-compact-01.rst
 grt-compact-02,2026-12-22,94f38ea,grt,0.448,0.000,-0.056,0,,972462,58.6,revision compact build c2: columns 79.2 um east (west strip 342.8 um and east strip 251.2 um); last global route without overflow (2 edges before the repairs' reroute); hold before the ECO; routed with no violation; global-routed DEF 3d40691e; see grt-compact-02.rst
 drop-final_spare-01,2026-12-22,3b1608b,ir,,,,,,,,static drop of final_spare against final 1.1 (0.219% against 0.171% on VDD): the drop model takes the decoupling cells' supply pins as rail nodes and carries a rail's current through a cell pin at one place (1.14 mV over 1.2 um); with the decoupling cells deleted the same database reads final 1.1's 2.05 mV (compact: 2.64 to 2.17 mV); the layout's rails are unchanged; see drop-final_spare-01.rst
@@ -90,16 +90,16 @@ signoff-final_eco-06,2026-12-22,3fbc784,signoff,0.336,0.000,0.062,,0,980741,46.0
 signoff-fast-08,2026-12-22,3fbc784,signoff,0.415,0.000,0.061,0,0,1002541,47.0,fast revision (DEF 6873857e) in the same make signoff: SIGNOFF PASS (31 checks incl. frozen and record); see handoff-09.rst
 signoff-final_spare-03,2026-12-22,3fbc784,signoff,0.337,0.000,0.062,,0,992673,46.56,final_spare rebuilt to DEF 97d44740 in the same make signoff: SIGNOFF PASS (31 checks incl. frozen and record); see handoff-09.rst
 signoff-final_metal-03,2026-12-22,3fbc784,signoff,0.337,0.000,0.061,,0,992673,46.56,final_metal rebuilt to DEF 72cd87eb in the same make signoff: SIGNOFF PASS (31 checks incl. frozen base layers and record); see handoff-09.rst
-signoff-compact-02,2026-12-22,3fbc784,signoff,0.182,0.000,0.052,0,0,996204,60.07,revision compact rebuilt to DEF 026718fb in the same make signoff: SIGNOFF PASS at the release bars (31 checks incl. frozen ports and pin order, goals with the die of 2647979 um2, and record) and own checks pass; see handoff-09.rst
+signoff-compact-02,2026-12-22,3fbc784,signoff,0.182,0.000,0.052,0,0,996204,60.07,"revision compact rebuilt to DEF 026718fb in the same make signoff: SIGNOFF PASS at the release bars (31 checks incl. frozen ports and pin order, goals with the die of 2647979 um2, and record) and own checks pass; see handoff-09.rst"
 handoff-09,2026-12-22,3fbc784,handoff,0.182,0.000,0.027,,,,,release run of release 1.4: make signoff from a clean checkout: 146 minutes PASS (exit 0); all seven SIGNOFF PASS at the DEFs of the runs before; views equal sign-off to 0.0 ps in three modes at both corners; 1176 port slacks equal; compact's pin order equal to final 1.1's; see handoff-09.rst
 synth-repair-01,2026-12-23,011662b,synth,,,,,,,,repaired slot control and track front end: base synthesized to 1691586 um2 with banks (first form; placed 44.00%) then 1669599 um2 (one compare of pointer and start base; no own base adder) against 1656512 before; see synth-repair-01.rst
 bench-repairs-01,2026-12-23,da131c2,bench,,,,,,,,repair cases of slot control and the track front end: 18 2584 794 34 2 211 errors on the base RTL before the repair and 0 after on base final and fast; see bench-repairs-01.rst
 record-base-11,2026-12-23,49efffd,signoff,0.355,0.000,0.070,1,,969875,45.49,base revision of the repaired RTL (DEF 9c3c6218): --record --only the recorded checks; rows of runs/signoff.csv written
 signoff-base-11,2026-12-23,49efffd,signoff,0.355,0.000,0.070,1,0,969875,45.49,base revision of the repaired RTL (DEF 9c3c6218) built at 4 threads: SIGNOFF PASS at the release bars (30 checks); own checks pass; mutants 27 of 30 and 17 of 20; see signoff-base-11.rst
 signoff-final-08,2026-12-23,b634c82,signoff,,,,3,0,,47.27,final revision of the repaired RTL with spares (DEF b9b4a13d): SIGNOFF FAIL on electrical (scan_in[2] on a flop: the setup repair after placement removed its port buffer); fixed in 92cdec7; see signoff-final-08.rst
-record-final-08,2026-12-23,b634c82,signoff,0.211,0.000,0.065,3,,1007823,47.27,final revision (DEF b9b4a13d; first build at 6 threads): --record --only the recorded checks; rows of runs/signoff.csv written, replaced by the record runs of the next layouts before they were committed
-record-fast-09,2026-12-23,b634c82,signoff,0.508,0.000,0.065,2,,1014705,47.59,fast revision of the repaired RTL (DEF 53762360) built at 4 threads: --record --only the recorded checks (bench latency 41); rows of runs/signoff.csv written, replaced by the record runs of the next layouts before they were committed
-record-compact-03,2026-12-23,b634c82,signoff,0.286,0.000,0.013,1,,1008166,60.79,revision compact of the repaired RTL (DEF 83046607) built at 3 threads: --record --only the recorded checks; rows of runs/signoff.csv written, replaced by the record runs of the next layouts before they were committed
+record-final-08,2026-12-23,b634c82,signoff,0.211,0.000,0.065,3,,1007823,47.27,"final revision (DEF b9b4a13d; first build at 6 threads): --record --only the recorded checks; rows of runs/signoff.csv written, replaced by the record runs of the next layouts before they were committed"
+record-fast-09,2026-12-23,b634c82,signoff,0.508,0.000,0.065,2,,1014705,47.59,"fast revision of the repaired RTL (DEF 53762360) built at 4 threads: --record --only the recorded checks (bench latency 41); rows of runs/signoff.csv written, replaced by the record runs of the next layouts before they were committed"
+record-compact-03,2026-12-23,b634c82,signoff,0.286,0.000,0.013,1,,1008166,60.79,"revision compact of the repaired RTL (DEF 83046607) built at 3 threads: --record --only the recorded checks; rows of runs/signoff.csv written, replaced by the record runs of the next layouts before they were committed"
 record-base-12,2026-12-23,92cdec7,signoff,0.161,0.000,0.060,1,0,972918,45.63,base revision of the repaired RTL laid out again at 8 threads (DEF f02e9847): --record --only the recorded checks pass; rows of runs/signoff.csv written; see record-repaired-01.rst
 record-final-09,2026-12-23,92cdec7,signoff,0.294,0.000,0.068,12,0,1003728,47.08,final revision with spares at 8 threads (DEF abe61bdd): --record --only the recorded checks pass; rows of runs/signoff.csv written; see record-repaired-01.rst
 record-fast-10,2026-12-23,92cdec7,signoff,0.291,0.000,0.050,0,0,1026785,48.16,fast revision at 8 threads (DEF 1f74f117): --record --only the recorded checks pass (latency 41); rows of runs/signoff.csv written; see record-repaired-01.rst
