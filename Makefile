@@ -146,22 +146,38 @@ PLACE_TARGET_final := --place-target 44.5
 check-floorplan: $(PLACE_STAMP)
 	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config flow/config.mk $(FLOW_SETTINGS_compact) \
 		--lef $(STDCELL_LEF) $(SRAM_LEF) --sync-list $(SYNTH_DIR)/units/synchronizers.txt \
-		--stage place $(PLACE_TARGET_$(VARIANT)) --report $(REPORTS)/check_floorplan.txt
+		--stage place $(PLACE_TARGET_$(VARIANT)) --pending signoff/pending --open-key utilization-place-$(VARIANT) \
+		--report $(REPORTS)/check_floorplan.txt
 
 # The check on two small layouts: the good one must pass and the bad one must fail on each
-# of its three faults.
+# of its three faults. Both hold a few cells, so both miss any utilization target: the miss
+# must fail, be reported as open where the cases' open-items list holds it, and hide none of
+# the bad layout's faults; a listed key whose target is met must fail.
 FLOORPLAN_CASES := tests/cases/floorplan
 FLOORPLAN_CASE_CHECK = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk \
-	--lef $(STDCELL_LEF) $(SRAM_LEF) --only banks,pins,scan,layers --stage test
+	--lef $(STDCELL_LEF) $(SRAM_LEF) --stage test
+FLOORPLAN_CASE_OPEN = --pending $(FLOORPLAN_CASES)/pending --open-key utilization-case
 
 check-floorplan-test:
 	mkdir -p $(BUILD)/flow
-	$(FLOORPLAN_CASE_CHECK) --def $(FLOORPLAN_CASES)/good.def
+	$(FLOORPLAN_CASE_CHECK) --only banks,pins,scan,layers --def $(FLOORPLAN_CASES)/good.def
 	! $(FLOORPLAN_CASE_CHECK) --def $(FLOORPLAN_CASES)/bad.def > $(BUILD)/flow/floorplan_bad_case.txt
 	grep -q "u_bank_5/u_ram has orientation FS, expected N" $(BUILD)/flow/floorplan_bad_case.txt
 	grep -q "out_valid is on the west edge, expected east" $(BUILD)/flow/floorplan_bad_case.txt
 	grep -q "chain 3 has 1 flops not on clk" $(BUILD)/flow/floorplan_bad_case.txt
-	@echo "check-floorplan-test: the bad case fails on all three faults"
+	! $(FLOORPLAN_CASE_CHECK) --def $(FLOORPLAN_CASES)/bad.def $(FLOORPLAN_CASE_OPEN) > $(BUILD)/flow/floorplan_bad_open.txt
+	grep -q "^OPEN utilization: .* (signoff/pending utilization-case: " $(BUILD)/flow/floorplan_bad_open.txt
+	grep -q "^floorplan check (test, .*): 3 failures" $(BUILD)/flow/floorplan_bad_open.txt
+	! $(FLOORPLAN_CASE_CHECK) --only utilization --def $(FLOORPLAN_CASES)/good.def > $(BUILD)/flow/floorplan_good_utilization.txt
+	grep -q "^FAIL utilization: 0.0% is outside 44.0% +/- 2" $(BUILD)/flow/floorplan_good_utilization.txt
+	$(FLOORPLAN_CASE_CHECK) --only utilization --def $(FLOORPLAN_CASES)/good.def $(FLOORPLAN_CASE_OPEN) \
+		> $(BUILD)/flow/floorplan_good_open.txt
+	grep -q "^OPEN utilization: 0.0% is outside 44.0% +/- 2" $(BUILD)/flow/floorplan_good_open.txt
+	! $(PYTHON) scripts/check_floorplan.py --config flow/config.mk --lef $(STDCELL_LEF) $(SRAM_LEF) --stage place \
+		--place-target 1 --only utilization --def $(FLOORPLAN_CASES)/good.def $(FLOORPLAN_CASE_OPEN) > $(BUILD)/flow/floorplan_stale_open.txt
+	grep -q "utilization-case is listed open in signoff/pending, but the target is met" $(BUILD)/flow/floorplan_stale_open.txt
+	@echo "check-floorplan-test: the bad case fails on all three faults, also with its utilization listed open;"
+	@echo "  a missed utilization fails unless listed, and a listed one that is met fails"
 
 equiv: $(PLACE_STAMP)
 	$(call equivalence_run,$(RESULTS)/3_place.odb,$(BUILD)/flow/equivalence/$(VARIANT))

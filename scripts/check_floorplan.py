@@ -3,8 +3,12 @@
 
 import argparse
 import re
+import os
 import sys
 from collections import defaultdict
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from open_items import read_open_items, settle  # noqa: E402
 
 BANK_MASTER = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 HORIZONTAL_LAYERS = {"Metal3", "Metal5"}
@@ -512,8 +516,11 @@ def main():
     parser.add_argument("--only", default=",".join(CHECKS), help="checks to run: " + ",".join(CHECKS))
     parser.add_argument("--stage", default="place")
     parser.add_argument("--place-target", help="placed utilization in percent, in place of PLACE_UTILIZATION")
+    parser.add_argument("--pending", help="open-items list (signoff/pending)")
+    parser.add_argument("--open-key", help="the key under which that list holds a utilization miss of this layout")
     parser.add_argument("--report")
     args = parser.parse_args()
+    items = read_open_items(args.pending) if args.pending else {}
 
     settings = {}
     for path in args.config:
@@ -531,6 +538,18 @@ def main():
         if check not in CHECKS:
             parser.error("unknown check %s" % check)
         getattr(checker, "check_" + check)()
+
+    # A missed utilization target that the open-items list holds for this layout is reported as
+    # open; a failure to measure the utilization always fails.
+    def target_miss(failure):
+        return failure.startswith("utilization: ") and " is outside " in failure
+    failures = [failure for failure in checker.failures if not target_miss(failure)]
+    opened = []
+    if "utilization" in args.only.split(","):
+        misses, opened = settle(args.open_key, items, [f for f in checker.failures if target_miss(f)])
+        failures += [miss if miss.startswith("utilization: ") else "utilization: " + miss for miss in misses]
+    checker.failures = failures
+    checker.lines += opened
 
     lines = checker.lines + ["FAIL " + failure for failure in checker.failures]
     verdict = "floorplan check (%s, %s): %s" % (

@@ -75,6 +75,9 @@ def utilization_row(folder, target, tolerance, ceiling):
         raise Missing("utilization report has no figure")
     value = float(match.group(1))
     met = value <= target + tolerance if ceiling else abs(value - target) <= tolerance
+    # A miss that the open-items list holds is open, as the utilization check reported it
+    if not met and re.search(r"^utilization: OPEN$", text, re.M):
+        return f"{value:.2f}%", "open"
     return f"{value:.2f}%", "met" if met else "missed"
 
 
@@ -186,6 +189,9 @@ def main():
     missed = [row[0] for row in table if row[3] == "missed"]
     if missed:
         print(f"missed: {', '.join(missed)}", file=sys.stderr)
+    opened = [row[0] for row in table if row[3] == "open"]
+    if opened:
+        print(f"open (signoff/pending): {', '.join(opened)}", file=sys.stderr)
     return 1 if missing else 0
 
 

@@ -2,8 +2,12 @@
 """Utilization of a placed or routed DEF: standard-cell area over the core less the banks."""
 
 import argparse
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from open_items import read_open_items, settle  # noqa: E402
 
 LEFT_OUT_CLASSES = {"CORE SPACER", "CORE WELLTAP", "ENDCAP"}
 LEFT_OUT_NAMES = re.compile(r"fill|decap|tap", re.I)
@@ -52,8 +56,11 @@ def main():
     parser.add_argument("--ceiling", action="store_true",
                         help="pass at any utilization up to the target plus the tolerance")
     parser.add_argument("--banks", type=int, default=16, help="block macros expected in the core")
+    parser.add_argument("--pending", help="open-items list (signoff/pending)")
+    parser.add_argument("--open-key", help="the key under which that list holds a utilization miss of this layout")
     parser.add_argument("--report")
     args = parser.parse_args()
+    items = read_open_items(args.pending) if args.pending else {}
 
     macros, sites = read_lefs(args.lef)
     rows, components = read_def(args.def_file, sites)
@@ -99,8 +106,13 @@ def main():
     low, high = args.target - args.tolerance, args.target + args.tolerance
     if args.ceiling:
         low = 0.0
-    if not low <= utilization <= high:
-        problems.append(f"utilization {utilization:.2f}% is outside {low:g} to {high:g}%")
+    # A missed target that the open-items list holds for this layout is reported as open; a
+    # failure to measure the utilization always fails.
+    if utilization != utilization:
+        problems.append("the utilization could not be measured: no free area in the core")
+    misses = [] if utilization != utilization or low <= utilization <= high else [f"utilization {utilization:.2f}% is outside {low:g} to {high:g}%"]
+    misses, opened = settle(args.open_key, items, misses)
+    problems += misses
 
     lines = [
         f"core          {core[0]:.2f} {core[1]:.2f} {core[2]:.2f} {core[3]:.2f} um, {core_area:,.0f} um2",
@@ -110,9 +122,10 @@ def main():
         f"utilization   {utilization:.2f}% (target {args.target:g}"
         + (f", at most {high:g})" if args.ceiling else f" +/- {args.tolerance:g})"),
     ]
+    lines += opened
     lines += [f"FAIL: {problem}" for problem in problems]
     lines.append(f"FIGURE utilization_pct {utilization:.2f}")
-    lines.append("utilization: " + ("FAIL" if problems else "PASS"))
+    lines.append("utilization: " + ("FAIL" if problems else "OPEN" if opened else "PASS"))
     print("\n".join(lines))
     if args.report:
         open(args.report, "w").write("\n".join(lines) + "\n")
