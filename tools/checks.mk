@@ -106,7 +106,10 @@ check-utilization:
 	mkdir -p $(UTILIZATION_DIR)
 	echo "$(notdir $(CHECK_DEF)) of $(VARIANT)" > $(UTILIZATION_DIR)/source.txt
 	$(PYTHON) scripts/utilization.py --def $(CHECK_DEF) --lef $(UTILIZATION_LEFS) $(UTILIZATION_TARGET_$(VARIANT)) \
-		--report $(UTILIZATION_DIR)/report.txt
+		--pending signoff/pending --open-key utilization-$(VARIANT) --report $(UTILIZATION_DIR)/report.txt
+
+# The cases' open-items list is the floorplan check's
+UTILIZATION_CASE_OPEN = --pending tests/cases/floorplan/pending --open-key utilization-case
 
 check-utilization-test:
 	mkdir -p $(UTILIZATION_DIR)/cases
@@ -115,7 +118,18 @@ check-utilization-test:
 	! $(PYTHON) scripts/utilization.py --def $(UTILIZATION_DIR)/cases/cells_removed.def --lef $(UTILIZATION_LEFS)
 	! $(PYTHON) scripts/utilization.py --def $(UTILIZATION_DIR)/cases/larger_core.def --lef $(UTILIZATION_LEFS)
 	! $(PYTHON) scripts/utilization.py --def $(UTILIZATION_DIR)/cases/good.def --lef $(UTILIZATION_LEFS) --target 10 --ceiling
-	@echo "check-utilization-test: both bad layouts, and the good one under a low ceiling, fail"
+	$(PYTHON) scripts/utilization.py --def $(UTILIZATION_DIR)/cases/good.def --lef $(UTILIZATION_LEFS) --target 10 --ceiling \
+		$(UTILIZATION_CASE_OPEN) > $(UTILIZATION_DIR)/cases/open.txt
+	grep -q "^utilization: OPEN" $(UTILIZATION_DIR)/cases/open.txt
+	! $(PYTHON) scripts/utilization.py --def $(UTILIZATION_DIR)/cases/good.def --lef $(UTILIZATION_LEFS) --target 10 --ceiling \
+		--banks 15 $(UTILIZATION_CASE_OPEN) > $(UTILIZATION_DIR)/cases/open_banks.txt
+	grep -q "^FAIL: 16 block macros, expected 15" $(UTILIZATION_DIR)/cases/open_banks.txt
+	! $(PYTHON) scripts/utilization.py --def $(UTILIZATION_DIR)/cases/good.def --lef $(UTILIZATION_LEFS) \
+		$(UTILIZATION_CASE_OPEN) > $(UTILIZATION_DIR)/cases/open_met.txt
+	grep -q "utilization-case is listed open in signoff/pending, but the target is met" $(UTILIZATION_DIR)/cases/open_met.txt
+	@echo "check-utilization-test: both bad layouts, and the good one under a low ceiling, fail; the good one"
+	@echo "  under that ceiling is open where the cases' open-items list holds it, still fails there on a wrong"
+	@echo "  bank count, and fails at its own target with the row listed"
 
 # ----------------------------------------------------------------------------
 # Logic that the ranking adds to the final revision, against the planned 8%
