@@ -149,3 +149,9 @@ signoff-fast-12,2026-12-24,9a5816c,signoff,0.356,0.000,0.060,0,0,1069208,50.15,f
 handoff-13,2026-12-24,9a5816c,handoff,,,,,,,,make handoff-all and make handoff-check on the four layouts of the mend: views in a fresh session equal the sign-off slack in every mode at both corners (0.0 ps); 672 of 672 port slacks the same with the delivered SDC; pins of base final and fast identical and compact's order equal to final's; exit 0
 signoff-base-16,2026-12-24,9a5816c,signoff,0.173,0.000,0.042,2,0,1028340,48.23,base layout (DEF 25cfbdec) at -j 14 alone after the second record step: SIGNOFF PASS (30 passed) in 27 minutes; mutants 28 of 30 and 19 of 20 (survivors 4 24 and 94); own checks and targets fail on utilization alone (48.23% and placement 45.6%); see record-repaired-03.rst
 ci-18,2026-12-24,cd20c09,ci,,,,,,,,.ci/run from a fresh clone with an empty home folder and a cleared environment (PATH alone) on 6 cores beside the base sign-off: exit 2 after 1199 s; check-floorplan fails on the base placement's utilization (45.6% against 41.5 +/- 2) and stops ci-flow before check-floorplan-test (place equiv and early passed before it); the register and bridge unit tests and signoff's design bench coverage and mutants checks on base and design and bench on final and fast pass; lock N/A
+area-base-01,2026-12-24,e7435cd,place,,,,,,973420,45.66,"base layout of commit 980646c's RTL in a working copy with GPL_KEEP_OVERFLOW 0 at 7 threads: timing-driven placement keeps none of its buffers and the placement's repair_design inserts 6,653 in their place; placed area 1,893,749 against 1,892,464 um2 with banks; no gain; see area-base-01.rst"
+area-base-02,2026-12-24,e7435cd,place,,,,,,,45.63,"bank constant pins share tie cells (flow/share_ties.tcl in the working copy; 2,288 pins on 368 cells, 1,920 cells removed) in the placements of area-base-03 and area-base-04: the setup repair gives each pin its own tie cell again (RSZ-9912) at spans of 5 to 40 um; script dropped; see area-base-01.rst"
+area-base-03,2026-12-24,e7435cd,signoff,0.393,,0.056,,,1015267,47.62,"as the record with HOLD_SLACK_MARGIN 0.05 ns at 7 threads: 1,619 hold cells (14,308 um2) against 3,435 (30,348 um2); 13,073 um2 less routed; make signoff-quick: slack and electrical pass; not applied; see area-base-01.rst"
+area-base-04,2026-12-24,e7435cd,signoff,-0.157,,0.059,,,1002082,47.00,"as area-base-03 with synthesis at effort high (1,693,563 um2 with banks, 15,214 less): the flow's timer +0.30 ns after the ECO but make signoff-quick fails setup at the slow corner by 0.157 ns; see area-base-01.rst"
+area-base-05,2026-12-24,e7435cd,signoff,0.123,,0.038,,,1015587,47.63,as area-base-03 with set_opt_config -spend_slack 1 and SETUP_SLACK_MARGIN 0.45 ns: no area back (364 more hold cells and 431 more clock buffers); make signoff-quick passes; see area-base-01.rst
+area-base-06,2026-12-24,e7435cd,signoff,0.439,,0.032,,,1013368,47.53,"as area-base-03 with set_opt_config -area_per_period 0.3: 1,899 um2 less than area-base-03; make signoff-quick passes; see area-base-01.rst"
