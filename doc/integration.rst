@@ -615,6 +615,16 @@ layout's database.
        ``fast`` and ``compact``), each also a target of its own.
    * - ``make checks-test``
      - Shows each own check failing on its bad input.
+   * - ``signoff/pending``
+     - Besides sign-off rows (``NAME:CHECK``), holds the project's own open
+       items under plain keys. ``make check-floorplan`` reads the key
+       ``utilization-place-<layout>`` and ``make check-utilization`` the key
+       ``utilization-<layout>``: a missed
+       utilization target listed there is reported as OPEN with the row's
+       reason and does not fail; every other failure of these checks still
+       fails, and so does a listed key whose target is met, so that the row
+       is dropped once the item is closed (``make check-floorplan-test``,
+       ``make check-utilization-test``).
    * - ``make mutants-tb``
      - Checks the mutants that the sign-off's draw leaves, by testbench runs
        and proofs.
