@@ -155,3 +155,4 @@ area-base-03,2026-12-24,e7435cd,signoff,0.393,,0.056,,,1015267,47.62,"as the rec
 area-base-04,2026-12-24,e7435cd,signoff,-0.157,,0.059,,,1002082,47.00,"as area-base-03 with synthesis at effort high (1,693,563 um2 with banks, 15,214 less): the flow's timer +0.30 ns after the ECO but make signoff-quick fails setup at the slow corner by 0.157 ns; see area-base-01.rst"
 area-base-05,2026-12-24,e7435cd,signoff,0.123,,0.038,,,1015587,47.63,as area-base-03 with set_opt_config -spend_slack 1 and SETUP_SLACK_MARGIN 0.45 ns: no area back (364 more hold cells and 431 more clock buffers); make signoff-quick passes; see area-base-01.rst
 area-base-06,2026-12-24,e7435cd,signoff,0.439,,0.032,,,1013368,47.53,"as area-base-03 with set_opt_config -area_per_period 0.3: 1,899 um2 less than area-base-03; make signoff-quick passes; see area-base-01.rst"
+ci-19,2026-12-24,4b7f2c8,ci,,,,,,,,".ci/run from a fresh clone with an empty home folder and a cleared environment (PATH alone), alone on the machine: exit 0 after 1490 s; check-floorplan reports the base placement 45.6% against 41.5 +/- 2 as OPEN (signoff/pending utilization-place-base) and passes; check-floorplan-test, equiv, early, the register and bridge unit tests, signoff design bench coverage mutants on base and design bench on final and fast pass; lock N/A"
