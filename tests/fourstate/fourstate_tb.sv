@@ -1,4 +1,4 @@
-// Four-state run of the RTL: no control output unknown once the resets have acted
+// Four-state run of the RTL: no control output or register unknown once the resets have acted
 `timescale 1ns/1ps
 
 module fourstate_tb;
@@ -166,10 +166,54 @@ module fourstate_tb;
     error = hresp;
   endtask
 
-  initial begin
-    logic [31:0] id;
+  int registers_read = 0;
+
+  // One register read: OKAY and every bit known, and the reset value where it is compared
+  task automatic read_register(input logic [11:0] address, input string name, input logic [31:0] reset_value,
+                               input bit compare);
+    logic [31:0] data;
     logic error;
 
+    ahb_read(address, data, error);
+    registers_read++;
+    if (error !== 1'b0)
+      fail($sformatf("register %s at %h gave hresp %b, expected OKAY", name, address, error));
+    if ($isunknown(data))
+      fail($sformatf("register %s reads unknown: %h", name, data));
+    else if (compare && data !== reset_value)
+      fail($sformatf("register %s reads %h, reset value %h", name, data, reset_value));
+  endtask
+
+  // Every register of the table. REVISION differs between revisions, so only its bits are
+  // checked for being known.
+  task automatic read_registers(input bit after_reset);
+    registers_read = 0;
+    read_register(12'h000, "ID", ID_VALUE, 1'b1);
+    read_register(12'h004, "QUAL_THR", 32'd1, after_reset);
+    read_register(12'h008, "SKEW_LIMIT", 32'd48, after_reset);
+    read_register(12'h00C, "DS_LEN", 32'd128, after_reset);
+    read_register(12'h010, "IDLE_LIMIT", 32'd64, after_reset);
+    read_register(12'h014, "ERASE_LIMIT", 32'd8, after_reset);
+    read_register(12'h018, "TRACK_MASK", 32'd0, after_reset);
+    read_register(12'h01C, "TRACK_ABSENT", 32'd0, after_reset);
+    read_register(12'h020, "TRACK_PENDING", '1, after_reset);
+    read_register(12'h024, "IRQ_STATUS", 32'd0, after_reset);
+    read_register(12'h028, "IRQ_ENABLE", 32'd0, after_reset);
+    read_register(12'h038, "REVISION", 32'd0, 1'b0);
+    read_register(12'h040, "CW_COUNT", 32'd0, after_reset);
+    read_register(12'h044, "UNCORR_COUNT", 32'd0, after_reset);
+    read_register(12'h048, "CORR_COUNT", 32'd0, after_reset);
+    read_register(12'h04C, "ERASE_COUNT", 32'd0, after_reset);
+    read_register(12'h050, "RANKED_COUNT", 32'd0, after_reset);
+    read_register(12'h054, "DROP_COUNT", 32'd0, after_reset);
+    read_register(12'h058, "SKEW_COUNT", 32'd0, after_reset);
+    read_register(12'h05C, "IDLE_COUNT", 32'd0, after_reset);
+    for (int t = 0; t < TRACKS; t++)
+      read_register(12'h080 + 12'(4 * t), $sformatf("TRK_ERASED[%0d]", t), 32'd0, after_reset);
+    $display("%0d registers read %s", registers_read, after_reset ? "after the resets" : "at the end");
+  endtask
+
+  initial begin
     // A simulator that starts from known values would make this run meaningless
     #0.5;
     if (!$isunknown(out_valid))
@@ -194,20 +238,15 @@ module fourstate_tb;
     #1.3 rst_n = 1'b1;
     repeat (3) @(posedge hclk);
     #2.1 hresetn = 1'b1;
-    repeat (20) @(posedge hclk);
 
-    fork
-      send_symbols();
-      begin
-        repeat (10) @(posedge hclk);
-        ahb_read(12'h000, id, error);
-        if (error !== 1'b0 || id !== ID_VALUE)
-          fail($sformatf("ID read gave %h with hresp %b, expected %h with OKAY", id, error, ID_VALUE));
-        else
-          $display("ID read %h", id);
-      end
-    join
+    // The bridge is ready at most 10 hclk cycles after the later reset, so every read from
+    // here on must get OKAY
+    repeat (20) @(posedge hclk);
+    read_registers(1'b1);
+
+    send_symbols();
     repeat (200) @(posedge clk);
+    read_registers(1'b0);
 
     $display("%0d output words, %0d first, %0d last", words, firsts, lasts);
     if (firsts != CODEWORDS || lasts != CODEWORDS || words != 7 * CODEWORDS)
