@@ -73,7 +73,9 @@ check-fourstate:
 		status=$$?; tail -8 $(FOURSTATE_DIR)/sim.log; \
 		test $$status -eq 0 && grep -q "^FOURSTATE PASS" $(FOURSTATE_DIR)/sim.log
 
-# An RTL copy whose out_valid path loses one reset must fail.
+# An RTL copy whose out_valid path loses one reset must fail, and so must one whose idle
+# event flag loses its reset. That flag reaches no port but through IDLE_COUNT and IRQ_STATUS,
+# so only the register reads can see it.
 check-fourstate-test:
 	rm -rf $(FOURSTATE_DIR)/bad && mkdir -p $(FOURSTATE_DIR)/bad
 	cp $(RTL_DIR)/*.v $(wildcard $(RTL_DIR)/*.vh) $(FOURSTATE_DIR)/bad/
@@ -83,7 +85,16 @@ check-fourstate-test:
 		> $(FOURSTATE_DIR)/bad_files.f
 	! $(call CHECK_SIM,fourstate_tb,$(FOURSTATE_DIR)/bad_files.f) > $(FOURSTATE_DIR)/bad.log 2>&1
 	grep -m 3 "control output unknown" $(FOURSTATE_DIR)/bad.log
-	@echo "check-fourstate-test: the RTL without the reset fails"
+	rm -rf $(FOURSTATE_DIR)/bad_idle && mkdir -p $(FOURSTATE_DIR)/bad_idle
+	cp $(RTL_DIR)/*.v $(wildcard $(RTL_DIR)/*.vh) $(FOURSTATE_DIR)/bad_idle/
+	sed -i '/^      ev_idle <= 1.b0;$$/d' $(FOURSTATE_DIR)/bad_idle/rsd_slot.v
+	! cmp -s $(RTL_DIR)/rsd_slot.v $(FOURSTATE_DIR)/bad_idle/rsd_slot.v
+	printf '%s\n' $(FOURSTATE_FILES) +incdir+$(FOURSTATE_DIR)/bad_idle $(FOURSTATE_DIR)/bad_idle/*.v tests/fourstate/fourstate_tb.sv \
+		> $(FOURSTATE_DIR)/bad_idle_files.f
+	! $(call CHECK_SIM,fourstate_tb,$(FOURSTATE_DIR)/bad_idle_files.f) > $(FOURSTATE_DIR)/bad_idle.log 2>&1
+	grep -m 4 "register .* reads unknown" $(FOURSTATE_DIR)/bad_idle.log
+	grep -q "register IDLE_COUNT reads unknown" $(FOURSTATE_DIR)/bad_idle.log
+	@echo "check-fourstate-test: both RTL copies without a reset fail"
 
 # ----------------------------------------------------------------------------
 # Utilization of the latest DEF
