@@ -1647,6 +1647,123 @@ module ondes_rsd_tb;
     stream_wait(4000);
     drain(3000);
     check_totals(0, 0, -1);
+
+    reset_at_idle_flush();
+  endtask
+
+  // Core reset around the end of an idle flush
+  localparam int IDLE_SET = 4;
+  localparam int IDLE_SWEEP = 16;
+  int idle_stream_rng;
+
+  // Returns 1 ns after clk edge edge_at
+  task automatic wait_edge(int edge_at);
+    do begin
+      @(posedge clk);
+      #1;
+    end while (cycle < edge_at);
+  endtask
+
+  // One pass from a clean core reset. Track 3 stops after two of the three codewords,
+  // so the flush at IDLE_LIMIT 2 releases the third. With a negative offset the flush
+  // completes and irq_offset gives the edge, counted from the last symbol, at which irq
+  // rose. Otherwise rst_n falls that many edges after the last symbol.
+  task automatic idle_flush_pass(int reset_offset, output int irq_offset, output logic irq_at_reset);
+    string counter_names [8] = '{"CW_COUNT", "UNCORR_COUNT", "CORR_COUNT", "ERASE_COUNT",
+                                 "RANKED_COUNT", "DROP_COUNT", "SKEW_COUNT", "IDLE_COUNT"};
+    int g0 = IDLE_SET * 128;
+    int release_edge;
+    int last_symbol;
+
+    // clean start
+    @(posedge clk);
+    #1;
+    rst_n = 1'b0;
+    wait_clk(4);
+    @(negedge clk);
+    rst_n = 1'b1;
+    release_edge = cycle;
+    wait_hclk(12);
+    ds_len = 128;
+    qual_thr = 1;
+    erase_limit = 8;
+    track_mask = '0;
+    out_codewords = 0;
+    sum_ncorr = 0;
+    sum_nerase = 0;
+    sum_uncorr = 0;
+    sum_ranked = 0;
+    data_set_offset = IDLE_SET;
+    reg_write(A_IDLE_LIMIT, 2);
+    reg_write(A_IRQ_ENABLE, 32'h8);
+    if (cycle >= release_edge + 150)
+      fail("bench: idle flush pass configured too late for its stimulus");
+    wait_edge(release_edge + 150);
+
+    // the same symbols at the same edges in every pass
+    rng_state = idle_stream_rng;
+    reset_plan();
+    end_g[3] = g0 + 2;
+    absent_from[3] = g0 + 2;
+    absent_kind[3] = KIND_FLUSH;
+    stream_begin(IDLE_SET, 3);
+    plan_aligned(cycle + 20, 8, 0);
+    stream_go();
+    stream_wait(1000);
+    last_symbol = last_edge[g0 + 2];
+
+    if (reset_offset < 0) begin
+      while (irq !== 1'b1 && cycle < last_symbol + 400) begin
+        @(posedge clk);
+        #1;
+      end
+      irq_offset = cycle - last_symbol;
+      irq_at_reset = 1'b0;
+      if (irq !== 1'b1)
+        fail("no idle flush seen at irq with IRQ_ENABLE bit 3");
+      drain(1000);
+      check_totals(0, 0, 1);
+      reg_expect(A_IRQ_STATUS, 32'h8, "IRQ_STATUS after the idle flush");
+      return;
+    end
+
+    // core reset at the chosen edge
+    wait_edge(last_symbol + reset_offset);
+    irq_at_reset = irq;
+    rst_n = 1'b0;
+    wait_clk(4);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_hclk(12);
+    reg_expect(A_IRQ_STATUS, 0, $sformatf("IRQ_STATUS after a core reset %0d edges after the last symbol",
+                                          reset_offset));
+    for (int i = 0; i < 8; i++)
+      reg_expect(A_CW_COUNT + 4 * i, 0, $sformatf("%s after a core reset %0d edges after the last symbol",
+                                                  counter_names[i], reset_offset));
+    reg_write(A_IRQ_ENABLE, 32'h1F);
+    wait_hclk(4);
+    if (irq !== 1'b0)
+      fail($sformatf("irq high with every status bit enabled after a core reset %0d edges after the last symbol",
+                     reset_offset));
+  endtask
+
+  // The sweep ends at the edge at which irq rose. irq follows IRQ_STATUS within 3 hclk
+  // cycles and the status flop adds a clk cycle, so the 16 edges up to it hold the
+  // cycle of the idle event whatever the hclk phase of a pass.
+  task automatic reset_at_idle_flush();
+    int irq_offset;
+    int unused;
+    logic irq_at_reset;
+    string levels = "";
+    idle_stream_rng = rng_state;
+    idle_flush_pass(-1, irq_offset, irq_at_reset);
+    $display("idle flush seen at irq %0d edges after the last symbol", irq_offset);
+    for (int offset = irq_offset - IDLE_SWEEP + 1; offset <= irq_offset; offset++) begin
+      idle_flush_pass(offset, unused, irq_at_reset);
+      levels = {levels, irq_at_reset ? "1" : "0"};
+    end
+    $display("core reset swept from %0d to %0d edges after the last symbol, irq at each reset %s",
+             irq_offset - IDLE_SWEEP + 1, irq_offset, levels);
   endtask
 
   task automatic run_reset_fabric();
