@@ -29,7 +29,7 @@ edit() {
 }
 
 # Numbers as in the mutant table of the sign-off run that drew them, signoff-base-03 for all
-# but 1, which comes from the run after the slot fixes
+# but 1, which comes from the run after the slot fixes. Mutant idle is no draw's.
 case "$number" in
   1)
     # bit 6 of the advanced head base inverted (the head base that the next start takes)
@@ -62,6 +62,10 @@ case "$number" in
   108)
     # read enable without its reset
     edit rsd_slot.v '/^  always @(posedge clk or negedge rst_n) begin$/{N;/\n    if (!rst_n) begin$/{N;/\n      rd_en <= 1.b0;$/{N;N;N;N;s/.*/  always @(posedge clk) begin\n    rd_en <= read_now;\n  end/}}}'
+    ;;
+  idle)
+    # the idle event flag of slot control without its reset value
+    edit rsd_slot.v '/^      ev_idle <= 1.b0;$/d'
     ;;
   *)
     echo "make_copy: no mutant $number" >&2
