@@ -10,11 +10,13 @@ PROOF_TIMEOUT ?= 1800
 
 # Mutants that change an output, each with the run that must catch it, its revision and
 # its RTL copy
-CAUGHT_MUTANTS := 1 5 16 3f
+CAUGHT_MUTANTS := 1 5 16 3f idle idlef
 CAUGHT_1 := corners base m1
 CAUGHT_5 := corners base m5
 CAUGHT_16 := corners base m16
 CAUGHT_3f := corners final m3f
+CAUGHT_idle := reset_core base midle
+CAUGHT_idlef := reset_core final midlef
 
 .PHONY: mutants-tb mutant-copies mutants-caught mutants-proved
 
@@ -31,10 +33,11 @@ mutant-copies:
 		patch --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -p2 -d $(MUTANT_FINAL_RTL) \
 			< $$patch_file || exit 1; \
 	done
-	for number in 1 3 5 16 92 108; do \
+	for number in 1 3 5 16 92 108 idle; do \
 		tests/mutants/make_copy.sh $$number $(MUTANT_RTL) $(MUTANT_DIR)/m$$number/rtl || exit 1; \
 	done
 	tests/mutants/make_copy.sh 3 $(MUTANT_FINAL_RTL) $(MUTANT_DIR)/m3f/rtl
+	tests/mutants/make_copy.sh idle $(MUTANT_FINAL_RTL) $(MUTANT_DIR)/midlef/rtl
 
 # Each run passes on the RTL and fails on its mutant.
 mutant_bench = $(MAKE) --no-print-directory -f tools/sim.mk bench-build RTL_DIR=$(1) SIM_DIR=$(2) \
@@ -47,7 +50,8 @@ mutants-caught: mutant-copies $(BENCH_CASES)
 	$(call mutant_bench,$(MUTANT_FINAL_RTL),$(MUTANT_DIR)/bench-final)
 	@failed=0; \
 	for mutant in $(CAUGHT_MUTANTS); do \
-		case $$mutant in 1) set -- $(CAUGHT_1);; 5) set -- $(CAUGHT_5);; 16) set -- $(CAUGHT_16);; 3f) set -- $(CAUGHT_3f);; esac; \
+		case $$mutant in 1) set -- $(CAUGHT_1);; 5) set -- $(CAUGHT_5);; 16) set -- $(CAUGHT_16);; 3f) set -- $(CAUGHT_3f);; \
+			idle) set -- $(CAUGHT_idle);; idlef) set -- $(CAUGHT_idlef);; esac; \
 		reference=$(MUTANT_DIR)/bench; test $$2 = final && reference=$(MUTANT_DIR)/bench-final; \
 		$(call mutant_run,$$1,$$reference,$$2,$(MUTANT_DIR)/$$1-$$2.log); \
 		printf '%-22s %s\n' "$$1 $$2 on the RTL" "$$verdict"; \
