@@ -577,6 +577,8 @@ ci:
 	$(MAKE) --no-print-directory ci-flow; flow=$$?; \
 	$(MAKE) --no-print-directory check-regs-test || flow=1; \
 	$(MAKE) --no-print-directory check-bridge-test || flow=1; \
+	$(MAKE) --no-print-directory check-fourstate || flow=1; \
+	$(MAKE) --no-print-directory check-fourstate-test || flow=1; \
 	$(MAKE) --no-print-directory ci-signoff-final SIGNOFF_JOBS=4 > $(BUILD)/ci-signoff-final.log 2>&1 & final=$$!; \
 	$(MAKE) --no-print-directory ci-signoff-fast SIGNOFF_JOBS=4 > $(BUILD)/ci-signoff-fast.log 2>&1 & fast=$$!; \
 	wait $$base; base_status=$$?; \
