@@ -62,10 +62,14 @@ def fourstate_row(folder):
     words = re.search(r"^(\d+) output words", text, re.M)
     if not words:
         raise Missing("four-state run printed no word count")
+    registers = re.findall(r"^(\d+) registers read (?:after the resets|at the end)$", text, re.M)
+    if len(registers) != 2:
+        raise Missing("four-state run printed no register count")
     failures = re.search(r"(\d+) four-state failures", text)
     count = int(failures.group(1)) if failures else 0
     passed = "FOURSTATE PASS" in text and count == 0
-    return f"{count} unknown or non-zero outputs, {words.group(1)} words", "met" if passed else "missed"
+    return (f"{count} unknown or wrong outputs and registers, {words.group(1)} words, "
+            f"{registers[0]} registers read twice"), "met" if passed else "missed"
 
 
 def utilization_row(folder, target, tolerance, ceiling):
@@ -153,7 +157,7 @@ def main():
         ("Routing layers and DRC", "Metal1 to Metal5, clean", lambda: signoff_check("drc"), run),
         ("Scan shift", "every chain shifts", lambda: scan_row(os.path.join(checks, "scan")),
          source_of(os.path.join(checks, "scan"))),
-        ("Four-state after reset", "no unknown control output", lambda: fourstate_row(os.path.join(checks, "fourstate")),
+        ("Four-state after reset", "no unknown control output or register", lambda: fourstate_row(os.path.join(checks, "fourstate")),
          source_of(os.path.join(checks, "fourstate"))),
     ]
     if args.ranking:
