@@ -156,3 +156,13 @@ area-base-04,2026-12-24,e7435cd,signoff,-0.157,,0.059,,,1002082,47.00,"as area-b
 area-base-05,2026-12-24,e7435cd,signoff,0.123,,0.038,,,1015587,47.63,as area-base-03 with set_opt_config -spend_slack 1 and SETUP_SLACK_MARGIN 0.45 ns: no area back (364 more hold cells and 431 more clock buffers); make signoff-quick passes; see area-base-01.rst
 area-base-06,2026-12-24,e7435cd,signoff,0.439,,0.032,,,1013368,47.53,"as area-base-03 with set_opt_config -area_per_period 0.3: 1,899 um2 less than area-base-03; make signoff-quick passes; see area-base-01.rst"
 ci-19,2026-12-24,4b7f2c8,ci,,,,,,,,".ci/run from a fresh clone with an empty home folder and a cleared environment (PATH alone), alone on the machine: exit 0 after 1490 s; check-floorplan reports the base placement 45.6% against 41.5 +/- 2 as OPEN (signoff/pending utilization-place-base) and passes; check-floorplan-test, equiv, early, the register and bridge unit tests, signoff design bench coverage mutants on base and design bench on final and fast pass; lock N/A"
+bench-reset-idle-01,2026-12-25,1c7c0c8,bench,,,,,,,,"reset_core ends with a core reset swept over the 16 clk edges up to the idle flush's irq, and the four-state run reads every register after the resets and at its end: both pass on rtl/ in base and final, and mutant idle (ev_idle without its reset) fails both (IRQ_STATUS 0x8, IDLE_COUNT 1 and irq high at offset 40; IDLE_COUNT unknown); see bench-reset-idle-01.rst"
+mutants-tb-04,2026-12-25,87c7425,mutants,,,,,,,,"make -f tools/sim.mk mutants-caught (5805 s on 3 cores beside other runs): BENCH PASS on the RTL and BENCH FAIL on mutants 1 5 16 3f in corners and idle and idlef in reset_core; proofs not run again (RTL unchanged)"
+ci-20,2026-12-25,d4e2e3f,ci,,,,,,,,".ci/run from a fresh clone with an empty home folder and a cleared environment (PATH alone), beside mutants-tb-04: exit 0 after 1289 s; check-fourstate and check-fourstate-test pass; check-floorplan reports the base placement 45.6% as OPEN and passes; signoff bench 16 of 16 in base final and fast; coverage 99.6% and 99.8%; mutants 28 of 30 and 19 of 20 (survivors 4 24 94); lock N/A"
+gatesim-base-01,2026-12-25,3fc9f34,gatesim,,,,,,,,"layout rebuilt in an empty build folder (routed DEF 25cfbdec as record-repaired-03; 491 s to GDS at 8 threads); signoff --only gatesim -j 4 with the bench of 1c7c0c8: PASS 24 of 24 in 995 s"
+gatesim-final-01,2026-12-25,3fc9f34,gatesim,,,,,,,,"layout rebuilt (routed DEF 2ee1eaf1; 527 s); signoff --only gatesim -j 4: PASS 24 of 24 in 1456 s"
+gatesim-fast-01,2026-12-25,3fc9f34,gatesim,,,,,,,,"layout rebuilt (routed DEF 4e54ae14; 501 s); signoff --only gatesim -j 4: PASS 24 of 24 in 1367 s"
+gatesim-compact-01,2026-12-25,3fc9f34,gatesim,,,,,,,,"layout rebuilt (routed DEF 3e6e7829; 903 s beside other runs); signoff --only gatesim -j 3: PASS 24 of 24 in 1437 s"
+mutcov-final-01,2026-12-25,3fc9f34,mutants,,,,,,,,"signoff --only mutants,coverage -j 4 with the bench of 1c7c0c8: PASS; lines 99.6% branches 99.8%; mutants 29 of 30 and 19 of 20 (survivors 24 and 94)"
+mutcov-fast-01,2026-12-25,3fc9f34,mutants,,,,,,,,"signoff --only mutants,coverage -j 4: PASS; lines 99.6% branches 99.8%; mutants 29 of 30 and 19 of 20 (survivors 25 and 94)"
+mutcov-compact-01,2026-12-25,3fc9f34,mutants,,,,,,,,"signoff --only mutants,coverage -j 6: PASS; lines 99.6% branches 99.8%; mutants 29 of 30 and 19 of 20 (survivors 24 and 94)"
