@@ -592,7 +592,8 @@ layout's database.
        of the placed netlist against the RTL, signoff's early run on the
        placed design, and the floorplan check with its failing case. Then it
        runs the register file's unit test with its mutants, the bridge unit
-       test with the bridge before its repair as the failing case, and signoff's
+       test with the bridge before its repair as the failing case, the
+       four-state run with its two failing copies, and signoff's
        design and bench checks on the final and the fast revision side by
        side.
    * - ``make signoff``

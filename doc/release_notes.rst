@@ -152,9 +152,29 @@ give the sign-off slack in all three modes at both corners to within 0.1 ps
 (run handoff-13). Base, final and fast have identical pins, and ``compact``
 has the final layout's pin order in its own outline (``make handoff-check``).
 
+Testbench after the sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run ``reset_core`` ends with a core reset swept over the 16 ``clk``
+edges up to the ``irq`` of an idle flush's end, after each of which
+``IRQ_STATUS`` and every counter must read 0 and ``irq`` stay low, and the
+four-state run reads every register after the resets and again at its end.
+A copy of slot control whose idle event flag keeps its value through a core
+reset fails both (mutant ``idle``, verification plan, section Core reset at
+an event), and CI runs the four-state run and its failing copies. The RTL and the layouts
+are unchanged. CI run ci-20 ran signoff's bench, coverage and mutants checks
+on the base revision and its bench on final and fast with the new part, and
+all pass, with coverage and mutant figures as in the sign-offs. The four
+layouts, built again in an empty build folder to the same routed DEFs, pass
+signoff's gate simulation with the new part, and final, fast and ``compact``
+its mutants and coverage checks, with the same figures (run
+bench-reset-idle-01). The rest of the whole sign-off was not run again.
+
 Open in 1.7
 ~~~~~~~~~~~
 
+- A core reset in the cycle of an event other than the end of an idle
+  flush has no sweep of its own.
 - No layout meets its utilization target (section Layouts). The misses are
   listed open in ``signoff/pending``, and the own checks report them as
   OPEN. The hold margin of run area-base-03 would give back 0.6 point in

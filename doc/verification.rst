@@ -277,6 +277,11 @@ Runs
        cycle after it must get ERROR. Registers read their reset values
        (``SKEW_LIMIT`` must not show the write replayed), tracks without a
        data-set start are ignored, and a new read decodes from data set 0.
+       Then a core reset at each of the 16 ``clk`` edges up to the one at
+       which ``irq`` shows the end of an idle flush, each pass from a clean
+       start with the same symbols: ``IRQ_STATUS`` and every counter must
+       read 0 after it, and ``irq`` must stay low with every status bit
+       enabled.
      - R3
    * - ``reset_fabric``
      - ``hresetn`` alone during the data phase of a write, with decoding going
@@ -1244,6 +1249,63 @@ a second. ``check-bridge-test`` was not run, because
 ``tests/bridge/unmended.patch`` is not yet in the tree, and a check that
 cannot run fails.
 
+Core reset at an event
+~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset clears every register (interface document, section Resets), so
+an event reported in the cycle in which the reset falls must leave nothing
+behind. The last part of ``reset_core`` checks this for the end of an idle
+flush. Each pass resets the core, sets ``IDLE_LIMIT`` 2 and ``IRQ_ENABLE``
+0x8, and 150 edges after the reset sends three codewords of data set 4 on
+every track with no jitter and the generator's state put back, so every pass
+drives the same symbols at the same edges. Track 3 stops after two, and the
+flush releases the third. A first pass lets the flush end, checks the three
+codewords, ``IDLE_COUNT`` 1 and ``IRQ_STATUS`` 0x8, and finds ``irq`` high 45
+edges after the last symbol. ``irq`` follows the status bit through the
+``hclk`` synchronizer, within about four ``clk`` cycles, and the status flop
+adds one, so the 16 edges from 30 to 45 hold the cycle of the event whatever
+the ``hclk`` phase. One pass for each of them lowers ``rst_n`` 1 ns after
+that edge for 4 cycles, waits 12 ``hclk`` cycles and reads ``IRQ_STATUS`` and
+the eight counters, which must read 0, then enables every status bit and
+needs ``irq`` low 4 ``hclk`` cycles later.
+
+A copy of slot control whose idle event flag keeps its value through the
+reset (mutant ``idle`` below) fails at offset 40 alone, in base and final:
+
+.. code-block:: text
+
+   ERROR ...: IRQ_STATUS after a core reset 40 edges after the last symbol (024) reads 00000008, expected 00000000
+   ERROR ...: IDLE_COUNT after a core reset 40 edges after the last symbol (05c) reads 00000001, expected 00000000
+   ERROR ...: irq high with every status bit enabled after a core reset 40 edges after the last symbol
+
+The run passes on the RTL of both revisions and takes about 4 seconds in
+Verilator (63 µs simulated). The earlier parts of ``reset_core`` alone pass
+on that copy. Only the idle event is swept; the
+other events (codeword, drop, skew) have no such sweep.
+
+Four-state run
+~~~~~~~~~~~~~~
+
+``make check-fourstate`` runs ``tests/fourstate/fourstate_tb.sv`` in the
+four-state simulator from unknown state: every register, memory word and
+input starts unknown, the clocks start after a quiet interval, and both
+resets are held for a few cycles. Once the resets have acted, no control
+output, ``scan_out`` or bus output may be unknown, every ``out_*`` port must
+be 0 while ``out_valid`` is low, and the three codewords sent must come out
+as 21 words. Twenty ``hclk`` cycles after the fabric reset ends, before any
+track traffic, it reads all 52 words of the register table (``ID`` to
+``IDLE_COUNT`` and ``TRK_ERASED[0]`` to ``[31]``). Each read must get OKAY
+and known data equal to the reset value, except ``REVISION``, which must only
+be known. After the codewords it reads them all again, and every bit must be
+known. The register reads are the only way the run sees an event flag
+without a reset, since ``irq`` stays 0 while ``IRQ_ENABLE`` is 0.
+
+``make check-fourstate-test`` needs two copies of the RTL to fail: one whose
+``out_valid`` path has lost a reset ("control output unknown"), and one
+whose idle event flag has lost its reset, where ``IRQ_STATUS`` reads
+``0000000X`` and ``IDLE_COUNT`` ``xxxxxxxx``. Both targets take under a
+second and run in CI.
+
 Surviving mutants
 -----------------
 
@@ -1253,7 +1315,10 @@ by a proof that it changes no output. The draw on the RTL with the slot fixes,
 with ``corners`` in the list, left mutants 3 (numbered 4 there), 92 and 108,
 which the sign-off's own proof does not decide, and one new survivor (1) in
 the head base logic. ``tests/mutants/make_copy.sh`` makes each mutant by hand
-in a copy of the RTL under ``build/mutants_tb/``, and two targets check them:
+in a copy of the RTL under ``build/mutants_tb/``, and two targets check them.
+Mutant ``idle`` comes from no draw. It removes the reset value of slot
+control's idle event flag, and the last part of ``reset_core`` and the
+register reads of the four-state run catch it.
 
 * ``make -f tools/sim.mk mutants-caught`` builds the bench on the RTL and on
   each caught mutant, and needs BENCH PASS on the RTL and BENCH FAIL on the
@@ -1304,6 +1369,12 @@ in a copy of the RTL under ``build/mutants_tb/``, and two targets check them:
      - ``rsd_slot``: ``rd_en`` never reset
      - proof ``slot_property.sby`` with ``slot_read_reset.vh``
      - proved in about a second
+   * - ``idle`` (no draw)
+     - ``rsd_slot``: ``ev_idle`` without its reset value
+     - ``reset_core``, last part, base and final; ``check-fourstate``
+     - ``IRQ_STATUS`` 0x8, ``IDLE_COUNT`` 1 and ``irq`` high after a core
+       reset 40 edges after the last symbol (section Core reset at an
+       event); four-state: ``IDLE_COUNT`` unknown after the resets
 
 Mutant 3 in the base revision is proved with a miter: ``rsd_syndrome`` and
 ``rsd_eraloc`` of the RTL against the same pair with the mutated
@@ -1414,7 +1485,11 @@ stuck at 1 (24, and 25 in fast), and 94 in every control draw, the
 statement of mutant 92 above, renumbered. ``make -f tools/sim.mk
 mutants-tb`` on that RTL (run mutants-tb-03) gave BENCH PASS on the RTL and
 BENCH FAIL on mutants 1, 5, 16 and 3f, and proved the properties of 3, 92
-and 108, each bad input failing.
+and 108, each bad input failing. ``make -f tools/sim.mk mutants-caught`` on
+the same RTL with the bench of commit 1c7c0c8 (run mutants-tb-04, 97
+minutes on 3 cores beside other runs) gave BENCH PASS on the RTL and BENCH
+FAIL on mutants 1, 5, 16 and 3f and on ``idle`` in base and final. The
+proofs were not run again, because the RTL that they read is unchanged.
 
 Mutant ``fresh_jump`` stuck at 1 has no test and no proof. It can only mark
 a track that holds no base absent in slots queued before its start. Such a
@@ -1448,6 +1523,9 @@ Other gaps:
   random starts cover the rest.
 * The exact cycle in which a counter write meets an event. The bench only
   bounds the loaded value by the outputs seen around the access.
+* A core reset in the cycle of an event other than the end of an idle flush
+  (codeword out, dropped symbol, skew release, erased symbol). Only the idle
+  event is swept (section Core reset at an event).
 * Scan shift, and ``test_mode`` beyond the fabric reset bypass. They have
   their own simulation.
 * Data-set numbers past 255 and pointer wrap beyond two laps in one run are

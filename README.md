@@ -32,9 +32,19 @@ signed off there one after the other, final at commit `65e0f3e` and the
 others at `9a5816c`, which adds only `compact`'s recorded figures (run
 record-repaired-03). Release 1.7 has no release run from a clean checkout.
 The commits after `9a5816c` change documents, run records, the project's
-own utilization checks and the open-items list `signoff/pending`, not the
-layouts or their inputs. Flat
-timing across a hierarchy does not apply.
+own utilization checks, the open-items list `signoff/pending`, the
+testbench's run `reset_core`, the four-state run and CI, not the layouts or
+their inputs. The sign-offs ran the testbench before `reset_core` gained its
+sweep of a core reset over the end of an idle flush. CI run ci-20 (commit
+`d4e2e3f`) ran signoff's bench, coverage and mutants checks on the base
+revision and its bench on final and fast with that sweep, and all pass with
+the coverage and mutant figures of the table. The four layouts were then
+built again in an empty build folder to the same routed DEFs, and signoff's
+gate simulation (`--only gatesim`, every run on the synthesized and routed
+netlists) and its mutants and coverage checks on final, fast and `compact`
+passed with that bench, with the table's figures (run bench-reset-idle-01).
+The rest of the whole sign-off was not run again. Flat timing across a
+hierarchy does not apply.
 
 | target | limit | base | final | fast | `compact` | source |
 |---|---|---|---|---|---|---|
@@ -87,11 +97,24 @@ named:
 - Design-review findings D5 to D9 are fixed in every layout.
 - The unit test of the register file (`make check-regs-test`) shows that a
   write to `REVISION` changes no other register, counter or output.
+- A core reset in the cycle in which the end of an idle flush is reported
+  leaves `IRQ_STATUS`, every counter and `irq` at their reset values. The
+  run `reset_core` sweeps the core reset over the 16 `clk` edges up to the
+  flush's `irq`, and the four-state run (`make check-fourstate`) reads every
+  register after the resets. A copy of slot control whose idle event flag
+  keeps its value through the reset fails both: `reset_core` in base and
+  final (mutant `idle` of `make -f tools/sim.mk mutants-caught`, run
+  mutants-tb-04) and the four-state run in CI (`make check-fourstate-test`,
+  run ci-20), as the verification plan describes in section Core reset at
+  an event.
 - `compact` meets its die goal of 2,650,000 µm², and its capture flops and
   the fast layout's lie within 50 µm of their read pins.
 
 Open, none of them a sign-off item:
 
+- A core reset in the cycle of an event other than the end of an idle
+  flush (a codeword out, a dropped symbol, a skew release, an erased
+  symbol) has no sweep of its own.
 - No layout meets its utilization target. Each track now carries a 12-bit
   codeword count and the end of its skipped slots, so base reads 48.23%
   against 44 ± 2, final 49.48% against 48 at most, fast 50.15% against 50
@@ -130,7 +153,9 @@ Open, none of them a sign-off item:
   are proved to change no output, and the hand-made mutants 1, 5, 16 and 3f
   are caught, on the RTL of commit `980646c` (`make -f tools/sim.mk
   mutants-tb`, run mutants-tb-03, verification plan, section Surviving
-  mutants).
+  mutants). With the bench of commit `1c7c0c8`, `mutants-caught` catches
+  those four and mutant `idle` in base and final (run mutants-tb-04); the
+  proofs were not run again, as the RTL that they read is unchanged.
 - The run `laps` (`make bench-long`, outside the sign-off list) fails, as it
   did on the RTL of release 1.5: its tracks lag by up to 2.5 codewords at
   `DS_LEN` 1, beyond the skew bound. The run `laps_aligned` sends the same
@@ -173,16 +198,17 @@ The test command is
     make ci
 
 It runs signoff's checks on the base revision and the flow to global
-placement, the unit tests of the register file and of the bridge with their
-failing cases, then signoff's design and bench checks on the final revision
-(whose RTL `compact` shares) and on the fast revision. From a fresh clone
-of commit `4b7f2c8`, with an empty home folder and a cleared environment,
-`.ci/run` passes in 24 minutes 50 seconds with exit 0 (run ci-19). The
+placement, the unit tests of the register file and of the bridge and the
+four-state run, each with its failing cases, then signoff's design and
+bench checks on the final revision (whose RTL `compact` shares) and on the
+fast revision. From a fresh clone of commit `d4e2e3f`, with an empty home
+folder and a cleared environment, `.ci/run` passes in 21 minutes 29 seconds
+with exit 0 (run ci-20). The
 floorplan check after placement reports the base layout's 45.6% against
 its 41.5 ± 2 as OPEN, the miss listed in `signoff/pending`, and passes;
 placement, equivalence, the early sign-off, the floorplan check's own
-test, the unit tests and signoff's design, bench, coverage and mutants
-checks pass (its `lock` check is not applicable there, as no locked limits
+test, the unit tests, the four-state run and signoff's design, bench,
+coverage and mutants checks pass (its `lock` check is not applicable there, as no locked limits
 lie beside a fresh clone).
 `make signoff` rebuilds and signs off every layout, and the integration
 notes (section Make targets) list every target.
