@@ -322,7 +322,8 @@ write to it is ignored with an OKAY response.
      - ``DROP_COUNT``
      - RW
      - 0
-     - symbols dropped: late writes into released slots, writes beyond the
+     - symbols dropped: late writes into released slots (every symbol of a
+       track far behind R among them), writes beyond the
        64-slot window, and symbols that broke the track spacing
    * - 0x058
      - ``SKEW_COUNT``
@@ -418,7 +419,8 @@ released waits for the track again if it is pending or active, so a slot
 that holds its first symbol of a codeword waits for the second. A track that
 the release pointer passed while it was masked (specification, section
 Release) is behind it after the clear, and the skew rule makes it absent unless
-it catches up. A slot that was released while the bit was set shows the
+it catches up. One that fell 128 or more slots behind R is absent from the
+clear until its next start (specification, section Data sets and slots). A slot that was released while the bit was set shows the
 track as absent even when it is handed over after the clear, and a symbol of
 the track that arrives for it is a late write and is dropped. When such slots
 still wait for hand-over at the clear, no further slot is released until they

@@ -123,10 +123,27 @@ The track keeps these skipped slots, from the first one that it had not
 delivered to the base of that start, until the hand-over has passed them.
 Its later starts and the head's moves leave them alone, so a track that
 returns behind a long queue is absent exactly in the slots that it skipped.
-Only a start that again jumps or returns before the hand-over has passed
-them moves their end on to its own base. The skipped slots then run from the
-first start's first undelivered slot, and the slots that the track delivered
-between the two starts are erased too.
+A start that jumps or returns again before the hand-over has passed them
+adds its own skipped slots, from its first undelivered slot to its base, and
+the track stays present in the slots that it delivered between the two
+starts. The track keeps two such ranges of skipped slots. A third start that
+jumps while both still wait joins its skipped slots to the later range, so
+the slots that the track delivered between the second and the third start
+are erased too. The bases of one track's starts lie at least ``DS_LEN``
+apart, and a base lies at most about ``SKEW_LIMIT`` codewords above the
+hand-over, so this needs a ``DS_LEN`` below half of ``SKEW_LIMIT``. The bound
+is argued from these rules, not proved.
+
+Slot control compares a track's pointer with R by their 8-bit difference,
+which reads right for a pointer up to 127 slots below R. A track is far
+behind R from a start whose base lies 128 or more slots below R, or from the
+release that leaves its pointer 128 slots behind R, until its next start that
+is not far behind. A track that lost more than 128 codewords and then missed
+a start flag takes such a start at a ``DS_LEN`` above 128: it adopts the head
+base while R is well into the head's data set. Slot control keeps R minus the
+head base unwrapped for this. A track far behind R is absent while its mask
+bit is clear, is never taken as a leader, and every symbol that it sends is
+dropped and counted as a late write, because its slots have been released.
 
 Track states
 ~~~~~~~~~~~~
@@ -151,8 +168,10 @@ Every track is in one of three states.
        an idle flush (pending)
    * - absent
      - its positions are erasures in every slot handed to the solver
-     - a skew release, while pending or behind
-     - its next data-set start (active), an idle flush (pending)
+     - a skew release, while pending or behind; falling 128 slots or more
+       behind R while not masked
+     - its next data-set start (active) that is not far behind R, an idle
+       flush (pending)
 
 A masked track (``TRACK_MASK``) keeps its state, and no slot waits for it or
 makes it absent. It is absent for every slot released or handed to the solver
@@ -208,7 +227,8 @@ where bank b holds position 16i + ((b + 2n) mod 16). A 16-lane rotate by 2n mod
 16 restores position order, for both read passes.
 
 A write is dropped and counted in ``DROP_COUNT`` when its slot has already
-been released (a late write), or when its pointer is 64 or more slots ahead of
+been released (a late write, and every write of a track far behind R, section
+Data sets and slots), or when its pointer is 64 or more slots ahead of
 the oldest slot that the solver has not finished with (the reuse guard). The
 lap catches a symbol that is lost alone: a word whose lap does not match the
 slot's reads as an erasure.

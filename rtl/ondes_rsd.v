@@ -147,6 +147,8 @@ module ondes_rsd #(
   wire         head_step;
   wire         head_jumps;
   wire         next_jumps;
+  wire         head_far;
+  wire         next_far;
   wire         flush_tracks;
   wire         draining;
   wire [31:0]  trk_returning;
@@ -169,6 +171,7 @@ module ondes_rsd #(
   wire [31:0]  trk_half;
   wire [31:0]  trk_base_ahead;
   wire [31:0]  trk_skip_ahead;
+  wire [31:0]  trk_far;
   wire [31:0]  trk_accept;
   wire [31:0]  trk_start;
   wire [31:0]  trk_start_now;
@@ -192,6 +195,7 @@ module ondes_rsd #(
     .trk_half(trk_half),
     .trk_base_ahead(trk_base_ahead),
     .trk_skip_ahead(trk_skip_ahead),
+    .trk_far(trk_far),
     .trk_accept(trk_accept),
     .trk_start(trk_start),
     .trk_start_now(trk_start_now),
@@ -210,6 +214,8 @@ module ondes_rsd #(
     .head_done(head_done),
     .head_jumps(head_jumps),
     .next_jumps(next_jumps),
+    .head_far(head_far),
+    .next_far(next_far),
     .flush_tracks(flush_tracks),
     .draining(draining),
     .returning(trk_returning),
@@ -267,6 +273,8 @@ module ondes_rsd #(
         .head_done(head_done),
         .head_jumps(head_jumps),
         .next_jumps(next_jumps),
+        .head_far(head_far),
+        .next_far(next_far),
         .flush(flush_tracks),
         .draining(draining),
         .absent(st_track_absent[t]),
@@ -276,6 +284,7 @@ module ondes_rsd #(
         .half(trk_half[t]),
         .base_ahead(trk_base_ahead[t]),
         .skip_ahead(trk_skip_ahead[t]),
+        .far(trk_far[t]),
         .ev_accept(trk_accept[t]),
         .ev_start(trk_start[t]),
         .start_now(trk_start_now[t]),

@@ -24,6 +24,7 @@ module rsd_slot #(
   input  wire [31:0]  trk_half,
   input  wire [31:0]  trk_base_ahead,
   input  wire [31:0]  trk_skip_ahead,
+  input  wire [31:0]  trk_far,
   input  wire [31:0]  trk_accept,
   input  wire [31:0]  trk_start,
   input  wire [31:0]  trk_start_now,
@@ -44,6 +45,8 @@ module rsd_slot #(
   output wire         head_done,
   output wire         head_jumps,
   output wire         next_jumps,
+  output wire         head_far,
+  output wire         next_far,
   output reg          flush_tracks,
   output wire         draining,
   output reg  [31:0]  returning,
@@ -141,9 +144,9 @@ module rsd_slot #(
       reg [7:0] key;
       distance = arrival_ptr[8 * t +: 8] - release_ptr;
       key = {distance[6:0], arrival_half[t]};
-      past[t] = arrival_based[t] & ~distance[7] & (distance != 8'd0);
-      holds[t] = arrival_based[t] & ~distance[7] & ((distance != 8'd0) | arrival_half[t]);
-      behind[t] = arrival_based[t] & distance[7];
+      past[t] = arrival_based[t] & ~trk_far[t] & ~distance[7] & (distance != 8'd0);
+      holds[t] = arrival_based[t] & ~trk_far[t] & ~distance[7] & ((distance != 8'd0) | arrival_half[t]);
+      behind[t] = arrival_based[t] & (distance[7] | trk_far[t]);
       leading[t] = past[t] & ~absent[t] & ~cfg_track_mask[t] & (distance[6:0] >= {1'b0, cfg_skew_limit});
       search_hit[t] = search_cand[t] & key[search_bit];
     end
@@ -196,7 +199,7 @@ module rsd_slot #(
 
   // Absent tracks: every skew release marks the tracks that had not delivered the slot, at
   // the edge that advances R, a data-set start clears its track, and the end of a flush
-  // clears all. A complete slot marks only tracks that are absent already. A flush release
+  // clears all. A track that is far behind R stays absent while its mask is clear. A complete slot marks only tracks that are absent already. A flush release
   // marks the hand-over's flush set instead, so the track states stay those from before the
   // flush. Starts while a flush drains come after the flush and leave the states alone.
   //
@@ -210,6 +213,7 @@ module rsd_slot #(
   wire [31:0] live_start = trk_start & {32{~flush_mode}};
   wire [31:0] release_missing = decision_missing & {32{release_go}};
   wire [31:0] return_start = ((absent | release_missing | trk_jump) & live_start) | (release_missing & decision_start);
+  wire [31:0] far_unmasked = trk_far & ~cfg_track_mask;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -227,7 +231,7 @@ module rsd_slot #(
     end else if (flush_end) begin
       absent <= 32'd0;
     end else if (~flush_mode) begin
-      absent <= (absent | (release_missing & ~decision_start)) & ~live_start;
+      absent <= ((absent | (release_missing & ~decision_start)) & ~live_start) | far_unmasked;
     end
   end
 
@@ -250,14 +254,15 @@ module rsd_slot #(
   // written (trk_jump). The track keeps the skipped slots, from the first one that it had
   // not delivered (trk_skip_ahead falls there) up to the base of that start (trk_base_ahead
   // falls there), and we keep it absent in them until the hand-over has passed them. The
-  // set wins over the clear in the cycle after the start.
+  // set wins over the clear in the cycle after the start. A track far behind R is absent,
+  // which covers every slot, so it holds no skipped slots.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       returning <= 32'd0;
     end else if (flush_end) begin
       returning <= 32'd0;
     end else begin
-      returning <= (returning & trk_base_ahead) | return_start;
+      returning <= ((returning & trk_base_ahead) | return_start) & ~trk_far;
     end
   end
 
@@ -330,6 +335,43 @@ module rsd_slot #(
   // A track without a base that adopts a base other than R jumps past the slots from R on
   assign head_jumps = (head_start != release_ptr);
   assign next_jumps = (head_next != release_ptr);
+
+  // Head base against R, unwrapped: R minus the head base, signed and saturating, which the
+  // 8-bit pointers cannot tell beyond 128 slots. A start whose base lies 128 slots or more
+  // below R is far behind (rsd_track).
+  localparam signed [16:0] LAG_MAX = 17'sd32767;
+  localparam signed [16:0] LAG_MIN = -17'sd32768;
+
+  reg  signed [15:0] head_lag;
+  reg  signed [16:0] lag_next;
+  wire signed [16:0] next_lag = head_lag - $signed({5'd0, cfg_ds_len});
+
+  assign head_far = head_valid & (head_lag >= 16'sd128);
+  assign next_far = head_valid & (next_lag >= 17'sd128);
+
+  always @(*) begin
+    if (flush_start) begin
+      lag_next = $signed({16'd0, release_go}) - $signed({9'd0, flush_stop_next - release_ptr});
+    end else if (~head_valid) begin
+      lag_next = $signed({16'd0, release_go});
+    end else if (any_head_advance & ~flush_tracks) begin
+      lag_next = next_lag + $signed({16'd0, release_go});
+    end else begin
+      lag_next = head_lag + $signed({16'd0, release_go});
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_lag <= 16'sd0;
+    end else if (lag_next > LAG_MAX) begin
+      head_lag <= 16'sh7fff;
+    end else if (lag_next < LAG_MIN) begin
+      head_lag <= 16'sh8000;
+    end else begin
+      head_lag <= lag_next[15:0];
+    end
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -36,6 +36,8 @@ module rsd_track #(
   input  wire        head_done,
   input  wire        head_jumps,
   input  wire        next_jumps,
+  input  wire        head_far,
+  input  wire        next_far,
   input  wire        flush,
   input  wire        draining,
   input  wire        absent,
@@ -47,6 +49,7 @@ module rsd_track #(
   output reg         half,
   output wire        base_ahead,
   output reg         skip_ahead,
+  output reg         far,
 
   // Events
   output reg         ev_accept,
@@ -85,10 +88,15 @@ module rsd_track #(
   reg [7:0]  skip_from;
   reg        skip_all;
   reg [7:0]  skip_end;
+  reg        later_valid;
+  reg [7:0]  later_from;
+  reg [7:0]  later_end;
 
   wire       hold_clk;
   wire       skip_clk;
   wire       skip_end_clk;
+  wire       later_clk;
+  wire       later_end_clk;
 
   // Input flops
   always @(posedge clk or negedge rst_n) begin
@@ -160,10 +168,31 @@ module rsd_track #(
   wire [11:0] sym_count = start ? 12'd0 : count;
   wire [4:0]  sym_rot = TRACK_ROT + sym_count[4:0];
 
+  // Far behind R. The 8-bit distance to R reads a pointer 129 or more slots below R as ahead
+  // of it, so a start whose base lies 128 or more slots below R, or a pointer that falls 128
+  // behind, sets this flag instead. Slot control keeps the track absent, and its symbols are
+  // dropped as late, until its next start.
+  wire       start_far = takes_next ? next_far : head_far;
+  wire [7:0] release_gap = ptr - release_ptr;
+  wire       falls_far = has_base & (release_gap == 8'h80);
+  wire       sym_far = start ? start_far : far;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      far <= 1'b0;
+    end else if (start) begin
+      far <= start_far;
+    end else if (flush) begin
+      far <= 1'b0;
+    end else if (falls_far) begin
+      far <= 1'b1;
+    end
+  end
+
   // Hold register
   wire hold_leaves = hold_valid & (bank_phase == TRACK_PHASE);
   wire hold_free = ~hold_valid | hold_leaves;
-  wire hold_load = accept & hold_free;
+  wire hold_load = accept & hold_free & ~sym_far;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -228,41 +257,90 @@ module rsd_track #(
   // not delivered up to the base of that start. A track that slot control holds absent, or
   // one without a base, has delivered none of the slots still waiting for hand-over.
   // Every start loads them while slot control holds none for this track. Once it holds some,
-  // or in the cycle after a start that it has still to judge, only a start that jumps or
-  // returns moves the end on, and the skipped slots then run from the first start's. Starts
-  // while a flush drains are never returns, so they leave a held range alone.
+  // or in the cycle after a start that it has still to judge, a start that jumps or returns
+  // adds its own skipped slots. They join the newest range when the track has delivered
+  // nothing since that range's end, and open a later range otherwise, which becomes the
+  // first once the hand-over has passed the first one's end. Starts while a flush drains are
+  // never returns, so they leave the held ranges alone.
   wire skip_busy = returning | ev_start;
   wire skip_load = start & ~skip_busy;
   wire skip_extend = start & skip_busy & (jump | absent) & ~draining;
 
+  // Hand-over pointer below the first skipped slot, and below the end of the first range
+  wire [7:0] skip_gap = handover_ptr - skip_from;
+  wire [7:0] end_gap = handover_ptr - skip_end;
+  wire       first_passed = ~end_gap[7];
+  wire       later_moves = later_valid & first_passed;
+
+  // A start while two ranges wait joins the later one
+  wire [7:0] newest_end = later_valid ? later_end : skip_end;
+  wire       adjoins = (ptr == newest_end) | absent;
+  wire       join_first = skip_extend & ~later_valid & adjoins;
+  wire       join_moving = skip_extend & later_moves & adjoins;
+  wire       join_later = skip_extend & later_valid & ~later_moves;
+  wire       open_later = skip_extend & ~adjoins & (~later_valid | later_moves);
+  wire       first_load = skip_load | later_moves;
+
   rsd_clock_gate u_skip_gate (
     .clk(clk),
-    .enable(skip_load),
+    .enable(first_load),
     .scan_en(scan_en),
     .gated_clk(skip_clk)
   );
 
   rsd_clock_gate u_skip_end_gate (
     .clk(clk),
-    .enable(skip_load | skip_extend),
+    .enable(first_load | join_first),
     .scan_en(scan_en),
     .gated_clk(skip_end_clk)
   );
 
+  rsd_clock_gate u_later_gate (
+    .clk(clk),
+    .enable(open_later),
+    .scan_en(scan_en),
+    .gated_clk(later_clk)
+  );
+
+  rsd_clock_gate u_later_end_gate (
+    .clk(clk),
+    .enable(open_later | join_later),
+    .scan_en(scan_en),
+    .gated_clk(later_end_clk)
+  );
+
   always @(posedge skip_clk) begin
-    skip_from <= ptr;
-    skip_all <= fresh | absent;
+    skip_from <= skip_load ? ptr : later_from;
+    skip_all <= skip_load & (fresh | absent);
   end
 
   always @(posedge skip_end_clk) begin
-    skip_end <= start_base;
+    if (skip_load | join_first | join_moving) begin
+      skip_end <= start_base;
+    end else begin
+      skip_end <= later_end;
+    end
   end
 
-  // Hand-over pointer below the first skipped slot, and below the end of the skipped slots
-  wire [7:0] skip_gap = handover_ptr - skip_from;
-  wire [7:0] end_gap = handover_ptr - skip_end;
+  always @(posedge later_clk) begin
+    later_from <= ptr;
+  end
 
-  assign base_ahead = end_gap[7];
+  always @(posedge later_end_clk) begin
+    later_end <= start_base;
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      later_valid <= 1'b0;
+    end else if (open_later) begin
+      later_valid <= 1'b1;
+    end else if (skip_load | later_moves | ~skip_busy) begin
+      later_valid <= 1'b0;
+    end
+  end
+
+  assign base_ahead = end_gap[7] | later_valid;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -287,7 +365,7 @@ module rsd_track #(
       ev_jump <= jump;
       ev_head_advance <= head_valid & start & takes_next;
       ev_erased <= accept & flagged;
-      ev_drop <= accept & ~hold_free;
+      ev_drop <= accept & (~hold_free | sym_far);
     end
   end
 
