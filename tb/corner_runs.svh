@@ -1,9 +1,12 @@
 // Cases found by fault insertion, and register corner cases
 
+`include "hold_runs.svh"
+
 task automatic run_corner_case(string name, output bit found);
   found = 1'b1;
   case (name)
     "corners": run_corners();
+    "hold_three": run_hold_three();
     default: found = 1'b0;
   endcase
 endtask
@@ -292,13 +295,35 @@ task automatic run_corners();
   reg_write(A_QUAL_THR, 3);
   error_budget = 10;
   clean_percent = 100;
-  corner_erase_section(0, 0);
-  corner_erase_section(1, 9);
+  if (corner_wanted("erase_limit")) begin
+    corner_erase_section(0, 0);
+    corner_erase_section(1, 9);
+  end else begin
+    data_set_offset = 2;
+  end
 
   reg_write(A_QUAL_THR, 1);
-  corner_returning_leader(2);
-  check_totals(0, 2, 0);
+  if (corner_wanted("returning_leader")) begin
+    corner_returning_leader(2);
+    check_totals(0, 2, 0);
+  end
 
-  corner_late_start();
-  corner_fabric_release();
+  // The fabric reset expects the skew release and SKEW_LIMIT of the late start. Run alone,
+  // the late start first needs a clean read for the latency reference, because its own first
+  // codewords wait behind a skew release.
+  if (corner_wanted("late_start")) begin
+    if (latency_ref < 0) begin
+      stream_begin(data_set_offset, 12);
+      plan_aligned(cycle + 20, 8, 3);
+      stream_go();
+      stream_wait(2000);
+      drain(2000);
+    end
+    corner_late_start();
+    corner_fabric_release();
+  end
+
+  run_holds();
+  if (corner_ran == 0)
+    fail($sformatf("unknown case %s", corner_only));
 endtask
