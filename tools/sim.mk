@@ -85,7 +85,7 @@ bench-final:
 
 # Runs outside the sign-off list, which holds twelve: data-set numbers past 255 and four laps
 # of the slots, with skew beyond the bound (laps, a listed miss) and within it (laps_aligned)
-LONG_RUNS := laps laps_aligned
+LONG_RUNS := laps laps_aligned hold_three
 
 .PHONY: bench-long
 bench-long:
