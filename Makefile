@@ -206,6 +206,13 @@ ifeq ($(VARIANT),fast)
 ECO_SETUP_MARGIN := 0.45
 ECO_SETUP_FILES := flow/eco_setup.tcl $(FUNC_SDC)
 endif
+# compact from the RTL of release 1.8 reads its worst end 0.34 ns on the flow's extraction and
+# -0.120 ns at sign-off's slow corner (u_slot.desc_absent, run record-mend-01), so it takes the
+# same repair with that gap of 0.46 ns and 2% of the period beside it.
+ifeq ($(VARIANT),compact)
+ECO_SETUP_MARGIN := 0.6
+ECO_SETUP_FILES := flow/eco_setup.tcl $(FUNC_SDC)
+endif
 ECO_HASH := $(call content_hash,$(ROUTE_HASH) $(CAPTURE_HOLD_MARGIN) $(CAPTURE_DELAY_CELL)$(if $(ECO_SETUP_MARGIN), setup $(ECO_SETUP_MARGIN)),flow/eco.tcl \
 	flow/eco_capture.tcl $(CAPTURE_SDC) constraints/ondes_rsd_common.sdc $(PERIOD_SDC) $(ECO_SETUP_FILES))
 ECO_STAMP := $(STAMPS)/eco-$(ECO_HASH)
