@@ -14,7 +14,7 @@
   endfunction
 
   // Codeword g with `flags` flagged symbols and `wrong` errors, none on track t's positions
-  function automatic void hold_craft(int g, int t, int flags, int wrong);
+  function automatic void hold_craft(int g, int t, int flags, int wrong, int other = -1);
     int n = codeword_of(g);
     int p;
     bit taken [N];
@@ -22,7 +22,7 @@
     for (int q = 0; q < position_count; q++) begin
       rx_mem[g][q] = cw_mem[g][q];
       ctl_mem[g][q] = 3'b110;
-      taken[q] = track_at(q, n) == t;
+      taken[q] = track_at(q, n) == t || track_at(q, n) == other;
     end
     for (int i = 0; i < flags; i++) begin
       do p = rnd_range(0, N - 1); while (taken[p]);
@@ -41,18 +41,26 @@
     end
   endfunction
 
-  // 64 codewords that write every bank word, then a core reset, so the old words carry lap 0
-  task automatic hold_fill(int fill_set);
+  // Codewords that write every bank word, then a core reset. After 64 the old words carry
+  // lap 0, after 128 lap 1.
+  task automatic hold_fill(int fill_set, int codewords = 64);
+    int first;
+
     slot_core_reset(fill_set);
     reg_write(A_DS_LEN, 8);
     reg_write(A_IDLE_LIMIT, 0);
     error_budget = 10;
     clean_percent = 30;
-    repair_firm(fill_set * 8, 64);
-    stream_begin(fill_set, 64);
-    plan_aligned(cycle + 20, 8, 0);
-    stream_go();
-    stream_wait(3000);
+    repair_firm(fill_set * 8, codewords);
+
+    // A stream plans eight data sets at most, so longer fills go in streams back to back
+    first = cycle + 20;
+    for (int done = 0; done < codewords; done += 64) begin
+      stream_begin(fill_set + done / 8, 64);
+      plan_aligned(first + 16 * done, 8, 0);
+      stream_go();
+      stream_wait(3000);
+    end
     drain(3000);
     check_totals(0, 0, -1);
   endtask
@@ -150,17 +158,22 @@
     check_totals(drops, 1, 0);
   endtask
 
-  // Starts again during the hold. Track 2 sends its first five symbols and nothing more until
-  // its flagged start of codeword 72, in step with the others. At SKEW_LIMIT 56 the skew
+  // Starts again during the hold. Tracks 2 and 30, in two phases of the write rotation, send
+  // their first five symbols and nothing more until their flagged start of codeword 72, in
+  // step with the others. At SKEW_LIMIT 56 the skew
   // release of slot 2 leaves a queue that the hand-over works off only after the stream, so
-  // slots 2 to 71 still wait when track 2 loses the codewords of each gap and starts again,
-  // flagged, at its end. It must be absent in codewords 2 to 71 and in the gaps, and present in
-  // every other codeword, those between its starts included. Codewords where it is absent
-  // carry four errors off its positions and the others five, so an erasure where it is present
-  // is beyond the code, and so is a stale word of this lap read as its symbol.
+  // slots 2 to 71 still wait when both lose the codewords of each gap and start again,
+  // flagged, at its end. They must be absent in codewords 2 to 71 and in the gaps, and present
+  // in every other codeword, those between their starts included. Codewords where they are
+  // absent carry three errors off their positions and the others five, so an erasure where
+  // they are present is beyond the code, and so is a stale word read as a symbol. The fill
+  // leaves words of lap 1, which codewords 64 and on match.
   localparam int HOLD_TRACK = 2;
+  localparam int HOLD_PARTNER = 30;
   localparam int HOLD_BACK = 72;
   localparam int HOLD_CODEWORDS = 192;
+
+  int hold_pair [2];
 
   function automatic bit hold_in_gap(int n, int gaps, int gap_from [2], int gap_to [2]);
     for (int i = 0; i < gaps; i++)
@@ -172,6 +185,7 @@
   task automatic hold_jump(string name, int length, int fill_set, int set, int gaps, int gap_from [2],
                            int gap_to [2]);
     int track = HOLD_TRACK;
+    int partner = HOLD_PARTNER;
     int g0 = set * length;
     int first;
     int last_start;
@@ -179,17 +193,20 @@
     int handover_from;
     string starts;
 
-    hold_fill(fill_set);
+    hold_fill(fill_set, 128);
 
     slot_core_reset(set);
     reg_write(A_DS_LEN, length);
     reg_write(A_SKEW_LIMIT, 56);
     reg_write(A_IDLE_LIMIT, 0);
     repair_firm(g0, HOLD_CODEWORDS);
-    silent_to[track] = g0 + HOLD_BACK;
-    absent_from[track] = g0 + 2;
-    absent_to[track] = g0 + HOLD_BACK;
-    absent_kind[track] = KIND_SKEW;
+    foreach (hold_pair[j]) begin
+      int t = (j == 0) ? track : partner;
+      silent_to[t] = g0 + HOLD_BACK;
+      absent_from[t] = g0 + 2;
+      absent_to[t] = g0 + HOLD_BACK;
+      absent_kind[t] = KIND_SKEW;
+    end
     for (int i = 0; i < gaps; i++)
       if (gap_to[i] % length != 0 || gap_from[i] - 2 < ((i == 0) ? HOLD_BACK : gap_to[i - 1]))
         fail($sformatf("bench: gap %0d to %0d of %s must end at a data-set start and begin two codewords past the last start",
@@ -204,6 +221,8 @@
           slot_wait_until(first + 16 * (gap_from[i] - 2));
           silent_from[track] = g0 + gap_from[i];
           silent_to[track] = g0 + gap_to[i];
+          silent_from[partner] = g0 + gap_from[i];
+          silent_to[partner] = g0 + gap_to[i];
         end
       end
     join_none
@@ -218,20 +237,24 @@
       for (int g = g0 + done; g < g0 + done + count; g++) begin
         int n = g - g0;
         if (hold_in_gap(n, gaps, gap_from, gap_to)) begin
-          int position = 2 * ((track + codeword_of(g)) % TRACKS);
-          int changed = 4;
-          hold_craft(g, track, 0, 4);
-          for (int k = 0; k < 2; k++)
-            if (cw_mem[g][position + k] != 8'h00)
-              changed++;
-          slot_expect_outcome(g, changed, 2, 1'b0);
+          int changed = 3;
+          hold_craft(g, track, 0, 3, partner);
+          foreach (hold_pair[j]) begin
+            int position = 2 * ((((j == 0) ? track : partner) + codeword_of(g)) % TRACKS);
+            for (int k = 0; k < 2; k++)
+              if (cw_mem[g][position + k] != 8'h00)
+                changed++;
+          end
+          slot_expect_outcome(g, changed, 4, 1'b0);
         end else begin
-          hold_craft(g, track, 0, absent_plan(track, g) ? 4 : 5);
+          hold_craft(g, track, 0, absent_plan(track, g) ? 3 : 5, partner);
         end
       end
       stream_go();
-      if (done == 0)
+      if (done == 0) begin
         slot_skip_second(track, g0 + 2, 4);
+        slot_skip_second(partner, g0 + 2, 4);
+      end
       stream_wait(16 * count + 2000);
     end
     drain(4000);
@@ -276,13 +299,13 @@
 
     if (corner_wanted("jump_in_hold_8")) begin
       slot_case_begin("jump_in_hold_8");
-      hold_jump("jump_in_hold_8", 8, 100, 108, 1, '{84, 0}, '{88, 0});
+      hold_jump("jump_in_hold_8", 8, 84, 108, 1, '{84, 0}, '{88, 0});
       slot_case_end("jump_in_hold_8");
     end
 
     if (corner_wanted("jump_in_hold_24")) begin
       slot_case_begin("jump_in_hold_24");
-      hold_jump("jump_in_hold_24", 24, 140, 50, 1, '{84, 0}, '{96, 0});
+      hold_jump("jump_in_hold_24", 24, 120, 50, 1, '{84, 0}, '{96, 0});
       slot_case_end("jump_in_hold_24");
     end
   endtask
@@ -291,6 +314,6 @@
   // so this fails on codewords 88 to 91 and stays out of the sign-off runs.
   task automatic run_hold_three();
     slot_case_begin("jump_in_hold_three");
-    hold_jump("jump_in_hold_three", 8, 152, 160, 2, '{84, 92}, '{88, 96});
+    hold_jump("jump_in_hold_three", 8, 136, 160, 2, '{84, 92}, '{88, 96});
     slot_case_end("jump_in_hold_three");
   endtask
