@@ -385,6 +385,41 @@ Runs
        configuration and ``irq`` must then be as before the reset.
      - ``ERASE_LIMIT`` 0 and 9, survivors 3 (final revision), 5 and 16 of
        the mutant draw, and 1 of the draw after the slot fixes
+   * - ``corners``, hold cases
+     - Four cases after the four parts, each after a stream that writes
+       every bank word and a core reset, so that the old words carry lap 0.
+       ``+case=NAME`` runs one case or part alone.
+
+       ``far_start_300``: DS_LEN 300, ``SKEW_LIMIT`` 48, three data sets,
+       tracks up to 24 cycles apart. Track 15 sends nothing for codewords 34
+       to 205 and resumes, and its first symbol of data set 1 has no start
+       flag, so its counted start at (1,172) adopts base 300 about 170 slots
+       below R. Every codeword carries 2ν + e of 7 or 8 off track 15's
+       positions. All 900 must decode under their own tags, track 15 must
+       be absent from its lost stretch to its flagged start of data set 2
+       (``TRACK_ABSENT`` reads 0x8000 eight codewords before and after the
+       counted start), ``DROP_COUNT`` must end at 788 (every symbol that
+       track 15 sends from codeword 206 to the end of data set 1) and
+       ``SKEW_COUNT`` at 1. ``far_start_250`` does the same at DS_LEN 250
+       with track 7 losing codewords 25 to 167: counted start 141 slots
+       below R, ``DROP_COUNT`` 664.
+
+       ``jump_in_hold_8``: DS_LEN 8, ``SKEW_LIMIT`` 56, 192 codewords at 8
+       cycles a symbol, after a fill of 128 codewords, so that the old
+       words carry lap 1 and codewords 64 and on match their lap. Tracks 2
+       and 30 (two phases of the write rotation) send five symbols, return
+       with their flag at codeword 72 behind the long queue of the skew
+       release, send 72 to 83, lose 84 to 87 and start again at 88 before
+       the hand-over has reached 72. Codewords 2 to 71 and 84 to 87 carry 3
+       errors and must decode with both absent; every other codeword
+       carries 5 and must decode with ``out_nerase`` 0. ``jump_in_hold_24``
+       does the same at DS_LEN 24, losing 84 to 95 and starting again at
+       96.
+
+       All four fail on the RTL of commit 980646c in base and final (213
+       and 218 codewords lost, and 72 to 83 uncorrectable) and pass on the
+       mended RTL (run hold-cases-01).
+     - none
    * - ``slots``, repair cases
      - Twelve more cases of slot control and the track front end, after cases
        1 to 5 of the same run, with a core reset before most of them. In every case each codeword sent must come out once, and
@@ -540,6 +575,15 @@ read and the lap bits of the slot compare are not exercised, and its lags
 reach the bound with no margin. ``make bench-long`` runs both and fails as
 long as ``laps`` does.
 
+The run ``hold_three`` is not in the sign-off list either. It is
+``jump_in_hold_8`` with a third start: track 2 also loses codewords 92 to 95
+and starts again at 96, more than 200 cycles before the hand-over reaches
+72. It expects track 2 present in 88 to 91, but slot control keeps two
+ranges of skipped slots a track, and the third start joins its range to the
+second, so 88 to 91 come out uncorrectable with two erasures (specification,
+section Data sets and slots). It fails on the mended RTL in base and final,
+as a listed miss, and ``make bench-long`` runs it.
+
 Review findings
 ---------------
 
@@ -683,7 +727,8 @@ targets below also work without ``-f tools/sim.mk``.
        ``build/final/rtl`` (``eco/apply_final.sh``) and runs the same list
        with ``+revision=final``
    * - ``make -f tools/sim.mk bench-long``
-     - the runs outside the sign-off list (``laps`` and ``laps_aligned``)
+     - the runs outside the sign-off list (``laps``, ``laps_aligned`` and
+       ``hold_three``)
    * - ``REVISION=final RTL_DIR=DIR``
      - any of the above for the final revision, on the RTL in ``DIR``
    * - ``REVISION=fast RTL_DIR=build/fast/rtl CLK_PERIOD_NS=6.667``
@@ -1491,6 +1536,21 @@ minutes on 3 cores beside other runs) gave BENCH PASS on the RTL and BENCH
 FAIL on mutants 1, 5, 16 and 3f and on ``idle`` in base and final. The
 proofs were not run again, because the RTL that they read is unchanged.
 
+The draws on the RTL of release 1.8 (commit a4f6090, record-mend-01) left
+two survivors in the new logic in base and final, whose sign-offs ran the
+bench of commit c5c1323: 29, bit 4 of track 2's later range end stuck at 0,
+and 100, the clock-gate enable of track 30's later range end stuck at 1.
+Only track 2 ever held a later range there, and the fill left old words of
+lap 0, so the skipped codewords 84 to 95 (lap 1) showed a missing erasure by
+their lap alone. The hold cases now run tracks 2 and 30 after a fill that
+leaves lap 1 (commit aa32304), and copies of the mended RTL with each
+survivor fail ``jump_in_hold_8`` (20 and 115 error lines, run
+hold-cases-01). The fast and ``compact`` sign-offs ran that bench: fast
+caught 29 of 30 and 19 of 20, its survivors ``fresh_jump`` of track 13 (28)
+and 94. The base draw, run again with that bench (``signoff run --only mutants``, run mutants-base-hold-01), caught 28 of 30 and 19 of 20, its survivors 4, 27 and 94. ``make -f tools/sim.mk mutants-proved`` on the mended RTL
+proved the properties of 3, 92 and 108 again, each bad input failing (run
+hold-cases-01); ``mutants-caught`` was not run again.
+
 Mutant ``fresh_jump`` stuck at 1 has no test and no proof. It can only mark
 a track that holds no base absent in slots queued before its start. Such a
 track blocks completion while it is pending, a skew release makes it absent
@@ -1532,10 +1592,18 @@ Other gaps:
   covered only by ``laps`` and ``laps_aligned``, outside the sign-off list.
   ``laps`` fails because its skew exceeds the bound, and ``laps_aligned``
   passes but never reads a stale word (section Runs).
-* A track that jumps or returns again before the hand-over has passed the
-  skipped slots of its last start. The specification's rule for it, one
-  range from the first start's first undelivered slot to the second start's
-  base, is read from the RTL and has no case.
+* A third start that jumps while two ranges of skipped slots of its track
+  wait for hand-over erases the slots delivered between the second and the
+  third start (``hold_three`` fails). The bound of that case, a DS_LEN below
+  half of ``SKEW_LIMIT``, is argued, not proved.
+* In ``jump_in_hold_8`` and ``jump_in_hold_24`` the old words carry lap 1,
+  so a missing erasure in codewords 2 to 63 is hidden by the lap compare;
+  only codewords 64 and on show it. The far-start cases fill 64 codewords
+  (lap 0). The bench's own checks of those cases (the
+  hand-over after the last start, the layout of the gaps, exactly one flag
+  cleared) have not been seen to fail. A track that falls 128 slots behind
+  R without a start (a dead track left masked, or absent for 128
+  releases) has no case.
 * ``return_hold`` has one track returning in step, at DS_LEN 8 and 24. A
   return whose base lies below R behind a long queue, and one while a flush
   drains, have no case of their own (``slots`` case 5 has a base below R

@@ -166,3 +166,17 @@ gatesim-compact-01,2026-12-25,3fc9f34,gatesim,,,,,,,,"layout rebuilt (routed DEF
 mutcov-final-01,2026-12-25,3fc9f34,mutants,,,,,,,,"signoff --only mutants,coverage -j 4 with the bench of 1c7c0c8: PASS; lines 99.6% branches 99.8%; mutants 29 of 30 and 19 of 20 (survivors 24 and 94)"
 mutcov-fast-01,2026-12-25,3fc9f34,mutants,,,,,,,,"signoff --only mutants,coverage -j 4: PASS; lines 99.6% branches 99.8%; mutants 29 of 30 and 19 of 20 (survivors 25 and 94)"
 mutcov-compact-01,2026-12-25,3fc9f34,mutants,,,,,,,,"signoff --only mutants,coverage -j 6: PASS; lines 99.6% branches 99.8%; mutants 29 of 30 and 19 of 20 (survivors 24 and 94)"
+hold-cases-01,2026-12-26,aa32304,bench,,,,,,,,"far_start_300 far_start_250 jump_in_hold_8 jump_in_hold_24 fail on the RTL of 980646c in base and final and pass on a4f6090; jump_in_hold_three (run hold_three) fails on both; with the bench of aa32304 the four fail on 980646c (base) and pass on a4f6090, and copies with survivors 29 and 100 fail jump_in_hold_8; mutants-proved proves 3 92 108 again; see hold-cases-01.rst"
+synth-mend-01,2026-12-26,a4f6090,synth,,,,,,,,base revision of the far-start and second-range mend: 1778716 um2 with banks against 1708777 (+69939); 18 flops more a track; see record-mend-01.rst
+record-base-16,2026-12-26,a4f6090,signoff,0.192,0.000,0.055,9,0,,52.22,base layout (DEF d45eeba4): --record --only size routing power slack sdc exceptions pass; see record-mend-01.rst
+record-base-17,2026-12-26,a4f6090,signoff,,,,,,1113319,,base layout: --record --only placement constrained pass (60156 timed endpoints); see record-mend-01.rst
+record-final-13,2026-12-26,a4f6090,signoff,0.044,0.000,0.080,2,0,1148740,53.88,final layout with spares (DEF 0af2f633): --record --only size routing power slack sdc exceptions placement constrained pass; see record-mend-01.rst
+record-fast-14,2026-12-26,a4f6090,signoff,0.295,0.000,0.094,3,0,1158734,54.35,fast layout (DEF 6d1161b1): --record --only size routing power slack sdc exceptions placement constrained pass; see record-mend-01.rst
+record-compact-08,2026-12-26,a4f6090,signoff,-0.120,,0.027,1,0,1137900,,compact layout before its setup repair: --record ... FAIL on slack (-0.11965 ns at u_slot.desc_absent[3]; 6 ends miss by 0.455 ns in all); see record-mend-01.rst
+record-compact-09,2026-12-26,c5c1323,signoff,0.286,0.000,0.027,1,0,1138600,68.61,compact layout after the setup repair at 0.6 ns margin (DEF 063db18d): --record --only size routing power slack sdc exceptions placement constrained pass; see record-mend-01.rst
+ci-21,2026-12-26,c5c1323,ci,,,,,,,,".ci/run from a fresh clone with an empty home folder and a cleared environment (PATH alone), beside the final layout's sign-off: exit 0 after 1983 s; check-floorplan reports the base placement 49.0% as OPEN and passes; signoff bench 16 of 16 in base final and fast; coverage 99.2% and 99.3%; mutants 27 of 30 and 18 of 20 (survivors 4 27 29 94 100); lock N/A"
+signoff-base-17,2026-12-26,c5c1323,signoff,0.192,0.000,0.055,9,0,1113319,52.22,"base layout (DEF d45eeba4) at -j 11 beside record runs and the compact ECO: SIGNOFF PASS (30 passed) in 45 minutes; mutants 27 of 30 and 18 of 20 (survivors 4 27 29 94 100); own checks and targets pass with utilization OPEN (52.22% and placement 49.0%); see record-mend-01.rst"
+signoff-final-13,2026-12-26,c5c1323,signoff,0.044,0.000,0.080,2,0,1148740,53.88,"final layout with spares (DEF 0af2f633) at -j 12 beside CI and the hand-off views: SIGNOFF PASS (31 passed) in 51 minutes; mutants 28 of 30 and 18 of 20 (survivors 27 29 94 100); own checks and targets pass with utilization OPEN (53.88% and placement 50.0%); see record-mend-01.rst"
+signoff-fast-13,2026-12-26,aa32304,signoff,0.295,0.000,0.094,3,0,1158734,54.35,"fast layout (DEF 6d1161b1) at -j 14 beside the hand-off check and mutants runs: SIGNOFF PASS (31 passed) in 36 minutes; latency 41; mutants 29 of 30 and 19 of 20 (survivors 28 fresh_jump and 94); own checks and targets pass with utilization OPEN (54.35% and placement 51.7%); see record-mend-01.rst"
+handoff-14,2026-12-26,c5c1323,handoff,,,,,,,,"make handoff-all and make handoff-check on the four layouts of the mend: views in a fresh session equal the sign-off slack (signoff-base-17, signoff-final-13, record-fast-14, record-compact-09) in every mode at both corners (0.0 ps); 672 of 672 port slacks the same with the delivered SDC; pins of base final and fast identical and compact's order equal to final's; exit 0"
+mutants-base-hold-01,2026-12-26,aa32304,mutants,,,,,,,,"signoff run signoff/ondes_rsd.toml --only mutants -j 4 with the bench of aa32304 on the base layout of signoff-base-17: PASS; 28 of 30 and 19 of 20 (survivors 4 27 fresh_jump and 94; 29 and 100 caught)"

@@ -3,74 +3,74 @@ ondes_rsd-base,bench_cycles_per_codeword,16
 ondes_rsd-base,bench_latency_cycles,40
 ondes_rsd-base,bench_recovery_cycles,2275
 ondes_rsd-base,bench_skew_latency_cycles,40
-ondes_rsd-base,cell_area_um2,1.02834e+06
+ondes_rsd-base,cell_area_um2,1.11332e+06
 ondes_rsd-base,core_area_um2,3.0524e+06
 ondes_rsd-base,die_area_um2,3.12768e+06
 ondes_rsd-base,die_aspect,1.24958
-ondes_rsd-base,excepted_endpoints,5775
+ondes_rsd-base,excepted_endpoints,5935
 ondes_rsd-base,exceptions,17
-ondes_rsd-base,hold_slack_ns,0.042016
+ondes_rsd-base,hold_slack_ns,0.054635
 ondes_rsd-base,max_delays_ns,7.5
 ondes_rsd-base,period_ns,7.518
-ondes_rsd-base,power_mw,69.6381
-ondes_rsd-base,setup_slack_ns,0.173459
-ondes_rsd-base,synth_cells,46736
-ondes_rsd-base,timed_endpoints,56252
-ondes_rsd-base,wire_length_um,4.2204e+06
+ondes_rsd-base,power_mw,70.9605
+ondes_rsd-base,setup_slack_ns,0.192158
+ondes_rsd-base,synth_cells,51990
+ondes_rsd-base,timed_endpoints,60156
+ondes_rsd-base,wire_length_um,4.53915e+06
 ondes_rsd-compact,bench_cycles_per_codeword,16
 ondes_rsd-compact,bench_latency_cycles,40
 ondes_rsd-compact,bench_recovery_cycles,2275
 ondes_rsd-compact,bench_skew_latency_cycles,40
-ondes_rsd-compact,cell_area_um2,1.05105e+06
+ondes_rsd-compact,cell_area_um2,1.13864e+06
 ondes_rsd-compact,core_area_um2,2.57881e+06
 ondes_rsd-compact,die_area_um2,2.64798e+06
 ondes_rsd-compact,die_aspect,1.20213
-ondes_rsd-compact,excepted_endpoints,5793
+ondes_rsd-compact,excepted_endpoints,5953
 ondes_rsd-compact,exceptions,17
-ondes_rsd-compact,hold_slack_ns,0.099787
+ondes_rsd-compact,hold_slack_ns,0.026955
 ondes_rsd-compact,max_delays_ns,7.5
 ondes_rsd-compact,period_ns,7.518
-ondes_rsd-compact,power_mw,68.2723
-ondes_rsd-compact,setup_slack_ns,0.289023
-ondes_rsd-compact,synth_cells,47991
-ondes_rsd-compact,timed_endpoints,57146
-ondes_rsd-compact,wire_length_um,3.89609e+06
+ondes_rsd-compact,power_mw,69.7892
+ondes_rsd-compact,setup_slack_ns,0.285772
+ondes_rsd-compact,synth_cells,52771
+ondes_rsd-compact,timed_endpoints,61050
+ondes_rsd-compact,wire_length_um,3.97592e+06
 ondes_rsd-fast,bench_cycles_per_codeword,16
 ondes_rsd-fast,bench_latency_cycles,41
 ondes_rsd-fast,bench_recovery_cycles,2259
 ondes_rsd-fast,bench_skew_latency_cycles,41
-ondes_rsd-fast,cell_area_um2,1.06921e+06
+ondes_rsd-fast,cell_area_um2,1.15873e+06
 ondes_rsd-fast,core_area_um2,3.0524e+06
 ondes_rsd-fast,die_area_um2,3.12768e+06
 ondes_rsd-fast,die_aspect,1.24958
-ondes_rsd-fast,excepted_endpoints,5795
+ondes_rsd-fast,excepted_endpoints,5955
 ondes_rsd-fast,exceptions,17
-ondes_rsd-fast,hold_slack_ns,0.06047
+ondes_rsd-fast,hold_slack_ns,0.0936
 ondes_rsd-fast,max_delays_ns,6.667
 ondes_rsd-fast,period_ns,6.667
-ondes_rsd-fast,power_mw,78.1887
-ondes_rsd-fast,setup_slack_ns,0.356399
-ondes_rsd-fast,synth_cells,48174
-ondes_rsd-fast,timed_endpoints,58129
-ondes_rsd-fast,wire_length_um,4.19509e+06
+ondes_rsd-fast,power_mw,79.0625
+ondes_rsd-fast,setup_slack_ns,0.294809
+ondes_rsd-fast,synth_cells,52559
+ondes_rsd-fast,timed_endpoints,62033
+ondes_rsd-fast,wire_length_um,4.43287e+06
 ondes_rsd-final,bench_cycles_per_codeword,16
 ondes_rsd-final,bench_latency_cycles,40
 ondes_rsd-final,bench_recovery_cycles,2275
 ondes_rsd-final,bench_skew_latency_cycles,40
-ondes_rsd-final,cell_area_um2,1.05489e+06
+ondes_rsd-final,cell_area_um2,1.14874e+06
 ondes_rsd-final,core_area_um2,3.0524e+06
 ondes_rsd-final,die_area_um2,3.12768e+06
 ondes_rsd-final,die_aspect,1.24958
-ondes_rsd-final,excepted_endpoints,5793
+ondes_rsd-final,excepted_endpoints,5953
 ondes_rsd-final,exceptions,17
-ondes_rsd-final,hold_slack_ns,0.051274
+ondes_rsd-final,hold_slack_ns,0.080144
 ondes_rsd-final,max_delays_ns,7.5
 ondes_rsd-final,period_ns,7.518
-ondes_rsd-final,power_mw,69.3683
-ondes_rsd-final,setup_slack_ns,0.40344
-ondes_rsd-final,synth_cells,47991
-ondes_rsd-final,timed_endpoints,57146
-ondes_rsd-final,wire_length_um,4.29519e+06
+ondes_rsd-final,power_mw,71.5863
+ondes_rsd-final,setup_slack_ns,0.044408
+ondes_rsd-final,synth_cells,52771
+ondes_rsd-final,timed_endpoints,61050
+ondes_rsd-final,wire_length_um,4.52154e+06
 ondes_rsd-final_eco,bench_cycles_per_codeword,16
 ondes_rsd-final_eco,bench_latency_cycles,40
 ondes_rsd-final_eco,bench_recovery_cycles,2275
