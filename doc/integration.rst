@@ -608,7 +608,9 @@ layout's database.
    * - ``make bench``, ``make bench-final``
      - Run the testbench on the base and on the final revision.
    * - ``make bench-long``
-     - Runs the testbench run that is too long for the sign-off list.
+     - Runs the testbench runs outside the sign-off list (``laps``,
+       ``laps_aligned`` and ``hold_three``); it fails while ``laps`` and
+       ``hold_three`` do.
    * - ``make checks``
      - Runs the own checks (``check-scan``, ``check-fourstate``,
        ``check-utilization``, ``check-clocks``, ``check-ranking`` for

@@ -15,6 +15,12 @@ by one ``make signoff`` from a clean checkout, which we call its release run.
      - release run
      - time
      - layouts and their runs
+   * - 1.8
+     - ``a4f6090``
+     - none
+     - 172 minutes of sign-off
+     - base (signoff-base-17), final (signoff-final-13), fast
+       (signoff-fast-13), ``compact`` (signoff-compact-07)
    * - 1.7
      - ``9a5816c``
      - none
@@ -65,6 +71,110 @@ by one ``make signoff`` from a clean checkout, which we call its release run.
      - handoff-02
      - 54 minutes
      - base (signoff-base-04), final (signoff-final-01)
+
+Release 1.8
+-----------
+
+Release 1.8 mends two cases in which slot control and the track front end
+lost codewords that the code can correct, and lays out the four layouts of
+release 1.7 again from the mended RTL in the same outlines and pins.
+
+Changes from 1.7
+~~~~~~~~~~~~~~~~
+
+- Slot control judged every track by the 8-bit difference of its pointer
+  and R, which reads a pointer more than 128 slots below R as ahead of it.
+  A track that lost more than 128 codewords and then missed a start flag
+  took its counted start that far below R at a ``DS_LEN`` above 128: it
+  read as a leader, and the skew rule marked every other track absent, one
+  release after another. At ``DS_LEN`` 300 213 codewords were lost, as
+  uncorrectable ones in base and as the zero word with ``out_ranked`` in
+  final. Slot control now keeps R minus the head base unwrapped, and a track
+  whose start lies 128 or more slots below R, or whose pointer R leaves 128
+  slots behind, is far behind until its next start: absent while unmasked,
+  out of every distance judgement, and with each symbol dropped and counted
+  as a late write (specification, section Data sets and slots).
+- A start that jumped or returned while an earlier start's skipped slots
+  still waited for hand-over moved their end to its own base, so the track
+  was erased also in the slots that it delivered between the two starts
+  (12 codewords uncorrectable at ``DS_LEN`` 8 and 24). Each track now keeps
+  a second range of skipped slots. A third start while two ranges wait
+  still joins the later one, which needs a ``DS_LEN`` below half of
+  ``SKEW_LIMIT``.
+- The run ``corners`` has the cases ``far_start_300``, ``far_start_250``,
+  ``jump_in_hold_8`` and ``jump_in_hold_24``; each fails on the RTL of
+  release 1.7 in base and final and passes on the mended RTL (run
+  hold-cases-01). The run ``hold_three``, outside the sign-off list, has a
+  third start and fails as a listed miss.
+- ``compact`` takes the setup repair on the routed database that fast
+  already had, with a margin of 0.6 ns: laid out from the mended RTL it read
+  +0.34 ns on the flow's extraction but −0.120 ns at sign-off's slow corner
+  (run record-mend-01).
+- Each track carries 18 flops more (a second range of skipped slots and the
+  far flag), so synthesis of the base revision grows by 69,939 µm² and the
+  layouts' utilization by 4.0 to 5.2 points (run record-mend-01). The misses
+  stay listed in ``signoff/pending`` with the new figures, and the final
+  layout's placement, now 50.0% against 44.5 ± 2, is listed too.
+
+Sign-off of 1.8
+~~~~~~~~~~~~~~~
+
+Release 1.8 has no release run. Each layout was built once in one build
+folder from the RTL of commit ``a4f6090`` and signed off there with ``make
+signoff-revision``, one whole sign-off at a time, at the release bars in the
+modes ``func``, ``shift`` and ``capture``, with the own checks and targets on
+each; the records of each layout's figures were renewed first (run
+record-mend-01). A whole sign-off with ``--record`` is refused at the
+release bars, so the records came from runs of their own. The record run of
+``compact`` failed setup by 0.120 ns at the slow corner, and ``compact``
+took fast's setup repair on the routed database before it was recorded
+again and signed off. Base gave SIGNOFF PASS in 45 minutes at commit
+``c5c1323``, final in 51 minutes at the same commit, fast in 36 minutes and
+``compact`` in 40 minutes at commit ``aa32304``, each beside record, CI,
+hand-off or mutants runs. Base and final ran the hold cases with track 2
+alone and caught 27 and 28 of 30 and 18 of 20 in control; their new
+survivors, 29 and 100 in the later ranges of tracks 2 and 30, are caught by
+the hold cases of ``aa32304`` (the base draw again: 28 of 30 and 19 of 20,
+run mutants-base-hold-01; the final draw again: 29 of 30 and 19 of 20, run
+mutants-final-hold-01). Fast caught 29 of 30 and 19 of 20, and
+``compact`` caught 29 of 30 and 19 of 20. Every own check and target passed on every layout, with
+utilization reported OPEN as listed. ``make check-capture``, which only fast
+and ``compact`` must pass, reads 202.7 µm on base and 186.3 µm on final.
+
+The hand-off views of the four layouts were written again (``make
+handoff-all``) and give the sign-off slack in all three modes at both
+corners to within 0.1 ps in a fresh timing session (run handoff-14). Base,
+final and fast have identical pins, and ``compact`` has the final layout's
+pin order in its own outline (``make handoff-check``).
+
+Open in 1.8
+~~~~~~~~~~~
+
+- A third start that jumps while two ranges of skipped slots of its track
+  wait for hand-over erases the track in the slots that it delivered between
+  the second and the third start; the run ``hold_three`` fails on it. The
+  bound, a ``DS_LEN`` below half of ``SKEW_LIMIT``, is argued, not proved.
+- A track far behind R stays so until its next start, even if it catches
+  up with a standing R. A track that falls 128 slots behind R without a
+  start has no case.
+- A core reset in the cycle of an event other than the end of an idle
+  flush has no sweep of its own.
+- No layout meets its utilization target: base 52.22%, final 53.88%, fast
+  54.35% and ``compact`` 68.61% routed, all listed open in
+  ``signoff/pending`` with their placements.
+- The layouts of release 1.7 carry the two faults of this release and build
+  at commit ``76fe45e``.
+- ``REVISION`` reads as in releases 1.5 to 1.7.
+- ``fresh_jump`` of track 13 stuck at 1 survives every draw, argued and not
+  proved. The proofs of ``make -f tools/sim.mk mutants-tb`` and its
+  ``mutants-caught`` were not run again on the mended RTL.
+- The run ``laps`` fails, and the reference model was not brought to the
+  rules of releases 1.6 to 1.8.
+- The global routes end with gcell edges over their adjusted capacity: 9 in
+  base, 2 in final, 3 in fast and 1 in ``compact``. Detailed routing leaves
+  no marker.
+- The capture flops of base and final lie up to 202.7 µm and 186.3 µm from
+  their read pins, against 50 µm (design review U3); they meet timing.
 
 Release 1.7
 -----------
@@ -189,9 +299,6 @@ Open in 1.7
 - The run ``laps`` fails, because its tracks lag beyond the skew bound. The
   reference model was not brought to the rules of releases 1.6 and 1.7.
   The run ``laps_aligned`` passes but reads no stale word.
-- A track that jumps or returns again before the hand-over has passed its
-  skipped slots is erased also in the slots that it delivered between the
-  two starts, and that rule has no case.
 - The global routes end with gcell edges one track over their adjusted
   capacity: 2 in base, 3 in final and 1 in ``compact``. Detailed routing
   leaves no marker.

@@ -1547,7 +1547,7 @@ leaves lap 1 (commit aa32304), and copies of the mended RTL with each
 survivor fail ``jump_in_hold_8`` (20 and 115 error lines, run
 hold-cases-01). The fast and ``compact`` sign-offs ran that bench: fast
 caught 29 of 30 and 19 of 20, its survivors ``fresh_jump`` of track 13 (28)
-and 94. The base draw, run again with that bench (``signoff run --only mutants``, run mutants-base-hold-01), caught 28 of 30 and 19 of 20, its survivors 4, 27 and 94. ``make -f tools/sim.mk mutants-proved`` on the mended RTL
+and 94. The base draw, run again with that bench (``signoff run --only mutants``, run mutants-base-hold-01), caught 28 of 30 and 19 of 20, its survivors 4, 27 and 94. The final draw, run again the same way (run mutants-final-hold-01), caught 29 of 30 and 19 of 20, its survivors 27 and 94. ``make -f tools/sim.mk mutants-proved`` on the mended RTL
 proved the properties of 3, 92 and 108 again, each bad input failing (run
 hold-cases-01); ``mutants-caught`` was not run again.
 

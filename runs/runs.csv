@@ -180,3 +180,5 @@ signoff-final-13,2026-12-26,c5c1323,signoff,0.044,0.000,0.080,2,0,1148740,53.88,
 signoff-fast-13,2026-12-26,aa32304,signoff,0.295,0.000,0.094,3,0,1158734,54.35,"fast layout (DEF 6d1161b1) at -j 14 beside the hand-off check and mutants runs: SIGNOFF PASS (31 passed) in 36 minutes; latency 41; mutants 29 of 30 and 19 of 20 (survivors 28 fresh_jump and 94); own checks and targets pass with utilization OPEN (54.35% and placement 51.7%); see record-mend-01.rst"
 handoff-14,2026-12-26,c5c1323,handoff,,,,,,,,"make handoff-all and make handoff-check on the four layouts of the mend: views in a fresh session equal the sign-off slack (signoff-base-17, signoff-final-13, record-fast-14, record-compact-09) in every mode at both corners (0.0 ps); 672 of 672 port slacks the same with the delivered SDC; pins of base final and fast identical and compact's order equal to final's; exit 0"
 mutants-base-hold-01,2026-12-26,aa32304,mutants,,,,,,,,"signoff run signoff/ondes_rsd.toml --only mutants -j 4 with the bench of aa32304 on the base layout of signoff-base-17: PASS; 28 of 30 and 19 of 20 (survivors 4 27 fresh_jump and 94; 29 and 100 caught)"
+mutants-final-hold-01,2026-12-26,aa32304,mutants,,,,,,,,"signoff run signoff/ondes_rsd_final.toml --only mutants -j 3 with the bench of aa32304 on the final layout of signoff-final-13: PASS; 29 of 30 and 19 of 20 (survivors 27 fresh_jump and 94; 29 and 100 caught)"
+signoff-compact-07,2026-12-26,aa32304,signoff,0.286,0.000,0.027,1,0,1138638,68.61,"compact layout after its setup repair (DEF 063db18d) at -j 14 beside the final mutants run: SIGNOFF PASS (31 passed) in 40 minutes; mutants 29 of 30 and 19 of 20 (survivors 27 fresh_jump and 94); own checks and targets pass with utilization OPEN (68.61% and placement 64.2%); capture flops 19.0 um; see record-mend-01.rst"
