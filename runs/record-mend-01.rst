@@ -149,3 +149,14 @@ signoff-base-17 and signoff-final-13 and of the record runs of fast and
 ``compact`` on the same DEFs: every mode at both corners equal to 0.0 ps,
 672 of 672 port slacks the same with the delivered SDC, the pins of base,
 final and fast identical and ``compact``'s order equal to final's.
+
+Verdict lines of the four runs:
+
+.. code-block:: text
+
+   SIGNOFF PASS ondes_rsd-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ondes_rsd-final: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS ondes_rsd-fast: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS ondes_rsd-compact: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  slack        57 of 57 items passed, 1558 s
+   PASS  mutants      2 of 2 items passed, 1991 s
